@@ -1,0 +1,20 @@
+// Behavioural stand-in for the kit's clock gate cell, for the project's own
+// Verilator runs; sign-off and gate-level runs use the kit's model.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
