@@ -607,5 +607,6 @@ reset.
   acknowledge, and the next request starts after it. The minimum length lets
   the core side see the request fall.
 
-Both resets together act as each alone. Header traffic is not affected by
+Edges are counted from the first edge at which the synchronizer takes the
+new level of the reset. Both resets together act as each alone. Header traffic is not affected by
 ``mgmt_rst_n``.

@@ -1,6 +1,281 @@
 Consuegra-CoPP specification
 ============================
 
+The design
+----------
+
+Consuegra-CoPP decides which trapped control packets from the switch's four
+ingress pipelines reach the CPU. Each pipeline feeds its own classifier slice
+(``copp_slice``, instances ``u_slice0`` to ``u_slice3``). The slice parses the
+header into a 40-bit key, finds one of 128 classes and meters the class with a
+token bucket. Headers that conform become requests to the aggregate partition
+(``copp_agg``, instance ``u_agg``). It applies a protocol-group bucket and a
+CPU-queue bucket in one read-modify-write, and a request that passes both
+becomes a 64-bit descriptor in the top's descriptor FIFO. The top
+(``copp_top``) also holds the register port, the refill timestamp and the
+station registers that carry every signal between the slices and the
+aggregate partition.
+
+What the block does at its ports and registers is specified in the document
+*Consuegra-CoPP interface*, which is the contract with the rest of the chip.
+This document describes how we build it. The kit is ASAP7, the core clock
+``clk`` runs at 850 MHz (1.176 ns) and the management clock ``mgmt_clk`` at
+200 MHz, asynchronous to it.
+
+How a header flows through
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As an example, take an ARP request that pipeline 2 traps, with no other traffic
+in the block and ``desc_ready`` high. Edges are counted from the one that takes
+the first beat (edge 0).
+
+#. ``u_slice2`` takes the four beats at edges 0 to 3 into one of its two beat
+   buffers. The other buffer is free for the next header, which can start at
+   edge 4.
+#. The parser builds the key (``kind`` 1, ``proto`` 1 for the opcode, the trap
+   code from the metadata) and the two CRC-8 hashes index both hash ways in the
+   same cycle. Say way 0 holds this key with class 12. The rules are matched in
+   parallel but lose to the hash hit.
+#. The meter entry of class 12 is refilled from the slice's copy of ``ts``,
+   conforms and spends one packet, and the conform count of class 12 goes up by
+   one. The request is in the slice's output register at edge 13.
+#. Two stations carry it along the band above the slices, and the aggregate
+   partition's input register takes it at edge 16.
+#. No other slice competes, so the arbiter grants it at once. The class map
+   gives group 3 and queue 1, both bucket memories are read, the refill stage
+   brings both entries up to date, and the loop finds that both levels
+   conform. Tokens leave both buckets and the descriptor is in the aggregate
+   partition's output register at edge 21.
+#. The top writes it into the descriptor FIFO, reads it back and registers it,
+   and ``desc_valid`` is high after edge 25.
+
+Had the meter dropped the packet, only the drop count of class 12 in
+``u_slice2`` would have changed. Had a bucket failed, the aggregate partition
+would have counted a bucket drop for class 12 and sent nothing.
+
+Partitions and units
+--------------------
+
+The slice is hardened once and placed four times. The aggregate partition is
+hardened once, and the top is built around the five partition instances.
+
+Slice
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Unit
+     - Work
+     - Storage
+   * - Beat capture
+     - Takes one beat a cycle into a double buffer, marks a header that ends
+       early or has no ``hdr_last`` on its fourth beat as malformed, and keeps
+       at least four cycles between first beats. The buffers are clock gated.
+     - Flops, 2 x (1,024 + 32)
+   * - Parser
+     - Walks Ethernet, up to two VLAN tags, ARP, IPv4 with options, IPv6 with
+       one extension header, ICMP, ICMPv6, UDP and TCP into the key. It starts
+       on the fields of early beats while later beats arrive.
+     - Pipeline flops
+   * - Hash lookup
+     - Computes both CRC-8 indexes, reads way 0 and way 1 in the same cycle,
+       registers the read data and compares the keys
+     - Two ``copp_sram_256x64``
+   * - Rules
+     - ``RULES`` masked entries (value, mask, class, valid). The lowest
+       matching index wins on a hash miss, then the default class applies.
+     - Flops, 88 per rule, clock gated
+   * - Meter
+     - Token bucket per class, refilled from ``ts``, with a two-bit age per
+       entry in flops
+     - ``copp_rf_128x64``
+   * - Counters
+     - Conform and drop count per class
+     - ``copp_rf_128x64``
+   * - Configuration
+     - Serves ``cfg_*`` accesses. Memory accesses use cycles that the
+       datapath leaves free, and 64-bit entries pass through the read and
+       write holding registers. ``cfg_skip`` holds ``hdr_ready`` low for the
+       next header slot.
+     - Flops, clock gated
+   * - Table clear
+     - After reset, writes 0 to every entry of both hash ways, the meter and
+       the counters (256 cycles) with ``hdr_ready`` low and configuration
+       accesses held
+     - Counter
+
+A slice takes at most one header every four cycles, so each memory sees at
+most one datapath access in four cycles. The meter and the counters share one
+read-modify-write pipeline with the configuration accesses to those tables. It
+compares the entry of each operation in flight (at most three) and forwards the
+newest result, so no access reads a stale entry or the address that is being
+written at the same edge. Our memory models in ``sim/`` return unknown data in
+that last case, as a real macro may, and the RTL must never depend on it.
+
+Aggregate partition
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Unit
+     - Work
+     - Storage
+   * - Queues and credits
+     - A four-entry queue per slice behind the input registers. Each request
+       taken from a queue returns one ``req_credit`` pulse to its slice.
+     - Flops
+   * - Arbiter
+     - Round-robin over the four queues, one grant a cycle
+     - Flops
+   * - Class map
+     - Gives each class its protocol group and CPU queue, which address the
+       two bucket memories
+     - Flops, 128 x 12, clock gated
+   * - Bucket update
+     - Reads both buckets in the same cycle, registers the read data, refills
+       both entries in the refill stage and decides in the one-cycle loop.
+       Writes both entries back one edge after the loop.
+     - Two ``copp_rf_64x64``, two-bit ages in flops
+   * - Free descriptor count
+     - Counts free FIFO entries from 64 down by one per descriptor sent and up
+       by one per ``fifo_read`` pulse. A pass at zero becomes a queue-full
+       drop.
+     - Flops
+   * - Drop counters
+     - Bucket drops and queue-full drops per class, through the same kind of
+       read-modify-write and forwarding as the buckets
+     - ``copp_rf_128x64``
+   * - Configuration
+     - Serves ``cfg_*`` accesses. An access to a bucket or a drop counter waits
+       for an arbiter cycle with no request waiting and then goes through the
+       same pipeline as a request.
+     - Flops, clock gated
+   * - Table clear
+     - After reset, writes 0 to every bucket (64 cycles) and drop counter
+       (128 cycles) entry
+     - Counter
+
+The bucket loop is the hardest timing in the block. A request for the same
+bucket in the next cycle must see the result of the one before it, so the
+compare of both levels, the AND into the verdict and the select of both new
+entries must fit in one cycle. We take everything out of the loop that depends
+on the previous verdict but not on its value. The refill stage computes the
+refilled entry for both outcomes of the request ahead, and the loop only
+selects, compares and combines. The table below follows one request that sits
+in the input register at edge a and is granted at once.
+
+.. list-table:: Bucket pipeline
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Request n
+   * - a
+     - Input register. The arbiter and the class map form both bucket
+       addresses in the following cycle.
+   * - a+1
+     - Both memories take the read address
+   * - a+2
+     - Read data registers, with no logic in front
+   * - a+3
+     - Refill registers (elapsed time times rate, add, cap at burst, or burst
+       for age 2)
+   * - a+4
+     - Loop registers, which hold the verdict and both new entries
+   * - a+5
+     - Both memories write the new entries, and the descriptor output register
+       is loaded
+
+Request n+4 takes its read address at edge a+5, which is the edge at which
+request n writes. A memory read on the write-back edge returns unknown data, so
+the refill stage must take the entry from request n instead. In general the
+refill stage takes the newest of the request in the loop (one back, both
+outcomes, selected by the loop's verdict), the three write-back registers
+behind it (two to four back) and the memory. The refill's add and cap are
+applied to whichever entry is selected. Request n+5 reads at edge a+6 and finds
+the memory up to date.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Work
+   * - Register port and crossing
+     - The management side registers ``reg_req`` with its address, data and
+       direction and holds them stable while its request crosses. The request
+       and the core's acknowledge each pass a ``copp_sync``, and the held
+       fields and read data are qualified by them. When the management side
+       sees the acknowledge it captures the read data into ``reg_rdata``,
+       raises ``reg_ack``, withdraws its request and holds ``reg_ack`` until
+       ``reg_req`` falls. The core's read-data holding register has no reset.
+   * - Register bus
+     - Decodes ``reg_addr[15:13]``, sends one ``cfg_valid`` pulse to the named
+       unit and waits for its ``cfg_ack``. After an access to the aggregate
+       partition it sends ``cfg_skip`` to one slice in rotation 0, 1, 2, 3.
+       Units 6 and 7 answer at once with 0.
+   * - Timestamp
+     - 12-bit ``ts`` on ``clk``, advanced every ``PRESCALE`` + 1 cycles and
+       carried to every partition through stations
+   * - Stations
+     - Plain register stages on ``clk``. Every slice path has exactly two
+       stations in each direction (request, credit, configuration, skip,
+       timestamp and reset), each slice's in its own instances so that the
+       floorplan can place them above that slice.
+   * - Descriptor FIFO
+     - 64 entries in a ``copp_rf_64x64``. Read data is registered with no logic
+       in front, ``desc_*`` come from an output register, and every entry read
+       sends one ``fifo_read`` pulse to the aggregate partition.
+   * - Reset synchronizers
+     - One ``copp_sync`` for ``rst_n`` on ``clk`` and one for ``mgmt_rst_n`` on
+       ``mgmt_clk``
+
+The partitions measure elapsed time only against their own copy of ``ts``, so
+the station delay does not matter for the refill.
+
+Memories
+~~~~~~~~
+
+Every macro sits behind a wrapper. The kit's own models have the wrong ports,
+so the project keeps its own simulation models in ``sim/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 16 28 8
+
+   * - Wrapper
+     - Macro
+     - Size (um)
+     - Use
+     - Count
+   * - ``copp_sram_256x64``
+     - ``fakeram_256x64``, single port
+     - 16.72 x 42.0
+     - Slice hash ways
+     - 8
+   * - ``copp_rf_128x64``
+     - ``fakeregfile_128x64``, 1R1W
+     - 8.36 x 33.6
+     - Slice meter and counters, aggregate drop counters
+     - 9
+   * - ``copp_rf_64x64``
+     - ``fakeregfile_64x64``, 1R1W
+     - 8.36 x 28.0
+     - Aggregate buckets, descriptor FIFO
+     - 3
+
+The macros have only a typical timing view, so they carry a 10% derate and every
+timing figure that involves them is an estimate. Their clock-to-output is 218 ps
+typical. The kit's cells are about 1.4 times slower at SS than at TT, so we
+budget 300 ps and register the read data with no logic in front.
+
 Partition interfaces
 --------------------
 
@@ -147,14 +422,653 @@ Edges are counted from the one at which a header's first beat is taken (edge
      - 4
      - 25 to 28
 
-The aggregate partition reads both bucket memories with an address formed in
-the cycle after its input register, registers their read data with no logic in
-front, spends one cycle on the refill and one on the loop, and writes the new
-entries back from registers one edge after the loop. A memory read on the
-write-back edge returns unknown data, so the refill stage takes its entry from
-the newest of: the request in the loop (both outcomes, selected by its
-verdict in the loop), the three write-back registers behind it, or the memory.
-This forwards results from one, two, three and four requests back, and the
-refill's add and cap are applied to whichever entry is selected. The slice's
-meter and counter pipeline forwards in the same way over every operation in
-flight.
+The total of 13 + 3 + 5 + 4 = 25 edges grows to 28 when all four slices present
+a request in the same cycle and this one is granted last. The limit is 30, so
+two cycles are left. In the slice we plan the 13 edges as 3 for the remaining
+beats, 2 for the parse, 4 for the hash index, rules, memory read, way compare
+and class, 3 for the meter and counters, and 1 for the output register. Only
+the total is binding. The aggregate partition's five edges and its forwarding
+are laid out under *Aggregate partition*.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Clock
+     - Frequency
+     - Reaches
+   * - ``clk``
+     - 850 MHz (1.176 ns)
+     - Every partition, the stations, the timestamp, the descriptor FIFO and
+       the core side of the register crossing
+   * - ``mgmt_clk``
+     - 200 MHz (5.0 ns), asynchronous
+     - The management side of the register crossing
+
+There are two modes. In ``func`` the clocks run at the rates above and
+``scan_en`` is 0. In ``shift`` both clocks run at 100 MHz from their own ports
+and ``scan_en`` is held at 1 by case analysis.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+ASAP7 has no scan flop with an asynchronous reset, so every register uses a
+synchronous reset. Both resets are asynchronous at the pins. We pass both edges
+of each reset through a plain two-flop ``copp_sync`` on its own clock before any
+register or clock gate sees it. An asynchronous assertion that reached a
+synchronous-reset register or a clock-gate enable directly would have no
+timing relation to the clock, so nothing else may use the pin. The core reset
+then goes to each partition through the stations as a registered signal. A
+register behind a clock gate is reset only if the gate's enable includes the
+reset.
+
+In the counts below, edge 1 is the first edge at which a synchronizer's first
+flop takes the new level. A reset edge that comes too close to a clock edge
+starts the count one edge later.
+
+How soon the ports stop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: From the fall of ``rst_n``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - ``clk`` edge
+   * - Synchronizer, first and second flop
+     - 1, 2
+   * - Station a, station b
+     - 3, 4
+   * - Slice's ``rst_n`` input register
+     - 5
+   * - Slice's ``hdr_ready`` register cleared
+     - 6
+
+The top's descriptor output register is cleared at edge 3, or at edge 4 when the
+top registers the synchronized reset once more for its own fan-out. The
+interface promises ``hdr{i}_ready`` and ``desc_valid`` low from the eighth
+edge, so two edges remain on the slice path, for example for a register that
+fans the reset out inside the slice. After the release the same
+stages take 6 edges, the table clear 256 cycles and the ``hdr_ready`` register
+one more, about 263 cycles against the 300 that the interface allows.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Each reset must last until every handshake that it interrupts has settled on
+the other side of the crossing.
+
+For ``rst_n`` the hazard is an acknowledge that the core raised just before
+its reset. If the management side catches it, it raises ``reg_ack`` and
+withdraws its request, and the core must see that withdrawal before it leaves
+reset, or it would do the access again.
+
+.. list-table:: ``rst_n``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ``clk`` cycles
+   * - The reset passes the core synchronizer, and until then the crossing can
+       still raise its acknowledge
+     - 3
+   * - The management side takes the acknowledge through its synchronizer and
+       withdraws its request, 3 ``mgmt_clk`` cycles or 15 ns
+     - 13
+   * - The withdrawal passes the core's request synchronizer
+     - 3
+   * - The stations, which reset a partition three edges after the top, and
+       bring back an acknowledge that it sent just before in three more
+     - 6
+   * - Sum
+     - 25
+
+The release passes the same synchronizer and stations as the assertion, so the
+sum is an upper bound. The interface sets 32 cycles, which leaves 7 cycles over
+it.
+
+For ``mgmt_rst_n`` the hazard is the core not seeing the request fall. It would
+then take the next request as the old one and acknowledge it with the old
+result.
+
+.. list-table:: ``mgmt_rst_n``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ``mgmt_clk`` cycles
+   * - The reset passes the management synchronizer and clears the request
+       register and ``reg_ack``
+     - 3
+   * - The core sees the request low through its synchronizer (3 ``clk``
+       cycles) and drops an acknowledge that it had raised (1 ``clk`` cycle),
+       4.7 ns
+     - 1
+   * - The acknowledge's fall passes the management synchronizer
+     - 3
+   * - The management side can take a new request
+     - 1
+   * - Sum
+     - 8
+
+This matches the 8 cycles that the interface sets. A request raised in the first
+cycle after the reset ends is taken from the third edge after the release, and
+by then the old acknowledge is low.
+
+Port timing
+-----------
+
+The top's port budgets are listed under *Targets*. Every top input is captured
+in a register and every output comes from one, except that ``hdr{i}_valid`` and
+``hdr{i}_last`` also feed the next state of the ``hdr{i}_ready`` register.
+Without that path ``hdr_ready`` could fall only two cycles after a short
+header, and the slice would take a beat that it must refuse. With 470 ps of
+input delay and 35 ps of setup uncertainty the path leaves 1,176 - 470 - 35 =
+671 ps for the wire from the pin, a few gates and the register's setup. The
+slice keeps it to a short and-or term, and the pins sit right below the slice.
+
+The partitions' own port budgets are derived from the top's share of the
+period and are rebudgeted once from flat timing after the first full run.
+
+Sizes
+-----
+
+Utilization counts standard cells (taps included, fill excluded) and macros
+over the core area of the final database. Synthesis area alone undersizes the
+outline, so we size each partition as
+
+   core area = ((synthesis area + 0.07 um2 per flop) x 1.2 + macro area) /
+   target utilization
+
+The 0.07 um2 per flop is the growth from ``DFFHQNx1`` (0.2916 um2) to
+``SDFHx1`` (0.3645 um2) at the scan swap. The factor 1.2 allows for repair,
+buffering, hold buffers and the clock tree.
+
+.. list-table:: Planned sizes
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * -
+     - Slice
+     - Aggregate
+   * - Cells
+     - 24,000
+     - 18,000
+   * - Synthesis area at about 0.13 um2 per cell (um2)
+     - 3,120
+     - 2,340
+   * - Flops
+     - about 5,000
+     - about 3,400
+   * - Scan swap (um2)
+     - 350
+     - 238
+   * - Cell area after the swap, x 1.2 (um2)
+     - 4,164
+     - 3,094
+   * - Macros (um2)
+     - 2 x 16.72 x 42.0 + 2 x 8.36 x 33.6 = 1,966
+     - 2 x 8.36 x 28.0 + 8.36 x 33.6 = 749
+   * - Final cell and macro area (um2)
+     - 6,130
+     - 3,843
+   * - Target utilization
+     - 54%
+     - 52%
+   * - Core area needed (um2)
+     - 11,352
+     - 7,390
+   * - First outline (um)
+     - 105 x 110 = 11,550
+     - 85 x 90 = 7,650
+   * - Expected final utilization
+     - 53.1%
+     - 50.2%
+
+The slice must also be at least 85 um tall to hold its macro columns (see
+*Floorplan*). ``RULES`` is the slice's sizing parameter. It is set at the first
+synthesis to come nearest 24,000 cells, and each rule adds 88 flops. No other
+parameter changes a unit's size. The outlines are recomputed from the first
+synthesis, corrected after the first routed run and locked as die areas at RTL
+freeze.
+
+.. list-table:: Measured at first synthesis
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Level
+     - Cells
+     - Flops
+     - Area (um2)
+     - Core area needed (um2)
+     - Outline (um)
+   * - ``copp_slice``
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+   * - ``copp_agg``
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+   * - ``copp_top``, own cells
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+
+Floorplan
+---------
+
+The die is an L whose notch holds the CPU queue manager. The long arm runs west
+to east along the south edge with the four slices in a row, ``u_slice0`` at the
+west end and 10 um channels between them. A band of about 10 um above the
+slices holds the stations, each slice's above that slice. The short arm rises
+from the west end. It holds the aggregate partition 10 um above ``u_slice0``,
+with the register strip (register port, crossing, timestamp) to its west and the
+FIFO strip (descriptor FIFO and its output register) to its east. The notch,
+north of the long arm and east of the short arm, has no rows, cells or wires of
+ours.
+
+::
+
+   y=220 +-----+-----+-----+
+         |     |     |     |
+         | reg |u_agg|FIFO |        notch (CPU queue manager)
+         |strip|     |strip|
+   y=125 +-----+-----+-----+------------------------------------------+
+         |                        station band                        |
+         |   u_slice0   |   u_slice1   |   u_slice2   |    u_slice3   |
+   y=0   +------------------------------------------------------------+
+              hdr0_*         hdr1_*         hdr2_*         hdr3_*
+         x=0                                                        x=460
+
+With the first outlines the long arm is 4 x 105 + 3 x 10 + 2 x 5 = 460 um wide
+and 5 + 110 + 10 = 125 um tall (a 5 um margin, the slices and the band). The
+short arm is 120 x 95 um and holds the 85 x 90 um aggregate partition, the two
+strips and a 5 um margin. The L covers about 68,900 um2 inside a 460 x 220 um
+bounding box.
+
+Inside the slice the data flows north. Each side edge holds a column of two
+macros stacked down from the north edge: a register file (33.6 um) in the
+corner, 4 um of space, then a hash SRAM (42.0 um). The column is 79.6 um, so the
+slice must be at least 85 um tall. At 110 um the beat capture and parser keep a
+30 um band along the south edge and the centre corridor. The rules and class
+select sit between the SRAMs, and the meter and counter logic between the
+register files near the north edge.
+
+::
+
+             north edge: request, credit, cfg, ts, rst_n, clk
+          +----------+----------------------+----------+
+          | regfile  |  meter and counters  |  regfile |
+          |   (MY)   |                      |   (R0)   |
+          +----------+                      +----------+
+          | hash     |  rules and class     |     hash |
+          | SRAM     |  select              |     SRAM |
+          |   (MY)   |                      |   (R0)   |
+          +----------+                      +----------+
+          |      beat capture and parser (30 um band)  |
+          +--------------------------------------------+
+             south edge: hdr_* in bit order
+
+Inside the aggregate partition the two bucket register files stand on its west
+edge next to the loop logic, and the drop counter file stands on its east edge.
+
+Every macro pin is on M4 on the macro's left edge. Each macro is placed with
+that edge facing its logic, R0 on a partition's east side and MY on its west
+side, with 5 um kept clear of cells beside the pin edge for hold buffers.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Edge
+     - Pins
+   * - Slice
+     - South
+     - ``hdr_*``, aligned in x with the top's ``hdr{i}_*`` pins below, so that
+       the header nets run straight north on M5
+   * - Slice
+     - North
+     - Everything else, facing the station band, with ``clk`` on M5 at the
+       middle of the edge
+   * - Aggregate
+     - South
+     - Requests, credits, configuration, timestamp and scan, facing the band,
+       with ``clk`` on M5 at the middle of the edge
+   * - Aggregate
+     - East
+     - ``desc_*`` and ``fifo_read``, facing the FIFO strip
+   * - Top
+     - South
+     - ``hdr{i}_*`` below slice i
+   * - Top
+     - Notch, east edge of the short arm
+     - ``desc_*``
+   * - Top
+     - Notch, south edge
+     - ``clk``, at the clock tree's root
+   * - Top
+     - West
+     - ``reg_*``, ``mgmt_clk``, ``rst_n``, ``mgmt_rst_n``, ``scan_*``
+
+.. list-table:: Metal layers
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Signals
+     - Supply
+   * - Slice, aggregate
+     - M1 to M5
+     - M1 rails, straps on M5 or below
+   * - Top
+     - M1 to M7, with the H-tree on M6 and M7
+     - M1 rails, M5 straps, M8 and M9 mesh
+
+Channels between partitions must stay at most 12 um. The project's own scripts
+find macros, pins and cells by query and measure utilization, channel widths,
+keep-outs, pin sides and macro orientation on the placed database.
+
+Clock tree
+----------
+
+The top's ``clk`` reaches each partition's clock pin, and each group of the
+top's own registers, through an H-tree that our script builds on M6
+(horizontal) and M7 (vertical). The tree is balanced to the L and not to a
+square. Every tap sees the same wire length and the same number of buffer
+stages, and the shorter branches are padded. The root sits on the notch's south
+edge at the point that balances the farthest taps, which are ``u_slice3`` at
+the east end and the register strip at the west end. The script computes it
+from the tap positions, and in the first outline it falls near x = 190 um. The
+script writes a tap report with every tap's arrival at every corner.
+
+Inside each partition the tree builder starts from the partition's clock pin.
+The SRAM clock pins are part of the register tree and balanced with the
+registers, because the 300 ps read budget assumes that the macro's clock
+arrives with the clock of the registers around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part of the insertion delay
+     - Budget
+   * - H-tree, ``clk`` pin to each tap
+     - 180 ps
+   * - Tree inside a partition, clock pin to registers
+     - at most 250 ps
+   * - Left for the root driver and margin
+     - 165 ps
+   * - Insertion from ``clk``, the target
+     - 595 ps
+
+Every partition and every group of top registers is built to one common
+insertion delay, so that the skew across the hierarchy stays within its target
+although the registers sit in six different trees.
+
+Hold margins
+------------
+
+A path inside a partition shares almost all of its clock path between launch
+and capture. A path across a partition boundary does not, because its launch and
+capture clocks split at the H-tree. With 5% OCV the early launch clock and the
+late capture clock differ by 5% of each non-common part. At the slow corner that
+is up to 0.05 x (180 + 250) x 2 = 43 ps, and with the 20 ps tap spread and the
+8 ps hold uncertainty a boundary path needs about 71 ps beyond the hold time.
+A register-to-register path with a short wire has less delay than that, so
+such paths need hold buffers. Because every partition port is registered, each
+boundary path is a single hop between two registers and the fix stays local.
+We keep the taps matched and give the partition budgets a hold margin taken
+from flat timing.
+
+The header inputs need one more rule. The top's input budgets count from the
+mean clock arrival at the top's own registers, but the header bits go from the
+pins straight into the slice's input registers. A slice whose insertion delay
+exceeded that of the top's registers would add the difference to the hold
+requirement of 1,160 header bits (290 per slice). The slices' insertion delay
+must therefore equal that of the top's registers, which the common insertion
+above provides.
+
+Hold buffers must stay under 10% of cell area. There are 1,160 header bits and
+951 partition boundary bits (146 on each slice's north edge and 367 at the
+aggregate partition). At two ``HB1xp67`` cells of 0.058 um2 each per bit they
+take about 246 um2, or 1.5% of the 16,100 um2 that 124,000 cells of 0.13 um2
+occupy. Two buffers per bit is an assumption until the first flat hold run.
+
+Power and IR drop
+-----------------
+
+The top's grid is an M8 and M9 mesh over the whole L, joined by stacked vias to
+the partitions' M5 straps and to the top's own M5 straps, with M1 rails in every
+row. Power enters through bumps, which are the sources of the IR analysis.
+
+The drops of the two levels add, so the 3% per rail is split between them. Each
+partition gets 0.5%, fed from its M5 pins, and the top gets 2.5% from the bumps
+to the partition pins. A partition is fed from pins all over its area, so its
+own drop stays small.
+
+Every SRAM is taken at 3 mW. That is several times the logic's density.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macro
+     - Area (um2)
+     - Density at 3 mW
+   * - ``fakeram_256x64``
+     - 702
+     - 4.3 W/mm2
+   * - ``fakeregfile_128x64``
+     - 281
+     - 10.7 W/mm2
+   * - ``fakeregfile_64x64``
+     - 234
+     - 12.8 W/mm2
+
+The bump map is therefore derived from the macros. Each macro column gets a
+VDD and a VSS bump above it, and so do the aggregate partition's bucket pair,
+its drop counter file and the FIFO. The remaining bumps form a grid of at most
+40 um per rail whose x pitch divides the slice pitch, so that every slice sees
+the same pattern. In the first outline the slice pitch is 105 + 10 = 115 um and
+the bump x pitch is 115 / 3 = 38.3 um.
+
+Scan
+----
+
+Every partition and the top have full scan with one clock per chain and at
+most 2,000 flops per chain. The chains and their numbering are given in the
+interface. The flow swaps every flop for an ``SDFH`` cell in OpenDB and
+stitches the chains by location. ``SDFH`` has only an inverted output, so the
+chains invert. Clock gates are ``ICGx1`` cells behind ``copp_clock_gate``, with
+the test enable tied to ``scan_en``. They gate the beat buffers, the rule
+entries, the class map and the configuration registers. A chain never ends on a
+synchronizer's first stage, so that the scan-out wire and port do not load a
+flop that may be metastable.
+
+.. list-table:: Flops per chain (estimates)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chains
+     - Flops
+     - Per chain
+   * - Slice, 3 chains
+     - about 5,000
+     - about 1,670
+   * - Slice at ``RULES`` = 24
+     - about 5,700
+     - about 1,900
+   * - Aggregate, 3 chains
+     - about 3,400
+     - about 1,130
+   * - Top on ``clk``, 1 chain
+     - about 1,550
+     - about 1,550
+   * - Top on ``mgmt_clk``, 1 chain
+     - about 100
+     - about 100
+
+The top's figure counts the stations (2 x 146 bits for each slice), the
+aggregate partition's register stage, the FIFO's registers, the timestamp and
+the core side of the register bus. This chain and the slice chains at
+``RULES`` = 24 have the least room, and a chain that grows past 2,000 flops
+must be split.
+
+Verification
+------------
+
+The specification and the interface come first, then the reference model
+(``model/copp.py``), then the RTL. The model is plain Python at transaction
+level, with its own pytest cases worked by hand (``tests/test_model.py``). The
+parse vectors in ``tests/cases/`` hold headers with the keys and hashes that the
+model expects.
+
+One self-checking top-level testbench (``tb/copp_tb.sv``, module ``copp_tb``)
+is written from the specification by someone other than the RTL's authors. Its
+scoreboard follows the same rules as the model and checks descriptors in order
+with every field, counters, drop counters and register reads through the ports.
+Where the interface leaves an order free, the testbench checks the bounds that
+the interface gives. The partitions are tested where they stand, as
+``dut.u_slice0`` and ``dut.u_agg``.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it drives and checks
+   * - workload
+     - All four slices at a header every four cycles, every header conforming
+       at both levels, ``desc_ready`` high. Prints ``FIGURE
+       verdicts_per_kcycle`` (descriptors in the 4,000 cycles after the first,
+       scaled to 1,000 cycles) and ``FIGURE max_latency_cycles``, which are
+       held to the throughput and latency targets. Its activity gives the
+       power figure.
+   * - parse
+     - The parse vectors, each checked through its class (a hash entry
+       programmed for the expected key, or the malformed class) and the
+       descriptor's fields
+   * - poll
+     - Register polling of slice and aggregate registers at full rate under
+       the full workload. Latency stays at most 30 cycles and header stalls
+       at most one slot per aggregate access.
+   * - cfgload
+     - Counters cleared and a meter rewritten while that class takes headers
+       at full rate
+   * - fifofull
+     - ``desc_ready`` low for hundreds of cycles under full load, then high.
+       No descriptor is lost, repeated or reordered, and queue-full drops
+       match.
+   * - reset_core
+     - ``rst_n`` alone at 32 cycles, in mid-traffic and in every cycle of a
+       register transfer, then an access in the first cycle after the reset.
+       Checks ``reg_ack`` (never twice, never falling while ``reg_req`` is
+       high, no repeated access), ``hdr_ready`` and ``desc_valid`` low by the
+       eighth edge, and the table clear.
+   * - reset_mgmt
+     - ``mgmt_rst_n`` alone at 8 cycles in every cycle of a register transfer,
+       then an access in the first cycle after it. Header traffic continues
+       undisturbed.
+   * - resets
+     - Both resets at their minimum lengths, alone and together, from a random
+       start state
+   * - flood
+     - A small prescaler and one class flooded across several half-wraps of
+       ``ts``. The passed count follows the bucket rule with its age.
+   * - malformed
+     - Back-to-back headers ending on beat 1, 2 or 3 or with no ``last`` on
+       beat 4, mixed with good ones. Checks ``hdr_ready`` in the cycle after a
+       short header, the four-cycle slot, counts and classes.
+   * - lookup
+     - Hash collisions in both ways, way 0 over way 1, rule priority, the
+       default class, and back-to-back requests for one aggregate bucket from
+       all four slices
+   * - buckets
+     - Exhaustion and refill at the meter and at both aggregate levels, spend
+       only on a combined pass, age 2 after a long idle, requests for one
+       bucket one to five apart
+
+Sign-off runs every testbench run on the RTL and on the synthesized and final
+netlists, and measures line and branch coverage and mutant detection against
+its own bars. The project's own scripts add the rest:
+
+* A four-state simulation in Icarus (``tests/xcheck/``) in which every
+  register starts unknown, both resets are applied at their minimum lengths,
+  and no control output (``hdr{i}_ready``, ``desc_valid``, ``reg_ack``) is
+  unknown after the resets and the table clear.
+* A scan shift simulation through every chain.
+* Flat timing across both levels from each level's final netlist and
+  extracted parasitics, which gives the boundary hold figures.
+* The floorplan check in CI and the measurement of every target below that
+  sign-off does not measure itself.
+
+Targets
+-------
+
+Timing is checked at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+Measured figures are kept in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Target
+     - Limit
+   * - Core clock
+     - 850 MHz (1.176 ns)
+   * - Management clock
+     - 200 MHz (5.0 ns), asynchronous
+   * - Scan shift
+     - 100 MHz on both clocks
+   * - Setup and hold uncertainty
+     - 35 ps and 8 ps
+   * - Header ports and ``desc_ready``
+     - 470 ps input delay
+   * - Descriptor port and ``hdr{i}_ready``
+     - 410 ps output delay
+   * - Register port
+     - 2.5 ns input and output delay
+   * - Utilization
+     - 54% in the slice, 52% in the aggregate partition
+   * - Channels between partitions
+     - at most 12 um
+   * - SLVT cells
+     - at most 35% of cells at every level
+   * - Tap arrivals
+     - within 20 ps of each other
+   * - Clock insertion
+     - at most 595 ps
+   * - Clock skew
+     - 80 ps within a partition, 100 ps across the hierarchy
+   * - Hold across partition boundaries
+     - no violation in flat timing with extracted parasitics
+   * - Hold buffers
+     - under 10% of cell area
+   * - Static IR drop
+     - 3% per rail, 0.5% in each partition and 2.5% at the top, each SRAM at
+       3 mW
+   * - Slice to aggregate partition
+     - at most 3 cycles
+   * - Header to descriptor
+     - at most 30 cycles
+   * - Throughput
+     - a header every four cycles per slice, one verdict per cycle (at least
+       1,000 verdicts per 1,000 cycles in the workload run)
+   * - Scan chains
+     - at most 2,000 flops, one clock each
+   * - Routing layers
+     - M1 to M5 in the partitions, M1 to M7 at the top, M8 and M9 for power
+   * - Planned cells
+     - 24,000 per slice, 18,000 in the aggregate partition, 10,000 of the
+       top's own

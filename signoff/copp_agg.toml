@@ -1,0 +1,29 @@
+include = "signoff/copp_agg.limits.toml"
+design = "designs/copp_agg.json"
+
+[files]
+synth = "build/copp_agg/1_synth.v"
+odb = "build/copp_agg/6_final.odb"
+gds = "build/copp_agg/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/copp_agg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/copp_agg_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]

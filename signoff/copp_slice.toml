@@ -1,0 +1,29 @@
+include = "signoff/copp_slice.limits.toml"
+design = "designs/copp_slice.json"
+
+[files]
+synth = "build/copp_slice/1_synth.v"
+odb = "build/copp_slice/6_final.odb"
+gds = "build/copp_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/copp_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/copp_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
