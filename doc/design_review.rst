@@ -130,9 +130,11 @@ the same way. A run marked "planned" has not been done yet.
      - Adding a refill cycle moved the write-back one cycle later, so a
        request four back read the address being written and got unknown data
      - High
-     - A refill stage before the loop, forwarding from one to four requests
-       back, the refill's add and cap applied to forwarded entries, latency
-       recomputed as 25 to 28 cycles
+     - Two refill stages before the loop (the multiply, add and cap did not
+       fit one cycle at SS), with the arbitration and class map in the cycle
+       of the memory address so the partition keeps five edges. Forwarding
+       from one to five requests back, the refill's add and cap applied to
+       forwarded entries, latency still 25 to 28 cycles
      - Testbench runs lookup and buckets (back-to-back requests for one
        bucket) and workload (latency) (planned)
    * - R12

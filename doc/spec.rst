@@ -137,7 +137,7 @@ Aggregate partition
      - Flops, 128 x 12, clock gated
    * - Bucket update
      - Reads both buckets in the same cycle, registers the read data, refills
-       both entries in the refill stage and decides in the one-cycle loop.
+       both entries in two refill stages and decides in the one-cycle loop.
        Writes both entries back one edge after the loop.
      - Two ``copp_rf_64x64``, two-bit ages in flops
    * - Free descriptor count
@@ -163,8 +163,8 @@ The bucket loop is the hardest timing in the block. A request for the same
 bucket in the next cycle must see the result of the one before it, so the
 compare of both levels, the AND into the verdict and the select of both new
 entries must fit in one cycle. We take everything out of the loop that depends
-on the previous verdict but not on its value. The refill stage computes the
-refilled entry for both outcomes of the request ahead, and the loop only
+on the previous verdict but not on its value. The two refill stages compute
+the refilled entry for both outcomes of the request ahead, and the loop only
 selects, compares and combines. The table below follows one request that sits
 in the input register at edge a and is granted at once.
 
@@ -175,29 +175,38 @@ in the input register at edge a and is granted at once.
    * - Edge
      - Request n
    * - a
-     - Input register. The arbiter and the class map form both bucket
-       addresses in the following cycle.
+     - Input register. In the following cycle the arbiter grants it and the
+       class map gives both bucket addresses, which go straight to the
+       memories' address pins.
    * - a+1
      - Both memories take the read address
    * - a+2
      - Read data registers, with no logic in front
    * - a+3
-     - Refill registers (elapsed time times rate, add, cap at burst, or burst
-       for age 2)
+     - First refill registers: the entry's source selected, the elapsed time
+       and the product of elapsed time and rate in carry-save form
    * - a+4
-     - Loop registers, which hold the verdict and both new entries
+     - Second refill registers: the add and the cap at burst (or burst for age
+       2), for both outcomes of the request ahead
    * - a+5
-     - Both memories write the new entries, and the descriptor output register
-       is loaded
+     - Loop registers, which hold the verdict and both new entries, and the
+       descriptor output register
+   * - a+6
+     - Both memories write the new entries
 
-Request n+4 takes its read address at edge a+5, which is the edge at which
+A single refill stage would need the multiply, the add and the cap in one
+cycle, which came to about 1.5 ns at SS in a trial synthesis, so the refill
+takes two. The arbitration and class map lookup share one cycle with the path
+to the memories' address pins, which keeps the partition at five edges.
+
+Request n+5 takes its read address at edge a+6, which is the edge at which
 request n writes. A memory read on the write-back edge returns unknown data, so
-the refill stage must take the entry from request n instead. In general the
-refill stage takes the newest of the request in the loop (one back, both
-outcomes, selected by the loop's verdict), the three write-back registers
-behind it (two to four back) and the memory. The refill's add and cap are
-applied to whichever entry is selected. Request n+5 reads at edge a+6 and finds
-the memory up to date.
+the first refill stage must take the entry from request n instead. In general
+it takes the newest of the requests one to five back and the memory: the
+request one back comes from the second refill stage's two candidates and the
+loop's verdict, and the others from the loop and write-back registers. The
+refill's add and cap are applied to whichever entry is selected. Request n+6
+reads at edge a+7 and finds the memory up to date.
 
 Top
 ~~~

@@ -1,5 +1,5 @@
-// Behavioural stand-in for the kit's clock gate cell, for the project's own
-// Verilator runs; sign-off and gate-level runs use the kit's model.
+// Behavioural stand-in for the kit clock gate cell, used by the project
+// for its own simulations. Sign-off and gate-level runs use the kit model.
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
