@@ -332,8 +332,9 @@ slice 3 at reset). The class map gives each class a protocol group and a CPU
 queue (6 bits each), which select the two buckets.
 
 The partition counts free entries of the descriptor FIFO. The count is 64 after
-reset, falls by one for each descriptor sent and rises by one for each FIFO
-entry read (about six cycles after the read). A request that passes both
+reset, falls by one for each descriptor sent and rises by one for each
+descriptor taken at ``desc_*`` (a few cycles after the transfer). The 64
+entries therefore include the descriptors held in the output stage. A request that passes both
 buckets while the count is 0 is dropped as queue-full. Its tokens stay spent.
 Every other passing request sends a descriptor. Descriptors leave
 ``desc_data`` in the order of the verdicts, and none is lost, repeated or
@@ -591,6 +592,8 @@ reset.
   ``rst_n`` falls until the table clear is done. Beats taken in those eight
   cycles are lost, and so is a descriptor still on ``desc_data``.
 * ``hdr{i}_ready`` rises at most 300 cycles after ``rst_n`` rises.
+* The register port starts no access until 300 ``clk`` cycles after the core
+  leaves reset, so that every partition has finished its table clear.
 * A register access in progress is done again after the reset and table
   clear, unless ``reg_ack`` has already risen; in that case ``reg_ack`` stays
   high with the same read data until ``reg_req`` falls, and the access is not
