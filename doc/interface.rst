@@ -309,7 +309,8 @@ buckets are updated for every request, and ``spend`` is the combined verdict
 idle bucket (age 2) would have refilled to its burst anyway.
 
 Which ``ts`` an update sees is the partition's own copy at the update, which
-lags the top's counter by three cycles. A packet that meets a timestamp tick
+lags the top's counter by a few cycles (three at the aggregate partition, four
+at a slice's meter). A packet that meets a timestamp tick
 can therefore see either value.
 
 Counters
