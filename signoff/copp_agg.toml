@@ -6,6 +6,19 @@ synth = "build/copp_agg/1_synth.v"
 odb = "build/copp_agg/6_final.odb"
 gds = "build/copp_agg/6_final.gds"
 
+[[timing.port]]                   # scan ports in shift
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]                   # stations: the top keeps 706 ps of each hop
+name = "*"
+input_ns = [0.0, 0.706]
+output_ns = [0.0, 0.706]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/copp_agg_func.sdc"]

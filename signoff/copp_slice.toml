@@ -6,6 +6,25 @@ synth = "build/copp_slice/1_synth.v"
 odb = "build/copp_slice/6_final.odb"
 gds = "build/copp_slice/6_final.gds"
 
+[[timing.port]]                   # header, straight from the top's pins
+name = "hdr*"
+modes = ["func"]
+input_ns = [0.0, 0.51]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]                   # scan ports in shift
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]                   # stations: the top keeps 706 ps of each hop
+name = "*"
+input_ns = [0.0, 0.706]
+output_ns = [0.0, 0.706]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/copp_slice_func.sdc"]

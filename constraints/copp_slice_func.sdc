@@ -1,0 +1,52 @@
+# copp_slice, functional mode (ps, fF)
+
+# Core clock
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan shift is off in functional operation, so the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macros have only a typical view, so they take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+
+# Boundary
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Header, straight from the top's pins
+# The top's 470 ps and 410 ps plus 40 ps for its port buffer and the short run north on M5.
+set header_in [get_ports {hdr_valid hdr_data[*] hdr_meta[*] hdr_last}]
+set_input_delay {*}$outside -max 510 $header_in
+set_input_delay {*}$outside -min 0 $header_in
+set_output_delay {*}$outside -max 450 [get_ports hdr_ready]
+set_output_delay {*}$outside -min 0 [get_ports hdr_ready]
+
+# Request, credit, configuration, timestamp and reset, from and to the stations
+# The top takes 706 ps of each 1176 ps hop, which leaves 470 ps inside the slice.
+set station_in [get_ports {rst_n req_credit cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] cfg_skip ts[*]}]
+set station_out [get_ports {req_valid req_data[*] cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$outside -max 706 $station_in
+set_input_delay {*}$outside -min 0 $station_in
+set_output_delay {*}$outside -max 706 $station_out
+set_output_delay {*}$outside -min 0 $station_out
+
+# Scan ports, idle in this mode
+# They run to the top's west pins, so the top keeps 430 ps beyond its own 470 ps for the wire.
+set_input_delay {*}$outside -max 900 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 900 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 900 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

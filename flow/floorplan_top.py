@@ -1,0 +1,282 @@
+# Top floorplan: the L outline, partitions from their abstracts, FIFO macro, stations, pins, rows and taps
+import math
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+level = "copp_top"
+build = f"build/{level}"
+
+tech = Tech()
+design = Design(tech)
+tcl = design.evalTclString
+tcl("source flow/settings.tcl; source flow/libs.tcl")
+design.readVerilog(f"{build}/1_synth.v")
+design.link(level)
+block = design.getBlock()
+db = design.getDb()
+dbu = block.getDbUnitsPerMicron()
+
+
+def setting(name):
+    return float(tcl(f"set {name}"))
+
+
+def um(value):
+    return int(round(value * dbu))
+
+
+def up(value, pitch):
+    return math.ceil(value / pitch - 1e-9) * pitch
+
+
+def size(master_name):
+    master = db.findMaster(master_name)
+    return master.getWidth() / dbu, master.getHeight() / dbu
+
+
+# Outline
+# The long arm holds the four slices in a row with the station band above them. The short arm rises
+# from its west end and holds the register strip, the aggregate partition and the FIFO strip.
+margin = setting("core_margin")
+slice_width, slice_height = size("copp_slice")
+agg_width, agg_height = size("copp_agg")
+channel = setting("slice_channel")
+band = setting("band_height")
+# Partitions sit flush with the core edges, so no sliver of rows is left beside them.
+slice_y = margin
+slice_x = [up(2 * margin + index * (slice_width + channel), 0.432) for index in range(4)]
+long_width = up(slice_x[3] + slice_width + 2 * margin, 0.432)
+long_height = up(slice_y + slice_height + band, 2.16)
+agg_x = up(margin + setting("strip_width(west)"), 0.432)
+agg_y = long_height
+short_width = up(agg_x + agg_width + setting("strip_width(east)"), 0.432)
+height = agg_y + agg_height + margin
+die = [(0, 0), (long_width, 0), (long_width, long_height), (short_width, long_height), (short_width, height), (0, height)]
+core = [(margin, margin), (long_width - margin, margin), (long_width - margin, long_height - margin),
+        (short_width - margin, long_height - margin), (short_width - margin, height - margin), (margin, height - margin)]
+print(f"floorplan: slices {slice_width:.3f} x {slice_height:.3f} um, aggregate {agg_width:.3f} x {agg_height:.3f} um")
+print(f"floorplan: long arm {long_width:.3f} x {long_height:.3f} um, short arm {short_width:.3f} x {height - long_height:.3f} um")
+area = long_width * long_height + short_width * (height - long_height)
+print(f"floorplan: L of {area:.0f} um2 inside {long_width:.3f} x {height:.3f} um")
+points = lambda corners: " ".join(f"{x:.3f} {y:.3f}" for x, y in corners)
+tcl(f"initialize_floorplan -site asap7sc7p5t -die_area {{{points(die)}}} -core_area {{{points(core)}}}")
+tcl(f"source {tcl('set platform')}/openRoad/make_tracks.tcl")
+
+# Notch
+# It belongs to the CPU queue manager, so it gets no rows, cells or wires of ours.
+notch = (um(short_width), um(long_height), um(long_width), um(height))
+odb.dbBlockage_create(block, *notch)
+for layer in db.getTech().getLayers():
+    if layer.getType() == "ROUTING":
+        odb.dbObstruction_create(block, layer, *notch)
+for row in list(block.getRows()):
+    box = row.getBBox()
+    if box.yMax() > notch[1] and box.xMax() > notch[0]:
+        odb.dbRow_destroy(row)
+
+# Partitions
+# Slices share one abstract, so each is placed unmirrored and the header pins keep their order.
+instances = {inst.getName(): inst for inst in block.getInsts()}
+for index in range(4):
+    inst = instances[f"u_slice{index}"]
+    inst.setOrient("R0")
+    inst.setLocation(um(slice_x[index]), um(slice_y))
+    inst.setPlacementStatus("FIRM")
+agg = instances["u_agg"]
+agg.setOrient("R0")
+agg.setLocation(um(agg_x), um(agg_y))
+agg.setPlacementStatus("FIRM")
+
+# Descriptor FIFO memory on the east side of its strip, pins facing the aggregate partition
+fifo = next(inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeregfile_64x64")
+fifo_width, fifo_height = size("fakeregfile_64x64")
+fifo_x = math.floor((short_width - margin - fifo_width - margin) / 0.054) * 0.054 + margin
+fifo_y = math.floor((agg_y + (agg_height - fifo_height) / 2) / 0.048) * 0.048
+fifo.setOrient("R0")
+fifo.setLocation(um(fifo_x), um(fifo_y))
+fifo.setPlacementStatus("FIRM")
+keepout = setting("macro_keepout")
+halo = setting("macro_halo")
+box = fifo.getBBox()
+odb.dbBlockage_create(block, box.xMin() - um(keepout), box.yMin(), box.xMin() - um(halo + 0.162), box.yMax())
+
+# Macro legality
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+core_box = block.getCoreArea()
+for index, first in enumerate(macros):
+    a = first.getBBox()
+    if a.xMin() < core_box.xMin() or a.yMin() < core_box.yMin() or a.xMax() > core_box.xMax() or a.yMax() > core_box.yMax():
+        sys.exit(f"floorplan: {first.getName()} lies outside the core")
+    if a.xMax() > notch[0] and a.yMax() > notch[1]:
+        sys.exit(f"floorplan: {first.getName()} reaches into the notch")
+    for second in macros[index + 1:]:
+        b = second.getBBox()
+        if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
+            sys.exit(f"floorplan: {first.getName()} overlaps {second.getName()}")
+
+# Rows and taps
+tcl(f"cut_rows -halo_width_x {halo} -halo_width_y {halo} -row_min_width {tcl('set min_row_um')}")
+tcl(
+    f"tapcell -distance {tcl('set tap_distance')} -tapcell_master TAPCELL_ASAP7_75t_L"
+    f" -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x {halo} -halo_width_y {halo}"
+)
+
+# Stations
+# Each station is found by its connections: the flops on a slice's own pins form its near station,
+# the flops that feed or take from those form the middle one, and the flops on the aggregate
+# partition's pins form its station. Each group is set into the band, the near station above its
+# slice's north pins, the middle one halfway to the aggregate partition, and the aggregate's below it.
+# The band is split in three layers, so that no two stations share a box.
+band_low, band_high = slice_y + slice_height + 0.54, long_height - margin
+third = (band_high - band_low) / 3
+near_band = (band_low, band_low + third)
+middle_band = (band_low + third, band_low + 2 * third)
+agg_band = (band_low + 2 * third, band_high)
+agg_middle = agg_x + agg_width / 2
+
+
+def is_flop(inst):
+    return inst.getMaster().getName().startswith(("SDF", "DFF"))
+
+
+def neighbours(insts, depth=3):
+    # Flops reached from these instances through at most a few gates, such as the inverter behind each QN.
+    found = set()
+    frontier = list(insts)
+    seen = {inst.getName() for inst in insts}
+    for _ in range(depth):
+        following = []
+        for inst in frontier:
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if net is None or net.getSigType() != "SIGNAL" or net.getName() in ("clk", "scan_en"):
+                    continue
+                for other in net.getITerms():
+                    neighbour = other.getInst()
+                    name = neighbour.getName()
+                    if name in seen or neighbour.getMaster().isBlock():
+                        continue
+                    seen.add(name)
+                    if is_flop(neighbour):
+                        found.add(name)
+                    else:
+                        following.append(neighbour)
+        frontier = following
+    return found
+
+
+def scan_width(inst):
+    # Each flop gets the room of the strongest scan flop, because the scan swap and then repair may
+    # resize it in place.
+    found = re.match(r"^DFF([HL])QNx\d_ASAP7_75t_(\w+)$", inst.getMaster().getName())
+    if not found:
+        return inst.getMaster().getWidth()
+    edge, flavor = found.groups()
+    return db.findMaster(f"SDF{edge}x4_ASAP7_75t_{flavor}").getWidth()
+
+
+def place_station(name, x_low, x_high, y_low, y_high, members):
+    # Flops are set on free sites of the rows inside the box and fixed, so the placer works around them.
+    if not members:
+        sys.exit(f"floorplan: no flops for {name}")
+    site = um(0.054)
+    rows = sorted((row for row in block.getRows()
+                   if row.getBBox().yMin() >= um(y_low) and row.getBBox().yMax() <= um(y_high)
+                   and row.getBBox().xMax() > um(x_low) and row.getBBox().xMin() < um(x_high)),
+                  key=lambda row: (row.getBBox().yMin(), row.getBBox().xMin()))
+    pending = sorted(members)
+    for row in rows:
+        box = row.getBBox()
+        x = max(box.xMin(), block.getCoreArea().xMin() + math.ceil((um(x_low) - block.getCoreArea().xMin()) / site) * site)
+        while pending and x < min(box.xMax(), um(x_high)):
+            inst = instances[pending[0]]
+            width = scan_width(inst)
+            blocked = next((used for used in occupied.get(box.yMin(), []) if used[0] < x + width and x < used[1]), None)
+            if blocked:
+                x = box.xMin() + math.ceil((blocked[1] - box.xMin()) / site) * site
+                continue
+            if x + width > min(box.xMax(), um(x_high)):
+                break
+            inst.setOrient(row.getOrient())
+            inst.setLocation(x, box.yMin())
+            inst.setPlacementStatus("FIRM")
+            occupied.setdefault(box.yMin(), []).append((x, x + width))
+            pending.pop(0)
+            x += width
+    if pending:
+        sys.exit(f"floorplan: {len(pending)} flops of {name} do not fit its box")
+    print(f"floorplan: {name} places {len(members)} flops in x {x_low:.1f} to {x_high:.1f}, y {y_low:.1f} to {y_high:.1f}")
+
+
+occupied = {}
+for inst in block.getInsts():
+    if inst.getMaster().getName().startswith("TAPCELL") and inst.isPlaced():
+        box = inst.getBBox()
+        occupied.setdefault(box.yMin(), []).append((box.xMin(), box.xMax()))
+agg_station = neighbours([agg])
+taken = set(agg_station)
+for index in range(4):
+    # A flop that two stations share, such as a reset stage, stays with the first that finds it.
+    near = neighbours([instances[f"u_slice{index}"]]) - taken
+    taken |= near
+    middle = neighbours([instances[name] for name in near]) - taken
+    taken |= middle
+    centre = slice_x[index] + slice_width / 2
+    place_station(f"station_s{index}_near", centre - 30, centre + 30, *near_band, near)
+    halfway = (centre + agg_middle) / 2
+    place_station(f"station_s{index}_middle", halfway - 29, halfway + 29, *middle_band, middle)
+place_station("station_agg", agg_x, agg_x + agg_width, *agg_band, agg_station)
+
+# Pins
+# Each header pin stands straight below its slice pin, so the header nets run north on M5.
+slice_master = db.findMaster("copp_slice")
+for index in range(4):
+    for mterm in slice_master.getMTerms():
+        name = mterm.getName()
+        if not name.startswith("hdr_"):
+            continue
+        pin_box = mterm.getBBox()
+        x = slice_x[index] + (pin_box.xMin() + pin_box.xMax()) / 2 / dbu
+        top_name = f"hdr{index}_{name[4:]}"
+        tcl(f"place_pin -pin_name {{{top_name}}} -layer M5 -location {{{x:.3f} 0.2}} -pin_size {{0.024 0.4}}")
+
+
+def column(names, x, y_low, y_high, layer="M4"):
+    step = (y_high - y_low) / len(names)
+    for index, name in enumerate(names):
+        y = up(y_low + (index + 0.5) * step - 0.012, 0.048) + 0.012
+        tcl(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} -pin_size {{0.4 0.024}}")
+
+
+def bus(name):
+    found = sorted((term.getName() for term in block.getBTerms() if term.getName().startswith(name + "[")),
+                   key=lambda text: int(text[text.index("[") + 1:-1]))
+    return found or [name]
+
+
+# Register port, resets and the management clock on the west edge of the short arm
+west = ["mgmt_clk", "mgmt_rst_n", "rst_n", "reg_req", "reg_write", "reg_ack"]
+west += bus("reg_addr") + bus("reg_wdata") + bus("reg_rdata")
+column(west, 0.2, agg_y + 2, height - 2)
+
+# Scan on the west edge of the long arm
+column(["scan_en"] + bus("scan_in") + bus("scan_out"), 0.2, slice_y + 2, long_height - 2)
+
+# Descriptors on the notch edge, below and above the FIFO memory
+descriptor = ["desc_valid", "desc_ready"] + bus("desc_data")
+half = len(descriptor) // 2
+column(descriptor[:half], short_width - 0.2, agg_y + 1, fifo_y - 1)
+column(descriptor[half:], short_width - 0.2, fifo_y + fifo_height + 1, height - 2)
+
+# The core clock enters on the notch's south edge, where the tree's root will stand.
+clock_x = up(0.4 * long_width, 0.048) + 0.012
+tcl(f"place_pin -pin_name clk -layer M5 -location {{{clock_x:.3f} {long_height - 0.2:.3f}}} -pin_size {{0.024 0.4}}")
+
+unplaced = [term.getName() for term in block.getBTerms() if not term.getBPins()]
+if unplaced:
+    sys.exit(f"floorplan: pins without a place: {' '.join(unplaced[:10])}")
+
+design.writeDb(f"{build}/2_floorplan.odb")

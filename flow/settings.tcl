@@ -1,0 +1,68 @@
+# Flow settings for every level, by stage
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set threads 8
+
+# Levels and macros
+set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+set top_layer(copp_slice) M5
+set top_layer(copp_agg) M5
+set top_layer(copp_top) M7
+
+# Synthesis
+set clock_period_ps 1176
+set logic_vts {L R}
+set flop_vt L
+# Flops map only to DFFHQN and DFFLQN, whose scan twins are SDFH and SDFL.
+# DFFHQx4 and DFFLQx4 have Q where the scan flops have QN, and nothing scans DFFASRHQN.
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG* DHL* DLL*}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set synth_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# Implementation libraries
+# The platform bars SDF*, ICG*, *x1p* and *xp*. Scan flops and clock gates are
+# lifted from that list, and so are the HB hold buffers, whose names match *xp*.
+set impl_vts {L R SL}
+set impl_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
+set impl_lifted {HB*}
+
+# Floorplan
+set utilization(copp_slice) 0.54
+set utilization(copp_agg) 0.52
+set aspect(copp_slice) [expr {110.0 / 105.0}]
+set aspect(copp_agg) [expr {90.0 / 85.0}]
+set min_height(copp_slice) 85.0
+set min_height(copp_agg) 0.0
+set scan_growth_um2 0.07
+set repair_growth 1.2
+set core_margin 1.08
+set macro_keepout 5.0
+set macro_column_gap 4.0
+set macro_halo 0.54
+set min_row_um 6.0
+set tap_distance 25
+
+# Top outline, from the first floorplan, corrected to the measured partitions
+set slice_channel 10.0
+set band_height 10.0
+set strip_width(west) 17.0
+set strip_width(east) 18.0
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.976
+set strap_offset 1.5
+set mesh_width 1.6
+set mesh_spacing 0.4
+set mesh_pitch_y 20.16
+set mesh_offset 5.0
+
+# Placement
+set place_density 0.62
+set place_pad 1
+set clock_rc_layer M5

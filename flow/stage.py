@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Run one flow stage unless the content of its inputs and settings is unchanged."""
+
+import argparse
+import hashlib
+import os
+import subprocess
+import sys
+import time
+
+
+def digest(inputs, variables, command):
+    hasher = hashlib.sha256()
+    hasher.update("\0".join(command).encode())
+    for name in variables:
+        hasher.update(f"\0{name}={os.environ.get(name, '')}".encode())
+    for path in inputs:
+        hasher.update(f"\0{path}\0".encode())
+        with open(path, "rb") as handle:
+            hasher.update(handle.read())
+    return hasher.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--stamp", required=True)
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--inputs", nargs="*", default=[])
+    parser.add_argument("--outputs", nargs="*", default=[])
+    parser.add_argument("--env", nargs="*", default=[])
+    parser.add_argument("command", nargs=argparse.REMAINDER)
+    args = parser.parse_args()
+    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+
+    missing = [path for path in args.inputs if not os.path.isfile(path)]
+    if missing:
+        sys.exit(f"stage: missing input {' '.join(missing)}")
+
+    current = digest(sorted(set(args.inputs)), args.env, command)
+    outputs_present = all(os.path.exists(path) for path in args.outputs)
+    if outputs_present and os.path.isfile(args.stamp):
+        with open(args.stamp) as handle:
+            if handle.read().strip() == current:
+                print(f"stage: {args.stamp} is up to date")
+                return
+
+    # Remove the old stamp first, so that a failed run is never taken as done.
+    if os.path.exists(args.stamp):
+        os.remove(args.stamp)
+    os.makedirs(os.path.dirname(args.log) or ".", exist_ok=True)
+    start = time.time()
+    with open(args.log, "w") as log:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        for line in process.stdout:
+            sys.stdout.write(line)
+            log.write(line)
+        status = process.wait()
+        elapsed = time.time() - start
+        log.write(f"stage: exit {status} after {elapsed:.0f} s\n")
+    print(f"stage: {os.path.basename(args.log)} exit {status} after {elapsed:.0f} s")
+    if status != 0:
+        sys.exit(status)
+    missing = [path for path in args.outputs if not os.path.exists(path)]
+    if missing:
+        sys.exit(f"stage: no output {' '.join(missing)}")
+    with open(args.stamp, "w") as handle:
+        handle.write(current + "\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,63 @@
+include = "signoff/copp_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/copp_top/1_synth.v"
+odb = "build/copp_top/6_final.odb"
+gds = "build/copp_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/copp_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/copp_top_shift.sdc"]
+
+# Hardened partitions
+[[macro]]
+name = "copp_slice"
+lef = "build/copp_slice/views/copp_slice.lef"
+gds = "build/copp_slice/6_final.gds"
+lib = { slow = "build/copp_slice/views/copp_slice_slow.lib", typical = "build/copp_slice/views/copp_slice_typical.lib", fast = "build/copp_slice/views/copp_slice_fast.lib" }
+
+[[macro]]
+name = "copp_agg"
+lef = "build/copp_agg/views/copp_agg.lef"
+gds = "build/copp_agg/6_final.gds"
+lib = { slow = "build/copp_agg/views/copp_agg_slow.lib", typical = "build/copp_agg/views/copp_agg_typical.lib", fast = "build/copp_agg/views/copp_agg_fast.lib" }
+
+# Memories, here and inside the partitions
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "mgmt_rst_n"]
+reason = "both resets are asynchronous at their pins and pass a two-flop synchronizer on both edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_reg", "core_ack_reg"]
+reason = "the four-phase request and acknowledge levels of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write_reg", "request_addr*", "request_wdata*", "core_rdata*"]
+reason = "register address, data and read data are held stable while the request or acknowledge that qualifies them crosses"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
