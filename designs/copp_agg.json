@@ -56,7 +56,18 @@
     "seconds": 40,
     "instance": "dut.u_agg",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=parse",
+      "+test=poll",
+      "+test=cfgload",
+      "+test=fifofull",
+      "+test=malformed",
+      "+test=lookup",
+      "+test=buckets",
+      "+test=flood",
+      "+test=reset_core",
+      "+test=reset_mgmt",
+      "+test=resets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,7 +4,7 @@
 // meter at edge 8, the verdict is registered at edge 12 and the request
 // output register is loaded at edge 13.
 module copp_slice #(
-  parameter int RULES = 16
+  parameter int RULES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -48,7 +48,6 @@ module copp_slice #(
   logic          launch_malformed;
   logic [31:0]   launch_meta;
   logic          header_end;
-  logic          header_end_malformed;
   logic          clear_done;
   logic          credit_return;
   logic          request_dropped;
@@ -70,8 +69,7 @@ module copp_slice #(
     .launch               (launch),
     .launch_malformed     (launch_malformed),
     .launch_meta          (launch_meta),
-    .header_end           (header_end),
-    .header_end_malformed (header_end_malformed)
+    .header_end           (header_end)
   );
 
   // Parser
@@ -92,6 +90,11 @@ module copp_slice #(
     .key_malformed    (key_malformed),
     .key_meta         (key_meta)
   );
+
+  // Malformed headers are counted once their key is known, so that the
+  // parser's own malformed cases count as well as short headers.
+  logic header_malformed;
+  assign header_malformed = key_valid & key_malformed;
 
   // Lookup
   logic [6:0]         default_class;
@@ -236,7 +239,7 @@ module copp_slice #(
     .default_class        (default_class),
     .malformed_class      (malformed_class),
     .header_end           (header_end),
-    .header_end_malformed (header_end_malformed)
+    .header_malformed     (header_malformed)
   );
 
 endmodule

@@ -25,8 +25,7 @@ module copp_slice_capture (
   output logic          launch,
   output logic          launch_malformed,
   output logic [31:0]   launch_meta,
-  output logic          header_end,
-  output logic          header_end_malformed
+  output logic          header_end
 );
 
   // Port registers
@@ -159,7 +158,6 @@ module copp_slice_capture (
   end
 
   assign header_end = take & beat_ends;
-  assign header_end_malformed = take & beat_ends & beat_malformed;
 
   // Slot state
   logic [1:0] slot_busy_q;

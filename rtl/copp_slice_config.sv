@@ -49,7 +49,7 @@ module copp_slice_config #(
   output logic [6:0]           malformed_class,
 
   input  logic                 header_end,
-  input  logic                 header_end_malformed
+  input  logic                 header_malformed
 );
 
   // Port registers
@@ -258,7 +258,7 @@ module copp_slice_config #(
       if (header_end) begin
         headers_q <= increment(headers_q);
       end
-      if (header_end_malformed) begin
+      if (header_malformed) begin
         malformed_q <= increment(malformed_q);
       end
     end

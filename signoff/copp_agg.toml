@@ -40,3 +40,7 @@ reason = "scan flops are swapped in and chains stitched after placement"
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]                         # simulated in the bench, which builds the whole top
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]

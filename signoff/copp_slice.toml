@@ -46,3 +46,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+[[macro]]                         # simulated in the bench, which builds the whole top
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
