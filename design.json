@@ -84,6 +84,8 @@
   "spec": "doc/spec.rst",
   "model": "model/copp.py",
   "macros": [
+    "copp_slice",
+    "copp_agg",
     "fakeram_256x64",
     "fakeregfile_128x64",
     "fakeregfile_64x64"
