@@ -80,8 +80,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/copp_agg_func.sdc",
-      "constraints/copp_agg_shift.sdc"
+      "constraints/copp_agg_func.sdc"
     ]
   },
   "goal": null,

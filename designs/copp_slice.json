@@ -80,8 +80,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/copp_slice_func.sdc",
-      "constraints/copp_slice_shift.sdc"
+      "constraints/copp_slice_func.sdc"
     ]
   },
   "goal": null,

@@ -8,7 +8,6 @@ gds = "build/copp_slice/6_final.gds"
 
 [[timing.port]]                   # header, straight from the top's pins
 name = "hdr*"
-modes = ["func"]
 input_ns = [0.0, 0.51]
 output_ns = [0.0, 0.45]
 
