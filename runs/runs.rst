@@ -1,0 +1,50 @@
+Runs
+====
+
+One row per level and run. Timing is at SS with 5% derates and 35 ps setup
+uncertainty; hold is at FF where the stage has a clock tree. A dash means the
+stage did not produce that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 01
+     - b5f2312
+     - copp_slice (RULES 16)
+     - placement
+     - +60.6
+     - 0
+     - -
+     - -
+     - -
+     - 3,664.7
+   * - 01
+     - b5f2312
+     - copp_agg
+     - placement
+     - -0.4
+     - -0.4
+     - -
+     - -
+     - -
+     - 3,120.3
+   * - 01
+     - b5f2312
+     - copp_top
+     - placement
+     - -3,742 (not trusted)
+     - -5,387,446
+     - -
+     - -
+     - -
+     - -
