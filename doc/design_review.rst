@@ -28,7 +28,7 @@ the same way. A run marked "planned" has not been done yet.
      - Headers and configuration accesses share one read-modify-write
        pipeline that compares every operation in flight (at most three) and
        forwards the newest result
-     - Testbench run cfgload (planned)
+     - Testbench run cfgload (passes, 547de5c)
    * - R2
      - The descriptor FIFO overflows because its fill level reaches the loop
        late
@@ -39,7 +39,7 @@ the same way. A run marked "planned" has not been done yet.
      - The aggregate partition keeps its own free count (64 after reset, down
        per descriptor sent, up per read returned). A pass at zero is a
        queue-full drop, counted apart.
-     - Testbench run fifofull (planned)
+     - Testbench run fifofull (passes, 547de5c)
    * - R3
      - The register crossing fails when one side resets during an access
      - A core reset after the acknowledge rose but before the host saw it
@@ -51,7 +51,7 @@ the same way. A run marked "planned" has not been done yet.
        completes on the rise of ``reg_ack``. A fall of ``reg_req`` during an
        access makes the core finish it without an acknowledge, and the
        management reset's minimum length lets the core see that fall.
-     - Testbench runs reset_core, reset_mgmt and resets (planned)
+     - Testbench runs reset_core, reset_mgmt and resets (pass, 547de5c)
    * - R4
      - Configuration accesses to the aggregate partition build a backlog that
        never drains
@@ -63,7 +63,7 @@ the same way. A run marked "planned" has not been done yet.
      - An aggregate access uses only an arbiter cycle with no request waiting,
        and the register bus makes one slice in rotation skip a header slot for
        each access
-     - Testbench run poll (planned)
+     - Testbench run poll (passes, 547de5c)
    * - R5
      - A one-bit idle flag lets a flood through once per half-wrap
      - A flooded class is drained just before a half-wrap. The boundary marks
@@ -72,7 +72,7 @@ the same way. A run marked "planned" has not been done yet.
      - Medium
      - A two-bit age per entry that saturates at 2 (idle), and burst/rate at
        most W/2 ticks for every bucket
-     - Testbench run flood (planned)
+     - Testbench run flood (passes, 547de5c)
    * - R6
      - An early ``last`` lets headers in faster than one per four cycles
      - One-beat headers arrive back to back. Counter reads at cycles 0, 1 and 2
@@ -80,7 +80,7 @@ the same way. A run marked "planned" has not been done yet.
      - Medium
      - A slice takes no first beat sooner than four cycles after the previous
        one
-     - Testbench run malformed (planned)
+     - Testbench run malformed (passes, 547de5c)
    * - R7
      - The outlines were sized from synthesis area
      - The slice's 3,120 um2 of cells and 1,966 um2 of macros fill 53.8% of
@@ -91,8 +91,8 @@ the same way. A run marked "planned" has not been done yet.
      - Outlines sized as ((synthesis area + 0.07 um2 per flop) x 1.2 + macros)
        / target, giving 105 x 110 um and 85 x 90 um, recomputed from the first
        synthesis and corrected after the first routed run
-     - Floorplan check on the placed database in CI, and utilization on the
-       final database of the first full run (planned)
+     - Floorplan check on the placed database in CI (passes, 3d8706f), and
+       utilization on the final database of the first full run (planned)
    * - R8
      - IR drop at the macros with a bump grid that ignores them
      - With 3 mW per SRAM the macros reach 4 to 13 W/mm2. An estimate with a
@@ -111,7 +111,7 @@ the same way. A run marked "planned" has not been done yet.
      - Medium
      - Each column is stacked down from the north edge (79.6 um), and the
        slice is at least 85 um tall
-     - Floorplan script and the CI check for illegal macros (planned)
+     - Floorplan script and the CI check for illegal macros (pass, 3d8706f)
    * - R10
      - Hold at the header inputs, and the clock budget
      - The header inputs are captured in the slices while the top's budgets
@@ -136,7 +136,7 @@ the same way. A run marked "planned" has not been done yet.
        from one to five requests back, the refill's add and cap applied to
        forwarded entries, latency still 25 to 28 cycles
      - Testbench runs lookup and buckets (back-to-back requests for one
-       bucket) and workload (latency) (planned)
+       bucket) and workload (latency 28 cycles) (pass, 547de5c)
    * - R12
      - A core reset after ``reg_ack`` rose repeated the access
      - The core reset cleared its acknowledge after ``reg_ack`` had risen. The
@@ -146,7 +146,7 @@ the same way. A run marked "planned" has not been done yet.
      - The management side captures the read data, holds ``reg_ack`` until
        ``reg_req`` falls and withdraws its request. The core reset's minimum
        length covers the withdrawal.
-     - Testbench runs reset_core and resets (planned)
+     - Testbench runs reset_core and resets (pass, 547de5c)
    * - R13
      - The asynchronous assertion of a reset had no clock relation
      - The assertion reached synchronous-reset registers and clock-gate
@@ -154,8 +154,8 @@ the same way. A run marked "planned" has not been done yet.
      - High
      - Both edges of each reset pass a plain two-flop synchronizer before any
        register or clock gate
-     - Sign-off crossing check, the four-state reset check, testbench run
-       resets (planned)
+     - The four-state reset check and testbench run resets (pass, 547de5c),
+       sign-off's crossing check on the final netlist (planned)
    * - R14
      - ``hdr_ready`` could not fall in the cycle after a short header
      - It was registered from registered inputs, so after a one-beat header in
@@ -163,8 +163,9 @@ the same way. A run marked "planned" has not been done yet.
      - Medium
      - ``hdr_valid`` and ``hdr_last`` also feed the next state of the
        ``hdr_ready`` register, within the 470 ps input delay
-     - Testbench run malformed, and timing of the ``hdr*_valid`` and
-       ``hdr*_last`` to ``hdr*_ready`` path (planned)
+     - Testbench run malformed (passes, 547de5c). Placed timing of the slice
+       met with the 510 ps header input budget (run 01); routed timing
+       (planned)
 
 Smaller points were taken into the plan without a row. The latency table now
 includes the aggregate partition's output register. The 32-bit counts wrap after
