@@ -95,11 +95,11 @@ Ports
      - in
      - 
      - Scan shift enable, 0 in functional operation
-   * - ``scan_in[16:0]``
+   * - ``scan_in[20:0]``
      - in
      - clk or mgmt_clk
      - Scan chain inputs (chains below)
-   * - ``scan_out[16:0]``
+   * - ``scan_out[20:0]``
      - out
      - clk or mgmt_clk
      - Scan chain outputs
@@ -108,9 +108,9 @@ Every output is driven from a register. All core-clock inputs are captured in
 a register at the partition that uses them, except that ``hdr{i}_valid`` and
 ``hdr{i}_last`` also feed the next state of the ``hdr{i}_ready`` register.
 
-Scan chains 0 to 11 belong to the slices (slice i owns chains 3i to 3i+2), 12
-to 14 to the aggregate partition and 15 to the top's core-clock registers, all
-on ``clk``. Chain 16 holds the top's management-clock registers and runs on
+Scan chains 0 to 15 belong to the slices (slice i owns chains 4i to 4i+3), 16
+to 18 to the aggregate partition and 19 to the top's core-clock registers, all
+on ``clk``. Chain 20 holds the top's management-clock registers and runs on
 ``mgmt_clk``. Chains invert, because the scan flop has only an inverted output.
 
 Header port

@@ -306,9 +306,9 @@ stations.
    * - ``clk``, ``rst_n``
      - in
      - Core clock, synchronous reset from the stations
-   * - ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, in, out
-     - Scan, three chains
+     - Scan, four chains
    * - ``hdr_valid``, ``hdr_data[255:0]``, ``hdr_meta[31:0]``, ``hdr_last``
      - in
      - Header beats, straight from the top's pins
@@ -912,12 +912,9 @@ flop that may be metastable.
    * - Chains
      - Flops
      - Per chain
-   * - Slice, 3 chains
-     - about 5,000
-     - about 1,670
-   * - Slice at ``RULES`` = 24
-     - about 5,700
-     - about 1,900
+   * - Slice at ``RULES`` = 24, 4 chains
+     - 6,992 (measured at synthesis)
+     - about 1,750
    * - Aggregate, 3 chains
      - about 3,400
      - about 1,130
@@ -930,9 +927,9 @@ flop that may be metastable.
 
 The top's figure counts the stations (2 x 146 bits for each slice), the
 aggregate partition's register stage, the FIFO's registers, the timestamp and
-the core side of the register bus. This chain and the slice chains at
-``RULES`` = 24 have the least room, and a chain that grows past 2,000 flops
-must be split.
+the core side of the register bus. The slice had three chains in the plan,
+which at ``RULES`` = 24 would hold about 2,330 flops each, so it has four.
+A chain that grows past 2,000 flops must be split.
 
 Verification
 ------------

@@ -9,8 +9,8 @@ module copp_slice #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [2:0]   scan_in,
-  output logic [2:0]   scan_out,
+  input  logic [3:0]   scan_in,
+  output logic [3:0]   scan_out,
 
   input  logic         hdr_valid,
   input  logic [255:0] hdr_data,

@@ -40,9 +40,9 @@ module copp_top (
   input  logic         scan_en,
   // Chains 15 and 16 are the top's own and are stitched by the flow.
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [16:0]  scan_in,
+  input  logic [20:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [16:0]  scan_out
+  output logic [20:0]  scan_out
 );
 
   // Core reset and clock-domain signals
@@ -243,8 +243,8 @@ module copp_top (
     .clk        (clk),
     .rst_n      (slice_rst_n[0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[2:0]),
-    .scan_out   (scan_out[2:0]),
+    .scan_in    (scan_in[3:0]),
+    .scan_out   (scan_out[3:0]),
     .hdr_valid  (hdr0_valid),
     .hdr_data   (hdr0_data),
     .hdr_meta   (hdr0_meta),
@@ -324,8 +324,8 @@ module copp_top (
     .clk        (clk),
     .rst_n      (slice_rst_n[1]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[5:3]),
-    .scan_out   (scan_out[5:3]),
+    .scan_in    (scan_in[7:4]),
+    .scan_out   (scan_out[7:4]),
     .hdr_valid  (hdr1_valid),
     .hdr_data   (hdr1_data),
     .hdr_meta   (hdr1_meta),
@@ -405,8 +405,8 @@ module copp_top (
     .clk        (clk),
     .rst_n      (slice_rst_n[2]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[8:6]),
-    .scan_out   (scan_out[8:6]),
+    .scan_in    (scan_in[11:8]),
+    .scan_out   (scan_out[11:8]),
     .hdr_valid  (hdr2_valid),
     .hdr_data   (hdr2_data),
     .hdr_meta   (hdr2_meta),
@@ -486,8 +486,8 @@ module copp_top (
     .clk        (clk),
     .rst_n      (slice_rst_n[3]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[11:9]),
-    .scan_out   (scan_out[11:9]),
+    .scan_in    (scan_in[15:12]),
+    .scan_out   (scan_out[15:12]),
     .hdr_valid  (hdr3_valid),
     .hdr_data   (hdr3_data),
     .hdr_meta   (hdr3_meta),
@@ -531,8 +531,8 @@ module copp_top (
     .clk        (clk),
     .rst_n      (agg_rst_n),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[14:12]),
-    .scan_out   (scan_out[14:12]),
+    .scan_in    (scan_in[18:16]),
+    .scan_out   (scan_out[18:16]),
     .req_valid  (agg_req_valid),
     .req_data   (agg_req_data),
     .req_credit (agg_req_credit),
@@ -563,6 +563,6 @@ module copp_top (
   );
 
   // The flow replaces these ties when it stitches chains 15 and 16.
-  assign scan_out[16:15] = 2'b00;
+  assign scan_out[20:19] = 2'b00;
 
 endmodule

@@ -34,7 +34,7 @@ module xcheck_tb;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
 
-  logic [16:0]  scan_out;
+  logic [20:0]  scan_out;
 
   always #(CLK_HALF) clk = ~clk;
   always #(MGMT_HALF) mgmt_clk = ~mgmt_clk;
@@ -74,7 +74,7 @@ module xcheck_tb;
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
     .scan_en    (1'b0),
-    .scan_in    (17'd0),
+    .scan_in    (21'd0),
     .scan_out   (scan_out)
   );
 
