@@ -87,8 +87,8 @@ module copp_tb;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
   logic         scan_en;
-  logic [16:0]  scan_in;
-  logic [16:0]  scan_out;
+  logic [20:0]  scan_in;
+  logic [20:0]  scan_out;
 
   copp_top dut (
     .clk        (clk),
@@ -2843,7 +2843,7 @@ module copp_tb;
     reg_addr = 16'd0;
     reg_wdata = 32'd0;
     scan_en = 1'b0;
-    scan_in = 17'd0;
+    scan_in = 21'd0;
     rst_n = 1'b0;
     mgmt_rst_n = 1'b0;
 
