@@ -24,6 +24,7 @@ module copp_tb;
     logic [2:0]    beats;
     logic          last_on_fourth;
     logic [40:0]   parsed;
+    logic [1:0]    fate;
   } header_t;
 
   // Kinds of header that the factory builds
@@ -43,12 +44,19 @@ module copp_tb;
     logic          last_on_fourth;
     logic          has_vector;
     logic [40:0]   vector;
+    logic [1:0]    fate;
   } build_t;
+
+  // Fate of one header: from fate_must, or fixed by the test
+  localparam logic [1:0] FATE_RUN = 2'd0;
+  localparam logic [1:0] FATE_PASS = 2'd1;
+  localparam logic [1:0] FATE_DROP = 2'd2;
 
   typedef struct packed {
     logic        valid;
     logic        done;
     logic        must;
+    logic        never;
     logic [1:0]  slice;
     logic [31:0] meta;
     logic [31:0] first_cycle;
@@ -87,8 +95,8 @@ module copp_tb;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
   logic         scan_en;
-  logic [20:0]  scan_in;
-  logic [20:0]  scan_out;
+  logic [16:0]  scan_in;
+  logic [16:0]  scan_out;
 
   copp_top dut (
     .clk        (clk),
@@ -143,6 +151,9 @@ module copp_tb;
   header_t driver_header [4];
   int      driver_beat [4];
   bit      flush_drivers;
+  int      gap_percent;
+  bit      junk_in_reset;
+  int      junk_until;
 
   // Header monitor
   int last_first_beat [4];
@@ -176,6 +187,8 @@ module copp_tb;
   int  desc_since;
   bit  desc_waiting;
   logic [63:0] desc_held;
+  bit  alternate_check;
+  int  last_desc_slice;
   int  quiet_from;
   int  quiet_until;
   int  reset_fall_cycle;
@@ -530,7 +543,8 @@ module copp_tb;
 
     entry.valid = 1'b1;
     entry.done = 1'b0;
-    entry.must = fate_must;
+    entry.must = (item.fate == FATE_RUN) ? fate_must : (item.fate == FATE_PASS);
+    entry.never = (item.fate == FATE_DROP);
     entry.slice = 2'(s);
     entry.meta = item.meta;
     entry.first_cycle = 32'(first_beat_cycle[s]);
@@ -546,7 +560,7 @@ module copp_tb;
       fail($sformatf("bench reused header id %0d", id));
     end
     book[id] = entry;
-    if (fate_must) begin
+    if (entry.must) begin
       outstanding_must++;
     end
   endfunction
@@ -565,6 +579,9 @@ module copp_tb;
     if (entry.done) begin
       fail($sformatf("descriptor %016h delivered twice", data));
       return;
+    end
+    if (entry.never) begin
+      fail($sformatf("descriptor %016h for a header that must be dropped", data));
     end
     if (int'(entry.epoch) != epoch && cycle >= quiet_from) begin
       fail($sformatf("descriptor %016h from a header taken before the last core reset", data));
@@ -591,6 +608,10 @@ module copp_tb;
       fail($sformatf("descriptor %016h out of order for slice %0d", data, entry.slice));
     end
     last_seq_seen[entry.slice] = int'(entry.seq);
+    if (alternate_check && int'(entry.slice) == last_desc_slice) begin
+      fail($sformatf("descriptor %016h: slice %0d granted twice in a row", data, entry.slice));
+    end
+    last_desc_slice = int'(entry.slice);
 
     // Latency counts edges from the first beat to the desc_* register load
     latency = since - 1 - int'(entry.first_cycle);
@@ -615,6 +636,8 @@ module copp_tb;
 
   always @(posedge clk) begin
     bit      fire;
+    bit      gap;
+    bit      junk;
     header_t item;
 
     cycle <= cycle + 1;
@@ -678,12 +701,22 @@ module copp_tb;
         driver_beat[s] = 0;
       end
 
-      hdr_valid[s] <= driver_active[s];
-      hdr_data[s] <= driver_active[s] ? beat_of(driver_header[s], driver_beat[s]) : 256'd0;
-      hdr_meta[s] <= driver_active[s] ? driver_header[s].meta : 32'd0;
-      hdr_last[s] <= driver_active[s]
-                   && (driver_beat[s] == int'(driver_header[s].beats) - 1)
-                   && (driver_header[s].beats < 3'd4 || driver_header[s].last_on_fourth);
+      // Gaps between beats, and junk offered while the slice must refuse it
+      gap = driver_active[s] && gap_percent > 0 && $urandom_range(99, 0) < gap_percent;
+      junk = junk_in_reset && !driver_active[s] && cycle >= reset_fall_cycle
+             && cycle < junk_until;
+      hdr_valid[s] <= (driver_active[s] && !gap) || junk;
+      if (junk) begin
+        hdr_data[s] <= {8{$urandom}};
+        hdr_meta[s] <= $urandom;
+        hdr_last[s] <= $urandom_range(1, 0) == 1;
+      end else begin
+        hdr_data[s] <= driver_active[s] ? beat_of(driver_header[s], driver_beat[s]) : 256'd0;
+        hdr_meta[s] <= driver_active[s] ? driver_header[s].meta : 32'd0;
+        hdr_last[s] <= driver_active[s]
+                     && (driver_beat[s] == int'(driver_header[s].beats) - 1)
+                     && (driver_header[s].beats < 3'd4 || driver_header[s].last_on_fourth);
+      end
     end
     flush_drivers = 1'b0;
 
@@ -1070,6 +1103,7 @@ module copp_tb;
   // Every header is built and parsed by one process. The helpers that it
   // calls are not inlined, which keeps the generated code small.
   build_t build_queue [$];
+  logic [1:0] build_fate;
   int     build_posted;
   int     build_done;
   logic [39:0] template_keys [17];
@@ -1103,6 +1137,7 @@ module copp_tb;
       item.meta = {24'(next_id), request.trap};
       item.beats = request.beats;
       item.last_on_fourth = request.last_on_fourth;
+      item.fate = request.fate;
       item.parsed = parse_key(item.bytes, request.trap, int'(request.beats),
                               request.last_on_fourth);
       if (request.has_vector && item.parsed != request.vector) begin
@@ -1118,7 +1153,7 @@ module copp_tb;
                             logic [7:0] trap, int beats, bit last_on_fourth, bit has_vector,
                             logic [40:0] vector);
     build_queue.push_back({2'(s), kind, 16'(arg), bytes, trap, 3'(beats), last_on_fourth,
-                           has_vector, vector});
+                           has_vector, vector, build_fate});
     build_posted++;
   endtask
 
@@ -1200,6 +1235,7 @@ module copp_tb;
     reset_fall_cycle = cycle;
     quiet_from = cycle + 8;
     quiet_until = cycle + length + 256;
+    junk_until = quiet_until - 16;
     if (host_busy) begin
       host_saw_reset = 1'b1;
     end
@@ -1613,7 +1649,7 @@ module copp_tb;
     // Slice 1 sends class 10 only, the others keep the aggregate busy
     for (int round = 0; round < 2; round++) begin
       int s;
-      s = (round == 0) ? 1 : 3;
+      s = (round == 0) ? 0 : 3;
       for (int c = 0; c < 128; c++) begin
         delivered_slice_class[s][c] = 0;
       end
@@ -2063,6 +2099,209 @@ module copp_tb;
       reg_expect(agg_addr(c), {18'd0, 6'((c ^ 'h2A) % 64), 2'd0, 6'((c * 7 + 3) % 64)},
                  32'hFFFFFFFF, $sformatf("class map entry %0d", c));
     end
+    // The complement in every entry, so each stored bit holds both values
+    for (int c = 0; c < 128; c++) begin
+      set_class_map(c, 63 - (c ^ 'h2A) % 64, 63 - (c * 7 + 3) % 64);
+    end
+    for (int c = 0; c < 128; c++) begin
+      reg_expect(agg_addr(c), {18'd0, 6'(63 - (c ^ 'h2A) % 64), 2'd0, 6'(63 - (c * 7 + 3) % 64)},
+                 32'hFFFFFFFF, $sformatf("class map entry %0d, complement", c));
+    end
+    for (int c = 0; c < 128; c++) begin
+      reg_expect(agg_addr(c), {18'd0, 6'(63 - (c ^ 'h2A) % 64), 2'd0, 6'(63 - (c * 7 + 3) % 64)},
+                 32'hFFFFFFFF, $sformatf("class map entry %0d, read again", c));
+    end
+  endtask
+
+  // Header bytes that parse to the given key. A kind 0 key must have proto 0
+  // and an l4 that is no VLAN, ARP or IP EtherType. An IP key must have l4 0
+  // unless proto is 1, 6, 17 or 58.
+  function automatic logic [1023:0] key_bytes(logic [39:0] key);
+    logic [1023:0] h;
+    int          l3;
+    int          l4;
+    logic [7:0]  next_header;
+    logic [7:0]  hop;
+    h = random_bytes();
+    l3 = 14 + 4 * int'(key[37:36]);
+    hop = key[33] ? 8'd255 : 8'd64;
+    case (key[39:38])
+      2'd0: begin
+        h = ethernet(h, key[32], int'(key[37:36]), 16'h8100, key[23:8]);
+      end
+      2'd1: begin
+        h = ethernet(h, key[32], int'(key[37:36]), 16'h8100, 16'h0806);
+        h = set_byte(h, l3 + 7, key[31:24]);
+      end
+      2'd2: begin
+        h = ethernet(h, key[32], int'(key[37:36]), 16'h8100, 16'h0800);
+        h = ipv4(h, l3, key[35] ? 6 : 5, key[34] ? 8'h20 : 8'h00, 8'h00, hop, key[31:24]);
+        l4 = l3 + (key[35] ? 24 : 20);
+        if (key[31:24] == 8'd1) begin
+          h = set_word(h, l4, key[23:8]);
+        end else begin
+          h = set_word(h, l4 + 2, key[23:8]);
+        end
+      end
+      default: begin
+        h = ethernet(h, key[32], int'(key[37:36]), 16'h8100, 16'h86DD);
+        next_header = key[35] ? (key[34] ? 8'd44 : 8'd0) : key[31:24];
+        h = ipv6(h, l3, next_header, hop);
+        l4 = l3 + 40;
+        if (key[35]) begin
+          h = set_byte(h, l4, key[31:24]);
+          h = set_byte(h, l4 + 1, 8'd0);
+          h = set_byte(h, l4 + 2, 8'd0);
+          h = set_byte(h, l4 + 3, 8'd0);
+          l4 = l4 + 8;
+        end
+        if (key[31:24] == 8'd58) begin
+          h = set_word(h, l4, key[23:8]);
+        end else begin
+          h = set_word(h, l4 + 2, key[23:8]);
+        end
+      end
+    endcase
+    return h;
+  endfunction
+
+  task automatic send_key(int s, logic [39:0] key);
+    post_build(s, FROM_BYTES, 0, key_bytes(key), key[7:0], 4, 1'b1, 1'b1, {1'b0, key});
+  endtask
+
+  function automatic logic [7:0] even_parity_byte(int n);
+    int count;
+    count = 0;
+    for (int v = 0; v < 256; v++) begin
+      if (^8'(v) == 1'b0) begin
+        if (count == n) begin
+          return 8'(v);
+        end
+        count++;
+      end
+    end
+    return 8'h00;
+  endfunction
+
+  task automatic write_rule_words(int s, int r, logic [39:0] value, logic [39:0] mask, int klass);
+    if (shadow_rule[s][r][3][31]) begin
+      reg_wr(slice_addr(s, 'h600 + 4 * r + 3), 32'd0);
+    end
+    reg_wr(slice_addr(s, 'h600 + 4 * r), value[31:0]);
+    reg_wr(slice_addr(s, 'h600 + 4 * r + 1), {16'd0, mask[39:32], value[39:32]});
+    reg_wr(slice_addr(s, 'h600 + 4 * r + 2), mask[31:0]);
+    reg_wr(slice_addr(s, 'h600 + 4 * r + 3), {1'b1, 24'd0, 7'(klass)});
+  endtask
+
+  // rule bits: every rule of every slice compares every key bit but bit 39
+  task automatic test_rule_bits();
+    localparam int MISS_CLASS = 79;
+    localparam int RULE_CLASS = 80;
+    logic [39:0] value;
+    logic [63:0] entry;
+    logic [15:0] address;
+    logic [31:0] masks [4] = '{32'hFFFFFFFF, 32'h0000FFFF, 32'hFFFFFFFF, 32'h8000007F};
+    logic [15:0] unmapped [6] = '{16'h0704, 16'h2800, 16'h8502, 16'hA004, 16'hC000, 16'hE123};
+
+    // Way 0 and way 1 of slice 0 at index 0, every power of two and 255
+    for (int way = 0; way < 2; way++) begin
+      for (int n = 0; n < 10; n++) begin
+        set_hash(0, way, (n == 0) ? 8'd0 : (n == 9) ? 8'd255 : 8'(1 << (n - 1)), 1, 10 * way + n,
+                 {8'h0C, 8'(way), 8'(n), 16'h00C3});
+      end
+    end
+    for (int way = 0; way < 2; way++) begin
+      for (int n = 0; n < 10; n++) begin
+        address = slice_addr(0, 'h200 * way + 2 * ((n == 0) ? 0 : (n == 9) ? 255 : 1 << (n - 1)));
+        read64(address, entry);
+        if (entry != shadow_hash[0][way][address[8:1]]) begin
+          fail($sformatf("hash way %0d entry %0d reads %016h, wrote %016h", way, address[8:1],
+                         entry, shadow_hash[0][way][address[8:1]]));
+        end
+      end
+    end
+
+    // Generous meters, group 0 and queue 0 for the rule classes
+    for (int s = 0; s < 4; s++) begin
+      set_ctrl(s, MISS_CLASS, 127);
+      reg_wr(slice_addr(s, 'h400), GENEROUS[31:0]);
+      for (int c = MISS_CLASS; c < RULE_CLASS + rule_count; c++) begin
+        reg_wr(slice_addr(s, 'h401 + 2 * c), GENEROUS[63:32]);
+      end
+    end
+    for (int c = MISS_CLASS; c < RULE_CLASS + rule_count; c++) begin
+      set_class_map(c, 0, 0);
+    end
+
+    // Rule r takes IPv4 UDP port 0 with its own even-parity trap
+    for (int s = 0; s < 4; s++) begin
+      for (int r = 0; r < rule_count; r++) begin
+        value = {2'd2, 6'd0, 8'd17, 16'd0, even_parity_byte(r + 4 * s)};
+        write_rule_words(s, r, value, {40{1'b1}}, RULE_CLASS + r);
+      end
+    end
+    for (int r = 0; r < rule_count; r++) begin
+      for (int w = 0; w < 4; w++) begin
+        reg_expect(slice_addr(0, 'h600 + 4 * r + w), shadow_rule[0][r][w], masks[w],
+                   $sformatf("rule %0d word %0d", r, w));
+      end
+    end
+
+    // Its own key hits, and one bit away misses every rule
+    clear_tallies();
+    fate_must = 1'b1;
+    latency_check = 1'b0;
+    gap_percent = 25;
+    start_all(4'hF);
+    for (int r = 0; r < rule_count; r++) begin
+      for (int s = 0; s < 4; s++) begin
+        value = {2'd2, 6'd0, 8'd17, 16'd0, even_parity_byte(r + 4 * s)};
+        send_key(s, value);
+        for (int b = 0; b < 39; b++) begin
+          send_key(s, value ^ (40'd1 << b));
+        end
+      end
+      wait_drained(3000, "rule bits");
+    end
+    gap_percent = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (delivered_slice_class[s][MISS_CLASS] != 39 * rule_count) begin
+        fail($sformatf("rule bits: slice %0d missed %0d times, expected %0d", s,
+                       delivered_slice_class[s][MISS_CLASS], 39 * rule_count));
+      end
+    end
+    $display("rule bits: %0d rules, %0d descriptors checked", rule_count, delivered);
+
+    // Addresses that name no register read 0 and ignore writes
+    foreach (unmapped[n]) begin
+      reg_wr(unmapped[n], 32'hFFFFFFFF);
+      reg_expect(unmapped[n], 32'd0, 32'hFFFFFFFF,
+                 $sformatf("unmapped address %04h", unmapped[n]));
+    end
+    reg_expect(slice_addr(0, 'h700), shadow_ctrl[0], 32'h00007F7F,
+               "SLICE_CTRL after unmapped writes");
+
+    // Two to four slices with headers in the same cycles: round-robin
+    // never grants one slice twice while another waits
+    for (int slices = 3; slices < 16; slices++) begin
+      if ($countones(slices) < 2) begin
+        continue;
+      end
+      start_all(4'h0);
+      for (int n = 0; n < 6; n++) begin
+        for (int s = 0; s < 4; s++) begin
+          if (slices[s]) begin
+            send_template(s, 6);
+          end
+        end
+      end
+      wait (build_done == build_posted);
+      last_desc_slice = -1;
+      alternate_check = 1'b1;
+      start_all(4'(slices));
+      wait_drained(1000, "round-robin");
+      alternate_check = 1'b0;
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -2196,6 +2435,346 @@ module copp_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // refill: random entries at all three levels, read back after one header
+
+  typedef struct packed {
+    logic [63:0] entry;
+    logic        conform;
+  } update_t;
+
+  // One update by the bucket rule, with the age 0 that a register write leaves
+  function automatic update_t bucket_update(logic [63:0] entry, int ts, bit spend_on_conform,
+                                            bit spend);
+    update_t result;
+    longint  refilled;
+    int      elapsed;
+    elapsed = (ts - int'(entry[27:16])) & 4095;
+    refilled = longint'(entry[15:0]) + longint'(elapsed) * longint'(entry[39:28]);
+    if (refilled > longint'(entry[55:40])) begin
+      refilled = longint'(entry[55:40]);
+    end
+    result.conform = (refilled >= 256);
+    if (result.conform && (spend_on_conform || spend)) begin
+      refilled = refilled - 256;
+    end
+    result.entry = {entry[63:28], 12'(ts), 16'(refilled)};
+    return result;
+  endfunction
+
+  // Tokens, rate and elapsed time picked so that the sum stays under the
+  // burst in most trials, where every bit of the product and the sum shows.
+  function automatic logic [63:0] random_entry(int ts);
+    int rate;
+    int elapsed;
+    int tokens;
+    int burst;
+    case ($urandom_range(4, 0))
+      4: begin
+        elapsed = $urandom_range((1 << $urandom_range(12, 3)) - 1, 1);
+        rate = $urandom_range(32767 / elapsed, 0);
+        if (rate > 4095) begin
+          rate = 4095;
+        end
+      end
+      0: begin
+        rate = $urandom_range(4095, 0);
+        elapsed = $urandom_range(15, 0);
+      end
+      1: begin
+        rate = $urandom_range(15, 0);
+        elapsed = $urandom_range(4095, 0);
+      end
+      2: begin
+        rate = $urandom_range(255, 0);
+        elapsed = $urandom_range(255, 0);
+      end
+      default: begin
+        rate = $urandom_range(4095, 0);
+        elapsed = $urandom_range(4095, 0);
+      end
+    endcase
+    tokens = $urandom_range(65535, 0);
+    burst = $urandom_range(65535, 0);
+    if ($urandom_range(3, 0) != 0) begin
+      burst = 65535;
+      tokens = $urandom_range(32767, 0);
+    end
+    if ($urandom_range(3, 0) == 0) begin
+      rate = 0;
+      tokens = (1 << $urandom_range(15, 7)) + $urandom_range(255, 0);
+    end
+    return {8'($urandom), 16'(burst), 12'(rate), 12'(ts - elapsed), 16'(tokens)};
+  endfunction
+
+  task automatic test_refill(int trials);
+    localparam int KLASS = 90;
+    logic [63:0] written [3];
+    logic [63:0] seen [3];
+    logic [15:0] address [3];
+    update_t     meter;
+    update_t     group;
+    update_t     queue;
+    int          ts_before;
+    int          ts_after;
+    int          s;
+    int          earlier;
+    bit          matched;
+    bit          passed;
+
+    // ts ticks every 1024 cycles, so most headers see one known value
+    reg_wr(top_addr(0), 32'd1023);
+    clear_tallies();
+    fate_must = 1'b0;
+    latency_check = 1'b0;
+    start_all(4'hF);
+    for (int n = 0; n < trials; n++) begin
+      s = n % 4;
+      set_ctrl(s, KLASS, 127);
+      set_class_map(KLASS, n % 64, (n % 2 == 0) ? n % 64 : 63 - n % 64);
+      address[0] = slice_addr(s, 'h400 + 2 * KLASS);
+      address[1] = agg_addr('h200 + 2 * (n % 64));
+      address[2] = agg_addr('h300 + 2 * ((n % 2 == 0) ? n % 64 : 63 - n % 64));
+      read_ts(ts_before);
+      for (int level = 0; level < 3; level++) begin
+        written[level] = random_entry(ts_before + 1);
+        write64(address[level], written[level]);
+      end
+      read_ts(ts_before);
+      earlier = delivered_class[KLASS];
+      send_template(s, 6);
+      wait_idle_drivers();
+      wait_cycles(40);
+      read_ts(ts_after);
+      passed = delivered_class[KLASS] != earlier;
+      for (int level = 0; level < 3; level++) begin
+        read64(address[level], seen[level]);
+      end
+
+      // Either ts value may have reached each partition
+      matched = 1'b0;
+      for (int ts_meter = ts_before; ts_meter <= ts_after && ts_after - ts_before < 2;
+           ts_meter++) begin
+        for (int ts_agg = ts_before; ts_agg <= ts_after; ts_agg++) begin
+          meter = bucket_update(written[0], ts_meter, 1'b1, 1'b0);
+          group = bucket_update(written[1], ts_agg, 1'b0, 1'b0);
+          queue = bucket_update(written[2], ts_agg, 1'b0, 1'b0);
+          if (meter.conform) begin
+            group = bucket_update(written[1], ts_agg, 1'b0, group.conform && queue.conform);
+            queue = bucket_update(written[2], ts_agg, 1'b0, group.conform && queue.conform);
+          end else begin
+            group.entry = written[1];
+            queue.entry = written[2];
+          end
+          if (seen[0] == meter.entry && seen[1] == group.entry && seen[2] == queue.entry
+              && passed == (meter.conform && group.conform && queue.conform)) begin
+            matched = 1'b1;
+          end
+        end
+      end
+      if (ts_after - ts_before >= 2) begin
+        fail($sformatf("refill: ts moved from %0d to %0d around one header", ts_before,
+                       ts_after));
+      end else if (!matched) begin
+        meter = bucket_update(written[0], ts_before, 1'b1, 1'b0);
+        fail($sformatf({"refill trial %0d: meter %016h to %016h, group %016h to %016h, ",
+                        "queue %016h to %016h at ts %0d..%0d, passed %0d, meter model %016h"},
+                       n, written[0], seen[0], written[1], seen[1], written[2], seen[2],
+                       ts_before, ts_after, passed, meter.entry));
+      end
+    end
+    $display("refill: %0d trials", trials);
+  endtask
+
+  // Requests for one bucket at random distances, with rate 0 at one level:
+  // exactly its tokens pass, whatever the order.
+  task automatic test_distances();
+    localparam int KLASS = 91;
+    localparam int TOKENS = 40;
+    logic [63:0] value;
+    logic [63:0] drop_start;
+    int          passed;
+
+    for (int level = 0; level < 2; level++) begin
+      for (int s = 0; s < 4; s++) begin
+        set_ctrl(s, KLASS, 127);
+        set_meter(s, KLASS, GENEROUS);
+      end
+      set_class_map(KLASS, 30 + level, 30 + level);
+      if (level == 0) begin
+        set_group(30, bucket(TOKENS * 256 + 99, 0, 65535));
+        set_queue(30, GENEROUS);
+      end else begin
+        set_group(31, GENEROUS);
+        set_queue(31, bucket(TOKENS * 256 + 99, 0, 65535));
+      end
+      drop_start = {$urandom, $urandom};
+      write64(agg_addr('h400 + 2 * KLASS), drop_start);
+      clear_tallies();
+      fate_must = 1'b0;
+      start_all(4'hF);
+      for (int c = 0; c < 600; c++) begin
+        for (int s = 0; s < 4; s++) begin
+          if (pending[s].size() == 0 && $urandom_range(2, 0) == 0) begin
+            send_template(s, 6);
+          end
+        end
+        if (c % 150 == 75) begin
+          read64(agg_addr((level == 0) ? 'h200 + 2 * 30 : 'h300 + 2 * 31), value);
+        end
+        @(posedge clk);
+      end
+      wait_idle_drivers();
+      wait_cycles(100);
+      passed = delivered_class[KLASS];
+      read64(agg_addr((level == 0) ? 'h200 + 2 * 30 : 'h300 + 2 * 31), value);
+      $display("distances: level %0d, %0d requests, %0d passed, %0d tokens left", level,
+               taken[0] + taken[1] + taken[2] + taken[3], passed, value[15:0]);
+      if (passed != TOKENS || value[15:0] != 16'd99) begin
+        fail($sformatf("distances: level %0d passed %0d of %0d tokens, %0d left", level, passed,
+                       TOKENS, value[15:0]));
+      end
+      read_drops(KLASS, value);
+      if (value != {drop_start[63:32], drop_start[31:0] + 32'(taken[0] + taken[1] + taken[2]
+                                                              + taken[3] - TOKENS)}) begin
+        fail($sformatf("distances: drop counters %016h from %016h after %0d drops", value,
+                       drop_start, taken[0] + taken[1] + taken[2] + taken[3] - TOKENS));
+      end
+    end
+  endtask
+
+  // A bucket rewritten while one slice sends to it at full rate. Requests
+  // before the write pass on the old tokens, exactly RACE_TOKENS pass after
+  // it, and the rest drop.
+  task automatic test_bucket_race();
+    localparam int KLASS = 92;
+    localparam int RACE_TOKENS = 20;
+    localparam int SLACK = 30;
+    logic [15:0] address;
+    logic [63:0] value;
+    int          write_request;
+    int          write_ack;
+    int          before_low;
+    int          before_high;
+    int          passed;
+
+    reg_wr(top_addr(0), 32'd15);
+    set_ctrl(1, KLASS, 127);
+    set_meter(1, KLASS, GENEROUS);
+    for (int level = 0; level < 2; level++) begin
+      address = agg_addr((level == 0) ? 'h200 + 2 * 40 : 'h300 + 2 * 40);
+      set_class_map(KLASS, (level == 0) ? 40 : 41, (level == 0) ? 41 : 40);
+      set_group(41, GENEROUS);
+      set_queue(41, GENEROUS);
+      write64(address, bucket(255 * 256, 0, 65535));
+      clear_tallies();
+      fate_must = 1'b0;
+      log_class = KLASS;
+      first_beats_log[1].delete();
+      start_all(4'h2);
+      fork
+        stream(1400, 4'h2, 6, 6);
+        begin
+          wait_cycles(300);
+          read64(address, value);
+          if (value[63:16] != {8'h00, 16'hFFFF, 12'h000, 12'(value[27:16])}
+              || value[15:0] % 256 != 0) begin
+            fail($sformatf("bucket race: level %0d reads %016h under traffic", level, value));
+          end
+          reg_wr(address, {12'h000, 4'h0, 16'(RACE_TOKENS * 256 + 7)});
+          reg_wr(address | 16'd1, {8'h00, 16'hFFFF, 8'h00});
+          write_request = host_req_cycle;
+          write_ack = host_ack_cycle;
+        end
+      join
+      wait_idle_drivers();
+      wait_cycles(100);
+      before_low = 0;
+      before_high = 0;
+      foreach (first_beats_log[1][n]) begin
+        if (first_beats_log[1][n] < write_request - SLACK) begin
+          before_low++;
+        end
+        if (first_beats_log[1][n] < write_ack) begin
+          before_high++;
+        end
+      end
+      passed = delivered_class[KLASS];
+      read64(address, value);
+      $display("bucket race: level %0d, %0d headers, %0d passed, %0d..%0d before the write",
+               level, taken[1], passed, before_low, before_high);
+      if (passed < before_low + RACE_TOKENS || passed > before_high + RACE_TOKENS
+          || value[15:0] != 16'd7) begin
+        fail($sformatf("bucket race: level %0d passed %0d with %0d..%0d before the write, %0d left",
+                       level, passed, before_low, before_high, value[15:0]));
+      end
+      check_drop_counts(KLASS, taken[1] - passed, 0, "bucket race");
+      write64(agg_addr('h400 + 2 * KLASS), 64'd0);
+    end
+  endtask
+
+  // Back-to-back requests for one bucket pair with ts running a tick a
+  // cycle. Nothing caps and everything conforms, so the final tokens are
+  // tokens + (last_ts - written last_ts) * rate - 256 per pass, whatever ts
+  // each update saw.
+  task automatic test_chain(int trials);
+    localparam int KLASS = 93;
+    localparam int PER_SLICE = 3;
+    logic [63:0] written [3];
+    logic [63:0] seen [3];
+    logic [15:0] address [3];
+    int          ts_now;
+    int          earlier;
+    int          passes;
+    int          meter_slice;
+    longint      expected;
+
+    reg_wr(top_addr(0), 32'd0);
+    for (int s = 0; s < 4; s++) begin
+      set_ctrl(s, KLASS, 127);
+      set_meter(s, KLASS, GENEROUS);
+    end
+    clear_tallies();
+    latency_check = 1'b0;
+    for (int n = 0; n < trials; n++) begin
+      meter_slice = n % 4;
+      set_class_map(KLASS, 1 + 2 * n, 2 + 2 * n);
+      address[0] = slice_addr(meter_slice, 'h400 + 2 * KLASS);
+      address[1] = agg_addr('h200 + 2 * (1 + 2 * n));
+      address[2] = agg_addr('h300 + 2 * (2 + 2 * n));
+      read_ts(ts_now);
+      for (int level = 0; level < 3; level++) begin
+        written[level] = {8'($urandom), 16'hFFFF, 12'($urandom_range(120, 1)), 12'(ts_now),
+                          16'($urandom_range(4095, 3328))};
+        write64(address[level], written[level]);
+      end
+      start_all(4'h0);
+      earlier = delivered_class[KLASS];
+      for (int k = 0; k < PER_SLICE; k++) begin
+        for (int s = 0; s < 4; s++) begin
+          send_fate(s, 6, 4, FATE_PASS);
+        end
+      end
+      wait (build_done == build_posted);
+      start_all(4'hF);
+      wait_drained(1000, "chain");
+      passes = delivered_class[KLASS] - earlier;
+      for (int level = 0; level < 3; level++) begin
+        read64(address[level], seen[level]);
+        expected = longint'(written[level][15:0])
+                   + longint'((int'(seen[level][27:16]) - int'(written[level][27:16])) & 4095)
+                   * longint'(written[level][39:28])
+                   - 256 * ((level == 0) ? PER_SLICE : passes);
+        if (seen[level][63:28] != written[level][63:28]
+            || longint'(seen[level][15:0]) != expected) begin
+          fail($sformatf("chain trial %0d level %0d: wrote %016h, reads %016h, expected tokens %0d",
+                         n, level, written[level], seen[level], expected));
+        end
+      end
+    end
+    $display("chain: %0d trials of %0d back-to-back requests", trials, 4 * PER_SLICE);
+  endtask
+
+  // ------------------------------------------------------------------
   // flood: one class at full rate across several half-wraps of ts
 
   task automatic test_flood();
@@ -2261,6 +2840,133 @@ module copp_tb;
     if (int'(value[31:0]) != passed || int'(value[63:32]) != headers - passed) begin
       fail($sformatf("flood: counters %0d/%0d for %0d passed of %0d", value[31:0],
                      value[63:32], passed, headers));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // ages: every meter entry of slices 0 and 1, and buckets 1 to 62 at both
+  // aggregate levels, through an update, one half-wrap and two half-wraps
+
+  task automatic send_fate(int s, int template_id, int beats, logic [1:0] fate);
+    build_fate = fate;
+    post_build(s, FROM_TEMPLATE, template_id, '0, 8'h00, beats, 1'b1, 1'b0, '0);
+    build_fate = FATE_RUN;
+  endtask
+
+  task automatic read_ts(output int value);
+    logic [31:0] data;
+    reg_rd(top_addr(1), data);
+    value = int'(data[11:0]);
+  endtask
+
+  // Runs ts at a tick a cycle up to low..high, then slows it to a tick in
+  // 1024 cycles. The write is timed from the read, since both reach the
+  // core about equally far into their transfers.
+  task automatic park_ts(int low, int high);
+    int now;
+    int start;
+    int ticks;
+    reg_wr(top_addr(0), 32'd0);
+    read_ts(now);
+    start = host_req_cycle;
+    ticks = ((low + high) / 2 - now) & 4095;
+    while (cycle < start + ticks) begin
+      @(posedge clk);
+    end
+    reg_wr(top_addr(0), 32'd1023);
+    read_ts(now);
+    $display("ages: ts parked at %0d, wanted %0d..%0d", now, low, high);
+    if (now < low || now > high) begin
+      fail($sformatf("ages: ts parked at %0d, wanted %0d..%0d", now, low, high));
+    end
+  endtask
+
+  function automatic logic [31:0] age_burst_word(int index, int spread);
+    return {8'(index), 16'(384 + (index * spread) % 120), 8'h00};
+  endfunction
+
+  task automatic test_ages();
+    localparam int AGE_TOKENS = 333;
+    localparam int CLASS_A = 126;
+    localparam int CLASS_B = 127;
+    logic [31:0] low_word;
+
+    clear_tallies();
+    fate_must = 1'b0;
+    latency_check = 1'b0;
+    start_all(4'hF);
+    for (int s = 0; s < 4; s++) begin
+      pending[s].delete();
+    end
+
+    // Sinks and partners, with tokens for every pass of one sweep
+    set_class_map(70, 0, 0);
+    set_group(0, GENEROUS);
+    set_queue(0, GENEROUS);
+    set_group(63, GENEROUS);
+    set_queue(63, GENEROUS);
+    set_ctrl(2, CLASS_A, 127);
+    set_ctrl(3, CLASS_B, 127);
+    set_meter(2, CLASS_A, GENEROUS);
+    set_meter(3, CLASS_B, GENEROUS);
+
+    park_ts(1940, 1990);
+
+    // One low word for every entry: AGE_TOKENS tokens, last_ts 0, rate 0
+    low_word = 32'(AGE_TOKENS);
+    for (int s = 0; s < 2; s++) begin
+      reg_wr(slice_addr(s, 'h400), low_word);
+      for (int c = 0; c < 128; c++) begin
+        reg_wr(slice_addr(s, 'h401 + 2 * c), age_burst_word(c, 37 + 4 * s));
+      end
+    end
+    reg_wr(agg_addr('h200), low_word);
+    for (int b = 1; b < 63; b++) begin
+      reg_wr(agg_addr('h201 + 2 * b), age_burst_word(b, 53));
+    end
+    reg_wr(agg_addr('h300), low_word);
+    for (int b = 1; b < 63; b++) begin
+      reg_wr(agg_addr('h301 + 2 * b), age_burst_word(b, 29));
+    end
+
+    // Sweep 0 right after the writes: one pass, then a drop.
+    // Sweep 1 after one half-wrap: age 1 keeps the remainder, a drop.
+    // Sweep 2 after two more: age 2 refills to burst, one pass, then a drop.
+    for (int sweep = 0; sweep < 3; sweep++) begin
+      if (sweep > 0) begin
+        park_ts(2100, 2250);
+      end
+      for (int k = 0; k < 64; k++) begin
+        set_ctrl(0, 2 * k, 2 * k + 1);
+        set_ctrl(1, 2 * k + 1, 2 * k);
+        // Sweep 2 takes the buckets in reverse, so every bucket is checked
+        // after others have been updated since its own last update
+        if (k < 62) begin
+          set_class_map(CLASS_A, (sweep == 2) ? 62 - k : k + 1, 63);
+          set_class_map(CLASS_B, 63, (sweep == 2) ? 62 - k : k + 1);
+        end else if (k == 63) begin
+          set_class_map(CLASS_A, 63, 63);
+          set_class_map(CLASS_B, 63, 63);
+        end
+        for (int s = 0; s < 4; s++) begin
+          if (s < 2 || k < 62) begin
+            send_fate(s, 6, 4, (sweep == 1) ? FATE_DROP : FATE_PASS);
+            if (sweep != 1) begin
+              send_fate(s, 6, 4, FATE_DROP);
+            end
+          end
+          if (s < 2) begin
+            send_fate(s, 6, 1, (sweep == 1) ? FATE_DROP : FATE_PASS);
+            if (sweep != 1) begin
+              send_fate(s, 6, 1, FATE_DROP);
+            end
+          end
+        end
+        wait_idle_drivers();
+        wait_cycles(40);
+      end
+      wait_drained(500, $sformatf("ages sweep %0d", sweep));
+      $display("ages: sweep %0d done at cycle %0d, %0d descriptors", sweep, cycle, delivered);
     end
   endtask
 
@@ -2611,6 +3317,9 @@ module copp_tb;
             start_all(4'h0);
           end
           core_first = $urandom_range(1, 0);
+
+          // Beats offered all through a core reset must be refused
+          junk_in_reset = (mode != 1) && (iteration >= 3);
           case (mode)
             0: core_reset_pulse(32);
             1: mgmt_reset_pulse(8);
@@ -2641,6 +3350,10 @@ module copp_tb;
 
       // An access right after the reset, then the state it must leave
       reg_expect(top_addr(2), ID_VALUE, 32'hFFFFFFFF, "first access after the reset");
+      while (junk_in_reset && cycle < junk_until) begin
+        @(posedge clk);
+      end
+      junk_in_reset = 1'b0;
       if (mode != 1) begin
         check_ready_return();
         check_tables_cleared("resets");
@@ -2721,6 +3434,7 @@ module copp_tb;
     wait (test_go);
     if (test_name == "lookup") begin
       test_lookup();
+      test_rule_bits();
       test_done = 1'b1;
     end
   end
@@ -2729,6 +3443,10 @@ module copp_tb;
     wait (test_go);
     if (test_name == "buckets") begin
       test_buckets();
+      test_distances();
+      test_bucket_race();
+      test_chain(20);
+      test_refill(40);
       test_done = 1'b1;
     end
   end
@@ -2737,6 +3455,7 @@ module copp_tb;
     wait (test_go);
     if (test_name == "flood") begin
       test_flood();
+      test_ages();
       test_done = 1'b1;
     end
   end
@@ -2799,6 +3518,12 @@ module copp_tb;
     reset_rise_cycle = 0;
     ready_watch = 1'b0;
     flush_drivers = 1'b0;
+    alternate_check = 1'b0;
+    last_desc_slice = -1;
+    gap_percent = 0;
+    junk_in_reset = 1'b0;
+    junk_until = 0;
+    build_fate = FATE_RUN;
     host_busy = 1'b0;
     host_saw_reset = 1'b0;
     reset_count = 0;
@@ -2843,7 +3568,7 @@ module copp_tb;
     reg_addr = 16'd0;
     reg_wdata = 32'd0;
     scan_en = 1'b0;
-    scan_in = 21'd0;
+    scan_in = 17'd0;
     rst_n = 1'b0;
     mgmt_rst_n = 1'b0;
 
