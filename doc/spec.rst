@@ -581,6 +581,40 @@ slice keeps it to a short and-or term, and the pins sit right below the slice.
 
 The partitions' own port budgets are derived from the top's share of the
 period and are rebudgeted once from flat timing after the first full run.
+A partition port that faces a station or the FIFO gives the top 706 ps of the
+1,176 ps hop and keeps 470 ps inside the partition. The longest hop at the top
+is about 120 um (slice 3 towards the aggregate, with the 363 um split by two
+stations), which takes about 60 ps of clock to output, 100 ps of buffered wire
+and 30 ps of setup at SS. Inside the partition 470 ps must hold the clock to
+output or setup, up to 100 um of wire and a few hold buffers. The header ports
+face the top's pins directly, so the slice sees the top's budget plus 40 ps for
+the port buffer and the short run north on M5. Every minimum delay is 0, so
+each partition repairs its own hold at its pins.
+
+.. list-table:: Partition port budgets (ps, against the mean clock arrival)
+   :header-rows: 1
+   :widths: 46 30 12 12
+
+   * - Ports
+     - Faces
+     - Input
+     - Output
+   * - Slice ``hdr_valid``, ``hdr_data``, ``hdr_meta``, ``hdr_last``, ``hdr_ready``
+     - Top pins
+     - 510
+     - 450
+   * - Every other functional port of both partitions
+     - Stations, FIFO
+     - 706
+     - 706
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``func``
+     - Top west pins
+     - 900
+     - 900
+   * - Scan ports in ``shift``
+     - Top west pins
+     - 5,000
+     - 5,000
 
 Sizes
 -----
