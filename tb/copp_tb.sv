@@ -598,10 +598,12 @@ module copp_tb;
         || data[22:17] != entry.group || data[16:11] != entry.queue
         || data[10] != entry.malformed || data[9:8] != entry.source
         || data[7:0] != entry.key_hi) begin
-      fail($sformatf({"descriptor %016h: expected meta %08h slice %0d class %0d group %0d ",
-                      "queue %0d malformed %0d source %0d key_hi %02h"},
-                     data, entry.meta, entry.slice, entry.klass, entry.group, entry.queue,
-                     entry.malformed, entry.source, entry.key_hi));
+      // The message is built from two formatted halves because a concatenated
+      // format string is read as a number
+      fail({$sformatf("descriptor %016h: expected meta %08h slice %0d class %0d group %0d", data,
+                      entry.meta, entry.slice, entry.klass, entry.group),
+            $sformatf(" queue %0d malformed %0d source %0d key_hi %02h", entry.queue,
+                      entry.malformed, entry.source, entry.key_hi)});
     end
 
     if (int'(entry.seq) <= last_seq_seen[entry.slice]) begin
@@ -1619,6 +1621,45 @@ module copp_tb;
     check_all_conformed("poll");
   endtask
 
+  // Slice 3 alone at full rate while the aggregate is polled, so that most
+  // accesses reach the aggregate with that slice's request alone waiting
+  task automatic test_poll_alone();
+    logic [31:0] data;
+    logic [63:0] entry;
+    int          earlier;
+    bit          stop;
+
+    start_all(4'h8);
+    stop = 1'b0;
+    fork
+      begin
+        stream(2500, 4'h8, 0, 13);
+        stop = 1'b1;
+      end
+      while (!stop) begin
+        earlier = delivered;
+        reg_rd(agg_addr('h501), data);
+        if (int'(data) < earlier || int'(data) > delivered + 80) begin
+          fail($sformatf("poll alone: VERDICTS %0d outside %0d..%0d", data, earlier,
+                         delivered + 80));
+        end
+        read64(agg_addr('h200 + 2 * 1), entry);
+        if (entry[63:28] != GENEROUS[63:28] || entry[15:0] > entry[55:40]) begin
+          fail($sformatf("poll alone: group bucket 1 reads %016h", entry));
+        end
+        reg_expect(agg_addr(12), 32'h00000202, 32'h00003F3F, "poll alone class map");
+        read_drops(11, entry);
+        if (entry != 64'd0) begin
+          fail($sformatf("poll alone: drop counters of class 11 read %016h", entry));
+        end
+      end
+    join
+    wait_drained(2000, "poll alone");
+    $display("poll alone: %0d descriptors in all", delivered);
+    start_all(4'hF);
+    check_all_conformed("poll alone");
+  endtask
+
   // ------------------------------------------------------------------
   // cfgload: counter clear and meter rewrite racing full-rate headers
 
@@ -1728,6 +1769,129 @@ module copp_tb;
       end
       check_slice_counts(s, 0, taken_class[s][0], 0, "cfgload");
     end
+  endtask
+
+  // Register accesses to the meter of slice 2 while its class streams at
+  // full rate. An access lands at every distance from a header's update.
+  // The busy class has rate 0, so exactly its tokens pass whatever the
+  // order, and a neighbouring entry must never take its data.
+  task automatic test_meter_reads();
+    localparam int BUSY = 95;
+    localparam int NEIGHBOUR = 96;
+    localparam int TOKENS = 200;
+    localparam int REMAINDER = 77;
+    logic [63:0] busy_entry;
+    logic [63:0] neighbour_entry;
+    logic [63:0] value;
+    logic [31:0] data;
+    int          last_tokens;
+    int          last_conform;
+    int          reads;
+    int          passed;
+    int          headers;
+    bit          stop;
+
+    set_ctrl(2, BUSY, 127);
+    set_class_map(BUSY, 0, 0);
+    busy_entry = {8'hA5, 16'hFFFF, 12'h000, 12'h000, 16'(TOKENS * 256 + REMAINDER)};
+    neighbour_entry = {8'h3C, 16'd40000, 12'd7, 12'd1234, 16'd12345};
+    set_meter(2, BUSY, busy_entry);
+    set_meter(2, NEIGHBOUR, neighbour_entry);
+    write64(slice_addr(2, 'h500 + 2 * BUSY), 64'd0);
+    clear_tallies();
+    fate_must = 1'b0;
+    latency_check = 1'b0;
+    last_tokens = TOKENS * 256 + REMAINDER;
+    last_conform = 0;
+    reads = 0;
+    stop = 1'b0;
+    start_all(4'h4);
+
+    fork
+      begin
+        stream(2400, 4'h4, 6, 6);
+        stop = 1'b1;
+      end
+      while (!stop) begin
+        read64(slice_addr(2, 'h400 + 2 * BUSY), value);
+        if (value[63:28] != busy_entry[63:28] || int'(value[15:0]) > last_tokens
+            || value[15:0] % 256 != REMAINDER) begin
+          fail($sformatf("meter reads: busy entry reads %016h after %0d tokens", value,
+                         last_tokens));
+        end
+        last_tokens = int'(value[15:0]);
+        reg_rd(slice_addr(2, 'h400 + 2 * NEIGHBOUR), data);
+        if (data != neighbour_entry[31:0]) begin
+          fail($sformatf("meter reads: neighbour low word reads %08h", data));
+        end
+        read64(slice_addr(2, 'h500 + 2 * BUSY), value);
+        if (int'(value[31:0]) < last_conform || int'(value[31:0]) > TOKENS
+            || int'(value[31:0]) + int'(value[63:32]) > taken_class[2][BUSY]) begin
+          fail($sformatf("meter reads: counters %0d/%0d with %0d taken", value[31:0],
+                         value[63:32], taken_class[2][BUSY]));
+        end
+        last_conform = int'(value[31:0]);
+        read64(slice_addr(2, 'h400 + 2 * NEIGHBOUR), value);
+        if (value != neighbour_entry) begin
+          fail($sformatf("meter reads: neighbour entry reads %016h", value));
+        end
+        neighbour_entry = {8'($urandom), 16'hFFFF, 12'd0, 12'($urandom), 16'($urandom)};
+        write64(slice_addr(2, 'h400 + 2 * NEIGHBOUR), neighbour_entry);
+        reads += 7;
+      end
+    join
+    wait_idle_drivers();
+    wait_cycles(100);
+
+    passed = delivered_slice_class[2][BUSY];
+    headers = taken_class[2][BUSY];
+    $display("meter reads: %0d headers, %0d passed, %0d register reads", headers, passed, reads);
+    if (passed != TOKENS) begin
+      fail($sformatf("meter reads: %0d passed, the meter held %0d", passed, TOKENS));
+    end
+    read64(slice_addr(2, 'h400 + 2 * BUSY), value);
+    if (value[63:28] != busy_entry[63:28] || value[15:0] != 16'(REMAINDER)) begin
+      fail($sformatf("meter reads: busy entry ends at %016h", value));
+    end
+    check_slice_counts(2, BUSY, TOKENS, headers - TOKENS, "meter reads");
+
+    // Refills written while the class drops: each write must pass exactly
+    // its own tokens, since the previous ones are spent long before it
+    set_meter(2, BUSY, {busy_entry[63:16], 16'(REMAINDER)});
+    write64(slice_addr(2, 'h500 + 2 * BUSY), 64'd0);
+    clear_tallies();
+    stop = 1'b0;
+    fork
+      begin
+        while (!stop) begin
+          if (pending[2].size() < 3) begin
+            send_template(2, 6);
+          end
+          @(posedge clk);
+        end
+        stream(100, 4'h4, 6, 6);
+      end
+      begin
+        for (int n = 0; n < 16; n++) begin
+          write64(slice_addr(2, 'h400 + 2 * BUSY), {busy_entry[63:16], 16'(3 * 256 + REMAINDER)});
+          wait_cycles($urandom_range(90, 60));
+        end
+        stop = 1'b1;
+      end
+    join
+    wait_idle_drivers();
+    wait_cycles(100);
+    passed = delivered_slice_class[2][BUSY];
+    headers = taken_class[2][BUSY];
+    $display("meter reads: 16 refills of 3 tokens, %0d headers, %0d passed", headers, passed);
+    if (passed != 48) begin
+      fail($sformatf("meter reads: %0d passed after 16 refills of 3 tokens", passed));
+    end
+    read64(slice_addr(2, 'h400 + 2 * BUSY), value);
+    if (value[63:28] != busy_entry[63:28] || value[15:0] != 16'(REMAINDER)) begin
+      fail($sformatf("meter reads: busy entry ends at %016h after the refills", value));
+    end
+    check_slice_counts(2, BUSY, 48, headers - 48, "meter refills");
   endtask
 
   // ------------------------------------------------------------------
@@ -1893,6 +2057,35 @@ module copp_tb;
       end
     end
     check_all_conformed("malformed");
+
+    // The same mix with gaps between beats, so that a short header's last
+    // beat and the next first beat arrive at every distance
+    latency_check = 1'b0;
+    for (int round = 0; round < 2; round++) begin
+      gap_percent = (round == 0) ? 30 : 60;
+      for (int n = 0; n < 200; n++) begin
+        for (int s = 0; s < 4; s++) begin
+          choice = $urandom_range(9, 0);
+          case (choice)
+            0, 1, 2: send_shaped(s, $urandom_range(13, 3), choice + 1, 1'b1);
+            3:       send_shaped(s, $urandom_range(13, 3), 4, 1'b0);
+            4:       send_template(s, $urandom_range(16, 14));
+            default: send_template(s, $urandom_range(13, 3));
+          endcase
+        end
+      end
+      wait_drained(6000, "malformed with gaps");
+    end
+    gap_percent = 0;
+    $display("malformed: %0d headers with gaps, %0d/%0d/%0d/%0d malformed in all",
+             taken[0] + taken[1] + taken[2] + taken[3] - 960, taken_malformed[0],
+             taken_malformed[1], taken_malformed[2], taken_malformed[3]);
+    for (int s = 0; s < 4; s++) begin
+      if (taken[s] != 640) begin
+        fail($sformatf("malformed with gaps: slice %0d took %0d headers", s, taken[s]));
+      end
+    end
+    check_all_conformed("malformed with gaps");
   endtask
 
   // ------------------------------------------------------------------
@@ -2468,7 +2661,30 @@ module copp_tb;
     int elapsed;
     int tokens;
     int burst;
-    case ($urandom_range(4, 0))
+    case ($urandom_range(6, 0))
+      5: begin
+        // Product above 16384 with the sum within two tokens of the burst
+        elapsed = $urandom_range(4095, 8);
+        rate = $urandom_range((65535 / elapsed > 4095) ? 4095 : 65535 / elapsed,
+                              16384 / elapsed + 1);
+        if (rate * elapsed > 65535) begin
+          rate = 65535 / elapsed;
+        end
+        tokens = $urandom_range(65535 - rate * elapsed, 0);
+        burst = tokens + rate * elapsed + $urandom_range(4, 0) - 2;
+        if (burst > 65535) begin
+          burst = 65535;
+        end
+        return {8'($urandom), 16'(burst), 12'(rate), 12'(ts - elapsed), 16'(tokens)};
+      end
+      6: begin
+        // Products near the top of 24 bits, which the burst always caps
+        rate = $urandom_range(4095, 4064);
+        elapsed = $urandom_range(4095, 4064);
+        tokens = $urandom_range(65535, 0);
+        burst = $urandom_range(65535, 0);
+        return {8'($urandom), 16'(burst), 12'(rate), 12'(ts - elapsed), 16'(tokens)};
+      end
       4: begin
         elapsed = $urandom_range((1 << $urandom_range(12, 3)) - 1, 1);
         rate = $urandom_range(32767 / elapsed, 0);
@@ -2576,10 +2792,10 @@ module copp_tb;
                        ts_after));
       end else if (!matched) begin
         meter = bucket_update(written[0], ts_before, 1'b1, 1'b0);
-        fail($sformatf({"refill trial %0d: meter %016h to %016h, group %016h to %016h, ",
-                        "queue %016h to %016h at ts %0d..%0d, passed %0d, meter model %016h"},
-                       n, written[0], seen[0], written[1], seen[1], written[2], seen[2],
-                       ts_before, ts_after, passed, meter.entry));
+        fail({$sformatf("refill trial %0d: meter %016h to %016h, group %016h to %016h,", n,
+                        written[0], seen[0], written[1], seen[1]),
+              $sformatf(" queue %016h to %016h at ts %0d..%0d, passed %0d, meter model %016h",
+                        written[2], seen[2], ts_before, ts_after, passed, meter.entry)});
       end
     end
     $display("refill: %0d trials", trials);
@@ -3125,6 +3341,55 @@ module copp_tb;
     $display("reset_core: swept offsets 0..%0d, %0d acknowledged before the reset, %0d redone",
              core_cycles + 4, pre_ack, redone);
 
+    // The same sweep on a class map entry of the aggregate
+    pre_ack = 0;
+    redone = 0;
+    for (int offset = 0; offset <= core_cycles + 4; offset++) begin
+      bit write_case;
+      write_case = (offset % 2 == 0);
+      expected = {18'd0, 6'(offset % 63 + 1), 2'd0, 6'(62 - offset % 63)};
+      if (!write_case) begin
+        reg_wr(agg_addr(5), expected);
+      end
+      raised = host_raises;
+      fork
+        begin
+          reg_access(write_case, agg_addr(5), expected, data, acked);
+          ack_at = host_ack_cycle;
+        end
+        begin
+          wait (host_raises != raised);
+          wait_cycles(offset);
+          core_reset_pulse(32);
+        end
+      join
+      if (!acked) begin
+        fail($sformatf("reset_core aggregate offset %0d: access not acknowledged", offset));
+      end
+      reg_rd(agg_addr(5), value);
+      if (ack_at < reset_rise_cycle + 64) begin
+        pre_ack++;
+        if (write_case && value != 32'd0) begin
+          fail($sformatf("aggregate offset %0d: write acknowledged before the reset left %08h",
+                         offset, value));
+        end else if (!write_case && data != expected) begin
+          fail($sformatf("aggregate offset %0d: read acknowledged before the reset gave %08h",
+                         offset, data));
+        end
+      end else begin
+        redone++;
+        if (write_case && value != expected) begin
+          fail($sformatf("aggregate offset %0d: write done after the reset left %08h, not %08h",
+                         offset, value, expected));
+        end else if (!write_case && data != 32'd0) begin
+          fail($sformatf("aggregate offset %0d: read done after the reset gave %08h", offset,
+                         data));
+        end
+      end
+    end
+    $display("reset_core: aggregate offsets 0..%0d, %0d acknowledged before the reset, %0d redone",
+             core_cycles + 4, pre_ack, redone);
+
     // A request raised during the reset waits for it
     fork
       core_reset_pulse(32);
@@ -3402,6 +3667,7 @@ module copp_tb;
     wait (test_go);
     if (test_name == "poll") begin
       test_poll();
+      test_poll_alone();
       test_done = 1'b1;
     end
   end
@@ -3410,6 +3676,7 @@ module copp_tb;
     wait (test_go);
     if (test_name == "cfgload") begin
       test_cfgload();
+      test_meter_reads();
       test_done = 1'b1;
     end
   end
@@ -3446,7 +3713,7 @@ module copp_tb;
       test_distances();
       test_bucket_race();
       test_chain(20);
-      test_refill(40);
+      test_refill(64);
       test_done = 1'b1;
     end
   end
