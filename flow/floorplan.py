@@ -154,6 +154,18 @@ tcl(
     f" -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x {halo} -halo_width_y {halo}"
 )
 
+# Taps inside a keep-out are dropped; the end cap beside each one is the same tap cell.
+blockages = [b.getBBox() for b in block.getBlockages()]
+dropped = 0
+for inst in list(block.getInsts()):
+    if not inst.getName().startswith("TAP_"):
+        continue
+    box = inst.getBBox()
+    if any(box.xMin() < b.xMax() and b.xMin() < box.xMax() and box.yMin() < b.yMax() and b.yMin() < box.yMax() for b in blockages):
+        odb.dbInst_destroy(inst)
+        dropped += 1
+print(f"floorplan: {dropped} taps inside keep-outs dropped")
+
 # Pins
 # M5 tracks under the supply straps are skipped, so a pin never lands on a strap.
 strap_pitch = float(setting("strap_pitch"))

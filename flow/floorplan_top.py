@@ -46,12 +46,16 @@ agg_width, agg_height = size("copp_agg")
 channel = setting("slice_channel")
 band = setting("band_height")
 # Partitions sit flush with the core edges, so no sliver of rows is left beside them.
+# The slice pitch is one figure, so that every slice sees the same mesh and bump pattern. The
+# aggregate partition starts on a multiple of 2.16 um, which is an even row and an M4 track. Off
+# that grid its west and east M4 pins have no access point for the router.
 slice_y = margin
-slice_x = [up(2 * margin + index * (slice_width + channel), 0.432) for index in range(4)]
+slice_pitch = up(slice_width + channel, 0.432)
+slice_x = [2 * margin + index * slice_pitch for index in range(4)]
 long_width = up(slice_x[3] + slice_width + 2 * margin, 0.432)
-long_height = up(slice_y + slice_height + band, 2.16)
+agg_y = up(slice_y + slice_height + band, 2.16)
+long_height = agg_y
 agg_x = up(margin + setting("strip_width(west)"), 0.432)
-agg_y = long_height
 short_width = up(agg_x + agg_width + setting("strip_width(east)"), 0.432)
 height = agg_y + agg_height + margin
 die = [(0, 0), (long_width, 0), (long_width, long_height), (short_width, long_height), (short_width, height), (0, height)]
@@ -125,16 +129,11 @@ tcl(
 )
 
 # Stations
-# Each station is found by its connections: the flops on a slice's own pins form its near station,
-# the flops that feed or take from those form the middle one, and the flops on the aggregate
-# partition's pins form its station. Each group is set into the band, the near station above its
-# slice's north pins, the middle one halfway to the aggregate partition, and the aggregate's below it.
-# The band is split in three layers, so that no two stations share a box.
+# Each station is found by its connections. The flops on a slice's own pins form its near station,
+# the flops that feed or take from those form the middle one, and the rest of the flops on the
+# aggregate partition's pins form its station. A slice's two stations stand at a third and two thirds
+# of its path along the band to the aggregate partition's south pins, so the three hops are even.
 band_low, band_high = slice_y + slice_height + 0.54, long_height - margin
-third = (band_high - band_low) / 3
-near_band = (band_low, band_low + third)
-middle_band = (band_low + third, band_low + 2 * third)
-agg_band = (band_low + 2 * third, band_high)
 agg_middle = agg_x + agg_width / 2
 
 
@@ -142,8 +141,10 @@ def is_flop(inst):
     return inst.getMaster().getName().startswith(("SDF", "DFF"))
 
 
-def neighbours(insts, depth=3):
-    # Flops reached from these instances through at most a few gates, such as the inverter behind each QN.
+def neighbours(insts, depth=2):
+    # Flops reached from these instances directly or through an inverter or buffer, such as the inverter
+    # behind each QN. Through other gates the search runs into the configuration read mux and the FIFO's
+    # level logic.
     found = set()
     frontier = list(insts)
     seen = {inst.getName() for inst in insts}
@@ -162,7 +163,7 @@ def neighbours(insts, depth=3):
                     seen.add(name)
                     if is_flop(neighbour):
                         found.add(name)
-                    else:
+                    elif neighbour.getMaster().getName().startswith(("INV", "BUF")):
                         following.append(neighbour)
         frontier = following
     return found
@@ -178,13 +179,19 @@ def scan_width(inst):
     return db.findMaster(f"SDF{edge}x4_ASAP7_75t_{flavor}").getWidth()
 
 
-def place_station(name, x_low, x_high, y_low, y_high, members):
-    # Flops are set on free sites of the rows inside the box and fixed, so the placer works around them.
+def place_station(name, centre, members):
+    # Flops fill the free sites of the band's rows from the bottom up, inside a box about three times
+    # their own area, and are fixed so that the placer works around them.
     if not members:
         sys.exit(f"floorplan: no flops for {name}")
+    area = sum(scan_width(instances[member]) for member in members) / dbu * 0.27
+    half = max(10.0, 1.5 * area / (band_high - band_low))
+    x_low = max(margin, centre - half)
+    x_high = min(long_width - margin, x_low + 2 * half)
+    x_low = x_high - 2 * half
     site = um(0.054)
     rows = sorted((row for row in block.getRows()
-                   if row.getBBox().yMin() >= um(y_low) and row.getBBox().yMax() <= um(y_high)
+                   if row.getBBox().yMin() >= um(band_low) and row.getBBox().yMax() <= um(band_high)
                    and row.getBBox().xMax() > um(x_low) and row.getBBox().xMin() < um(x_high)),
                   key=lambda row: (row.getBBox().yMin(), row.getBBox().xMin()))
     pending = sorted(members)
@@ -208,7 +215,10 @@ def place_station(name, x_low, x_high, y_low, y_high, members):
             x += width
     if pending:
         sys.exit(f"floorplan: {len(pending)} flops of {name} do not fit its box")
-    print(f"floorplan: {name} places {len(members)} flops in x {x_low:.1f} to {x_high:.1f}, y {y_low:.1f} to {y_high:.1f}")
+    stations[name] = ((x_low + x_high) / 2, (band_low + band_high) / 2)
+    prefixes = sorted({member.split(".")[0].split("[")[0].rsplit("_reg", 1)[0][:24] for member in members})
+    print(f"floorplan: {name} holds {' '.join(prefixes[:12])}")
+    print(f"floorplan: {name} places {len(members)} flops in x {x_low:.1f} to {x_high:.1f}")
 
 
 occupied = {}
@@ -216,19 +226,21 @@ for inst in block.getInsts():
     if inst.getMaster().getName().startswith("TAPCELL") and inst.isPlaced():
         box = inst.getBBox()
         occupied.setdefault(box.yMin(), []).append((box.xMin(), box.xMax()))
-agg_station = neighbours([agg])
-taken = set(agg_station)
+stations = {}
+near = {}
 for index in range(4):
-    # A flop that two stations share, such as a reset stage, stays with the first that finds it.
-    near = neighbours([instances[f"u_slice{index}"]]) - taken
-    taken |= near
-    middle = neighbours([instances[name] for name in near]) - taken
-    taken |= middle
+    # A flop that two stations share, such as a merged configuration stage, stays with the first.
+    near[index] = neighbours([instances[f"u_slice{index}"]]) - set().union(*near.values())
+taken = set().union(*near.values())
+middle = {}
+for index in range(4):
+    middle[index] = neighbours([instances[name] for name in near[index]]) - taken
+    taken |= middle[index]
+for index in range(4):
     centre = slice_x[index] + slice_width / 2
-    place_station(f"station_s{index}_near", centre - 30, centre + 30, *near_band, near)
-    halfway = (centre + agg_middle) / 2
-    place_station(f"station_s{index}_middle", halfway - 29, halfway + 29, *middle_band, middle)
-place_station("station_agg", agg_x, agg_x + agg_width, *agg_band, agg_station)
+    place_station(f"station_s{index}_near", centre + (agg_middle - centre) / 3, near[index])
+    place_station(f"station_s{index}_middle", centre + 2 * (agg_middle - centre) / 3, middle[index])
+place_station("station_agg", agg_middle, neighbours([agg]) - taken)
 
 # Pins
 # Each header pin stands straight below its slice pin, so the header nets run north on M5.
@@ -271,8 +283,24 @@ half = len(descriptor) // 2
 column(descriptor[:half], short_width - 0.2, agg_y + 1, fifo_y - 1)
 column(descriptor[half:], short_width - 0.2, fifo_y + fifo_height + 1, height - 2)
 
-# The core clock enters on the notch's south edge, where the tree's root will stand.
-clock_x = up(0.4 * long_width, 0.048) + 0.012
+# Clock root
+# The core clock enters on the notch's south edge at the point that balances the farthest taps. The
+# taps are estimated here from the partitions' clock pins, the stations and the middles of the two
+# strips. The H-tree script finds the real ones after placement and reports how far they moved.
+def pin_centre(inst, pin_name):
+    box = inst.getMaster().findMTerm(pin_name).getBBox()
+    x, y = inst.getLocation()
+    return (x + (box.xMin() + box.xMax()) / 2) / dbu, (y + (box.yMin() + box.yMax()) / 2) / dbu
+
+
+taps = [pin_centre(instances[f"u_slice{index}"], "clk") for index in range(4)] + [pin_centre(agg, "clk")]
+taps += list(stations.values())
+taps += [((margin + agg_x) / 2, agg_y + agg_height / 2), ((agg_x + agg_width + short_width) / 2, agg_y + agg_height / 2)]
+east_reach = max(x + abs(y - long_height) for x, y in taps)
+west_reach = min(x - abs(y - long_height) for x, y in taps)
+balance_x = max(short_width + 2.0, (east_reach + west_reach) / 2)
+clock_x = up(balance_x, 0.048) + 0.012
+print(f"floorplan: clock root at x {clock_x:.3f} um, {east_reach - clock_x:.1f} um to the farthest tap")
 tcl(f"place_pin -pin_name clk -layer M5 -location {{{clock_x:.3f} {long_height - 0.2:.3f}}} -pin_size {{0.024 0.4}}")
 
 unplaced = [term.getName() for term in block.getBTerms() if not term.getBPins()]

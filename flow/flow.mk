@@ -30,16 +30,33 @@ floorplan-%: synth-%
 	  env LEVEL=$* $(OPENROAD_PYTHON) flow/floorplan.py
 
 # The top places its partitions from their abstracts.
-floorplan-copp_top: synth-copp_top place-copp_slice place-copp_agg
-	$(STAGE) --inputs build/copp_top/1_synth.v flow/floorplan_top.py $(SETTINGS) \
-	  $(foreach level,copp_slice copp_agg,build/$(level)/$(level).lef build/$(level)/$(level).lib) \
+floorplan-copp_top: synth-copp_top estimate-copp_top
+	$(STAGE) --inputs build/copp_top/1_synth.v flow/floorplan_top.py $(SETTINGS) flow/partition_views_top.tcl \
+	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),slow)) \
 	  --outputs build/copp_top/2_floorplan.odb -- \
 	  env LEVEL=copp_top $(OPENROAD_PYTHON) flow/floorplan_top.py
+
+# Partition views for the top: the partitions' own once they are routed, else estimates from placement
+TOP_CORNERS := slow typical fast
+partition_view = $(if $(wildcard build/$(1)/views/$(1)_$(2).lib),build/$(1)/views/$(1).lef build/$(1)/views/$(1)_$(2).lib,build/$(1)/$(1).lef build/copp_top/estimate/$(1)_$(2).lib)
+estimate-copp_top: place-copp_slice place-copp_agg
+	@mkdir -p build/copp_top/logs
+	$(STAGE) --inputs flow/views_top.tcl flow/corner_top.tcl flow/partition_views_top.tcl flow/settings.tcl \
+	  $(foreach level,copp_slice copp_agg,build/$(level)/4_place.odb constraints/$(level)_func.sdc) \
+	  --outputs $(foreach level,copp_slice copp_agg,$(foreach corner,$(TOP_CORNERS),build/copp_top/estimate/$(level)_$(corner).lib)) -- \
+	  bash -c 'for level in copp_slice copp_agg; do for corner in $(TOP_CORNERS); do \
+	  PARTITION=$$level CORNER=$$corner $(OPENROAD) flow/views_top.tcl || exit 1; done; done'
 
 # Power grid
 pdn-%: floorplan-%
 	$(STAGE) --inputs build/$*/2_floorplan.odb flow/pdn.tcl $(SETTINGS) --outputs build/$*/3_pdn.odb -- \
 	  env LEVEL=$* $(OPENROAD) flow/pdn.tcl
+
+# The top's grid adds the M8 and M9 mesh and the vias down to its partitions.
+pdn-copp_top: floorplan-copp_top
+	$(STAGE) --inputs build/copp_top/2_floorplan.odb flow/pdn_top.tcl $(SETTINGS) flow/partition_views_top.tcl \
+	  --outputs build/copp_top/3_pdn.odb -- \
+	  env LEVEL=copp_top $(OPENROAD) flow/pdn_top.tcl
 
 # Scan swap
 scan-%: pdn-%
@@ -74,3 +91,92 @@ ci-early: gplace-copp_slice synth-copp_agg synth-copp_top
 	signoff run signoff/copp_slice.toml --early build/copp_slice/4_2_gplace_legal.odb --out build/ci/copp_slice-early
 	signoff run signoff/copp_agg.toml --early build/copp_agg/1_synth.v --out build/ci/copp_agg-early
 	signoff run signoff/copp_top.toml --early build/copp_top/1_synth.v --out build/ci/copp_top-early
+
+# Partition back end: scan chains, clock tree, routing, final database, GDS, views and sign-off
+PARTITIONS := copp_slice copp_agg
+BACKEND := flow/settings.tcl flow/corners.tcl flow/timing_setup.tcl flow/hold_pad.tcl
+
+# Scan chains stitched by location
+$(addprefix stitch-,$(PARTITIONS)): stitch-%: place-%
+	$(STAGE) --inputs build/$*/4_place.odb flow/scan_stitch.py $(SETTINGS) --outputs build/$*/4_3_stitch.odb -- \
+	  env LEVEL=$* $(OPENROAD_PYTHON) flow/scan_stitch.py
+
+# Clock tree and repair at both corners
+$(addprefix cts-,$(PARTITIONS)): cts-%: stitch-%
+	$(STAGE) --inputs build/$*/4_3_stitch.odb flow/cts.tcl $(BACKEND) constraints/$*_func.sdc --outputs build/$*/5_cts.odb -- \
+	  env LEVEL=$* $(OPENROAD) flow/cts.tcl
+
+# Global route and repair on its parasitics
+$(addprefix groute-,$(PARTITIONS)): groute-%: cts-%
+	$(STAGE) --inputs build/$*/5_cts.odb flow/groute.tcl $(BACKEND) constraints/$*_func.sdc --outputs build/$*/6_1_groute.odb -- \
+	  env LEVEL=$* $(OPENROAD) flow/groute.tcl
+
+# Detailed route
+$(addprefix route-,$(PARTITIONS)): route-%: groute-%
+	$(STAGE) --inputs build/$*/6_1_groute.odb flow/route.tcl $(BACKEND) --outputs build/$*/6_2_route.odb -- \
+	  env LEVEL=$* $(OPENROAD) flow/route.tcl
+
+# Antennas, filler cells and the final database
+$(addprefix final-,$(PARTITIONS)): final-%: route-%
+	$(STAGE) --inputs build/$*/6_2_route.odb flow/finish.tcl $(BACKEND) \
+	  --outputs build/$*/6_final.odb build/$*/6_final.def build/$*/6_final.v -- \
+	  env LEVEL=$* $(OPENROAD) flow/finish.tcl
+
+# GDS streamed by KLayout, and a picture of it
+$(addprefix gds-,$(PARTITIONS)): gds-%: final-%
+	$(STAGE) --inputs build/$*/6_final.def flow/gds.py --outputs build/$*/6_final.gds -- \
+	  env LEVEL=$* $(PYTHON_EXE) flow/gds.py
+
+# Abstract, Liberty at three corners, SPEF and SDC for the top, one session a corner
+$(addprefix views-,$(PARTITIONS)): views-%: final-%
+	$(STAGE) --inputs build/$*/6_final.odb flow/views.tcl $(BACKEND) constraints/$*_func.sdc \
+	  --outputs build/$*/views/$*.lef build/$*/views/$*_slow.lib build/$*/views/$*_typical.lib build/$*/views/$*_fast.lib \
+	  build/$*/views/$*_slow.spef build/$*/views/$*_fast.spef build/$*/views/$*.sdc -- \
+	  bash -c 'for corner in slow typical fast; do LEVEL=$* CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done'
+
+# Sign-off of a routed partition
+$(addprefix signoff-,$(PARTITIONS)): signoff-%: gds-% views-%
+	signoff run signoff/$*.toml --out build/signoff/$*
+
+# Top back end: H-tree, trees below its register taps, tap report, routing, GDS and assembly
+TOP_VIEWS = flow/partition_views_top.tcl $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),slow))
+TOP_MODES := func shift
+tap_report = rm -f $(2) && for corner in $(TOP_CORNERS); do for mode in $(TOP_MODES); do \
+  LEVEL=copp_top CORNER=$$corner MODE=$$mode DB=$(1) REPORT=$(2) $(3) $(OPENROAD) flow/taps_top.tcl || exit 1; done; done
+
+cts-copp_top: place-copp_top
+	$(STAGE) --inputs build/copp_top/4_place.odb flow/htree_top.py flow/cts_top.tcl flow/clock_top.tcl flow/timing_setup.tcl \
+	  constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
+	  --outputs build/copp_top/5_1_htree.odb build/copp_top/5_cts.odb -- \
+	  bash -c 'LEVEL=copp_top $(OPENROAD_PYTHON) flow/htree_top.py && LEVEL=copp_top $(OPENROAD) flow/cts_top.tcl'
+
+taps-copp_top: cts-copp_top
+	$(STAGE) --inputs build/copp_top/5_cts.odb flow/taps_top.tcl flow/clock_top.tcl flow/corner_top.tcl constraints/copp_top_func.sdc \
+	  constraints/copp_top_shift.sdc $(foreach corner,$(TOP_CORNERS),$(foreach level,copp_slice copp_agg,$(call partition_view,$(level),$(corner)))) \
+	  --outputs build/copp_top/5_taps.rpt -- \
+	  bash -c '$(call tap_report,build/copp_top/5_cts.odb,build/copp_top/5_taps.rpt)'
+
+route-copp_top: cts-copp_top
+	$(STAGE) --inputs build/copp_top/5_cts.odb flow/route_top.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
+	  --outputs build/copp_top/6_1_groute.odb build/copp_top/6_2_route.odb -- \
+	  env LEVEL=copp_top $(OPENROAD) flow/route_top.tcl
+
+final-copp_top: route-copp_top
+	$(STAGE) --inputs build/copp_top/6_2_route.odb flow/final_top.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
+	  --outputs build/copp_top/6_final.odb build/copp_top/6_final.def build/copp_top/6_final.v build/copp_top/6_final.spef -- \
+	  bash -c 'LEVEL=copp_top $(OPENROAD) flow/final_top.tcl && \
+	  $(call tap_report,build/copp_top/6_final.odb,build/copp_top/6_taps.rpt,SPEF=build/copp_top/6_final.spef)'
+
+# The assembly takes the partitions' GDS where they exist, and says which are missing.
+gds-copp_top: final-copp_top
+	$(STAGE) --inputs build/copp_top/6_final.def flow/assemble_top.py $(TOP_VIEWS) $(wildcard build/copp_slice/6_final.gds build/copp_agg/6_final.gds) \
+	  --outputs build/copp_top/6_top.gds build/copp_top/6_final.gds -- \
+	  env $(PYTHON_EXE) flow/assemble_top.py
+
+# Floorplan check of the top: channels, the notch, pin edges and utilization
+check-copp_top: place-copp_top
+	LEVEL=copp_top DB=build/copp_top/4_place.odb $(OPENROAD_PYTHON) flow/check_top.py
+
+# Bump map for sign-off's IR analysis, committed with its generator
+bumps-copp_top: pdn-copp_top
+	LEVEL=copp_top $(OPENROAD_PYTHON) flow/bumps_top.py

@@ -24,11 +24,13 @@ foreach master $macro_masters {
     read_liberty $lib_dir/$master.lib
 }
 
-# Partitions as blocks at the top, from their placed databases
+# Partitions as blocks at the top
 # Both views are estimates until the partitions are routed.
 if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "copp_top"} {
+    source flow/partition_views_top.tcl
     foreach partition {copp_slice copp_agg} {
-        read_lef build/$partition/$partition.lef
-        read_liberty build/$partition/$partition.lib
+        lassign [partition_views $partition slow] lef lib
+        read_lef $lef
+        read_liberty $lib
     }
 }

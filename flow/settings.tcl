@@ -66,3 +66,35 @@ set mesh_offset 5.0
 set place_density 0.62
 set place_pad 1
 set clock_rc_layer M5
+
+# Scan stitching
+# Four chains in the slice keep each under 2,000 flops at RULES 24.
+set scan_chains [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "copp_slice" ? 4 : 3}]
+set scan_chain_max 2000
+set scan_band_um 5.4
+
+# Corners and threads for the back end
+set pnr_threads 6
+array set corner_tag {slow SS typical TT fast FF}
+
+# Clock tree
+# SLVT clock buffers take about 40 ps off the slice's insertion, which LVT left above 250 ps.
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_root_buffer BUFx12_ASAP7_75t_SL
+set cts_cluster_size 20
+set cts_cluster_diameter 30
+set clock_insertion_target_ps 240
+set clock_insertion_tolerance_ps 8
+
+# Repair after the tree and at global route
+# Routing and extraction took about 5 ps of hold from the global-route estimate at the fast corner.
+set setup_margin_ps 0
+set hold_margin_ps 10
+set hold_cell HB1xp67_ASAP7_75t_R
+
+# Routing
+set groute_adjustment {M2 0.5 M3 0.4 M4 0.4 M5 0.4}
+set route_min_slack_ps -30
+
+# Filler cells
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,4 +1,4 @@
-include = "signoff/copp_top.limits.toml"
+include = ["signoff/copp_top.limits.toml", "signoff/copp_top.bumps.toml"]
 design = "design.json"
 
 [files]

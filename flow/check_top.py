@@ -1,0 +1,125 @@
+# Floorplan check of the top: channels, the notch, pin edges, partitions and utilization
+import os
+import sys
+
+from openroad import Design, Tech
+
+database = os.environ.get("DB", "build/copp_top/4_place.odb")
+channel_limit = 12.0
+
+tech = Tech()
+design = Design(tech)
+tcl = design.evalTclString
+tcl("source flow/settings.tcl; source flow/libs.tcl")
+design.readDb(database)
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+failures = []
+
+
+def um(value):
+    return value / dbu
+
+
+def fail(message):
+    failures.append(message)
+
+
+instances = {inst.getName(): inst for inst in block.getInsts()}
+slices = sorted((instances[f"u_slice{index}"] for index in range(4)), key=lambda inst: inst.getBBox().xMin())
+agg = instances["u_agg"]
+
+# Order and channels
+if [inst.getName() for inst in slices] != [f"u_slice{index}" for index in range(4)]:
+    fail("the slices are not in order from west to east")
+for west, east in zip(slices, slices[1:]):
+    gap = um(east.getBBox().xMin() - west.getBBox().xMax())
+    print(f"check: channel {west.getName()} to {east.getName()} {gap:.3f} um")
+    if not 0 < gap <= channel_limit:
+        fail(f"channel between {west.getName()} and {east.getName()} is {gap:.3f} um")
+above = um(agg.getBBox().yMin() - slices[0].getBBox().yMax())
+print(f"check: u_agg stands {above:.3f} um above u_slice0")
+if not 0 < above <= channel_limit:
+    fail(f"u_agg stands {above:.3f} um above u_slice0")
+if not (agg.getBBox().xMin() < slices[0].getBBox().xMax() and slices[0].getBBox().xMin() < agg.getBBox().xMax()):
+    fail("u_agg is not above u_slice0")
+
+# Notch
+# The die's polygon gives the notch as the box right of the short arm and above the long arm.
+points = [(point.getX(), point.getY()) for point in block.getDieAreaPolygon().getPoints()]
+xs = sorted({x for x, _ in points})
+ys = sorted({y for _, y in points})
+notch = (xs[1], ys[1], xs[2], ys[2])
+print(f"check: notch from ({um(notch[0]):.3f}, {um(notch[1]):.3f}) to ({um(notch[2]):.3f}, {um(notch[3]):.3f}) um")
+
+
+def in_notch(box):
+    return box.xMax() > notch[0] and box.yMax() > notch[1] and box.xMin() < notch[2] and box.yMin() < notch[3]
+
+
+inside = [inst.getName() for inst in block.getInsts() if inst.isPlaced() and in_notch(inst.getBBox())]
+rows = [row.getName() for row in block.getRows() if in_notch(row.getBBox())]
+wires = set()
+for net in block.getNets():
+    for wire in net.getSWires():
+        if any(not shape.isVia() and in_notch(shape) for shape in wire.getWires()):
+            wires.add(net.getName())
+    if net.getWire():
+        box = net.getWire().getBBox()
+        if box and in_notch(box):
+            wires.add(net.getName())
+for what, found in (("cells", inside), ("rows", rows), ("nets with wires", sorted(wires))):
+    if found:
+        fail(f"{len(found)} {what} in the notch, first {found[0]}")
+
+# Pin edges
+
+
+def pin_box(name):
+    pins = block.findBTerm(name).getBPins()
+    return pins[0].getBoxes()[0] if pins else None
+
+
+die = block.getDieArea()
+short_east = notch[0]
+long_top = notch[1]
+for term in block.getBTerms():
+    name = term.getName()
+    if term.getSigType() in ("POWER", "GROUND"):
+        continue
+    box = pin_box(name)
+    if box is None:
+        fail(f"pin {name} is not placed")
+        continue
+    if name.startswith("hdr"):
+        edge = box.yMin() == die.yMin()
+        index = int(name[3])
+        slice_box = slices[index].getBBox()
+        slice_pin = slices[index].findITerm(name[:3] + name[4:]).getBBox()
+        aligned = abs((box.xMin() + box.xMax()) - (slice_pin.xMin() + slice_pin.xMax())) <= 2
+        if not (edge and slice_box.xMin() <= box.xMin() <= slice_box.xMax() and aligned):
+            fail(f"pin {name} is not on the south edge below its slice pin")
+    elif name.startswith("desc"):
+        if box.xMax() != short_east or box.yMin() < long_top:
+            fail(f"pin {name} is not on the notch's east edge of the short arm")
+    elif name == "clk":
+        if box.yMax() != long_top or box.xMin() < short_east:
+            fail("pin clk is not on the notch's south edge")
+    elif box.xMin() != die.xMin():
+        fail(f"pin {name} is not on the west edge")
+
+# Utilization of the top's own rows
+# Cells and taps over the rows left beside the partitions and the FIFO memory, fill excluded.
+core_area = 0
+for row in block.getRows():
+    box = row.getBBox()
+    core_area += (box.xMax() - box.xMin()) * (box.yMax() - box.yMin())
+used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+           if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
+print(f"check: the top's own rows hold {100 * used / core_area:.1f}% of their area ({used / dbu ** 2:.0f} of {core_area / dbu ** 2:.0f} um2)")
+
+for message in failures:
+    print(f"check: FAIL {message}")
+if failures:
+    sys.exit(1)
+print("check: top floorplan PASS")

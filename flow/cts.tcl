@@ -1,0 +1,198 @@
+# Clock tree, timing repair at the slow and fast corners, detailed placement
+source flow/settings.tcl
+set corners {slow fast}
+source flow/corners.tcl
+source flow/hold_pad.tcl
+set level $::env(LEVEL)
+read_db build/$level/4_3_stitch.odb
+source flow/timing_setup.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Port buffers and the scan enable tree
+# The functional SDC holds scan_en at 0, so buffer_ports and repair would leave its 5,000 loads on the
+# port and shift would break every slew limit. Case analysis is lifted for these two steps and comes
+# back with the SDC after the tree. The clock port is left to the tree.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+repair_design -max_utilization 90
+detailed_placement
+
+# Macro clock pins off the tree
+# The tree builder would give the macros a tree of their own, balanced apart from the flops that
+# exchange data with them. Their pins are taken off here and hung on the register tree once it is built.
+set clock_net [$block findNet clk]
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $clock_net} {
+            lappend macro_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [llength $macro_pins] macro clock pins taken off clk"
+
+# Tree
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Macro clock pins beside the register leaves
+# A macro clock pin loads 25 fF, as much as forty flops, so it gets a buffer of its own on the net that
+# feeds the nearest leaf buffer. It then sits one buffer below the same branch as the flops around it.
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            incr flops
+        }
+    }
+    if {$driver ne "" && $flops && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend leaves [list $driver {*}[$driver getLocation]]
+    }
+}
+set macro_buffer [[ord::get_db] findMaster $cts_root_buffer]
+set count 0
+foreach iterm $macro_pins {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf driver leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    set parent [[$best findITerm A] getNet]
+    set name "clkbuf_macro_$count"
+    incr count
+    set buffer [odb::dbInst_create $block $macro_buffer $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    # The buffer starts 2 um off the pin edge, inside the room that the keep-out held.
+    set inst_box [[$iterm getInst] getBBox]
+    set side [expr {$x - [$inst_box xMin] < [$inst_box xMax] - $x ? -1 : 1}]
+    $buffer setLocation [expr {$x + $side * 2 * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s/%s on %s, beside leaf %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        $name [$best getName]]
+}
+global_connect
+
+# Keep-outs off
+# The hard blockages beside the macro pin edges kept logic away until now. Hold buffers may use the room.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
+# Port budgets from the tree
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Insertion is counted from the clk pin, so the port's driving cell is left out.
+proc report_tree {label} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set root_pin [lindex [get_pins -of_objects [get_nets clk] -filter "direction == input"] 0]
+    set at_port [dict get [::clock_arrival::at_vertex [lindex [$root_pin vertices] 0] rise] clk]
+    foreach corner [dict keys $means] {
+        set low ""
+        set high ""
+        dict for {pin times} $pins {
+            set time [dict get $times $corner]
+            if {$low eq "" || $time < $low} { set low $time }
+            if {$high eq "" || $time > $high} { set high $time }
+        }
+        set start [dict get $at_port $corner]
+        puts [format "cts: %s %s insertion from the pin mean %.1f ps, min %.1f, max %.1f, spread %.1f, pin %.1f, %d registers" \
+            $label $corner [expr {([dict get $means $corner] - $start) * 1e12}] [expr {($low - $start) * 1e12}] \
+            [expr {($high - $start) * 1e12}] [expr {($high - $low) * 1e12}] [expr {$start * 1e12}] [dict size $pins]]
+    }
+    return [expr {([dict get $means slow] - [dict get $at_port slow]) * 1e12}]
+}
+set insertion [report_tree tree]
+
+# Common insertion
+# Both partitions are built to one insertion delay at the slow corner, so that the top's matched taps
+# give matched registers. A shorter tree gets buffers in front of its root until it is within the tolerance.
+set pads 0
+while {$clock_insertion_target_ps - $insertion > $clock_insertion_tolerance_ps && $pads < 6} {
+    set root_pin [lindex [get_pins -of_objects [get_nets clk] -filter "direction == input"] 0]
+    lassign [[sta::sta_to_db_inst [$root_pin instance]] getLocation] x y
+    insert_buffer -buffer_cell $cts_root_buffer -net [get_nets clk] -location [list [expr {double($x) / $dbu}] \
+        [expr {double($y) / $dbu}]] -buffer_name clkbuf_pad_$pads -net_name clk_pad_$pads
+    foreach net [$block getNets] {
+        if {[string match clk_pad_* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    incr pads
+    estimate_parasitics -placement
+    set insertion [report_tree pad$pads]
+}
+report_clock_skew -setup
+report_clock_skew -hold
+report_wns
+report_tns
+report_worst_slack -min
+
+# Setup, then hold at both corners
+repair_design -max_utilization 90
+repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap -max_passes 10
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 90
+pad_hold $hold_margin_ps $hold_cell
+repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap -max_passes 5
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports at both corners
+set reports build/$level/5_cts
+report_tree final
+set hold_cells 0
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+        incr hold_cells
+        set hold_area [expr {$hold_area + $area}]
+    }
+}
+set summary [open $reports.summary.rpt w]
+foreach corner $corners {
+    puts $summary [format "%s setup wns %.1f tns %.1f" $corner [sta::worst_slack -corner $corner -max] \
+        [sta::total_negative_slack -corner $corner -max]]
+    puts $summary [format "%s hold wns %.1f tns %.1f" $corner [sta::worst_slack -corner $corner -min] \
+        [sta::total_negative_slack -corner $corner -min]]
+}
+puts $summary "hold buffers $hold_cells, [format %.1f $hold_area] um2, [format %.2f [expr {100 * $hold_area / $cell_area}]]% of [format %.1f $cell_area] um2 of cells"
+close $summary
+puts [exec cat $reports.summary.rpt]
+report_clock_skew -setup > $reports.skew.rpt
+report_clock_skew -hold >> $reports.skew.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports.paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $reports.paths.rpt
+report_design_area
+
+write_db build/$level/5_cts.odb

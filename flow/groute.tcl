@@ -1,0 +1,63 @@
+# Global route, repair on routed parasitics at both corners, antenna repair
+source flow/settings.tcl
+set corners {slow fast}
+source flow/corners.tcl
+source flow/hold_pad.tcl
+set level $::env(LEVEL)
+read_db build/$level/5_cts.odb
+set ::clock_tree_built 1
+source flow/timing_setup.tcl
+set_propagated_clock [all_clocks]
+
+# Layer capacity
+# M2 carries most of the pin access, so global route is given the smallest share of it.
+foreach {layer adjustment} $groute_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set reports build/$level/6_1_groute
+global_route -congestion_report_file $reports.congestion.rpt -congestion_iterations 100 -verbose
+
+# Timing on routed estimates
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
+
+# Repair
+global_route -start_incremental
+repair_design -max_utilization 90
+repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap -max_passes 5
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 90
+pad_hold $hold_margin_ps $hold_cell
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports.congestion_incremental.rpt
+estimate_parasitics -global_routing
+
+# Antennas
+repair_antennas -jumper_only -iterations 3
+
+# Reports at both corners
+set summary [open $reports.summary.rpt w]
+foreach corner $corners {
+    puts $summary [format "%s setup wns %.1f tns %.1f" $corner [sta::worst_slack -corner $corner -max] \
+        [sta::total_negative_slack -corner $corner -max]]
+    puts $summary [format "%s hold wns %.1f tns %.1f" $corner [sta::worst_slack -corner $corner -min] \
+        [sta::total_negative_slack -corner $corner -min]]
+}
+close $summary
+puts [exec cat $reports.summary.rpt]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports.paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $reports.paths.rpt
+report_design_area
+check_placement -verbose
+
+write_db build/$level/6_1_groute.odb
+
+# Gate for detailed routing
+# Detailed routing is the longest stage and gains little slack, so a database that misses setup by
+# more than the bound stops here.
+set worst [sta::worst_slack -max]
+if {$worst < $route_min_slack_ps} {
+    utl::error FLW 3 [format "setup slack %.1f ps at global route is below %.1f ps" $worst $route_min_slack_ps]
+}

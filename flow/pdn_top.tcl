@@ -1,0 +1,64 @@
+# Top power grid: rails, M5 straps, the M8 and M9 mesh over the L, and vias down to the partitions
+source flow/settings.tcl
+source flow/libs.tcl
+set_thread_count 4
+read_db build/copp_top/2_floorplan.odb
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M5 straps in the top's rows
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# Mesh
+# M6 and M7 stay free for the H-tree, so the mesh reaches M5 by stacked vias. The vertical M9 pitch is
+# a sixth of the slice pitch, so that every slice sees the same straps and bumps.
+# pdngen sets V6 cuts 34 nm apart and V8 cuts too close for the deck, hence the cut pitches.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slice_pitch [expr {([lindex [[$block findInst u_slice1] getLocation] 0] - [lindex [[$block findInst u_slice0] getLocation] 0]) / double($dbu)}]
+set mesh_pitch_x [expr {$slice_pitch / 6.0}]
+puts "pdn: slice pitch $slice_pitch um, M9 pitch $mesh_pitch_x um"
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch_y -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch_x -offset $mesh_offset
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Partitions
+# Their M5 straps are their supply pins, and the mesh reaches them with the same stacked vias.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {copp_slice copp_agg} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# Descriptor FIFO memory
+# Its supply pins are M4 bars across the whole macro, so the M5 straps above it only need vias.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# Supply check
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $floating]} {
+    utl::error FLW 1 "[llength $floating] supply pins are unconnected, first [lrange $floating 0 4]"
+}
+
+# The bumps are not in the database, so the grid is checked without terminals.
+check_power_grid -net VDD -dont_require_terminals
+check_power_grid -net VSS -dont_require_terminals
+
+write_db build/copp_top/3_pdn.odb

@@ -1,0 +1,43 @@
+# Views of a routed partition at one corner: Liberty, SPEF, and at the typical corner the abstract
+source flow/settings.tcl
+set corner $::env(CORNER)
+set corners [list $corner]
+source flow/corners.tcl
+set level $::env(LEVEL)
+read_db build/$level/6_final.odb
+set views build/$level/views
+file mkdir $views
+
+# Constraints without the driving cell
+# write_timing_model counts the clock port's driving cell into every arc, which would hide about 25 ps
+# of hold at the top, so the views are written from a copy of the SDC without it.
+set source [open constraints/${level}_func.sdc]
+set copy [open $views/$level.sdc w]
+foreach line [split [read $source] "\n"] {
+    if {![string match set_driving_cell* $line]} {
+        puts $copy $line
+    }
+}
+close $source
+close $copy
+
+# Parasitics
+# ASAP7 has one set of extraction rules, so the slow and fast SPEF differ only in name.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {$corner ne "typical"} {
+    write_spef $views/${level}_$corner.spef
+}
+
+# Timing model
+set ::clock_tree_built 1
+read_sdc $views/$level.sdc
+set_propagated_clock [all_clocks]
+report_wns
+report_worst_slack -min
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+
+# Abstract
+if {$corner eq "typical"} {
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}
