@@ -91,8 +91,9 @@ the same way. A run marked "planned" has not been done yet.
      - Outlines sized as ((synthesis area + 0.07 um2 per flop) x 1.2 + macros)
        / target, giving 105 x 110 um and 85 x 90 um, recomputed from the first
        synthesis and corrected after the first routed run
-     - Floorplan check on the placed database in CI (passes, 3d8706f), and
-       utilization on the final database of the first full run (planned)
+     - Floorplan check on the placed database in CI (passes, 3d8706f).
+       Routed copp_agg: 49.3% against 52% (run 03), so the formula's 20%
+       growth was more than the aggregate needed. copp_slice not yet routed
    * - R8
      - IR drop at the macros with a bump grid that ignores them
      - With 3 mW per SRAM the macros reach 4 to 13 W/mm2. An estimate with a
@@ -102,8 +103,8 @@ the same way. A run marked "planned" has not been done yet.
      - Bumps over every macro column, the bucket pair and the FIFO, with an x
        pitch that divides the slice pitch. The share is 2.5% at the top and
        0.5% in each partition.
-     - Sign-off ir check at every level, and the script that adds each
-       partition's drop to the top's (planned)
+     - Sign-off ir check: copp_agg 0.448% against its 0.5% share (run 03).
+       The slice, the top and the summing script (planned)
    * - R9
      - The slice's macro column did not fit
      - A 42 um SRAM at mid-height of a 90 um slice spans 24 to 66 um, and the
@@ -124,7 +125,11 @@ the same way. A run marked "planned" has not been done yet.
        180 ps and at most 250 ps in a partition, the root at the
        tap-balance point, header hold buffers counted in the area estimate
      - Flat hold at FF with extracted parasitics on the header inputs and
-       every boundary, and the hold-buffer share (planned)
+       every boundary (planned). So far: copp_agg's own input ports miss
+       hold by 2 ps at FF (run 03); hold buffers are 1.2% of the aggregate's
+       cell area (run 03) and 4.9% of the slice's after its tree (run 05);
+       the H-tree arrives in 107 to 114 ps against 180 ps, tap spread 6.9 ps
+       at SS (run 04, placement parasitics)
    * - R11
      - The aggregate pipeline had no cycle for the refill
      - Adding a refill cycle moved the write-back one cycle later, so a

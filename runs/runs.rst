@@ -48,3 +48,43 @@ stage did not produce that figure.
      - -
      - -
      - -
+   * - 03
+     - 534df2f
+     - copp_agg
+     - sign-off (GDS)
+     - +31.4
+     - 0
+     - -2.0
+     - 0
+     - 0
+     - 3,402.4
+   * - 04
+     - 534df2f
+     - copp_top (estimate views)
+     - placement
+     - +132.3
+     - 0
+     - +0.85
+     - -
+     - -
+     - -
+   * - 04
+     - 534df2f
+     - copp_top (estimate views)
+     - global route
+     - -195.4
+     - -
+     - -242.4
+     - 306
+     - -
+     - -
+   * - 05
+     - 534df2f
+     - copp_slice
+     - global route
+     - +14.9
+     - 0
+     - -0.4
+     - 0
+     - -
+     - 4,552.5
