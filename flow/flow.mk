@@ -180,3 +180,12 @@ check-copp_top: place-copp_top
 # Bump map for sign-off's IR analysis, committed with its generator
 bumps-copp_top: pdn-copp_top
 	LEVEL=copp_top $(OPENROAD_PYTHON) flow/bumps_top.py
+
+# Hold ECO on the routed agg, then its GDS
+eco-copp_agg: gds-copp_agg
+	$(STAGE) --inputs build/copp_agg/6_final.odb flow/eco.tcl $(BACKEND) flow/gds.py constraints/copp_agg_func.sdc \
+	  --outputs build/copp_agg/7_eco.odb build/copp_agg/7_eco.def build/copp_agg/7_eco.v build/copp_agg/7_eco.gds -- \
+	  bash -c 'LEVEL=copp_agg $(OPENROAD) flow/eco.tcl && \
+	  LEVEL=copp_agg INPUT=build/copp_agg/7_eco.def OUTPUT=build/copp_agg/7_eco.gds $(PYTHON_EXE) flow/gds.py'
+
+signoff-copp_agg: eco-copp_agg

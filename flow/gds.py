@@ -9,6 +9,9 @@ import klayout.lay as lay
 
 level = os.environ["LEVEL"]
 build = f"build/{level}"
+source = os.environ.get("INPUT", f"{build}/6_final.def")
+output = os.environ.get("OUTPUT", f"{build}/6_final.gds")
+picture = os.path.splitext(output)[0] + ".png"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 macro_masters = ("fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64")
 
@@ -28,7 +31,7 @@ lefdef.lef_files = (
 options.lefdef_config = lefdef
 
 layout = db.Layout()
-layout.read(f"{build}/6_final.def", options)
+layout.read(source, options)
 top_index = layout.cell(level).cell_index()
 
 # Cell views
@@ -58,12 +61,12 @@ if errors:
         print(f"gds: ERROR {error}")
     sys.exit(1)
 
-final.write(f"{build}/6_final.gds")
-print(f"gds: {build}/6_final.gds, {sum(1 for _ in final.each_cell())} cells")
+final.write(output)
+print(f"gds: {output}, {sum(1 for _ in final.each_cell())} cells")
 
 # Picture
 view = lay.LayoutView()
-view.load_layout(f"{build}/6_final.gds", True)
+view.load_layout(output, True)
 view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.set_config("text-visible", "false")
 view.max_hier()
@@ -76,5 +79,5 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 view.zoom_fit()
-view.save_image(f"{build}/6_final.png", 1200, 1200)
-print(f"gds: {build}/6_final.png")
+view.save_image(picture, 1200, 1200)
+print(f"gds: {picture}")

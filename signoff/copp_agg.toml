@@ -3,8 +3,8 @@ design = "designs/copp_agg.json"
 
 [files]
 synth = "build/copp_agg/1_synth.v"
-odb = "build/copp_agg/6_final.odb"
-gds = "build/copp_agg/6_final.gds"
+odb = "build/copp_agg/7_eco.odb"
+gds = "build/copp_agg/7_eco.gds"
 
 [[timing.port]]                   # scan ports in shift
 name = "scan_*"

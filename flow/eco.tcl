@@ -1,0 +1,176 @@
+# Hold ECO on the routed partition
+source flow/settings.tcl
+set corners {slow fast}
+source flow/corners.tcl
+source flow/hold_pad.tcl
+set level $::env(LEVEL)
+read_db build/$level/6_final.odb
+
+# Parasitics
+# Sign-off's SPEF is used only while its report names this very database. Once sign-off has read the
+# ECO's own result, its SPEF describes other nets, so we extract instead.
+set signoff_dir build/signoff/$level
+set database_hash [lindex [exec sha256sum build/$level/6_final.odb] 0]
+set signoff_spef 0
+set process_corner_defined 0
+if {[file exists $signoff_dir/report.json] && [file exists $signoff_dir/parasitics/SS.spef]
+        && [file exists $signoff_dir/parasitics/FF.spef]} {
+    set handle [open $signoff_dir/report.json]
+    set report [read $handle]
+    close $handle
+    set signoff_spef [regexp "\"build/$level/6_final.odb\": \"$database_hash\"" $report]
+}
+if {$signoff_spef} {
+    foreach corner $corners {
+        read_spef -corner $corner $signoff_dir/parasitics/$corner_tag($corner).spef
+    }
+    puts "eco: parasitics from $signoff_dir/parasitics"
+} elseif {[file exists build/$level/views/${level}_slow.spef] && [file exists build/$level/views/${level}_fast.spef]} {
+    # The views' SPEF comes from this database too. Extracting here instead would drop the router's
+    # patch shapes from the wires that the ECO does not touch.
+    foreach corner $corners {
+        read_spef -corner $corner build/$level/views/${level}_$corner.spef
+    }
+    puts "eco: parasitics from build/$level/views"
+} else {
+    utl::error FLW 5 "no parasitics of build/$level/6_final.odb to start the ECO from"
+}
+
+# Constraints
+# The SDC picks the reference pin of the port delays from the clock arrivals it sees, so it is read
+# once the parasitics are in.
+set ::clock_tree_built 1
+source flow/timing_setup.tcl
+set_propagated_clock [all_clocks]
+
+proc slack_summary {label} {
+    foreach {corner type} {slow max fast min} {
+        puts [format "eco: %s %s %s wns %.2f ps tns %.2f ps" $label $corner \
+            [expr {$type eq "max" ? "setup" : "hold"}] \
+            [sta::worst_slack -corner $corner -$type] [sta::total_negative_slack -corner $corner -$type]]
+    }
+}
+
+slack_summary before
+set setup_before [sta::worst_slack -corner slow -max]
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > build/$level/7_eco.before.rpt
+
+# Snapshot of cells and nets
+set block [ord::get_db_block]
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+array set cell_before {}
+foreach inst [$block getInsts] {
+    set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins_before([$net getName]) [net_pins $net]
+}
+
+# Hold repair
+# The margin covers the difference between this session's view of new nets and sign-off's extraction.
+remove_fillers
+global_route -start_incremental
+set eco_hold_margin_ps 5
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization 90
+pad_hold $eco_hold_margin_ps $hold_cell
+
+# Legalize new cells only
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists cell_before($name)] && [lindex $cell_before($name) 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Changed cells
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![info exists cell_before($name)] || $cell_before($name) ne $now} {
+        lappend changed_cells $name
+    }
+}
+
+# Wires of touched nets
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} {
+        set moved 0
+        foreach iterm [$net getITerms] {
+            if {[lsearch -exact $changed_cells [[$iterm getInst] getName]] >= 0} {
+                set moved 1
+                break
+            }
+        }
+        if {!$moved} continue
+    }
+    lappend touched $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $changed_cells] cells added, resized or moved: [lsort $changed_cells]"
+puts "eco: [llength $touched] nets rerouted: [lsort $touched]"
+global_route -end_incremental
+
+# Detailed route
+set reports build/$level/7_eco
+set_routing_layers -signal M2-$top_layer($level) -clock M2-$top_layer($level)
+detailed_route -output_drc $reports.drc.rpt -verbose 1
+puts "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
+
+# Filler cells
+set fillers {}
+foreach master $filler_masters {
+    foreach vt $impl_vts {
+        lappend fillers [regsub {_[A-Z]+$} $master _$vt]
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Saved before extraction, which drops the router's patch shapes
+write_db build/$level/7_eco.odb
+write_def build/$level/7_eco.def
+write_verilog build/$level/7_eco.v
+
+# Timing on the routed result
+if {!$process_corner_defined} {
+    define_process_corner -ext_model_index 0 X
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+slack_summary after
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports.after.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $reports.after.rpt
+
+# The ECO may cost setup no more than this at the slow corner.
+set setup_loss_limit_ps 10
+set setup_after [sta::worst_slack -corner slow -max]
+if {$setup_after < $setup_before - $setup_loss_limit_ps} {
+    utl::error FLW 4 [format "setup slack fell from %.1f to %.1f ps at the slow corner" $setup_before $setup_after]
+}
+
