@@ -88,3 +88,13 @@ stage did not produce that figure.
      - 0
      - -
      - 4,552.5
+   * - 07
+     - 534df2f
+     - copp_slice
+     - global route
+     - -20.1
+     - -25.3
+     - +1.3
+     - 0
+     - -
+     - 4,679.6
