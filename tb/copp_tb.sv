@@ -905,7 +905,7 @@ module copp_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Configuration helpers
+  // Configuration tasks
 
   task automatic set_meter(int s, int klass, logic [63:0] entry);
     write64(slice_addr(s, 'h400 + 2 * klass), entry);
@@ -1102,7 +1102,7 @@ module copp_tb;
     return template_keys[template_id];
   endfunction
 
-  // Every header is built and parsed by one process. The helpers that it
+  // Every header is built and parsed by one process. The functions that it
   // calls are not inlined, which keeps the generated code small.
   build_t build_queue [$];
   logic [1:0] build_fate;
