@@ -23,3 +23,9 @@ checks:
 	python3 checks/scan_shift.py || status=1; \
 	if [ $$status -ne 0 ]; then echo "checks FAIL"; else echo "checks PASS"; fi; \
 	exit $$status
+
+# Every level from synthesis to GDS and its sign-off run, then the project checks
+.PHONY: signoff
+signoff: signoff-copp_slice signoff-copp_agg gds-copp_top
+	signoff run signoff/copp_top.toml --out build/signoff/copp_top
+	$(MAKE) checks
