@@ -61,7 +61,7 @@ The hold miss is on input ports, whose minimum delay is 0 at the mean clock
 arrival, into registers clocked a little after the mean. The flow had closed
 them to +2.9 ps at global route with a 6 ps margin, and routing and extraction
 took another 5 ps. The margin is now 10 ps, and the last misses of this
-database are taken up by an ECO stage on the routed database. The ``record``
+database were taken up by an ECO stage on the routed database (run 06). The ``record``
 error only says that ``runs/signoff.csv`` had no row yet.
 
 Utilization is 49.3% against the target of 52%. The outline came from the

@@ -21,15 +21,23 @@ detailed routing ended with no marker (587, 493, 489, 10, 2, 2, 0).
    * - Sign-off figure
      - Run 03
      - ECO, first attempt
+     - ECO, second attempt
    * - Setup slack at SS (ps)
      - +31.4
-     - +32.6 (outputs)
+     - +32.6
+     - +32.6
    * - Hold slack at FF (ps)
      - -1.975, 3 endpoints
+     - +2.267
      - +2.267
    * - routing, drc, lvs
      - pass
      - fail
+     - pass
+   * - Verdict
+     - FAIL (slack, record)
+     - FAIL (routing, drc, lvs)
+     - PASS
 
 The first attempt failed routing, DRC and LVS across the whole die, on nets
 that the ECO did not touch::
@@ -41,5 +49,14 @@ that the ECO did not touch::
 The stage wrote its database after ``extract_parasitics``, which drops the
 router's patch shapes from every wire. The ECO now writes the database before
 extraction, and starts from the SPEF that the views stage wrote from the same
-database instead of extracting it. The second attempt's result is in the runs
-table.
+database instead of extracting it.
+
+The second attempt (commit c66a714) added the same 31 cells, rerouted the same
+62 nets to no marker in 1,566 s, and passed the whole sign-off run::
+
+  SIGNOFF PASS copp_agg: 27 passed; not applicable: frozen, antenna, rebuilt,
+  levels, goals, faults, record
+
+Utilization 49.3%, IR drop 0.448%, insertion 243 ps, skew 32 ps, power 29.6 mW.
+The run was recorded in ``runs/signoff.csv``. Summary lines:
+``reports/06_copp_agg_signoff_eco.txt``. Picture: ``img/06_copp_agg_eco.png``.

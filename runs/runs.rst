@@ -98,3 +98,13 @@ stage did not produce that figure.
      - 0
      - -
      - 4,679.6
+   * - 06
+     - c66a714
+     - copp_agg
+     - ECO, sign-off PASS
+     - +32.6
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 3,405.5

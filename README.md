@@ -11,8 +11,8 @@ protocol-group and a CPU-queue bucket to every conforming packet and sends a
 
 <img src="runs/img/04_copp_top_place.png" alt="copp_top placed on its L" width="420">
 
-The design is **not signed off**. `copp_agg` has been through the whole
-sign-off run (26 checks pass, hold misses by 2 ps at FF); `copp_slice` and
+The design is **not signed off**. `copp_agg` gives SIGNOFF PASS (run 06,
+commit c66a714, after a hold ECO on its routed database); `copp_slice` and
 `copp_top` have not been routed to the end yet. See *Status*.
 
 ## Documents
@@ -42,17 +42,18 @@ partitions written from their placed databases.
 | Placed WNS / TNS, copp_agg | WNS at least -59 ps | -0.4 / -0.4 ps | run 03, 534df2f |
 | Placed WNS / TNS, copp_top | WNS at least -59 ps | 0 / 0 (worst +132.3 ps) | run 04, 534df2f |
 | Utilization at placement (slice, agg) | 54%, 52% on the final database | 48%, 46% | runs 05 and 03, 534df2f |
-| Utilization, routed copp_agg | 52% | 49.3% | run 03, 534df2f |
-| Setup slack, routed copp_agg (sign-off) | at least 0 | +31.4 ps | run 03, 534df2f |
-| Hold slack, routed copp_agg (sign-off, FF) | at least 0 | -2.0 ps (3 input ports) | run 03, 534df2f |
+| Utilization, routed copp_agg | 52% | 49.3% | run 06, c66a714 |
+| copp_agg sign-off verdict | SIGNOFF PASS | PASS, 27 checks | run 06, c66a714 |
+| Setup slack, routed copp_agg (sign-off) | at least 0 | +32.6 ps | run 06, c66a714 |
+| Hold slack, routed copp_agg (sign-off, FF) | at least 0 | +2.3 ps (-2.0 ps before the ECO, run 03) | run 06, c66a714 |
 | Channels between partitions | at most 12 um | 10.4 um (slices), 11.9 um (aggregate) | run 04, 534df2f |
 | SLVT share | at most 35% at every level | 0% at synthesis and placement | runs 01 to 05 |
 | Tap arrival spread | at most 20 ps | 6.9 / 4.7 / 3.6 ps at SS / TT / FF (placement parasitics) | run 04, 534df2f |
 | Insertion delay | at most 595 ps | 292 to 369 ps at SS (placement parasitics) | run 04, 534df2f |
-| Skew in a partition | at most 80 ps | agg 32 ps (sign-off), slice 46 ps (tree) | runs 03 and 05, 534df2f |
+| Skew in a partition | at most 80 ps | agg 32 ps (sign-off), slice 46 ps (tree) | run 06, c66a714; run 05, 534df2f |
 | Skew across the hierarchy | at most 100 ps | 76.2 ps (placement parasitics) | run 04, 534df2f |
 | Hold buffers | under 10% of cell area | agg 1.2%, slice 4.9% (after the tree) | runs 03 and 05, 534df2f |
-| Static IR drop | 0.5% per partition, 2.5% at the top | agg 0.448% | run 03, 534df2f |
+| Static IR drop | 0.5% per partition, 2.5% at the top | agg 0.448% | run 06, c66a714 |
 | Flat hold across partition boundaries | no violation | not run | |
 | Slice to aggregate | at most 3 cycles | 3 (netlist trace of the placed top) | checks/targets.py, edf94ef |
 | Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 83% / 100% | signoff mutants, b00429e |
@@ -74,15 +75,16 @@ global placement with the floorplan and scan check, and sign-off's early
 checks at every level.
 
 `make flow` takes every level through placement. `make signoff-copp_agg`
-(likewise `copp_slice`) takes a partition from synthesis to GDS, views and the
-whole sign-off run; the top's back end is `make route-copp_top final-copp_top
-gds-copp_top`. `make checks` runs the project's own checks on the final
+(likewise `copp_slice`) takes a partition from synthesis to GDS, the hold ECO
+stage (aggregate), views and the whole sign-off run; the top's back end is
+`make route-copp_top final-copp_top gds-copp_top`. `make signoff` chains every
+level and `make checks`; it has not yet run end to end. `make checks` runs the project's own checks on the final
 databases: flat timing, the targets that sign-off does not measure, and the
 scan shift simulation. `make help` lists the stages.
 
 ## Status
 
-Figures come from the commits in the table; this text describes 534df2f and
+Figures come from the commits in the table; this text describes c66a714 and
 later.
 
 Closed:
@@ -92,14 +94,13 @@ Closed:
   copp_slice and copp_agg.
 * Constraints by level and mode; sign-off's early checks pass at every level.
 * Every level placed on its floorplan at 850 MHz within 5% of the period.
-* copp_agg routed with no router marker, DRC and LVS clean, and 26 sign-off
-  checks passing.
+* copp_agg: SIGNOFF PASS after the hold ECO on its routed database (run 06),
+  recorded in runs/signoff.csv.
 
 Open (signoff/pending and the runs' records):
 
-* copp_agg: hold at FF misses by 2 ps on three input ports; the ECO stage on
-  the routed database and a recorded run follow.
-* copp_slice: detailed routing converged slowly and was stopped (run 05).
+* copp_slice: detailed routing converged slowly and was stopped (runs 05
+  and 07), so it has no GDS or sign-off run.
 * copp_top: the M5 to M8 via stacks cut M6 under the mesh, the H-tree branches
   detour and global routing overflows (run 04); top scan stitching, routing,
   the assembled GDS and the top's sign-off are not done.
