@@ -125,8 +125,8 @@ the same way. A run marked "planned" has not been done yet.
        180 ps and at most 250 ps in a partition, the root at the
        tap-balance point, header hold buffers counted in the area estimate
      - Flat hold at FF with extracted parasitics on the header inputs and
-       every boundary (planned). So far: copp_agg's own input ports miss
-       hold by 2 ps at FF (run 03); hold buffers are 1.2% of the aggregate's
+       every boundary (planned). So far: copp_agg's own input ports missed
+       hold by 2 ps at FF (run 03), +2.3 ps after the ECO (run 06); hold buffers are 1.2% of the aggregate's
        cell area (run 03) and 4.9% of the slice's after its tree (run 05);
        the H-tree arrives in 107 to 114 ps against 180 ps, tap spread 6.9 ps
        at SS (run 04, placement parasitics)
