@@ -47,7 +47,7 @@ partitions written from their placed databases.
 | Setup slack, routed copp_agg (sign-off) | at least 0 | +32.6 ps | run 06, c66a714 |
 | Hold slack, routed copp_agg (sign-off, FF) | at least 0 | +2.3 ps (-2.0 ps before the ECO, run 03) | run 06, c66a714 |
 | Channels between partitions | at most 12 um | 10.4 um (slices), 11.9 um (aggregate) | run 04, 534df2f |
-| SLVT share | at most 35% at every level | 0% at synthesis and placement | runs 01 to 05 |
+| SLVT share | at most 35% at every level | 0% at synthesis and placement | run 01, b5f2312; run 05, 534df2f |
 | Tap arrival spread | at most 20 ps | 6.9 / 4.7 / 3.6 ps at SS / TT / FF (placement parasitics) | run 04, 534df2f |
 | Insertion delay | at most 595 ps | 292 to 369 ps at SS (placement parasitics) | run 04, 534df2f |
 | Skew in a partition | at most 80 ps | agg 32 ps (sign-off), slice 46 ps (tree) | run 06, c66a714; run 05, 534df2f |
@@ -97,7 +97,7 @@ Closed:
 * copp_agg: SIGNOFF PASS after the hold ECO on its routed database (run 06),
   recorded in runs/signoff.csv.
 
-Open (signoff/pending and the runs' records):
+Open (each with its figure in signoff/pending, and in the runs' records):
 
 * copp_slice: detailed routing converged slowly and was stopped (runs 05
   and 07), so it has no GDS or sign-off run.
