@@ -48,8 +48,12 @@ foreach level {copp_slice copp_agg} {
 }
 set spef(copp_top) [setting SPEF_copp_top build/copp_top/6_final.spef]
 set inputs [list $sdc]
+# A partition's final database is the one after its hold ECO.
+set final(copp_slice) 7_eco
+set final(copp_agg) 7_eco
+set final(copp_top) 6_final
 foreach level {copp_slice copp_agg copp_top} {
-    set netlist($level) [setting NETLIST_$level build/$level/6_final.v]
+    set netlist($level) [setting NETLIST_$level build/$level/$final($level).v]
     lappend inputs $netlist($level) $spef($level)
 }
 foreach file $inputs {

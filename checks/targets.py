@@ -46,11 +46,13 @@ def run(name, check):
 
 
 databases = {}
+# A partition's final database is the one after its hold ECO.
+FINAL = {"copp_slice": "7_eco", "copp_agg": "7_eco", "copp_top": "6_final"}
 
 
 def block(level):
     if level not in databases:
-        path = need(setting(f"DB_{level}", f"build/{level}/6_final.odb"))
+        path = need(setting(f"DB_{level}", f"build/{level}/{FINAL[level]}.odb"))
         db = odb.dbDatabase.create()
         if odb.read_db(db, path) is None or db.getChip() is None:
             raise Missing(f"{path} holds no design")

@@ -7,33 +7,10 @@ set level $::env(LEVEL)
 read_db build/$level/6_final.odb
 
 # Parasitics
-# Sign-off's SPEF is used only while its report names this very database. Once sign-off has read the
-# ECO's own result, its SPEF describes other nets, so we extract instead.
-set signoff_dir build/signoff/$level
-set database_hash [lindex [exec sha256sum build/$level/6_final.odb] 0]
-set signoff_spef 0
-set process_corner_defined 0
-if {[file exists $signoff_dir/report.json] && [file exists $signoff_dir/parasitics/SS.spef]
-        && [file exists $signoff_dir/parasitics/FF.spef]} {
-    set handle [open $signoff_dir/report.json]
-    set report [read $handle]
-    close $handle
-    set signoff_spef [regexp "\"build/$level/6_final.odb\": \"$database_hash\"" $report]
-}
-if {$signoff_spef} {
-    foreach corner $corners {
-        read_spef -corner $corner $signoff_dir/parasitics/$corner_tag($corner).spef
-    }
-    puts "eco: parasitics from $signoff_dir/parasitics"
-} elseif {[file exists build/$level/views/${level}_slow.spef] && [file exists build/$level/views/${level}_fast.spef]} {
-    # The views' SPEF comes from this database too. Extracting here instead would drop the router's
-    # patch shapes from the wires that the ECO does not touch.
-    foreach corner $corners {
-        read_spef -corner $corner build/$level/views/${level}_$corner.spef
-    }
-    puts "eco: parasitics from build/$level/views"
-} else {
-    utl::error FLW 5 "no parasitics of build/$level/6_final.odb to start the ECO from"
+# The final stage extracted them after saving its database, since extraction here would drop the
+# router's patch shapes from the wires that the ECO does not touch.
+foreach corner $corners {
+    read_spef -corner $corner build/$level/6_final.spef
 }
 
 # Constraints
@@ -159,9 +136,7 @@ write_def build/$level/7_eco.def
 write_verilog build/$level/7_eco.v
 
 # Timing on the routed result
-if {!$process_corner_defined} {
-    define_process_corner -ext_model_index 0 X
-}
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 slack_summary after
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports.after.rpt

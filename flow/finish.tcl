@@ -24,3 +24,10 @@ check_placement -verbose
 write_db build/$level/6_final.odb
 write_def build/$level/6_final.def
 write_verilog build/$level/6_final.v
+
+# Parasitics for the ECO
+# Extraction drops the router's patch shapes, so it runs only after the database is saved. ASAP7 has
+# one set of extraction rules, which serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/$level/6_final.spef

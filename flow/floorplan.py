@@ -51,12 +51,11 @@ utilization = float(setting(f"utilization({level})"))
 aspect = float(setting(f"aspect({level})"))
 min_height = float(setting(f"min_height({level})"))
 margin = float(setting("core_margin"))
-final_area = (cell_area + float(setting("scan_growth_um2")) * flops) * float(setting("repair_growth")) + macro_area
+final_area = (cell_area + float(setting("scan_growth_um2")) * flops) * float(setting(f"repair_growth({level})")) + macro_area
 core_area = final_area / utilization
 core_height = max(math.sqrt(core_area * aspect), min_height)
-core_width = core_area / core_height
-core_width = math.ceil(core_width / 0.432) * 0.432
-core_height = math.ceil(core_height / 2.16) * 2.16
+core_height = max(round(core_height / 2.16), math.ceil(min_height / 2.16)) * 2.16
+core_width = round(core_area / core_height / 0.432) * 0.432
 die_width = core_width + 2 * margin
 die_height = core_height + 2 * margin
 print(f"floorplan: {cell_area:.1f} um2 of cells, {flops} flops, {macro_area:.1f} um2 of macros")

@@ -119,17 +119,23 @@ $(addprefix route-,$(PARTITIONS)): route-%: groute-%
 # Antennas, filler cells and the final database
 $(addprefix final-,$(PARTITIONS)): final-%: route-%
 	$(STAGE) --inputs build/$*/6_2_route.odb flow/finish.tcl $(BACKEND) \
-	  --outputs build/$*/6_final.odb build/$*/6_final.def build/$*/6_final.v -- \
+	  --outputs build/$*/6_final.odb build/$*/6_final.def build/$*/6_final.v build/$*/6_final.spef -- \
 	  env LEVEL=$* $(OPENROAD) flow/finish.tcl
 
+# Hold ECO on the routed database, which the GDS, views and sign-off then take
+$(addprefix eco-,$(PARTITIONS)): eco-%: final-%
+	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl $(BACKEND) constraints/$*_func.sdc \
+	  --outputs build/$*/7_eco.odb build/$*/7_eco.def build/$*/7_eco.v -- \
+	  env LEVEL=$* $(OPENROAD) flow/eco.tcl
+
 # GDS streamed by KLayout, and a picture of it
-$(addprefix gds-,$(PARTITIONS)): gds-%: final-%
-	$(STAGE) --inputs build/$*/6_final.def flow/gds.py --outputs build/$*/6_final.gds -- \
-	  env LEVEL=$* $(PYTHON_EXE) flow/gds.py
+$(addprefix gds-,$(PARTITIONS)): gds-%: eco-%
+	$(STAGE) --inputs build/$*/7_eco.def flow/gds.py --outputs build/$*/7_eco.gds -- \
+	  env LEVEL=$* INPUT=build/$*/7_eco.def OUTPUT=build/$*/7_eco.gds $(PYTHON_EXE) flow/gds.py
 
 # Abstract, Liberty at three corners, SPEF and SDC for the top, one session a corner
-$(addprefix views-,$(PARTITIONS)): views-%: final-%
-	$(STAGE) --inputs build/$*/6_final.odb flow/views.tcl $(BACKEND) constraints/$*_func.sdc \
+$(addprefix views-,$(PARTITIONS)): views-%: eco-%
+	$(STAGE) --inputs build/$*/7_eco.odb flow/views.tcl $(BACKEND) constraints/$*_func.sdc \
 	  --outputs build/$*/views/$*.lef build/$*/views/$*_slow.lib build/$*/views/$*_typical.lib build/$*/views/$*_fast.lib \
 	  build/$*/views/$*_slow.spef build/$*/views/$*_fast.spef build/$*/views/$*.sdc -- \
 	  bash -c 'for corner in slow typical fast; do LEVEL=$* CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done'
@@ -180,12 +186,3 @@ check-copp_top: place-copp_top
 # Bump map for sign-off's IR analysis, committed with its generator
 bumps-copp_top: pdn-copp_top
 	LEVEL=copp_top $(OPENROAD_PYTHON) flow/bumps_top.py
-
-# Hold ECO on the routed agg, then its GDS
-eco-copp_agg: gds-copp_agg
-	$(STAGE) --inputs build/copp_agg/6_final.odb flow/eco.tcl $(BACKEND) flow/gds.py constraints/copp_agg_func.sdc \
-	  --outputs build/copp_agg/7_eco.odb build/copp_agg/7_eco.def build/copp_agg/7_eco.v build/copp_agg/7_eco.gds -- \
-	  bash -c 'LEVEL=copp_agg $(OPENROAD) flow/eco.tcl && \
-	  LEVEL=copp_agg INPUT=build/copp_agg/7_eco.def OUTPUT=build/copp_agg/7_eco.gds $(PYTHON_EXE) flow/gds.py'
-
-signoff-copp_agg: eco-copp_agg

@@ -36,7 +36,9 @@ set aspect(copp_agg) [expr {90.0 / 85.0}]
 set min_height(copp_slice) 85.0
 set min_height(copp_agg) 0.0
 set scan_growth_um2 0.07
-set repair_growth 1.2
+# Growth from the scan netlist to the routed database, as measured in the first routed runs (07 and 06)
+set repair_growth(copp_slice) 1.19
+set repair_growth(copp_agg) 1.13
 set core_margin 1.08
 set macro_keepout 5.0
 set macro_column_gap 4.0

@@ -44,6 +44,11 @@ def main():
                 print(f"stage: {args.stamp} is up to date")
                 return
 
+    # STAGE_DRY_RUN=1 reports a stage that would run, and runs nothing.
+    if os.environ.get("STAGE_DRY_RUN") == "1":
+        print(f"stage: {args.stamp} would run")
+        return
+
     # Remove the old stamp first, so that a failed run is never taken as done.
     if os.path.exists(args.stamp):
         os.remove(args.stamp)

@@ -4,7 +4,7 @@ set corner $::env(CORNER)
 set corners [list $corner]
 source flow/corners.tcl
 set level $::env(LEVEL)
-read_db build/$level/6_final.odb
+read_db build/$level/7_eco.odb
 set views build/$level/views
 file mkdir $views
 

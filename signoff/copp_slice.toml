@@ -3,8 +3,8 @@ design = "designs/copp_slice.json"
 
 [files]
 synth = "build/copp_slice/1_synth.v"
-odb = "build/copp_slice/6_final.odb"
-gds = "build/copp_slice/6_final.gds"
+odb = "build/copp_slice/7_eco.odb"
+gds = "build/copp_slice/7_eco.gds"
 
 [[timing.port]]                   # header, straight from the top's pins
 name = "hdr*"
