@@ -95,8 +95,8 @@ module copp_tb;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
   logic         scan_en;
-  logic [16:0]  scan_in;
-  logic [16:0]  scan_out;
+  logic [20:0]  scan_in;
+  logic [20:0]  scan_out;
 
   copp_top dut (
     .clk        (clk),
@@ -187,7 +187,7 @@ module copp_tb;
   int  desc_since;
   bit  desc_waiting;
   logic [63:0] desc_held;
-  bit  alternate_check;
+  logic [3:0] rotation;
   int  last_desc_slice;
   int  quiet_from;
   int  quiet_until;
@@ -565,6 +565,16 @@ module copp_tb;
     end
   endfunction
 
+  // First slice of the set after the one granted last, as round-robin picks it
+  function automatic int next_in_rotation(int last, logic [3:0] slices);
+    for (int step = 1; step <= 4; step++) begin
+      if (slices[(last + step) % 4]) begin
+        return (last + step) % 4;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic void descriptor_taken(logic [63:0] data, int since);
     int      id;
     int      latency;
@@ -610,8 +620,11 @@ module copp_tb;
       fail($sformatf("descriptor %016h out of order for slice %0d", data, entry.slice));
     end
     last_seq_seen[entry.slice] = int'(entry.seq);
-    if (alternate_check && int'(entry.slice) == last_desc_slice) begin
-      fail($sformatf("descriptor %016h: slice %0d granted twice in a row", data, entry.slice));
+    if (rotation != 4'd0 && last_desc_slice >= 0
+        && int'(entry.slice) != next_in_rotation(last_desc_slice, rotation)) begin
+      fail($sformatf("descriptor %016h: slice %0d granted after slice %0d, expected slice %0d",
+                     data, entry.slice, last_desc_slice,
+                     next_in_rotation(last_desc_slice, rotation)));
     end
     last_desc_slice = int'(entry.slice);
 
@@ -2129,6 +2142,7 @@ module copp_tb;
     logic [39:0] key_any;
     logic [63:0] value;
     int          passed;
+    int          granted_before;
     int          classes [10] = '{30, 31, 32, 33, 40, 41, 43, 44, 45, 0};
 
     reg_wr(top_addr(0), 32'd15);
@@ -2240,9 +2254,13 @@ module copp_tb;
         send_template(s, 6);
       end
     end
+    wait (build_done == build_posted);
+    granted_before = last_desc_slice;
+    rotation = 4'hF;
     start_all(4'hF);
     wait_idle_drivers();
     wait_cycles(200);
+    rotation = 4'd0;
     passed = delivered_class[50];
     read_drops(50, value);
     $display("lookup: group level, 20 requests from four slices, %0d passed, drops %0d/%0d",
@@ -2251,10 +2269,11 @@ module copp_tb;
       fail($sformatf("lookup: group bucket of 10 packets passed %0d of 20, drops %016h",
                      passed, value));
     end
+    // The first two slices after the one granted last get three passes
     for (int s = 0; s < 4; s++) begin
-      if (delivered_slice_class[s][50] < 2 || delivered_slice_class[s][50] > 3) begin
-        fail($sformatf("lookup: slice %0d got %0d of the 10 group passes", s,
-                       delivered_slice_class[s][50]));
+      if (delivered_slice_class[s][50] != (((s - granted_before + 3) % 4 < 2) ? 3 : 2)) begin
+        fail($sformatf("lookup: slice %0d got %0d of the 10 group passes after slice %0d", s,
+                       delivered_slice_class[s][50], granted_before));
       end
     end
 
@@ -2272,9 +2291,15 @@ module copp_tb;
         send_template(s, 6);
       end
     end
+    wait (build_done == build_posted);
+
+    // Twenty grants in rotation ended on the slice granted before them
+    last_desc_slice = granted_before;
+    rotation = 4'hF;
     start_all(4'hF);
     wait_idle_drivers();
     wait_cycles(200);
+    rotation = 4'd0;
     passed = delivered_class[51];
     read_drops(51, value);
     $display("lookup: queue level, 20 requests from four slices, %0d passed, drops %0d/%0d",
@@ -2395,6 +2420,8 @@ module copp_tb;
     logic [15:0] address;
     logic [31:0] masks [4] = '{32'hFFFFFFFF, 32'h0000FFFF, 32'hFFFFFFFF, 32'h8000007F};
     logic [15:0] unmapped [6] = '{16'h0704, 16'h2800, 16'h8502, 16'hA004, 16'hC000, 16'hE123};
+    logic [3:0]  slice_sets [18] = '{4'h1, 4'hF, 4'h2, 4'hF, 4'h4, 4'hF, 4'h8, 4'hF, 4'h3, 4'h5,
+                                     4'h6, 4'h7, 4'h9, 4'hA, 4'hB, 4'hC, 4'hD, 4'hE};
 
     // Way 0 and way 1 of slice 0 at index 0, every power of two and 255
     for (int way = 0; way < 2; way++) begin
@@ -2474,26 +2501,23 @@ module copp_tb;
     reg_expect(slice_addr(0, 'h700), shadow_ctrl[0], 32'h00007F7F,
                "SLICE_CTRL after unmapped writes");
 
-    // Two to four slices with headers in the same cycles: round-robin
-    // never grants one slice twice while another waits
-    for (int slices = 3; slices < 16; slices++) begin
-      if ($countones(slices) < 2) begin
-        continue;
-      end
+    // Slices with headers in the same cycles are granted in strict rotation
+    // from the slice granted last. A single slice first puts every slice in
+    // that place before all four compete.
+    foreach (slice_sets[n]) begin
       start_all(4'h0);
-      for (int n = 0; n < 6; n++) begin
+      for (int k = 0; k < 6; k++) begin
         for (int s = 0; s < 4; s++) begin
-          if (slices[s]) begin
+          if (slice_sets[n][s]) begin
             send_template(s, 6);
           end
         end
       end
       wait (build_done == build_posted);
-      last_desc_slice = -1;
-      alternate_check = 1'b1;
-      start_all(4'(slices));
+      rotation = slice_sets[n];
+      start_all(slice_sets[n]);
       wait_drained(1000, "round-robin");
-      alternate_check = 1'b0;
+      rotation = 4'd0;
     end
   endtask
 
@@ -2799,6 +2823,60 @@ module copp_tb;
       end
     end
     $display("refill: %0d trials", trials);
+  endtask
+
+  // Products from the top of the 24-bit range, where the burst caps every
+  // sum. Half the entries start empty and half full, so the largest sums
+  // exceed 24 bits. Either way the group bucket must pass and keep the burst
+  // less one packet. ts ticks once in 65,536 cycles and is read before each
+  // elapsed time, which the last_ts of the write then sets.
+  task automatic test_top_products();
+    localparam int KLASS = 94;
+    localparam int GROUP = 44;
+    logic [31:0] data;
+    logic [15:0] tokens;
+    int          ts_now;
+    int          elapsed;
+    int          earlier;
+    int          trials;
+
+    reg_wr(top_addr(0), 32'hFFFF);
+    set_ctrl(0, KLASS, 127);
+    set_meter(0, KLASS, GENEROUS);
+    set_class_map(KLASS, GROUP, GROUP);
+    set_queue(GROUP, GENEROUS);
+    clear_tallies();
+    fate_must = 1'b0;
+    latency_check = 1'b0;
+    start_all(4'hF);
+    trials = 0;
+
+    // Rates from 4064 to 4095, elapsed times up to 4094 so that one tick
+    // still leaves them under 4096
+    for (int step = 0; step < 2; step++) begin
+      elapsed = 4074 + 20 * step;
+      read_ts(ts_now);
+      for (int nibble = 0; nibble < 16; nibble++) begin
+        tokens = (nibble % 2 == 0) ? 16'h0000 : 16'hFFFF;
+        reg_wr(agg_addr('h200 + 2 * GROUP), {4'(nibble), 12'(ts_now - elapsed), tokens});
+        for (int high = 'hFE; high <= 'hFF; high++) begin
+          reg_wr(agg_addr('h201 + 2 * GROUP), {8'h00, 16'hFFFF, 8'(high)});
+          earlier = delivered_class[KLASS];
+          send_template(0, 6);
+          wait_idle_drivers();
+          wait_cycles(30);
+          reg_rd(agg_addr('h200 + 2 * GROUP), data);
+          trials++;
+          if (data[15:0] != 16'hFFFF - 16'd256 || delivered_class[KLASS] != earlier + 1
+              || ((int'(data[27:16]) - ts_now) & 4095) > 1) begin
+            fail($sformatf("top products: rate %0d, elapsed %0d, tokens %0d, passed %0d, reads %08h",
+                           high * 16 + nibble, elapsed, tokens,
+                           delivered_class[KLASS] - earlier, data));
+          end
+        end
+      end
+    end
+    $display("top products: %0d trials at the group level", trials);
   endtask
 
   // Requests for one bucket at random distances, with rate 0 at one level:
@@ -3714,6 +3792,7 @@ module copp_tb;
       test_bucket_race();
       test_chain(20);
       test_refill(64);
+      test_top_products();
       test_done = 1'b1;
     end
   end
@@ -3785,7 +3864,7 @@ module copp_tb;
     reset_rise_cycle = 0;
     ready_watch = 1'b0;
     flush_drivers = 1'b0;
-    alternate_check = 1'b0;
+    rotation = 4'd0;
     last_desc_slice = -1;
     gap_percent = 0;
     junk_in_reset = 1'b0;
@@ -3835,7 +3914,7 @@ module copp_tb;
     reg_addr = 16'd0;
     reg_wdata = 32'd0;
     scan_en = 1'b0;
-    scan_in = 17'd0;
+    scan_in = 21'd0;
     rst_n = 1'b0;
     mgmt_rst_n = 1'b0;
 
