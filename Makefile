@@ -27,5 +27,5 @@ checks:
 # Every level from synthesis to GDS and its sign-off run, then the project checks
 .PHONY: signoff
 signoff: signoff-copp_slice signoff-copp_agg gds-copp_top
-	signoff run signoff/copp_top.toml --out build/signoff/copp_top
+	signoff run signoff/copp_top.toml $(SIGNOFF_ARGS) --out build/signoff/copp_top
 	$(MAKE) checks

@@ -42,6 +42,27 @@ set_propagated_clock [all_clocks]
 # Macro clock pins beside the register leaves
 # A macro clock pin loads 25 fF, as much as forty flops, so it gets a buffer of its own on the net that
 # feeds the nearest leaf buffer. It then sits one buffer below the same branch as the flops around it.
+# Only leaves that reach clk through buffers alone qualify, because a leaf below a clock gate would
+# hand the macro a gated clock.
+proc reaches_clock_port {inst} {
+    while {1} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [$input getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [expr {[llength [$net getBTerms]] > 0}]
+        }
+        set inst $driver
+    }
+}
 set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -54,7 +75,7 @@ foreach net [$block getNets] {
             incr flops
         }
     }
-    if {$driver ne "" && $flops && [string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver ne "" && $flops && [reaches_clock_port $driver]} {
         lappend leaves [list $driver {*}[$driver getLocation]]
     }
 }
@@ -72,6 +93,9 @@ foreach iterm $macro_pins {
             set best $driver
             set best_distance $distance
         }
+    }
+    if {$best eq ""} {
+        utl::error FLW 6 "no ungated leaf buffer for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     set parent [[$best findITerm A] getNet]
     set name "clkbuf_macro_$count"

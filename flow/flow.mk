@@ -140,9 +140,10 @@ $(addprefix views-,$(PARTITIONS)): views-%: eco-%
 	  build/$*/views/$*_slow.spef build/$*/views/$*_fast.spef build/$*/views/$*.sdc -- \
 	  bash -c 'for corner in slow typical fast; do LEVEL=$* CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done'
 
-# Sign-off of a routed partition
+# Sign-off of a routed partition, recorded in runs/signoff.csv
+SIGNOFF_ARGS ?= --record
 $(addprefix signoff-,$(PARTITIONS)): signoff-%: gds-% views-%
-	signoff run signoff/$*.toml --out build/signoff/$*
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS) --out build/signoff/$*
 
 # Top back end: H-tree, trees below its register taps, tap report, routing, GDS and assembly
 TOP_VIEWS = flow/partition_views_top.tcl $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),slow))
