@@ -50,7 +50,7 @@ set_output_delay {*}$mgmt -max 2500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$mgmt -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan ports, idle in this mode
-# Chains 0 to 15 run on clk and chain 16 on mgmt_clk.
+# Chains 0 to 19 run on clk and chain 20 on mgmt_clk.
 set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
 set_input_delay {*}$core -max 470 $core_scan_in

@@ -54,7 +54,7 @@ print(f"assemble: {build}/6_top.gds with the partitions as empty cells")
 # Assembly
 # Each partition's GDS replaces its empty cell. Its standard cells are the same library's, so they
 # overwrite equal cells.
-missing = [partition for partition in partitions if not os.path.exists(f"build/{partition}/6_final.gds")]
+missing = [partition for partition in partitions if not os.path.exists(f"build/{partition}/7_eco.gds")]
 assembled = db.Layout()
 assembled.dbu = layout.dbu
 assembled.create_cell(level).copy_tree(layout.cell(level))
@@ -62,7 +62,7 @@ merge = db.LoadLayoutOptions()
 merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for partition in partitions:
     if partition not in missing:
-        assembled.read(f"build/{partition}/6_final.gds", merge)
+        assembled.read(f"build/{partition}/7_eco.gds", merge)
 errors = []
 for cell in assembled.each_cell():
     if cell.name != level and cell.parent_cells() == 0:

@@ -1,7 +1,9 @@
-# Top clock trees below the H-tree's register taps, the management clock's tree, and repair at SS
+# Top clock trees below the H-tree's register taps, the management clock's tree, and repair at SS and FF
 source flow/settings.tcl
-source flow/libs.tcl
-set_thread_count 4
+source flow/settings_top.tcl
+set corners {slow fast}
+source flow/corners_top.tcl
+source flow/hold_pad.tcl
 set level copp_top
 read_db build/copp_top/5_1_htree.odb
 source flow/timing_setup.tcl
@@ -13,7 +15,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set tree_nets {}
 foreach net [$block getNets] {
-    if {[string match htree_tap_group* [$net getName]]} {
+    if {[string match clk_tap_group* [$net getName]]} {
         lappend tree_nets [$net getName]
     }
 }
@@ -51,8 +53,8 @@ dict for {tap pins} [register_groups] {
         if {$below >= $target - 8.0 || $added >= 20} {
             break
         }
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net htree_tap_$tap -location $location \
-            -buffer_name htree_delay_${tap}_$added -net_name htree_delay_${tap}_$added
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net clk_tap_$tap -location $location \
+            -buffer_name htree_delay_${tap}_$added -net_name clk_delay_${tap}_$added
         incr added
         estimate_parasitics -placement
     }
@@ -67,27 +69,29 @@ report_clock_latency
 report_clock_skew
 
 # Repair
-# While the partition views are estimates from unrepaired placements, their input pins carry the
-# partitions' own hold misses (a header bit's is about 200 ps). Those are mended inside the partitions,
-# and the top has no rows between its header pins and the slices anyway, so this session does not
-# repair hold into partition pins. The SDC itself keeps every hold check.
-repair_timing -setup -setup_margin 0 -skip_pin_swap -max_passes 5
-if {[string match build/copp_top/estimate/* [lindex [partition_views copp_slice slow] 1]]} {
-    set_false_path -hold -to [get_pins -of_objects [get_cells {u_slice* u_agg}] -filter "direction==input"]
-}
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+# The SDC keeps every hold check. Only pins of partitions that are still estimates are left out here.
+repair_design -max_utilization 90
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal -max_passes 5
+false_hold_into_estimates
+repair_timing -hold -hold_margin $top_hold_margin_ps -max_buffer_percent 10
+pad_hold $top_hold_margin_ps $top_hold_cell
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal -max_passes 5
 detailed_placement
 check_placement -verbose
 
-# Reports at SS
+# Reports at SS and FF
 estimate_parasitics -placement
 set reports build/copp_top/5_cts
 report_checks -path_delay max -group_path_count 5 -format end > $reports.endpoints.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $reports.endpoints.rpt
-report_wns > $reports.summary.rpt
-report_tns >> $reports.summary.rpt
-report_worst_slack -max >> $reports.summary.rpt
-report_worst_slack -min >> $reports.summary.rpt
+set summary [open $reports.summary.rpt w]
+foreach corner $corners {
+    puts $summary [format "%s setup wns %.1f tns %.1f" $corner [sta::worst_slack -corner $corner -max] \
+        [sta::total_negative_slack -corner $corner -max]]
+    puts $summary [format "%s hold wns %.1f tns %.1f" $corner [sta::worst_slack -corner $corner -min] \
+        [sta::total_negative_slack -corner $corner -min]]
+}
+close $summary
 report_clock_skew >> $reports.summary.rpt
 report_design_area >> $reports.summary.rpt
 puts [exec cat $reports.summary.rpt $reports.endpoints.rpt]

@@ -12,7 +12,7 @@ build = f"build/{level}"
 tech = Tech()
 design = Design(tech)
 tcl = design.evalTclString
-tcl("source flow/settings.tcl; source flow/libs.tcl")
+tcl("source flow/settings.tcl; source flow/settings_top.tcl; source flow/libs.tcl; set_thread_count 4")
 design.readVerilog(f"{build}/1_synth.v")
 design.link(level)
 block = design.getBlock()
@@ -45,11 +45,12 @@ slice_width, slice_height = size("copp_slice")
 agg_width, agg_height = size("copp_agg")
 channel = setting("slice_channel")
 band = setting("band_height")
-# Partitions sit flush with the core edges, so no sliver of rows is left beside them.
+# Partitions sit flush with the core's west edge, so no sliver of rows is left beside them. Below the
+# slices a strip of rows holds the header pins' buffers.
 # The slice pitch is one figure, so that every slice sees the same mesh and bump pattern. The
 # aggregate partition starts on a multiple of 2.16 um, which is an even row and an M4 track. Off
 # that grid its west and east M4 pins have no access point for the router.
-slice_y = margin
+slice_y = margin + setting("header_strip")
 slice_pitch = up(slice_width + channel, 0.432)
 slice_x = [2 * margin + index * slice_pitch for index in range(4)]
 long_width = up(slice_x[3] + slice_width + 2 * margin, 0.432)

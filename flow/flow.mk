@@ -31,7 +31,7 @@ floorplan-%: synth-%
 
 # The top places its partitions from their abstracts.
 floorplan-copp_top: synth-copp_top estimate-copp_top
-	$(STAGE) --inputs build/copp_top/1_synth.v flow/floorplan_top.py $(SETTINGS) flow/partition_views_top.tcl \
+	$(STAGE) --inputs build/copp_top/1_synth.v flow/floorplan_top.py $(SETTINGS) flow/settings_top.tcl flow/partition_views_top.tcl \
 	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),slow)) \
 	  --outputs build/copp_top/2_floorplan.odb -- \
 	  env LEVEL=copp_top $(OPENROAD_PYTHON) flow/floorplan_top.py
@@ -54,7 +54,7 @@ pdn-%: floorplan-%
 
 # The top's grid adds the M8 and M9 mesh and the vias down to its partitions.
 pdn-copp_top: floorplan-copp_top
-	$(STAGE) --inputs build/copp_top/2_floorplan.odb flow/pdn_top.tcl $(SETTINGS) flow/partition_views_top.tcl \
+	$(STAGE) --inputs build/copp_top/2_floorplan.odb flow/pdn_top.tcl $(SETTINGS) flow/settings_top.tcl flow/partition_views_top.tcl \
 	  --outputs build/copp_top/3_pdn.odb -- \
 	  env LEVEL=copp_top $(OPENROAD) flow/pdn_top.tcl
 
@@ -146,13 +146,22 @@ $(addprefix signoff-,$(PARTITIONS)): signoff-%: gds-% views-%
 	signoff run signoff/$*.toml $(SIGNOFF_ARGS) --out build/signoff/$*
 
 # Top back end: H-tree, trees below its register taps, tap report, routing, GDS and assembly
-TOP_VIEWS = flow/partition_views_top.tcl $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),slow))
+TOP_VIEWS = flow/partition_views_top.tcl flow/corners_top.tcl flow/corners.tcl flow/settings_top.tcl flow/hold_pad.tcl \
+  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),slow) $(call partition_view,$(level),fast))
 TOP_MODES := func shift
 tap_report = rm -f $(2) && for corner in $(TOP_CORNERS); do for mode in $(TOP_MODES); do \
   LEVEL=copp_top CORNER=$$corner MODE=$$mode DB=$(1) REPORT=$(2) $(3) $(OPENROAD) flow/taps_top.tcl || exit 1; done; done
 
-cts-copp_top: place-copp_top
-	$(STAGE) --inputs build/copp_top/4_place.odb flow/htree_top.py flow/cts_top.tcl flow/clock_top.tcl flow/timing_setup.tcl \
+# Chains 19 and 20 stitched by location, then port buffers and repeaters on long wires
+# The partitions' views give only pin loads here, so the routed views rerun the top from the tree on.
+stitch-copp_top: place-copp_top
+	$(STAGE) --inputs build/copp_top/4_place.odb flow/scan_stitch_top.py flow/stitch_top.tcl flow/timing_setup.tcl \
+	  constraints/copp_top_func.sdc $(SETTINGS) flow/settings_top.tcl \
+	  --outputs build/copp_top/4_3_stitch.odb -- \
+	  bash -c 'LEVEL=copp_top $(OPENROAD_PYTHON) flow/scan_stitch_top.py && LEVEL=copp_top $(OPENROAD) flow/stitch_top.tcl'
+
+cts-copp_top: stitch-copp_top
+	$(STAGE) --inputs build/copp_top/4_3_stitch.odb flow/htree_top.py flow/cts_top.tcl flow/clock_top.tcl flow/timing_setup.tcl \
 	  constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
 	  --outputs build/copp_top/5_1_htree.odb build/copp_top/5_cts.odb -- \
 	  bash -c 'LEVEL=copp_top $(OPENROAD_PYTHON) flow/htree_top.py && LEVEL=copp_top $(OPENROAD) flow/cts_top.tcl'
@@ -163,22 +172,44 @@ taps-copp_top: cts-copp_top
 	  --outputs build/copp_top/5_taps.rpt -- \
 	  bash -c '$(call tap_report,build/copp_top/5_cts.odb,build/copp_top/5_taps.rpt)'
 
-route-copp_top: cts-copp_top
-	$(STAGE) --inputs build/copp_top/5_cts.odb flow/route_top.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
-	  --outputs build/copp_top/6_1_groute.odb build/copp_top/6_2_route.odb -- \
+# Global route, then the H-tree trunks' own guides
+groute-copp_top: cts-copp_top
+	$(STAGE) --inputs build/copp_top/5_cts.odb flow/groute_top.tcl flow/trunks_top.py flow/timing_setup.tcl constraints/copp_top_func.sdc \
+	  $(SETTINGS) $(TOP_VIEWS) --outputs build/copp_top/6_1_groute.odb -- \
+	  bash -c 'LEVEL=copp_top $(OPENROAD) flow/groute_top.tcl && LEVEL=copp_top $(OPENROAD_PYTHON) flow/trunks_top.py'
+
+route-copp_top: groute-copp_top
+	$(STAGE) --inputs build/copp_top/6_1_groute.odb flow/route_top.tcl $(SETTINGS) \
+	  --outputs build/copp_top/6_2_route.odb -- \
 	  env LEVEL=copp_top $(OPENROAD) flow/route_top.tcl
 
 final-copp_top: route-copp_top
 	$(STAGE) --inputs build/copp_top/6_2_route.odb flow/final_top.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
-	  --outputs build/copp_top/6_final.odb build/copp_top/6_final.def build/copp_top/6_final.v build/copp_top/6_final.spef -- \
+	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),typical)) \
+	  --outputs build/copp_top/6_final.odb build/copp_top/6_final.def build/copp_top/6_final.v build/copp_top/6_final.spef \
+	  $(foreach corner,$(TOP_CORNERS),build/copp_top/6_final_$(corner).spef) -- \
 	  bash -c 'LEVEL=copp_top $(OPENROAD) flow/final_top.tcl && \
 	  $(call tap_report,build/copp_top/6_final.odb,build/copp_top/6_taps.rpt,SPEF=build/copp_top/6_final.spef)'
 
 # The assembly takes the partitions' GDS where they exist, and says which are missing.
 gds-copp_top: final-copp_top
-	$(STAGE) --inputs build/copp_top/6_final.def flow/assemble_top.py $(TOP_VIEWS) $(wildcard build/copp_slice/6_final.gds build/copp_agg/6_final.gds) \
-	  --outputs build/copp_top/6_top.gds build/copp_top/6_final.gds -- \
+	$(STAGE) --inputs build/copp_top/6_final.def flow/assemble_top.py $(TOP_VIEWS) $(wildcard build/copp_slice/7_eco.gds build/copp_agg/7_eco.gds) \
+	  --outputs build/copp_top/6_top.gds build/copp_top/6_final.gds build/copp_top/6_final.png -- \
 	  env $(PYTHON_EXE) flow/assemble_top.py
+
+# Placement of the top, by the shared scripts on the top's four threads
+gplace-copp_top: scan-copp_top
+	$(STAGE) --inputs build/copp_top/4_1_scan.odb flow/gplace.tcl flow/run_top.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) \
+	  --outputs build/copp_top/4_2_gplace.odb build/copp_top/4_2_gplace_legal.odb -- \
+	  env LEVEL=copp_top SCRIPT=flow/gplace.tcl $(OPENROAD) flow/run_top.tcl
+
+place-copp_top: gplace-copp_top
+	$(STAGE) --inputs build/copp_top/4_2_gplace.odb flow/place.tcl flow/run_top.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) \
+	  --outputs build/copp_top/4_place.odb -- \
+	  env LEVEL=copp_top SCRIPT=flow/place.tcl $(OPENROAD) flow/run_top.tcl
+	LEVEL=copp_top INPUT=build/copp_top/4_place.odb REPORT=build/copp_top/4_place_cells.txt $(OPENROAD_PYTHON) flow/cell_report.py
+	LEVEL=copp_top SCRIPT=flow/path_summary.tcl $(OPENROAD) flow/run_top.tcl
+	LEVEL=copp_top $(PYTHON_EXE) flow/image.py
 
 # Floorplan check of the top: channels, the notch, pin edges and utilization
 check-copp_top: place-copp_top

@@ -12,7 +12,7 @@ tech = Tech()
 design = Design(tech)
 tcl = design.evalTclString
 tcl("source flow/settings.tcl; source flow/libs.tcl; set_thread_count 4")
-design.readDb(f"{build}/4_place.odb")
+design.readDb(f"{build}/4_3_stitch.odb")
 block = design.getBlock()
 db = design.getDb()
 dbu = block.getDbUnitsPerMicron()
@@ -162,6 +162,8 @@ def add_buffer(name, master, target):
     return inst
 
 
+# Nets are named apart from their drivers (clk_ against htree_), because a net that shares an
+# instance's name breaks the netlist readers and the SPEF's name map.
 def add_net(name, driver, loads):
     net = odb.dbNet_create(block, name)
     net.setSigType("CLOCK")
@@ -209,7 +211,7 @@ for tap in taps:
     branch = add_buffer(f"htree_branch_{tap['name']}", branch_master, root_point)
     branches.append(branch)
     tap["branch"] = branch
-add_net("htree_root", root, branches)
+add_net("clk_root", root, branches)
 report = []
 for tap in taps:
     pad_point = min(candidates, key=lambda point: (round(abs(manhattan(root_point, point) + manhattan(point, tap["point"]) - target), 0),
@@ -232,9 +234,9 @@ for tap in taps:
         pad.setOrient(orient)
         pad.setLocation(x, y)
         pad.setPlacementStatus("FIRM")
-    add_net(f"htree_branch_{tap['name']}", tap["branch"], [pad])
-    add_net(f"htree_pad_{tap['name']}", pad, [tap_buffer])
-    tap_net = add_net(f"htree_tap_{tap['name']}", tap_buffer, tap["sinks"])
+    add_net(f"clk_branch_{tap['name']}", tap["branch"], [pad])
+    add_net(f"clk_pad_{tap['name']}", pad, [tap_buffer])
+    tap_net = add_net(f"clk_tap_{tap['name']}", tap_buffer, tap["sinks"])
     if tap["kind"] == "partition":
         tap_net.setDoNotTouch(True)
     branch_run = manhattan(buffer_point(tap["branch"], "Y"), buffer_point(pad, "A"))
@@ -247,7 +249,7 @@ for tap in taps:
           f"  run {branch_run + pad_run:6.1f} um")
 
 # Trunk nets are left alone by repair. The tap nets of register groups get their trees next.
-for net_name in ["htree_root"] + [f"htree_branch_{tap['name']}" for tap in taps] + [f"htree_pad_{tap['name']}" for tap in taps]:
+for net_name in ["clk_root"] + [f"clk_branch_{tap['name']}" for tap in taps] + [f"clk_pad_{tap['name']}" for tap in taps]:
     block.findNet(net_name).setDoNotTouch(True)
 runs = [entry["run_um"] for entry in report]
 print(f"htree: runs from {min(runs):.1f} to {max(runs):.1f} um")

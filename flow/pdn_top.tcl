@@ -1,5 +1,6 @@
 # Top power grid: rails, M5 straps, the M8 and M9 mesh over the L, and vias down to the partitions
 source flow/settings.tcl
+source flow/settings_top.tcl
 source flow/libs.tcl
 set_thread_count 4
 read_db build/copp_top/2_floorplan.odb
@@ -22,6 +23,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 # M6 and M7 stay free for the H-tree, so the mesh reaches M5 by stacked vias. The vertical M9 pitch is
 # a sixth of the slice pitch, so that every slice sees the same straps and bumps.
 # pdngen sets V6 cuts 34 nm apart and V8 cuts too close for the deck, hence the cut pitches.
+# A full stack under a 1.6 um M8 strap takes the whole strap width in M6 and M7 at every M5 strap,
+# which left no M6 track under the mesh and overflowed global routing. Two rows of cuts a stack
+# leave those tracks free.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slice_pitch [expr {([lindex [[$block findInst u_slice1] getLocation] 0] - [lindex [[$block findInst u_slice0] getLocation] 0]) / double($dbu)}]
@@ -29,13 +33,13 @@ set mesh_pitch_x [expr {$slice_pitch / 6.0}]
 puts "pdn: slice pitch $slice_pitch um, M9 pitch $mesh_pitch_x um"
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch_y -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch_x -offset $mesh_offset
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions
 # Their M5 straps are their supply pins, and the mesh reaches them with the same stacked vias.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {copp_slice copp_agg} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 
 # Descriptor FIFO memory
 # Its supply pins are M4 bars across the whole macro, so the M5 straps above it only need vias.

@@ -1,6 +1,12 @@
 include = ["signoff/copp_top.limits.toml", "signoff/copp_top.bumps.toml"]
 design = "design.json"
 
+# The slice's routed views; until they exist, a run may name the placement estimates with
+# -D slice_views=build/copp_top/estimate -D slice_lef=build/copp_slice/copp_slice.lef
+[vars]
+slice_views = "build/copp_slice/views"
+slice_lef = "build/copp_slice/views/copp_slice.lef"
+
 [files]
 synth = "build/copp_top/1_synth.v"
 odb = "build/copp_top/6_final.odb"
@@ -17,14 +23,14 @@ sdc = ["constraints/copp_top_shift.sdc"]
 # Hardened partitions
 [[macro]]
 name = "copp_slice"
-lef = "build/copp_slice/views/copp_slice.lef"
-gds = "build/copp_slice/6_final.gds"
-lib = { slow = "build/copp_slice/views/copp_slice_slow.lib", typical = "build/copp_slice/views/copp_slice_typical.lib", fast = "build/copp_slice/views/copp_slice_fast.lib" }
+lef = "$slice_lef"
+gds = "build/copp_slice/7_eco.gds"
+lib = { slow = "$slice_views/copp_slice_slow.lib", typical = "$slice_views/copp_slice_typical.lib", fast = "$slice_views/copp_slice_fast.lib" }
 
 [[macro]]
 name = "copp_agg"
 lef = "build/copp_agg/views/copp_agg.lef"
-gds = "build/copp_agg/6_final.gds"
+gds = "build/copp_agg/7_eco.gds"
 lib = { slow = "build/copp_agg/views/copp_agg_slow.lib", typical = "build/copp_agg/views/copp_agg_typical.lib", fast = "build/copp_agg/views/copp_agg_fast.lib" }
 
 # Memories, here and inside the partitions
@@ -58,6 +64,6 @@ reason = "register address, data and read data are held stable while the request
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in[19]", "scan_in[20]", "scan_out[19]", "scan_out[20]"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched after placement"
+reason = "the top's own flops are swapped to scan flops and its chains 19 and 20 stitched after placement; the partitions' chains 0 to 18 are in the RTL"

@@ -1,0 +1,125 @@
+# Scan chains of the top's own flops, chain 19 on clk and chain 20 on mgmt_clk, stitched by location
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+build = "build/copp_top"
+chains = {"clk": 19, "mgmt_clk": 20}
+
+tech = Tech()
+design = Design(tech)
+tcl = design.evalTclString
+tcl("source flow/settings.tcl; source flow/libs.tcl")
+design.readDb(os.environ.get("INPUT", f"{build}/4_place.odb"))
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+chain_limit = int(tcl("set scan_chain_max"))
+
+
+def centre(box):
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def clock_root(inst):
+    # Back from the clock pin through clock gates to the net of a clock port
+    net = inst.findITerm("CLK").getNet()
+    while net is not None and not net.getBTerms():
+        driver = driver_of(net)
+        if driver is None or not driver.getInst().getMaster().getName().startswith("ICG"):
+            return None
+        net = driver.getInst().findITerm("CLK").getNet()
+    return net.getName() if net is not None else None
+
+
+# Flops by clock
+flops = {name: [] for name in chains}
+for inst in block.getInsts():
+    if not inst.getMaster().getName().startswith("SDF"):
+        continue
+    if inst.findITerm("SI").getNet() is not None:
+        sys.exit(f"scan_stitch: {inst.getName()} is stitched already")
+    root = clock_root(inst)
+    if root not in flops:
+        sys.exit(f"scan_stitch: {inst.getName()} is clocked from {root}, neither clk nor mgmt_clk")
+    flops[root].append(inst)
+
+report = []
+for clock, index in chains.items():
+    members = flops[clock]
+    if len(members) > chain_limit:
+        sys.exit(f"scan_stitch: {len(members)} flops on {clock}, over the limit of {chain_limit} a chain")
+
+    # Chain end
+    # The RTL ties scan_out through a buffer, whose input the last flop takes over.
+    out_buffer = driver_of(block.findBTerm(f"scan_out[{index}]").getNet()).getInst()
+    out_input = out_buffer.findITerm("A")
+    tie = driver_of(out_input.getNet())
+    if tie is None or not tie.getInst().getMaster().getName().startswith("TIELO"):
+        sys.exit(f"scan_stitch: scan_out[{index}] does not come from a tie")
+    port_point = centre(block.findBTerm(f"scan_in[{index}]").getBBox())
+
+    # Order
+    # Nearest neighbour from the scan_in pin, so that each link is short.
+    remaining = {inst.getName(): (inst, centre(inst.getBBox())) for inst in members}
+    order = []
+    point = port_point
+    while remaining:
+        name = min(remaining, key=lambda key: distance(point, remaining[key][1]))
+        inst, point = remaining.pop(name)
+        order.append(inst)
+
+    # A synchronizer's first stage may go metastable, so it never ends a chain.
+    last = len(order) - 1
+    while last > 0 and "first_stage" in order[last].getName():
+        last -= 1
+    order.append(order.pop(last))
+
+    # Stitch
+    # SDFH has only QN, so each link takes the inverted output, which the chain's test inverts back.
+    order[0].findITerm("SI").connect(block.findBTerm(f"scan_in[{index}]").getNet())
+    wire = distance(port_point, centre(order[0].getBBox()))
+    for previous, current in zip(order, order[1:]):
+        output = previous.findITerm("QN")
+        net = output.getNet()
+        if net is None:
+            net = odb.dbNet_create(block, f"scan_link_{previous.getName()}")
+            output.connect(net)
+        current.findITerm("SI").connect(net)
+        wire += distance(centre(previous.getBBox()), centre(current.getBBox()))
+    output = order[-1].findITerm("QN")
+    if output.getNet() is None:
+        output.connect(odb.dbNet_create(block, f"scan_link_{order[-1].getName()}"))
+    tie_net = out_input.getNet()
+    out_input.disconnect()
+    out_input.connect(output.getNet())
+    wire += distance(centre(order[-1].getBBox()), centre(out_buffer.getBBox()))
+    report.append(f"chain {index} {clock} scan_in[{index}] -> scan_out[{index}] flops {len(order)} wire_um {wire / dbu:.0f}"
+                  f" first {order[0].getName()} last {order[-1].getName()}")
+
+    # The tie goes once nothing is left on it.
+    if len(tie_net.getITerms()) == 1 and not tie_net.getBTerms():
+        odb.dbInst_destroy(tie.getInst())
+        odb.dbNet_destroy(tie_net)
+
+# Checks
+loose = [inst.getName() for members in flops.values() for inst in members if inst.findITerm("SI").getNet() is None]
+if loose:
+    sys.exit(f"scan_stitch: {len(loose)} flops left without SI, first {loose[0]}")
+text = "".join(f"{line}\n" for line in report)
+sys.stdout.write("".join(f"scan_stitch: {line}\n" for line in report))
+with open(f"{build}/4_3_stitch.rpt", "w") as handle:
+    handle.write(text)
+design.writeDb(f"{build}/4_3_stitch_raw.odb")

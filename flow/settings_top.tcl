@@ -1,0 +1,20 @@
+# Settings of the top level alone, by stage
+
+# Floorplan
+# Rows below the slices hold a buffer for every header pin, 291 a slice on 105 um.
+set header_strip 2.16
+
+# Power grid
+# Cut rows in each M5 to M8 stack, which sets how many M6 and M7 tracks the stack takes.
+set stack_rows 2
+
+# Scan
+# Wires longer than this get repeaters, which the scan ports of the eastern slices need.
+set long_wire_um 100
+
+# Clock tree and repair
+set top_hold_margin_ps 10
+set top_hold_cell HB1xp67_ASAP7_75t_R
+
+# Global route
+set top_groute_adjustment {M2 0.5 M3 0.3 M4 0.3 M5 0.1 M6 0.1 M7 0.1}
