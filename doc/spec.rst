@@ -22,6 +22,15 @@ This document describes how we build it. The kit is ASAP7, the core clock
 ``clk`` runs at 850 MHz (1.176 ns) and the management clock ``mgmt_clk`` at
 200 MHz, asynchronous to it.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 538a891, the last commit that changed ``rtl/``,
+after the first pass took every level to a routed database. The first routed
+runs called for no RTL change. From here on, each change to ``rtl/`` must give
+its reason from a report, a review finding or a failing test, and the
+partition outlines in *Sizes* are locked as die areas.
+
 How a header flows through
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -623,12 +632,17 @@ Utilization counts standard cells (taps included, fill excluded) and macros
 over the core area of the final database. Synthesis area alone undersizes the
 outline, so we size each partition as
 
-   core area = ((synthesis area + 0.07 um2 per flop) x 1.2 + macro area) /
+   core area = ((synthesis area + 0.07 um2 per flop) x growth + macro area) /
    target utilization
 
 The 0.07 um2 per flop is the growth from ``DFFHQNx1`` (0.2916 um2) to
-``SDFHx1`` (0.3645 um2) at the scan swap. The factor 1.2 allows for repair,
-buffering, hold buffers and the clock tree.
+``SDFHx1`` (0.3645 um2) at the scan swap. The growth factor allows for repair,
+buffering, hold buffers and the clock tree. The plan assumed 1.2 for both
+partitions. The first routed runs measured 1.19 in the slice, which carries
+about 3,000 hold buffers for its SRAM and register-file pins, and 1.13 in the
+aggregate, and the flow now uses those. The core height is rounded to the
+nearest row pair (2.16 um) and the width to the nearest 0.432 um, which keeps
+the result within half a point of the target.
 
 .. list-table:: Planned sizes
    :header-rows: 1
@@ -674,38 +688,31 @@ buffering, hold buffers and the clock tree.
 The slice must also be at least 85 um tall to hold its macro columns (see
 *Floorplan*). ``RULES`` is the slice's sizing parameter. It is set at the first
 synthesis to come nearest 24,000 cells, and each rule adds 88 flops. No other
-parameter changes a unit's size. The outlines are recomputed from the first
-synthesis, corrected after the first routed run and locked as die areas at RTL
-freeze.
+parameter changes a unit's size. The outlines are recomputed from each
+synthesis with the measured growth, and locked as die areas at RTL freeze.
 
-.. list-table:: Measured at first synthesis
+.. list-table:: Measured at synthesis (``RULES`` 24) and the cores that follow
    :header-rows: 1
-   :widths: 20 16 16 16 16 16
+   :widths: 20 14 12 14 14 26
 
    * - Level
      - Cells
      - Flops
      - Area (um2)
-     - Core area needed (um2)
-     - Outline (um)
+     - Growth
+     - Core (um)
    * - ``copp_slice``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+     - 20,819
+     - 6,993
+     - 3,529.8
+     - 1.19
+     - 109.296 x 114.480
    * - ``copp_agg``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-   * - ``copp_top``, own cells
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+     - 17,869
+     - 4,860
+     - 2,700.4
+     - 1.13
+     - 86.832 x 92.880
 
 Floorplan
 ---------
@@ -738,6 +745,11 @@ and 5 + 110 + 10 = 125 um tall (a 5 um margin, the slices and the band). The
 short arm is 120 x 95 um and holds the 85 x 90 um aggregate partition, the two
 strips and a 5 um margin. The L covers about 68,900 um2 inside a 460 x 220 um
 bounding box.
+
+A strip of 2.16 um of rows below the slices holds a buffer for every header
+pin. With the routed partitions (slices 111.456 x 116.640 um, aggregate
+88.992 x 95.040 um) the long arm is 481.248 x 131.760 um, the short arm
+125.280 x 96.120 um, and the L covers 75,451 um2 inside 481.248 x 227.880 um.
 
 Inside the slice the data flows north. Each side edge holds a column of two
 macros stacked down from the north edge: a register file (33.6 um) in the

@@ -54,10 +54,15 @@ foreach net [$block getNets] {
     set pins_before([$net getName]) [net_pins $net]
 }
 
-# Hold repair
-# The margin covers the difference between this session's view of new nets and sign-off's extraction.
+# Slew repair
+# Sign-off found slews up to 24 ps over the 320 ps limit on a few routed nets that the estimates at
+# global route had kept under it, so the routed parasitics are repaired with a margin.
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
+
+# Hold repair
+# The margin covers the difference between this session's view of new nets and sign-off's extraction.
 set eco_hold_margin_ps 5
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization 90
 pad_hold $eco_hold_margin_ps $hold_cell
@@ -108,6 +113,39 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+}
+
+# Neighbours' nets
+# Detailed routing can stop with DRT-1231 on a pin beside a new cell whose net was not touched. When
+# ECO_NEIGHBOURS is 1, as in the stage's second attempt, the wires of every signal net on a cell
+# within a micron of a changed cell are routed again as well.
+if {[info exists ::env(ECO_NEIGHBOURS)] && $::env(ECO_NEIGHBOURS) eq "1"} {
+    set reach [$block getDbUnitsPerMicron]
+    set near {}
+    foreach name $changed_cells {
+        set box [[$block findInst $name] getBBox]
+        set x_low [expr {[$box xMin] - $reach}]
+        set y_low [expr {[$box yMin] - $reach}]
+        set x_high [expr {[$box xMax] + $reach}]
+        set y_high [expr {[$box yMax] + $reach}]
+        foreach inst [$block getInsts] {
+            set other [$inst getBBox]
+            if {[$other xMax] < $x_low || [$other xMin] > $x_high || [$other yMax] < $y_low
+                    || [$other yMin] > $y_high} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+                set net_name [$net getName]
+                if {[lsearch -exact $touched $net_name] >= 0 || [lsearch -exact $near $net_name] >= 0} continue
+                lappend near $net_name
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+        }
+    }
+    puts "eco: [llength $near] nets beside the changed cells rerouted: [lsort $near]"
 }
 puts "eco: [llength $changed_cells] cells added, resized or moved: [lsort $changed_cells]"
 puts "eco: [llength $touched] nets rerouted: [lsort $touched]"

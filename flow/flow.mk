@@ -126,7 +126,7 @@ $(addprefix final-,$(PARTITIONS)): final-%: route-%
 $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
 	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl $(BACKEND) constraints/$*_func.sdc \
 	  --outputs build/$*/7_eco.odb build/$*/7_eco.def build/$*/7_eco.v -- \
-	  env LEVEL=$* $(OPENROAD) flow/eco.tcl
+	  bash -c 'LEVEL=$* $(OPENROAD) flow/eco.tcl || LEVEL=$* ECO_NEIGHBOURS=1 $(OPENROAD) flow/eco.tcl'
 
 # GDS streamed by KLayout, and a picture of it
 $(addprefix gds-,$(PARTITIONS)): gds-%: eco-%
