@@ -68,14 +68,22 @@ repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization 90
 pad_hold $eco_hold_margin_ps $hold_cell
 
 # Legalize new cells only
+# A hold buffer that abutted a scan flop left the flop's SE pin with no access point (DRT-1231), so
+# new and resized cells keep a site clear on each side.
 set locked {}
+set placed_anew {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists cell_before($name)] && [lindex $cell_before($name) 0] eq [[$inst getMaster] getName]
             && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } elseif {![info exists cell_before($name)] || [lindex $cell_before($name) 0] ne [[$inst getMaster] getName]} {
+        lappend placed_anew $name
     }
+}
+if {[llength $placed_anew]} {
+    set_placement_padding -instances [get_cells $placed_anew] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {

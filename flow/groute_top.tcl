@@ -38,7 +38,8 @@ estimate_parasitics -global_routing
 # overstate the H-tree.
 global_route -start_incremental
 repair_design -max_utilization 90
-detailed_placement
+# Buffers on nets over a partition can land 30 um or more from the nearest row.
+detailed_placement -max_displacement {3000 600}
 global_route -end_incremental -congestion_report_file $reports.congestion_incremental.rpt
 estimate_parasitics -global_routing
 
