@@ -154,6 +154,25 @@ if {[info exists ::env(ECO_NEIGHBOURS)] && $::env(ECO_NEIGHBOURS) eq "1"} {
         }
     }
     puts "eco: [llength $near] nets beside the changed cells rerouted: [lsort $near]"
+
+    # Pins that the first attempt found without an access point
+    set named {}
+    foreach pin [split [string trim [expr {[info exists ::env(ECO_PINS)] ? $::env(ECO_PINS) : ""}]]] {
+        if {$pin eq ""} continue
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 7 "no instance for pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net eq "NULL" || [lsearch -exact $touched [$net getName]] >= 0} continue
+        lappend named [$net getName]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [llength $named] nets of pins without access rerouted: [lsort -unique $named]"
 }
 puts "eco: [llength $changed_cells] cells added, resized or moved: [lsort $changed_cells]"
 puts "eco: [llength $touched] nets rerouted: [lsort $touched]"

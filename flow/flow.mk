@@ -126,7 +126,9 @@ $(addprefix final-,$(PARTITIONS)): final-%: route-%
 $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
 	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl $(BACKEND) constraints/$*_func.sdc \
 	  --outputs build/$*/7_eco.odb build/$*/7_eco.def build/$*/7_eco.v -- \
-	  bash -c 'LEVEL=$* $(OPENROAD) flow/eco.tcl || LEVEL=$* ECO_NEIGHBOURS=1 $(OPENROAD) flow/eco.tcl'
+	  bash -c 'LEVEL=$* $(OPENROAD) flow/eco.tcl 2>&1 | tee build/$*/7_eco.first.log; test $${PIPESTATUS[0]} -eq 0 || \
+	  LEVEL=$* ECO_NEIGHBOURS=1 ECO_PINS="$$(grep -o "Pin [^ ]* does not have access point" build/$*/7_eco.first.log | cut -d" " -f2)" \
+	  $(OPENROAD) flow/eco.tcl'
 
 # GDS streamed by KLayout, and a picture of it
 $(addprefix gds-,$(PARTITIONS)): gds-%: eco-%
