@@ -63,7 +63,9 @@ repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
 
 # Hold repair
 # The margin covers the difference between this session's view of new nets and sign-off's extraction.
-set eco_hold_margin_ps 5
+# The aggregate gets no margin. Every buffer that its ECO placed among the class-map flops left some
+# scan pin there without an access point (DRT-1231, three attempts), and its routed hold is +4.3 ps.
+set eco_hold_margin_ps [dict get {copp_slice 5 copp_agg 0} $level]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization 90
 pad_hold $eco_hold_margin_ps $hold_cell
 
@@ -178,11 +180,15 @@ puts "eco: [llength $changed_cells] cells added, resized or moved: [lsort $chang
 puts "eco: [llength $touched] nets rerouted: [lsort $touched]"
 global_route -end_incremental
 
-# Detailed route
+# Detailed route, unless nothing changed
 set reports build/$level/7_eco
-set_routing_layers -signal M2-$top_layer($level) -clock M2-$top_layer($level)
-detailed_route -output_drc $reports.drc.rpt -verbose 1
-puts "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
+if {[llength $changed_cells] || [llength $touched]} {
+    set_routing_layers -signal M2-$top_layer($level) -clock M2-$top_layer($level)
+    detailed_route -output_drc $reports.drc.rpt -verbose 1
+    puts "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
+} else {
+    puts "eco: nothing changed, so the routing stands"
+}
 
 # Filler cells
 set fillers {}
