@@ -92,8 +92,9 @@ the same way. A run marked "planned" has not been done yet.
        / target, giving 105 x 110 um and 85 x 90 um, recomputed from the first
        synthesis and corrected after the first routed run
      - Floorplan check on the placed database in CI (passes, 3d8706f).
-       Routed copp_agg: 49.3% against 52% (run 03), so the formula's 20%
-       growth was more than the aggregate needed. copp_slice not yet routed
+       The first routed runs measured 19% growth in the slice and 13% in the
+       aggregate (49.3% against 52%, run 06). With those factors the routed
+       slice reads 53.85% against 54% (sign-off, run 08)
    * - R8
      - IR drop at the macros with a bump grid that ignores them
      - With 3 mW per SRAM the macros reach 4 to 13 W/mm2. An estimate with a
@@ -103,8 +104,9 @@ the same way. A run marked "planned" has not been done yet.
      - Bumps over every macro column, the bucket pair and the FIFO, with an x
        pitch that divides the slice pitch. The share is 2.5% at the top and
        0.5% in each partition.
-     - Sign-off ir check: copp_agg 0.448% against its 0.5% share (run 03).
-       The slice, the top and the summing script (planned)
+     - Sign-off ir check: copp_slice 0.20% against its 0.5% share (run
+       08), copp_agg 0.448% (run 06). The top's own figure and the sum per
+       partition are in the README
    * - R9
      - The slice's macro column did not fit
      - A 42 um SRAM at mid-height of a 90 um slice spans 24 to 66 um, and the
@@ -124,12 +126,12 @@ the same way. A run marked "planned" has not been done yet.
      - Slice insertion equal to that of the top's registers, H-tree budget
        180 ps and at most 250 ps in a partition, the root at the
        tap-balance point, header hold buffers counted in the area estimate
-     - Flat hold at FF with extracted parasitics on the header inputs and
-       every boundary (planned). So far: copp_agg's own input ports missed
-       hold by 2 ps at FF (run 03), +2.3 ps after the ECO (run 06); hold buffers are 1.2% of the aggregate's
-       cell area (run 03) and 4.9% of the slice's after its tree (run 05);
-       the H-tree arrives in 107 to 114 ps against 180 ps, tap spread 6.9 ps
-       at SS (run 04, placement parasitics)
+     - Flat timing at FF with extracted parasitics (run 09): paths from the
+       top into ``u_slice1`` to ``u_slice3`` hold with 2.7 to 15.3 ps to
+       spare, but five boundary paths miss (top to ``u_agg`` by 14.3 ps, top
+       to ``u_slice0`` by up to 4.9 ps), so the finding stays open. Hold
+       buffers are 7.4% of the slice's cell area, 4.7% of the aggregate's and
+       3.9% of the top's. Routed tap spread 25.5 to 30.7 ps against 20 ps
    * - R11
      - The aggregate pipeline had no cycle for the refill
      - Adding a refill cycle moved the write-back one cycle later, so a

@@ -108,3 +108,33 @@ stage did not produce that figure.
      - 0
      - 0
      - 3,405.5
+   * - 08
+     - 4055a85
+     - copp_slice
+     - ECO, sign-off PASS
+     - +9.3
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 4,728.2
+   * - 08
+     - 1ef501c
+     - copp_agg
+     - route, sign-off PASS
+     - +22.2
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 3,519.0
+   * - 09
+     - f84ac7a
+     - copp_top
+     - route, assembly, sign-off FAIL
+     - -153.6
+     - -
+     - +1.9 (flow)
+     - 0
+     - 6 (router)
+     - 1,189.9

@@ -1,15 +1,29 @@
 name,figure,value
 copp_agg,bench_max_latency_cycles,28
 copp_agg,bench_verdicts_per_kcycle,1000
-copp_agg,cell_area_um2,3405.52
-copp_agg,core_area_um2,8498.86
-copp_agg,die_area_um2,8901.96
+copp_agg,cell_area_um2,3518.96
+copp_agg,core_area_um2,8064.96
+copp_agg,die_area_um2,8457.8
 copp_agg,excepted_endpoints,0
 copp_agg,exceptions,2
-copp_agg,hold_slack_ns,0.002267
+copp_agg,hold_slack_ns,0.00429
 copp_agg,period_ns,1.176
-copp_agg,power_mw,29.5899
-copp_agg,setup_slack_ns,0.032631
+copp_agg,power_mw,29.6474
+copp_agg,setup_slack_ns,0.022216
 copp_agg,synth_cells,17869
 copp_agg,timed_endpoints,20384
-copp_agg,wire_length_um,120143
+copp_agg,wire_length_um,121154
+copp_slice,bench_max_latency_cycles,28
+copp_slice,bench_verdicts_per_kcycle,1000
+copp_slice,cell_area_um2,4728.16
+copp_slice,core_area_um2,12512.2
+copp_slice,die_area_um2,13000.2
+copp_slice,excepted_endpoints,0
+copp_slice,exceptions,2
+copp_slice,hold_slack_ns,0.005774
+copp_slice,period_ns,1.176
+copp_slice,power_mw,32.5299
+copp_slice,setup_slack_ns,0.009337
+copp_slice,synth_cells,20819
+copp_slice,timed_endpoints,28974
+copp_slice,wire_length_um,206651

@@ -11,9 +11,9 @@ protocol-group and a CPU-queue bucket to every conforming packet and sends a
 
 <img src="runs/img/04_copp_top_place.png" alt="copp_top placed on its L" width="420">
 
-The design is **not signed off**. `copp_agg` gives SIGNOFF PASS (run 06,
-commit c66a714, after a hold ECO on its routed database); `copp_slice` and
-`copp_top` have not been routed to the end yet. See *Status*.
+The design is **not signed off**. See *Status* for what passes and what is
+open, and *Targets and measured results* for the run and commit of every
+figure.
 
 ## Documents
 
@@ -28,36 +28,37 @@ commit c66a714, after a hold ECO on its routed database); `copp_slice` and
 
 Timing is at SS (0.63 V, 100 C) with 5% derates and 35 ps setup uncertainty,
 hold at FF. Every SRAM timing figure rests on the memories' typical-only
-models and is an estimate. Top-level figures use estimate views of the
-partitions written from their placed databases.
+models and is an estimate. Sign-off figures come from `signoff run`; the
+others from the flow's reports or the project's checks named in the table.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Verdicts per 1,000 cycles (workload) | at least 1000 | 1000 | signoff bench, b00429e |
-| Header to descriptor latency | at most 30 cycles | 28 | signoff bench, b00429e |
-| Slice cells, synthesis and placement (`RULES` 24) | about 24,000 | 20,906 and 21,452 | run 02, 6eb8ac8; run 05, 534df2f |
-| Aggregate cells, synthesis and placement | about 18,000 | 17,869 and 18,511 | run 01, b5f2312; run 03, 534df2f |
-| Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,711 | run 04, 534df2f |
-| Placed WNS / TNS, copp_slice | WNS at least -59 ps | 0 / 0 (worst +93.4 ps) | run 05, 534df2f |
-| Placed WNS / TNS, copp_agg | WNS at least -59 ps | -0.4 / -0.4 ps | run 03, 534df2f |
-| Placed WNS / TNS, copp_top | WNS at least -59 ps | 0 / 0 (worst +132.3 ps) | run 04, 534df2f |
-| Utilization at placement (slice, agg) | 54%, 52% on the final database | 48%, 46% | runs 05 and 03, 534df2f |
-| Utilization, routed copp_agg | 52% | 49.3% | run 06, c66a714 |
-| copp_agg sign-off verdict | SIGNOFF PASS | PASS, 27 checks | run 06, c66a714 |
-| Setup slack, routed copp_agg (sign-off) | at least 0 | +32.6 ps | run 06, c66a714 |
-| Hold slack, routed copp_agg (sign-off, FF) | at least 0 | +2.3 ps (-2.0 ps before the ECO, run 03) | run 06, c66a714 |
-| Channels between partitions | at most 12 um | 10.4 um (slices), 11.9 um (aggregate) | run 04, 534df2f |
-| SLVT share | at most 35% at every level | 0% at synthesis and placement | run 01, b5f2312; run 05, 534df2f |
-| Tap arrival spread | at most 20 ps | 6.9 / 4.7 / 3.6 ps at SS / TT / FF (placement parasitics) | run 04, 534df2f |
-| Insertion delay | at most 595 ps | 292 to 369 ps at SS (placement parasitics) | run 04, 534df2f |
-| Skew in a partition | at most 80 ps | agg 32 ps (sign-off), slice 46 ps (tree) | run 06, c66a714; run 05, 534df2f |
-| Skew across the hierarchy | at most 100 ps | 76.2 ps (placement parasitics) | run 04, 534df2f |
-| Hold buffers | under 10% of cell area | agg 1.2%, slice 4.9% (after the tree) | runs 03 and 05, 534df2f |
-| Static IR drop | 0.5% per partition, 2.5% at the top | agg 0.448% | run 06, c66a714 |
-| Flat hold across partition boundaries | no violation | not run | |
-| Slice to aggregate | at most 3 cycles | 3 (netlist trace of the placed top) | checks/targets.py, edf94ef |
-| Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 83% / 100% | signoff mutants, b00429e |
-| Coverage | 90% of lines and branches | at least 98.8% lines, 97.3% branches | signoff coverage, e240540 |
+| Verdicts per 1,000 cycles (workload) | at least 1000 | 1000 | sign-off bench, run 08, 4055a85 |
+| Header to descriptor latency | at most 30 cycles | 28 | sign-off bench, run 08, 4055a85 |
+| Slice cells, synthesis and placement (`RULES` 24) | about 24,000 | 20,819 and 21,467 | run 08, afcb2fa |
+| Aggregate cells, synthesis and placement | about 18,000 | 17,869 and 18,549 | run 08, afcb2fa |
+| Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,862 | run 09, f84ac7a |
+| Placed WNS, copp_slice / copp_agg / copp_top | at least -59 ps | 0 (worst +103.5) / -5.2 / 0 (worst +5.5) ps | runs 08 and 09 |
+| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 27 checks | run 08, 4055a85 |
+| copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 27 checks | run 08, 1ef501c |
+| copp_top sign-off verdict | SIGNOFF PASS | not signed off: electrical, slack, lvs, routing and ir fail (drc and mutants were still running when this table was written) | run 09, f84ac7a |
+| Setup / hold slack, copp_slice (sign-off) | at least 0 | +9.3 / +5.8 ps | run 08, 4055a85 |
+| Setup / hold slack, copp_agg (sign-off) | at least 0 | +22.2 / +4.3 ps | run 08, 1ef501c |
+| Utilization, routed slice / aggregate | 54% / 52% | 53.85% / 53.3% | run 08 |
+| Channels between partitions | at most 12 um | 10.4 um (slices), 11.9 um (aggregate) | run 09, f84ac7a |
+| SLVT share | at most 35% at every level | slice 3.6%, aggregate 4.4%, top 0.9% of routed cells | checks/targets.py, run 09 |
+| Tap arrival spread | at most 20 ps | 30.7 / 27.5 / 25.5 ps at SS / TT / FF (routed) | run 09, f84ac7a |
+| Insertion delay (flat, SS) | at most 595 ps | 299 to 422 ps | flat timing, run 09 |
+| Insertion inside a partition (sign-off, SS mean) | at most 250 ps | slice 275 ps, aggregate 244 ps | run 08 |
+| Skew in a partition (flat, SS) | at most 80 ps | slice 66.1 ps, aggregate 28.7 ps | flat timing, run 09 |
+| Skew across the hierarchy (flat, SS) | at most 100 ps | 123.2 ps | flat timing, run 09 |
+| Hold buffers | under 10% of cell area | slice 7.4%, aggregate 4.7%, top 3.9% | checks/targets.py, run 09 |
+| Static IR drop | 0.5% per partition, 3% summed per rail | slice 0.20%, aggregate 0.448%, top 11.2% VDD and 7.6% VSS (limit 2.5%) | runs 08 and 09 |
+| Flat hold across partition boundaries (FF) | no violation | 5 misses, worst -14.3 ps (top to `u_agg`) | flat timing, run 09 |
+| Flat setup (SS) | at least 0 | -158.6 ps, scan ports in `func` | flat timing, run 09 |
+| Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 09 |
+| Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 83% / 100% | sign-off mutants, 444cd89 |
+| Coverage | 90% of lines and branches | at least 98.9% lines, 97.9% branches | sign-off coverage, run 08 |
 
 ## Tools
 
@@ -74,39 +75,69 @@ four-state reset check (`tests/xcheck/run.sh`), the slice's flow through
 global placement with the floorplan and scan check, and sign-off's early
 checks at every level.
 
-`make flow` takes every level through placement. `make signoff-copp_agg`
-(likewise `copp_slice`) takes a partition from synthesis to GDS, the hold ECO
-stage (aggregate), views and the whole sign-off run; the top's back end is
-`make route-copp_top final-copp_top gds-copp_top`. `make signoff` chains every
-level and `make checks`; it has not yet run end to end. `make checks` runs the project's own checks on the final
-databases: flat timing, the targets that sign-off does not measure, and the
-scan shift simulation. `make help` lists the stages.
+`make flow` takes every level through placement. `make signoff-copp_slice`
+(likewise `copp_agg`) takes a partition from synthesis through routing, the
+final database, the hold and slew ECO, GDS, views and the whole sign-off run,
+recorded in `runs/signoff.csv`. The top's back end is `make gds-copp_top`,
+which ends with the assembled GDS of the L. `make signoff` chains every level
+and `make checks`; it has not yet run end to end from a clean checkout.
+`make checks` runs the project's own checks on the final databases: flat
+timing in both modes at SS and FF (`runs/flat/`), the targets that sign-off
+does not measure, and the scan shift simulation. A stage reruns only when the
+content of its inputs changes, and `STAGE_DRY_RUN=1 make TARGET` lists the
+stages that would run. `make help` lists the stages.
 
 ## Status
 
-Figures come from the commits in the table; this text describes c66a714 and
-later.
+Figures come from the runs and commits in the table. This text describes
+the tree as of the commit that last changed it, with runs 08 and 09 as its
+latest results.
+
+The RTL is frozen as of 538a891 (see *RTL freeze* in doc/spec.rst). Each later
+change to `rtl/` needs its reason from a report, a review finding or a failing
+test.
 
 Closed:
 
 * RTL of every level at full size (`RULES` 24), with the testbench's twelve
   runs passing at every level, coverage above 97%, and the mutant bar met at
   copp_slice and copp_agg.
-* Constraints by level and mode; sign-off's early checks pass at every level.
 * Every level placed on its floorplan at 850 MHz within 5% of the period.
-* copp_agg: SIGNOFF PASS after the hold ECO on its routed database (run 06),
-  recorded in runs/signoff.csv.
+* copp_slice: routed, hold and slew ECO, GDS, views, **SIGNOFF PASS** in both
+  modes (run 08), recorded in runs/signoff.csv. Utilization 53.85% against
+  54%.
+* copp_agg: routed, GDS, views, **SIGNOFF PASS** in both modes (run 08),
+  recorded in runs/signoff.csv. Its ECO found nothing to repair, since the
+  aggregate takes no hold margin (see run 08).
+* The top: routed (run 09) with its own scan chains 19 and 20, global route
+  without overflow, the assembled GDS of the L (`runs/img/09_copp_top_assembled.png`)
+  and a complete sign-off run. Its gate-level simulation of the whole block,
+  equivalence, crossings, clocks and constraints pass.
+* Scan shift simulation of all 21 chains on the final netlists: every chain
+  returns its pattern (`runs/reports/09_scan_shift.txt`).
+* Channels, SLVT share, hold buffers and slice-to-aggregate cycles meet their
+  targets (checks/targets.py).
 
-Open (each with its figure in signoff/pending, and in the runs' records):
+Open (each with its figure in signoff/pending and the runs' records):
 
-* copp_slice: detailed routing converged slowly and was stopped (runs 05
-  and 07), so it has no GDS or sign-off run.
-* copp_top: the M5 to M8 via stacks cut M6 under the mesh, the H-tree branches
-  detour and global routing overflows (run 04); top scan stitching, routing,
-  the assembled GDS and the top's sign-off are not done.
-* Flat timing, the summed IR drop and the scan shift simulation wait for the
-  final databases. Mutants at the top: 25 of 30.
-* Utilization of the routed aggregate is 49.3% against 52%, so its outline is
-  to be shrunk before it is fixed as a die area. RTL is not frozen yet.
+* copp_top sign-off: slew on 26 station and scan pins, setup of the eastern
+  slices' scan ports in `func` (-153.6 ps), three M5 spacing markers at the
+  notch's edge, static IR drop of 11.2% on VDD and 7.6% on VSS against 2.5%,
+  a GDS cell check of the aggregate, and mutants at 25 of 30.
+* Flat timing: five hold misses across partition boundaries at FF (worst
+  -14.3 ps into `u_agg`), skew across the hierarchy of 123.2 ps against
+  100 ps, setup on the scan ports, 1,269 drivers without parasitics, and in
+  shift the registers behind clock gates are not timed by OpenSTA.
+* Tap spread of 25.5 to 30.7 ps against 20 ps once routed; the slice's
+  insertion is 275 ps against 250 ps.
+* The aggregate's routed utilization is 53.3% against 52%.
 * The slice's four-entry request queue is never filled by legal traffic,
   because credits come back within the round trip; it stays as a guard.
+
+Die areas for the outline lock, from the routed databases (cell area with
+taps, macros, and the core that the target gives):
+
+| Level | Cell area (um2) | Macro area (um2) | Core at the target (um2) | Routed core (um) |
+|---|---|---|---|---|
+| copp_slice | 4,728.2 | 1,966.3 | 12,397 at 54% | 109.296 x 114.480 |
+| copp_agg | 3,519.0 | 749.1 | 8,208 at 52% | 86.832 x 92.880 |
