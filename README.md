@@ -74,6 +74,14 @@ lock, design, bench, coverage and mutant checks at every level, the
 four-state reset check (`tests/xcheck/run.sh`), the slice's flow through
 global placement with the floorplan and scan check, and sign-off's early
 checks at every level.
+It passed on a clean clone with an empty HOME at 1ef501c (about 20 minutes);
+it reports the top's mutant miss, which signoff/pending lists.
+
+Some stage stamps of the last runs do not match the committed scripts, so
+`make` will rerun those stages: the slice's ECO stage (its database came from
+a run whose script was edited while it ran, see run 08) and the top from its
+floorplan (it was placed with the aggregate's views from before that
+partition's final ECO stage, see run 09).
 
 `make flow` takes every level through placement. `make signoff-copp_slice`
 (likewise `copp_agg`) takes a partition from synthesis through routing, the
