@@ -53,6 +53,16 @@ outputs to the west ``scan_out`` pins in ``func`` (``scan_out[13]`` from
 ``u_slice3``, 760 ps of wire and buffers over about 450 um), which the locked
 port limits give 410 ps of output delay like every other core port.
 
+Sign-off (``reports/09_copp_top_signoff.txt``) passes 21 checks, among them
+gatesim (the whole block at gate level, 24 of 24), equiv, rtl, crossings,
+clocks, constraints, grid and power. It fails electrical (26 pins over the
+slew limit at SS), slack (the scan ports below), routing (the notch markers
+below), ir (11.17% on VDD at a west port buffer and 7.56% on VSS at the FIFO
+memory, against 2.5%), and lvs and drc on one item, gds/cells, which finds
+the aggregate's GDS cell not drawn as in its library view and is not yet
+examined. Mutants stay at 25 of 30. The levels check failed because the
+partitions' own runs were still going; run alone afterwards it passes.
+
 Open, with their causes:
 
 * The six detailed-route markers are M5 line ends of three nets at the notch's

@@ -27,3 +27,18 @@ copp_slice,setup_slack_ns,0.009337
 copp_slice,synth_cells,20819
 copp_slice,timed_endpoints,28974
 copp_slice,wire_length_um,206651
+copp_top,bench_max_latency_cycles,28
+copp_top,bench_verdicts_per_kcycle,1000
+copp_top,cell_area_um2,1189.9
+copp_top,core_area_um2,108140
+copp_top,die_area_um2,109667
+copp_top,excepted_endpoints,340
+copp_top,exceptions,14
+copp_top,hold_slack_ns,0.00192
+copp_top,max_delays_ns,1.176
+copp_top,period_ns,1.176
+copp_top,power_mw,11.7805
+copp_top,setup_slack_ns,-0.153632
+copp_top,synth_cells,4309
+copp_top,timed_endpoints,11272
+copp_top,wire_length_um,238860

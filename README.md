@@ -41,7 +41,7 @@ others from the flow's reports or the project's checks named in the table.
 | Placed WNS, copp_slice / copp_agg / copp_top | at least -59 ps | 0 (worst +103.5) / -5.2 / 0 (worst +5.5) ps | runs 08 and 09 |
 | copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 27 checks | run 08, 4055a85 |
 | copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 27 checks | run 08, 1ef501c |
-| copp_top sign-off verdict | SIGNOFF PASS | not signed off: electrical, slack, lvs, routing and ir fail (drc and mutants were still running when this table was written) | run 09, f84ac7a |
+| copp_top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 21 passed: electrical, slack, lvs and drc (one aggregate GDS cell check), routing and ir fail, mutants open; levels failed only because the partitions' runs were in progress and passes alone | run 09, f84ac7a |
 | Setup / hold slack, copp_slice (sign-off) | at least 0 | +9.3 / +5.8 ps | run 08, 4055a85 |
 | Setup / hold slack, copp_agg (sign-off) | at least 0 | +22.2 / +4.3 ps | run 08, 1ef501c |
 | Utilization, routed slice / aggregate | 54% / 52% | 53.85% / 53.3% | run 08 |
@@ -53,7 +53,7 @@ others from the flow's reports or the project's checks named in the table.
 | Skew in a partition (flat, SS) | at most 80 ps | slice 66.1 ps, aggregate 28.7 ps | flat timing, run 09 |
 | Skew across the hierarchy (flat, SS) | at most 100 ps | 123.2 ps | flat timing, run 09 |
 | Hold buffers | under 10% of cell area | slice 7.4%, aggregate 4.7%, top 3.9% | checks/targets.py, run 09 |
-| Static IR drop | 0.5% per partition, 3% summed per rail | slice 0.20%, aggregate 0.448%, top 11.2% VDD and 7.6% VSS (limit 2.5%) | runs 08 and 09 |
+| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.20%, aggregate 0.448%; top 11.2% VDD and 7.6% VSS at its own cells; summed at the partitions 0.19% to 0.71% | runs 08 and 09, checks/targets.py |
 | Flat hold across partition boundaries (FF) | no violation | 5 misses, worst -14.3 ps (top to `u_agg`) | flat timing, run 09 |
 | Flat setup (SS) | at least 0 | -158.6 ps, scan ports in `func` | flat timing, run 09 |
 | Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 09 |
@@ -131,7 +131,8 @@ Open (each with its figure in signoff/pending and the runs' records):
 * copp_top sign-off: slew on 26 station and scan pins, setup of the eastern
   slices' scan ports in `func` (-153.6 ps), three M5 spacing markers at the
   notch's edge, static IR drop of 11.2% on VDD and 7.6% on VSS against 2.5%,
-  a GDS cell check of the aggregate, and mutants at 25 of 30.
+  a GDS cell check of the aggregate in lvs and drc, and mutants at 25 of 30
+  (`runs/reports/09_copp_top_signoff.txt`).
 * Flat timing: five hold misses across partition boundaries at FF (worst
   -14.3 ps into `u_agg`), skew across the hierarchy of 123.2 ps against
   100 ps, setup on the scan ports, 1,269 drivers without parasitics, and in
