@@ -9,7 +9,7 @@ protocol-group and a CPU-queue bucket to every conforming packet and sends a
 `copp_slice` hardened once and placed four times, `copp_agg`, and the top
 `copp_top` on an L-shaped outline, with 20 SRAM macros.
 
-<img src="runs/img/04_copp_top_place.png" alt="copp_top placed on its L" width="420">
+<img src="runs/img/09_copp_top_assembled.png" alt="copp_top assembled on its L with the routed partitions (run 09)" width="420">
 
 The design is **not signed off**. See *Status* for what passes and what is
 open, and *Targets and measured results* for the run and commit of every
@@ -31,34 +31,34 @@ hold at FF. Every SRAM timing figure rests on the memories' typical-only
 models and is an estimate. Sign-off figures come from `signoff run`; the
 others from the flow's reports or the project's checks named in the table.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Verdicts per 1,000 cycles (workload) | at least 1000 | 1000 | sign-off bench, run 08, 4055a85 |
-| Header to descriptor latency | at most 30 cycles | 28 | sign-off bench, run 08, 4055a85 |
-| Slice cells, synthesis and placement (`RULES` 24) | about 24,000 | 20,819 and 21,467 | run 08, afcb2fa |
-| Aggregate cells, synthesis and placement | about 18,000 | 17,869 and 18,549 | run 08, afcb2fa |
-| Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,862 | run 09, f84ac7a |
-| Placed WNS, copp_slice / copp_agg / copp_top | at least -59 ps | 0 (worst +103.5) / -5.2 / 0 (worst +5.5) ps | runs 08 and 09 |
-| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 27 checks | run 08, 4055a85 |
-| copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 27 checks | run 08, 1ef501c |
-| copp_top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 21 passed: electrical, slack, lvs and drc (one aggregate GDS cell check), routing and ir fail, mutants open; levels failed only because the partitions' runs were in progress and passes alone | run 09, f84ac7a |
-| Setup / hold slack, copp_slice (sign-off) | at least 0 | +9.3 / +5.8 ps | run 08, 4055a85 |
-| Setup / hold slack, copp_agg (sign-off) | at least 0 | +22.2 / +4.3 ps | run 08, 1ef501c |
-| Utilization, routed slice / aggregate | 54% / 52% | 53.85% / 53.3% | run 08 |
-| Channels between partitions | at most 12 um | 10.4 um (slices), 11.9 um (aggregate) | run 09, f84ac7a |
-| SLVT share | at most 35% at every level | slice 3.6%, aggregate 4.4%, top 0.9% of routed cells | checks/targets.py, run 09 |
-| Tap arrival spread | at most 20 ps | 30.7 / 27.5 / 25.5 ps at SS / TT / FF (routed) | run 09, f84ac7a |
-| Insertion delay (flat, SS) | at most 595 ps | 299 to 422 ps | flat timing, run 09 |
-| Insertion inside a partition (sign-off, SS mean) | at most 250 ps | slice 275 ps, aggregate 244 ps | run 08 |
-| Skew in a partition (flat, SS) | at most 80 ps | slice 66.1 ps, aggregate 28.7 ps | flat timing, run 09 |
-| Skew across the hierarchy (flat, SS) | at most 100 ps | 123.2 ps | flat timing, run 09 |
-| Hold buffers | under 10% of cell area | slice 7.4%, aggregate 4.7%, top 3.9% | checks/targets.py, run 09 |
-| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.20%, aggregate 0.448%; top 11.2% VDD and 7.6% VSS at its own cells; summed at the partitions 0.19% to 0.71% | runs 08 and 09, checks/targets.py |
-| Flat hold across partition boundaries (FF) | no violation | 5 misses, worst -14.3 ps (top to `u_agg`) | flat timing, run 09 |
-| Flat setup (SS) | at least 0 | -158.6 ps, scan ports in `func` | flat timing, run 09 |
-| Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 09 |
-| Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 83% / 100% | sign-off mutants, 444cd89 |
-| Coverage | 90% of lines and branches | at least 98.9% lines, 97.9% branches | sign-off coverage, run 08 |
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Verdicts per 1,000 cycles (workload) | at least 1000 | 1000 | sign-off bench, run 08, 4055a85 | closed |
+| Header to descriptor latency | at most 30 cycles | 28 | sign-off bench, run 08, 4055a85 | closed |
+| Slice cells, synthesis and placement (`RULES` 24) | about 24,000 | 20,819 and 21,467 | run 08, afcb2fa | estimate |
+| Aggregate cells, synthesis and placement | about 18,000 | 17,869 and 18,549 | run 08, afcb2fa | estimate |
+| Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,862 | run 09, f84ac7a | estimate |
+| Placed WNS, copp_slice / copp_agg / copp_top | at least -59 ps | 0 (worst +103.5) / -5.2 / 0 (worst +5.5) ps | run 08, afcb2fa; run 09, f84ac7a | closed |
+| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 27 checks | run 08, 4055a85 | closed |
+| copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 27 checks | run 08, 1ef501c | closed |
+| copp_top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 21 passed: electrical, slack, lvs and drc (one aggregate GDS cell check), routing and ir fail, mutants open; levels failed only because the partitions' runs were in progress and passes alone | run 09, f84ac7a | open |
+| Setup / hold slack, copp_slice (sign-off) | at least 0 | +9.3 / +5.8 ps | run 08, 4055a85 | closed |
+| Setup / hold slack, copp_agg (sign-off) | at least 0 | +22.2 / +4.3 ps | run 08, 1ef501c | closed |
+| Utilization, routed slice / aggregate | 54% / 52% | 53.85% / 53.3% | run 08, 4055a85 and 1ef501c | open |
+| Channels between partitions | at most 12 um | 10.4 um (slices), 11.9 um (aggregate) | run 09, f84ac7a | closed |
+| SLVT share | at most 35% at every level | slice 3.6%, aggregate 4.4%, top 0.9% of routed cells | checks/targets.py, run 09, 1ef501c | closed |
+| Tap arrival spread | at most 20 ps | 30.7 / 27.5 / 25.5 ps at SS / TT / FF (routed) | run 09, f84ac7a | open |
+| Insertion delay (flat, SS) | at most 595 ps | 299 to 422 ps | flat timing, run 09, 1ef501c | closed |
+| Insertion inside a partition (sign-off, SS mean) | at most 250 ps | slice 275 ps, aggregate 244 ps | run 08, 4055a85 and 1ef501c | open |
+| Skew in a partition (flat, SS) | at most 80 ps | slice 66.1 ps, aggregate 28.7 ps | flat timing, run 09, 1ef501c | closed |
+| Skew across the hierarchy (flat, SS) | at most 100 ps | 123.2 ps | flat timing, run 09, 1ef501c | open |
+| Hold buffers | under 10% of cell area | slice 7.4%, aggregate 4.7%, top 3.9% | checks/targets.py, run 09, 1ef501c | closed |
+| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.20%, aggregate 0.448%; top 11.2% VDD and 7.6% VSS at its own cells; summed at the partitions 0.19% to 0.71% | run 08, 4055a85 and 1ef501c; run 09, f84ac7a; checks/targets.py, 1ef501c | open |
+| Flat hold across partition boundaries (FF) | no violation | 5 misses, worst -14.3 ps (top to `u_agg`) | flat timing, run 09, 1ef501c | open |
+| Flat setup (SS) | at least 0 | -158.6 ps, scan ports in `func` | flat timing, run 09, 1ef501c | open |
+| Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 09, 1ef501c | closed |
+| Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 83% / 100% | sign-off mutants, 444cd89 | open |
+| Coverage | 90% of lines and branches | at least 98.9% lines, 97.9% branches | sign-off coverage, run 08, 4055a85 and 1ef501c | closed |
 
 ## Tools
 
@@ -140,6 +140,11 @@ Open (each with its figure in signoff/pending and the runs' records):
 * Tap spread of 25.5 to 30.7 ps against 20 ps once routed; the slice's
   insertion is 275 ps against 250 ps.
 * The aggregate's routed utilization is 53.3% against 52%.
+* The per-corner slack summary is repeated in `flow/groute.tcl`,
+  `flow/groute_top.tcl`, `flow/cts_top.tcl` and `flow/final_top.tcl`, and
+  `flow/scan_stitch_top.py` repeats the chain ordering of
+  `flow/scan_stitch.py`. They are to be shared at the next rerun of those
+  stages, since a change now would void the stamps of the signed-off runs.
 * The slice's four-entry request queue is never filled by legal traffic,
   because credits come back within the round trip; it stays as a guard.
 
