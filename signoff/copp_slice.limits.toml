@@ -25,3 +25,7 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_128x64 = 3.0
+
+[[goal]]                          # outline at 54% utilization, fixed at RTL freeze
+figure = "die_area_um2"           # 6,738 um2 of cells, taps and macros (routed, run 08) / 0.54, plus the core margin
+max = 12980
