@@ -56,10 +56,14 @@ core_area = final_area / utilization
 core_height = max(math.sqrt(core_area * aspect), min_height)
 core_height = max(round(core_height / 2.16), math.ceil(min_height / 2.16)) * 2.16
 core_width = round(core_area / core_height / 0.432) * 0.432
-die_width = core_width + 2 * margin
-die_height = core_height + 2 * margin
 print(f"floorplan: {cell_area:.1f} um2 of cells, {flops} flops, {macro_area:.1f} um2 of macros")
 print(f"floorplan: final estimate {final_area:.1f} um2 at {100 * utilization:.0f}% gives core {core_width:.3f} x {core_height:.3f} um")
+locked = tcl(f"if {{[info exists core_size({level})]}} {{set core_size({level})}}")
+if locked:
+    core_width, core_height = (float(value) for value in locked.split())
+    print(f"floorplan: locked core {core_width:.3f} x {core_height:.3f} um, {final_area / (core_width * core_height):.1%} at the estimate")
+die_width = core_width + 2 * margin
+die_height = core_height + 2 * margin
 tcl(
     f"initialize_floorplan -site asap7sc7p5t -die_area {{0 0 {die_width:.3f} {die_height:.3f}}}"
     f" -core_area {{{margin:.3f} {margin:.3f} {margin + core_width:.3f} {margin + core_height:.3f}}}"

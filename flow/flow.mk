@@ -29,14 +29,16 @@ floorplan-%: synth-%
 	$(STAGE) --inputs build/$*/1_synth.v flow/floorplan.py $(SETTINGS) --outputs build/$*/2_floorplan.odb -- \
 	  env LEVEL=$* $(OPENROAD_PYTHON) flow/floorplan.py
 
-# The top places its partitions from their abstracts.
-floorplan-copp_top: synth-copp_top estimate-copp_top
+# The top places its partitions from their routed views, so that it is assembled from exactly the
+# databases that the partitions' own sign-off judges.
+floorplan-copp_top: synth-copp_top views-copp_slice views-copp_agg
 	$(STAGE) --inputs build/copp_top/1_synth.v flow/floorplan_top.py $(SETTINGS) flow/settings_top.tcl flow/partition_views_top.tcl \
 	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),slow)) \
 	  --outputs build/copp_top/2_floorplan.odb -- \
 	  env LEVEL=copp_top $(OPENROAD_PYTHON) flow/floorplan_top.py
 
-# Partition views for the top: the partitions' own once they are routed, else estimates from placement
+# Partition views for the top: the partitions' own once they are routed. Estimates from placement
+# (make estimate-copp_top) let the top's floorplan be tried before the partitions are routed.
 TOP_CORNERS := slow typical fast
 partition_view = $(if $(wildcard build/$(1)/views/$(1)_$(2).lib),build/$(1)/views/$(1).lef build/$(1)/views/$(1)_$(2).lib,build/$(1)/$(1).lef build/copp_top/estimate/$(1)_$(2).lib)
 estimate-copp_top: place-copp_slice place-copp_agg
@@ -135,13 +137,6 @@ $(addprefix gds-,$(PARTITIONS)): gds-%: eco-%
 	$(STAGE) --inputs build/$*/7_eco.def flow/gds.py --outputs build/$*/7_eco.gds -- \
 	  env LEVEL=$* INPUT=build/$*/7_eco.def OUTPUT=build/$*/7_eco.gds $(PYTHON_EXE) flow/gds.py
 
-# Abstract, Liberty at three corners, SPEF and SDC for the top, one session a corner
-$(addprefix views-,$(PARTITIONS)): views-%: eco-%
-	$(STAGE) --inputs build/$*/7_eco.odb flow/views.tcl $(BACKEND) constraints/$*_func.sdc \
-	  --outputs build/$*/views/$*.lef build/$*/views/$*_slow.lib build/$*/views/$*_typical.lib build/$*/views/$*_fast.lib \
-	  build/$*/views/$*_slow.spef build/$*/views/$*_fast.spef build/$*/views/$*.sdc -- \
-	  bash -c 'for corner in slow typical fast; do LEVEL=$* CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done'
-
 # Sign-off of a routed partition, recorded in runs/signoff.csv
 SIGNOFF_ARGS ?= --record
 $(addprefix signoff-,$(PARTITIONS)): signoff-%: gds-% views-%
@@ -193,9 +188,9 @@ final-copp_top: route-copp_top
 	  bash -c 'LEVEL=copp_top $(OPENROAD) flow/final_top.tcl && \
 	  $(call tap_report,build/copp_top/6_final.odb,build/copp_top/6_taps.rpt,SPEF=build/copp_top/6_final.spef)'
 
-# The assembly takes the partitions' GDS where they exist, and says which are missing.
-gds-copp_top: final-copp_top
-	$(STAGE) --inputs build/copp_top/6_final.def flow/assemble_top.py $(TOP_VIEWS) $(wildcard build/copp_slice/7_eco.gds build/copp_agg/7_eco.gds) \
+# The assembly takes the partitions' final GDS.
+gds-copp_top: final-copp_top gds-copp_slice gds-copp_agg
+	$(STAGE) --inputs build/copp_top/6_final.def flow/assemble_top.py $(TOP_VIEWS) build/copp_slice/7_eco.gds build/copp_agg/7_eco.gds \
 	  --outputs build/copp_top/6_top.gds build/copp_top/6_final.gds build/copp_top/6_final.png -- \
 	  env $(PYTHON_EXE) flow/assemble_top.py
 
@@ -220,3 +215,5 @@ check-copp_top: place-copp_top
 # Bump map for sign-off's IR analysis, committed with its generator
 bumps-copp_top: pdn-copp_top
 	LEVEL=copp_top $(OPENROAD_PYTHON) flow/bumps_top.py
+
+include flow/views.mk

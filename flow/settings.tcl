@@ -36,6 +36,10 @@ set aspect(copp_agg) [expr {90.0 / 85.0}]
 set min_height(copp_slice) 85.0
 set min_height(copp_agg) 0.0
 set scan_growth_um2 0.07
+# Outlines locked at RTL freeze, from the routed databases of run 08: cells, taps and macros over the
+# utilization target, on the 0.432 um width and 2.16 um height grid
+set core_size(copp_slice) {108.864 114.48}
+set core_size(copp_agg) {88.56 92.88}
 # Growth from the scan netlist to the routed database, as measured in the first routed runs (07 and 06)
 set repair_growth(copp_slice) 1.19
 set repair_growth(copp_agg) 1.13

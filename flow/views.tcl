@@ -1,5 +1,6 @@
-# Views of a routed partition at one corner: Liberty, SPEF, and at the typical corner the abstract
+# Views of a routed partition at one corner: Liberty and SPEF, and at the typical corner the abstract and netlist
 source flow/settings.tcl
+set pnr_threads 2
 set corner $::env(CORNER)
 set corners [list $corner]
 source flow/corners.tcl
@@ -22,12 +23,10 @@ close $source
 close $copy
 
 # Parasitics
-# ASAP7 has one set of extraction rules, so the slow and fast SPEF differ only in name.
+# ASAP7 has one set of extraction rules, so the three corners' SPEF differ only in name.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-if {$corner ne "typical"} {
-    write_spef $views/${level}_$corner.spef
-}
+write_spef $views/${level}_$corner.spef
 
 # Timing model
 set ::clock_tree_built 1
@@ -37,7 +36,8 @@ report_wns
 report_worst_slack -min
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 
-# Abstract
+# Abstract and netlist
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
+    write_verilog $views/$level.v
 }

@@ -1,0 +1,676 @@
+Consuegra-CoPP integration notes
+================================
+
+``copp_top`` is the control-plane policer and punt classifier of the switch
+chip. It takes trapped headers from the four ingress pipelines on its south
+edge, sends 64-bit descriptors to the CPU queue manager across its notch, and
+is programmed through a register port on its west edge. It is built in ASAP7
+with ``clk`` at 850 MHz and contains four ``copp_slice`` partitions, one
+``copp_agg`` partition and 20 SRAM macros. What the block does at its ports and
+registers is specified in *Consuegra-CoPP interface*, and how it is built in
+*Consuegra-CoPP specification*. These notes give what the chip team needs to
+place, connect, time and test it.
+
+The block is not signed off. The partitions' figures come from run 08 and the
+top's from run 09 (see ``runs/runs.rst``), and the views below are written
+from those same databases. Open items are listed at the end.
+
+Outline and notch
+-----------------
+
+The die is an L. The long arm runs along the south edge and holds the four
+slices. The short arm rises at the west end and holds the aggregate
+partition, with the register logic to its west and the descriptor FIFO to its
+east. The notch, north of the long arm and east of the short arm, is left for
+the CPU queue manager. It contains no rows, cells, wires or supply of ours,
+and the database blocks routing there on every layer. Coordinates are in um
+from the lower left corner of the die, from the top's database (run 09).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Coordinates (um)
+   * - Die outline
+     - (0, 0), (481.248, 0), (481.248, 131.76), (125.28, 131.76),
+       (125.28, 227.88), (0, 227.88)
+   * - Bounding box
+     - 481.248 x 227.88
+   * - Long arm
+     - (0, 0) to (481.248, 131.76)
+   * - Short arm
+     - (0, 131.76) to (125.28, 227.88)
+   * - Notch
+     - (125.28, 131.76) to (481.248, 227.88), 355.968 x 96.12
+   * - Core rows
+     - 1.08 inside every edge of the outline
+   * - Area of the L
+     - 75,451 um2
+
+.. list-table:: Partitions and the top's memory
+   :header-rows: 1
+   :widths: 30 26 22 22
+
+   * - Instance
+     - Master
+     - Lower left (um)
+     - Size (um)
+   * - ``u_slice0`` to ``u_slice3``
+     - ``copp_slice``, R0
+     - (2.16, 3.24), then every 121.824 in x
+     - 111.456 x 116.64
+   * - ``u_agg``
+     - ``copp_agg``, R0
+     - (18.144, 131.76)
+     - 88.992 x 95.04
+   * - ``u_desc_fifo.u_memory.u_rf``
+     - ``fakeregfile_64x64``, R0
+     - (115.83, 165.264)
+     - 8.36 x 28.0
+
+LEF has no L-shaped macro, so the abstract's ``SIZE`` is the bounding box.
+The ASAP7 technology LEF defines no ``OVERLAP`` layer, so the L cannot be given
+that way either. Its obstructions cover only the two arms, which leaves the
+notch free for routing. A placer will still take the whole bounding box as
+occupied, so the chip floorplan must allow the queue manager inside it.
+
+Pins and port groups
+--------------------
+
+Every pin is a 0.024 x 0.4 um rectangle that touches the die edge. Bus bits
+run in ascending order, from west to east on the south edge and from south to
+north on the west and notch edges. Each header group sits below its own slice,
+so that its nets run straight north on M5, with ``valid``, ``last``, ``ready``,
+``meta`` and ``data`` in that order from the west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 27 7 22 6 9 17
+
+   * - Group
+     - Ports
+     - Width
+     - Edge and position (um)
+     - Layer
+     - Clock
+     - Budget (ps)
+   * - Header i
+     - ``hdr{i}_valid``, ``hdr{i}_last``, ``hdr{i}_meta[31:0]``,
+       ``hdr{i}_data[255:0]`` in, ``hdr{i}_ready`` out
+     - 291
+     - South, x 3.408 to 112.344 for i = 0, then every 121.824
+     - M5
+     - ``clk``
+     - 470 in, 410 out
+   * - Descriptor
+     - ``desc_valid``, ``desc_data[63:0]`` out, ``desc_ready`` in
+     - 66
+     - Notch, x = 125.28, y 133.248 to 225.432
+     - M4
+     - ``clk``
+     - 470 in, 410 out
+   * - Register
+     - ``reg_req``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
+       in, ``reg_ack``, ``reg_rdata[31:0]`` out
+     - 83
+     - West, y 137.52 to 225.384
+     - M4
+     - ``mgmt_clk``
+     - 2,500 in and out
+   * - Core clock
+     - ``clk``
+     - 1
+     - Notch, south edge, x 234.924
+     - M5
+     - 
+     - 
+   * - Management clock and resets
+     - ``mgmt_clk``, ``rst_n``, ``mgmt_rst_n``
+     - 3
+     - West, y 134.304 to 136.488
+     - M4
+     - 
+     - Resets: at most 1,176 to their synchronizer
+   * - Scan
+     - ``scan_en``, ``scan_in[20:0]``, ``scan_out[20:0]``
+     - 43
+     - West, y 6.72 to 128.328
+     - M4
+     - ``clk``, chain 20 ``mgmt_clk``
+     - 470 in and 410 out in ``func``, 2,000 both ways in ``shift``
+
+Every minimum delay is 0. The budgets are not measured from the clock pin.
+They are set against the mean arrival of the clock at the block's own
+registers, which the SDC finds on the routed layout with ``at_mean_arrival``,
+a procedure that the sign-off tool supplies to SDC files. At SS that mean
+arrival is 344.1 ps after the edge at ``clk`` and 152.8 ps after the edge at
+``mgmt_clk``. At FF it is 216.8 ps and 86.8 ps (run 09). For example, a
+header bit with 470 ps of input delay may change at the pin until
+344.1 + 470 = 814.1 ps after the ``clk`` edge at SS, and it must not change
+before 344.1 ps. The Liberty models below give what the layout itself needs at
+each pin, as setup and hold arcs measured from ``clk``.
+
+Clocks and resets
+-----------------
+
+Both resets are active low, and both are asserted and released without regard
+to the clocks. Inside the block each passes a two-flop synchronizer on its own
+clock. Each clock must run for the whole of its reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Signal
+     - Rate or length
+     - Notes
+   * - ``clk``
+     - 850 MHz (1.176 ns), 100 MHz in ``shift``
+     - Reaches every partition and the top's registers through the H-tree
+   * - ``mgmt_clk``
+     - 200 MHz (5.0 ns), 100 MHz in ``shift``
+     - Asynchronous to ``clk``. Clocks only the management side of the
+       register crossing and scan chain 20.
+   * - ``rst_n``
+     - At least 32 ``clk`` cycles
+     - ``hdr{i}_ready`` and ``desc_valid`` are low from the eighth ``clk``
+       edge after the fall. After the rise the tables are cleared, and
+       ``hdr{i}_ready`` rises within 300 cycles.
+   * - ``mgmt_rst_n``
+     - At least 8 ``mgmt_clk`` cycles
+     - ``reg_ack`` is low from the third ``mgmt_clk`` edge after the fall.
+       ``reg_req`` may be raised in the first cycle after the rise.
+
+The register port starts no access until 300 ``clk`` cycles after the core
+leaves reset. Both resets together act as each alone, and ``mgmt_rst_n`` does
+not disturb header traffic. What a reset does to an access in flight is given
+in *Consuegra-CoPP interface*, section *Resets*.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``mgmt_clk``. The unit is chosen by
+``reg_addr[15:13]``, and the register map is in *Consuegra-CoPP interface*,
+section *Registers*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - Host
+     - Block
+   * - 1
+     - Raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+       stable, and holds them until ``reg_ack`` rises
+     - Performs the access once
+   * - 2
+     - Takes the access as done when ``reg_ack`` rises
+     - Raises ``reg_ack``. For a read, ``reg_rdata`` is valid until
+       ``reg_ack`` falls.
+   * - 3
+     - Drops ``reg_req``
+     - Holds ``reg_ack`` until it has seen ``reg_req`` low, then drops it
+   * - 4
+     - May raise ``reg_req`` again once ``reg_ack`` is low
+     - Takes no new request while ``reg_ack`` is high
+
+An access takes about 60 ns when it reaches a slice or the top, and can take
+up to four header slots longer when it reaches the aggregate partition under
+full load.
+
+Scan
+----
+
+The block has full scan in 21 chains of at most 2,000 flops, one clock each.
+In ``shift`` both clocks run at 100 MHz from their own pins and ``scan_en`` is
+1. The chains invert, because the scan flop has only an inverted output. The
+lengths come from the stitch reports of run 08 (partitions) and run 09 (top).
+The scan shift simulation passed on every chain of the final netlists
+(``runs/reports/09_scan_shift.txt``).
+
+=====  ============  =====  ============  =================================
+Chain  Owner         Flops  Clock         Ports
+=====  ============  =====  ============  =================================
+0      ``u_slice0``  1,749  ``clk``       ``scan_in[0]``, ``scan_out[0]``
+1      ``u_slice0``  1,749  ``clk``       ``scan_in[1]``, ``scan_out[1]``
+2      ``u_slice0``  1,749  ``clk``       ``scan_in[2]``, ``scan_out[2]``
+3      ``u_slice0``  1,746  ``clk``       ``scan_in[3]``, ``scan_out[3]``
+4      ``u_slice1``  1,749  ``clk``       ``scan_in[4]``, ``scan_out[4]``
+5      ``u_slice1``  1,749  ``clk``       ``scan_in[5]``, ``scan_out[5]``
+6      ``u_slice1``  1,749  ``clk``       ``scan_in[6]``, ``scan_out[6]``
+7      ``u_slice1``  1,746  ``clk``       ``scan_in[7]``, ``scan_out[7]``
+8      ``u_slice2``  1,749  ``clk``       ``scan_in[8]``, ``scan_out[8]``
+9      ``u_slice2``  1,749  ``clk``       ``scan_in[9]``, ``scan_out[9]``
+10     ``u_slice2``  1,749  ``clk``       ``scan_in[10]``, ``scan_out[10]``
+11     ``u_slice2``  1,746  ``clk``       ``scan_in[11]``, ``scan_out[11]``
+12     ``u_slice3``  1,749  ``clk``       ``scan_in[12]``, ``scan_out[12]``
+13     ``u_slice3``  1,749  ``clk``       ``scan_in[13]``, ``scan_out[13]``
+14     ``u_slice3``  1,749  ``clk``       ``scan_in[14]``, ``scan_out[14]``
+15     ``u_slice3``  1,746  ``clk``       ``scan_in[15]``, ``scan_out[15]``
+16     ``u_agg``     1,620  ``clk``       ``scan_in[16]``, ``scan_out[16]``
+17     ``u_agg``     1,620  ``clk``       ``scan_in[17]``, ``scan_out[17]``
+18     ``u_agg``     1,620  ``clk``       ``scan_in[18]``, ``scan_out[18]``
+19     top           1,781  ``clk``       ``scan_in[19]``, ``scan_out[19]``
+20     top           87     ``mgmt_clk``  ``scan_in[20]``, ``scan_out[20]``
+=====  ============  =====  ============  =================================
+
+Power and bumps
+---------------
+
+The supply rails are ``VDD`` and ``VSS``. The top's grid is an M8 and M9 mesh
+over the whole L, joined by stacked vias to the partitions' M5 straps and to
+the top's own M5 straps, with M1 rails in every row. Power enters through
+bumps on the M9 straps. Each macro column of a slice, the aggregate's bucket
+pair and drop counter file, and the FIFO memory have a ``VDD`` and a ``VSS``
+bump above them (11 groups). The other bumps form a grid of 30.456 um in x (a
+quarter of the slice pitch, so that every slice sees the same pattern) by
+37.62 um in y for each rail, and each point is moved to the nearest M9 strap of
+its rail. The map lists 62 distinct ``VDD`` and 65 distinct ``VSS`` points.
+
+The static IR drop limit is 3% per rail, split between the levels because
+their drops add: 0.5% in each partition and 2.5% at the top, from the bumps to
+the partition pins. Every SRAM is taken at 3 mW in the analysis, so each
+figure below rests on that assumption.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 18 18 20
+
+   * - Level
+     - Limit
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - ``copp_slice``
+     - 0.5%
+     - 0.20%
+     - 0.19%
+     - 08
+   * - ``copp_agg``
+     - 0.5%
+     - 0.45%
+     - 0.39%
+     - 08
+   * - ``copp_top``
+     - 2.5%
+     - 11.17%
+     - 7.56%
+     - 09
+   * - Partition and top summed at each partition pin
+     - 3%
+     - 0.21% to 0.71%
+     - 0.19% to 0.68%
+     - 09
+
+The top misses its share. The worst ``VDD`` drop is at a west port buffer
+(1.9, 120.7) and the worst ``VSS`` drop at the FIFO memory.
+
+Clock tree
+----------
+
+``clk`` enters on the notch's south edge at x = 234.924 um, the point that
+balances the farthest taps, and reaches 15 taps through an H-tree on M6
+(horizontal) and M7 (vertical). A partition's tap is its ``clk`` pin, and each
+of the ten groups of the top's own registers has a tap buffer of its own.
+Every branch is padded to a run of at least 201.4 um from the root (up to
+212.9 um), so that the L is balanced as a whole. The arrivals below are at the
+taps in ``func``, from the tap report of run 09 with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 20 18 12 12 12
+
+   * - Tap
+     - Sinks
+     - Position (um)
+     - Branch and pad (um)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``u_slice0``
+     - 1
+     - (57.8, 119.68)
+     - 195.2 + 8.5
+     - 182.1
+     - 144.8
+     - 123.3
+   * - ``u_slice1``
+     - 1
+     - (179.63, 119.68)
+     - 131.1 + 70.4
+     - 183.3
+     - 145.6
+     - 124.0
+   * - ``u_slice2``
+     - 1
+     - (301.45, 119.68)
+     - 134.6 + 66.9
+     - 167.5
+     - 131.6
+     - 111.2
+   * - ``u_slice3``
+     - 1
+     - (423.28, 119.68)
+     - 194.7 + 6.5
+     - 172.3
+     - 137.0
+     - 116.7
+   * - ``u_agg``
+     - 1
+     - (62.89, 131.96)
+     - 192.2 + 19.7
+     - 196.6
+     - 157.5
+     - 135.1
+   * - ``group0``
+     - 109
+     - (38.29, 127.95)
+     - 65.9 + 135.5
+     - 179.4
+     - 142.8
+     - 121.9
+   * - ``group1``
+     - 227
+     - (54.77, 124.63)
+     - 194.8 + 6.5
+     - 181.1
+     - 144.2
+     - 122.9
+   * - ``group2``
+     - 213
+     - (66.27, 125.13)
+     - 192.5 + 20.4
+     - 191.0
+     - 151.9
+     - 129.3
+   * - ``group3``
+     - 156
+     - (100.14, 122.59)
+     - 169.7 + 31.7
+     - 172.1
+     - 135.8
+     - 114.8
+   * - ``group4``
+     - 37
+     - (110.3, 176.19)
+     - 139.3 + 61.5
+     - 187.6
+     - 149.9
+     - 128.0
+   * - ``group5``
+     - 306
+     - (113.26, 161.21)
+     - 145.9 + 55.5
+     - 178.4
+     - 141.6
+     - 120.5
+   * - ``group6``
+     - 295
+     - (140.14, 123.93)
+     - 150.8 + 51.1
+     - 172.4
+     - 135.8
+     - 114.6
+   * - ``group7``
+     - 146
+     - (181.83, 122.21)
+     - 128.5 + 72.9
+     - 184.6
+     - 147.0
+     - 125.3
+   * - ``group8``
+     - 146
+     - (220.33, 122.21)
+     - 109.3 + 92.2
+     - 167.9
+     - 132.0
+     - 111.5
+   * - ``group9``
+     - 146
+     - (301.73, 122.21)
+     - 134.1 + 67.3
+     - 165.9
+     - 130.1
+     - 109.6
+
+The taps spread by 30.7, 27.5 and 25.5 ps at SS, TT and FF, against 20 ps.
+The pads equalize length, but the branches' delays differ by layer and vias.
+From the ``clk`` pin to the registers the insertion is 321.6 to 397.1 ps at SS
+in the tap report, which takes a partition's own insertion from its model.
+Flat timing traces every register and finds 299 to 422 ps at SS, within the
+595 ps limit, and a skew across the hierarchy of 123.2 ps against 100 ps
+(run 09).
+
+Views
+-----
+
+``make views`` writes the views of every level from its final database.
+Paths are under ``build/``, and ``LEVEL`` is ``copp_slice``, ``copp_agg`` or
+``copp_top``. The partitions' views come from their databases after the hold
+ECO (run 08), and the top's from its final database (run 09). The memories
+have a typical timing view only, which serves at SS and FF under a 10% derate.
+Every figure that the Liberty models give is therefore an estimate, although
+their arcs begin or end at registers and the memories enter only through the
+loads of their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 44
+
+   * - View
+     - Path
+     - Corner or mode
+     - What it rests on
+   * - GDS
+     - ``copp_slice/7_eco.gds``, ``copp_agg/7_eco.gds``
+     - 
+     - The partitions' final DEF, streamed by KLayout
+   * - GDS
+     - ``copp_top/6_final.gds``
+     - 
+     - The top's final DEF with the partitions' own GDS placed in it. Sign-off
+       finds the aggregate's cell not drawn as in its library view (see
+       below).
+   * - LEF
+     - ``LEVEL/views/LEVEL.lef``
+     - 
+     - Pins as placed. Every layer that the level uses is blocked over its
+       outline, the top's over the two arms only.
+   * - Liberty
+     - ``LEVEL/views/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - SS, TT, FF, ``func``
+     - A timing model of the routed level with its extracted parasitics, from
+       the functional SDC without driving cells (``LEVEL/views/LEVEL.sdc``),
+       one OpenROAD run for each corner. The top's model uses the
+       partitions' models of the same corner. Estimates, as above.
+   * - Netlist
+     - ``LEVEL/views/LEVEL.v``
+     - 
+     - The final database, with filler and tap cells
+   * - SPEF
+     - ``LEVEL/views/LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - SS, TT, FF
+     - OpenRCX extraction of the final database. ASAP7 has one set of
+       extraction rules, so the three files differ only in name.
+   * - SDC
+     - ``LEVEL/views/LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``func``, ``shift``
+     - The level's constraints as signed off. They source the sign-off
+       tool's SDC procedures, which find the mean clock arrival on the layout,
+       so they need that tool or a replacement for ``at_mean_arrival``.
+
+A model without driving cells is needed because the timing model counts the
+driving cell of a clock port into every arc. That hid hold at the level above.
+Each corner is a separate OpenROAD run because a run with several corners
+loaded gives the fast model the slow clock-to-output. With SS and FF loaded
+together, ``copp_agg``'s fast model gave ``desc_valid`` 324.4 ps at the
+smallest load instead of 195.4 ps.
+
+Every view of the three levels has been read back into OpenROAD: the LEF,
+the three Liberty files with every LEF pin present, the netlist linked
+against the cell libraries, the SPEF at all three corners and both SDCs. No other tool has
+read them yet.
+
+The top's models (run 09) give these requirements and delays at its pins,
+measured from the edge at ``clk`` or ``mgmt_clk``. Each is the worst over the group's
+bits and both edges, and the clock-to-output is taken at the SDC's 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pins
+     - SS (ps)
+     - FF (ps)
+   * - ``hdr{i}`` inputs, setup and hold
+     - 34.5 and 140.3
+     - -30.7 and 104.7
+   * - ``desc_ready``, setup and hold
+     - 78.8 and 201.7
+     - 28.4 and 124.9
+   * - ``reg_addr``, ``reg_wdata``, ``reg_write``, setup and hold
+     - 25.2 and 22.7
+     - -1.4 and 20.2
+   * - ``reg_req``, setup and hold
+     - 155.4 and -21.6
+     - 67.2 and 0.5
+   * - ``scan_in``, setup and hold in ``func``
+     - 21.6 and 207.5
+     - -20.7 and 140.6
+   * - ``hdr{i}_ready``, clock to output
+     - 456.8 to 466.7
+     - 270.8 to 274.9
+   * - ``desc_valid``, ``desc_data``, clock to output
+     - 333.9 to 368.7
+     - 190.7 to 209.1
+   * - ``reg_ack``, ``reg_rdata``, clock to output
+     - 217.4 to 227.8
+     - 122.0 to 126.9
+   * - ``scan_out``, clock to output in ``func``
+     - 229.5 to 692.0
+     - 125.9 to 391.1
+
+The models describe ``func`` only. ``scan_en`` is held at 0 there and has no
+arcs, and the resets have setup arcs alone. The clock tree path attributes of
+the top's models do not match the block. At SS they give 203.1 ps as the
+minimum and 88.4 ps as the maximum for ``clk``, while the clock reaches the
+partitions' clock pins and the top's registers 128.7 to 379.9 ps after the
+pin. Use the insertion under *Clock tree*
+to balance the chip's tree.
+
+Port budgets
+------------
+
+Each partition port faces either a station register at the top, the FIFO or a
+top pin, so the partitions' own budgets follow from the top's share of each
+1,176 ps hop. The budgets below are those of the functional SDCs that both
+partitions signed off with in run 08. Each is set against the mean clock
+arrival inside the partition, and every minimum delay is 0. The rebudget from
+flat timing is pending, and the other columns will be filled from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 12 12 12 10 10
+
+   * - Partition
+     - Port group
+     - Budget before (ps)
+     - Flat figure
+     - Budget after
+     - Margin
+     - Run
+   * - ``copp_slice``
+     - Header inputs: ``hdr_valid``, ``hdr_data``, ``hdr_meta``, ``hdr_last``
+     - 510 in
+     -
+     -
+     -
+     -
+   * - ``copp_slice``
+     - ``hdr_ready``
+     - 450 out
+     -
+     -
+     -
+     -
+   * - ``copp_slice``
+     - Station inputs: ``rst_n``, ``req_credit``, ``cfg_valid``,
+       ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_skip``, ``ts``
+     - 706 in
+     -
+     -
+     -
+     -
+   * - ``copp_slice``
+     - Station outputs: ``req_valid``, ``req_data``, ``cfg_ack``,
+       ``cfg_rdata``
+     - 706 out
+     -
+     -
+     -
+     -
+   * - ``copp_slice``
+     - Scan in ``func``: ``scan_en``, ``scan_in``, ``scan_out``
+     - 900 in and out
+     -
+     -
+     -
+     -
+   * - ``copp_agg``
+     - Station inputs: ``rst_n``, ``req_valid``, ``req_data``,
+       ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``ts``
+     - 706 in
+     -
+     -
+     -
+     -
+   * - ``copp_agg``
+     - Station outputs: ``req_credit``, ``cfg_ack``, ``cfg_rdata``
+     - 706 out
+     -
+     -
+     -
+     -
+   * - ``copp_agg``
+     - FIFO: ``desc_valid``, ``desc_data`` out, ``fifo_read`` in
+     - 706 out, 706 in
+     -
+     -
+     -
+     -
+   * - ``copp_agg``
+     - Scan in ``func``: ``scan_en``, ``scan_in``, ``scan_out``
+     - 900 in and out
+     -
+     -
+     -
+     -
+
+What is open
+------------
+
+Each item stands with its figure in ``signoff/pending`` and in the records of
+runs 08 and 09.
+
+* Sign-off of the top fails on slew (26 pins over 320 ps at SS, worst 387 ps on
+  station and scan nets), on setup of the eastern slices' scan ports in
+  ``func`` (-153.6 ps to ``scan_out[13]``), on three M5 spacing markers at the
+  notch's south edge, and on static IR drop (11.17% on ``VDD`` and 7.56% on
+  ``VSS`` against 2.5%).
+* LVS and DRC of the assembled GDS find the aggregate's GDS cell not drawn as
+  in its library view. It has not been examined yet. The top was placed with
+  the aggregate's abstract from before that partition's final ECO stage.
+* Flat timing finds five hold misses across partition boundaries at FF (worst
+  -14.3 ps from the top into ``u_agg``), a skew across the hierarchy of
+  123.2 ps against 100 ps at SS, and setup of -158.6 ps on the scan ports. It
+  leaves 1,269 drivers without parasitics, and in ``shift`` OpenSTA gives no
+  clock arrival to the registers behind clock gates.
+* The taps spread by 25.5 to 30.7 ps against 20 ps.
+* The slice's own insertion is 275 ps at SS against the 250 ps planned, and
+  the aggregate's routed utilization is 53.3% against 52% (run 08).
+* The top's mutant test catches 25 of 30 mutants against a bar of 85%.
+* The views carry the limits noted above: the abstract's bounding box, the
+  top's clock tree path attributes, and the sign-off tool's procedures
+  that the SDCs source.

@@ -1,0 +1,32 @@
+# Hand-off views of every level
+
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+view_files = build/$(1)/views/$(1).lef build/$(1)/views/$(1).v build/$(1)/views/$(1).sdc \
+  $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib build/$(1)/views/$(1)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),build/$(1)/views/$(1)_$(mode).sdc)
+
+# GDS and views of the partitions and the top
+.PHONY: views
+views: $(addprefix gds-,$(PARTITIONS)) $(addprefix views-,$(PARTITIONS)) views-copp_top
+
+# Partitions, one OpenROAD run a corner on the database after the hold ECO
+$(addprefix views-,$(PARTITIONS)): views-%: eco-%
+	$(STAGE) --inputs build/$*/7_eco.odb flow/views.tcl flow/settings.tcl flow/corners.tcl \
+	  $(foreach mode,$(VIEW_MODES),constraints/$*_$(mode).sdc) \
+	  --outputs $(call view_files,$*) -- \
+	  bash -c 'for corner in $(VIEW_CORNERS); do LEVEL=$* CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done && \
+	  cp $(foreach mode,$(VIEW_MODES),constraints/$*_$(mode).sdc) build/$*/views/'
+
+# The top's database for its views, 6_final until the top has an ECO stage
+# The GDS stage streams the top's last database, so the views wait for it whichever one they read.
+TOP_VIEWS_STAGE := 6_final
+
+views-copp_top: gds-copp_top
+	$(STAGE) --inputs build/copp_top/$(TOP_VIEWS_STAGE).odb flow/handoff_top.tcl flow/corner_top.tcl flow/partition_views_top.tcl \
+	  flow/settings.tcl $(foreach mode,$(VIEW_MODES),constraints/copp_top_$(mode).sdc) \
+	  $(foreach corner,$(VIEW_CORNERS),$(foreach level,$(PARTITIONS),$(call partition_view,$(level),$(corner)))) \
+	  --outputs $(call view_files,copp_top) -- \
+	  bash -c 'for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner DB=build/copp_top/$(TOP_VIEWS_STAGE).odb $(OPENROAD) flow/handoff_top.tcl || exit 1; done && \
+	  cp $(foreach mode,$(VIEW_MODES),constraints/copp_top_$(mode).sdc) build/copp_top/views/'
