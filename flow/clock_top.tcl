@@ -86,3 +86,162 @@ proc partition_insertion {partition corner} {
     }
     return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
+
+# Mean register arrival inside the partitions at the session's corner: the arrival at each partition's
+# clk pin plus the middle of its view's clock tree paths, averaged over the five partitions
+proc partition_mean_arrival {corner} {
+    set total 0.0
+    set count 0
+    foreach inst [get_cells -filter "ref_name=~copp_*"] {
+        set arrival [get_property [get_pins [get_full_name $inst]/clk] arrival_max_rise]
+        set total [expr {$total + $arrival + [partition_insertion [get_property $inst ref_name] $corner]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+proc tap_location {tap} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[$block findInst htree_tap_$tap] getLocation] x y
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# The root pin of a register's branch: the clock pin of the gate above it or the input of its group's
+# free buffer
+proc branch_root {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set name [$inst getName]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return $name/CLK
+        }
+        if {[string match htree_free_* $name]} {
+            return $name/A
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Register clock pins of clk grouped by branch root: a dict of root pin to register pins
+proc register_branches {} {
+    set branches {}
+    dict for {tap pins} [register_groups] {
+        foreach pin $pins {
+            dict lappend branches [branch_root $pin] $pin
+        }
+    }
+    return $branches
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Delay buffers ahead of every branch root until its registers' mean arrival is within half a buffer
+# of the target. A branch later than the target is left as it is and reported.
+proc balance_branches {target parasitics {prefix htree_delay}} {
+    global top_delay_buffer
+    set added 0
+    dict for {root pins} [register_branches] {
+        set step 15.0
+        set pin [get_pins $root]
+        set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        for {set count 0} {$count < 12} {incr count} {
+            set mean [mean_arrival $pins]
+            if {$target - $mean < $step / 2} {
+                break
+            }
+            set net_name [string map {htree_ clk_} $prefix]_$added
+            insert_buffer -buffer_cell $top_delay_buffer -load_pins [list $pin] -location $location \
+                -buffer_name ${prefix}_$added -net_name $net_name
+            name_driver $root ${prefix}_$added $net_name
+            incr added
+            estimate_parasitics -$parasitics
+            set step [expr {max(5.0, [mean_arrival $pins] - $mean)}]
+        }
+    }
+    return $added
+}
+
+proc report_branches {target} {
+    dict for {root pins} [register_branches] {
+        lassign [arrival_range $pins] earliest latest
+        puts [format "branch %-45s %4d registers, mean %6.1f (%+.1f), %6.1f to %6.1f ps" $root [llength $pins] \
+            [mean_arrival $pins] [expr {[mean_arrival $pins] - $target}] $earliest $latest]
+    }
+}
+
+# Arrival at every tap at the session's worst corner: a partition's clk pin, or a group's tap buffer output
+proc tap_arrivals {} {
+    set arrivals {}
+    foreach inst [get_cells htree_tap_*] {
+        set tap [string range [get_full_name $inst] 10 end]
+        set pin [expr {[string match u_* $tap] ? "$tap/clk" : "htree_tap_$tap/Y"}]
+        dict set arrivals $tap [get_property [get_pins $pin] arrival_max_rise]
+    }
+    return $arrivals
+}
+
+# Tap compensation on the routed tree
+# Each tap earlier than the latest by more than half a delay buffer gets a chain of them ahead of its
+# tap buffer, as many as its extracted shortfall needs. The buffer's delay is read off the delay
+# buffers that the register branches already have. Returns the names of the added buffers.
+proc compensate_taps {cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set delays {}
+    foreach inst [get_cells -quiet htree_delay_*] {
+        set name [get_full_name $inst]
+        lappend delays [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    }
+    set step [expr {[llength $delays] ? ([join $delays +]) / [llength $delays] : 0.0}]
+    if {$step < 2.0} {
+        utl::error FLW 20 "no delay step measured from [llength $delays] delay buffers"
+    }
+    set arrivals [tap_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts [format "taps: latest tap at %.1f ps, delay step %.1f ps" $latest $step]
+    set added {}
+    dict for {tap arrival} $arrivals {
+        set count [expr {int(round(($latest - $arrival) / $step))}]
+        puts [format "taps: %-9s %6.1f ps, %d delay buffers" $tap $arrival $count]
+        if {!$count} {
+            continue
+        }
+        set tap_inst [$block findInst htree_tap_$tap]
+        set input [$tap_inst findITerm A]
+        set pad_net [$input getNet]
+        $pad_net setDoNotTouch 0
+        lassign [$tap_inst getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $cell -load_pins [get_pins htree_tap_$tap/A] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name htree_comp_${tap}_$index -net_name clk_comp_${tap}_$index
+            name_driver htree_tap_$tap/A htree_comp_${tap}_$index clk_comp_${tap}_$index
+            lappend added htree_comp_${tap}_$index
+        }
+        $pad_net setDoNotTouch 1
+    }
+    return $added
+}
+
+# insert_buffer appends a number to the names that it is given, so the buffer that it put ahead of a
+# pin and the buffer's net are renamed after it.
+proc name_driver {pin name net_name} {
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    [[$net getFirstOutput] getInst] rename $name
+    $net rename $net_name
+}

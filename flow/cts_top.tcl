@@ -4,20 +4,41 @@ source flow/settings_top.tcl
 set corners {slow fast}
 source flow/corners_top.tcl
 source flow/hold_pad.tcl
+source flow/clock_top.tcl
 set level copp_top
 read_db build/copp_top/5_1_htree.odb
 source flow/timing_setup.tcl
 estimate_parasitics -placement
 
-# Nets that get a tree
-# Only listed nets are built, so the H-tree above the taps stays as it is. A gated clock gets a tree
-# only if its own net is listed too.
+# Free registers apart from clock gates
+# The tree builder does not balance a gated branch against a free one, so the free registers of every
+# group move behind a buffer of their own and the clock gates hang on the tap. Every branch is then
+# delayed on its own to the partitions' insertion.
 set block [ord::get_db_block]
 set tree_nets {}
 foreach net [$block getNets] {
-    if {[string match clk_tap_group* [$net getName]]} {
-        lappend tree_nets [$net getName]
+    set name [$net getName]
+    if {![string match clk_tap_group* $name]} {
+        continue
     }
+    set tap [string range $name 8 end]
+    set gates {}
+    set free {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [get_pins [$iterm getName]]
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates $pin
+        } else {
+            lappend free $pin
+        }
+    }
+    insert_buffer -buffer_cell $top_free_buffer -load_pins $free -location [tap_location $tap] \
+        -buffer_name htree_free_$tap -net_name clk_free_$tap
+    name_driver [get_full_name [lindex $free 0]] htree_free_$tap clk_free_$tap
+    lappend tree_nets clk_free_$tap
 }
 lappend tree_nets mgmt_clk
 foreach inst [$block getInsts] {
@@ -34,32 +55,15 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 
-# Insertion of the register groups
+# Insertion of the register branches
 # The header and boundary bits are captured inside the partitions, and the port budgets count from the
-# top's registers, so every register group gets the insertion that a partition has inside. Buffers are
-# added at each group's tap until the middle of its registers' arrivals is that far below the tap at SS.
-source flow/clock_top.tcl
-set target [partition_insertion copp_slice slow]
-puts "cts: insertion inside a slice [format %.1f $target] ps"
-set dbu [$block getDbUnitsPerMicron]
-dict for {tap pins} [register_groups] {
-    set tap_pin [get_pins htree_tap_$tap/Y]
-    lassign [[$block findInst htree_tap_$tap] getLocation] x y
-    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    set added 0
-    while {1} {
-        lassign [arrival_range $pins] earliest latest
-        set below [expr {($earliest + $latest) / 2 - [get_property $tap_pin arrival_max_rise]}]
-        if {$below >= $target - 8.0 || $added >= 20} {
-            break
-        }
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net clk_tap_$tap -location $location \
-            -buffer_name htree_delay_${tap}_$added -net_name clk_delay_${tap}_$added
-        incr added
-        estimate_parasitics -placement
-    }
-    puts "cts: $tap has [llength $pins] registers, $added delay buffers, [format %.1f $below] ps below its tap"
-}
+# top's registers, so every branch of the top's registers is delayed until the mean arrival of its
+# registers at SS reaches the mean arrival inside the partitions.
+set target [partition_mean_arrival slow]
+puts "cts: mean register arrival inside the partitions [format %.1f $target] ps"
+set added [balance_branches $target placement]
+puts "cts: $added delay buffers on the register branches"
+report_branches $target
 
 # Constraints again, now that the port budgets can count from the registers' mean arrival
 set ::clock_tree_built 1

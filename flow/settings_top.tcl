@@ -13,6 +13,8 @@ set stack_rows 2
 set long_wire_um 100
 
 # Clock tree and repair
+set top_free_buffer BUFx12f_ASAP7_75t_L
+set top_delay_buffer BUFx4_ASAP7_75t_L
 set top_hold_margin_ps 10
 set top_hold_cell HB1xp67_ASAP7_75t_R
 

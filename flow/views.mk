@@ -30,3 +30,9 @@ views-copp_top: gds-copp_top
 	  bash -c 'for corner in $(VIEW_CORNERS); do \
 	  CORNER=$$corner DB=build/copp_top/$(TOP_VIEWS_STAGE).odb $(OPENROAD) flow/handoff_top.tcl || exit 1; done && \
 	  cp $(foreach mode,$(VIEW_MODES),constraints/copp_top_$(mode).sdc) build/copp_top/views/'
+
+# Layout picture of the routed top for the README
+picture-copp_top: gds-copp_top
+	$(STAGE) --inputs build/copp_top/6_final.odb $(foreach level,$(PARTITIONS),build/$(level)/7_eco.odb) flow/picture_top.py \
+	  --outputs build/copp_top/6_final_overview.png -- \
+	  $(OPENROAD_PYTHON) flow/picture_top.py
