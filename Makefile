@@ -8,17 +8,14 @@ help:
 	@echo "make ci-early    sign-off's early checks at every level"
 
 include flow/flow.mk
+include checks/checks.mk
 
 # Project checks on the final databases: flat timing in both modes at both corners, the targets that
 # sign-off does not measure, and the scan shift simulation. Every check runs, and any failure fails.
 .PHONY: checks
 checks:
 	@status=0; \
-	for mode in func shift; do \
-	  for corner in slow fast; do \
-	    MODE=$$mode CORNER=$$corner sta -no_init -no_splash -threads 2 -exit checks/flat_timing.tcl || status=1; \
-	  done; \
-	done; \
+	$(MAKE) --no-print-directory flat || status=1; \
 	openroad -python -no_splash -exit checks/targets.py || status=1; \
 	python3 checks/scan_shift.py || status=1; \
 	if [ $$status -ne 0 ]; then echo "checks FAIL"; else echo "checks PASS"; fi; \

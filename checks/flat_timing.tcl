@@ -8,8 +8,10 @@ proc setting {name default} {
 }
 
 proc finish {verdict} {
-    global mode corner report
+    global mode corner report details
     if {[info exists report]} {
+        puts $report "\nflat_timing $mode $corner $verdict\n"
+        puts $report [join $details \n]
         close $report
     }
     puts "flat_timing $mode $corner $verdict"
@@ -17,7 +19,11 @@ proc finish {verdict} {
 }
 
 proc fail_now {message} {
-    puts "flat_timing: $message"
+    if {[info exists ::report]} {
+        line "flat_timing: $message"
+    } else {
+        puts "flat_timing: $message"
+    }
     finish FAIL
 }
 
@@ -27,10 +33,26 @@ proc line {text} {
     puts $report $text
 }
 
+# Paths and tables go to the report after the results.
+proc detail {text} {
+    global details
+    lappend details $text
+}
+
+proc judge {passed item figure limit} {
+    global failures
+    if {!$passed} {
+        incr failures
+    }
+    line [format "%-4s  %-30s %10s  %s" [expr {$passed ? "PASS" : "FAIL"}] $item $figure $limit]
+}
+
 set mode [setting MODE func]
 set corner [setting CORNER slow]
-set partitions {u_slice0 u_slice1 u_slice2 u_slice3 u_agg}
+set level_of {u_slice0 copp_slice u_slice1 copp_slice u_slice2 copp_slice u_slice3 copp_slice u_agg copp_agg}
+set partitions [dict keys $level_of]
 set failures 0
+set details {}
 
 if {$mode ni {func shift}} {
     fail_now "MODE must be func or shift, not $mode"
@@ -40,35 +62,35 @@ if {$corner ni {slow fast}} {
 }
 
 # Inputs
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set sdc [setting FLAT_SDC constraints/copp_top_$mode.sdc]
-# The partitions' SPEF come from their views. The top has one extraction, since ASAP7 has one set of rules.
+# A partition's final database is the one after its hold ECO.
+set top_stage [setting FLAT_TOP_STAGE 6_final]
+set final(copp_slice) 7_eco
+set final(copp_agg) 7_eco
+set final(copp_top) $top_stage
 foreach level {copp_slice copp_agg} {
     set spef($level) [setting SPEF_$level build/$level/views/${level}_$corner.spef]
 }
-set spef(copp_top) [setting SPEF_copp_top build/copp_top/6_final.spef]
+set spef(copp_top) [setting SPEF_copp_top build/copp_top/${top_stage}_$corner.spef]
+set sdc [setting FLAT_SDC constraints/copp_top_$mode.sdc]
 set inputs [list $sdc]
-# A partition's final database is the one after its hold ECO.
-set final(copp_slice) 7_eco
-set final(copp_agg) 7_eco
-set final(copp_top) 6_final
 foreach level {copp_slice copp_agg copp_top} {
     set netlist($level) [setting NETLIST_$level build/$level/$final($level).v]
     lappend inputs $netlist($level) $spef($level)
 }
-foreach file $inputs {
-    if {![file readable $file]} {
-        fail_now "missing input $file"
-    }
-}
 
 set report_dir [setting FLAT_REPORTS runs/flat]
-file mkdir $report_dir
+set work_dir [setting FLAT_WORK build/flat]
+file mkdir $report_dir $work_dir
 set report [open $report_dir/${mode}_$corner.txt w]
-line "Flat timing of copp_top, mode $mode, corner $corner"
+line "Flat timing of copp_top, mode $mode, corner $corner, top stage $top_stage"
+set missing [lmap file $inputs {expr {[file readable $file] ? [continue] : $file}}]
+if {[llength $missing]} {
+    fail_now "missing input [join $missing {, }]"
+}
 
 # Libraries
 # The macros have only a typical view, which the SDC derates by 10%.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set process [dict get {slow SS fast FF} $corner]
 foreach vt {L R SL} {
     foreach group {AO_ OA_ SIMPLE_} {
@@ -81,7 +103,7 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
     read_liberty $lib_dir/$macro.lib
 }
 
-# Netlists and parasitics
+# Netlists
 foreach level {copp_slice copp_agg copp_top} {
     if {[catch {read_verilog $netlist($level)} message]} {
         fail_now "reading $netlist($level): $message"
@@ -90,25 +112,197 @@ foreach level {copp_slice copp_agg copp_top} {
 if {[catch {link_design copp_top} message] || ![sta::network_is_linked]} {
     fail_now "copp_top does not link: $message"
 }
-foreach partition $partitions {
-    set level [expr {$partition eq "u_agg" ? "copp_agg" : "copp_slice"}]
-    if {[catch {read_spef -path $partition $spef($level)} message]} {
-        fail_now "reading $spef($level) for $partition: $message"
+
+# Boundary nets
+# Each level's extraction stops at a partition pin, the top's at the block's pin and the partition's
+# at its port. OpenSTA keeps the two halves of such a net apart, and every driver then misses the
+# loads on the far side. We join the halves into one network under the top's net name, which is the
+# name that OpenSTA looks up for both drivers, and read it after the levels' own files.
+proc spef_sections {file} {
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set start [string first "\n*D_NET " $text]
+    if {$start < 0} {
+        fail_now "$file has no *D_NET"
     }
-}
-if {[catch {read_spef $spef(copp_top)} message]} {
-    fail_now "reading $spef(copp_top): $message"
+    set head [string range $text 0 $start]
+    set names [dict create]
+    foreach {match index name} [regexp -all -inline -line {^\*(\d+)\s+(\S+)\s*$} $head] {
+        dict set names $index $name
+    }
+    set units [regexp -all -inline -line {^\*(?:DIVIDER|DELIMITER|BUS_DELIMITER|[TCRL]_UNIT) .*$} $head]
+    set nets [lrange [split [string map [list "\n*D_NET " \x01] [string range $text $start end]] \x01] 1 end]
+    return [list $head $units $names $nets]
 }
 
+# A node, pin or port named in a section read at path ("" at the top)
+proc spef_node {token names path} {
+    if {[string index $token 0] eq "*"} {
+        set colon [string first : $token]
+        set index [string range $token 1 [expr {$colon < 0 ? "end" : $colon - 1}]]
+        if {![dict exists $names $index]} {
+            fail_now "SPEF name *$index is not in its name map"
+        }
+        set token [dict get $names $index][expr {$colon < 0 ? "" : [string range $token $colon end]}]
+    }
+    if {$path eq ""} {
+        return $token
+    }
+    if {[string first : $token] < 0} {
+        return $path:$token
+    }
+    return $path/$token
+}
+
+# The lines of one *D_NET section, named for a path, without the ports of its own level
+proc spef_net_lines {section names path} {
+    set lines {conn {} cap {} res {}}
+    set part ""
+    foreach text [lrange [split $section \n] 1 end] {
+        set fields [regexp -all -inline {\S+} $text]
+        switch -- [lindex $fields 0] {
+            *CONN { set part conn; continue }
+            *CAP { set part cap; continue }
+            *RES { set part res; continue }
+            *END { break }
+            "" { continue }
+        }
+        if {$part eq "conn"} {
+            if {[lindex $fields 0] eq "*P" && $path ne ""} {
+                continue
+            }
+            lset fields 1 [spef_node [lindex $fields 1] $names $path]
+            dict lappend lines conn [join $fields]
+        } elseif {$part ne ""} {
+            set nodes [lmap token [lrange $fields 1 end-1] {spef_node $token $names $path}]
+            dict lappend lines $part "[join $nodes] [lindex $fields end]"
+        }
+    }
+    return $lines
+}
+
+set top_sections [spef_sections $spef(copp_top)]
+lassign $top_sections top_head top_units top_names top_nets
+set instance_of {}
+dict for {index name} $top_names {
+    if {$name in $partitions} {
+        dict set instance_of $index $name
+    }
+}
+if {[dict size $instance_of] != [llength $partitions]} {
+    fail_now "$spef(copp_top) names [dict size $instance_of] of the [llength $partitions] partitions"
+}
+foreach level {copp_slice copp_agg} {
+    lassign [spef_sections $spef($level)] head units names nets
+    if {$units ne $top_units} {
+        fail_now "$spef($level) and $spef(copp_top) differ in units or delimiters"
+    }
+    set level_names($level) $names
+    set port_nets($level) {}
+    foreach section $nets {
+        set ports [regexp -all -inline -line {^\*P (\S+)} $section]
+        if {[llength $ports] > 2} {
+            fail_now "$spef($level) joins the ports [join [lmap {match port} $ports {set port}] {, }] in one net"
+        }
+        if {[llength $ports]} {
+            dict set port_nets($level) [spef_node [lindex $ports 1] $names ""] $section
+        }
+    }
+}
+
+set joined_file $work_dir/boundary_nets_${mode}_$corner.spef
+set stream [open $joined_file w]
+puts -nonewline $stream [string range $top_head 0 [string first "\n*NAME_MAP" $top_head]]
+set pin_pattern "^\\*I \\*([join [dict keys $instance_of] |]):(\\S+) "
+set joined 0
+foreach section $top_nets {
+    set crossings [regexp -all -inline -line $pin_pattern $section]
+    if {![llength $crossings]} {
+        continue
+    }
+    lassign [regexp -inline {^(\S+)\s+(\S+)} $section] match net total
+    set lines [spef_net_lines $section $top_names ""]
+    dict set lines conn [lsearch -all -inline -not -regexp [dict get $lines conn] "^\\*I ([join $partitions |]):"]
+    foreach {match index port} $crossings {
+        set instance [dict get $instance_of $index]
+        set level [dict get $level_of $instance]
+        if {![dict exists $port_nets($level) $port]} {
+            continue
+        }
+        set inner [dict get $port_nets($level) $port]
+        set total [expr {$total + [lindex [split $inner] 1]}]
+        dict for {part entries} [spef_net_lines $inner $level_names($level) $instance] {
+            dict lappend lines $part {*}$entries
+        }
+    }
+    puts $stream "\n*D_NET [spef_node $net $top_names {}] [format %.6g $total]"
+    foreach {part title} {conn *CONN cap *CAP res *RES} {
+        puts $stream $title
+        set count 0
+        foreach entry [dict get $lines $part] {
+            puts $stream [expr {$part eq "conn" ? $entry : "[incr count] $entry"}]
+        }
+    }
+    puts $stream *END
+    incr joined
+}
+close $stream
+unset top_sections top_nets port_nets head units names nets
+
+# Parasitics
+# A warning while a SPEF is read means a name that the netlists lack, so it stops the run.
+proc read_parasitics {file args} {
+    sta::redirect_string_begin
+    set failed [catch {read_spef {*}$args $file} message]
+    set log [sta::redirect_string_end]
+    if {$failed || [regexp -line {^(Warning|Error).*$} $log message]} {
+        fail_now "reading $file: $message"
+    }
+}
+foreach partition $partitions {
+    read_parasitics $spef([dict get $level_of $partition]) -path $partition
+}
+read_parasitics $spef(copp_top)
+read_parasitics $joined_file
+line "Parasitics: [file tail $spef(copp_slice)] in four copies, [file tail $spef(copp_agg)],\
+    [file tail $spef(copp_top)], and $joined nets joined across partition pins"
+
+# Every driver with a load must be annotated to the last load. The clock tree builder's dummy loads
+# (clkload*) drive no net, so they have nothing to annotate and are passed over by that rule.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation \
+          -> unannotated partial]} {
     fail_now "report_parasitic_annotation gave no count of unannotated drivers"
 }
-line "Parasitics: $unannotated unannotated drivers"
-if {$unannotated > 0} {
-    incr failures
+set section ""
+set missed {}
+set no_net 0
+foreach text [split $annotation \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $text -> partially]} {
+        set section [expr {$partially eq "" ? "none" : "partial"}]
+    } elseif {$section eq "partial" && [regexp {^ (\S.*)$} $text -> name]} {
+        lappend missed $name
+    } elseif {$section eq "none" && [regexp {^ (\S.*)$} $text -> name]} {
+        set pin [get_pins -quiet $name]
+        if {$pin ne "" && [$pin net] eq "NULL"} {
+            incr no_net
+        } else {
+            lappend missed $name
+        }
+    }
+}
+if {$no_net + [llength $missed] != $unannotated + $partial} {
+    fail_now "the list of unannotated drivers has [expr {$no_net + [llength $missed]}] names for\
+        [expr {$unannotated + $partial}] drivers"
+}
+line ""
+judge [expr {![llength $missed]}] "drivers with a load unannotated" [llength $missed] \
+    "of [expr {$unannotated + $partial}] listed, $no_net of which drive no net"
+if {[llength $missed]} {
+    line "      first: [join [lrange $missed 0 4]]"
 }
 
 # Constraints
@@ -126,21 +320,41 @@ rename ::sta::sta_warn {}
 rename ::flat_sta_warn ::sta::sta_warn
 set_propagated_clock [all_clocks]
 
+# The two clocks are asynchronous and their crossings are bounded by set_max_delay, so OpenSTA's
+# note that they share no period (STA-1010) is expected.
+suppress_msg 1010
+
+# Clock gates held open
+# The ICG's only rising arc from CLK to GCLK has no condition, and OpenSTA drops such an arc once a
+# conditional arc of the same pins is known to be on. ENA or SE held at 1 (SE by scan_en in shift)
+# does that, and the registers behind the gate then get no clock. We mark those pins don't care in
+# this session only. OpenSTA then keeps every CLK to GCLK arc, which are the arcs of the open gate,
+# and the clock passes with the delays that the library gives that gate. The pins are inputs of the
+# gate alone, so no other cell sees the change.
+set held_pins {}
+foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+    foreach pin_name {ENA SE} {
+        set pin [get_pins [get_full_name $gate]/$pin_name]
+        if {[sta::pin_sim_logic_value $pin] eq "1"} {
+            lappend held_pins $pin
+        }
+    }
+}
+if {[llength $held_pins]} {
+    # Each of these pins then differs from the 1 that OpenSTA propagates, which it reports as STA-1521.
+    suppress_msg 1521
+    set_logic_dc $held_pins
+}
+line "Clock gate pins held at 1 and timed as open: [llength $held_pins]"
+
 # Setup and hold
-# Setup is judged at the slow corner only, hold at both.
 line ""
 foreach side {max min} {
     set check [dict get {max setup min hold} $side]
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
     set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
-    line [format "%-6s WNS %9.1f ps  TNS %11.1f ps" $check $worst $total]
-    if {$worst < 0 && ($side eq "min" || $corner eq "slow")} {
-        incr failures
-    }
+    judge [expr {$worst >= 0}] "$check WNS (TNS [format %.1f $total])" [format %.1f $worst] ">= 0 ps"
 }
-sta::redirect_string_begin
-report_checks -path_delay min_max -group_path_count 3 -digits 1
-puts $report [sta::redirect_string_end]
 
 # Hold across partition boundaries
 # Every path through a partition pin enters or leaves that partition. Its owner is the
@@ -187,32 +401,33 @@ foreach entry $boundary_paths {
     dict set crossings $pair [list [incr count] [expr {$violations + ($slack < 0)}] [expr {min($worst, $slack)}]]
 }
 line ""
-line [format "%-24s %7s %10s %12s" "Boundary hold" paths violations "worst (ps)"]
-set boundary_violations 0
 foreach pair [lsort [dict keys $crossings]] {
     lassign [dict get $crossings $pair] count violations worst
-    line [format "%-24s %7d %10d %12.1f" $pair $count $violations $worst]
-    incr boundary_violations $violations
+    judge [expr {$violations == 0}] "boundary hold $pair" [format %.1f $worst] \
+        ">= 0 ps, $violations of $count paths below"
 }
-line "Boundary hold violations: $boundary_violations"
-if {$boundary_violations > 0} {
-    incr failures
-    puts $report "\nWorst boundary hold paths (slack ps, start, end)"
-    foreach entry [lrange [lsort -real -index 0 $boundary_paths] 0 49] {
+set worst_boundary [lsort -real -index 0 $boundary_paths]
+if {[lindex $worst_boundary 0 0] < 0} {
+    detail "Worst boundary hold paths (slack ps, start, end)"
+    foreach entry [lrange $worst_boundary 0 19] {
         lassign $entry slack from to start end
         if {$slack >= 0} {
             break
         }
-        puts $report [format "%9.1f  %s  %s" $slack $start $end]
+        detail [format "%9.1f  %s  %s" $slack $start $end]
     }
+    detail ""
 }
 
 # Insertion delay and skew
 # Each register's latency is the midpoint of its early and late arrival. The derates are a
-# symmetric 5%, so this is the latency without OCV.
+# symmetric 5%, so this is the latency without OCV. Skew is the spread of those latencies, within
+# each partition and over every register of a clock.
 set latencies [::clock_arrival::latencies]
-line ""
-line [format "%-10s %-10s %9s %12s %12s %10s" clock group registers "min (ps)" "max (ps)" "skew (ps)"]
+if {![dict exists $latencies clk]} {
+    fail_now "clk reaches no register"
+}
+set spread_table {}
 foreach clock [lsort [dict keys $latencies]] {
     set groups {}
     dict for {pin corners} [dict get $latencies $clock] {
@@ -220,23 +435,24 @@ foreach clock [lsort [dict keys $latencies]] {
         dict lappend groups [owner $pin] $time
         dict lappend groups all $time
     }
+    line ""
     foreach group [lsort [dict keys $groups]] {
         set times [dict get $groups $group]
         set low [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
-        set skew [expr {$high - $low}]
-        line [format "%-10s %-10s %9d %12.1f %12.1f %10.1f" $clock $group [llength $times] $low $high $skew]
-        if {$group eq "all" && ($high > 595.0 || $skew > 100.0)} {
-            incr failures
-        }
-        if {$clock eq "clk" && $group ni {all top} && $skew > 80.0} {
-            incr failures
+        set skew [format %.1f [expr {$high - $low}]]
+        lappend spread_table [format "%-10s %-10s %9d %12.1f %12.1f %10.1f" $clock $group [llength $times] $low $high $skew]
+        if {$group eq "all"} {
+            judge [expr {$skew <= 100.0}] "skew across levels ($clock)" $skew "<= 100 ps"
+            judge [expr {$high <= 595.0}] "insertion ($clock)" [format %.1f $high] "<= 595 ps"
+        } elseif {$group ne "top"} {
+            judge [expr {$skew <= 80.0}] "skew in $group ($clock)" $skew "<= 80 ps"
         }
     }
 }
-if {![dict exists $latencies clk]} {
-    fail_now "clk reaches no register"
-}
+detail [format "%-10s %-10s %9s %12s %12s %10s" clock group registers "min (ps)" "max (ps)" "skew (ps)"]
+detail [join $spread_table \n]
+detail ""
 
 # Registers that no clock reaches are not timed at all, so each one is a failure.
 set clocked {}
@@ -248,10 +464,11 @@ dict for {clock pins} $latencies {
 set unclocked [lmap pin [all_registers -clock_pins] {
     expr {[dict exists $clocked [get_full_name $pin]] ? [continue] : [get_full_name $pin]}
 }]
-line "Registers with no clock arrival: [llength $unclocked] of [expr {[dict size $clocked] + [llength $unclocked]}]"
+line ""
+judge [expr {![llength $unclocked]}] "registers with no clock" [llength $unclocked] \
+    "of [expr {[dict size $clocked] + [llength $unclocked]}]"
 if {[llength $unclocked]} {
-    incr failures
-    puts $report "First of them: [lrange $unclocked 0 9]"
+    line "      first: [join [lrange $unclocked 0 4]]"
 }
 
 # Clock-path slew
@@ -269,7 +486,6 @@ foreach sdc_line [split [read $stream] "\n"] {
     }
 }
 close $stream
-line ""
 if {$slew_limit ne ""} {
     set over 0
     set clock_pins 0
@@ -289,13 +505,17 @@ if {$slew_limit ne ""} {
             incr over
         }
     }
-    line [format "Clock-path slew: %d pins, worst %.1f ps at %s, %d over %s ps" \
-              $clock_pins $worst_slew $worst_pin $over $slew_limit]
-    if {$over > 0 || $clock_pins == 0} {
-        incr failures
-    }
+    judge [expr {$over == 0 && $clock_pins > 0}] "clock-path slew ($over over)" [format %.1f $worst_slew] \
+        "<= $slew_limit ps, at $worst_pin"
 } else {
     line "Clock-path slew: $sdc sets no set_max_transition -clock_path, so none is measured"
+}
+
+# Worst paths
+foreach side {max min} {
+    sta::redirect_string_begin
+    report_checks -path_delay $side -digits 1
+    detail [sta::redirect_string_end]
 }
 
 finish [expr {$failures ? "FAIL" : "PASS"}]
