@@ -511,6 +511,11 @@ if {$slew_limit ne ""} {
     line "Clock-path slew: $sdc sets no set_max_transition -clock_path, so none is measured"
 }
 
+# Port budgets of the partitions, in func mode
+if {$mode eq "func"} {
+    source checks/port_budgets.tcl
+}
+
 # Worst paths
 foreach side {max min} {
     sta::redirect_string_begin
