@@ -110,7 +110,7 @@ puts $budgets "# Port budgets from flat timing, side -$side, corner $corner, top
 dict for {instance mean} $mean_latency {
     puts $budgets [format "# mean register latency of %s %.1f ps" $instance $mean]
 }
-puts $budgets [format "%-10s %-6s %-60s %8s %8s %6s" partition dir ports before flat pins]
+puts $budgets [format "%-10s %-6s %-60s %8s %8s %6s  %s" partition dir ports before flat pins "worst pin"]
 foreach level {copp_slice copp_agg} {
     set sdc_file constraints/${level}_func.sdc
     set uncertainty [sdc_uncertainty $sdc_file [dict get {max setup min hold} $side]]
@@ -118,7 +118,6 @@ foreach level {copp_slice copp_agg} {
     dict for {group sides} [sdc_port_groups $sdc_file] {
         lassign $group direction ports
         set figures {}
-        set worst_pins {}
         foreach instance $instances {
             set mean [dict get $mean_latency $instance]
             foreach pattern $ports {
@@ -128,14 +127,13 @@ foreach level {copp_slice copp_agg} {
                     set arrival [pin_arrival $pin $side]
                     if {$arrival eq ""} continue
                     if {$direction eq "input"} {
-                        lappend figures [expr {$arrival - $mean}]
-                        lappend worst_pins [list [expr {$arrival - $mean}] [get_full_name $pin]]
+                        lappend figures [list [expr {$arrival - $mean}] [get_full_name $pin]]
                     } else {
                         set slack [get_property $pin slack_$side]
                         if {![string is double -strict $slack] || abs($slack) > 1e6} continue
                         set required [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
-                        lappend figures [expr {$side eq "max" ? $period + $mean - $uncertainty - $required \
-                            : $mean + $uncertainty - $required}]
+                        lappend figures [list [expr {$side eq "max" ? $period + $mean - $uncertainty - $required \
+                            : $mean + $uncertainty - $required}] [get_full_name $pin]]
                     }
                 }
             }
@@ -145,8 +143,9 @@ foreach level {copp_slice copp_agg} {
             puts $budgets [format "%-10s %-6s %-60s %8s %8s %6d" $level $direction $ports [dict get $sides $side] untimed 0]
             continue
         }
-        set flat [expr {$side eq "max" ? [tcl::mathfunc::max {*}$figures] : [tcl::mathfunc::min {*}$figures]}]
-        puts $budgets [format "%-10s %-6s %-60s %8s %8.1f %6d" $level $direction $ports [dict get $sides $side] $flat [llength $figures]]
+        lassign [lindex [lsort -real -index 0 -[dict get {max decreasing min increasing} $side] $figures] 0] flat worst
+        puts $budgets [format "%-10s %-6s %-60s %8s %8.1f %6d  %s" $level $direction $ports [dict get $sides $side] $flat \
+            [llength $figures] $worst]
     }
 }
 close $budgets
