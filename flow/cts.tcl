@@ -34,6 +34,16 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_pins] macro clock pins taken off clk"
 
+# Clock gates in SLVT
+# Synthesis leaves the gates in RVT, which puts about 12 ps more on every gated branch than SLVT.
+# The latest branch sets the arrival that the rest of the tree is delayed to below.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICG.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+        $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+    }
+}
+
 # Tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
@@ -116,6 +126,153 @@ foreach iterm $macro_pins {
 }
 global_connect
 
+# Leaves to one arrival
+# The tree builder matches the gated subtrees to the register tree with whole delay buffers, chosen
+# before the subtrees are finished, which left the gates' registers 60 ps apart at SS (run 08).
+# Its delay buffers come out, and every leaf is delayed instead, by measured arrival, to the later
+# of the latest leaf and the common insertion below.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+        lappend delay_buffers $inst
+    }
+}
+foreach inst $delay_buffers {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbNet_destroy $output_net
+}
+puts "cts: [llength $delay_buffers] delay buffers of the tree builder removed"
+
+# A clock path, as the input pins of the cells that drive a pin, from the leaf up
+proc clock_path {pin} {
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {![info exists ::clock_path($name)]} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} {
+            set ::clock_path($name) {}
+        } else {
+            set inst [$driver instance]
+            set input [$inst find_pin [expr {[string match ICG* [get_property $inst ref_name]] ? "CLK" : "A"}]]
+            set ::clock_path($name) [list $input {*}[clock_path $input]]
+        }
+    }
+    return $::clock_path($name)
+}
+
+# Registers are grouped by leaf. A register on a net that also feeds the tree is a group of its own.
+# {group} -> {clock path from the group's own pin up, mean arrival at SS in ps}
+proc leaf_arrivals {} {
+    estimate_parasitics -placement
+    array unset ::clock_path
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+    set inner {}
+    dict for {pin corners} $latencies {
+        foreach node [clock_path $pin] {
+            dict set inner [get_full_name [get_nets -of_objects $node]] 1
+        }
+    }
+    set times {}
+    set paths {}
+    dict for {pin corners} $latencies {
+        set path [clock_path $pin]
+        if {[dict exists $inner [get_full_name [get_nets -of_objects $pin]]]} {
+            set path [list $pin {*}$path]
+        }
+        set group [get_full_name [lindex $path 0]]
+        dict lappend times $group [expr {[dict get $corners slow] * 1e12}]
+        dict set paths $group $path
+    }
+    set groups {}
+    dict for {group values} $times {
+        dict set groups $group [list [dict get $paths $group] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
+    return $groups
+}
+
+# Each round walks the tree from the clk port down. A node whose leaves all lag the target by more
+# than the tolerance, beyond what the nodes above it are given, gets buffers in front of it, one for
+# each step of twice the tolerance.
+set step_ps [expr {2 * $cts_branch_tolerance_ps}]
+set delays 0
+for {set round 0} {$round < 6} {incr round} {
+    set groups [leaf_arrivals]
+    set means {}
+    dict for {group leaf} $groups {
+        lappend means [lindex $leaf 1]
+    }
+    if {$round == 0} {
+        set latest [tcl::mathfunc::max {*}$means]
+    }
+    set root_pin [lindex [get_pins -of_objects [get_nets clk] -filter "direction == input"] 0]
+    set start [dict get [::clock_arrival::at_vertex [lindex [$root_pin vertices] 0] rise] clk slow]
+    set target [expr {max($latest, $start * 1e12 + $clock_insertion_target_ps)}]
+    set lag {}
+    set parent {}
+    set node_pin {}
+    set depth {}
+    dict for {group leaf} $groups {
+        lassign $leaf path mean
+        set above ""
+        set height 0
+        foreach node [lreverse $path] {
+            set name [get_full_name $node]
+            if {![dict exists $lag $name] || $target - $mean < [dict get $lag $name]} {
+                dict set lag $name [expr {$target - $mean}]
+            }
+            dict set parent $name $above
+            dict set node_pin $name $node
+            dict lappend depth $height $name
+            set above $name
+            incr height
+        }
+    }
+    set given {}
+    set added 0
+    foreach height [lsort -integer [dict keys $depth]] {
+        foreach name [lsort -unique [dict get $depth $height]] {
+            set above [dict get $parent $name]
+            set covered [expr {$above eq "" ? 0 : [dict get $given $above]}]
+            set count 0
+            if {[dict get $lag $name] - $covered > $cts_branch_tolerance_ps} {
+                set count [expr {max(1, round(([dict get $lag $name] - $covered) / $step_ps))}]
+            }
+            dict set given $name [expr {$covered + $count * $step_ps}]
+            set pin [dict get $node_pin $name]
+            for {set index 0} {$index < $count} {incr index} {
+                lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+                insert_buffer -buffer_cell $cts_delay_buffer -load_pins [list $pin] -location [list [expr {double($x) / $dbu}] \
+                    [expr {double($y) / $dbu}]] -buffer_name clkdelay_$delays -net_name clkdelay_net_$delays
+                set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+                set pin [[$driver instance] find_pin A]
+                incr delays
+                incr added
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match clkdelay_net_* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    puts [format "cts: round %d, %d leaves, mean arrival %.1f to %.1f ps against %.1f, %d buffers added" $round \
+        [dict size $groups] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target $added]
+    if {!$added} break
+}
+puts "cts: $delays leaf delay buffers"
+
 # Keep-outs off
 # The hard blockages beside the macro pin edges kept logic away until now. Hold buffers may use the room.
 foreach blockage [$block getBlockages] {
@@ -152,7 +309,8 @@ set insertion [report_tree tree]
 
 # Common insertion
 # Both partitions are built to one insertion delay at the slow corner, so that the top's matched taps
-# give matched registers. A shorter tree gets buffers in front of its root until it is within the tolerance.
+# give matched registers. The leaves above were already delayed to it, so this only catches a tree
+# that came out short of the tolerance.
 set pads 0
 while {$clock_insertion_target_ps - $insertion > $clock_insertion_tolerance_ps && $pads < 6} {
     set root_pin [lindex [get_pins -of_objects [get_nets clk] -filter "direction == input"] 0]

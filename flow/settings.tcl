@@ -91,6 +91,9 @@ set cts_cluster_size 20
 set cts_cluster_diameter 30
 set clock_insertion_target_ps 240
 set clock_insertion_tolerance_ps 8
+# Leaves are delayed in steps of one BUFx2, about 16 ps at SS, so they settle within half a step.
+set cts_delay_buffer BUFx2_ASAP7_75t_SL
+set cts_branch_tolerance_ps 8
 
 # Repair after the tree and at global route
 # Routing and extraction took about 5 ps of hold from the global-route estimate at the fast corner.
