@@ -361,13 +361,8 @@ foreach inst [$block getInsts] {
         set hold_area [expr {$hold_area + $area}]
     }
 }
-set summary [open $reports.summary.rpt w]
-foreach corner $corners {
-    puts $summary [format "%s setup wns %.1f tns %.1f" $corner [sta::worst_slack -corner $corner -max] \
-        [sta::total_negative_slack -corner $corner -max]]
-    puts $summary [format "%s hold wns %.1f tns %.1f" $corner [sta::worst_slack -corner $corner -min] \
-        [sta::total_negative_slack -corner $corner -min]]
-}
+write_slack_summary $reports.summary.rpt
+set summary [open $reports.summary.rpt a]
 puts $summary "hold buffers $hold_cells, [format %.1f $hold_area] um2, [format %.2f [expr {100 * $hold_area / $cell_area}]]% of [format %.1f $cell_area] um2 of cells"
 close $summary
 puts [exec cat $reports.summary.rpt]

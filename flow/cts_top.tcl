@@ -88,14 +88,7 @@ estimate_parasitics -placement
 set reports build/copp_top/5_cts
 report_checks -path_delay max -group_path_count 5 -format end > $reports.endpoints.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $reports.endpoints.rpt
-set summary [open $reports.summary.rpt w]
-foreach corner $corners {
-    puts $summary [format "%s setup wns %.1f tns %.1f" $corner [sta::worst_slack -corner $corner -max] \
-        [sta::total_negative_slack -corner $corner -max]]
-    puts $summary [format "%s hold wns %.1f tns %.1f" $corner [sta::worst_slack -corner $corner -min] \
-        [sta::total_negative_slack -corner $corner -min]]
-}
-close $summary
+write_slack_summary $reports.summary.rpt
 report_clock_skew >> $reports.summary.rpt
 report_design_area >> $reports.summary.rpt
 puts [exec cat $reports.summary.rpt $reports.endpoints.rpt]

@@ -46,14 +46,7 @@ foreach corner $corners {
 # Reports with the extracted parasitics
 false_hold_into_estimates
 set reports build/copp_top/6_final
-set summary [open $reports.summary.rpt w]
-foreach corner $corners {
-    puts $summary [format "%s setup wns %.1f tns %.1f" $corner [sta::worst_slack -corner $corner -max] \
-        [sta::total_negative_slack -corner $corner -max]]
-    puts $summary [format "%s hold wns %.1f tns %.1f" $corner [sta::worst_slack -corner $corner -min] \
-        [sta::total_negative_slack -corner $corner -min]]
-}
-close $summary
+write_slack_summary $reports.summary.rpt
 report_clock_skew >> $reports.summary.rpt
 report_design_area >> $reports.summary.rpt
 puts [exec cat $reports.summary.rpt]

@@ -38,14 +38,7 @@ estimate_parasitics -global_routing
 repair_antennas -jumper_only -iterations 3
 
 # Reports at both corners
-set summary [open $reports.summary.rpt w]
-foreach corner $corners {
-    puts $summary [format "%s setup wns %.1f tns %.1f" $corner [sta::worst_slack -corner $corner -max] \
-        [sta::total_negative_slack -corner $corner -max]]
-    puts $summary [format "%s hold wns %.1f tns %.1f" $corner [sta::worst_slack -corner $corner -min] \
-        [sta::total_negative_slack -corner $corner -min]]
-}
-close $summary
+write_slack_summary $reports.summary.rpt
 puts [exec cat $reports.summary.rpt]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports.paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $reports.paths.rpt

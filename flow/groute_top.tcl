@@ -44,14 +44,7 @@ global_route -end_incremental -congestion_report_file $reports.congestion_increm
 estimate_parasitics -global_routing
 
 # Reports at SS and FF
-set summary [open $reports.summary.rpt w]
-foreach corner $corners {
-    puts $summary [format "%s setup wns %.1f tns %.1f" $corner [sta::worst_slack -corner $corner -max] \
-        [sta::total_negative_slack -corner $corner -max]]
-    puts $summary [format "%s hold wns %.1f tns %.1f" $corner [sta::worst_slack -corner $corner -min] \
-        [sta::total_negative_slack -corner $corner -min]]
-}
-close $summary
+write_slack_summary $reports.summary.rpt
 report_design_area >> $reports.summary.rpt
 puts [exec cat $reports.summary.rpt]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports.paths.rpt

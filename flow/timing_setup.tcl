@@ -27,3 +27,15 @@ set_wire_rc -clock -layer $clock_rc_layer
 # M1 carries only cell pins and rails.
 set_routing_layers -signal M2-$top_layer($level) -clock M2-$top_layer($level)
 set_global_routing_layer_adjustment M2-$top_layer($level) 0.4
+
+# Setup and hold at every corner of the session
+proc write_slack_summary {path} {
+    set summary [open $path w]
+    foreach corner $::corners {
+        foreach {side check} {max setup min hold} {
+            puts $summary [format "%s %s wns %.1f tns %.1f" $corner $check [sta::worst_slack -corner $corner -$side] \
+                [sta::total_negative_slack -corner $corner -$side]]
+        }
+    }
+    close $summary
+}
