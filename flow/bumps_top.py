@@ -33,9 +33,9 @@ if not straps["VDD"] or not straps["VSS"]:
     sys.exit("bumps: no M9 straps in the database")
 
 
-def on_strap(rail, x, y):
+def on_strap(rail, x, y, reach=math.inf):
     # The strap of this rail nearest x that runs through y, and the point on its centre line
-    found = [box for box in straps[rail] if box[1] <= y <= box[3]]
+    found = [box for box in straps[rail] if box[1] <= y <= box[3] and abs((box[0] + box[2]) / 2 - x) <= reach]
     if not found:
         return None
     box = min(found, key=lambda box: abs((box[0] + box[2]) / 2 - x))
@@ -73,8 +73,9 @@ for inst in block.getInsts():
         groups.append((inst.getName(), (x_low + x_high) / 2, (y_low + y_high) / 2))
 
 # Grid
-# The x pitch is a third of the slice pitch, so every slice sees the same bumps, and the y pitch is the
-# largest that keeps within the limit over the core's height.
+# The x pitch divides the slice pitch, so every slice sees the same bumps, and the y pitch is the
+# largest that keeps within the limit over the core's height. A grid point over the notch has no
+# strap within half a pitch and gets no bump.
 slices = sorted(inst.getLocation()[0] / dbu for inst in block.getInsts() if inst.getMaster().getName() == "copp_slice")
 slice_pitch = slices[1] - slices[0]
 x_pitch = slice_pitch / math.ceil(slice_pitch / grid_limit)
@@ -95,7 +96,7 @@ while slices[0] + x_pitch / 2 + column * x_pitch < core.xMax() / dbu:
     for row in range(rows):
         y = core_low + y_pitch / 2 + row * y_pitch
         for rail in points:
-            point = on_strap(rail, x, y)
+            point = on_strap(rail, x, y, x_pitch / 2)
             # A grid bump within half a pitch of a macro bump of its rail is left out.
             if point and all(abs(point[0] - other[0]) > x_pitch / 2 or abs(point[1] - other[1]) > y_pitch / 2
                              for other in points[rail][:len(groups)]):

@@ -38,13 +38,33 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions
 # Their M5 straps are their supply pins, and the mesh reaches them with the same stacked vias.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {copp_slice copp_agg} -halo {1.0 1.0 1.0 1.0}
+# The halo also ends the top's own M5 straps short of each partition. It must leave them over the
+# first row beside the partition, whose rails lie 0.54 and 0.81 um out.
+set halo [lrepeat 4 $partition_grid_halo]
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {copp_slice copp_agg} -halo $halo
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 
 # Descriptor FIFO memory
-# Its supply pins are M4 bars across the whole macro, so the M5 straps above it only need vias.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {0.5 0.5 0.5 0.5}
+# Its supply pins are M4 bars across the whole macro, which the core's M5 straps cross. It draws the
+# most current of any top cell and stands east of the short arm's last M9 strap, so it gets its own
+# M8 and M9 pairs, centred on it, with a bump straight above. No H-tree wire crosses it, so its stacks
+# down to M5 take every cut row. The core's M8 straps end at its halo.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macro_masters} {
+        set memory [$inst getMaster]
+    }
+}
+foreach {axis size} [list x [$memory getWidth] y [$memory getHeight]] {
+    set size [expr {$size / double($dbu)}]
+    set pairs [expr {int(($size + $mesh_spacing) / $memory_mesh_pitch)}]
+    set memory_offset($axis) [expr {($size - $pairs * $memory_mesh_pitch + $mesh_spacing + $mesh_width) / 2}]
+}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells [$memory getName] -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+add_pdn_stripe -grid macros -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $memory_mesh_pitch -offset $memory_offset(y)
+add_pdn_stripe -grid macros -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $memory_mesh_pitch -offset $memory_offset(x)
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
 

@@ -7,6 +7,11 @@ set header_strip 2.16
 # Power grid
 # Cut rows in each M5 to M8 stack, which sets how many M6 and M7 tracks the stack takes.
 set stack_rows 2
+# The top's M5 straps end this far from a partition. At 1.0 um the rails of the first row beside a
+# partition had no strap and were fed along the 0.018 um rails from the channels, and dropped 11%.
+set partition_grid_halo 0.3
+# Pitch of the M8 and M9 pairs over the FIFO memory
+set memory_mesh_pitch 4.0
 
 # Scan
 # Wires longer than this get repeaters, which the scan ports of the eastern slices need.

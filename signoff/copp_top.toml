@@ -7,6 +7,12 @@ design = "design.json"
 slice_views = "build/copp_slice/views"
 slice_lef = "build/copp_slice/views/copp_slice.lef"
 
+# The partitions' power in the top's IR drop: the total that each partition's own sign-off run
+# measured (run 08), since the top's share runs from the bumps to the partitions' pins.
+[power]
+macro_mw.copp_slice = 32.5
+macro_mw.copp_agg = 29.6
+
 [files]
 synth = "build/copp_top/1_synth.v"
 odb = "build/copp_top/6_final.odb"
