@@ -4,7 +4,7 @@ FLAT_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,flat-$(mode)-$(corner)))
 
 # The script keeps the inputs and their defaults. These settings pass through when they are given:
-# FLAT_TOP_STAGE (the top's final stage, 6_final), FLAT_REPORTS (runs/flat) and FLAT_WORK (build/flat).
+# FLAT_TOP_STAGE (the top's final stage, 7_eco), FLAT_REPORTS (runs/flat) and FLAT_WORK (build/flat).
 export FLAT_TOP_STAGE FLAT_REPORTS FLAT_WORK
 
 # Every session runs, two at a time on two threads each, and any failure fails the target.

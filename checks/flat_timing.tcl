@@ -63,7 +63,7 @@ if {$corner ni {slow fast}} {
 
 # Inputs
 # A partition's final database is the one after its hold ECO.
-set top_stage [setting FLAT_TOP_STAGE 6_final]
+set top_stage [setting FLAT_TOP_STAGE 7_eco]
 set final(copp_slice) 7_eco
 set final(copp_agg) 7_eco
 set final(copp_top) $top_stage

@@ -198,7 +198,7 @@ flow_home = os.environ.get("FLOW_HOME")
 if not flow_home:
     fail("FLOW_HOME is not set")
 models = [Path(flow_home) / "platforms/asap7/verilog/stdcell" / name for name in CELL_MODELS]
-final = {"copp_slice": "7_eco", "copp_agg": "7_eco", "copp_top": "6_final"}
+final = {"copp_slice": "7_eco", "copp_agg": "7_eco", "copp_top": "7_eco"}
 netlists = [Path(os.environ.get(f"NETLIST_{name}") or f"build/{name}/{final[name]}.v") for name in needed]
 for path in netlists + models + [Path(name) for name in MACRO_MODELS]:
     if not path.is_file():

@@ -47,7 +47,7 @@ def run(name, check):
 
 databases = {}
 # A partition's final database is the one after its hold ECO.
-FINAL = {"copp_slice": "7_eco", "copp_agg": "7_eco", "copp_top": "6_final"}
+FINAL = {"copp_slice": "7_eco", "copp_agg": "7_eco", "copp_top": "7_eco"}
 
 
 def block(level):
@@ -274,7 +274,7 @@ TAP_ROW = re.compile(r"^\s+(u_\w+|group\d+)\s+(\S+)\s")
 
 
 def taps():
-    path = need(setting("TAP_REPORT", "build/copp_top/6_taps.rpt"))
+    path = need(setting("TAP_REPORT", "build/copp_top/7_taps.rpt"))
     sections = {}
     current = None
     for text in Path(path).read_text().splitlines():

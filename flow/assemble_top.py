@@ -35,7 +35,7 @@ lefdef.lef_files = (
 options.lefdef_config = lefdef
 
 layout = db.Layout()
-layout.read(f"{build}/6_final.def", options)
+layout.read(f"{build}/7_eco.def", options)
 top_index = layout.cell(level).cell_index()
 
 # Cells take their contents from the library GDS, and the partitions and the memory stay empty here.
@@ -48,8 +48,8 @@ for path in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220
 top_only = db.Layout()
 top_only.dbu = layout.dbu
 top_only.create_cell(level).copy_tree(layout.cell(level))
-top_only.write(f"{build}/6_top.gds")
-print(f"assemble: {build}/6_top.gds with the partitions as empty cells")
+top_only.write(f"{build}/7_top.gds")
+print(f"assemble: {build}/7_top.gds with the partitions as empty cells")
 
 # Assembly
 # Each partition's GDS replaces its empty cell. Its standard cells are the same library's, so they
@@ -73,18 +73,18 @@ if errors:
     for error in errors:
         print(f"assemble: ERROR {error}")
     sys.exit(1)
-assembled.write(f"{build}/6_final.gds")
+assembled.write(f"{build}/7_eco.gds")
 if missing:
-    print(f"assemble: {build}/6_final.gds lacks the GDS of {' '.join(missing)}, whose cells stay empty")
+    print(f"assemble: {build}/7_eco.gds lacks the GDS of {' '.join(missing)}, whose cells stay empty")
 else:
-    print(f"assemble: {build}/6_final.gds holds the top and the GDS of {' '.join(partitions)}")
+    print(f"assemble: {build}/7_eco.gds holds the top and the GDS of {' '.join(partitions)}")
 
 # Picture of the L
 view = lay.LayoutView()
-view.load_layout(f"{build}/6_final.gds", True)
+view.load_layout(f"{build}/7_eco.gds", True)
 view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.set_config("text-visible", "false")
 view.max_hier()
 view.zoom_fit()
-view.save_image(f"{build}/6_final.png", 1600, 800)
-print(f"assemble: {build}/6_final.png")
+view.save_image(f"{build}/7_eco.png", 1600, 800)
+print(f"assemble: {build}/7_eco.png")

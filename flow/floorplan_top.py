@@ -133,9 +133,10 @@ tcl(
 # Each station is found by its connections. The flops on a slice's own pins form its near station,
 # the flops that feed or take from those form the middle one, and the rest of the flops on the
 # aggregate partition's pins form its station. A slice's two stations stand at a third and two thirds
-# of its path along the band to the aggregate partition's south pins, so the three hops are even.
+# of its request path, from the middle of the slice's north pins to the aggregate partition's pins for
+# that slice, so the three hops are even.
 band_low, band_high = slice_y + slice_height + 0.54, long_height - margin
-agg_middle = agg_x + agg_width / 2
+station_clearance = 4.0
 
 
 def is_flop(inst):
@@ -145,13 +146,13 @@ def is_flop(inst):
 def neighbours(insts, depth=2):
     # Flops reached from these instances directly or through an inverter or buffer, such as the inverter
     # behind each QN. Through other gates the search runs into the configuration read mux and the FIFO's
-    # level logic.
-    found = set()
-    frontier = list(insts)
+    # level logic. Each flop is returned with the pin of these instances that it was reached from.
+    found = {}
+    frontier = [(inst, None) for inst in insts]
     seen = {inst.getName() for inst in insts}
     for _ in range(depth):
         following = []
-        for inst in frontier:
+        for inst, origin in frontier:
             for iterm in inst.getITerms():
                 net = iterm.getNet()
                 if net is None or net.getSigType() != "SIGNAL" or net.getName() in ("clk", "scan_en"):
@@ -163,9 +164,9 @@ def neighbours(insts, depth=2):
                         continue
                     seen.add(name)
                     if is_flop(neighbour):
-                        found.add(name)
+                        found[name] = origin or iterm
                     elif neighbour.getMaster().getName().startswith(("INV", "BUF")):
-                        following.append(neighbour)
+                        following.append((neighbour, origin or iterm))
         frontier = following
     return found
 
@@ -180,13 +181,26 @@ def scan_width(inst):
     return db.findMaster(f"SDF{edge}x4_ASAP7_75t_{flavor}").getWidth()
 
 
+def half_width(members):
+    # A station's box is about three times the area of its flops, over the band's height.
+    area = sum(scan_width(instances[member]) for member in members) / dbu * 0.27
+    return max(10.0, 1.5 * area / (band_high - band_low))
+
+
+def fix(inst, row, x):
+    width = scan_width(inst)
+    inst.setOrient(row.getOrient())
+    inst.setLocation(x, row.getBBox().yMin())
+    inst.setPlacementStatus("FIRM")
+    occupied.setdefault(row.getBBox().yMin(), []).append((x, x + width))
+
+
 def place_station(name, centre, members):
-    # Flops fill the free sites of the band's rows from the bottom up, inside a box about three times
-    # their own area, and are fixed so that the placer works around them.
+    # Flops fill the free sites of the band's rows from the bottom up inside the box, and are fixed so
+    # that the placer works around them.
     if not members:
         sys.exit(f"floorplan: no flops for {name}")
-    area = sum(scan_width(instances[member]) for member in members) / dbu * 0.27
-    half = max(10.0, 1.5 * area / (band_high - band_low))
+    half = half_width(members)
     x_low = max(margin, centre - half)
     x_high = min(long_width - margin, x_low + 2 * half)
     x_low = x_high - 2 * half
@@ -208,10 +222,7 @@ def place_station(name, centre, members):
                 continue
             if x + width > min(box.xMax(), um(x_high)):
                 break
-            inst.setOrient(row.getOrient())
-            inst.setLocation(x, box.yMin())
-            inst.setPlacementStatus("FIRM")
-            occupied.setdefault(box.yMin(), []).append((x, x + width))
+            fix(inst, row, x)
             pending.pop(0)
             x += width
     if pending:
@@ -220,6 +231,32 @@ def place_station(name, centre, members):
     prefixes = sorted({member.split(".")[0].split("[")[0].rsplit("_reg", 1)[0][:24] for member in members})
     print(f"floorplan: {name} holds {' '.join(prefixes[:12])}")
     print(f"floorplan: {name} places {len(members)} flops in x {x_low:.1f} to {x_high:.1f}")
+
+
+def place_beside(inst, pin_x, pin_y, x_low, x_high):
+    # The free site nearest the pin within the span, in the rows within 10 um of the pin's height
+    width = scan_width(inst)
+    site = um(0.054)
+    best = None
+    for row in block.getRows():
+        box = row.getBBox()
+        low, high = max(box.xMin(), um(x_low)), min(box.xMax(), um(x_high))
+        rise = abs((box.yMin() + box.yMax()) / 2 - um(pin_y))
+        if high - low < width or rise > um(10):
+            continue
+        start = box.xMin() + round((min(max(um(pin_x) - width // 2, low), high - width) - box.xMin()) / site) * site
+        for step in range(0, (high - low) // site + 1):
+            spot = next((x for x in (start - step * site, start + step * site) if low <= x and x + width <= high
+                         and not any(used[0] < x + width and x < used[1] for used in occupied.get(box.yMin(), []))),
+                        None)
+            if spot is not None:
+                distance = abs(spot + width // 2 - um(pin_x)) + rise
+                if best is None or distance < best[0]:
+                    best = (distance, row, spot)
+                break
+    if best is None:
+        sys.exit(f"floorplan: no free site beside the pin of {inst.getName()}")
+    fix(inst, best[1], best[2])
 
 
 occupied = {}
@@ -231,17 +268,71 @@ stations = {}
 near = {}
 for index in range(4):
     # A flop that two stations share, such as a merged configuration stage, stays with the first.
-    near[index] = neighbours([instances[f"u_slice{index}"]]) - set().union(*near.values())
+    near[index] = set(neighbours([instances[f"u_slice{index}"]])) - set().union(*near.values())
 taken = set().union(*near.values())
 middle = {}
 for index in range(4):
-    middle[index] = neighbours([instances[name] for name in near[index]]) - taken
+    middle[index] = set(neighbours([instances[name] for name in near[index]])) - taken
     taken |= middle[index]
+
+
+def mean_x(iterms):
+    return sum((iterm.getBBox().xMin() + iterm.getBBox().xMax()) / 2 for iterm in iterms) / len(iterms) / dbu
+
+
+# Slice stations
+# Where two stations would overlap on the band, both move apart by the same amount, so that the band is
+# never two stations deep. Overlapping stations had crowded the band and detoured its nets by up to
+# five times their length.
+wanted = {}
+halves = {}
 for index in range(4):
-    centre = slice_x[index] + slice_width / 2
-    place_station(f"station_s{index}_near", centre + (agg_middle - centre) / 3, near[index])
-    place_station(f"station_s{index}_middle", centre + 2 * (agg_middle - centre) / 3, middle[index])
-place_station("station_agg", agg_middle, neighbours([agg]) - taken)
+    slice_pins = [iterm for iterm in instances[f"u_slice{index}"].getITerms()
+                  if iterm.getNet() is not None and iterm.getMTerm().getName().startswith(("req_", "cfg_", "ts", "rst_n"))]
+    requests = range(50 * index, 50 * index + 50)
+    agg_pins = [agg.findITerm(f"req_data[{bit}]") for bit in requests] + [agg.findITerm(f"req_valid[{index}]")]
+    start, end = mean_x(slice_pins), mean_x(agg_pins)
+    for part, members, share in (("near", near[index], 1 / 3), ("middle", middle[index], 2 / 3)):
+        name = f"station_s{index}_{part}"
+        wanted[name] = start + (end - start) * share
+        halves[name] = half_width(members)
+centres = dict(wanted)
+order = sorted(centres, key=centres.get)
+for _ in range(200):
+    moved = False
+    for first, second in zip(order, order[1:]):
+        overlap = centres[first] + halves[first] + station_clearance - (centres[second] - halves[second])
+        if overlap > 1e-3:
+            centres[first] -= overlap / 2
+            centres[second] += overlap / 2
+            moved = True
+    centres[order[0]] = max(centres[order[0]], margin + halves[order[0]])
+    if not moved:
+        break
+for index in range(4):
+    for part, members in (("near", near[index]), ("middle", middle[index])):
+        name = f"station_s{index}_{part}"
+        print(f"floorplan: {name} wanted at x {wanted[name]:.1f}, placed at x {centres[name]:.1f}")
+        place_station(name, centres[name], members)
+
+# Aggregate station
+# Its flops serve the aggregate partition's configuration and timestamp pins on its west edge and its
+# reset pin on its south edge, so each flop stands beside its own pin, in the register strip or in
+# the band. Flops on its east edge belong to the FIFO and are left to the placer.
+agg_box = agg.getBBox()
+agg_station = {member: iterm for member, iterm in neighbours([agg]).items() if member not in taken}
+left = []
+for member, iterm in sorted(agg_station.items()):
+    pin = iterm.getBBox()
+    pin_x, pin_y = (pin.xMin() + pin.xMax()) / 2 / dbu, (pin.yMin() + pin.yMax()) / 2 / dbu
+    if pin.xMin() <= agg_box.xMin():
+        place_beside(instances[member], agg_box.xMin() / dbu, pin_y, margin, agg_box.xMin() / dbu)
+    elif pin.yMin() <= agg_box.yMin():
+        place_beside(instances[member], pin_x, band_high, margin, short_width)
+    else:
+        left.append(member)
+stations["station_agg"] = (agg_box.xMin() / dbu, (agg_box.yMin() + agg_box.yMax()) / 2 / dbu)
+print(f"floorplan: station_agg places {len(agg_station) - len(left)} flops beside their pins, leaves {' '.join(left)}")
 
 # Pins
 # Each header pin stands straight below its slice pin, so the header nets run north on M5.
@@ -275,8 +366,31 @@ west = ["mgmt_clk", "mgmt_rst_n", "rst_n", "reg_req", "reg_write", "reg_ack"]
 west += bus("reg_addr") + bus("reg_wdata") + bus("reg_rdata")
 column(west, 0.2, agg_y + 2, height - 2)
 
-# Scan on the west edge of the long arm
-column(["scan_en"] + bus("scan_in") + bus("scan_out"), 0.2, slice_y + 2, long_height - 2)
+# Scan
+# The port budgets hold the scan ports to 470 ps in and 410 ps out in func like every other core port,
+# so each partition's chains leave beside it. Slice 3 takes the east edge at the band's height, and
+# slices 1 and 2 the south edge in the channel east of their header pins. Slice 0, the aggregate
+# partition and the top's own chains take the west edge at the band's height, and so does scan_en,
+# whose loads lie along the band. The notch edges are left to the descriptors and clk.
+def scan_ports(inst):
+    names = {term.getName() for iterm in inst.getITerms() if iterm.getNet() is not None
+             and iterm.getMTerm().getName().startswith(("scan_in", "scan_out")) for term in iterm.getNet().getBTerms()}
+    return [name for name in bus("scan_in") + bus("scan_out") if name in names]
+
+
+def row(names, y, x_low, x_high, layer="M5"):
+    step = (x_high - x_low) / len(names)
+    for index, name in enumerate(names):
+        x = up(x_low + (index + 0.5) * step - 0.012, 0.048) + 0.012
+        tcl(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} -pin_size {{0.024 0.4}}")
+
+
+column(scan_ports(instances["u_slice3"]), long_width - 0.2, band_low, band_high)
+for index in (1, 2):
+    row(scan_ports(instances[f"u_slice{index}"]), 0.2, slice_x[index] + slice_width + 1, slice_x[index + 1] - 1)
+elsewhere = {name for index in (1, 2, 3) for name in scan_ports(instances[f"u_slice{index}"])}
+column([name for name in ["scan_en"] + bus("scan_in") + bus("scan_out") if name not in elsewhere], 0.2,
+       slice_y + slice_height, agg_y + 1.5)
 
 # Descriptors on the notch edge, below and above the FIFO memory
 descriptor = ["desc_valid", "desc_ready"] + bus("desc_data")

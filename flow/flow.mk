@@ -126,7 +126,7 @@ $(addprefix final-,$(PARTITIONS)): final-%: route-%
 
 # Hold ECO on the routed database, which the GDS, views and sign-off then take
 $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
-	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl $(BACKEND) constraints/$*_func.sdc \
+	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl flow/eco_steps.tcl $(BACKEND) constraints/$*_func.sdc \
 	  --outputs build/$*/7_eco.odb build/$*/7_eco.def build/$*/7_eco.v -- \
 	  bash -c 'LEVEL=$* $(OPENROAD) flow/eco.tcl 2>&1 | tee build/$*/7_eco.first.log; test $${PIPESTATUS[0]} -eq 0 || \
 	  LEVEL=$* ECO_NEIGHBOURS=1 ECO_PINS="$$(grep -o "Pin [^ ]* does not have access point" build/$*/7_eco.first.log | cut -d" " -f2)" \
@@ -171,12 +171,12 @@ taps-copp_top: cts-copp_top
 
 # Global route, then the H-tree trunks' own guides
 groute-copp_top: cts-copp_top
-	$(STAGE) --inputs build/copp_top/5_cts.odb flow/groute_top.tcl flow/trunks_top.py flow/timing_setup.tcl constraints/copp_top_func.sdc \
+	$(STAGE) --inputs build/copp_top/5_cts.odb flow/groute_top.tcl flow/trunks_top.py flow/eco_steps.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc \
 	  $(SETTINGS) $(TOP_VIEWS) --outputs build/copp_top/6_1_groute.odb -- \
 	  bash -c 'LEVEL=copp_top $(OPENROAD) flow/groute_top.tcl && LEVEL=copp_top $(OPENROAD_PYTHON) flow/trunks_top.py'
 
 route-copp_top: groute-copp_top
-	$(STAGE) --inputs build/copp_top/6_1_groute.odb flow/route_top.tcl $(SETTINGS) \
+	$(STAGE) --inputs build/copp_top/6_1_groute.odb flow/route_top.tcl $(SETTINGS) flow/settings_top.tcl \
 	  --outputs build/copp_top/6_2_route.odb -- \
 	  env LEVEL=copp_top $(OPENROAD) flow/route_top.tcl
 
@@ -188,10 +188,24 @@ final-copp_top: route-copp_top
 	  bash -c 'LEVEL=copp_top $(OPENROAD) flow/final_top.tcl && \
 	  $(call tap_report,build/copp_top/6_final.odb,build/copp_top/6_taps.rpt,SPEF=build/copp_top/6_final.spef)'
 
+# Tap compensation, slew and hold ECO on the routed top, tried again with the new cells' neighbours
+# rerouted, then the tap report of the result
+eco-copp_top: final-copp_top
+	$(STAGE) --inputs build/copp_top/6_final.odb $(foreach corner,slow fast,build/copp_top/6_final_$(corner).spef) flow/eco_top.tcl \
+	  flow/eco_steps.tcl flow/clock_top.tcl flow/taps_top.tcl flow/corner_top.tcl flow/timing_setup.tcl \
+	  constraints/copp_top_func.sdc constraints/copp_top_shift.sdc $(SETTINGS) $(TOP_VIEWS) \
+	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),typical)) \
+	  --outputs build/copp_top/7_eco.odb build/copp_top/7_eco.def build/copp_top/7_eco.v build/copp_top/7_eco.spef \
+	  $(foreach corner,$(TOP_CORNERS),build/copp_top/7_eco_$(corner).spef) build/copp_top/7_taps.rpt -- \
+	  bash -c 'LEVEL=copp_top $(OPENROAD) flow/eco_top.tcl 2>&1 | tee build/copp_top/7_eco.first.log; test $${PIPESTATUS[0]} -eq 0 || \
+	  LEVEL=copp_top ECO_NEIGHBOURS=1 ECO_PINS="$$(grep -o "Pin [^ ]* does not have access point" build/copp_top/7_eco.first.log | cut -d" " -f2)" \
+	  $(OPENROAD) flow/eco_top.tcl || exit 1; \
+	  $(call tap_report,build/copp_top/7_eco.odb,build/copp_top/7_taps.rpt,SPEF=build/copp_top/7_eco.spef)'
+
 # The assembly takes the partitions' final GDS.
-gds-copp_top: final-copp_top gds-copp_slice gds-copp_agg
-	$(STAGE) --inputs build/copp_top/6_final.def flow/assemble_top.py $(TOP_VIEWS) build/copp_slice/7_eco.gds build/copp_agg/7_eco.gds \
-	  --outputs build/copp_top/6_top.gds build/copp_top/6_final.gds build/copp_top/6_final.png -- \
+gds-copp_top: eco-copp_top gds-copp_slice gds-copp_agg
+	$(STAGE) --inputs build/copp_top/7_eco.def flow/assemble_top.py $(TOP_VIEWS) build/copp_slice/7_eco.gds build/copp_agg/7_eco.gds \
+	  --outputs build/copp_top/7_top.gds build/copp_top/7_eco.gds build/copp_top/7_eco.png -- \
 	  env $(PYTHON_EXE) flow/assemble_top.py
 
 # Placement of the top, by the shared scripts on the top's four threads

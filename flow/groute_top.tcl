@@ -3,6 +3,7 @@ source flow/settings.tcl
 source flow/settings_top.tcl
 set corners {slow fast}
 source flow/corners_top.tcl
+source flow/eco_steps.tcl
 set level copp_top
 read_db build/copp_top/5_cts.odb
 set ::clock_tree_built 1
@@ -27,6 +28,38 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# Notch margin
+# The 1.08 um margin between the long arm's core and the notch has no rows, and the router ended wires
+# of the vertical layers there against the notch's obstruction: M5 via landings at first, and M7 ones
+# once M4 and M5 were blocked. M3, M5 and M7 are blocked over the whole margin, and M4 with them, except
+# for a 1 um gap on M4 and M5 at the clk pin. The H-tree script moves that pin along the edge after
+# placement, so the gap is taken here from where the pin now stands. M6 runs along the edge and stays
+# open for the band's traffic.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set notch ""
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M5"
+            && ($notch eq "" || [$box getDX] * [$box getDY] > [$notch getDX] * [$notch getDY])} {
+        set notch $box
+    }
+}
+set margin_y [expr {[$notch yMin] - round($core_margin * $dbu)}]
+set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clk_gap [expr {round(0.5 * $dbu)}]
+foreach layer {M3 M4 M5 M7} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$layer in {M4 M5}} {
+        odb::dbObstruction_create $block $tech_layer [$notch xMin] $margin_y [expr {[$clk_box xMin] - $clk_gap}] [$notch yMin]
+        odb::dbObstruction_create $block $tech_layer [expr {[$clk_box xMax] + $clk_gap}] $margin_y [$notch xMax] [$notch yMin]
+    } else {
+        odb::dbObstruction_create $block $tech_layer [$notch xMin] $margin_y [$notch xMax] [$notch yMin]
+    }
+}
+puts [format "groute: M3 to M7 but M6 blocked under the notch, M4 and M5 open at the clk pin at x %.3f um" \
+    [expr {double([$clk_box xMin]) / $dbu}]]
+
 set reports build/copp_top/6_1_groute
 global_route -congestion_report_file $reports.congestion.rpt -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
@@ -37,11 +70,26 @@ estimate_parasitics -global_routing
 # tree stage, because the trunk nets' guides are replaced after this stage and these parasitics
 # overstate the H-tree.
 global_route -start_incremental
-repair_design -max_utilization 90
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
 # Buffers on nets over a partition can land 30 um or more from the nearest row.
 detailed_placement -max_displacement {3000 600}
 global_route -end_incremental -congestion_report_file $reports.congestion_incremental.rpt
 estimate_parasitics -global_routing
+
+# Drivers of nets still over the limit
+# insert_buffer stops with a floating-point exception on global-route parasitics, so the buffers are
+# inserted on placement estimates, and the routed ones are taken again after the incremental route.
+global_route -start_incremental
+set unbuffered [upsize_slew_drivers $reports.slew_before.rpt]
+if {[llength $unbuffered]} {
+    estimate_parasitics -placement
+    buffer_drivers $unbuffered
+}
+detailed_placement -max_displacement {3000 600}
+global_route -end_incremental -congestion_report_file $reports.congestion_upsized.rpt
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators > $reports.slew.rpt
+puts "groute: [sta::max_slew_violation_count] pins over the slew limit after repair, clock pins included"
 
 # Reports at SS and FF
 write_slack_summary $reports.summary.rpt

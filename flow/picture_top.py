@@ -8,7 +8,7 @@ import odb
 
 level = "copp_top"
 build = f"build/{level}"
-picture = f"{build}/6_final_overview.png"
+picture = f"{build}/7_eco_overview.png"
 partitions = ("copp_slice", "copp_agg")
 htree_net = re.compile(r"clk_(root|branch|pad|tap|comp|free|delay)(_|$)")
 
@@ -23,7 +23,7 @@ def box(rect):
     return db.Box(rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
 
 
-top = load(f"{build}/6_final.odb")
+top = load(f"{build}/7_eco.odb")
 micron = top.getDefUnits()
 layout = db.Layout()
 layout.dbu = 1 / micron
@@ -95,7 +95,7 @@ for centre in taps:
     cell.shapes(layers["tap"]).insert(diamond(centre, 4))
 print(f"picture: {len(taps)} tap buffers, {wires['htree'].count()} H-tree wires and {wires['clock'].count()} others")
 if not taps or wires["htree"].is_empty():
-    sys.exit(f"picture: no routed H-tree or tap buffer found in {build}/6_final.odb")
+    sys.exit(f"picture: no routed H-tree or tap buffer found in {build}/7_eco.odb")
 
 # Notch, scale bar, die size and legend
 notch = db.Region(die) - db.Region(outline)

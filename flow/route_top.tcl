@@ -1,7 +1,8 @@
 # Top detailed route from the global routing guides, signals on M2 to M7
 source flow/settings.tcl
+source flow/settings_top.tcl
 source flow/libs.tcl
-set_thread_count 4
+set_thread_count $top_route_threads
 read_db build/copp_top/6_1_groute.odb
 
 set reports build/copp_top/6_2_route

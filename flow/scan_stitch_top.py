@@ -72,20 +72,21 @@ for clock, index in chains.items():
     port_point = centre(block.findBTerm(f"scan_in[{index}]").getBBox())
 
     # Order
-    # Nearest neighbour from the scan_in pin, so that each link is short.
+    # The chain ends on the flop nearest its scan_out pin, so that the output port path is short in func.
+    # A synchronizer's first stage may go metastable, so it never ends a chain. The rest follow by
+    # nearest neighbour from the scan_in pin, so that each link is short.
     remaining = {inst.getName(): (inst, centre(inst.getBBox())) for inst in members}
+    out_point = centre(block.findBTerm(f"scan_out[{index}]").getBBox())
+    last = min((name for name in remaining if "first_stage" not in name),
+               key=lambda key: distance(out_point, remaining[key][1]))
+    final = remaining.pop(last)[0]
     order = []
     point = port_point
     while remaining:
         name = min(remaining, key=lambda key: distance(point, remaining[key][1]))
         inst, point = remaining.pop(name)
         order.append(inst)
-
-    # A synchronizer's first stage may go metastable, so it never ends a chain.
-    last = len(order) - 1
-    while last > 0 and "first_stage" in order[last].getName():
-        last -= 1
-    order.append(order.pop(last))
+    order.append(final)
 
     # Stitch
     # SDFH has only QN, so each link takes the inverted output, which the chain's test inverts back.

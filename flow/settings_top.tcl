@@ -14,7 +14,7 @@ set partition_grid_halo 0.3
 set memory_mesh_pitch 4.0
 
 # Scan
-# Wires longer than this get repeaters, which the scan ports of the eastern slices need.
+# Wires longer than this get repeaters, such as the station hops of the eastern slices.
 set long_wire_um 100
 
 # Clock tree and repair
@@ -25,3 +25,7 @@ set top_hold_cell HB1xp67_ASAP7_75t_R
 
 # Global route
 set top_groute_adjustment {M2 0.5 M3 0.3 M4 0.3 M5 0.1 M6 0.1 M7 0.1}
+
+# Detailed route
+# The top routes alone once the partitions are done, so it takes more threads.
+set top_route_threads 8

@@ -16,8 +16,8 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # Long wires
-# The scan ports of the eastern slices run up to 400 um from the west edge. Unbuffered, such a wire
-# alone takes about 300 ps at SS, so every wire longer than the setting gets repeaters.
+# A station hop of the eastern slices runs up to 130 um along the band, and chain 19 jumps between
+# stations, so every wire longer than the setting gets repeaters.
 repair_design -max_wire_length $long_wire_um -max_utilization 90
 detailed_placement
 optimize_mirroring

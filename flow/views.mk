@@ -18,9 +18,9 @@ $(addprefix views-,$(PARTITIONS)): views-%: eco-%
 	  bash -c 'for corner in $(VIEW_CORNERS); do LEVEL=$* CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done && \
 	  cp $(foreach mode,$(VIEW_MODES),constraints/$*_$(mode).sdc) build/$*/views/'
 
-# The top's database for its views, 6_final until the top has an ECO stage
+# The top's database for its views, after its routed ECO
 # The GDS stage streams the top's last database, so the views wait for it whichever one they read.
-TOP_VIEWS_STAGE := 6_final
+TOP_VIEWS_STAGE := 7_eco
 
 views-copp_top: gds-copp_top
 	$(STAGE) --inputs build/copp_top/$(TOP_VIEWS_STAGE).odb flow/handoff_top.tcl flow/corner_top.tcl flow/partition_views_top.tcl \
@@ -33,6 +33,6 @@ views-copp_top: gds-copp_top
 
 # Layout picture of the routed top for the README
 picture-copp_top: gds-copp_top
-	$(STAGE) --inputs build/copp_top/6_final.odb $(foreach level,$(PARTITIONS),build/$(level)/7_eco.odb) flow/picture_top.py \
-	  --outputs build/copp_top/6_final_overview.png -- \
+	$(STAGE) --inputs build/copp_top/7_eco.odb $(foreach level,$(PARTITIONS),build/$(level)/7_eco.odb) flow/picture_top.py \
+	  --outputs build/copp_top/7_eco_overview.png -- \
 	  $(OPENROAD_PYTHON) flow/picture_top.py

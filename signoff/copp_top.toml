@@ -15,8 +15,8 @@ macro_mw.copp_agg = 29.6
 
 [files]
 synth = "build/copp_top/1_synth.v"
-odb = "build/copp_top/6_final.odb"
-gds = "build/copp_top/6_final.gds"
+odb = "build/copp_top/7_eco.odb"
+gds = "build/copp_top/7_eco.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,230 @@
+# Steps of the routed ECO stages, shared by the partitions and the top
+
+proc eco_slack_summary {label} {
+    foreach {corner type} {slow max fast min} {
+        puts [format "eco: %s %s %s wns %.2f ps tns %.2f ps" $label $corner \
+            [expr {$type eq "max" ? "setup" : "hold"}] \
+            [sta::worst_slack -corner $corner -$type] [sta::total_negative_slack -corner $corner -$type]]
+    }
+    puts "eco: $label [sta::max_slew_violation_count] pins over the slew limit"
+}
+
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# Cells and the pins of every signal net before the edits
+proc eco_snapshot {} {
+    global cell_before pins_before
+    set block [ord::get_db_block]
+    array unset cell_before
+    array unset pins_before
+    foreach inst [$block getInsts] {
+        set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            set pins_before([$net getName]) [eco_net_pins $net]
+        }
+    }
+}
+
+# Legalize new and resized cells only
+# Unchanged cells are locked around detailed_placement. A new cell that abutted a scan flop left the
+# flop's SE pin with no access point (DRT-1231), so new and resized cells keep a site clear on each side.
+proc eco_place_new {args} {
+    global cell_before
+    set block [ord::get_db_block]
+    set locked {}
+    set placed_anew {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set same [expr {[info exists cell_before($name)] && [lindex $cell_before($name) 0] eq [[$inst getMaster] getName]}]
+        if {$same && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        } elseif {!$same} {
+            lappend placed_anew $name
+        }
+    }
+    if {[llength $placed_anew]} {
+        set_placement_padding -instances [get_cells $placed_anew] -left 1 -right 1
+    }
+    detailed_placement {*}$args
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Incremental route of what changed
+# Every net whose pins changed, or that reaches a changed cell, loses its wires and is routed again.
+# Detailed routing can stop with DRT-1231 on a pin beside a new cell whose net was not touched. When
+# ECO_NEIGHBOURS is 1, as in the stage's second attempt, the nets of every cell within a micron of a
+# changed cell and those of the pins named in ECO_PINS are routed again as well. Nothing is routed
+# when nothing changed.
+proc eco_route {layer_range drc_report} {
+    global cell_before pins_before
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {![info exists cell_before($name)] || $cell_before($name) ne $now} {
+            dict set changed $name 1
+        }
+    }
+    set touched {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[info exists pins_before($name)] && $pins_before($name) eq [eco_net_pins $net]} {
+            set moved 0
+            foreach iterm [$net getITerms] {
+                if {[dict exists $changed [[$iterm getInst] getName]]} {
+                    set moved 1
+                    break
+                }
+            }
+            if {!$moved} continue
+        }
+        dict set touched $name 1
+    }
+    if {[info exists ::env(ECO_NEIGHBOURS)] && $::env(ECO_NEIGHBOURS) eq "1"} {
+        foreach name [dict keys $changed] {
+            set box [[$block findInst $name] getBBox]
+            foreach inst [$block getInsts] {
+                set other [$inst getBBox]
+                if {[$other xMax] < [$box xMin] - $dbu || [$other xMin] > [$box xMax] + $dbu
+                        || [$other yMax] < [$box yMin] - $dbu || [$other yMin] > [$box yMax] + $dbu} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+                        dict set touched [$net getName] 1
+                    }
+                }
+            }
+        }
+        foreach pin [split [string trim [expr {[info exists ::env(ECO_PINS)] ? $::env(ECO_PINS) : ""}]]] {
+            if {$pin eq ""} continue
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                utl::error FLW 7 "no instance for pin $pin"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {$net ne "NULL"} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    foreach name [dict keys $touched] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $changed] cells added, resized or moved: [lsort [dict keys $changed]]"
+    puts "eco: [dict size $touched] nets rerouted"
+    global_route -end_incremental
+
+    if {[dict size $changed] || [dict size $touched]} {
+        set_routing_layers -signal $layer_range -clock $layer_range
+        detailed_route -output_drc $drc_report -verbose 1
+        puts "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
+    } else {
+        puts "eco: nothing changed, so the routing stands"
+    }
+}
+
+# Filler cells, supply connections and the final database
+# The database is written before extraction, which drops the router's patch shapes.
+proc eco_finish {prefix} {
+    global filler_masters impl_vts
+    set fillers {}
+    foreach master $filler_masters {
+        foreach vt $impl_vts {
+            lappend fillers [regsub {_[A-Z]+$} $master _$vt]
+        }
+    }
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+    write_db $prefix.odb
+    write_def $prefix.def
+    write_verilog $prefix.v
+}
+
+# The ECO may cost setup no more than this at the slow corner.
+proc eco_check_setup {before {limit_ps 10}} {
+    set after [sta::worst_slack -corner slow -max]
+    if {$after < $before - $limit_ps} {
+        utl::error FLW 4 [format "setup slack fell from %.1f to %.1f ps at the slow corner" $before $after]
+    }
+}
+
+# Drivers of nets still over the slew limit
+# repair_design judges a net by its Steiner tree, and a net that routing detours around the band can
+# carry five times that wire, so such a net keeps its slew. Its driver is upsized in the same
+# threshold flavour until the net is 10% inside the limit. Returns the driver pins that have no larger
+# size, and partition outputs, which get a buffer beside them instead. Clock nets are left to the tree.
+proc upsize_slew_drivers {report} {
+    report_check_types -max_slew -violators > $report
+    set drivers {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^(\S+)\s+([\d.]+)\s+[\d.]+\s+-} $line -> name limit]} {
+            foreach driver [sta::net_driver_pins [get_nets -of_objects [get_pins $name]]] {
+                dict set drivers [get_full_name $driver] [list $driver $limit]
+            }
+        }
+    }
+    close $file
+    set upsized 0
+    set unbuffered {}
+    dict for {name entry} $drivers {
+        lassign $entry pin limit
+        set net [get_nets -of_objects $pin]
+        if {[$pin is_top_level_port] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+        set inst [$pin instance]
+        set larger {}
+        if {[regexp {^([A-Z0-9]+)x(\d+)f?_ASAP7_75t_(\w+)$} [get_property $inst ref_name] -> base strength flavour]} {
+            foreach candidate [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavour] {
+                if {[regexp "^${base}x(\\d+)f?_" [get_name $candidate] -> size] && $size > $strength} {
+                    lappend larger [list $size [get_name $candidate]]
+                }
+            }
+        }
+        if {![llength $larger]} {
+            lappend unbuffered $pin
+            continue
+        }
+        foreach candidate [lsort -unique -integer -index 0 $larger] {
+            replace_cell $inst [lindex $candidate 1]
+            set worst [tcl::mathfunc::max {*}[lmap other [get_pins -of_objects $net] {get_property $other slew_max}]]
+            if {$worst <= 0.9 * $limit} break
+        }
+        incr upsized
+    }
+    puts "slew: [dict size $drivers] drivers of nets over the limit, $upsized upsized, [llength $unbuffered] to buffer"
+    return $unbuffered
+}
+
+# A buffer beside each driver pin, taking all of its loads
+proc buffer_drivers {pins} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach pin $pins {
+        set loads [lsearch -all -inline -not -exact [get_pins -of_objects [get_nets -of_objects $pin]] $pin]
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_R -buffer_name slew_buffer -net_name slew_net \
+            -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    }
+}

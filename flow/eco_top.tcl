@@ -1,0 +1,83 @@
+# Tap compensation, slew and hold ECO on the routed top
+source flow/settings.tcl
+source flow/settings_top.tcl
+set corners {slow fast}
+source flow/corners_top.tcl
+source flow/hold_pad.tcl
+source flow/eco_steps.tcl
+source flow/clock_top.tcl
+set level copp_top
+read_db build/copp_top/6_final.odb
+
+# Parasitics
+# The final stage extracted them after saving its database, since extraction here would drop the
+# router's patch shapes from the wires that the ECO does not touch.
+foreach corner $corners {
+    read_spef -corner $corner build/copp_top/6_final_$corner.spef
+}
+
+# Constraints
+# The SDC picks the reference pin of the port delays from the clock arrivals it sees, so it is read
+# once the parasitics are in.
+set ::clock_tree_built 1
+source flow/timing_setup.tcl
+set_propagated_clock [all_clocks]
+false_hold_into_estimates
+
+set reports build/copp_top/7_eco
+eco_slack_summary before
+set setup_before [sta::worst_slack -corner slow -max]
+report_check_types -max_slew -max_capacitance -violators > $reports.before.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $reports.before.rpt
+
+set block [ord::get_db_block]
+eco_snapshot
+
+# Tap compensation
+# The H-tree's branches are matched in length, but their extracted delays differ by the split
+# between branch and pad runs and by the loads. Each tap gets delay buffers ahead of its tap buffer
+# from its extracted arrival at SS, as many as bring it nearest the latest tap.
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M6-M7
+global_route -start_incremental
+set compensation [compensate_taps $top_delay_buffer]
+puts "eco: [llength $compensation] tap delay buffers"
+
+# Slew repair
+# Sign-off found station and scan nets up to 67 ps over the 320 ps limit once routed, so the extracted
+# parasitics are repaired with a margin, and drivers of nets that stay over it are upsized or buffered.
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
+buffer_drivers [upsize_slew_drivers $reports.slew.rpt]
+
+# Hold repair
+# Only where the top misses hold at FF, and without a margin, so that a clean top gets no new cells.
+if {[sta::worst_slack -corner fast -min] < 0} {
+    repair_timing -hold -hold_margin 0 -max_utilization 90
+    pad_hold 0 $top_hold_cell
+}
+
+# New cells and the routes that they change
+# Buffers beside a partition pin can land a few microns from the nearest row.
+eco_place_new -max_displacement {3000 600}
+eco_route M2-M7 $reports.drc.rpt
+eco_finish build/copp_top/7_eco
+
+# Timing on the routed result
+# The platform gives M8 and M9 no resistance, so they take the extraction rules' figures.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports.spef
+foreach corner {slow typical fast} {
+    file copy -force $reports.spef ${reports}_$corner.spef
+}
+foreach corner $corners {
+    read_spef -corner $corner $reports.spef
+}
+eco_slack_summary after
+report_check_types -max_slew -max_capacitance -violators > $reports.after.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $reports.after.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $reports.after.rpt
+
+eco_check_setup $setup_before
