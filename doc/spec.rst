@@ -714,6 +714,16 @@ synthesis with the measured growth, and locked as die areas at RTL freeze.
      - 1.13
      - 86.832 x 92.880
 
+The outlines were locked at RTL freeze from the routed databases of run 08,
+whose cells, taps and macros cover 6,738 um2 in the slice and 4,299 um2 in the
+aggregate. At 54% and 52% these need cores of 12,478 um2 and 8,267 um2. On the
+0.432 um by 2.16 um grid the nearest cores that keep the die areas within
+their limits are 108.864 x 114.480 um for the slice (54.1% at run 08's
+content, die 12,950 um2 against 12,980) and 88.560 x 92.880 um for the
+aggregate (52.3%, die 8,622 um2 against 8,660). ``flow/settings.tcl`` holds them
+as ``core_size``, and the floorplan still prints the estimate from synthesis
+beside them.
+
 Floorplan
 ---------
 
@@ -871,6 +881,23 @@ Every partition and every group of top registers is built to one common
 insertion delay, so that the skew across the hierarchy stays within its target
 although the registers sit in six different trees.
 
+Three steps keep the trees matched. Inside a partition the tree builder's own
+delay buffers are removed after the tree is built, the clock gates move to
+SLVT, and every leaf is delayed in steps of one ``BUFx2`` until its registers'
+mean arrival at SS meets the latest leaf or the common insertion, whichever is
+later. This takes the slice's register skew from 68.7 to 33.3 ps at global
+route. At the top, each register group's free registers sit behind a buffer of
+their own, and its clock gates hang on the tap. Each of these branches gets
+``BUFx4`` delay buffers until its registers' mean arrival at SS meets the
+partitions' mean arrival, which is the arrival at each partition's clock pin
+plus the middle of its view's clock tree paths. The H-tree's branches are
+matched in length, but a branch whose run is split unevenly between its two
+nets, or whose tap drives a larger load, arrives later. After routing, the ECO
+stage therefore reads every tap's extracted arrival at SS and puts delay
+buffers ahead of each early tap buffer, as many as bring it nearest the
+latest tap. The tap report of the routed ECO database gives every tap at
+every corner and mode.
+
 Hold margins
 ------------
 
@@ -937,6 +964,19 @@ its drop counter file and the FIFO. The remaining bumps form a grid of at most
 40 um per rail whose x pitch divides the slice pitch, so that every slice sees
 the same pattern. In the first outline the slice pitch is 105 + 10 = 115 um and
 the bump x pitch is 115 / 3 = 38.3 um.
+
+Two details of the top's grid carry most of its drop. The top's own M5 straps
+must reach the rows right beside each partition. The partitions' grid keeps a
+halo of only 0.3 um, because the first row's rails lie 0.54 and 0.81 um from a
+partition's edge, and with a 1.0 um halo they were fed along their 18 nm
+width from the channels and dropped 11.2% (run 09). The FIFO memory draws
+about 11 mA at 7.7 mW, more than any other cell of the top, so it gets its own
+M8 and M9 pairs at a 4 um pitch with full cut rows down to M5 and a bump
+straight above it. Elsewhere the stacks from M5 to M8 keep two cut rows, which
+leaves M6 and M7 tracks under the mesh for the H-tree. Grid bumps are placed
+only where an M9 strap runs within half a pitch, so none stands over the
+notch. The top's IR check counts each partition at the power of its own
+sign-off run (32.5 mW a slice and 29.6 mW for the aggregate in run 08).
 
 Scan
 ----

@@ -60,6 +60,34 @@ foreach layer {M3 M4 M5 M7} {
 puts [format "groute: M3 to M7 but M6 blocked under the notch, M4 and M5 open at the clk pin at x %.3f um" \
     [expr {double([$clk_box xMin]) / $dbu}]]
 
+# Buffers on nets over a partition can land 30 um or more from the nearest row. A repeater that
+# repair_design puts among the stations' fixed flops may find no site at all (DPL-0036, run 10), so
+# such repeaters are taken out again, by the names that the placer gives, before a second attempt.
+# The routed ECO repairs what their nets then lack.
+proc place_repairs {} {
+    detailed_placement -max_displacement {3000 600}
+}
+
+proc legalize_repair {} {
+    if {![catch {tee -variable log -quiet place_repairs}]} {
+        return
+    }
+    set stranded {}
+    foreach {match name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $log] {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+            utl::error FLW 30 "detailed placement failed on $name, which is no repair buffer"
+        }
+        lappend stranded $name
+    }
+    if {![llength $stranded]} {
+        utl::error FLW 31 "detailed placement failed and named no instance"
+    }
+    puts "groute: [llength $stranded] repeaters without a legal site removed: $stranded"
+    remove_buffers {*}$stranded
+    place_repairs
+}
+
 set reports build/copp_top/6_1_groute
 global_route -congestion_report_file $reports.congestion.rpt -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
@@ -71,8 +99,7 @@ estimate_parasitics -global_routing
 # overstate the H-tree.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
-# Buffers on nets over a partition can land 30 um or more from the nearest row.
-detailed_placement -max_displacement {3000 600}
+legalize_repair
 global_route -end_incremental -congestion_report_file $reports.congestion_incremental.rpt
 estimate_parasitics -global_routing
 
@@ -85,7 +112,7 @@ if {[llength $unbuffered]} {
     estimate_parasitics -placement
     buffer_drivers $unbuffered
 }
-detailed_placement -max_displacement {3000 600}
+legalize_repair
 global_route -end_incremental -congestion_report_file $reports.congestion_upsized.rpt
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators > $reports.slew.rpt

@@ -28,4 +28,4 @@ set top_groute_adjustment {M2 0.5 M3 0.3 M4 0.3 M5 0.1 M6 0.1 M7 0.1}
 
 # Detailed route
 # The top routes alone once the partitions are done, so it takes more threads.
-set top_route_threads 8
+set top_route_threads 12
