@@ -94,9 +94,24 @@ net_ends = {tap: (ends(branch), ends(pad)) for tap, (branch, pad) in nets.items(
 # The runs lie in gcell rows below the slices' north edge, where M6 is free, one row a net. Each tap
 # takes the pair of rows whose branch and pad runs together come nearest a common length, and that
 # length grows from the longest tap's until every tap meets it.
+# A net with both ends in the short arm, above the aggregate partition's south edge, runs there
+# directly in its own rows over the partition, and takes none of the rows below the slices.
 slice_top = max(inst.getBBox().yMax() for inst in block.getInsts() if inst.getMaster().getName() == "copp_slice")
 first_row = cell_index(grid_y, slice_top) - 2
-shortest = {tap: length(branch, first_row) + length(pad, first_row) for tap, (branch, pad) in net_ends.items()}
+arm_row = cell_index(grid_y, block.findInst("u_agg").getBBox().yMin())
+
+
+def own_row(ends_pair):
+    (driver_column, driver_row), (load_column, load_row) = ends_pair
+    return load_row if min(driver_row, load_row) >= arm_row else None
+
+
+def rows_for(ends_pair, free):
+    return [own_row(ends_pair)] if own_row(ends_pair) is not None else free
+
+
+shortest = {tap: length(branch, own_row(branch) or first_row) + length(pad, own_row(pad) or first_row)
+            for tap, (branch, pad) in net_ends.items()}
 
 
 def assign(target):
@@ -105,11 +120,13 @@ def assign(target):
     chosen = {}
     for tap in sorted(taps, key=lambda name: -shortest[name]):
         branch_ends, pad_ends = net_ends[tap]
-        pairs = ((branch_row, pad_row) for branch_row in free for pad_row in free if branch_row != pad_row)
+        pairs = ((branch_row, pad_row) for branch_row in rows_for(branch_ends, free) for pad_row in rows_for(pad_ends, free)
+                 if branch_row != pad_row or own_row(branch_ends) is not None)
         chosen[tap] = min(pairs, key=lambda pair: (round(abs(length(branch_ends, pair[0]) + length(pad_ends, pair[1]) - target), 1),
                                                    -pair[0] - pair[1]))
-        free.remove(chosen[tap][0])
-        free.remove(chosen[tap][1])
+        for row, ends_pair in zip(chosen[tap], (branch_ends, pad_ends)):
+            if own_row(ends_pair) is None:
+                free.remove(row)
     runs = [length(net_ends[tap][0], rows[0]) + length(net_ends[tap][1], rows[1]) for tap, rows in chosen.items()]
     return max(runs) - min(runs), chosen
 
