@@ -97,8 +97,10 @@ estimate_parasitics -global_routing
 # are buffered on the routed estimates here. Clock nets are left alone. Timing repair stays with the
 # tree stage, because the trunk nets' guides are replaced after this stage and these parasitics
 # overstate the H-tree.
+# With slew and load margins here, repair_design's own legalization failed on two repeaters among
+# the stations' fixed flops (DPL-0036, run 10), so the margins are left to the routed ECO.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
+repair_design -max_utilization 90
 legalize_repair
 global_route -end_incremental -congestion_report_file $reports.congestion_incremental.rpt
 estimate_parasitics -global_routing
