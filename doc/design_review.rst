@@ -105,8 +105,13 @@ the same way. A run marked "planned" has not been done yet.
        pitch that divides the slice pitch. The share is 2.5% at the top and
        0.5% in each partition.
      - Sign-off ir check: copp_slice 0.20% against its 0.5% share (run
-       08), copp_agg 0.448% (run 06). The top's own figure and the sum per
-       partition are in the README
+       08), copp_agg 0.448% (run 06). The top read 11.17% on VDD and 7.56%
+       on VSS in run 09, at rails beside the partitions that no M5 strap
+       reached and at the FIFO memory. With the grid of 775ca8b (0.3 um
+       halo, the FIFO's own M8 and M9 pairs) a rebuild of the run 09 top read
+       1.27% and 1.29% with the partitions counted at 0 W. The top's check
+       now counts each partition at its own run's power; that figure comes
+       with the next sign-off of the top
    * - R9
      - The slice's macro column did not fit
      - A 42 um SRAM at mid-height of a 90 um slice spans 24 to 66 um, and the

@@ -9,11 +9,18 @@ protocol-group and a CPU-queue bucket to every conforming packet and sends a
 `copp_slice` hardened once and placed four times, `copp_agg`, and the top
 `copp_top` on an L-shaped outline, with 20 SRAM macros.
 
-<img src="runs/img/09_copp_top_assembled.png" alt="copp_top assembled on its L with the routed partitions (run 09)" width="420">
+<img src="runs/img/09_copp_top_overview.png" alt="The routed L of run 09: four slices, the aggregate partition, the memories, and the H-tree in red with its tap buffers" width="800">
 
-The design is **not signed off**. See *Status* for what passes and what is
-open, and *Targets and measured results* for the run and commit of every
-figure.
+The routed top of run 09, drawn by `make picture-copp_top`: the four slices
+along the south edge, the aggregate partition in the short arm, the 20
+memories, and the core clock's H-tree in red with its tap buffers.
+
+The design is **not signed off**. copp_slice and copp_agg passed sign-off in
+run 08 at their earlier outlines and port budgets. The top has not yet passed
+(run 09), and the closure work since then (matched clock trees, the top's
+power grid, scan ports beside their partitions, the routed ECO stage of the
+top, flat timing and the port rebudget) has not yet run through one clean
+`make signoff`. See *Status*.
 
 ## Documents
 
@@ -21,6 +28,7 @@ figure.
 |---|---|
 | doc/interface.rst | Ports, registers, formats and algorithms as seen from outside |
 | doc/spec.rst | The specification: partitions, pipelines, clocks, resets, floorplan, budgets |
+| doc/integration.rst | For the chip team: outline, pins, clocks, scan chains, power, the H-tree, the views and what is open |
 | doc/design_review.rst | Review findings with their fixes and the tests or runs that cover them |
 | runs/runs.rst | Table of runs; one record per run that decided something |
 
@@ -39,23 +47,24 @@ others from the flow's reports or the project's checks named in the table.
 | Aggregate cells, synthesis and placement | about 18,000 | 17,869 and 18,549 | run 08, afcb2fa | estimate |
 | Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,862 | run 09, f84ac7a | estimate |
 | Placed WNS, copp_slice / copp_agg / copp_top | at least -59 ps | 0 (worst +103.5) / -5.2 / 0 (worst +5.5) ps | run 08, afcb2fa; run 09, f84ac7a | closed |
-| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 27 checks | run 08, 4055a85 | closed |
+| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 27 checks (run 08); at the locked outline every check but `record` passes, 28 in all (run 11) | run 08, 4055a85; run 11, 41d35c5 with the ECO of 4ddd05d | closed at run 08, to be redone by `make signoff` |
 | copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 27 checks | run 08, 1ef501c | closed |
 | copp_top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 21 passed: electrical, slack, lvs and drc (one aggregate GDS cell check), routing and ir fail, mutants open; levels failed only because the partitions' runs were in progress and passes alone | run 09, f84ac7a | open |
-| Setup / hold slack, copp_slice (sign-off) | at least 0 | +9.3 / +5.8 ps | run 08, 4055a85 | closed |
+| Setup / hold slack, copp_slice (sign-off) | at least 0 | +9.3 / +5.8 ps (run 08); +44.3 / +0.13 ps (run 11) | run 08, 4055a85; run 11, 41d35c5 with the ECO of 4ddd05d | closed |
 | Setup / hold slack, copp_agg (sign-off) | at least 0 | +22.2 / +4.3 ps | run 08, 1ef501c | closed |
-| Utilization, routed slice / aggregate | 54% / 52% | 53.85% / 53.3% | run 08, 4055a85 and 1ef501c | open |
+| Utilization, routed slice / aggregate | 54% / 52% | 54.56% at the locked outline (run 11) / 53.3% (run 08; the locked outline gives 52.3% at run 08's content) | run 11, 41d35c5 with the ECO of 4ddd05d; run 08, 1ef501c | slice closed, aggregate open |
+| Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,949.8 (run 11) / 8,622 (locked floorplan, not yet routed) | run 11, 41d35c5 with the ECO of 4ddd05d; 633cbbd | slice closed, aggregate open |
 | Channels between partitions | at most 12 um | 10.4 um (slices), 11.9 um (aggregate) | run 09, f84ac7a | closed |
 | SLVT share | at most 35% at every level | slice 3.6%, aggregate 4.4%, top 0.9% of routed cells | checks/targets.py, run 09, 1ef501c | closed |
-| Tap arrival spread | at most 20 ps | 30.7 / 27.5 / 25.5 ps at SS / TT / FF (routed) | run 09, f84ac7a | open |
+| Tap arrival spread | at most 20 ps | 30.7 / 27.5 / 25.5 ps at SS / TT / FF (routed) | run 09, f84ac7a | open; tap compensation in the top's ECO not yet measured |
 | Insertion delay (flat, SS) | at most 595 ps | 299 to 422 ps | flat timing, run 09, 1ef501c | closed |
-| Insertion inside a partition (sign-off, SS mean) | at most 250 ps | slice 275 ps, aggregate 244 ps | run 08, 4055a85 and 1ef501c | open |
-| Skew in a partition (flat, SS) | at most 80 ps | slice 66.1 ps, aggregate 28.7 ps | flat timing, run 09, 1ef501c | closed |
-| Skew across the hierarchy (flat, SS) | at most 100 ps | 123.2 ps | flat timing, run 09, 1ef501c | open |
+| Insertion inside a partition (sign-off, SS mean) | at most 250 ps | slice 275 ps (run 08), 286.7 ps (run 11); aggregate 244 ps | run 08, 4055a85 and 1ef501c; run 11, 41d35c5 with the ECO of 4ddd05d | open |
+| Skew in a partition (flat, SS) | at most 80 ps | slice 67.8 ps, aggregate 28.7 ps (run 09); slice alone 35.8 ps (sign-off, run 11) | flat timing of fb23bbf on run 09; run 11, 41d35c5 with the ECO of 4ddd05d | closed |
+| Skew across the hierarchy (flat, SS) | at most 100 ps | 136.9 ps with every boundary net annotated (123.2 ps before) | flat timing of fb23bbf on run 09 | open |
 | Hold buffers | under 10% of cell area | slice 7.4%, aggregate 4.7%, top 3.9% | checks/targets.py, run 09, 1ef501c | closed |
-| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.20%, aggregate 0.448%; top 11.2% VDD and 7.6% VSS at its own cells; summed at the partitions 0.19% to 0.71% | run 08, 4055a85 and 1ef501c; run 09, f84ac7a; checks/targets.py, 1ef501c | open |
-| Flat hold across partition boundaries (FF) | no violation | 5 misses, worst -14.3 ps (top to `u_agg`) | flat timing, run 09, 1ef501c | open |
-| Flat setup (SS) | at least 0 | -158.6 ps, scan ports in `func` | flat timing, run 09, 1ef501c | open |
+| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.20%, aggregate 0.448%; top 11.2% VDD and 7.6% VSS (run 09), 1.27% and 1.29% with the new grid and the partitions at 0 W (sign-off ir on a rebuild of run 09's top); summed at the partitions 0.19% to 0.71% | run 08; run 09, f84ac7a; grid of 775ca8b; checks/targets.py, 1ef501c | open until the top's sign-off counts the partitions' power |
+| Flat hold across partition boundaries (FF) | no violation | 7 misses, worst -12.9 ps (top to `u_agg`) with every boundary net annotated | flat timing of fb23bbf on run 09 | open |
+| Flat setup (SS) | at least 0 | -162.8 ps, scan ports in `func` | flat timing of fb23bbf on run 09 | open |
 | Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 09, 1ef501c | closed |
 | Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 83% / 100% | sign-off mutants, 444cd89 | open |
 | Coverage | 90% of lines and branches | at least 98.9% lines, 97.9% branches | sign-off coverage, run 08, 4055a85 and 1ef501c | closed |
@@ -77,81 +86,84 @@ checks at every level.
 It passed on a clean clone with an empty HOME at 1ef501c (about 20 minutes);
 it reports the top's mutant miss, which signoff/pending lists.
 
-Some stage stamps of the last runs do not match the committed scripts, so
-`make` will rerun those stages: the slice's ECO stage (its database came from
-a run whose script was edited while it ran, see run 08) and the top from its
-floorplan (it was placed with the aggregate's views from before that
-partition's final ECO stage, see run 09).
-
 `make flow` takes every level through placement. `make signoff-copp_slice`
 (likewise `copp_agg`) takes a partition from synthesis through routing, the
 final database, the hold and slew ECO, GDS, views and the whole sign-off run,
-recorded in `runs/signoff.csv`. The top's back end is `make gds-copp_top`,
-which ends with the assembled GDS of the L. `make signoff` chains every level
-and `make checks`; it has not yet run end to end from a clean checkout.
+recorded in `runs/signoff.csv`. The top waits for both partitions' routed
+views and GDS, so that it is assembled from exactly what their own sign-off
+judges. `make gds-copp_top` takes it through its routed ECO stage (tap
+compensation, slew and hold) to the assembled GDS of the L. `make signoff`
+chains every level and `make checks`; it has not yet run end to end from a
+clean checkout, so its wall time is not known. A routed slice took 75 minutes
+of detailed routing and 50 of ECO routing on 6 threads in run 11.
+
 `make checks` runs the project's own checks on the final databases: flat
-timing in both modes at SS and FF (`runs/flat/`), the targets that sign-off
-does not measure, and the scan shift simulation. A stage reruns only when the
-content of its inputs changes, and `STAGE_DRY_RUN=1 make TARGET` lists the
-stages that would run. `make help` lists the stages.
+timing in both modes at SS and FF (`make flat`, results and the partitions'
+port budgets in `runs/flat/`), the targets that sign-off does not measure,
+and the scan shift simulation. `make views` writes the hand-off views of every
+level (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC for each mode),
+listed in doc/integration.rst, and `make picture-copp_top` draws the routed
+top. A stage reruns only when the content of its inputs changes, and
+`STAGE_DRY_RUN=1 make TARGET` lists the stages that would run. `make help`
+lists the stages. The stamps in a build folder left by runs 08 to 11 do not
+match the present scripts, which have changed since, so `make` reruns those
+stages.
 
 ## Status
 
-Figures come from the runs and commits in the table. This text describes
-the tree as of the commit that last changed it, with runs 08 and 09 as its
-latest results.
+Figures come from the runs and commits in the table. This text describes the
+tree as of the commit that last changed it. Its latest results are runs 08 and
+09 (partitions and top), run 11 (the slice at its locked outline) and the flat
+timing of fb23bbf re-run on run 09's databases. Run 10, the top rebuilt with
+the closure changes on run 08's partitions, had not finished when this was
+written (see runs/runs.rst).
 
 The RTL is frozen as of 538a891 (see *RTL freeze* in doc/spec.rst). Each later
 change to `rtl/` needs its reason from a report, a review finding or a failing
-test.
+test. None was needed since.
 
 Closed:
 
 * RTL of every level at full size (`RULES` 24), with the testbench's twelve
   runs passing at every level, coverage above 97%, and the mutant bar met at
   copp_slice and copp_agg.
-* Every level placed on its floorplan at 850 MHz within 5% of the period.
-* copp_slice: routed, hold and slew ECO, GDS, views, **SIGNOFF PASS** in both
-  modes (run 08), recorded in runs/signoff.csv. Utilization 53.85% against
-  54%.
-* copp_agg: routed, GDS, views, **SIGNOFF PASS** in both modes (run 08),
-  recorded in runs/signoff.csv. Its ECO found nothing to repair, since the
-  aggregate takes no hold margin (see run 08).
-* The top: routed (run 09) with its own scan chains 19 and 20, global route
-  without overflow, the assembled GDS of the L (`runs/img/09_copp_top_assembled.png`)
-  and a complete sign-off run. Its gate-level simulation of the whole block,
-  equivalence, crossings, clocks and constraints pass.
-* Scan shift simulation of all 21 chains on the final netlists: every chain
-  returns its pattern (`runs/reports/09_scan_shift.txt`).
-* Channels, SLVT share, hold buffers and slice-to-aggregate cycles meet their
-  targets (checks/targets.py).
+* copp_slice and copp_agg: **SIGNOFF PASS** in both modes (run 08), recorded in
+  runs/signoff.csv. At its locked outline and with the matched leaf tree the
+  slice passes every check but `record` (run 11): setup +44.3 ps, hold
+  +0.13 ps, skew 35.8 ps (69.9 before), utilization 54.56%, die 12,949.8 um2.
+* Outlines locked under the die-area goals: the slice's core 108.864 x
+  114.480 um, the aggregate's 88.560 x 92.880 um (doc/spec.rst, *Sizes*).
+* Flat timing annotates every loaded net (the 1,269 drivers without
+  parasitics were the tree builder's dummy loads; 2,163 boundary nets had been
+  read as two halves), clocks every register in shift, fails on any miss, and
+  writes the partitions' port budgets from the flat design.
+* Scan shift simulation of all 21 chains (run 09) and the hand-off views of
+  every level (`make views`), with doc/integration.rst for the chip team.
 
 Open (each with its figure in signoff/pending and the runs' records):
 
-* copp_top sign-off: slew on 26 station and scan pins, setup of the eastern
-  slices' scan ports in `func` (-153.6 ps), three M5 spacing markers at the
-  notch's edge, static IR drop of 11.2% on VDD and 7.6% on VSS against 2.5%,
-  a GDS cell check of the aggregate in lvs and drc, and mutants at 25 of 30
-  (`runs/reports/09_copp_top_signoff.txt`).
-* Flat timing: five hold misses across partition boundaries at FF (worst
-  -14.3 ps into `u_agg`), skew across the hierarchy of 123.2 ps against
-  100 ps, setup on the scan ports, 1,269 drivers without parasitics, and in
-  shift the registers behind clock gates are not timed by OpenSTA.
-* Tap spread of 25.5 to 30.7 ps against 20 ps once routed; the slice's
-  insertion is 275 ps against 250 ps.
-* The aggregate's routed utilization is 53.3% against 52%.
-* The per-corner slack summary is repeated in `flow/groute.tcl`,
-  `flow/groute_top.tcl`, `flow/cts_top.tcl` and `flow/final_top.tcl`, and
-  `flow/scan_stitch_top.py` repeats the chain ordering of
-  `flow/scan_stitch.py`. They are to be shared at the next rerun of those
-  stages, since a change now would void the stamps of the signed-off runs.
+* copp_top sign-off (run 09): slew, setup on the eastern slices' scan ports,
+  notch routing markers, the aggregate's GDS cell in lvs and drc, and mutants
+  at 25 of 30. The fixes are in the tree (scan ports beside their partitions,
+  the notch margin blocked on M3 to M5 and M7, slew repair in a routed ECO
+  stage, the top assembled from the partitions' final views and GDS) and wait
+  for the next sign-off of the top. The top's IR drop fell from 11.2% to
+  1.3% with the new grid on a rebuild of run 09's top.
+* Mutants: none of the five survivors is visible under legal stimulus; each
+  is argued in signoff/pending, and two of the arguments are not proofs.
+* Clock across the hierarchy: tap spread 25.5 to 30.7 ps once routed (run 09),
+  skew across the hierarchy 136.9 ps and seven boundary hold misses at FF in
+  flat timing of run 09. The matched partition leaves, the top's balanced
+  register branches and the tap compensation of the top's ECO are in the tree
+  and not yet measured routed.
+* Port budgets: the method and the script are in place
+  (`checks/port_budgets.tcl`); the budgets are taken from the first top build
+  with matched clocks, and the partitions are then rebuilt on them once.
+* `make signoff` from a clean checkout, with its wall time.
+* The aggregate's utilization (53.3% in run 08; its locked outline is not yet
+  routed) and the slice's insertion (286.7 ps against the plan's 250 ps share
+  of 595 ps, whose split is to be settled from the measured H-tree).
+* The chain ordering of `flow/scan_stitch.py` is repeated in
+  `flow/scan_stitch_top.py`.
 * The slice's four-entry request queue is never filled by legal traffic,
   because credits come back within the round trip; it stays as a guard.
-
-Die areas for the outline lock, from the routed databases (cell area with
-taps, macros, and the core that the target gives):
-
-| Level | Cell area (um2) | Macro area (um2) | Core at the target (um2) | Routed core (um) |
-|---|---|---|---|---|
-| copp_slice | 4,728.2 | 1,966.3 | 12,397 at 54% | 109.296 x 114.480 |
-| copp_agg | 3,519.0 | 749.1 | 8,208 at 52% | 86.832 x 92.880 |
