@@ -468,11 +468,12 @@ loads of their pins.
      - 
      - The partitions' final DEF, streamed by KLayout
    * - GDS
-     - ``copp_top/6_final.gds``
+     - ``copp_top/7_eco.gds``
      - 
-     - The top's final DEF with the partitions' own GDS placed in it. Sign-off
-       finds the aggregate's cell not drawn as in its library view (see
-       below).
+     - The top's DEF after its routed ECO stage, with the partitions' own
+       final GDS placed in it. In run 09 sign-off found the aggregate's cell
+       not drawn as in its library view, because the top had been placed with
+       an older abstract; the top now waits for the partitions' final views.
    * - LEF
      - ``LEVEL/views/LEVEL.lef``
      - 
@@ -569,6 +570,16 @@ top pin, so the partitions' own budgets follow from the top's share of each
 partitions signed off with in run 08. Each is set against the mean clock
 arrival inside the partition, and every minimum delay is 0. The rebudget from
 flat timing is pending, and the other columns will be filled from it.
+
+The flat figure of a group is the delay that the top adds outside the
+partition, counted from the mean latency of the partition's registers, over
+every pin of the group and every instance of the partition. At an input it is
+the arrival at the first cell inside the partition, and at an output it is
+the period less the required time at the partition's driver and the
+uncertainty. SS gives the maximum and FF the minimum. ``make flat`` writes
+these figures to ``runs/flat/budgets_slow.txt`` and
+``runs/flat/budgets_fast.txt`` (``checks/port_budgets.tcl``), and they are
+taken from the first top build whose clock trees are matched.
 
 .. list-table::
    :header-rows: 1

@@ -138,3 +138,13 @@ stage did not produce that figure.
      - 0
      - 6 (router)
      - 1,189.9
+   * - 11
+     - 41d35c5, ECO 4ddd05d
+     - copp_slice
+     - ECO, sign-off without ``--record`` (all checks but record pass)
+     - +44.3
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 4,790.2
