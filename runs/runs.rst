@@ -138,6 +138,16 @@ stage did not produce that figure.
      - 0
      - 6 (router)
      - 1,189.9
+   * - 10
+     - 5333b38, 0364db5
+     - copp_top
+     - detailed route, not finished
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
    * - 11
      - 41d35c5, ECO 4ddd05d
      - copp_slice
