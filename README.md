@@ -83,8 +83,9 @@ lock, design, bench, coverage and mutant checks at every level, the
 four-state reset check (`tests/xcheck/run.sh`), the slice's flow through
 global placement with the floorplan and scan check, and sign-off's early
 checks at every level.
-It passed on a clean clone with an empty HOME at 1ef501c (about 20 minutes);
-it reports the top's mutant miss, which signoff/pending lists.
+It passed on a clean clone with an empty HOME at c72e02b (about 24 minutes);
+it reports the top's mutant miss, which signoff/pending lists. Later commits
+change documents, run records and the text of signoff/pending.
 
 `make flow` takes every level through placement. `make signoff-copp_slice`
 (likewise `copp_agg`) takes a partition from synthesis through routing, the
