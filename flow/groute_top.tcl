@@ -29,12 +29,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Notch margin
-# The 1.08 um margin between the long arm's core and the notch has no rows, and the router ended wires
-# of the vertical layers there against the notch's obstruction: M5 via landings at first, and M7 ones
-# once M4 and M5 were blocked. M3, M5 and M7 are blocked over the whole margin, and M4 with them, except
-# for a 1 um gap on M4 and M5 at the clk pin. The H-tree script moves that pin along the edge after
-# placement, so the gap is taken here from where the pin now stands. M6 runs along the edge and stays
-# open for the band's traffic.
+# The 1.08 um margin between the long arm's core and the notch has no rows, and the router landed M5
+# vias there against the notch's obstruction. M4 and M5 are blocked over the margin, except for a gap
+# around the clk pin. The H-tree script moves that pin along the edge after placement, so the gap is
+# taken here from where the pin now stands. M3, M6 and M7 stay open: with M3 blocked as well global
+# routing detoured the band again, and with M7 blocked it still ran via stacks through the margin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set notch ""
@@ -47,17 +46,13 @@ foreach obstruction [$block getObstructions] {
 }
 set margin_y [expr {[$notch yMin] - round($core_margin * $dbu)}]
 set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set clk_gap [expr {round(0.5 * $dbu)}]
-foreach layer {M3 M4 M5 M7} {
+set clk_gap [expr {round(2.0 * $dbu)}]
+foreach layer {M4 M5} {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
-    if {$layer in {M4 M5}} {
-        odb::dbObstruction_create $block $tech_layer [$notch xMin] $margin_y [expr {[$clk_box xMin] - $clk_gap}] [$notch yMin]
-        odb::dbObstruction_create $block $tech_layer [expr {[$clk_box xMax] + $clk_gap}] $margin_y [$notch xMax] [$notch yMin]
-    } else {
-        odb::dbObstruction_create $block $tech_layer [$notch xMin] $margin_y [$notch xMax] [$notch yMin]
-    }
+    odb::dbObstruction_create $block $tech_layer [$notch xMin] $margin_y [expr {[$clk_box xMin] - $clk_gap}] [$notch yMin]
+    odb::dbObstruction_create $block $tech_layer [expr {[$clk_box xMax] + $clk_gap}] $margin_y [$notch xMax] [$notch yMin]
 }
-puts [format "groute: M3 to M7 but M6 blocked under the notch, M4 and M5 open at the clk pin at x %.3f um" \
+puts [format "groute: M4 and M5 blocked under the notch, open 2 um either side of clk at x %.3f um" \
     [expr {double([$clk_box xMin]) / $dbu}]]
 
 # Buffers on nets over a partition can land 30 um or more from the nearest row. A repeater that

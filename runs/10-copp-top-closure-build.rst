@@ -41,6 +41,12 @@ Global route failed twice and the trunk guides once before the route ran.
   DRT  2,053 -> 524 -> 297 -> 117 -> ... -> 75 markers at the 16th iteration
        (12 threads, 51 minutes in)
 
+The global route stage of this run blocked M3 and M7 over the notch margin as well as
+M4 and M5, a variant that a separate trial had already found to detour global
+routing (9.5 minutes against about 1) and to leave two buffers unplaced. It is
+the likely cause of both the DPL-0036 failures and the 12-minute global route
+here. The tree now blocks M4 and M5 only, with a 2 um gap at clk.
+
 Not measured in this run: routed timing, the tap report after compensation,
 flat timing, the port budgets and sign-off of the top. They come with the
 next build.
