@@ -80,6 +80,40 @@ def pin_box(name):
     return pins[0].getBoxes()[0] if pins else None
 
 
+# Scan ports stand beside the partition that their chain serves: slice 3's on the east edge at the
+# band's height, slices 1 and 2's on the south edge in the channel east of each, and every other one
+# on the west edge. A port is traced to its partition through the port buffers.
+def partition_of(term, hops=4):
+    net = term.getNet()
+    seen = set()
+    for _ in range(hops):
+        if net is None or net.getName() in seen:
+            return None
+        seen.add(net.getName())
+        following = None
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if inst.getMaster().isBlock():
+                return inst.getName()
+            # Towards the partition: from a buffer's input for a top input, from its output for an output.
+            towards = "INPUT" if term.getIoType() == "INPUT" else "OUTPUT"
+            if inst.getMaster().getName().startswith(("BUF", "INV", "HB")) and iterm.getIoType() == towards:
+                others = [other for other in inst.getITerms() if other.getNet() is not None
+                          and other.getNet().getSigType() == "SIGNAL" and other.getMTerm().getName() != iterm.getMTerm().getName()]
+                if others:
+                    following = others[0].getNet()
+        net = following
+    return None
+
+
+scan_owner = {term.getName(): partition_of(term) for term in block.getBTerms() if term.getName().startswith(("scan_in", "scan_out"))}
+east_scan = {name for name, owner in scan_owner.items() if owner == "u_slice3"}
+south_scan = {name: int(owner[-1]) for name, owner in scan_owner.items() if owner in ("u_slice1", "u_slice2")}
+if len(east_scan) < 2 or len(south_scan) < 4:
+    fail("the scan ports of slices 1 to 3 are not traced to their partitions")
+band_low = slices[3].getBBox().yMax()
+band_high = agg.getBBox().yMin()
+
 die = block.getDieArea()
 short_east = notch[0]
 long_top = notch[1]
@@ -105,6 +139,14 @@ for term in block.getBTerms():
     elif name == "clk":
         if box.yMax() != long_top or box.xMin() < short_east:
             fail("pin clk is not on the notch's south edge")
+    elif name in east_scan:
+        if box.xMax() != die.xMax() or not band_low <= box.yMin() <= band_high:
+            fail(f"pin {name} is not on the east edge at the band's height beside u_slice3")
+    elif name in south_scan:
+        index = south_scan[name]
+        low, high = slices[index].getBBox().xMax(), slices[index + 1].getBBox().xMin()
+        if box.yMin() != die.yMin() or not low <= box.xMin() <= high:
+            fail(f"pin {name} is not on the south edge east of u_slice{index}")
     elif box.xMin() != die.xMin():
         fail(f"pin {name} is not on the west edge")
 

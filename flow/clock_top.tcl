@@ -1,4 +1,5 @@
 # Clock tree queries shared by the top's tree and tap report scripts
+source flow/insertion.tcl
 
 # The H-tree tap above a register clock pin, found by walking the drivers up the clock network
 proc tap_of {pin} {
@@ -71,20 +72,11 @@ proc arrival_range {pins} {
     return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $untimed]
 }
 
-# Insertion inside a partition at the session's corner, the middle of its view's clock tree paths
+# Insertion inside a partition at the session's corner: its mean register latency, measured when its view
+# was written (flow/insertion.tcl)
 proc partition_insertion {partition corner} {
     lassign [partition_views $partition $corner] lef lib
-    set values {}
-    set inside 0
-    foreach line [split [exec cat $lib] "\n"] {
-        if {[regexp {timing_type : (min|max)_clock_tree_path} $line]} {
-            set inside 1
-        } elseif {$inside && [regexp {values\("([-0-9.]+)"\)} $line -> value]} {
-            lappend values $value
-            set inside 0
-        }
-    }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    return [read_insertion $lib]
 }
 
 # Mean register arrival inside the partitions at the session's corner: the arrival at each partition's

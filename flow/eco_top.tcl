@@ -50,10 +50,13 @@ repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
 buffer_drivers [upsize_slew_drivers $reports.slew.rpt]
 
 # Hold repair
-# Only where the top misses hold at FF, and without a margin, so that a clean top gets no new cells.
-if {[sta::worst_slack -corner fast -min] < 0} {
-    repair_timing -hold -hold_margin 0 -max_utilization 90
-    pad_hold 0 $top_hold_cell
+# Only where the top comes within 5 ps of a hold miss at FF, so that a clean top gets no new cells. The
+# margin covers the difference between this session's view of the new nets and sign-off's extraction,
+# as in the partitions' ECO.
+set top_hold_margin_ps 5
+if {[sta::worst_slack -corner fast -min] < $top_hold_margin_ps} {
+    repair_timing -hold -hold_margin $top_hold_margin_ps -max_utilization 90
+    pad_hold $top_hold_margin_ps $top_hold_cell
 }
 
 # New cells and the routes that they change

@@ -40,12 +40,14 @@ floorplan-copp_top: synth-copp_top views-copp_slice views-copp_agg
 # Partition views for the top: the partitions' own once they are routed. Estimates from placement
 # (make estimate-copp_top) let the top's floorplan be tried before the partitions are routed.
 TOP_CORNERS := slow typical fast
-partition_view = $(if $(wildcard build/$(1)/views/$(1)_$(2).lib),build/$(1)/views/$(1).lef build/$(1)/views/$(1)_$(2).lib,build/$(1)/$(1).lef build/copp_top/estimate/$(1)_$(2).lib)
+# Each view comes with its measured mean register latency (flow/insertion.tcl), which the top's clock
+# trees are balanced to.
+partition_view = $(if $(wildcard build/$(1)/views/$(1)_$(2).lib),build/$(1)/views/$(1).lef build/$(1)/views/$(1)_$(2).lib build/$(1)/views/$(1)_$(2).insertion,build/$(1)/$(1).lef build/copp_top/estimate/$(1)_$(2).lib build/copp_top/estimate/$(1)_$(2).insertion)
 estimate-copp_top: place-copp_slice place-copp_agg
 	@mkdir -p build/copp_top/logs
-	$(STAGE) --inputs flow/views_top.tcl flow/corner_top.tcl flow/partition_views_top.tcl flow/settings.tcl \
+	$(STAGE) --inputs flow/views_top.tcl flow/insertion.tcl flow/corner_top.tcl flow/partition_views_top.tcl flow/settings.tcl \
 	  $(foreach level,copp_slice copp_agg,build/$(level)/4_place.odb constraints/$(level)_func.sdc) \
-	  --outputs $(foreach level,copp_slice copp_agg,$(foreach corner,$(TOP_CORNERS),build/copp_top/estimate/$(level)_$(corner).lib)) -- \
+	  --outputs $(foreach level,copp_slice copp_agg,$(foreach corner,$(TOP_CORNERS),build/copp_top/estimate/$(level)_$(corner).lib build/copp_top/estimate/$(level)_$(corner).insertion)) -- \
 	  bash -c 'for level in copp_slice copp_agg; do for corner in $(TOP_CORNERS); do \
 	  PARTITION=$$level CORNER=$$corner $(OPENROAD) flow/views_top.tcl || exit 1; done; done'
 
@@ -158,13 +160,13 @@ stitch-copp_top: place-copp_top
 	  bash -c 'LEVEL=copp_top $(OPENROAD_PYTHON) flow/scan_stitch_top.py && LEVEL=copp_top $(OPENROAD) flow/stitch_top.tcl'
 
 cts-copp_top: stitch-copp_top
-	$(STAGE) --inputs build/copp_top/4_3_stitch.odb flow/htree_top.py flow/cts_top.tcl flow/clock_top.tcl flow/timing_setup.tcl \
+	$(STAGE) --inputs build/copp_top/4_3_stitch.odb flow/htree_top.py flow/cts_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/timing_setup.tcl \
 	  constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
 	  --outputs build/copp_top/5_1_htree.odb build/copp_top/5_cts.odb -- \
 	  bash -c 'LEVEL=copp_top $(OPENROAD_PYTHON) flow/htree_top.py && LEVEL=copp_top $(OPENROAD) flow/cts_top.tcl'
 
 taps-copp_top: cts-copp_top
-	$(STAGE) --inputs build/copp_top/5_cts.odb flow/taps_top.tcl flow/clock_top.tcl flow/corner_top.tcl constraints/copp_top_func.sdc \
+	$(STAGE) --inputs build/copp_top/5_cts.odb flow/taps_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/corner_top.tcl constraints/copp_top_func.sdc \
 	  constraints/copp_top_shift.sdc $(foreach corner,$(TOP_CORNERS),$(foreach level,copp_slice copp_agg,$(call partition_view,$(level),$(corner)))) \
 	  --outputs build/copp_top/5_taps.rpt -- \
 	  bash -c '$(call tap_report,build/copp_top/5_cts.odb,build/copp_top/5_taps.rpt)'
@@ -181,7 +183,7 @@ route-copp_top: groute-copp_top
 	  env LEVEL=copp_top $(OPENROAD) flow/route_top.tcl
 
 final-copp_top: route-copp_top
-	$(STAGE) --inputs build/copp_top/6_2_route.odb flow/final_top.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
+	$(STAGE) --inputs build/copp_top/6_2_route.odb flow/final_top.tcl flow/taps_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
 	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),typical)) \
 	  --outputs build/copp_top/6_final.odb build/copp_top/6_final.def build/copp_top/6_final.v build/copp_top/6_final.spef \
 	  $(foreach corner,$(TOP_CORNERS),build/copp_top/6_final_$(corner).spef) -- \
@@ -192,7 +194,7 @@ final-copp_top: route-copp_top
 # rerouted, then the tap report of the result
 eco-copp_top: final-copp_top
 	$(STAGE) --inputs build/copp_top/6_final.odb $(foreach corner,slow fast,build/copp_top/6_final_$(corner).spef) flow/eco_top.tcl \
-	  flow/eco_steps.tcl flow/clock_top.tcl flow/taps_top.tcl flow/corner_top.tcl flow/timing_setup.tcl \
+	  flow/eco_steps.tcl flow/clock_top.tcl flow/insertion.tcl flow/taps_top.tcl flow/corner_top.tcl flow/timing_setup.tcl \
 	  constraints/copp_top_func.sdc constraints/copp_top_shift.sdc $(SETTINGS) $(TOP_VIEWS) \
 	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),typical)) \
 	  --outputs build/copp_top/7_eco.odb build/copp_top/7_eco.def build/copp_top/7_eco.v build/copp_top/7_eco.spef \

@@ -4,6 +4,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 view_files = build/$(1)/views/$(1).lef build/$(1)/views/$(1).v build/$(1)/views/$(1).sdc \
   $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib build/$(1)/views/$(1)_$(corner).spef) \
+  $(if $(filter copp_top,$(1)),,$(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).insertion)) \
   $(foreach mode,$(VIEW_MODES),build/$(1)/views/$(1)_$(mode).sdc)
 
 # GDS and views of the partitions and the top
@@ -12,7 +13,7 @@ views: $(addprefix gds-,$(PARTITIONS)) $(addprefix views-,$(PARTITIONS)) views-c
 
 # Partitions, one OpenROAD run a corner on the database after the hold ECO
 $(addprefix views-,$(PARTITIONS)): views-%: eco-%
-	$(STAGE) --inputs build/$*/7_eco.odb flow/views.tcl flow/settings.tcl flow/corners.tcl \
+	$(STAGE) --inputs build/$*/7_eco.odb flow/views.tcl flow/insertion.tcl flow/settings.tcl flow/corners.tcl \
 	  $(foreach mode,$(VIEW_MODES),constraints/$*_$(mode).sdc) \
 	  --outputs $(call view_files,$*) -- \
 	  bash -c 'for corner in $(VIEW_CORNERS); do LEVEL=$* CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done && \

@@ -29,12 +29,18 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/${level}_$corner.spef
 
 # Timing model
+source flow/insertion.tcl
 set ::clock_tree_built 1
 read_sdc $views/$level.sdc
 set_propagated_clock [all_clocks]
 report_wns
 report_worst_slack -min
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+
+# Mean register latency from the clk port at this corner, measured as sign-off and flat timing measure
+# it. write_timing_model's clock tree paths give the earliest and latest register (150 and 218 ps at SS
+# for run 08's slice, whose registers average 275 ps), so the top balances its trees to this figure.
+write_insertion $views/${level}_$corner.insertion
 
 # Abstract and netlist
 if {$corner eq "typical"} {

@@ -31,3 +31,5 @@ report_clock_latency
 report_clock_skew
 
 write_timing_model -library_name ${partition}_estimate_$corner build/copp_top/estimate/${partition}_$corner.lib
+source flow/insertion.tcl
+write_insertion build/copp_top/estimate/${partition}_$corner.insertion

@@ -1,0 +1,46 @@
+# The top's netlist and global-route parasitics, for flat timing before detailed routing
+#
+# Port budgets are taken from flat timing of a top built on matched clock trees. Detailed routing and
+# its ECO take about two hours at the top, so the budgets can be measured on the global-route database
+# instead, which reads setup about 20 to 45 ps worse than extraction after routing. Signal nets take
+# the global route's estimate. Clock nets take the placement estimate: the H-tree's trunk guides are
+# drawn after global routing (trunks_top.py), and the global router's own routes of those nets, on M6
+# and M7 alone, detour by up to 100 ps at FF where the routed trunks do not. flow/spef_estimate.py
+# then writes build/copp_top/6_1_groute_{slow,fast}.spef in the units and form of the extracted files,
+# which make flat FLAT_TOP_STAGE=6_1_groute reads.
+source flow/settings.tcl
+source flow/settings_top.tcl
+set corners {slow fast}
+source flow/corners_top.tcl
+set level copp_top
+set prefix build/copp_top/6_1_groute
+read_db $prefix.odb
+set ::clock_tree_built 1
+source flow/timing_setup.tcl
+set_propagated_clock [all_clocks]
+
+# The estimate needs the router's routes in this session, so it routes globally again with the
+# layers and adjustments of groute_top.tcl.
+set_routing_layers -signal M2-M7 -clock M6-M7
+foreach {layer adjustment} $top_groute_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+
+# estimate_parasitics adds the corner's name to the file name.
+estimate_parasitics -global_routing -spef_file ${prefix}_signal.spef
+estimate_parasitics -placement -spef_file ${prefix}_clock.spef
+set stream [open ${prefix}_clock_nets.txt w]
+set count 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        puts $stream [$net getName]
+        incr count
+    }
+}
+close $stream
+puts "groute_spef: $count clock nets take the placement estimate"
+if {!$count} {
+    utl::error FLW 30 "no clock net in $prefix.odb"
+}
+write_verilog $prefix.v
