@@ -25,19 +25,22 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Port budgets
+# The functional ports take the func mode's budgets (see constraints/copp_agg_func.sdc).
+
 # Requests, credits, configuration, timestamp and reset, from and to the stations
 # Functional budgets, which the slow shift clock meets with room.
 set station_in [get_ports {rst_n req_valid[*] req_data[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] ts[*]}]
 set station_out [get_ports {req_credit[*] cfg_ack cfg_rdata[*]}]
-set_input_delay {*}$outside -max 706 $station_in
+set_input_delay {*}$outside -max 465 $station_in
 set_input_delay {*}$outside -min 0 $station_in
-set_output_delay {*}$outside -max 706 $station_out
+set_output_delay {*}$outside -max 185 $station_out
 set_output_delay {*}$outside -min 0 $station_out
 
 # Descriptor FIFO beside the east edge
-set_output_delay {*}$outside -max 706 [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$outside -max 385 [get_ports {desc_valid desc_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {desc_valid desc_data[*]}]
-set_input_delay {*}$outside -max 706 [get_ports fifo_read]
+set_input_delay {*}$outside -max 165 [get_ports fifo_read]
 set_input_delay {*}$outside -min 0 [get_ports fifo_read]
 
 # Scan ports

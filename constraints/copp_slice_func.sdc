@@ -25,28 +25,34 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Port budgets
+# Each -max figure is the delay that the top adds outside the partition in flat timing of run 12 (the
+# top at global route on matched clock trees, checks/port_budgets.tcl), plus a 25 ps margin, rounded up
+# to 5 ps. The -min side stays at 0: see "Port budgets from flat timing" in doc/spec.rst.
+
 # Header, straight from the top's pins
-# The top's 470 ps and 410 ps plus 40 ps for its port buffer and the short run north on M5.
+# The top's 470 ps and 410 ps, its port and hold buffers and the short run north (flat 647.6 and 436.6 ps).
 set header_in [get_ports {hdr_valid hdr_data[*] hdr_meta[*] hdr_last}]
-set_input_delay {*}$outside -max 510 $header_in
+set_input_delay {*}$outside -max 675 $header_in
 set_input_delay {*}$outside -min 0 $header_in
-set_output_delay {*}$outside -max 450 [get_ports hdr_ready]
+set_output_delay {*}$outside -max 465 [get_ports hdr_ready]
 set_output_delay {*}$outside -min 0 [get_ports hdr_ready]
 
 # Request, credit, configuration, timestamp and reset, from and to the stations
-# The top takes 706 ps of each 1176 ps hop, which leaves 470 ps inside the slice.
+# The stations' clock to output and wire (flat 289.9 and 269.3 ps).
 set station_in [get_ports {rst_n req_credit cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] cfg_skip ts[*]}]
 set station_out [get_ports {req_valid req_data[*] cfg_ack cfg_rdata[*]}]
-set_input_delay {*}$outside -max 706 $station_in
+set_input_delay {*}$outside -max 315 $station_in
 set_input_delay {*}$outside -min 0 $station_in
-set_output_delay {*}$outside -max 706 $station_out
+set_output_delay {*}$outside -max 295 $station_out
 set_output_delay {*}$outside -min 0 $station_out
 
 # Scan ports, idle in this mode
-# They run to the top's west pins, so the top keeps 430 ps beyond its own 470 ps for the wire.
-set_input_delay {*}$outside -max 900 [get_ports {scan_in[*]}]
+# The top's 470 ps and 410 ps and the run to the pins beside the slice (flat 631.6 and 556.2 ps).
+# scan_en is held at 0 here, so flat timing gives no figure and it keeps 900 ps.
+set_input_delay {*}$outside -max 660 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 900 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 585 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 900 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -62,6 +62,8 @@ if {[sta::worst_slack -corner fast -min] < $top_hold_margin_ps} {
 # New cells and the routes that they change
 # Buffers beside a partition pin can land a few microns from the nearest row.
 eco_place_new -max_displacement {3000 600}
+# The partitions are done by then, so the top's detailed route takes its routing threads.
+set_thread_count $top_route_threads
 eco_route M2-M7 $reports.drc.rpt
 eco_finish build/copp_top/7_eco
 

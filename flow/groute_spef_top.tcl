@@ -1,13 +1,14 @@
 # The top's netlist and global-route parasitics, for flat timing before detailed routing
 #
 # Port budgets are taken from flat timing of a top built on matched clock trees. Detailed routing and
-# its ECO take about two hours at the top, so the budgets can be measured on the global-route database
-# instead, which reads setup about 20 to 45 ps worse than extraction after routing. Signal nets take
-# the global route's estimate. Clock nets take the placement estimate: the H-tree's trunk guides are
-# drawn after global routing (trunks_top.py), and the global router's own routes of those nets, on M6
-# and M7 alone, detour by up to 100 ps at FF where the routed trunks do not. flow/spef_estimate.py
-# then writes build/copp_top/6_1_groute_{slow,fast}.spef in the units and form of the extracted files,
-# which make flat FLAT_TOP_STAGE=6_1_groute reads.
+# its ECO took about two hours at the top (run 10's trial), so the budgets can be measured on the
+# global-route database, whose figures are estimates that the routed top's flat timing then checks.
+# Signal nets take the global route's estimate. Clock nets take the placement estimate: the detailed
+# router follows the H-tree's trunk guides, which trunks_top.py draws after global routing, while the
+# global router's own routes of those nets, on M6 and M7 alone, added 100 ps at FF to one pad net of
+# run 12 (group7: 152 against 52 ps). flow/spef_estimate.py then writes
+# build/copp_top/6_1_groute_{slow,fast}.spef in the units and form of the extracted files.
+# make groute_parasitics-copp_top runs both, and make flat FLAT_TOP_STAGE=6_1_groute reads the files.
 source flow/settings.tcl
 source flow/settings_top.tcl
 set corners {slow fast}

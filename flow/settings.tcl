@@ -80,7 +80,9 @@ set scan_chain_max 2000
 set scan_band_um 5.4
 
 # Corners and threads for the back end
-set pnr_threads 6
+# make signoff builds both partitions side by side on 14 threads. The slice, with its longer route and
+# ECO, takes 8 and the aggregate 6. A level's results repeat exactly only at its own thread count.
+set pnr_threads [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "copp_slice" ? 8 : 6}]
 array set corner_tag {slow SS typical TT fast FF}
 
 # Clock tree

@@ -6,16 +6,46 @@ synth = "build/copp_agg/1_synth.v"
 odb = "build/copp_agg/7_eco.odb"
 gds = "build/copp_agg/7_eco.gds"
 
+# Port budgets: the delay that the top adds outside the aggregate partition in flat timing of run 12,
+# plus 25 ps (doc/spec.rst, "Port budgets from flat timing"); the SDCs set the same figures.
 [[timing.port]]                   # scan ports in shift
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-[[timing.port]]                   # stations: the top keeps 706 ps of each hop
+[[timing.port]]                   # scan ports in func, to the top's west pins
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.67]
+output_ns = [0.0, 0.67]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.0, 0.57]
+output_ns = [0.0, 0.57]
+
+[[timing.port]]                   # held at 0 in func, so flat timing gives it no figure
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]                   # descriptor FIFO beside the east edge
+name = "desc_*"
+input_ns = [0.0, 0.385]
+output_ns = [0.0, 0.385]
+
+[[timing.port]]
+name = "fifo_read"
+input_ns = [0.0, 0.165]
+output_ns = [0.0, 0.165]
+
+[[timing.port]]                   # stations
 name = "*"
-input_ns = [0.0, 0.706]
-output_ns = [0.0, 0.706]
+input_ns = [0.0, 0.465]
+output_ns = [0.0, 0.185]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

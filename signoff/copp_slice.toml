@@ -6,10 +6,12 @@ synth = "build/copp_slice/1_synth.v"
 odb = "build/copp_slice/7_eco.odb"
 gds = "build/copp_slice/7_eco.gds"
 
-[[timing.port]]                   # header, straight from the top's pins
+# Port budgets: the delay that the top adds outside the slice in flat timing of run 12, plus 25 ps
+# (doc/spec.rst, "Port budgets from flat timing"); the SDCs set the same figures.
+[[timing.port]]                   # header, straight from the top's pins through its port and hold buffers
 name = "hdr*"
-input_ns = [0.0, 0.51]
-output_ns = [0.0, 0.45]
+input_ns = [0.0, 0.675]
+output_ns = [0.0, 0.465]
 
 [[timing.port]]                   # scan ports in shift
 name = "scan_*"
@@ -17,10 +19,28 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-[[timing.port]]                   # stations: the top keeps 706 ps of each hop
+[[timing.port]]                   # scan ports in func, to the top's pins beside the slice
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.66]
+output_ns = [0.0, 0.66]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.0, 0.585]
+output_ns = [0.0, 0.585]
+
+[[timing.port]]                   # held at 0 in func, so flat timing gives it no figure
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]                   # stations
 name = "*"
-input_ns = [0.0, 0.706]
-output_ns = [0.0, 0.706]
+input_ns = [0.0, 0.315]
+output_ns = [0.0, 0.295]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
