@@ -565,99 +565,16 @@ Port budgets
 ------------
 
 Each partition port faces either a station register at the top, the FIFO or a
-top pin, so the partitions' own budgets follow from the top's share of each
-1,176 ps hop. The budgets below are those of the functional SDCs that both
-partitions signed off with in run 08. Each is set against the mean clock
-arrival inside the partition, and every minimum delay is 0. The rebudget from
-flat timing is pending, and the other columns will be filled from it.
+top pin. The partitions' budgets were rebudgeted once from flat timing of run
+12 and are set against the mean clock arrival inside the partition. Each
+budget after is the flat figure plus 25 ps. Every minimum delay is 0, and flat
+timing's boundary hold check judges the minimum side of the assembled design;
+the specification's *Port budgets from flat timing* says why. ``make flat`` writes each group's figure to
+``runs/flat/budgets_slow.txt`` and ``runs/flat/budgets_fast.txt``
+(``checks/port_budgets.tcl``). A chip that places the partitions in another
+top can measure its own figures so and compare them with these budgets.
 
-The flat figure of a group is the delay that the top adds outside the
-partition, counted from the mean latency of the partition's registers, over
-every pin of the group and every instance of the partition. At an input it is
-the arrival at the first cell inside the partition, and at an output it is
-the period less the required time at the partition's driver and the
-uncertainty. SS gives the maximum and FF the minimum. ``make flat`` writes
-these figures to ``runs/flat/budgets_slow.txt`` and
-``runs/flat/budgets_fast.txt`` (``checks/port_budgets.tcl``), and they are
-taken from the first top build whose clock trees are matched.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 32 12 12 12 10 10
-
-   * - Partition
-     - Port group
-     - Budget before (ps)
-     - Flat figure
-     - Budget after
-     - Margin
-     - Run
-   * - ``copp_slice``
-     - Header inputs: ``hdr_valid``, ``hdr_data``, ``hdr_meta``, ``hdr_last``
-     - 510 in
-     -
-     -
-     -
-     -
-   * - ``copp_slice``
-     - ``hdr_ready``
-     - 450 out
-     -
-     -
-     -
-     -
-   * - ``copp_slice``
-     - Station inputs: ``rst_n``, ``req_credit``, ``cfg_valid``,
-       ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_skip``, ``ts``
-     - 706 in
-     -
-     -
-     -
-     -
-   * - ``copp_slice``
-     - Station outputs: ``req_valid``, ``req_data``, ``cfg_ack``,
-       ``cfg_rdata``
-     - 706 out
-     -
-     -
-     -
-     -
-   * - ``copp_slice``
-     - Scan in ``func``: ``scan_en``, ``scan_in``, ``scan_out``
-     - 900 in and out
-     -
-     -
-     -
-     -
-   * - ``copp_agg``
-     - Station inputs: ``rst_n``, ``req_valid``, ``req_data``,
-       ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``ts``
-     - 706 in
-     -
-     -
-     -
-     -
-   * - ``copp_agg``
-     - Station outputs: ``req_credit``, ``cfg_ack``, ``cfg_rdata``
-     - 706 out
-     -
-     -
-     -
-     -
-   * - ``copp_agg``
-     - FIFO: ``desc_valid``, ``desc_data`` out, ``fifo_read`` in
-     - 706 out, 706 in
-     -
-     -
-     -
-     -
-   * - ``copp_agg``
-     - Scan in ``func``: ``scan_en``, ``scan_in``, ``scan_out``
-     - 900 in and out
-     -
-     -
-     -
-     -
+.. include:: port_budgets.inc
 
 What is open
 ------------

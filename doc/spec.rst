@@ -588,42 +588,51 @@ input delay and 35 ps of setup uncertainty the path leaves 1,176 - 470 - 35 =
 671 ps for the wire from the pin, a few gates and the register's setup. The
 slice keeps it to a short and-or term, and the pins sit right below the slice.
 
-The partitions' own port budgets are derived from the top's share of the
-period and are rebudgeted once from flat timing after the first full run.
-A partition port that faces a station or the FIFO gives the top 706 ps of the
-1,176 ps hop and keeps 470 ps inside the partition. The longest hop at the top
-is about 120 um (slice 3 towards the aggregate, with the 363 um split by two
-stations), which takes about 60 ps of clock to output, 100 ps of buffered wire
-and 30 ps of setup at SS. Inside the partition 470 ps must hold the clock to
-output or setup, up to 100 um of wire and a few hold buffers. The header ports
-face the top's pins directly, so the slice sees the top's budget plus 40 ps for
-the port buffer and the short run north on M5. Every minimum delay is 0, so
+The partitions' own port budgets were first derived from the top's share of the
+period and are now rebudgeted from flat timing, once. The first budgets gave
+the top 706 ps of each 1,176 ps hop at a station or the FIFO, which left
+470 ps inside the partition, and gave the slice the top's header budgets plus
+40 ps for the port buffer and the short run north on M5. Scan ports in
+``func`` had 900 ps and in ``shift`` 5,000 ps. Every minimum delay was 0, so
 each partition repairs its own hold at its pins.
 
-.. list-table:: Partition port budgets (ps, against the mean clock arrival)
-   :header-rows: 1
-   :widths: 46 30 12 12
+Port budgets from flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-   * - Ports
-     - Faces
-     - Input
-     - Output
-   * - Slice ``hdr_valid``, ``hdr_data``, ``hdr_meta``, ``hdr_last``, ``hdr_ready``
-     - Top pins
-     - 510
-     - 450
-   * - Every other functional port of both partitions
-     - Stations, FIFO
-     - 706
-     - 706
-   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``func``
-     - Top west pins
-     - 900
-     - 900
-   * - Scan ports in ``shift``
-     - Top west pins
-     - 5,000
-     - 5,000
+The flat figure of a port group is the delay that the top adds outside the
+partition: the launching register's clock to output, the top's wire and
+buffers and the clock offset between the two registers. It is counted from the
+mean latency of the partition's registers, over every pin of the group and
+every instance of the partition (``checks/port_budgets.tcl``). At an input it
+is the arrival at the first cell inside the partition, and at an output the
+period less the required time at the partition's driver and the uncertainty.
+SS gives the maximum and FF the minimum.
+
+The figures come from run 12, the first top build whose trees are balanced to
+the partitions' measured register latency (``flow/insertion.tcl``). That top
+was taken to global route on run 08's partition views, with signal nets at the
+global route's estimate and clock nets at the placement estimate
+(``make groute_parasitics-copp_top``, then ``make flat
+FLAT_TOP_STAGE=6_1_groute``). The reports are in
+``runs/reports/12_flat_groute/``. The top's registers reached their clock 394
+to 435 ps after ``clk`` at SS and the partitions' registers 392 to 493 ps.
+
+Each budget after is the flat figure plus a margin of 25 ps, rounded up to
+5 ps. The margin covers the estimate's difference from the routed top, the
+top's tap compensation after routing, which moves every tap to the latest
+one, and the rebuilt partitions' own clock trees. Only the maximum side is
+rebudgeted. On the minimum side the figures at FF are -30.0 ps on the header
+inputs and -8.5 ps on the slice's station inputs, and the same run's flat hold
+check passes at every boundary except into ``u_slice3`` (-12.3 ps), whose tap
+is the latest of the five. The header figure is set by ``u_slice3`` too. The
+tap compensation of the routed ECO moves the other taps, and the top's
+registers with them, towards ``u_slice3``. A budget of the figure less 25 ps
+would put about 55 ps of hold delay into each of the 1,160 header inputs of
+every slice, so the minimum budgets stay at 0, and flat timing's boundary hold
+check judges the assembled design. This is an open item until the final
+flat run passes it.
+
+.. include:: port_budgets.inc
 
 Sizes
 -----
@@ -823,8 +832,15 @@ side, with 5 um kept clear of cells beside the pin edge for hold buffers.
      - Notch, south edge
      - ``clk``, at the clock tree's root
    * - Top
+     - South, in the channels east of slices 1 and 2
+     - ``scan_in`` and ``scan_out`` of the chains through that slice
+   * - Top
+     - East, at the band's height
+     - ``scan_in`` and ``scan_out`` of the chains through ``u_slice3``
+   * - Top
      - West
-     - ``reg_*``, ``mgmt_clk``, ``rst_n``, ``mgmt_rst_n``, ``scan_*``
+     - ``reg_*``, ``mgmt_clk``, ``rst_n``, ``mgmt_rst_n``, ``scan_en`` and the
+       other chains' ``scan_in`` and ``scan_out``
 
 .. list-table:: Metal layers
    :header-rows: 1
@@ -890,7 +906,12 @@ route. At the top, each register group's free registers sit behind a buffer of
 their own, and its clock gates hang on the tap. Each of these branches gets
 ``BUFx4`` delay buffers until its registers' mean arrival at SS meets the
 partitions' mean arrival, which is the arrival at each partition's clock pin
-plus the middle of its view's clock tree paths. The H-tree's branches are
+plus that partition's mean register latency, measured at each corner when its
+views are written (``flow/insertion.tcl``). The views' clock tree path
+attributes give the earliest and latest register instead: their middle was
+184 ps at SS for run 08's slice against a measured mean of 229.7 ps, and a top
+balanced to it reached its registers about 60 ps before the partitions' in
+run 12's first flat timing. The H-tree's branches are
 matched in length, but a branch whose run is split unevenly between its two
 nets, or whose tap drives a larger load, arrives later. After routing, the ECO
 stage therefore reads every tap's extracted arrival at SS and puts delay

@@ -182,52 +182,77 @@ proc tap_arrivals {} {
     foreach inst [get_cells htree_tap_*] {
         set tap [string range [get_full_name $inst] 10 end]
         set pin [expr {[string match u_* $tap] ? "$tap/clk" : "htree_tap_$tap/Y"}]
-        dict set arrivals $tap [get_property [get_pins $pin] arrival_max_rise]
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            utl::error FLW 21 "tap $tap has no clock arrival at $pin"
+        }
+        dict set arrivals $tap $arrival
     }
     return $arrivals
 }
 
 # Tap compensation on the routed tree
-# Each tap earlier than the latest by more than half a delay buffer gets a chain of them ahead of its
-# tap buffer, as many as its extracted shortfall needs. The buffer's delay is read off the delay
-# buffers that the register branches already have. Returns the names of the added buffers.
+# Each tap gets a chain of delay buffers ahead of its tap buffer, as many as bring it nearest a common
+# target at or after the latest tap. The arrivals are read before any buffer goes in, since a net
+# whose load changes loses its extracted parasitics in this session. The buffer's own delay is read
+# off the first one inserted, ahead of the earliest tap, and the target is the one that leaves the
+# least spread once every tap is rounded to whole buffers. Returns the names of the added buffers.
 proc compensate_taps {cell} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set delays {}
-    foreach inst [get_cells -quiet htree_delay_*] {
-        set name [get_full_name $inst]
-        lappend delays [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-    }
-    set step [expr {[llength $delays] ? ([join $delays +]) / [llength $delays] : 0.0}]
-    if {$step < 2.0} {
-        utl::error FLW 20 "no delay step measured from [llength $delays] delay buffers"
-    }
     set arrivals [tap_arrivals]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    puts [format "taps: latest tap at %.1f ps, delay step %.1f ps" $latest $step]
-    set added {}
+    set earliest [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]
+    if {$latest - [dict get $arrivals $earliest] < 2.0} {
+        puts "taps: spread under 2 ps, no delay buffers"
+        return {}
+    }
+    set added [list [insert_tap_delay $earliest 0 $cell]]
+    set step [expr {[get_property [get_pins [lindex $added 0]/Y] arrival_max_rise]
+                    - [get_property [get_pins [lindex $added 0]/A] arrival_max_rise]}]
+    if {![string is double -strict $step] || $step < 2.0} {
+        utl::error FLW 20 "no delay measured on [lindex $added 0] ($step)"
+    }
+    set best ""
+    for {set tenth 0} {$tenth <= round(10 * $step)} {incr tenth} {
+        set target [expr {$latest + $tenth / 10.0}]
+        set ends [lmap arrival [dict values $arrivals] {
+            expr {$arrival + round(($target - $arrival) / $step) * $step}
+        }]
+        set spread [expr {[tcl::mathfunc::max {*}$ends] - [tcl::mathfunc::min {*}$ends]}]
+        if {$best eq "" || $spread < [lindex $best 0] - 1e-6} {
+            set best [list $spread $target]
+        }
+    }
+    lassign $best spread target
+    puts [format "taps: latest tap at %.1f ps, delay step %.1f ps, target %.1f ps, spread %.1f ps predicted" \
+        $latest $step $target $spread]
     dict for {tap arrival} $arrivals {
-        set count [expr {int(round(($latest - $arrival) / $step))}]
+        set count [expr {int(round(($target - $arrival) / $step))}]
         puts [format "taps: %-9s %6.1f ps, %d delay buffers" $tap $arrival $count]
-        if {!$count} {
-            continue
+        set first [expr {$tap eq $earliest ? 1 : 0}]
+        if {$tap eq $earliest && $count < 1} {
+            utl::error FLW 22 "the earliest tap $tap needs no delay buffer at a target of $target ps"
         }
-        set tap_inst [$block findInst htree_tap_$tap]
-        set input [$tap_inst findITerm A]
-        set pad_net [$input getNet]
-        $pad_net setDoNotTouch 0
-        lassign [$tap_inst getLocation] x y
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $cell -load_pins [get_pins htree_tap_$tap/A] \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name htree_comp_${tap}_$index -net_name clk_comp_${tap}_$index
-            name_driver htree_tap_$tap/A htree_comp_${tap}_$index clk_comp_${tap}_$index
-            lappend added htree_comp_${tap}_$index
+        for {set index $first} {$index < $count} {incr index} {
+            lappend added [insert_tap_delay $tap $index $cell]
         }
-        $pad_net setDoNotTouch 1
     }
     return $added
+}
+
+# One delay buffer ahead of a tap buffer, beside it
+proc insert_tap_delay {tap index cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set tap_inst [$block findInst htree_tap_$tap]
+    set pad_net [[$tap_inst findITerm A] getNet]
+    $pad_net setDoNotTouch 0
+    lassign [$tap_inst getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins [get_pins htree_tap_$tap/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name htree_comp_${tap}_$index -net_name clk_comp_${tap}_$index
+    name_driver htree_tap_$tap/A htree_comp_${tap}_$index clk_comp_${tap}_$index
+    $pad_net setDoNotTouch 1
+    return htree_comp_${tap}_$index
 }
 
 # insert_buffer appends a number to the names that it is given, so the buffer that it put ahead of a

@@ -40,7 +40,7 @@ eco_snapshot
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -start_incremental
-set compensation [compensate_taps $top_delay_buffer]
+set compensation [compensate_taps $top_tap_delay_buffer]
 puts "eco: [llength $compensation] tap delay buffers"
 
 # Slew repair
@@ -53,10 +53,9 @@ buffer_drivers [upsize_slew_drivers $reports.slew.rpt]
 # Only where the top comes within 5 ps of a hold miss at FF, so that a clean top gets no new cells. The
 # margin covers the difference between this session's view of the new nets and sign-off's extraction,
 # as in the partitions' ECO.
-set top_hold_margin_ps 5
-if {[sta::worst_slack -corner fast -min] < $top_hold_margin_ps} {
-    repair_timing -hold -hold_margin $top_hold_margin_ps -max_utilization 90
-    pad_hold $top_hold_margin_ps $top_hold_cell
+if {[sta::worst_slack -corner fast -min] < $top_eco_hold_margin_ps} {
+    repair_timing -hold -hold_margin $top_eco_hold_margin_ps -max_utilization 90
+    pad_hold $top_eco_hold_margin_ps $top_hold_cell
 }
 
 # New cells and the routes that they change

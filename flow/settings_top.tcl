@@ -20,7 +20,12 @@ set long_wire_um 100
 # Clock tree and repair
 set top_free_buffer BUFx12f_ASAP7_75t_L
 set top_delay_buffer BUFx4_ASAP7_75t_L
+# The routed ECO compensates the taps in finer steps: 22.3 ps at SS ahead of a tap buffer (run 12),
+# against 26.9 ps for the branches' BUFx4.
+set top_tap_delay_buffer BUFx2_ASAP7_75t_SL
 set top_hold_margin_ps 10
+# The routed ECO repairs hold only where the top comes within this of a miss at FF.
+set top_eco_hold_margin_ps 5
 set top_hold_cell HB1xp67_ASAP7_75t_R
 
 # Global route
