@@ -1038,6 +1038,14 @@ the core side of the register bus. The slice had three chains in the plan,
 which at ``RULES`` = 24 would hold about 2,330 flops each, so it has four.
 A chain that grows past 2,000 flops must be split.
 
+Before stitching, each slice's ``scan_out`` bit is a plain register that takes
+the chain's ``scan_in`` bit at every ``clk`` edge, whatever ``scan_en`` is, and
+the flow stitches the chain in front of that register. The aggregate
+partition's chains and the top's own (16 to 20) have no such register in the
+RTL, and their ``scan_out`` bits are 0 until stitching. The RTL and the
+synthesis netlist therefore pass ``scan_in[15:0]`` to ``scan_out[15:0]`` one
+``clk`` cycle later and hold ``scan_out[20:16]`` at 0.
+
 Verification
 ------------
 

@@ -32,8 +32,12 @@ foreach net [[ord::get_db_block] getNets] {
 # The 1.08 um margin between the long arm's core and the notch has no rows, and the router landed M5
 # vias there against the notch's obstruction. M4 and M5 are blocked over the margin, except for a gap
 # around the clk pin. The H-tree script moves that pin along the edge after placement, so the gap is
-# taken here from where the pin now stands. M3, M6 and M7 stay open: with M3 blocked as well global
+# taken here from where the pin now stands. M3 and M7 stay open: with M3 blocked as well global
 # routing detoured the band again, and with M7 blocked it still ran via stacks through the margin.
+# Run 12 still ended with ten line ends 0.069 um below the notch (M7 wires ending on an M6-M7 via at
+# the top M6 track, and one M5 wire in the clk gap), which detailed routing could not clear. M6 is
+# therefore blocked over the top 0.5 um of the margin, so that no via lands on those tracks, and the
+# gap at clk is 0.6 um either side of the pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set notch ""
@@ -45,14 +49,15 @@ foreach obstruction [$block getObstructions] {
     }
 }
 set margin_y [expr {[$notch yMin] - round($core_margin * $dbu)}]
+set strip_y [expr {[$notch yMin] - round(0.5 * $dbu)}]
 set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set clk_gap [expr {round(2.0 * $dbu)}]
-foreach layer {M4 M5} {
+set clk_gap [expr {round(0.6 * $dbu)}]
+foreach {layer low} [list M4 $margin_y M5 $margin_y M6 $strip_y] {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
-    odb::dbObstruction_create $block $tech_layer [$notch xMin] $margin_y [expr {[$clk_box xMin] - $clk_gap}] [$notch yMin]
-    odb::dbObstruction_create $block $tech_layer [expr {[$clk_box xMax] + $clk_gap}] $margin_y [$notch xMax] [$notch yMin]
+    odb::dbObstruction_create $block $tech_layer [$notch xMin] $low [expr {[$clk_box xMin] - $clk_gap}] [$notch yMin]
+    odb::dbObstruction_create $block $tech_layer [expr {[$clk_box xMax] + $clk_gap}] $low [$notch xMax] [$notch yMin]
 }
-puts [format "groute: M4 and M5 blocked under the notch, open 2 um either side of clk at x %.3f um" \
+puts [format "groute: M4 and M5 blocked under the notch and M6 on its top 0.5 um, open 0.6 um either side of clk at x %.3f um" \
     [expr {double([$clk_box xMin]) / $dbu}]]
 
 # Buffers on nets over a partition can land 30 um or more from the nearest row. A repeater that
