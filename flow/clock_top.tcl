@@ -181,7 +181,7 @@ proc tap_arrivals {} {
     set arrivals {}
     foreach inst [get_cells htree_tap_*] {
         set tap [string range [get_full_name $inst] 10 end]
-        set pin [expr {[string match u_* $tap] ? "$tap/clk" : "htree_tap_$tap/Y"}]
+        set pin [tap_pin $tap]
         set arrival [get_property [get_pins $pin] arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
             utl::error FLW 21 "tap $tap has no clock arrival at $pin"
@@ -191,67 +191,66 @@ proc tap_arrivals {} {
     return $arrivals
 }
 
+# The pin at which a tap is measured: a partition's clk pin, or for a register group the output of its
+# tap buffer, or of the last compensation buffer behind it
+proc tap_pin {tap} {
+    if {[string match u_* $tap]} {
+        return $tap/clk
+    }
+    set count [llength [get_cells -quiet htree_comp_${tap}_*]]
+    return [expr {$count ? "htree_comp_${tap}_[expr {$count - 1}]/Y" : "htree_tap_$tap/Y"}]
+}
+
 # Tap compensation on the routed tree
-# Each tap gets a chain of delay buffers ahead of its tap buffer, as many as bring it nearest a common
-# target at or after the latest tap. The arrivals are read before any buffer goes in, since a net
-# whose load changes loses its extracted parasitics in this session. The buffer's own delay is read
-# off the first one inserted, ahead of the earliest tap, and the target is the one that leaves the
-# least spread once every tap is rounded to whole buffers. Returns the names of the added buffers.
+# Early taps get delay buffers right behind their tap buffer, one at a time and the earliest tap
+# first, until each comes within half a buffer's delay (as last measured) of the latest tap. The buffers go behind the tap buffer and not ahead of it, so
+# that the long trunk nets keep their pins, and with them their routes along the trunk guides and
+# their extracted parasitics in this session. The short net that each buffer splits is estimated
+# without its wire until the ECO's extraction. Returns the names of the added buffers.
 proc compensate_taps {cell} {
     set arrivals [tap_arrivals]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set earliest [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]
-    if {$latest - [dict get $arrivals $earliest] < 2.0} {
-        puts "taps: spread under 2 ps, no delay buffers"
-        return {}
-    }
-    set added [list [insert_tap_delay $earliest 0 $cell]]
-    set step [expr {[get_property [get_pins [lindex $added 0]/Y] arrival_max_rise]
-                    - [get_property [get_pins [lindex $added 0]/A] arrival_max_rise]}]
-    if {![string is double -strict $step] || $step < 2.0} {
-        utl::error FLW 20 "no delay measured on [lindex $added 0] ($step)"
-    }
-    set best ""
-    for {set tenth 0} {$tenth <= round(10 * $step)} {incr tenth} {
-        set target [expr {$latest + $tenth / 10.0}]
-        set ends [lmap arrival [dict values $arrivals] {
-            expr {$arrival + round(($target - $arrival) / $step) * $step}
-        }]
-        set spread [expr {[tcl::mathfunc::max {*}$ends] - [tcl::mathfunc::min {*}$ends]}]
-        if {$best eq "" || $spread < [lindex $best 0] - 1e-6} {
-            set best [list $spread $target]
+    puts [format "taps: latest tap at %.1f ps" $latest]
+    set added {}
+    set step 0.0
+    foreach {tap arrival} [lsort -real -stride 2 -index 1 $arrivals] {
+        set count 0
+        while {$latest - $arrival > ($step > 0 ? $step / 2 : 2.0)} {
+            if {$count == 4} {
+                utl::error FLW 22 "tap $tap still at $arrival ps after four delay buffers"
+            }
+            lappend added [insert_tap_delay $tap $count $cell]
+            set before $arrival
+            set arrival [get_property [get_pins [tap_pin $tap]] arrival_max_rise]
+            set step [expr {$arrival - $before}]
+            if {$step < 2.0} {
+                utl::error FLW 20 "a delay buffer behind tap $tap moved it by $step ps"
+            }
+            incr count
         }
-    }
-    lassign $best spread target
-    puts [format "taps: latest tap at %.1f ps, delay step %.1f ps, target %.1f ps, spread %.1f ps predicted" \
-        $latest $step $target $spread]
-    dict for {tap arrival} $arrivals {
-        set count [expr {int(round(($target - $arrival) / $step))}]
-        puts [format "taps: %-9s %6.1f ps, %d delay buffers" $tap $arrival $count]
-        set first [expr {$tap eq $earliest ? 1 : 0}]
-        if {$tap eq $earliest && $count < 1} {
-            utl::error FLW 22 "the earliest tap $tap needs no delay buffer at a target of $target ps"
-        }
-        for {set index $first} {$index < $count} {incr index} {
-            lappend added [insert_tap_delay $tap $index $cell]
-        }
+        puts [format "taps: %-9s %6.1f ps to %6.1f ps, %d delay buffers" $tap [dict get $arrivals $tap] $arrival $count]
     }
     return $added
 }
 
-# One delay buffer ahead of a tap buffer, beside it
+# One delay buffer behind a tap buffer, or behind the last one already there, beside it
 proc insert_tap_delay {tap index cell} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set tap_inst [$block findInst htree_tap_$tap]
-    set pad_net [[$tap_inst findITerm A] getNet]
-    $pad_net setDoNotTouch 0
-    lassign [$tap_inst getLocation] x y
-    insert_buffer -buffer_cell $cell -load_pins [get_pins htree_tap_$tap/A] \
+    set driver [expr {$index ? "htree_comp_${tap}_[expr {$index - 1}]" : "htree_tap_$tap"}]
+    set net [[[$block findInst $driver] findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    $net setDoNotTouch 0
+    lassign [[$block findInst htree_tap_$tap] getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name htree_comp_${tap}_$index -net_name clk_comp_${tap}_$index
-    name_driver htree_tap_$tap/A htree_comp_${tap}_$index clk_comp_${tap}_$index
-    $pad_net setDoNotTouch 1
+    name_driver [lindex $loads 0] htree_comp_${tap}_$index clk_comp_${tap}_$index
     return htree_comp_${tap}_$index
 }
 

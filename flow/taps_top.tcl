@@ -15,8 +15,9 @@ set_propagated_clock [all_clocks]
 source flow/clock_top.tcl
 
 # Arrivals at the taps
-# A partition's tap is its clk pin, and a register group's the output of its tap buffer. Insertion
-# adds the partition's own tree from its view, or the group's tree to its registers.
+# A partition's tap is its clk pin, and a register group's the output of its tap buffer or of the
+# compensation buffers behind it. Insertion adds the partition's own tree from its view, or the
+# group's tree to its registers.
 set block [ord::get_db_block]
 set groups [register_groups]
 set rows {}
@@ -29,7 +30,7 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {expr {[string matc
         set inside [partition_insertion $partition $corner]
         lappend rows [list $tap $arrival [expr {$arrival + $inside}] [expr {$arrival + $inside}] 1]
     } else {
-        set arrival [get_property [get_pins htree_tap_$tap/Y] arrival_max_rise]
+        set arrival [get_property [get_pins [tap_pin $tap]] arrival_max_rise]
         set pins [dict get $groups $tap]
         lassign [arrival_range $pins] earliest latest untimed
         lappend rows [list $tap $arrival $earliest $latest [expr {[llength $pins] - $untimed}] $untimed]

@@ -1,0 +1,72 @@
+Run 12: the top on matched trees, flat timing at global route and the port rebudget
+===================================================================================
+
+A top build on run 08's partition views, to give the first flat timing with
+matched clock trees and, from it, the partitions' port budgets. The top's
+stages up to global route were those of run 10 (5333b38 and 0364db5); global
+route, detailed route and the final stage ran again at 0ec3133 (notch margin
+blocked on M4 and M5 only). Signal nets took the global route's estimate and
+clock nets the placement estimate (``flow/groute_spef_top.tcl``,
+``flow/spef_estimate.py``), and ``make flat FLAT_TOP_STAGE=6_1_groute`` read
+them with the partitions' extracted SPEF.
+
+First flat timing
+-----------------
+
+The top's register branches had been balanced to 405.1 ps, the partitions'
+mean arrival as the tree stage reckoned it: the arrival at each partition's
+clock pin plus the middle of its view's clock tree paths. Flat timing put the
+top's registers 60 ps before the partitions' at SS::
+
+  clk   top        1782 registers   356.0 to 390.9 ps
+  clk   u_slice0   6997 registers   401.8 to 469.5 ps   (mean 436.6)
+  clk   u_agg      4863 registers   415.8 to 444.6 ps   (mean 433.0)
+  skew across levels 136.8 ps, boundary hold at FF -14.3 ps (11 paths into u_slice0)
+
+The view's clock tree paths give the earliest and the latest register, 150.4
+and 217.7 ps at SS for the slice, whose registers average 229.7 ps from the
+clock pin. Each partition's views now carry that measured mean at every
+corner (``flow/insertion.tcl``, ``*.insertion``), and the top's tree stage
+balances to it (adaf170). The reports of this first pass are in
+``runs/reports/12_flat_groute_midpoint/``.
+
+Second flat timing and the budgets
+----------------------------------
+
+The tree stage ran again with the measured latency (451.0 ps at SS against
+405.1), then global route, on a copy of the same placement::
+
+  cts: mean register arrival inside the partitions 451.0 ps, 81 delay buffers
+  clk   top        1782 registers   394.1 to 435.2 ps at SS, 249.9 to 278.2 ps at FF
+  skew across levels 101.1 ps at SS (slices' own skew 67.6 ps, run 08)
+  setup +9.3 ps at SS; boundary hold at FF -12.3 ps into u_slice3 only
+
+``u_slice3`` has the latest tap (mean 459.8 ps against 426.4 to 436.6 for the
+other slices), which the routed ECO's tap compensation addresses. The port
+budgets are taken from this pass (``runs/reports/12_flat_groute/``): each
+maximum is the flat figure plus 25 ps, in the partitions' SDCs and sign-off
+configurations (f2210e9). The table is in doc/spec.rst, *Port budgets from
+flat timing*. The minimum side stays at 0, for the reasons given there.
+
+Routing the first pass
+----------------------
+
+Detailed route of the first pass on 12 threads took 25 minutes and stopped at
+ten markers from the 6th iteration to the 60th::
+
+  Viol/Layer  M5  M7
+  Metal Spacing  4   6    (line ends at y = 131.691 um, 0.069 um below the notch)
+
+The M7 wires end on an M6-M7 via at the top M6 track below the notch, and
+the M5 wire had entered the 2 um gap left at ``clk``. M6 is now blocked over
+the top 0.5 um of the margin and the gap is 0.6 um either side of the pin
+(4613568).
+
+The tap report of the routed first pass read a spread of 41.3 ps at SS
+(175.2 to 216.5 ps). Its ECO stage stopped on a Tcl error in the tap
+compensation, whose mean step was summed as a string. With that fixed and the
+compensation moved to ``BUFx2`` SLVT steps (22.3 ps at SS) and a common target
+chosen for the least spread, it planned 21 buffers for a predicted 17.6 ps
+(9104cf3). The ECO's detailed route was stopped once the partitions' rebuild
+needed the memory, so this run has no routed ECO, tap report after
+compensation or sign-off.
