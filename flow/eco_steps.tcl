@@ -66,10 +66,10 @@ proc eco_place_new {args} {
 
 # Incremental route of what changed
 # Every net whose pins changed, or that reaches a changed cell, loses its wires and is routed again.
-# Detailed routing can stop with DRT-1231 on a pin beside a new cell whose net was not touched. When
-# ECO_NEIGHBOURS is 1, as in the stage's second attempt, the nets of every cell within a micron of a
-# changed cell and those of the pins named in ECO_PINS are routed again as well. Nothing is routed
-# when nothing changed.
+# Detailed routing can stop with DRT-1231 on a pin of a rerouted net, beside the wires of nets that
+# were kept. In run 13 that happened twice in the slice's rule flops, the second time after the nets
+# of every cell within a micron of the new cells had been routed again as well. The stage's second
+# attempt therefore reroutes every net (ECO_REROUTE_ALL). Nothing is routed when nothing changed.
 proc eco_route {layer_range drc_report} {
     global cell_before pins_before
     set block [ord::get_db_block]
@@ -98,30 +98,10 @@ proc eco_route {layer_range drc_report} {
         }
         dict set touched $name 1
     }
-    if {[info exists ::env(ECO_NEIGHBOURS)] && $::env(ECO_NEIGHBOURS) eq "1"} {
-        foreach name [dict keys $changed] {
-            set box [[$block findInst $name] getBBox]
-            foreach inst [$block getInsts] {
-                set other [$inst getBBox]
-                if {[$other xMax] < [$box xMin] - $dbu || [$other xMin] > [$box xMax] + $dbu
-                        || [$other yMax] < [$box yMin] - $dbu || [$other yMin] > [$box yMax] + $dbu} continue
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-                        dict set touched [$net getName] 1
-                    }
-                }
-            }
-        }
-        foreach pin [split [string trim [expr {[info exists ::env(ECO_PINS)] ? $::env(ECO_PINS) : ""}]]] {
-            if {$pin eq ""} continue
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} {
-                utl::error FLW 7 "no instance for pin $pin"
-            }
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            if {$net ne "NULL"} {
+    # Second attempt: every net from its guides, with pin access as in the first route
+    if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"} {
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
                 dict set touched [$net getName] 1
             }
         }

@@ -131,8 +131,7 @@ $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
 	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl flow/eco_steps.tcl $(BACKEND) constraints/$*_func.sdc \
 	  --outputs build/$*/7_eco.odb build/$*/7_eco.def build/$*/7_eco.v -- \
 	  bash -c 'LEVEL=$* $(OPENROAD) flow/eco.tcl 2>&1 | tee build/$*/7_eco.first.log; test $${PIPESTATUS[0]} -eq 0 || \
-	  LEVEL=$* ECO_NEIGHBOURS=1 ECO_PINS="$$(grep -o "Pin [^ ]* does not have access point" build/$*/7_eco.first.log | cut -d" " -f2)" \
-	  $(OPENROAD) flow/eco.tcl'
+	  LEVEL=$* ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco.tcl'
 
 # GDS streamed by KLayout, and a picture of it
 $(addprefix gds-,$(PARTITIONS)): gds-%: eco-%
@@ -198,8 +197,8 @@ final-copp_top: route-copp_top
 	  bash -c 'LEVEL=copp_top $(OPENROAD) flow/final_top.tcl && \
 	  $(call tap_report,build/copp_top/6_final.odb,build/copp_top/6_taps.rpt,SPEF=build/copp_top/6_final.spef)'
 
-# Tap compensation, slew and hold ECO on the routed top, tried again with the new cells' neighbours
-# rerouted, then the tap report of the result
+# Tap compensation, slew and hold ECO on the routed top, tried again with every net rerouted, then
+# the tap report of the result
 eco-copp_top: final-copp_top
 	$(STAGE) --inputs build/copp_top/6_final.odb $(foreach corner,slow fast,build/copp_top/6_final_$(corner).spef) flow/eco_top.tcl \
 	  flow/eco_steps.tcl flow/clock_top.tcl flow/insertion.tcl flow/taps_top.tcl flow/corner_top.tcl flow/timing_setup.tcl \
@@ -208,8 +207,7 @@ eco-copp_top: final-copp_top
 	  --outputs build/copp_top/7_eco.odb build/copp_top/7_eco.def build/copp_top/7_eco.v build/copp_top/7_eco.spef \
 	  $(foreach corner,$(TOP_CORNERS),build/copp_top/7_eco_$(corner).spef) build/copp_top/7_taps.rpt -- \
 	  bash -c 'LEVEL=copp_top $(OPENROAD) flow/eco_top.tcl 2>&1 | tee build/copp_top/7_eco.first.log; test $${PIPESTATUS[0]} -eq 0 || \
-	  LEVEL=copp_top ECO_NEIGHBOURS=1 ECO_PINS="$$(grep -o "Pin [^ ]* does not have access point" build/copp_top/7_eco.first.log | cut -d" " -f2)" \
-	  $(OPENROAD) flow/eco_top.tcl || exit 1; \
+	  LEVEL=copp_top ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco_top.tcl || exit 1; \
 	  $(call tap_report,build/copp_top/7_eco.odb,build/copp_top/7_taps.rpt,SPEF=build/copp_top/7_eco.spef)'
 
 # The assembly takes the partitions' final GDS.
