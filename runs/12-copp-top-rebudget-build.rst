@@ -64,9 +64,52 @@ the top 0.5 um of the margin and the gap is 0.6 um either side of the pin
 
 The tap report of the routed first pass read a spread of 41.3 ps at SS
 (175.2 to 216.5 ps). Its ECO stage stopped on a Tcl error in the tap
-compensation, whose mean step was summed as a string. With that fixed and the
-compensation moved to ``BUFx2`` SLVT steps (22.3 ps at SS) and a common target
-chosen for the least spread, it planned 21 buffers for a predicted 17.6 ps
-(9104cf3). The ECO's detailed route was stopped once the partitions' rebuild
-needed the memory, so this run has no routed ECO, tap report after
-compensation or sign-off.
+compensation, whose mean step was summed as a string (fixed in 9104cf3). That
+ECO was stopped later, when the partitions' rebuild (run 13) needed the
+memory.
+
+Second pass to the routed ECO
+-----------------------------
+
+The second pass (the measured-latency tree) went on from its global route
+with the notch margin of 4613568, on 4 threads: detailed route ended with 0
+violations, so the M6 strip and the narrow gap at ``clk`` cleared the ten
+line ends.
+
+Its first ECO put the compensation buffers ahead of each tap buffer. That
+gave each early tap's trunk net a new pin, and the ECO routed that net again
+from the global router's guide, not the trunk guide. ``u_slice1``'s pad net
+detoured, its tap came 32 ps later than planned, and the taps spread by
+44.7 ps at SS. Hold at FF ended at -14.1 ps, because this session had lost the
+trunk nets' extracted parasitics when their pins changed. The buffers now go
+behind the tap buffer, one at a time, with the tap read again after each, so
+that the trunk nets keep their pins and routes (1973006)::
+
+  taps: latest tap at 207.6 ps
+  taps: group8  175.4 ps to 206.1 ps, 2 delay buffers   ...   10 tap delay buffers in all
+  eco: 110 cells added, resized or moved, 214 nets rerouted, 0 violations after detailed routing
+  eco: after slow setup wns 68.14 ps / fast hold wns 3.32 ps, 0 pins over the slew limit
+
+.. list-table:: Tap report after the routed ECO (``runs/reports/12_taps/7_taps.rpt``)
+   :header-rows: 1
+
+   * - Corner
+     - Tap spread (ps)
+     - Skew across the hierarchy, func (ps)
+   * - SS
+     - 15.6
+     - 52.7
+   * - TT
+     - 13.6
+     - 40.7
+   * - FF
+     - 12.3
+     - 33.6
+
+Flat timing of this routed top with run 08's partitions
+(``runs/reports/12_flat_eco/``) passes in ``func`` at SS and FF and in
+``shift`` at SS: setup +9.3 ps, hold +3.1 ps at FF, skew across the levels
+89.8 ps at SS and 68.0 ps at FF, insertion at most 474.3 ps, and every
+boundary hold met (at least +3.9 ps in ``func``, into ``u_slice1``). It fails ``shift`` at FF by one
+output-port hold, -2.8 ps at ``desc_data[27]``. The skew figure includes run
+08's slices, whose own skew is 67.7 ps.

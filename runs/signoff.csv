@@ -1,18 +1,18 @@
 name,figure,value
 copp_agg,bench_max_latency_cycles,28
 copp_agg,bench_verdicts_per_kcycle,1000
-copp_agg,cell_area_um2,3518.96
-copp_agg,core_area_um2,8064.96
-copp_agg,die_area_um2,8457.8
+copp_agg,cell_area_um2,3483.92
+copp_agg,core_area_um2,8225.45
+copp_agg,die_area_um2,8622.03
 copp_agg,excepted_endpoints,0
 copp_agg,exceptions,2
-copp_agg,hold_slack_ns,0.00429
+copp_agg,hold_slack_ns,0.002529
 copp_agg,period_ns,1.176
-copp_agg,power_mw,29.6474
-copp_agg,setup_slack_ns,0.022216
+copp_agg,power_mw,29.7861
+copp_agg,setup_slack_ns,0.029272
 copp_agg,synth_cells,17869
 copp_agg,timed_endpoints,20384
-copp_agg,wire_length_um,121154
+copp_agg,wire_length_um,120814
 copp_slice,bench_max_latency_cycles,28
 copp_slice,bench_verdicts_per_kcycle,1000
 copp_slice,cell_area_um2,4728.16
