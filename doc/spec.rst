@@ -1061,7 +1061,11 @@ scoreboard follows the same rules as the model and checks descriptors in order
 with every field, counters, drop counters and register reads through the ports.
 Where the interface leaves an order free, the testbench checks the bounds that
 the interface gives. The partitions are tested where they stand, as
-``dut.u_slice0`` and ``dut.u_agg``.
+``dut.u_slice0`` and ``dut.u_agg``. In every run a pseudo-random pattern goes
+onto ``scan_in[15:0]``, and while ``scan_en`` is 0 the testbench expects it
+back on ``scan_out[15:0]`` one cycle later (see *Scan*). That holds on the
+stitched netlists too, since the slices' ``scan_out`` registers still load
+``scan_in`` through D.
 
 .. list-table:: Testbench runs
    :header-rows: 1

@@ -158,3 +158,33 @@ stage did not produce that figure.
      - 0
      - 0
      - 4,790.2
+   * - 12
+     - 5333b38 to 1973006
+     - copp_top (run 08's partitions)
+     - routed ECO, flat timing (flow extraction, no sign-off)
+     - +68.1
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - -
+   * - 13
+     - f2210e9, top scripts to 1973006
+     - copp_agg
+     - sign-off with ``--record`` (PASS)
+     - +29.3
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 3,483.9
+   * - 13
+     - f2210e9
+     - copp_slice
+     - ECO stopped on DRT-1231
+     - +48.0 (before ECO)
+     - 0
+     - -21.4 (before ECO)
+     - 0
+     - 0 (route)
+     - -

@@ -496,6 +496,12 @@ module copp_tb;
     forever begin
       #(clk_period_ns / 2.0);
       clk = ~clk;
+
+      // The falling-edge scan check runs here because a process of its own
+      // on negedge clk adds about a tenth to the run time.
+      if (!clk) begin
+        check_scan_out();
+      end
     end
   end
 
@@ -794,6 +800,51 @@ module copp_tb;
     mgmt_prev_ack = reg_ack;
     mgmt_prev_rdata = reg_rdata;
   end
+
+  // ------------------------------------------------------------------
+  // Scan ends
+
+  // Every run drives a 16-bit LFSR onto scan_in[15:0] and expects it back on
+  // scan_out[15:0] one clk cycle later, checked at the falling edge. The
+  // stitched slices still load their scan_out registers from scan_in through D
+  // while scan_en is 0, so the check holds on every netlist. Bits 20:16 become
+  // chain outputs after stitching and are not checked.
+  logic [15:0] scan_pattern;
+  logic [15:0] scan_sent;
+  bit          scan_steady;
+  int          scan_checks;
+
+  initial begin
+    scan_in = 21'd0;
+    scan_pattern = 16'hACE1;
+    scan_sent = 16'd0;
+    scan_steady = 1'b0;
+    scan_checks = 0;
+    forever begin
+      @(posedge clk);
+      scan_sent = scan_in[15:0];
+      #(0.05);
+      scan_pattern = {scan_pattern[14:0], 1'b0} ^ (scan_pattern[15] ? 16'h002D : 16'h0000);
+      scan_in = {5'd0, scan_pattern};
+    end
+  end
+
+  always @(scan_en) begin
+    if (scan_en !== 1'b0) begin
+      scan_steady = 1'b0;
+    end
+  end
+
+  function automatic void check_scan_out();
+    if (scan_steady) begin
+      scan_checks++;
+      if (scan_out[15:0] !== scan_sent) begin
+        fail($sformatf("scan_out[15:0] %04h, expected %04h from scan_in a cycle before",
+                       scan_out[15:0], scan_sent));
+      end
+    end
+    scan_steady = (scan_en === 1'b0);
+  endfunction
 
   // ------------------------------------------------------------------
   // Register host
@@ -3914,7 +3965,6 @@ module copp_tb;
     reg_addr = 16'd0;
     reg_wdata = 32'd0;
     scan_en = 1'b0;
-    scan_in = 21'd0;
     rst_n = 1'b0;
     mgmt_rst_n = 1'b0;
 
@@ -3952,6 +4002,10 @@ module copp_tb;
     wait_cycles(20);
     $display("copp_tb: %0d headers taken, %0d descriptors, %0d register accesses, %0d cycles",
              taken[0] + taken[1] + taken[2] + taken[3], delivered, reg_accesses, cycle);
+    $display("copp_tb: scan_out[15:0] checked in %0d cycles", scan_checks);
+    if (scan_checks == 0) begin
+      fail("scan_out was never checked");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

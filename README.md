@@ -9,18 +9,21 @@ protocol-group and a CPU-queue bucket to every conforming packet and sends a
 `copp_slice` hardened once and placed four times, `copp_agg`, and the top
 `copp_top` on an L-shaped outline, with 20 SRAM macros.
 
-<img src="runs/img/09_copp_top_overview.png" alt="The routed L of run 09: four slices, the aggregate partition, the memories, and the H-tree in red with its tap buffers" width="800">
+<img src="runs/img/12_copp_top_overview.png" alt="The routed L of run 12: four slices, the aggregate partition, the memories, and the H-tree in red with its tap buffers" width="800">
 
-The routed top of run 09, drawn by `make picture-copp_top`: the four slices
+The routed top of run 12, drawn by `make picture-copp_top`: the four slices
 along the south edge, the aggregate partition in the short arm, the 20
-memories, and the core clock's H-tree in red with its tap buffers.
+memories, and the core clock's H-tree in red with its tap buffers. That top
+stands on run 08's partitions.
 
-The design is **not signed off**. copp_slice and copp_agg passed sign-off in
-run 08 at their earlier outlines and port budgets. The top has not yet passed
-(run 09), and the closure work since then (matched clock trees, the top's
-power grid, scan ports beside their partitions, the routed ECO stage of the
-top, flat timing and the port rebudget) has not yet run through one clean
-`make signoff`. See *Status*.
+The design is **not signed off**. copp_agg passed sign-off at its locked
+outline and rebudgeted ports in run 13, a `make signoff` from a clean
+checkout. That run stopped at the slice's routed ECO (DRT-1231), so the slice
+has no sign-off at the new budgets yet and the top was not built on the final
+partitions. A top built on run 08's partitions (run 12) now passes sign-off's
+slack, electrical, routing and lvs checks, with the taps within 15.6 ps once
+routed. Its IR drop at the partitions (6.6% and 7.3% against 2.5%) and the
+top's mutant score stay open. See *Status*.
 
 ## Documents
 
@@ -41,33 +44,32 @@ others from the flow's reports or the project's checks named in the table.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Verdicts per 1,000 cycles (workload) | at least 1000 | 1000 | sign-off bench, run 08, 4055a85 | closed |
-| Header to descriptor latency | at most 30 cycles | 28 | sign-off bench, run 08, 4055a85 | closed |
+| Verdicts per 1,000 cycles (workload) | at least 1000 | 1000 | sign-off bench, run 13, f2210e9 | closed |
+| Header to descriptor latency | at most 30 cycles | 28 | sign-off bench, run 13, f2210e9 | closed |
 | Slice cells, synthesis and placement (`RULES` 24) | about 24,000 | 20,819 and 21,467 | run 08, afcb2fa | estimate |
 | Aggregate cells, synthesis and placement | about 18,000 | 17,869 and 18,549 | run 08, afcb2fa | estimate |
-| Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,862 | run 09, f84ac7a | estimate |
-| Placed WNS, copp_slice / copp_agg / copp_top | at least -59 ps | 0 (worst +103.5) / -5.2 / 0 (worst +5.5) ps | run 08, afcb2fa; run 09, f84ac7a | closed |
-| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 27 checks (run 08); at the locked outline every check but `record` passes, 28 in all (run 11) | run 08, 4055a85; run 11, 41d35c5 with the ECO of 4ddd05d | closed at run 08, to be redone by `make signoff` |
-| copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 27 checks | run 08, 1ef501c | closed |
-| copp_top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 21 passed: electrical, slack, lvs and drc (one aggregate GDS cell check), routing and ir fail, mutants open; levels failed only because the partitions' runs were in progress and passes alone | run 09, f84ac7a | open |
-| Setup / hold slack, copp_slice (sign-off) | at least 0 | +9.3 / +5.8 ps (run 08); +44.3 / +0.13 ps (run 11) | run 08, 4055a85; run 11, 41d35c5 with the ECO of 4ddd05d | closed |
-| Setup / hold slack, copp_agg (sign-off) | at least 0 | +22.2 / +4.3 ps | run 08, 1ef501c | closed |
-| Utilization, routed slice / aggregate | 54% / 52% | 54.56% at the locked outline (run 11) / 53.3% (run 08; the locked outline gives 52.3% at run 08's content) | run 11, 41d35c5 with the ECO of 4ddd05d; run 08, 1ef501c | slice closed, aggregate open |
-| Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,949.8 (run 11) / 8,622 (locked floorplan, not yet routed) | run 11, 41d35c5 with the ECO of 4ddd05d; 633cbbd | slice closed, aggregate open |
-| Channels between partitions | at most 12 um | 10.4 um (slices), 11.9 um (aggregate) | run 09, f84ac7a | closed |
-| SLVT share | at most 35% at every level | slice 3.6%, aggregate 4.4%, top 0.9% of routed cells | checks/targets.py, run 09, 1ef501c | closed |
-| Tap arrival spread | at most 20 ps | 30.7 / 27.5 / 25.5 ps at SS / TT / FF (routed) | run 09, f84ac7a | open; tap compensation in the top's ECO not yet measured |
-| Insertion delay (flat, SS) | at most 595 ps | 299 to 422 ps | flat timing, run 09, 1ef501c | closed |
-| Insertion inside a partition (sign-off, SS mean) | at most 250 ps | slice 275 ps (run 08), 286.7 ps (run 11); aggregate 244 ps | run 08, 4055a85 and 1ef501c; run 11, 41d35c5 with the ECO of 4ddd05d | open |
-| Skew in a partition (flat, SS) | at most 80 ps | slice 67.8 ps, aggregate 28.7 ps (run 09); slice alone 35.8 ps (sign-off, run 11) | flat timing of fb23bbf on run 09; run 11, 41d35c5 with the ECO of 4ddd05d | closed |
-| Skew across the hierarchy (flat, SS) | at most 100 ps | 136.9 ps with every boundary net annotated (123.2 ps before) | flat timing of fb23bbf on run 09 | open |
-| Hold buffers | under 10% of cell area | slice 7.4%, aggregate 4.7%, top 3.9% | checks/targets.py, run 09, 1ef501c | closed |
-| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.20%, aggregate 0.448%; top 11.2% VDD and 7.6% VSS (run 09), 1.27% and 1.29% with the new grid and the partitions at 0 W (sign-off ir on a rebuild of run 09's top); summed at the partitions 0.19% to 0.71% | run 08; run 09, f84ac7a; grid of 775ca8b; checks/targets.py, 1ef501c | open until the top's sign-off counts the partitions' power |
-| Flat hold across partition boundaries (FF) | no violation | 7 misses, worst -12.9 ps (top to `u_agg`) with every boundary net annotated | flat timing of fb23bbf on run 09 | open |
-| Flat setup (SS) | at least 0 | -162.8 ps, scan ports in `func` | flat timing of fb23bbf on run 09 | open |
+| Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,753 | run 12, 0ec3133 | estimate |
+| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 27 checks, at the earlier outline and budgets (run 08); at the locked outline every check but `record` (run 11); not yet signed off at the new budgets (run 13 stopped at its ECO) | run 08, 4055a85; run 11, 41d35c5; run 13, f2210e9 | open |
+| copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, locked outline and new budgets, recorded | run 13, f2210e9 | closed |
+| copp_top sign-off verdict | SIGNOFF PASS | not run on the final partitions; on run 08's partitions slack, electrical, routing and lvs pass, ir fails (see below) | run 12, 1973006 (flow), sign-off at 78a5b0e | open |
+| Setup / hold slack, copp_agg (sign-off) | at least 0 | +29.3 / +2.5 ps | run 13, f2210e9 | closed |
+| Setup / hold slack, copp_slice | at least 0 | +44.3 / +0.13 ps at the old budgets (sign-off, run 11); +48.0 / -21.4 ps before the ECO at the new budgets (flow, run 13) | run 11; run 13, f2210e9 | open |
+| Setup / hold slack, copp_top (flow, after the routed ECO) | at least 0 | +68.1 / +3.3 ps | run 12, 1973006 | open until signed off on the final partitions |
+| Utilization, routed slice / aggregate | 54% / 52% | 54.56% (run 11) / 51.9% (run 13) | run 11, 41d35c5; run 13, f2210e9 | closed |
+| Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,949.8 / 8,622.0 | run 11; run 13 | closed |
+| Channels between partitions | at most 12 um | 10.4 um (slices), 11.9 um (aggregate) | run 12, 0ec3133 | closed |
+| Tap arrival spread | at most 20 ps | 15.6 / 13.6 / 12.3 ps at SS / TT / FF after the routed ECO's compensation (41.3 ps before it) | run 12, 1973006 (flow extraction) | open until measured on the final top |
+| Insertion delay (flat, SS) | at most 595 ps | 474.3 ps, latest register | flat timing, run 12 | closed on run 08's partitions |
+| Mean register latency inside a partition (SS, from its clk pin) | at most 250 ps | slice 229.7 ps (run 08), aggregate 197.3 ps (run 13) | views of run 08 and run 13 | closed |
+| Skew in a partition (flat, SS) | at most 80 ps | slice 67.7 ps (run 08's slices), aggregate 28.7 ps; slice alone 35.8 ps (sign-off, run 11) | flat timing, run 12; run 11 | closed |
+| Skew across the hierarchy (flat) | at most 100 ps | 89.8 ps at SS, 68.0 ps at FF | flat timing, run 12 | open until measured on the final partitions |
+| Flat hold across partition boundaries (FF) | no violation | every boundary met, worst +3.9 ps (top to `u_slice1`) | flat timing, run 12 | open until measured on the final partitions |
+| Flat setup (SS) and hold (FF) | at least 0 | +9.3 ps / +3.1 ps in `func`; one output-port hold in `shift` at -2.8 ps (`desc_data[27]`) | flat timing, run 12 | open |
+| Hold buffers | under 10% of cell area | slice 7.93% after the tree (run 13), aggregate 4.7%, top 3.9% | run 13; checks/targets.py, run 09 | closed |
+| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.20% (run 08), aggregate 0.448% (run 13); top 6.65% VDD and 7.27% VSS at the partitions' nodes with their runs' power (run 12), about 2% at the top's own cells | sign-off ir, run 08, run 13, run 12 | open |
 | Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 09, 1ef501c | closed |
-| Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 83% / 100% | sign-off mutants, 444cd89 | open |
-| Coverage | 90% of lines and branches | at least 98.9% lines, 97.9% branches | sign-off coverage, run 08, 4055a85 and 1ef501c | closed |
+| Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 83% / 100% | sign-off mutants, run 13 (agg), 444cd89 | open at the top |
+| Coverage | 90% of lines and branches | at least 98.9% lines, 97.9% branches | sign-off coverage, run 08; copp_agg run 13 | closed |
 
 ## Tools
 
