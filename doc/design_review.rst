@@ -105,13 +105,13 @@ the same way. A run marked "planned" has not been done yet.
        pitch that divides the slice pitch. The share is 2.5% at the top and
        0.5% in each partition.
      - Sign-off ir check: copp_slice 0.20% against its 0.5% share (run
-       08), copp_agg 0.448% (run 06). The top read 11.17% on VDD and 7.56%
-       on VSS in run 09, at rails beside the partitions that no M5 strap
-       reached and at the FIFO memory. With the grid of 775ca8b (0.3 um
-       halo, the FIFO's own M8 and M9 pairs) a rebuild of the run 09 top read
-       1.27% and 1.29% with the partitions counted at 0 W. The top's check
-       now counts each partition at its own run's power; that figure comes
-       with the next sign-off of the top
+       08), copp_agg 0.448% (run 13). The top read 11.17% on VDD and 7.56%
+       on VSS in run 09. With the grid of 775ca8b (0.3 um halo, the FIFO's
+       own M8 and M9 pairs) a rebuild of run 09's top read 1.27% and 1.29%
+       with the partitions counted at 0 W. Counted at their own runs' power,
+       run 12's routed top reads 6.65% on VDD at ``u_slice1`` and 7.27% on
+       VSS at ``u_agg``, while the top's own cells drop about 2%, so the
+       finding stays open at the partitions' feed
    * - R9
      - The slice's macro column did not fit
      - A 42 um SRAM at mid-height of a 90 um slice spans 24 to 66 um, and the
@@ -131,12 +131,15 @@ the same way. A run marked "planned" has not been done yet.
      - Slice insertion equal to that of the top's registers, H-tree budget
        180 ps and at most 250 ps in a partition, the root at the
        tap-balance point, header hold buffers counted in the area estimate
-     - Flat timing at FF with extracted parasitics (run 09): paths from the
-       top into ``u_slice1`` to ``u_slice3`` hold with 2.7 to 15.3 ps to
-       spare, but five boundary paths miss (top to ``u_agg`` by 14.3 ps, top
-       to ``u_slice0`` by up to 4.9 ps), so the finding stays open. Hold
-       buffers are 7.4% of the slice's cell area, 4.7% of the aggregate's and
-       3.9% of the top's. Routed tap spread 25.5 to 30.7 ps against 20 ps
+     - Flat timing of run 12 (the top balanced to the partitions' measured
+       register latency, its taps compensated after routing, on run 08's
+       partitions): every boundary hold is met at FF, worst +3.9 ps from the
+       top into ``u_slice1``, skew across the hierarchy is 89.8 ps at SS and
+       68.0 ps at FF, and the latest register is 474.3 ps from ``clk``. The
+       taps spread 15.6 ps at SS once routed. Run 09 had missed five
+       boundary holds by up to 14.3 ps. The slice's hold buffers are 7.93% of
+       its cell area after the tree (run 13). The finding closes once the
+       same figures are measured on the final partitions
    * - R11
      - The aggregate pipeline had no cycle for the refill
      - Adding a refill cycle moved the write-back one cycle later, so a

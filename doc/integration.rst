@@ -580,25 +580,21 @@ What is open
 ------------
 
 Each item stands with its figure in ``signoff/pending`` and in the records of
-runs 08 and 09.
+runs 12 and 13.
 
-* Sign-off of the top fails on slew (26 pins over 320 ps at SS, worst 387 ps on
-  station and scan nets), on setup of the eastern slices' scan ports in
-  ``func`` (-153.6 ps to ``scan_out[13]``), on three M5 spacing markers at the
-  notch's south edge, and on static IR drop (11.17% on ``VDD`` and 7.56% on
-  ``VSS`` against 2.5%).
-* LVS and DRC of the assembled GDS find the aggregate's GDS cell not drawn as
-  in its library view. It has not been examined yet. The top was placed with
-  the aggregate's abstract from before that partition's final ECO stage.
-* Flat timing finds five hold misses across partition boundaries at FF (worst
-  -14.3 ps from the top into ``u_agg``), a skew across the hierarchy of
-  123.2 ps against 100 ps at SS, and setup of -158.6 ps on the scan ports. It
-  leaves 1,269 drivers without parasitics, and in ``shift`` OpenSTA gives no
-  clock arrival to the registers behind clock gates.
-* The taps spread by 25.5 to 30.7 ps against 20 ps.
-* The slice's own insertion is 275 ps at SS against the 250 ps planned, and
-  the aggregate's routed utilization is 53.3% against 52% (run 08).
-* The top's mutant test catches 25 of 30 mutants against a bar of 85%.
+* The slice has no sign-off at the rebudgeted ports. Its routed ECO in run 13
+  stopped on pins without an access point, and the top has not been built on
+  the final partitions, so the views of the slice and the top in a clean
+  build are not those of a signed-off design yet. The aggregate partition's
+  views are (run 13).
+* A top built on run 08's partitions (run 12) passes sign-off's slack,
+  electrical, routing and lvs checks. Its static IR drop at the partitions is
+  6.65% on ``VDD`` and 7.27% on ``VSS`` against 2.5%, with each partition at
+  its own run's power.
+* Flat timing of that top passes in ``func``. In ``shift`` at FF one
+  output-port hold misses by 2.8 ps (``desc_data[27]``).
+* The minimum side of the partitions' port budgets stays at 0, and boundary
+  hold is judged flat (see *Port budgets*).
 * The views carry the limits noted above: the abstract's bounding box, the
-  top's clock tree path attributes, and the sign-off tool's procedures
-  that the SDCs source.
+  top's clock tree path attributes, and the sign-off tool's procedures that
+  the SDCs source.

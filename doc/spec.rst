@@ -880,18 +880,32 @@ arrives with the clock of the registers around it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 44 22 34
 
-   * - Part of the insertion delay
+   * - Part of the insertion delay at SS
      - Budget
-   * - H-tree, ``clk`` pin to each tap
-     - 180 ps
-   * - Tree inside a partition, clock pin to registers
+     - Measured (run 12 unless noted)
+   * - H-tree, ``clk`` pin to each tap, with the tap compensation
+     - at most 230 ps
+     - 199.6 to 217.0 ps
+   * - Mean register latency inside a partition, from its clock pin
      - at most 250 ps
-   * - Left for the root driver and margin
-     - 165 ps
-   * - Insertion from ``clk``, the target
+     - slice 229.7 ps (run 08) and 248.3 ps (run 11), aggregate 197.3 ps
+       (run 13)
+   * - Latest register above its partition's mean, and margin
+     - 115 ps
+     - slice 34 ps above the mean
+   * - Insertion from ``clk`` to the latest register, the target
      - 595 ps
+     - 474.3 ps (flat timing)
+
+The plan's split gave the H-tree 180 ps and left 165 ps for the root driver
+and margin. The routed tree reaches its taps in 200 to 217 ps, because every
+tap is padded to the longest run and the early ones are then delayed to the
+latest, so the split is set to the measured figures above. A partition's
+figure is its mean register latency as its views record it, without the
+driving cell that sign-off puts on its clock port. That cell added 38 ps to
+run 11's slice: 286.7 ps in its sign-off against 248.3 ps in its views.
 
 Every partition and every group of top registers is built to one common
 insertion delay, so that the skew across the hierarchy stays within its target
