@@ -113,3 +113,29 @@ Flat timing of this routed top with run 08's partitions
 boundary hold met (at least +3.9 ps in ``func``, into ``u_slice1``). It fails ``shift`` at FF by one
 output-port hold, -2.8 ps at ``desc_data[27]``. The skew figure includes run
 08's slices, whose own skew is 67.7 ps.
+
+Sign-off of the routed second pass
+----------------------------------
+
+Sign-off ran on this top at 78a5b0e, assembled with run 08's partition GDS,
+before its pending rows were brought up to date
+(``runs/reports/12_copp_top_signoff.txt``)::
+
+  SIGNOFF FAIL copp_top (not signed off): 21 passed; failed: routing, lvs, slack, electrical, levels, record; open: mutants, ir, drc
+
+* slack, electrical, routing and lvs failed only because their pending rows
+  (run 09's misses) no longer match a failure, and the rows are now removed.
+  The scan ports beside their partitions, the slew repair, the notch margin
+  and the assembly from the partitions' own GDS all hold.
+* ir: 6.65% on VDD at ``u_slice1`` and 7.27% on VSS at ``u_agg``, with each
+  partition at its own run's power; the top's own cells drop about 2%. In
+  the solver's output each partition is one node at its centre on M1, and
+  its current reaches it along the partition's M5 pin straps through 266 via
+  stacks in ``u_slice1``. How far that model stands for a partition's spread
+  current is not examined yet.
+* drc: 17 M6 shapes wider than 640 nm (M6.W.2) and 5 V7 cuts short of their
+  M7 enclosure (V7.M7.EN.1), all at x = 115.88 um beside the FIFO memory.
+* mutants: 25 of 30 with the testbench of that commit; 26 of 30 with the
+  scan-end check of 72e2751.
+* levels: this folder has no sign-off of the partitions' GDS, as expected of
+  a trial. record: the figures differ from run 09's.

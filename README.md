@@ -84,7 +84,8 @@ The test command is `bash .ci/run`. It runs the model's tests, sign-off's
 lock, design, bench, coverage and mutant checks at every level, the
 four-state reset check (`tests/xcheck/run.sh`), the slice's flow through
 global placement with the floorplan and scan check, and sign-off's early
-checks at every level. CI_RESULT
+checks at every level. It passed on a clean clone with an empty HOME at
+72e2751 in 32 minutes.
 
 `make -j4 signoff` builds every level from synthesis and runs sign-off on
 each, then `make checks`. The slice routes on 8 threads and the aggregate
