@@ -582,11 +582,10 @@ What is open
 Each item stands with its figure in ``signoff/pending`` and in the records of
 runs 12 and 13.
 
-* The slice has no sign-off at the rebudgeted ports. Its routed ECO in run 13
-  stopped on pins without an access point, and the top has not been built on
-  the final partitions, so the views of the slice and the top in a clean
-  build are not those of a signed-off design yet. The aggregate partition's
-  views are (run 13).
+* Both partitions passed sign-off at the rebudgeted ports (run 13), the slice
+  after its routed ECO was finished by hand, but the top has not been built
+  on them. The top's views in a build are therefore not those of a
+  signed-off design yet.
 * A top built on run 08's partitions (run 12) passes sign-off's slack,
   electrical, routing and lvs checks. Its static IR drop at the partitions is
   6.65% on ``VDD`` and 7.27% on ``VSS`` against 2.5%, with each partition at

@@ -58,5 +58,41 @@ the incremental route still read -19.8 ps (TNS -2,202 ps). A fresh global route
 and estimate of the saved database read +2.9 ps instead. The estimates disagree
 with each other and with the extraction, and the cause is not found yet.
 
-Not reached in this run: the slice's views and sign-off, the top's stages,
-the top's sign-off and ``make checks``.
+The ECO's second attempt of 78a5b0e (every net rerouted from its guides) was
+then run by hand in the same build folder, outside ``make``, at 78a5b0e's
+scripts. It routed clean in 78 minutes on 8 threads::
+
+  eco: 247 cells added, resized or moved, 27,822 nets rerouted
+  eco: 0 violations after detailed routing
+  eco: after slow setup wns 48.03 ps / fast hold wns 5.20 ps, 17 pins over the slew limit
+
+``make signoff-copp_slice -o eco-copp_slice`` then took it through GDS, views
+and sign-off, which passed (``runs/reports/13_copp_slice_signoff.txt``,
+recorded in ``runs/signoff.csv``)::
+
+  SIGNOFF PASS copp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run 11
+     - Run 13
+   * - Die area (um2)
+     - 12,949.8
+     - 12,950 (goal at most 12,980)
+   * - Utilization
+     - 54.56%
+     - 54.77% (target 54%)
+   * - Setup at SS / hold at FF (ps)
+     - +44.3 / +0.13
+     - +44.1 / +0.09
+   * - Cell area (um2)
+     - 4,790.2
+     - 4,816.8
+
+The hold figure is thin: the ECO repairs to 5 ps in its own session, and
+extraction after the full reroute left 0.09 ps at sign-off.
+
+Not reached in this run: the top's stages on these partitions, the top's
+sign-off and ``make checks``.

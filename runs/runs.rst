@@ -179,12 +179,12 @@ stage did not produce that figure.
      - 0
      - 3,483.9
    * - 13
-     - f2210e9
+     - f2210e9, ECO by hand at 78a5b0e
      - copp_slice
-     - ECO stopped on DRT-1231
-     - +48.0 (before ECO)
+     - ECO stopped on DRT-1231 in make; second attempt by hand, sign-off with ``--record`` (PASS)
+     - +44.1
      - 0
-     - -21.4 (before ECO)
+     - +0.09
      - 0
-     - 0 (route)
-     - -
+     - 0
+     - 4,816.8

@@ -15,18 +15,18 @@ copp_agg,timed_endpoints,20384
 copp_agg,wire_length_um,120814
 copp_slice,bench_max_latency_cycles,28
 copp_slice,bench_verdicts_per_kcycle,1000
-copp_slice,cell_area_um2,4728.16
-copp_slice,core_area_um2,12512.2
-copp_slice,die_area_um2,13000.2
+copp_slice,cell_area_um2,4816.78
+copp_slice,core_area_um2,12462.8
+copp_slice,die_area_um2,12949.8
 copp_slice,excepted_endpoints,0
 copp_slice,exceptions,2
-copp_slice,hold_slack_ns,0.005774
+copp_slice,hold_slack_ns,9e-05
 copp_slice,period_ns,1.176
-copp_slice,power_mw,32.5299
-copp_slice,setup_slack_ns,0.009337
+copp_slice,power_mw,32.6925
+copp_slice,setup_slack_ns,0.044104
 copp_slice,synth_cells,20819
 copp_slice,timed_endpoints,28974
-copp_slice,wire_length_um,206651
+copp_slice,wire_length_um,205616
 copp_top,bench_max_latency_cycles,28
 copp_top,bench_verdicts_per_kcycle,1000
 copp_top,cell_area_um2,1189.9

@@ -16,14 +16,15 @@ along the south edge, the aggregate partition in the short arm, the 20
 memories, and the core clock's H-tree in red with its tap buffers. That top
 stands on run 08's partitions.
 
-The design is **not signed off**. copp_agg passed sign-off at its locked
-outline and rebudgeted ports in run 13, a `make signoff` from a clean
-checkout. That run stopped at the slice's routed ECO (DRT-1231), so the slice
-has no sign-off at the new budgets yet and the top was not built on the final
-partitions. A top built on run 08's partitions (run 12) now passes sign-off's
-slack, electrical, routing and lvs checks, with the taps within 15.6 ps once
-routed. Its IR drop at the partitions (6.6% and 7.3% against 2.5%) stays
-open. See *Status*.
+The design is **not signed off**. Both partitions passed sign-off at their
+locked outlines and rebudgeted ports in run 13, a `make signoff` from a clean
+checkout: copp_agg within the run, and copp_slice after its routed ECO, which
+had stopped the run on DRT-1231, was finished by hand with the stage's new
+second attempt. The top has not been built on those partitions. A top built
+on run 08's partitions (run 12) passes sign-off's slack, electrical, routing
+and lvs checks, with the taps within 15.6 ps once routed. Its IR drop at the
+partitions (6.6% and 7.3% against 2.5%) and two DRC rules beside the FIFO
+memory stay open. See *Status*.
 
 ## Documents
 
@@ -49,14 +50,14 @@ others from the flow's reports or the project's checks named in the table.
 | Slice cells, synthesis and placement (`RULES` 24) | about 24,000 | 20,819 and 21,467 | run 08, afcb2fa | estimate |
 | Aggregate cells, synthesis and placement | about 18,000 | 17,869 and 18,549 | run 08, afcb2fa | estimate |
 | Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,753 | run 12, 0ec3133 | estimate |
-| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 27 checks, at the earlier outline and budgets (run 08); at the locked outline every check but `record` (run 11); not yet signed off at the new budgets (run 13 stopped at its ECO) | run 08, 4055a85; run 11, 41d35c5; run 13, f2210e9 | open |
+| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, locked outline and new budgets, recorded; its ECO's second attempt run by hand | run 13, f2210e9 with the ECO of 78a5b0e | closed |
 | copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, locked outline and new budgets, recorded | run 13, f2210e9 | closed |
 | copp_top sign-off verdict | SIGNOFF PASS | not run on the final partitions; on run 08's partitions slack, electrical, routing and lvs pass, ir fails (see below) | run 12, 1973006 (flow), sign-off at 78a5b0e | open |
 | Setup / hold slack, copp_agg (sign-off) | at least 0 | +29.3 / +2.5 ps | run 13, f2210e9 | closed |
-| Setup / hold slack, copp_slice | at least 0 | +44.3 / +0.13 ps at the old budgets (sign-off, run 11); +48.0 / -21.4 ps before the ECO at the new budgets (flow, run 13) | run 11; run 13, f2210e9 | open |
+| Setup / hold slack, copp_slice (sign-off) | at least 0 | +44.1 / +0.09 ps | run 13, f2210e9 with the ECO of 78a5b0e | closed |
 | Setup / hold slack, copp_top (flow, after the routed ECO) | at least 0 | +68.1 / +3.3 ps | run 12, 1973006 | open until signed off on the final partitions |
-| Utilization, routed slice / aggregate | 54% / 52% | 54.56% (run 11) / 51.9% (run 13) | run 11, 41d35c5; run 13, f2210e9 | closed |
-| Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,949.8 / 8,622.0 | run 11; run 13 | closed |
+| Utilization, routed slice / aggregate | 54% / 52% | 54.77% / 51.9% | run 13 | closed |
+| Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,950 / 8,622.0 | run 13 | closed |
 | Channels between partitions | at most 12 um | 10.4 um (slices), 11.9 um (aggregate) | run 12, 0ec3133 | closed |
 | Tap arrival spread | at most 20 ps | 15.6 / 13.6 / 12.3 ps at SS / TT / FF after the routed ECO's compensation (41.3 ps before it) | run 12, 1973006 (flow extraction) | open until measured on the final top |
 | Insertion delay (flat, SS) | at most 595 ps | 474.3 ps, latest register | flat timing, run 12 | closed on run 08's partitions |
@@ -120,7 +121,7 @@ Figures come from the runs and commits in the table; this text describes the
 tree as of the commit that last changed it. The latest results are run 12 (a
 top on run 08's partitions, routed with its ECO, flat timing and a sign-off
 run) and run 13 (`make signoff` from a clean checkout, which signed off the
-aggregate partition and stopped at the slice's ECO).
+aggregate partition, stopped at the slice's ECO, and was finished by hand for the slice).
 
 The RTL is frozen as of 538a891 (see *RTL freeze* in doc/spec.rst). No change
 to `rtl/` was needed since.
@@ -131,9 +132,10 @@ Closed:
   runs passing at every level, coverage above 97%, and the mutant bar met at
   every level (the top's at 26 of 30 once every run checks the slices' scan
   ends).
-* copp_agg: **SIGNOFF PASS** at its locked outline (51.9%, die 8,622 um2) and
-  rebudgeted ports, from a clean checkout (run 13), recorded in
-  runs/signoff.csv.
+* copp_agg and copp_slice: **SIGNOFF PASS** at their locked outlines (51.9%
+  and 54.77%) and rebudgeted ports (run 13), recorded in runs/signoff.csv.
+  The slice's ECO stage stopped `make signoff` on DRT-1231, and its second
+  attempt, which now reroutes every net, was run by hand.
 * The partitions' port budgets, rebudgeted once from flat timing of a top on
   matched trees (run 12), in the SDCs and sign-off configurations, with the
   table in doc/spec.rst.
@@ -147,10 +149,11 @@ Closed:
 
 Open (each with its figure in signoff/pending and the runs' records):
 
-* The slice at the new budgets. Its routed hold was -21.4 ps at FF between
-  free and gated capture leaves, the ECO's 247 cells then left rule-flop pins
-  without an access point (DRT-1231), and the cause of the hold gap between
-  the global-route estimates and extraction is not found. SLICE_RESULT
+* The slice's routed hold was -21.4 ps at FF between free and gated capture
+  leaves, its ECO added 247 cells, and the incremental ECO route then left
+  rule-flop pins without an access point (DRT-1231). The global-route
+  estimates and extraction disagree on those leaves, and the cause is not
+  found. Its sign-off hold is +0.09 ps.
 * `make signoff` end to end, with its wall time, and the top on the final
   partitions.
 * The top's IR drop at the partitions' feed (6.65% and 7.27%).
