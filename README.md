@@ -156,7 +156,8 @@ Open (each with its figure in signoff/pending and the runs' records):
   found. Its sign-off hold is +0.09 ps.
 * `make signoff` end to end, with its wall time, and the top on the final
   partitions.
-* The top's IR drop at the partitions' feed (6.65% and 7.27%).
+* The top's IR drop at the partitions' feed (6.65% and 7.27%), and two DRC
+  rules (M6.W.2, V7.M7.EN.1) at x = 115.88 um beside the FIFO memory (run 12).
 * One output-port hold in `shift` at FF in flat timing (-2.8 ps).
 * The minimum side of the port budgets stays at 0, judged by flat timing.
 * Repeated code that `duplicates` lists in the flow: the chain ordering of
