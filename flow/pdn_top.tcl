@@ -63,7 +63,9 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells [$memory getNam
 add_pdn_stripe -grid macros -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $memory_mesh_pitch -offset $memory_offset(y)
 add_pdn_stripe -grid macros -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $memory_mesh_pitch -offset $memory_offset(x)
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The memory grid's stacks are held to the same rows as the others: full-width arrays under its 1.6 um
+# M8 straps left M6 pads 1.536 um long across M6 (M6.W.2, run 12).
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
