@@ -56,21 +56,21 @@ others from the flow's reports or the project's checks named in the table.
 | Setup / hold slack, copp_agg (sign-off) | at least 0 | +29.3 / +2.5 ps | run 13, f2210e9 | closed |
 | Setup / hold slack, copp_slice (sign-off) | at least 0 | +44.1 / +0.09 ps | run 13, f2210e9 with the ECO of 78a5b0e | closed |
 | Setup / hold slack, copp_top (flow, after the routed ECO) | at least 0 | +68.1 / +3.3 ps | run 12, 1973006 | open until signed off on the final partitions |
-| Utilization, routed slice / aggregate | 54% / 52% | 54.77% / 51.9% | run 13 | closed |
-| Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,950 / 8,622.0 | run 13 | closed |
+| Utilization, routed slice / aggregate | 54% / 52% | 54.77% / 51.9% | run 13, f2210e9 (slice ECO of 78a5b0e) | closed |
+| Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,950 / 8,622.0 | run 13, f2210e9 (slice ECO of 78a5b0e) | closed |
 | Channels between partitions | at most 12 um | 10.4 um (slices), 11.9 um (aggregate) | run 12, 0ec3133 | closed |
 | Tap arrival spread | at most 20 ps | 15.6 / 13.6 / 12.3 ps at SS / TT / FF after the routed ECO's compensation (41.3 ps before it) | run 12, 1973006 (flow extraction) | open until measured on the final top |
-| Insertion delay (flat, SS) | at most 595 ps | 474.3 ps, latest register | flat timing, run 12 | closed on run 08's partitions |
-| Mean register latency inside a partition (SS, from its clk pin) | at most 250 ps | slice 229.7 ps (run 08) and 248.3 ps (run 11), aggregate 197.3 ps (run 13) | views of runs 08, 11 and 13 | closed |
-| Skew in a partition (flat, SS) | at most 80 ps | slice 67.7 ps (run 08's slices), aggregate 28.7 ps; slice alone 35.8 ps (sign-off, run 11) | flat timing, run 12; run 11 | closed |
-| Skew across the hierarchy (flat) | at most 100 ps | 89.8 ps at SS, 68.0 ps at FF | flat timing, run 12 | open until measured on the final partitions |
-| Flat hold across partition boundaries (FF) | no violation | every boundary met, worst +3.9 ps (top to `u_slice1`) | flat timing, run 12 | open until measured on the final partitions |
-| Flat setup (SS) and hold (FF) | at least 0 | +9.3 ps / +3.1 ps in `func`; one output-port hold in `shift` at -2.8 ps (`desc_data[27]`) | flat timing, run 12 | open |
-| Hold buffers | under 10% of cell area | slice 7.93% after the tree (run 13), aggregate 4.7%, top 3.9% | run 13; checks/targets.py, run 09 | closed |
-| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.20% (run 08), aggregate 0.448% (run 13); top 6.65% VDD and 7.27% VSS at the partitions' nodes with their runs' power (run 12), about 2% at the top's own cells | sign-off ir, run 08, run 13, run 12 | open |
+| Insertion delay (flat, SS) | at most 595 ps | 474.3 ps, latest register | flat timing at 78a5b0e on run 12 | closed on run 08's partitions |
+| Mean register latency inside a partition (SS, from its clk pin) | at most 250 ps | slice 229.7 ps (run 08) and 248.3 ps (run 11), aggregate 197.3 ps (run 13) | views of run 08 (4055a85), run 11 (41d35c5) and run 13 (f2210e9) | closed |
+| Skew in a partition (flat, SS) | at most 80 ps | slice 67.7 ps (run 08's slices), aggregate 28.7 ps; slice alone 35.8 ps (sign-off, run 11) | flat timing at 78a5b0e on run 12; run 11, 41d35c5 | closed |
+| Skew across the hierarchy (flat) | at most 100 ps | 89.8 ps at SS, 68.0 ps at FF | flat timing at 78a5b0e on run 12 | open until measured on the final partitions |
+| Flat hold across partition boundaries (FF) | no violation | every boundary met, worst +3.9 ps (top to `u_slice1`) | flat timing at 78a5b0e on run 12 | open until measured on the final partitions |
+| Flat setup (SS) and hold (FF) | at least 0 | +9.3 ps / +3.1 ps in `func`; one output-port hold in `shift` at -2.8 ps (`desc_data[27]`) | flat timing at 78a5b0e on run 12 | open |
+| Hold buffers | under 10% of cell area | slice 7.93% after the tree (run 13), aggregate 4.7%, top 3.9% | run 13, f2210e9; checks/targets.py, run 09, 1ef501c | closed |
+| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.20% (run 08), aggregate 0.448% (run 13); top 6.65% VDD and 7.27% VSS at the partitions' nodes with their runs' power (run 12), about 2% at the top's own cells | sign-off ir: run 08, 4055a85; run 13, f2210e9; run 12 at 78a5b0e | open |
 | Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 09, 1ef501c | closed |
-| Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 87% / 100% (26 of 30 with the scan-end check in every run) | sign-off mutants: 444cd89 (slice), run 13 (agg), 72e2751 (top) | closed |
-| Coverage | 90% of lines and branches | at least 98.9% lines, 97.9% branches | sign-off coverage, run 08; copp_agg run 13 | closed |
+| Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 87% / 100% (26 of 30 with the scan-end check in every run) | sign-off mutants: 444cd89 (slice), run 13 f2210e9 (agg), 72e2751 (top) | closed |
+| Coverage | 90% of lines and branches | at least 98.9% lines, 97.9% branches | sign-off coverage: run 08, 4055a85; copp_agg run 13, f2210e9 | closed |
 
 ## Tools
 
