@@ -86,7 +86,7 @@ lock, design, bench, coverage and mutant checks at every level, the
 four-state reset check (`tests/xcheck/run.sh`), the slice's flow through
 global placement with the floorplan and scan check, and sign-off's early
 checks at every level. It passed on a clean clone with an empty HOME at
-72e2751 in 32 minutes.
+7bf85a3 in 19 minutes; the commit after it changes this sentence only.
 
 `make -j4 signoff` builds every level from synthesis and runs sign-off on
 each, then `make checks`. The slice routes on 8 threads and the aggregate
