@@ -50,7 +50,7 @@ repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
 buffer_drivers [upsize_slew_drivers $reports.slew.rpt]
 
 # Hold repair
-# Only where the top comes within 5 ps of a hold miss at FF, so that a clean top gets no new cells. The
+# Only where the top comes within the margin of a hold miss at FF, so that a clean top gets no new cells. The
 # margin covers the difference between this session's view of the new nets and sign-off's extraction,
 # as in the partitions' ECO.
 if {[sta::worst_slack -corner fast -min] < $top_eco_hold_margin_ps} {

@@ -24,8 +24,10 @@ set top_delay_buffer BUFx4_ASAP7_75t_L
 # against 26.9 ps for the branches' BUFx4.
 set top_tap_delay_buffer BUFx2_ASAP7_75t_SL
 set top_hold_margin_ps 10
-# The routed ECO repairs hold only where the top comes within this of a miss at FF.
-set top_eco_hold_margin_ps 5
+# The routed ECO repairs hold only where the top comes within this of a miss at FF. Flat timing read
+# desc_data[27] at -2.8 ps in shift at FF (run 12) where the top's own timing passed, since the port
+# delays count from a mean arrival that the partition views only estimate.
+set top_eco_hold_margin_ps 10
 set top_hold_cell HB1xp67_ASAP7_75t_R
 
 # Global route
