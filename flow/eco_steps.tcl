@@ -43,6 +43,7 @@ proc eco_place_new {args} {
     global cell_before
     set block [ord::get_db_block]
     set locked {}
+    set firm {}
     set placed_anew {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -51,15 +52,24 @@ proc eco_place_new {args} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         } elseif {!$same} {
-            lappend placed_anew $name
+            lappend placed_anew {*}[get_cells -quiet $name]
+            # A resized cell that the floorplan fixed can grow into a locked neighbour, so it may move
+            # for this placement and is fixed again after it.
+            if {[$inst getPlacementStatus] eq "FIRM"} {
+                $inst setPlacementStatus PLACED
+                lappend firm $inst
+            }
         }
     }
     if {[llength $placed_anew]} {
-        set_placement_padding -instances [get_cells $placed_anew] -left 1 -right 1
+        set_placement_padding -instances $placed_anew -left 1 -right 1
     }
     detailed_placement {*}$args
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    foreach inst $firm {
+        $inst setPlacementStatus FIRM
     }
     check_placement -verbose
 }
