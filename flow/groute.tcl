@@ -34,6 +34,19 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion_incremental.rpt
 estimate_parasitics -global_routing
 
+# Hold on the routes that detailed routing follows
+# The incremental route also reroutes clock nets whose pins never moved. In run 13 it took
+# clknet_1_0__leaf_clk, in the clock gates' tree, from 10.7 to 30.7 ps at FF after hold repair had run,
+# and the routed slice read -21.4 ps. Hold is repaired again until the routes settle.
+for {set round 0} {$round < 3 && [sta::worst_slack -min] < $hold_margin_ps - 0.5} {incr round} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 90
+    pad_hold $hold_margin_ps $hold_cell
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
 # Antennas
 repair_antennas -jumper_only -iterations 3
 

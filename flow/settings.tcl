@@ -98,7 +98,9 @@ set cts_delay_buffer BUFx2_ASAP7_75t_SL
 set cts_branch_tolerance_ps 8
 
 # Repair after the tree and at global route
-# Routing and extraction took about 5 ps of hold from the global-route estimate at the fast corner.
+# Extraction read hold at FF 1 ps below the global-route estimate on average, and 10 to 15 ps below on
+# 1% of the endpoints near the limit, where global routes overestimate short nets (run 13). A 15 ps
+# margin at global route took the hold buffers to 10.9% of cell area, so the routed ECO covers that tail.
 set setup_margin_ps 0
 set hold_margin_ps 10
 set hold_cell HB1xp67_ASAP7_75t_R
