@@ -11,18 +11,22 @@ include flow/flow.mk
 include checks/checks.mk
 
 # Project checks on the final databases: flat timing in both modes at both corners, the targets that
-# sign-off does not measure, and the scan shift simulation. Every check runs, and any failure fails.
+# sign-off does not measure, the top's IR drop with each partition's current spread along its straps
+# (it reads the instance power of the top's sign-off run), and the scan shift simulation. Every check
+# runs, and any failure fails.
 .PHONY: checks
 checks:
 	@status=0; \
 	$(MAKE) --no-print-directory flat || status=1; \
 	openroad -python -no_splash -exit checks/targets.py || status=1; \
+	DB=build/copp_top/7_eco.odb POWER=build/signoff/copp_top/power/instances.tsv SPREAD=1 OUT=build/copp_top/grid/final \
+	  openroad -no_init -no_splash -exit flow/grid_top.tcl || status=1; \
 	python3 checks/scan_shift.py || status=1; \
 	if [ $$status -ne 0 ]; then echo "checks FAIL"; else echo "checks PASS"; fi; \
 	exit $$status
 
 # Every level from synthesis to GDS and its sign-off run, then the project checks
 .PHONY: signoff
-signoff: signoff-copp_slice signoff-copp_agg gds-copp_top
+signoff: signoff-copp_slice signoff-copp_agg gds-copp_top bumps-copp_top
 	signoff run signoff/copp_top.toml $(SIGNOFF_ARGS) --out build/signoff/copp_top
 	$(MAKE) checks

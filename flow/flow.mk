@@ -62,6 +62,12 @@ pdn-copp_top: floorplan-copp_top
 	  --outputs build/copp_top/3_pdn.odb -- \
 	  env LEVEL=copp_top $(OPENROAD) flow/pdn_top.tcl
 
+# IR drop of the top's grid from the bump map, first with each partition's current at the centres
+# of its straps, as sign-off places it, then spread along them
+grid-copp_top: pdn-copp_top
+	OUT=build/copp_top/grid/point $(OPENROAD) flow/grid_top.tcl
+	OUT=build/copp_top/grid/spread SPREAD=1 $(OPENROAD) flow/grid_top.tcl
+
 # Scan swap
 scan-%: pdn-%
 	$(STAGE) --inputs build/$*/3_pdn.odb flow/scan_swap.py $(SETTINGS) --outputs build/$*/4_1_scan.odb -- \

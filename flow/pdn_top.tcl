@@ -40,9 +40,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Their M5 straps are their supply pins, and the mesh reaches them with the same stacked vias.
 # The halo also ends the top's own M5 straps short of each partition. It must leave them over the
 # first row beside the partition, whose rails lie 0.54 and 0.81 um out.
+# The partitions draw their current all along those straps, so they get M8 pairs of their own at
+# half the core's pitch, counted from each partition's edge. At the core's pitch the aggregate
+# partition's straps ran 16 um past their last stack, and with the current spread along the straps
+# the top's estimate read 2.9% at the slices and 3.8% at the aggregate partition. Each extra pair
+# takes two M6 tracks across the partition and no M7 track, since its stacks land on the same
+# straps. The core's M8 straps now end at each halo, and the M9 pair over each channel feeds them.
 set halo [lrepeat 4 $partition_grid_halo]
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {copp_slice copp_agg} -halo $halo
+add_pdn_stripe -grid partitions -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $partition_mesh_pitch -offset $partition_mesh_offset
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
+add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Descriptor FIFO memory
 # Its supply pins are M4 bars across the whole macro, which the core's M5 straps cross. It draws the

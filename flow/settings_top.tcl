@@ -10,8 +10,18 @@ set stack_rows 2
 # The top's M5 straps end this far from a partition. At 1.0 um the rails of the first row beside a
 # partition had no strap and were fed along the 0.018 um rails from the channels, and dropped 11%.
 set partition_grid_halo 0.3
+# M8 pairs over the partitions, from each partition's lower edge
+set partition_mesh_pitch 10.08
+set partition_mesh_offset 1.0
 # Pitch of the M8 and M9 pairs over the FIFO memory
 set memory_mesh_pitch 4.0
+
+# Grid estimate
+set supply_volts 0.7
+set memory_power_mw 3.0
+set bump_size 1.6
+# Spacing of the loads along each partition strap when the current is spread
+set spread_step 1.08
 
 # Scan
 # Wires longer than this get repeaters, such as the station hops of the eastern slices.
