@@ -1013,6 +1013,26 @@ only where an M9 strap runs within half a pitch, so none stands over the
 notch. The top's IR check counts each partition at the power of its own
 sign-off run (32.5 mW a slice and 29.6 mW for the aggregate in run 08).
 
+A slice draws about 46 mA per rail, which reaches its 37 straps per rail
+(0.12 um wide, 3.86 ohm/um on M5) through the stacks where M8 crosses them.
+At the core's M8 pitch of 20.16 um the aggregate partition's straps ran 16 um
+past their last stack, and with the current spread along the straps the top's
+drop was 2.9% at the slices and 3.8% at the aggregate partition. The
+partitions' own grid therefore adds M8 pairs at 10.08 um, counted from each
+partition's edge, which brings the estimate to 1.4% and 2.0%. Each extra pair
+takes two M6 tracks across a partition and no M7 track, because its stacks
+land on the straps that already have them. ``make grid-copp_top`` gives the
+estimate (``flow/grid_top.tcl``), and ``make checks`` runs it on the final top
+with the instance power of the top's sign-off run.
+
+Sign-off's IR analysis gives a hardened partition's supply pin one node, tied
+to the centre of each of its pin shapes, so all of a slice's current enters its
+straps along one line across its middle and runs along the 0.12 um straps to
+the nearest stacks. On the same grid that reads 3.4% at the slices and 4.5% at
+the aggregate partition. The cells of a partition draw their current all along
+its straps, which the spread estimate models, so the spread figure is the one
+held to the top's 2.5% share.
+
 Scan
 ----
 
