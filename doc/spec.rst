@@ -1028,8 +1028,8 @@ with the instance power of the top's sign-off run.
 Sign-off's IR analysis gives a hardened partition's supply pin one node, tied
 to the centre of each of its pin shapes, so all of a slice's current enters its
 straps along one line across its middle and runs along the 0.12 um straps to
-the nearest stacks. On the same grid that reads 3.4% at the slices and 4.5% at
-the aggregate partition. The cells of a partition draw their current all along
+the nearest stacks. With the current placed that way, the estimate on the same
+grid reads 3.4% at the slices and 4.5% at the aggregate partition. The cells of a partition draw their current all along
 its straps, which the spread estimate models, so the spread figure is the one
 held to the top's 2.5% share.
 
