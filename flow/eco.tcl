@@ -54,6 +54,12 @@ eco_finish build/$level/7_eco
 # Timing on the routed result
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The timer takes the extraction only from a SPEF, and until then keeps the final stage's parasitics
+# on the nets that the ECO left alone.
+write_spef $reports.spef
+foreach corner $corners {
+    read_spef -corner $corner $reports.spef
+}
 eco_slack_summary after
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports.after.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $reports.after.rpt

@@ -27,6 +27,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/copp_top_$corner.spef
+read_spef $views/copp_top_$corner.spef
 
 # Timing model
 set ::clock_tree_built 1

@@ -28,6 +28,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/${level}_$corner.spef
 
+# extract_parasitics leaves the timer without them, so the timing model and the latency below are
+# taken from the written SPEF. Without it the slice's mean register latency read 188.4 ps at SS
+# against 242.1 ps (run 13), and the top's trees were built 55 ps short of the partitions.
+read_spef $views/${level}_$corner.spef
+
 # Timing model
 source flow/insertion.tcl
 set ::clock_tree_built 1
