@@ -78,8 +78,9 @@ proc eco_place_new {args} {
 # Every net whose pins changed, or that reaches a changed cell, loses its wires and is routed again.
 # Detailed routing can stop with DRT-1231 on a pin of a rerouted net, beside the wires of nets that
 # were kept. In run 13 that happened twice in the slice's rule flops, the second time after the nets
-# of every cell within a micron of the new cells had been routed again as well. The stage's second
-# attempt therefore reroutes every net (ECO_REROUTE_ALL). Nothing is routed when nothing changed.
+# of every cell within a micron of the new cells had been routed again as well. flow/eco_attempts.sh
+# therefore reroutes the nets of those pins too (ECO_PINS), and at last every net (ECO_REROUTE_ALL).
+# Nothing is routed when nothing changed.
 proc eco_route {layer_range drc_report} {
     global cell_before pins_before
     set block [ord::get_db_block]
@@ -108,7 +109,22 @@ proc eco_route {layer_range drc_report} {
         }
         dict set touched $name 1
     }
-    # Second attempt: every net from its guides, with pin access as in the first route
+    # Retries: the nets of pins that had no access point in an earlier attempt
+    if {[info exists ::env(ECO_PINS)] && [file readable $::env(ECO_PINS)]} {
+        set stream [open $::env(ECO_PINS)]
+        foreach pin [split [string trim [read $stream]] "\n"] {
+            if {$pin eq ""} continue
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} {
+                utl::error FLW 5 "pin $pin of an earlier attempt is not in the database"
+            }
+            if {[$iterm getNet] ne "NULL"} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+        close $stream
+    }
+    # Last attempt: every net from its guides, with pin access as in the first route
     if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"} {
         foreach net [$block getNets] {
             if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {

@@ -134,10 +134,9 @@ $(addprefix final-,$(PARTITIONS)): final-%: route-%
 
 # Hold ECO on the routed database, which the GDS, views and sign-off then take
 $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
-	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl flow/eco_steps.tcl $(BACKEND) constraints/$*_func.sdc \
+	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl flow/eco_steps.tcl flow/eco_attempts.sh $(BACKEND) constraints/$*_func.sdc \
 	  --outputs build/$*/7_eco.odb build/$*/7_eco.def build/$*/7_eco.v -- \
-	  bash -c 'LEVEL=$* $(OPENROAD) flow/eco.tcl 2>&1 | tee build/$*/7_eco.first.log; test $${PIPESTATUS[0]} -eq 0 || \
-	  LEVEL=$* ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco.tcl'
+	  env LEVEL=$* flow/eco_attempts.sh build/$*/7_eco flow/eco.tcl
 
 # GDS streamed by KLayout, and a picture of it
 $(addprefix gds-,$(PARTITIONS)): gds-%: eco-%
@@ -207,13 +206,12 @@ final-copp_top: route-copp_top
 # the tap report of the result
 eco-copp_top: final-copp_top
 	$(STAGE) --inputs build/copp_top/6_final.odb $(foreach corner,slow fast,build/copp_top/6_final_$(corner).spef) flow/eco_top.tcl \
-	  flow/eco_steps.tcl flow/clock_top.tcl flow/insertion.tcl flow/taps_top.tcl flow/corner_top.tcl flow/timing_setup.tcl \
+	  flow/eco_steps.tcl flow/eco_attempts.sh flow/clock_top.tcl flow/insertion.tcl flow/taps_top.tcl flow/corner_top.tcl flow/timing_setup.tcl \
 	  constraints/copp_top_func.sdc constraints/copp_top_shift.sdc $(SETTINGS) $(TOP_VIEWS) \
 	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),typical)) \
 	  --outputs build/copp_top/7_eco.odb build/copp_top/7_eco.def build/copp_top/7_eco.v build/copp_top/7_eco.spef \
 	  $(foreach corner,$(TOP_CORNERS),build/copp_top/7_eco_$(corner).spef) build/copp_top/7_taps.rpt -- \
-	  bash -c 'LEVEL=copp_top $(OPENROAD) flow/eco_top.tcl 2>&1 | tee build/copp_top/7_eco.first.log; test $${PIPESTATUS[0]} -eq 0 || \
-	  LEVEL=copp_top ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco_top.tcl || exit 1; \
+	  bash -c 'LEVEL=copp_top flow/eco_attempts.sh build/copp_top/7_eco flow/eco_top.tcl || exit 1; \
 	  $(call tap_report,build/copp_top/7_eco.odb,build/copp_top/7_taps.rpt,SPEF=build/copp_top/7_eco.spef)'
 
 # The assembly takes the partitions' final GDS.
