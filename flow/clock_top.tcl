@@ -207,24 +207,42 @@ proc tap_pin {tap} {
 # that the long trunk nets keep their pins, and with them their routes along the trunk guides and
 # their extracted parasitics in this session. The short net that each buffer splits is estimated
 # without its wire until the ECO's extraction. Returns the names of the added buffers.
-proc compensate_taps {cell} {
+proc compensate_taps {cells tolerance} {
     set arrivals [tap_arrivals]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     puts [format "taps: latest tap at %.1f ps" $latest]
     set added {}
-    set step 0.0
     foreach {tap arrival} [lsort -real -stride 2 -index 1 $arrivals] {
         set count 0
-        while {$latest - $arrival > ($step > 0 ? $step / 2 : 2.0)} {
+        while {$latest - $arrival > $tolerance} {
             if {$count == 4} {
                 utl::error FLW 22 "tap $tap still at $arrival ps after four delay buffers"
             }
-            lappend added [insert_tap_delay $tap $count $cell]
+            set buffer [insert_tap_delay $tap $count [lindex $cells 0]]
+            lappend added $buffer
+
+            # A buffer's delay follows the load that it drives, from 10 ps on a register branch to
+            # 30 ps on a partition's pin wire, so each cell is tried and the one nearest the latest
+            # tap is kept.
             set before $arrival
-            set arrival [get_property [get_pins [tap_pin $tap]] arrival_max_rise]
-            set step [expr {$arrival - $before}]
-            if {$step < 2.0} {
-                utl::error FLW 20 "a delay buffer behind tap $tap moved it by $step ps"
+            set best ""
+            foreach cell $cells {
+                replace_cell $buffer $cell
+                set trial [get_property [get_pins [tap_pin $tap]] arrival_max_rise]
+                if {$best eq "" || abs($latest - $trial) < abs($latest - $arrival)} {
+                    set best $cell
+                    set arrival $trial
+                }
+            }
+            replace_cell $buffer $best
+
+            # The shortest step is 14 to 22 ps, so a tap a few ps early keeps no buffer that would
+            # take it further past the latest than it was before.
+            if {abs($latest - $arrival) >= abs($latest - $before)} {
+                remove_tap_delay $buffer
+                set added [lrange $added 0 end-1]
+                set arrival $before
+                break
             }
             incr count
         }
@@ -232,8 +250,20 @@ proc compensate_taps {cell} {
     }
     return $added
 }
-
-# One delay buffer behind a tap buffer, or behind the last one already there, beside it
+proc remove_tap_delay {buffer} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $buffer]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
 proc insert_tap_delay {tap index cell} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

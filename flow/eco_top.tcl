@@ -39,7 +39,7 @@ eco_snapshot
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -start_incremental
-set compensation [compensate_taps $top_tap_delay_buffer]
+set compensation [compensate_taps $top_tap_delay_cells $top_tap_tolerance_ps]
 puts "eco: [llength $compensation] tap delay buffers"
 
 # Slew repair

@@ -30,9 +30,10 @@ set long_wire_um 100
 # Clock tree and repair
 set top_free_buffer BUFx12f_ASAP7_75t_L
 set top_delay_buffer BUFx4_ASAP7_75t_L
-# The routed ECO compensates the taps in finer steps: 22.3 ps at SS ahead of a tap buffer (run 12),
-# against 26.9 ps for the branches' BUFx4.
-set top_tap_delay_buffer BUFx2_ASAP7_75t_SL
+# The routed ECO compensates the taps with these cells behind each tap buffer, until every tap is
+# within the tolerance of the latest.
+set top_tap_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
+set top_tap_tolerance_ps 4
 set top_hold_margin_ps 10
 # The routed ECO repairs hold only where the top comes within this of a miss at FF. Flat timing read
 # desc_data[27] at -2.8 ps in shift at FF (run 12) where the top's own timing passed, since the port
