@@ -32,15 +32,15 @@ set outside [at_mean_arrival clk]
 # Functional budgets, which the slow shift clock meets with room.
 set station_in [get_ports {rst_n req_valid[*] req_data[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] ts[*]}]
 set station_out [get_ports {req_credit[*] cfg_ack cfg_rdata[*]}]
-set_input_delay {*}$outside -max 465 $station_in
+set_input_delay {*}$outside -max 445 $station_in
 set_input_delay {*}$outside -min 0 $station_in
-set_output_delay {*}$outside -max 185 $station_out
+set_output_delay {*}$outside -max 330 $station_out
 set_output_delay {*}$outside -min 0 $station_out
 
 # Descriptor FIFO beside the east edge
-set_output_delay {*}$outside -max 385 [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$outside -max 360 [get_ports {desc_valid desc_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {desc_valid desc_data[*]}]
-set_input_delay {*}$outside -max 165 [get_ports fifo_read]
+set_input_delay {*}$outside -max 195 [get_ports fifo_read]
 set_input_delay {*}$outside -min 0 [get_ports fifo_read]
 
 # Scan ports

@@ -26,33 +26,32 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Port budgets
-# Each -max figure is the delay that the top adds outside the partition in flat timing of run 12 (the
-# top at global route on matched clock trees, checks/port_budgets.tcl), plus a 25 ps margin, rounded up
-# to 5 ps. The -min side stays at 0: see "Port budgets from flat timing" in doc/spec.rst.
+# Each -max figure is the delay that the top adds outside the partition in flat timing of run 14 (the
+# routed top on views with wires, checks/port_budgets.tcl), plus a 25 ps margin, rounded up to 5 ps. The -min side stays at 0: see "Port budgets from flat timing" in doc/spec.rst.
 
 # Header, straight from the top's pins
-# The top's 470 ps and 410 ps, its port and hold buffers and the short run north (flat 647.6 and 436.6 ps).
+# The top's 470 ps and 410 ps, its port and hold buffers and the short run north (flat 641.9 and 426.8 ps).
 set header_in [get_ports {hdr_valid hdr_data[*] hdr_meta[*] hdr_last}]
-set_input_delay {*}$outside -max 675 $header_in
+set_input_delay {*}$outside -max 670 $header_in
 set_input_delay {*}$outside -min 0 $header_in
-set_output_delay {*}$outside -max 465 [get_ports hdr_ready]
+set_output_delay {*}$outside -max 455 [get_ports hdr_ready]
 set_output_delay {*}$outside -min 0 [get_ports hdr_ready]
 
 # Request, credit, configuration, timestamp and reset, from and to the stations
-# The stations' clock to output and wire (flat 289.9 and 269.3 ps).
+# The stations' clock to output and wire (flat 367.4 and 332.8 ps).
 set station_in [get_ports {rst_n req_credit cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] cfg_skip ts[*]}]
 set station_out [get_ports {req_valid req_data[*] cfg_ack cfg_rdata[*]}]
-set_input_delay {*}$outside -max 315 $station_in
+set_input_delay {*}$outside -max 395 $station_in
 set_input_delay {*}$outside -min 0 $station_in
-set_output_delay {*}$outside -max 295 $station_out
+set_output_delay {*}$outside -max 360 $station_out
 set_output_delay {*}$outside -min 0 $station_out
 
 # Scan ports, idle in this mode
-# The top's 470 ps and 410 ps and the run to the pins beside the slice (flat 631.6 and 556.2 ps).
+# The top's 470 ps and 410 ps and the run to the pins beside the slice (flat 627.8 and 593.1 ps).
 # scan_en is held at 0 here, so flat timing gives no figure and it keeps 900 ps.
-set_input_delay {*}$outside -max 660 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 655 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 585 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 620 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 900 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -30,18 +30,18 @@ set outside [at_mean_arrival clk]
 
 # Header, straight from the top's pins
 set header_in [get_ports {hdr_valid hdr_data[*] hdr_meta[*] hdr_last}]
-set_input_delay {*}$outside -max 675 $header_in
+set_input_delay {*}$outside -max 670 $header_in
 set_input_delay {*}$outside -min 0 $header_in
-set_output_delay {*}$outside -max 465 [get_ports hdr_ready]
+set_output_delay {*}$outside -max 455 [get_ports hdr_ready]
 set_output_delay {*}$outside -min 0 [get_ports hdr_ready]
 
 # Request, credit, configuration, timestamp and reset, from and to the stations
 # Functional budgets, which the slow shift clock meets with room.
 set station_in [get_ports {rst_n req_credit cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] cfg_skip ts[*]}]
 set station_out [get_ports {req_valid req_data[*] cfg_ack cfg_rdata[*]}]
-set_input_delay {*}$outside -max 315 $station_in
+set_input_delay {*}$outside -max 395 $station_in
 set_input_delay {*}$outside -min 0 $station_in
-set_output_delay {*}$outside -max 295 $station_out
+set_output_delay {*}$outside -max 360 $station_out
 set_output_delay {*}$outside -min 0 $station_out
 
 # Scan ports

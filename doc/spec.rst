@@ -608,29 +608,33 @@ is the arrival at the first cell inside the partition, and at an output the
 period less the required time at the partition's driver and the uncertainty.
 SS gives the maximum and FF the minimum.
 
-The figures come from run 12, the first top build whose trees are balanced to
-the partitions' measured register latency (``flow/insertion.tcl``). That top
-was taken to global route on run 08's partition views, with signal nets at the
-global route's estimate and clock nets at the placement estimate
-(``make groute_parasitics-copp_top``, then ``make flat
-FLAT_TOP_STAGE=6_1_groute``). The reports are in
-``runs/reports/12_flat_groute/``. The top's registers reached their clock 394
-to 435 ps after ``clk`` at SS and the partitions' registers 392 to 493 ps.
+The budgets were first taken from run 12, a top at global route on run 08's
+partition views (``make groute_parasitics-copp_top``, then ``make flat
+FLAT_TOP_STAGE=6_1_groute``, reports in ``runs/reports/12_flat_groute/``).
+Those views had been written without their wires, because the views' session
+did not read back its own extraction, so the top's register trees were
+balanced to partition latencies 40 to 55 ps short. With views that carry their
+wires, the routed top of run 14 puts its own registers within the partitions'
+spread (413 to 457 ps at SS against 408 to 484 ps), and five port groups then
+needed more than their first budget (the slice's station inputs 367.4 ps
+against 315, the aggregate partition's station outputs 303.9 ps against 185).
+The table therefore gives run 14's flat figures (``runs/reports/14_flat/``),
+from the routed top on run 13's partitions, and the budgets before are run
+12's.
 
 Each budget after is the flat figure plus a margin of 25 ps, rounded up to
-5 ps. The margin covers the estimate's difference from the routed top, the
-top's tap compensation after routing, which moves every tap to the latest
-one, and the rebuilt partitions' own clock trees. Only the maximum side is
-rebudgeted. On the minimum side the figures at FF are -30.0 ps on the header
-inputs and -8.5 ps on the slice's station inputs, and the same run's flat hold
-check passes at every boundary except into ``u_slice3`` (-12.3 ps), whose tap
-is the latest of the five. The header figure is set by ``u_slice3`` too. The
-tap compensation of the routed ECO moves the other taps, and the top's
-registers with them, towards ``u_slice3``. A budget of the figure less 25 ps
-would put about 55 ps of hold delay into each of the 1,160 header inputs of
-every slice, so the minimum budgets stay at 0, and flat timing's boundary hold
-check judges the assembled design. This is an open item until the final
-flat run passes it.
+5 ps. The margin covers the rebuilt partitions' own clock trees and the top's
+tap compensation after routing, which moves every tap towards the latest
+one. Every partition port is registered, so a larger budget costs the
+partition only the slack of one short path. Only the maximum side is
+rebudgeted. On the minimum side run 14's figures at FF go down to -18.2 ps on
+the slice's header inputs and -34.9 ps on the aggregate partition's FIFO
+outputs (``runs/reports/14_flat/budgets_fast.txt``). A budget of the figure
+less 25 ps would put about 45 ps of hold delay into each of the 1,160 header
+inputs of every slice, and the FIFO memory's 50 ps hold time is the top's to
+meet. The minimum budgets therefore stay at 0, and flat timing's boundary hold
+check judges the assembled design. In run 14 it failed on one path, from
+``u_agg``'s ``desc_data[31]`` into the FIFO memory, at -1.9 ps.
 
 .. include:: port_budgets.inc
 

@@ -6,7 +6,7 @@ synth = "build/copp_agg/1_synth.v"
 odb = "build/copp_agg/7_eco.odb"
 gds = "build/copp_agg/7_eco.gds"
 
-# Port budgets: the delay that the top adds outside the aggregate partition in flat timing of run 12,
+# Port budgets: the delay that the top adds outside the aggregate partition in flat timing of run 14,
 # plus 25 ps (doc/spec.rst, "Port budgets from flat timing"); the SDCs set the same figures.
 [[timing.port]]                   # scan ports in shift
 name = "scan_*"
@@ -17,8 +17,8 @@ output_ns = [0.0, 5.0]
 [[timing.port]]                   # scan ports in func, to the top's west pins
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.67]
-output_ns = [0.0, 0.67]
+input_ns = [0.0, 0.685]
+output_ns = [0.0, 0.685]
 
 [[timing.port]]
 name = "scan_out*"
@@ -34,18 +34,18 @@ output_ns = [0.0, 0.9]
 
 [[timing.port]]                   # descriptor FIFO beside the east edge
 name = "desc_*"
-input_ns = [0.0, 0.385]
-output_ns = [0.0, 0.385]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = "fifo_read"
-input_ns = [0.0, 0.165]
-output_ns = [0.0, 0.165]
+input_ns = [0.0, 0.195]
+output_ns = [0.0, 0.195]
 
 [[timing.port]]                   # stations
 name = "*"
-input_ns = [0.0, 0.465]
-output_ns = [0.0, 0.185]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.33]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -6,12 +6,12 @@ synth = "build/copp_slice/1_synth.v"
 odb = "build/copp_slice/7_eco.odb"
 gds = "build/copp_slice/7_eco.gds"
 
-# Port budgets: the delay that the top adds outside the slice in flat timing of run 12, plus 25 ps
+# Port budgets: the delay that the top adds outside the slice in flat timing of run 14, plus 25 ps
 # (doc/spec.rst, "Port budgets from flat timing"); the SDCs set the same figures.
 [[timing.port]]                   # header, straight from the top's pins through its port and hold buffers
 name = "hdr*"
-input_ns = [0.0, 0.675]
-output_ns = [0.0, 0.465]
+input_ns = [0.0, 0.67]
+output_ns = [0.0, 0.455]
 
 [[timing.port]]                   # scan ports in shift
 name = "scan_*"
@@ -22,14 +22,14 @@ output_ns = [0.0, 5.0]
 [[timing.port]]                   # scan ports in func, to the top's pins beside the slice
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.66]
-output_ns = [0.0, 0.66]
+input_ns = [0.0, 0.655]
+output_ns = [0.0, 0.655]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-input_ns = [0.0, 0.585]
-output_ns = [0.0, 0.585]
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
 
 [[timing.port]]                   # held at 0 in func, so flat timing gives it no figure
 name = "scan_en"
@@ -39,8 +39,8 @@ output_ns = [0.0, 0.9]
 
 [[timing.port]]                   # stations
 name = "*"
-input_ns = [0.0, 0.315]
-output_ns = [0.0, 0.295]
+input_ns = [0.0, 0.395]
+output_ns = [0.0, 0.36]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
