@@ -52,6 +52,11 @@ buffer_drivers [upsize_slew_drivers $reports.slew.rpt]
 # Only where the top comes within the margin of a hold miss at FF, so that a clean top gets no new cells. The
 # margin covers the difference between this session's view of the new nets and sign-off's extraction,
 # as in the partitions' ECO.
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+        set_clock_uncertainty -hold $top_memory_hold_uncertainty_ps $pin
+    }
+}
 if {[sta::worst_slack -corner fast -min] < $top_eco_hold_margin_ps} {
     repair_timing -hold -hold_margin $top_eco_hold_margin_ps -max_utilization 90
     pad_hold $top_eco_hold_margin_ps $top_hold_cell

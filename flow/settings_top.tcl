@@ -35,11 +35,14 @@ set top_delay_buffer BUFx4_ASAP7_75t_L
 set top_tap_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
 set top_tap_tolerance_ps 4
 set top_hold_margin_ps 10
-# The routed ECO repairs hold only where the top comes within this of a miss at FF. Flat timing reads
-# hold across the partition edges and at the ports up to 11 ps worse than the top's own timing on the
-# partition views: u_agg's desc_data[31] into the FIFO memory at -1.9 ps after the ECO had repaired
-# every path to 9.3 ps (run 14), and desc_data[27] at -2.8 ps in shift (run 12).
-set top_eco_hold_margin_ps 20
+# The routed ECO repairs hold only where the top comes within this of a miss at FF. Flat timing read
+# desc_data[27] at -2.8 ps in shift at FF (run 12) where the top's own timing passed, since the port
+# delays count from a mean arrival that the partition views only estimate.
+set top_eco_hold_margin_ps 10
+# Flat timing read u_agg's desc_data[31] into the FIFO memory at -1.9 ps after the ECO had repaired
+# every path to 9.3 ps on the views (run 14), so the memory's clock pins take the SDCs' 8 ps of hold
+# uncertainty plus 12 in the ECO. A 20 ps margin on every path added 1,348 cells.
+set top_memory_hold_uncertainty_ps 20
 set top_hold_cell HB1xp67_ASAP7_75t_R
 
 # Global route
