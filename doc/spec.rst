@@ -888,28 +888,31 @@ arrives with the clock of the registers around it.
 
    * - Part of the insertion delay at SS
      - Budget
-     - Measured (run 12 unless noted)
+     - Measured (run 14's last ECO)
    * - H-tree, ``clk`` pin to each tap, with the tap compensation
      - at most 230 ps
-     - 199.6 to 217.0 ps
+     - 205.5 to 222.0 ps
    * - Mean register latency inside a partition, from its clock pin
      - at most 250 ps
-     - slice 229.7 ps (run 08) and 248.3 ps (run 11), aggregate 197.3 ps
-       (run 13)
+     - slice 242.1 ps, aggregate 232.0 ps (run 13's partitions, views
+       with their wires)
    * - Latest register above its partition's mean, and margin
      - 115 ps
-     - slice 34 ps above the mean
+     - slice 30 ps above the mean
    * - Insertion from ``clk`` to the latest register, the target
      - 595 ps
-     - 474.3 ps (flat timing)
+     - 476.2 ps (flat timing)
 
 The plan's split gave the H-tree 180 ps and left 165 ps for the root driver
-and margin. The routed tree reaches its taps in 200 to 217 ps, because every
+and margin. The routed tree reaches its taps in 206 to 222 ps, because every
 tap is padded to the longest run and the early ones are then delayed to the
 latest, so the split is set to the measured figures above. A partition's
 figure is its mean register latency as its views record it, without the
 driving cell that sign-off puts on its clock port. That cell added 38 ps to
-run 11's slice: 286.7 ps in its sign-off against 248.3 ps in its views.
+run 11's slice: 286.7 ps in its sign-off against 248.3 ps in its views. The
+views read back their own extraction before the latency is measured. Without
+it, run 13's slice read 188.4 ps instead of 242.1 ps, and a top balanced to
+that put its registers 55 ps before the partitions' (run 14).
 
 Every partition and every group of top registers is built to one common
 insertion delay, so that the skew across the hierarchy stays within its target
@@ -933,9 +936,12 @@ run 12's first flat timing. The H-tree's branches are
 matched in length, but a branch whose run is split unevenly between its two
 nets, or whose tap drives a larger load, arrives later. After routing, the ECO
 stage therefore reads every tap's extracted arrival at SS and puts delay
-buffers ahead of each early tap buffer, as many as bring it nearest the
-latest tap. The tap report of the routed ECO database gives every tap at
-every corner and mode.
+buffers behind each early tap buffer. A buffer's delay follows its load, from
+14 ps on a register branch to 30 ps on a partition's pin wire, so each buffer
+takes the cell of six that lands its tap nearest the latest, and a tap that a
+buffer would take further past the latest than it was keeps none. On run 14's
+routed top this took the spread from 25.5 to 16.5 ps at SS. The tap report of
+the routed ECO database gives every tap at every corner and mode.
 
 Hold margins
 ------------
