@@ -940,7 +940,8 @@ buffers behind each early tap buffer. A buffer's delay follows its load, from
 14 ps on a register branch to 30 ps on a partition's pin wire, so each buffer
 takes the cell of six that lands its tap nearest the latest, and a tap that a
 buffer would take further past the latest than it was keeps none. On run 14's
-routed top this took the spread from 25.5 to 16.5 ps at SS. The tap report of
+routed top the taps spread over 25.5 ps at SS after compensation with one
+cell, and over 16.5 ps with this choice. The tap report of
 the routed ECO database gives every tap at every corner and mode.
 
 Hold margins
