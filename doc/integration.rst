@@ -269,9 +269,11 @@ quarter of the slice pitch, so that every slice sees the same pattern) by
 37.62 um in y for each rail, and each point is moved to the nearest M9 strap of
 its rail. The map lists 62 distinct ``VDD`` and 65 distinct ``VSS`` points.
 
-The static IR drop limit is 3% per rail, split between the levels because
-their drops add: 0.5% in each partition and 2.5% at the top, from the bumps to
-the partition pins. Every SRAM is taken at 3 mW in the analysis, so each
+M8 pairs run at 20.16 um over the top's own logic and at 10.08 um over the
+partitions, where each partition's current reaches its M5 straps through
+stacked vias. The static IR drop limit is 3% per rail, split between the
+levels because their drops add: 0.5% in each partition and 2.5% at the top,
+from the bumps to the partition pins. Every SRAM is taken at 3 mW in the analysis, so each
 figure below rests on that assumption.
 
 .. list-table::
