@@ -582,18 +582,17 @@ What is open
 ------------
 
 Each item stands with its figure in ``signoff/pending`` and in the records of
-runs 12 and 13.
+runs 14 and 15.
 
-* Both partitions passed sign-off at the rebudgeted ports (run 13), the slice
-  after its routed ECO was finished by hand, but the top has not been built
-  on them. The top's views in a build are therefore not those of a
-  signed-off design yet.
-* A top built on run 08's partitions (run 12) passes sign-off's slack,
-  electrical, routing and lvs checks. Its static IR drop at the partitions is
-  6.65% on ``VDD`` and 7.27% on ``VSS`` against 2.5%, with each partition at
-  its own run's power.
-* Flat timing of that top passes in ``func``. In ``shift`` at FF one
-  output-port hold misses by 2.8 ps (``desc_data[27]``).
+* No single ``make signoff`` from a clean checkout has run to its end. The
+  top on the final partitions was built in run 13's folder (run 14), and its
+  last ECO ran on a copy of that routed database. The port budgets were taken
+  again from run 14, so the partitions must be rebuilt on them, and the views
+  in a build are not yet those of a signed-off design.
+* Sign-off's IR check reads 4.5% at the partitions against the top's 2.5%,
+  because it places all of a partition's current at the centres of its pin
+  straps. With the current spread along the straps the grid's estimate is
+  2.0% at most (see *Power and bumps*).
 * The minimum side of the partitions' port budgets stays at 0, and boundary
   hold is judged flat (see *Port budgets*).
 * The views carry the limits noted above: the abstract's bounding box, the
