@@ -109,9 +109,13 @@ the same way. A run marked "planned" has not been done yet.
        on VSS in run 09. With the grid of 775ca8b (0.3 um halo, the FIFO's
        own M8 and M9 pairs) a rebuild of run 09's top read 1.27% and 1.29%
        with the partitions counted at 0 W. Counted at their own runs' power,
-       run 12's routed top reads 6.65% on VDD at ``u_slice1`` and 7.27% on
-       VSS at ``u_agg``, while the top's own cells drop about 2%, so the
-       finding stays open at the partitions' feed
+       run 12's routed top read 6.65% on VDD at ``u_slice1`` and 7.27% on
+       VSS at ``u_agg``. With M8 pairs at 10.08 um over the partitions the
+       grid's estimate with each partition's current spread along its straps
+       is 1.38% at the slices and 1.97% at ``u_agg`` (``make
+       grid-copp_top``), while sign-off, which places the current at the
+       straps' centres, reads 4.50% and 4.28% (run 14). The finding stays
+       open on that check (a tool row in ``signoff/pending``)
    * - R9
      - The slice's macro column did not fit
      - A 42 um SRAM at mid-height of a 90 um slice spans 24 to 66 um, and the
@@ -131,15 +135,15 @@ the same way. A run marked "planned" has not been done yet.
      - Slice insertion equal to that of the top's registers, H-tree budget
        180 ps and at most 250 ps in a partition, the root at the
        tap-balance point, header hold buffers counted in the area estimate
-     - Flat timing of run 12 (the top balanced to the partitions' measured
-       register latency, its taps compensated after routing, on run 08's
-       partitions): every boundary hold is met at FF, worst +3.9 ps from the
-       top into ``u_slice1``, skew across the hierarchy is 89.8 ps at SS and
-       68.0 ps at FF, and the latest register is 474.3 ps from ``clk``. The
-       taps spread 15.6 ps at SS once routed. Run 09 had missed five
+     - Flat timing of run 14's last ECO (the top on run 13's partitions,
+       balanced to their register latency with wires, its taps compensated
+       after routing): every boundary hold is met at FF, worst +11.2 ps from
+       ``u_agg`` into the top, skew across the hierarchy is 67.4 ps at SS and
+       62.5 ps at FF, and the latest register is 476.2 ps from ``clk``. The
+       taps spread 16.5 ps at SS once routed. Run 09 had missed five
        boundary holds by up to 14.3 ps. The slice's hold buffers are 7.93% of
-       its cell area after the tree (run 13). The finding closes once the
-       same figures are measured on the final partitions
+       its cell area after the tree (run 13). The figures are not yet those
+       of one clean ``make signoff``
    * - R11
      - The aggregate pipeline had no cycle for the refill
      - Adding a refill cycle moved the write-back one cycle later, so a
