@@ -74,7 +74,87 @@ are written. The partitions' ECO did the same in its timing after routing,
 where the untouched nets kept the final stage's parasitics, and so did the
 top's hand-off views. All three read the SPEF back now.
 
-Final pass
-----------
+Pass on views with wires
+------------------------
 
-To be completed from the final pass on be744b2.
+With the views rebuilt, the top reran from its tree (its floorplan, grid and
+placement came out the same). Detailed routing took 22 minutes with 0
+violations, and the routed ECO (at be744b2) added 17 tap delay buffers and 10
+hold buffers::
+
+  eco: before slow setup wns 50.10 ps, fast hold wns 2.09 ps, 9 pins over the slew limit
+  eco: after slow setup wns 52.53 ps, fast hold wns 9.25 ps, 0 pins over the slew limit
+  taps: spread 25.5 / 17.9 / 13.7 ps at SS / TT / FF
+
+Flat timing (``runs/reports/14_flat/``) passed setup at SS (+29.3 ps), skew
+across the levels (76.0 ps at SS, 65.9 ps at FF) and insertion (483.6 ps), and
+missed one boundary hold at FF by 1.9 ps, from ``u_agg``'s
+``desc_data[31]`` into the FIFO memory, a path that the top's own timing on
+the views had at 9.3 ps or more. Sign-off of this database (not recorded, at
+be744b2) passed every check but three::
+
+  PASS  slack        36 of 36      setup +30.7 ps, hold +10.0 ps
+  PASS  electrical   13 of 13
+  FAIL  drc          0 markers; the checkout still had the drc pending row
+  FAIL  record       compared with run 09's figures, as the run was not recorded
+  open  ir           4.50% VDD and 4.28% VSS at u_agg, against 2.5%
+
+The project's grid estimate on this database, with sign-off's instance power
+and each partition's current spread along its straps, read 1.98% on VDD and
+1.68% on VSS at ``u_agg`` and at most 1.53% at the slices
+(``runs/reports/14_grid_final.txt``).
+
+The last ECO (0ab7188 and 759587d)
+----------------------------------
+
+Two misses remained: the taps' 25.5 ps at SS against 20 ps, and the hold into
+the FIFO memory. A tap buffer's delay cell gave 14 to 31 ps depending on the
+load it drives, so a tap a few ps early was pushed well past the latest. Each
+buffer now takes the one of six cells that lands its tap nearest the latest,
+and a tap keeps none where a buffer would leave it further off. The FIFO
+memory's clock pins take 20 ps of hold uncertainty in the ECO instead of 8. A
+20 ps hold margin on every path had added 1,348 cells.
+
+The stage ran at 759587d on a copy of this run's routed database (its final
+stage, SPEF and the partition views, in a folder of its own), then the GDS
+assembly and the tap report::
+
+  eco: 13 tap delay buffers, 411 cells added, resized or moved, 806 nets rerouted
+  eco: 0 violations after detailed routing
+  eco: after slow setup wns 57.67 ps, fast hold wns 6.83 ps, 0 pins over the slew limit
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO at be744b2
+     - Last ECO
+   * - Tap spread at SS / TT / FF
+     - 25.5 / 17.9 / 13.7 ps
+     - 16.5 / 12.6 / 13.4 ps
+   * - Flat setup at SS
+     - +29.3 ps
+     - +29.3 ps
+   * - Flat hold at FF
+     - -1.9 ps
+     - +1.5 ps (inside ``u_slice2``)
+   * - Worst boundary hold at FF
+     - -1.9 ps
+     - +11.2 ps
+   * - Skew across the levels, SS / FF
+     - 76.0 / 65.9 ps
+     - 67.4 / 62.5 ps
+   * - Insertion at SS
+     - 483.6 ps
+     - 476.2 ps
+
+The reports are in ``runs/reports/14_eco_trial_flat/`` and
+``runs/reports/14_eco_trial_taps.rpt``. @SIGNOFF14@
+
+The port budgets were taken again from the flat figures of the ECO at
+be744b2 (f25771b, doc/spec.rst *Port budgets from flat timing*), since the
+first rebudget rested on views without wires.
+
+Not done in this run: ``make checks`` as one target (its flat timing and grid
+estimate ran on their own, the scan shift simulation and the targets script
+did not), and a clean ``make signoff``.

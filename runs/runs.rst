@@ -188,3 +188,43 @@ stage did not produce that figure.
      - 0
      - 0
      - 4,816.8
+   * - 14
+     - be744b2
+     - copp_top (run 13's partitions)
+     - routed ECO, flat timing, sign-off without ``--record`` (slack, electrical pass; ir open)
+     - +30.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 1,183.0
+   * - 14
+     - ECO at 759587d on a copy of the routed database
+     - copp_top (run 13's partitions)
+     - last ECO, flat timing, sign-off with ``--record``
+     - +57.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - -
+   * - 15
+     - 2a178f9 (clean clone)
+     - copp_agg
+     - sign-off with ``--record`` (PASS)
+     - +28.5
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 3,488.8
+   * - 15
+     - 2a178f9, ECO retried at 6674bdb
+     - copp_slice
+     - routed (hold -1.70 ps before the ECO); ECO stopped twice on DRT-1231
+     - +44.1
+     - 0
+     - -1.70
+     - 0
+     - 0
+     - -
