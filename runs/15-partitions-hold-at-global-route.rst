@@ -67,4 +67,16 @@ net is rerouted (``flow/eco_attempts.sh``). The run was stopped there, the
 checkout advanced to 6674bdb, and ``make signoff-copp_slice`` ran the slice's
 ECO again in the same build folder.
 
-To be completed.
+The second attempt stopped the same way on another scan pin, far from any
+new cell, and the third was running when the session's runs ended::
+
+  attempt 1: [ERROR DRT-1231] Pin u_lookup.u_rules.g_rule\[16\].mask_low_q\[28\]_reg/SI does not have access point
+  attempt 2: [ERROR DRT-1231] Pin u_meter.counter_result\[137\]_reg/SI does not have access point
+
+Each attempt takes about 30 minutes on 8 threads beside other runs, so
+rerouting the named pins' nets does not converge fast enough to replace the
+stage's last attempt. The slice of this run therefore has no sign-off, and the
+slice signed off in run 13 stays the final one. The pins stopped on are scan
+inputs of flops that no new cell stands beside, in every case so far.
+
+Not done in this run: the slice's sign-off, the top, ``make checks``.
