@@ -155,6 +155,9 @@ The port budgets were taken again from the flat figures of the ECO at
 be744b2 (f25771b, doc/spec.rst *Port budgets from flat timing*), since the
 first rebudget rested on views without wires.
 
-Not done in this run: ``make checks`` as one target (its flat timing and grid
-estimate ran on their own, the scan shift simulation and the targets script
-did not), and a clean ``make signoff``.
+The scan shift simulation on the last ECO's netlists returned every one of
+the 21 chains (``runs/reports/14_scan_shift.txt``).
+
+Not done in this run: ``make checks`` as one target (its flat timing, grid
+estimate and scan shift simulation ran on their own), and a clean ``make
+signoff``.
