@@ -149,7 +149,14 @@ assembly and the tap report::
      - 476.2 ps
 
 The reports are in ``runs/reports/14_eco_trial_flat/`` and
-``runs/reports/14_eco_trial_taps.rpt``. @SIGNOFF14@
+``runs/reports/14_eco_trial_taps.rpt``. Its sign-off, with ``--record`` at d6c8930
+(``runs/reports/14_copp_top_signoff.txt``)::
+
+  PASS  slack        36 of 36      setup +35.0 ps, hold +6.8 ps
+  PASS  electrical   13 of 13
+  PASS  drc          0 markers
+  open  ir           4.50% VDD and 4.28% VSS at u_agg (tool row in signoff/pending)
+  SIGNOFF OPEN copp_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 The port budgets were taken again from the flat figures of the ECO at
 be744b2 (f25771b, doc/spec.rst *Port budgets from flat timing*), since the

@@ -201,13 +201,13 @@ stage did not produce that figure.
    * - 14
      - ECO at 759587d on a copy of the routed database
      - copp_top (run 13's partitions)
-     - last ECO, flat timing, sign-off with ``--record``
-     - +57.7
+     - last ECO, flat timing, sign-off with ``--record`` (OPEN: ir, a tool row)
+     - +35.0
      - 0
      - +6.8
      - 0
      - 0
-     - -
+     - 1,218.2
    * - 15
      - 2a178f9 (clean clone)
      - copp_agg

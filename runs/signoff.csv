@@ -1,18 +1,18 @@
 name,figure,value
 copp_agg,bench_max_latency_cycles,28
 copp_agg,bench_verdicts_per_kcycle,1000
-copp_agg,cell_area_um2,3483.92
+copp_agg,cell_area_um2,3488.82
 copp_agg,core_area_um2,8225.45
 copp_agg,die_area_um2,8622.03
 copp_agg,excepted_endpoints,0
 copp_agg,exceptions,2
-copp_agg,hold_slack_ns,0.002529
+copp_agg,hold_slack_ns,0.003172
 copp_agg,period_ns,1.176
-copp_agg,power_mw,29.7861
-copp_agg,setup_slack_ns,0.029272
+copp_agg,power_mw,29.7846
+copp_agg,setup_slack_ns,0.028507
 copp_agg,synth_cells,17869
 copp_agg,timed_endpoints,20384
-copp_agg,wire_length_um,120814
+copp_agg,wire_length_um,120847
 copp_slice,bench_max_latency_cycles,28
 copp_slice,bench_verdicts_per_kcycle,1000
 copp_slice,cell_area_um2,4816.78
@@ -29,16 +29,16 @@ copp_slice,timed_endpoints,28974
 copp_slice,wire_length_um,205616
 copp_top,bench_max_latency_cycles,28
 copp_top,bench_verdicts_per_kcycle,1000
-copp_top,cell_area_um2,1189.9
-copp_top,core_area_um2,108140
-copp_top,die_area_um2,109667
+copp_top,cell_area_um2,1218.17
+copp_top,core_area_um2,107750
+copp_top,die_area_um2,109273
 copp_top,excepted_endpoints,340
 copp_top,exceptions,14
-copp_top,hold_slack_ns,0.00192
+copp_top,hold_slack_ns,0.006826
 copp_top,max_delays_ns,1.176
 copp_top,period_ns,1.176
-copp_top,power_mw,11.7805
-copp_top,setup_slack_ns,-0.153632
+copp_top,power_mw,171.685
+copp_top,setup_slack_ns,0.034984
 copp_top,synth_cells,4309
 copp_top,timed_endpoints,11272
-copp_top,wire_length_um,238860
+copp_top,wire_length_um,197818

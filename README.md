@@ -17,8 +17,8 @@ memories, and the core clock's H-tree in red with its tap buffers. That top
 stands on run 13's partitions.
 
 The design is **not signed off**. Both partitions pass sign-off at their
-locked outlines. The top on the final partitions (run 14) meets every flat
-timing target, and its sign-off is @TOPSUMMARY@. Sign-off's IR check reads
+locked outlines and the first rebudget's ports. The top on the final partitions (run 14) meets every flat
+timing target, and its sign-off is **SIGNOFF OPEN**: 28 checks pass, among them slack, electrical, drc, lvs and routing, and only the IR check is open. Sign-off's IR check reads
 4.5% at the partitions against the top's 2.5%, because it places each
 partition's current at the centres of its supply straps. That item is open as
 a tool row, and the project's own estimate with the current spread along the
@@ -51,10 +51,10 @@ others from the flow's reports or the project's checks named in the table.
 | Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,753 | run 12, 0ec3133 | estimate |
 | copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, locked outline and new budgets, recorded; its ECO's second attempt run by hand | run 13, f2210e9 with the ECO of 78a5b0e | closed |
 | copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, locked outline, recorded | run 15, 2a178f9 (clean clone) | closed |
-| copp_top sign-off verdict | SIGNOFF PASS | @TOPVERDICT@ | run 14, last ECO at 759587d | open |
+| copp_top sign-off verdict | SIGNOFF PASS | **OPEN**, 28 checks pass, ir open as a tool row, recorded | run 14, last ECO at 759587d, sign-off at d6c8930 | open |
 | Setup / hold slack, copp_agg (sign-off) | at least 0 | +28.5 / +3.2 ps | run 15, 2a178f9 | closed |
 | Setup / hold slack, copp_slice (sign-off) | at least 0 | +44.1 / +0.09 ps | run 13, f2210e9 with the ECO of 78a5b0e | closed |
-| Setup / hold slack, copp_top (sign-off) | at least 0 | @TOPSLACK@ | run 14, last ECO at 759587d | @TOPSLACKSTATE@ |
+| Setup / hold slack, copp_top (sign-off) | at least 0 | +35.0 / +6.8 ps | run 14, last ECO at 759587d, sign-off at d6c8930 | closed |
 | Utilization, routed slice / aggregate | 54% / 52% | 54.77% (run 13) / 51.93% (run 15) | run 13, f2210e9 (slice ECO of 78a5b0e); run 15, 2a178f9 | closed |
 | Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,950 / 8,622.0 | runs 13 and 15 | closed |
 | Channels between partitions | at most 12 um | 10.4 um (slices), 11.9 um (aggregate) | run 12, 0ec3133 | closed |
@@ -85,7 +85,8 @@ lock, design, bench, coverage and mutant checks at every level, the
 four-state reset check (`tests/xcheck/run.sh`), the slice's flow through
 global placement with the floorplan and scan check, and sign-off's early
 checks at every level. It passed on a clean clone with an empty HOME at
-7bf85a3 in 19 minutes; the commit after it changes this sentence only.
+d6c8930 in 27 minutes, beside other runs. The commits after it change
+documents, run records and signoff/pending only.
 
 `make -j4 signoff` builds every level from synthesis and runs sign-off on
 each, then `make checks`. The slice routes on 8 threads and the aggregate
@@ -105,7 +106,7 @@ route), the top's sign-off about 65 minutes, and `make checks` 15 minutes.
 
 `make checks` runs the project's own checks on the final databases: flat
 timing in both modes at SS and FF (`make flat`, results and the partitions'
-port budgets in `runs/flat/`), the targets that sign-off does not measure,
+port budgets in `runs/flat/`, now those of run 14's last ECO), the targets that sign-off does not measure,
 the top's IR drop with each partition's current spread along its straps
 (`flow/grid_top.tcl`, which stands in for sign-off's IR check at the
 partitions, see *Status*), and the scan shift simulation. `make grid-copp_top`
@@ -138,7 +139,7 @@ Closed:
   every level (the top's at 26 of 30).
 * copp_agg: **SIGNOFF PASS** in run 15 (51.93%, setup +28.5 ps, hold
   +3.2 ps), recorded. copp_slice: **SIGNOFF PASS** in run 13 (54.77%, setup
-  +44.1 ps, hold +0.09 ps), recorded. @SLICE15@
+  +44.1 ps, hold +0.09 ps), recorded.
 * The slice's routed hold: global route's incremental route rerouted a clock
   net in the clock gates' tree after hold repair, 20 ps slower at FF. The
   stage now repairs again after it, and the routed slice read -1.7 ps instead
@@ -146,6 +147,9 @@ Closed:
 * The partitions' views now read back their extraction. Without it their
   Liberty and register latency had no wires, and the top's trees were built
   55 ps short (run 14).
+* copp_top: **SIGNOFF OPEN** on the final partitions (run 14's last ECO,
+  recorded): every check passes but the IR check, which stands as a tool row.
+  Setup +35.0 ps, hold +6.8 ps, 0 DRC markers.
 * Flat timing of the top on the final partitions: setup +29.3 ps at SS, hold
   +1.5 ps at FF, every boundary hold met, skew across the hierarchy 67.4 ps,
   insertion 476.2 ps, taps within 16.5 ps (run 14's last ECO).
