@@ -101,8 +101,9 @@ of the L. The bump map is regenerated from the top's grid before its
 sign-off. The wall time of a whole `make signoff` is not known yet. The stage
 times measured in runs 14 and 15 add up to about 4 hours 15 minutes: the
 slice takes about 2 hours to its views (85 to 95 minutes of detailed route),
-the top 50 minutes from its floorplan to its GDS (15 to 21 minutes of detailed
-route), the top's sign-off about 65 minutes, and `make checks` 15 minutes.
+the top about an hour from its floorplan to its GDS (15 to 22 minutes of
+detailed route and 25 of ECO), the top's sign-off about an hour, and `make
+checks` 15 minutes.
 
 `make checks` runs the project's own checks on the final databases: flat
 timing in both modes at SS and FF (`make flat`, results and the partitions'
