@@ -68,15 +68,25 @@ checkout advanced to 6674bdb, and ``make signoff-copp_slice`` ran the slice's
 ECO again in the same build folder.
 
 The second attempt stopped the same way on another scan pin, far from any
-new cell, and the third was running when the session's runs ended::
+new cell, and the third, with both pins' nets rerouted as well, routed
+clean::
 
   attempt 1: [ERROR DRT-1231] Pin u_lookup.u_rules.g_rule\[16\].mask_low_q\[28\]_reg/SI does not have access point
   attempt 2: [ERROR DRT-1231] Pin u_meter.counter_result\[137\]_reg/SI does not have access point
+  attempt 3: eco: 35 nets rerouted, 0 violations after detailed routing
 
-Each attempt takes about 30 minutes on 8 threads beside other runs, so
-rerouting the named pins' nets does not converge fast enough to replace the
-stage's last attempt. The slice of this run therefore has no sign-off, and the
-slice signed off in run 13 stays the final one. The pins stopped on are scan
-inputs of flops that no new cell stands beside, in every case so far.
+Each attempt took about 30 minutes on 8 threads beside the other runs. The
+ECO's timing after routing now reads the extraction back (be744b2), and it
+showed that the hold repair had not held::
+
+  eco: before fast hold wns -1.70 ps tns -1.70 ps
+  eco: after  fast hold wns -2.10 ps tns -2.75 ps   (8 hold buffers, repaired to 5 ps in the session)
+
+Until be744b2 the ECO's figure after routing kept the final stage's
+parasitics on the untouched nets, which is how run 13's slice read +5.2 ps
+in its ECO and +0.09 ps at sign-off. The stage needs a second round of hold
+repair on the extracted result, or a margin that covers the new nets' wires.
+The run was stopped in the slice's views, before its sign-off, when the
+session ended. The slice signed off in run 13 stays the final one.
 
 Not done in this run: the slice's sign-off, the top, ``make checks``.

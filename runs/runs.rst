@@ -221,10 +221,10 @@ stage did not produce that figure.
    * - 15
      - 2a178f9, ECO retried at 6674bdb
      - copp_slice
-     - routed (hold -1.70 ps before the ECO); ECO stopped twice on DRT-1231
-     - +44.1
+     - routed (hold -1.70 ps before the ECO); ECO stopped twice on DRT-1231, third attempt routed clean, hold -2.10 ps after it; no sign-off
+     - +44.4
      - 0
-     - -1.70
+     - -2.10
      - 0
      - 0
      - -

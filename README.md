@@ -169,9 +169,11 @@ Open (each with its figure in signoff/pending and the runs' records):
   estimate, which spreads each partition's current along its straps as its
   cells draw it, stands in: 1.98% at most on run 14's top (`make checks`).
 * `make signoff` from a clean checkout, end to end, with its wall time. Run 15
-  was stopped before the top when the views' missing wires were found, and
-  its slice's ECO needed the retry of 6674bdb (DRT-1231 on a rule flop's scan
-  pin that no rerouted net touched).
+  was stopped before the top when the views' missing wires were found. Its
+  slice's ECO stopped twice on DRT-1231 at scan pins that no rerouted net
+  touched, and routed clean on the third attempt of 6674bdb. Read on the
+  extracted result, its hold was then -2.10 ps at FF, so the partition ECO's
+  hold repair needs a round on extracted parasitics before the next run.
 * The port budgets were taken again from run 14's flat timing (f25771b),
   because the first rebudget rested on views without wires. Both partitions
   must be rebuilt on them, which the next clean `make signoff` does.
