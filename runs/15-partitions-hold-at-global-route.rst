@@ -86,7 +86,7 @@ Until be744b2 the ECO's figure after routing kept the final stage's
 parasitics on the untouched nets, which is how run 13's slice read +5.2 ps
 in its ECO and +0.09 ps at sign-off. The stage needs a second round of hold
 repair on the extracted result, or a margin that covers the new nets' wires.
-The run was stopped in the slice's views, before its sign-off, when the
-session ended. The slice signed off in run 13 stays the final one.
+The run was stopped in the slice's views, before its sign-off.
+The slice signed off in run 13 stays the final one.
 
 Not done in this run: the slice's sign-off, the top, ``make checks``.
