@@ -49,14 +49,14 @@ others from the flow's reports or the project's checks named in the table.
 | Slice cells, synthesis and placement (`RULES` 24) | about 24,000 | 20,819 and 21,467 | run 08, afcb2fa | estimate |
 | Aggregate cells, synthesis and placement | about 18,000 | 17,869 and 18,549 | run 08, afcb2fa | estimate |
 | Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,753 | run 12, 0ec3133 | estimate |
-| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, locked outline and new budgets, recorded; its ECO's second attempt run by hand | run 13, f2210e9 with the ECO of 78a5b0e | closed |
-| copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, locked outline, recorded | run 15, 2a178f9 (clean clone) | closed |
+| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, locked outline and new budgets, recorded; its ECO's second attempt run by hand | run 13, f2210e9 with the ECO of 78a5b0e | closed at run 12's port budgets; open on the new ones |
+| copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, locked outline, recorded | run 15, 2a178f9 (clean clone) | closed at run 12's port budgets; open on the new ones |
 | copp_top sign-off verdict | SIGNOFF PASS | **OPEN**, 28 checks pass, ir open as a tool row, recorded | run 14, last ECO at 759587d, sign-off at d6c8930 | open |
 | Setup / hold slack, copp_agg (sign-off) | at least 0 | +28.5 / +3.2 ps | run 15, 2a178f9 | closed |
 | Setup / hold slack, copp_slice (sign-off) | at least 0 | +44.1 / +0.09 ps | run 13, f2210e9 with the ECO of 78a5b0e | closed |
 | Setup / hold slack, copp_top (sign-off) | at least 0 | +35.0 / +6.8 ps | run 14, last ECO at 759587d, sign-off at d6c8930 | closed |
 | Utilization, routed slice / aggregate | 54% / 52% | 54.77% (run 13) / 51.93% (run 15) | run 13, f2210e9 (slice ECO of 78a5b0e); run 15, 2a178f9 | closed |
-| Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,950 / 8,622.0 | runs 13 and 15 | closed |
+| Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,950 / 8,622.0 | run 13, f2210e9 (slice); run 15, 2a178f9 (aggregate) | closed |
 | Channels between partitions | at most 12 um | 10.4 um (slices), 11.9 um (aggregate) | run 12, 0ec3133 | closed |
 | Tap arrival spread | at most 20 ps | 16.5 / 12.6 / 13.4 ps at SS / TT / FF after the routed ECO's compensation | run 14's last ECO, 759587d (flow extraction, `runs/reports/14_eco_trial_taps.rpt`) | closed |
 | Insertion delay (flat, SS) | at most 595 ps | 476.2 ps, latest register | flat timing of run 14's last ECO, 759587d | closed |
@@ -66,7 +66,7 @@ others from the flow's reports or the project's checks named in the table.
 | Flat hold across partition boundaries (FF) | no violation | every boundary met, worst +11.2 ps (`u_agg` to the top) | flat timing of run 14's last ECO, 759587d | closed |
 | Flat setup (SS) and hold (FF) | at least 0 | +29.3 ps / +1.5 ps in both modes | flat timing of run 14's last ECO, 759587d (`runs/reports/14_eco_trial_flat/`) | closed |
 | Hold buffers | under 10% of cell area | slice 7.93% after the tree (run 13), aggregate 4.7%, top 3.9% | run 13, f2210e9; checks/targets.py, run 09, 1ef501c | closed |
-| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.20% (run 08), aggregate 0.448% (run 15); top 4.50% VDD and 4.28% VSS in sign-off, which places each partition's current at its straps' centres; 1.98% and 1.68% with the current spread along the straps (`flow/grid_top.tcl`), so 2.43% summed at the aggregate partition | sign-off ir, runs 08, 15 and 14 (be744b2); grid estimate on run 14 | open (tool row) |
+| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.20% (run 08), aggregate 0.448% (run 15); top 4.50% VDD and 4.28% VSS in sign-off, which places each partition's current at its straps' centres; 1.98% and 1.68% with the current spread along the straps (`flow/grid_top.tcl`), so 2.43% summed at the aggregate partition | sign-off ir: run 08, 4055a85 (slice); run 15, 2a178f9 (aggregate); run 14's last ECO, 759587d, signed off at d6c8930 (top); grid estimate on run 14 at be744b2 | open (tool row) |
 | Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 09, 1ef501c | closed |
 | Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 87% / 100% (26 of 30 with the scan-end check in every run) | sign-off mutants: 444cd89 (slice), run 13 f2210e9 (agg), 72e2751 (top) | closed |
 | Coverage | 90% of lines and branches | at least 98.9% lines, 97.9% branches | sign-off coverage: run 08, 4055a85; copp_agg run 13, f2210e9 | closed |
@@ -178,6 +178,10 @@ Open (each with its figure in signoff/pending and the runs' records):
   because the first rebudget rested on views without wires. Both partitions
   must be rebuilt on them, which the next clean `make signoff` does.
 * The minimum side of the port budgets stays at 0, judged by flat timing.
+* `make checks` has not run as one target on run 14: its flat timing, grid
+  estimate and scan shift simulation ran on their own, and `checks/targets.py`
+  did not run, so its figures in the table (hold buffers, slice to aggregate)
+  are still those of runs 09 and 13.
 * Repeated code that `duplicates` lists in the flow: the chain ordering of
   `flow/scan_stitch.py` in `flow/scan_stitch_top.py`, the filler step in three
   scripts, the library loading in `flow/libs.tcl` and `flow/corners.tcl`.
