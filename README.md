@@ -49,7 +49,7 @@ others from the flow's reports or the project's checks named in the table.
 | Slice cells, synthesis and placement (`RULES` 24) | about 24,000 | 20,819 and 21,467 | run 08, afcb2fa | estimate |
 | Aggregate cells, synthesis and placement | about 18,000 | 17,869 and 18,549 | run 08, afcb2fa | estimate |
 | Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,753 | run 12, 0ec3133 | estimate |
-| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, locked outline and new budgets, recorded; its ECO's second attempt run by hand | run 13, f2210e9 with the ECO of 78a5b0e | closed at run 12's port budgets; open on the new ones |
+| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, locked outline and run 12's port budgets, recorded; its ECO's second attempt run by hand | run 13, f2210e9 with the ECO of 78a5b0e | closed at run 12's port budgets; open on the new ones |
 | copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, locked outline, recorded | run 15, 2a178f9 (clean clone) | closed at run 12's port budgets; open on the new ones |
 | copp_top sign-off verdict | SIGNOFF PASS | **OPEN**, 28 checks pass, ir open as a tool row, recorded | run 14, last ECO at 759587d, sign-off at d6c8930 | open |
 | Setup / hold slack, copp_agg (sign-off) | at least 0 | +28.5 / +3.2 ps | run 15, 2a178f9 | closed |
