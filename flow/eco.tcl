@@ -5,13 +5,24 @@ source flow/corners.tcl
 source flow/hold_pad.tcl
 source flow/eco_steps.tcl
 set level $::env(LEVEL)
-read_db build/$level/6_final.odb
+
+# Rounds
+# The first round repairs slew and hold on the final stage's database. A second round, on the first
+# round's database and extraction, repairs hold alone, and runs only if the first one left a hold miss
+# once extracted (flow/eco_rounds.sh decides).
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set input [dict get {1 6_final 2 7_eco_r1} $round]
+read_db build/$level/$input.odb
 
 # Parasitics
-# The final stage extracted them after saving its database, since extraction here would drop the
+# The input stage extracted them after saving its database, since extraction here would drop the
 # router's patch shapes from the wires that the ECO does not touch.
+set corner_spefs {}
 foreach corner $corners {
-    read_spef -corner $corner build/$level/6_final.spef
+    dict set corner_spefs $corner build/$level/$input.spef
+}
+dict for {corner spef} $corner_spefs {
+    read_spef -corner $corner $spef
 }
 
 # Constraints
@@ -31,10 +42,14 @@ eco_snapshot
 
 # Slew repair
 # Sign-off found slews up to 24 ps over the 320 ps limit on a few routed nets that the estimates at
-# global route had kept under it, so the routed parasitics are repaired with a margin.
+# global route had kept under it, so the routed parasitics are repaired with a margin. The nets that
+# the repairs change are timed from placement estimates (eco_estimate_changed_nets).
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
+eco_estimate_changed_nets $corner_spefs
+if {$round == 1} {
+    repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
+}
 
 # Hold repair
 # The margin covers the difference between this session's view of new nets and sign-off's extraction.
@@ -63,5 +78,9 @@ foreach corner $corners {
 eco_slack_summary after
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports.after.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $reports.after.rpt
+# The worst extracted hold slack at FF, which the recipe reads to decide on a second round
+set stream [open $reports.hold w]
+puts $stream [format "round %d fast hold wns %.2f ps" $round [sta::worst_slack -corner fast -min]]
+close $stream
 
 eco_check_setup $setup_before

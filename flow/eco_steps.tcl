@@ -36,6 +36,20 @@ proc eco_snapshot {} {
     }
 }
 
+# Parasitics for the nets that the repairs change
+# The session times every net from the read SPEF, and a net that a repair splits or creates keeps the
+# stale extraction or none at all (EST-0027, wire load models). In run 15 the slice's slew repair took
+# the loads off two register outputs that also drive a scan input: with the old extraction still on
+# them their hold read +35.8 ps, so hold repair left them, and once routed they read -2.1 ps. Every net
+# is therefore estimated from placement, which makes the resizer estimate each net it changes, and the
+# SPEF is read again for every net that stays as it is.
+proc eco_estimate_changed_nets {corner_spefs} {
+    estimate_parasitics -placement
+    dict for {corner spef} $corner_spefs {
+        read_spef -corner $corner $spef
+    }
+}
+
 # Legalize new and resized cells only
 # Unchanged cells are locked around detailed_placement. A new cell that abutted a scan flop left the
 # flop's SE pin with no access point (DRT-1231), so new and resized cells keep a site clear on each side.

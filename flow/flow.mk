@@ -134,9 +134,10 @@ $(addprefix final-,$(PARTITIONS)): final-%: route-%
 
 # Hold ECO on the routed database, which the GDS, views and sign-off then take
 $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
-	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl flow/eco_steps.tcl flow/eco_attempts.sh $(BACKEND) constraints/$*_func.sdc \
+	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl flow/eco_steps.tcl flow/eco_attempts.sh flow/eco_rounds.sh \
+	  $(BACKEND) constraints/$*_func.sdc \
 	  --outputs build/$*/7_eco.odb build/$*/7_eco.def build/$*/7_eco.v -- \
-	  env LEVEL=$* flow/eco_attempts.sh build/$*/7_eco flow/eco.tcl
+	  flow/eco_rounds.sh $*
 
 # GDS streamed by KLayout, and a picture of it
 $(addprefix gds-,$(PARTITIONS)): gds-%: eco-%
