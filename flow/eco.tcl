@@ -51,6 +51,18 @@ if {$round == 1} {
     repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
 }
 
+# Setup repair
+# Only a partition that misses setup at SS once routed. Setup usually gains 10 to 45 ps from global
+# route to the routed extraction, but the slice of run 16 reached global route at -20.0 ps (a u_meter
+# path with 51 ps of clock skew against it), so the extraction may still leave a miss. The margin
+# covers the placement estimates of the nets that the repair changes.
+set eco_setup_margin_ps 5
+if {$round == 1 && [sta::worst_slack -corner slow -max] < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap -max_passes 5 -max_utilization 90
+    eco_slack_summary setup_repaired
+    set setup_before [sta::worst_slack -corner slow -max]
+}
+
 # Hold repair
 # The margin covers the difference between this session's view of new nets and sign-off's extraction.
 # The aggregate gets no margin. Every buffer that its ECO placed among the class-map flops left some
