@@ -7,13 +7,24 @@ source flow/hold_pad.tcl
 source flow/eco_steps.tcl
 source flow/clock_top.tcl
 set level copp_top
-read_db build/copp_top/6_final.odb
+
+# Rounds
+# The first round compensates the taps and repairs slew and hold on the final stage's database. A
+# second round, on the first round's database and extraction, repairs hold alone, and runs only if the
+# first one left a hold miss once extracted (flow/eco_rounds_top.sh decides).
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set input [dict get {1 6_final 2 7_eco_r1} $round]
+read_db build/copp_top/$input.odb
 
 # Parasitics
-# The final stage extracted them after saving its database, since extraction here would drop the
+# The input stage extracted them after saving its database, since extraction here would drop the
 # router's patch shapes from the wires that the ECO does not touch.
+set corner_spefs {}
 foreach corner $corners {
-    read_spef -corner $corner build/copp_top/6_final_$corner.spef
+    dict set corner_spefs $corner build/copp_top/${input}_$corner.spef
+}
+dict for {corner spef} $corner_spefs {
+    read_spef -corner $corner $spef
 }
 
 # Constraints
@@ -39,14 +50,21 @@ eco_snapshot
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -start_incremental
-set compensation [compensate_taps $top_tap_delay_cells $top_tap_tolerance_ps]
-puts "eco: [llength $compensation] tap delay buffers"
+if {$round == 2} {
+    # The second round's new nets are timed from placement estimates (eco_estimate_changed_nets).
+    eco_estimate_changed_nets $corner_spefs
+} else {
+    set compensation [compensate_taps $top_tap_delay_cells $top_tap_tolerance_ps]
+    puts "eco: [llength $compensation] tap delay buffers"
+}
 
 # Slew repair
 # Sign-off found station and scan nets up to 67 ps over the 320 ps limit once routed, so the extracted
 # parasitics are repaired with a margin, and drivers of nets that stay over it are upsized or buffered.
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
-buffer_drivers [upsize_slew_drivers $reports.slew.rpt]
+if {$round == 1} {
+    repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
+    buffer_drivers [upsize_slew_drivers $reports.slew.rpt]
+}
 
 # Hold repair
 # Only where the top comes within the margin of a hold miss at FF, so that a clean top gets no new cells. The
@@ -92,5 +110,9 @@ eco_slack_summary after
 report_check_types -max_slew -max_capacitance -violators > $reports.after.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $reports.after.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $reports.after.rpt
+# The worst extracted hold slack at FF, which flow/eco_rounds.sh reads to decide on a second round
+set stream [open $reports.hold w]
+puts $stream [format "round %d fast hold wns %.2f ps" $round [sta::worst_slack -corner fast -min]]
+close $stream
 
 eco_check_setup $setup_edited

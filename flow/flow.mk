@@ -203,16 +203,16 @@ final-copp_top: route-copp_top
 	  bash -c 'LEVEL=copp_top $(OPENROAD) flow/final_top.tcl && \
 	  $(call tap_report,build/copp_top/6_final.odb,build/copp_top/6_taps.rpt,SPEF=build/copp_top/6_final.spef)'
 
-# Tap compensation, slew and hold ECO on the routed top, tried again with every net rerouted, then
-# the tap report of the result
+# Tap compensation, slew and hold ECO on the routed top, with its retries and a second hold round if
+# needed (flow/eco_rounds_top.sh), then the tap report of the result
 eco-copp_top: final-copp_top
 	$(STAGE) --inputs build/copp_top/6_final.odb $(foreach corner,slow fast,build/copp_top/6_final_$(corner).spef) flow/eco_top.tcl \
-	  flow/eco_steps.tcl flow/eco_attempts.sh flow/clock_top.tcl flow/insertion.tcl flow/taps_top.tcl flow/corner_top.tcl flow/timing_setup.tcl \
+	  flow/eco_steps.tcl flow/eco_attempts.sh flow/eco_rounds_top.sh flow/clock_top.tcl flow/insertion.tcl flow/taps_top.tcl flow/corner_top.tcl flow/timing_setup.tcl \
 	  constraints/copp_top_func.sdc constraints/copp_top_shift.sdc $(SETTINGS) $(TOP_VIEWS) \
 	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),typical)) \
 	  --outputs build/copp_top/7_eco.odb build/copp_top/7_eco.def build/copp_top/7_eco.v build/copp_top/7_eco.spef \
 	  $(foreach corner,$(TOP_CORNERS),build/copp_top/7_eco_$(corner).spef) build/copp_top/7_taps.rpt -- \
-	  bash -c 'LEVEL=copp_top flow/eco_attempts.sh build/copp_top/7_eco flow/eco_top.tcl || exit 1; \
+	  bash -c 'flow/eco_rounds_top.sh copp_top flow/eco_top.tcl || exit 1; \
 	  $(call tap_report,build/copp_top/7_eco.odb,build/copp_top/7_taps.rpt,SPEF=build/copp_top/7_eco.spef)'
 
 # The assembly takes the partitions' final GDS.
