@@ -37,6 +37,7 @@ false_hold_into_estimates
 
 set reports build/copp_top/7_eco
 eco_slack_summary before
+set setup_before [sta::worst_slack -corner slow -max]
 report_check_types -max_slew -max_capacitance -violators > $reports.before.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $reports.before.rpt
 
@@ -115,4 +116,7 @@ set stream [open $reports.hold w]
 puts $stream [format "round %d fast hold wns %.2f ps" $round [sta::worst_slack -corner fast -min]]
 close $stream
 
-eco_check_setup $setup_edited
+# The edited figure times the first round's new nets without wires, and in run 16 it read 74.7 ps
+# against 47.6 ps once routed (53.2 ps before the edits). The routed result is therefore held to the
+# lower of the figures before and after the edits.
+eco_check_setup [expr {min($setup_before, $setup_edited)}]
