@@ -1,14 +1,16 @@
 #!/usr/bin/env bash
-# Routed ECO of a partition: eco_rounds.sh LEVEL
+# Routed ECO in rounds: eco_rounds.sh LEVEL SCRIPT (flow/eco.tcl for a partition, flow/eco_top.tcl)
 #
-# The first round repairs slew and hold on the final stage's database. Its new nets are timed from
-# placement estimates until they are routed, so its hold is read again on the extraction. If that
-# leaves a hold miss at FF, a second round repairs hold on the first round's database and extraction.
+# The first round works on the final stage's database: slew and hold, and at the top the tap
+# compensation first. Its new nets are timed from estimates until they are routed, so its hold is read
+# again on the extraction. If that leaves a hold miss at FF, a second round repairs hold alone on the
+# first round's database and extraction.
 set -euo pipefail
 level=$1
+script=$2
 dir=build/$level
 
-LEVEL=$level ECO_ROUND=1 flow/eco_attempts.sh "$dir/7_eco" flow/eco.tcl
+LEVEL=$level ECO_ROUND=1 flow/eco_attempts.sh "$dir/7_eco" "$script"
 wns=$(awk '$1 == "round" && $3 == "fast" && $5 == "wns" {print $6}' "$dir/7_eco.hold")
 if [ -z "$wns" ]; then
     echo "eco: no hold slack in $dir/7_eco.hold" >&2
@@ -17,13 +19,14 @@ fi
 if awk -v wns="$wns" 'BEGIN {exit !(wns < 0)}'; then
     echo "eco: the first round left hold at $wns ps once extracted, so a second round repairs hold"
     rm -f "$dir"/7_eco_r1.*
-    for suffix in odb def v spef hold before.rpt after.rpt drc.rpt; do
-        # A round that changed nothing routes nothing, and writes no routing report.
-        if [ -e "$dir/7_eco.$suffix" ]; then
-            mv "$dir/7_eco.$suffix" "$dir/7_eco_r1.$suffix"
+    for suffix in .odb .def .v .spef .hold .before.rpt .after.rpt .drc.rpt .slew.rpt _slow.spef _typical.spef _fast.spef; do
+        # A round that changed nothing routes nothing and writes no routing report, and only the
+        # top writes a slew report and a SPEF for each corner.
+        if [ -e "$dir/7_eco$suffix" ]; then
+            mv "$dir/7_eco$suffix" "$dir/7_eco_r1$suffix"
         fi
     done
-    LEVEL=$level ECO_ROUND=2 flow/eco_attempts.sh "$dir/7_eco_round2" flow/eco.tcl
+    LEVEL=$level ECO_ROUND=2 flow/eco_attempts.sh "$dir/7_eco_round2" "$script"
     cat "$dir/7_eco.hold"
 else
     echo "eco: hold at $wns ps once extracted, so one round stands"

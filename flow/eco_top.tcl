@@ -11,7 +11,7 @@ set level copp_top
 # Rounds
 # The first round compensates the taps and repairs slew and hold on the final stage's database. A
 # second round, on the first round's database and extraction, repairs hold alone, and runs only if the
-# first one left a hold miss once extracted (flow/eco_rounds_top.sh decides).
+# first one left a hold miss once extracted (flow/eco_rounds.sh decides).
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set input [dict get {1 6_final 2 7_eco_r1} $round]
 read_db build/copp_top/$input.odb

@@ -133,11 +133,13 @@ $(addprefix final-,$(PARTITIONS)): final-%: route-%
 	  env LEVEL=$* $(OPENROAD) flow/finish.tcl
 
 # Hold ECO on the routed database, which the GDS, views and sign-off then take
+# Run 16's partitions ran this first round alone. flow/eco.tcl writes its extracted hold to
+# build/LEVEL/7_eco.hold, and a partition joins flow/eco_rounds.sh, as the top does, when it is next
+# rebuilt; the change would void run 16's ECO stamps.
 $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
-	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl flow/eco_steps.tcl flow/eco_attempts.sh flow/eco_rounds.sh \
-	  $(BACKEND) constraints/$*_func.sdc \
+	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl flow/eco_steps.tcl flow/eco_attempts.sh $(BACKEND) constraints/$*_func.sdc \
 	  --outputs build/$*/7_eco.odb build/$*/7_eco.def build/$*/7_eco.v -- \
-	  flow/eco_rounds.sh $*
+	  env LEVEL=$* flow/eco_attempts.sh build/$*/7_eco flow/eco.tcl
 
 # GDS streamed by KLayout, and a picture of it
 $(addprefix gds-,$(PARTITIONS)): gds-%: eco-%
@@ -204,15 +206,15 @@ final-copp_top: route-copp_top
 	  $(call tap_report,build/copp_top/6_final.odb,build/copp_top/6_taps.rpt,SPEF=build/copp_top/6_final.spef)'
 
 # Tap compensation, slew and hold ECO on the routed top, with its retries and a second hold round if
-# needed (flow/eco_rounds_top.sh), then the tap report of the result
+# needed (flow/eco_rounds.sh), then the tap report of the result
 eco-copp_top: final-copp_top
 	$(STAGE) --inputs build/copp_top/6_final.odb $(foreach corner,slow fast,build/copp_top/6_final_$(corner).spef) flow/eco_top.tcl \
-	  flow/eco_steps.tcl flow/eco_attempts.sh flow/eco_rounds_top.sh flow/clock_top.tcl flow/insertion.tcl flow/taps_top.tcl flow/corner_top.tcl flow/timing_setup.tcl \
+	  flow/eco_steps.tcl flow/eco_attempts.sh flow/eco_rounds.sh flow/clock_top.tcl flow/insertion.tcl flow/taps_top.tcl flow/corner_top.tcl flow/timing_setup.tcl \
 	  constraints/copp_top_func.sdc constraints/copp_top_shift.sdc $(SETTINGS) $(TOP_VIEWS) \
 	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),typical)) \
 	  --outputs build/copp_top/7_eco.odb build/copp_top/7_eco.def build/copp_top/7_eco.v build/copp_top/7_eco.spef \
 	  $(foreach corner,$(TOP_CORNERS),build/copp_top/7_eco_$(corner).spef) build/copp_top/7_taps.rpt -- \
-	  bash -c 'flow/eco_rounds_top.sh copp_top flow/eco_top.tcl || exit 1; \
+	  bash -c 'flow/eco_rounds.sh copp_top flow/eco_top.tcl || exit 1; \
 	  $(call tap_report,build/copp_top/7_eco.odb,build/copp_top/7_taps.rpt,SPEF=build/copp_top/7_eco.spef)'
 
 # The assembly takes the partitions' final GDS.
