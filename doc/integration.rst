@@ -581,14 +581,17 @@ top can measure its own figures so and compare them with these budgets.
 What is open
 ------------
 
-Each item stands with its figure in ``signoff/pending`` and in the records of
-runs 14 and 15.
+Each item stands with its figure in ``signoff/pending`` and in the record of
+run 16, the ``make signoff`` from a clean checkout whose views a build gives.
 
-* No single ``make signoff`` from a clean checkout has run to its end. The
-  top on the final partitions was built in run 13's folder (run 14), and its
-  last ECO ran on a copy of that routed database. The port budgets were taken
-  again from run 14, so the partitions must be rebuilt on them, and the views
-  in a build are not yet those of a signed-off design.
+* Both partitions pass sign-off (also under ``--release``); the top's verdict
+  is SIGNOFF OPEN on the IR check below, so the design is not signed off.
+* The taps spread 21.7 ps at SS once routed (run 16), against 20 ps, and the
+  latest tap is 1.2 ps over the H-tree's 230 ps share.
+* Three port groups exceed their maximum budgets in run 16's flat figures at
+  SS while flat setup is met: the slice's header inputs (744.7 against
+  670 ps), the aggregate partition's station inputs (468.0 against 445 ps)
+  and its scan outputs (685.3 against 570 ps).
 * Sign-off's IR check reads 4.5% at the partitions against the top's 2.5%,
   because it places all of a partition's current at the centres of its pin
   straps. With the current spread along the straps the grid's estimate is

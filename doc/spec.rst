@@ -888,25 +888,27 @@ arrives with the clock of the registers around it.
 
    * - Part of the insertion delay at SS
      - Budget
-     - Measured (run 14's last ECO)
+     - Measured (run 16)
    * - H-tree, ``clk`` pin to each tap, with the tap compensation
      - at most 230 ps
-     - 205.5 to 222.0 ps
+     - 209.6 to 231.2 ps
    * - Mean register latency inside a partition, from its clock pin
      - at most 250 ps
-     - slice 242.1 ps, aggregate 232.0 ps (run 13's partitions, views
-       with their wires)
+     - slice 240.4 ps, aggregate 229.6 ps (views with their wires)
    * - Latest register above its partition's mean, and margin
      - 115 ps
-     - slice 30 ps above the mean
+     - slice 30 ps above the mean (run 14)
    * - Insertion from ``clk`` to the latest register, the target
      - 595 ps
-     - 476.2 ps (flat timing)
+     - 461.3 ps (flat timing)
 
 The plan's split gave the H-tree 180 ps and left 165 ps for the root driver
-and margin. The routed tree reaches its taps in 206 to 222 ps, because every
+and margin. The routed tree reaches its taps in 210 to 231 ps (run 16; 206
+to 222 ps in run 14), because every
 tap is padded to the longest run and the early ones are then delayed to the
-latest, so the split is set to the measured figures above. A partition's
+latest, so the split is set to the measured figures above. Run 16's latest
+tap, at 231.2 ps, is 1.2 ps over the H-tree's share, with the tap spread
+that is open. A partition's
 figure is its mean register latency as its views record it, without the
 driving cell that sign-off puts on its clock port. That cell added 38 ps to
 run 11's slice: 286.7 ps in its sign-off against 248.3 ps in its views. The
@@ -941,7 +943,9 @@ buffers behind each early tap buffer. A buffer's delay follows its load, from
 takes the cell of six that lands its tap nearest the latest, and a tap that a
 buffer would take further past the latest than it was keeps none. On run 14's
 routed top the taps spread over 25.5 ps at SS after compensation with one
-cell, and over 16.5 ps with this choice. The tap report of
+cell, and over 16.5 ps with this choice. In run 16 they spread over 21.7 ps,
+over the 20 ps target: the cells are chosen on timing in which the new
+buffers' nets have no wires, and one tap landed 7 ps later than predicted. The tap report of
 the routed ECO database gives every tap at every corner and mode.
 
 Hold margins

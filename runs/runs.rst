@@ -228,3 +228,33 @@ stage did not produce that figure.
      - 0
      - 0
      - -
+   * - 16
+     - b9f7872 (clean clone), ECO scripts of 9a708cb
+     - copp_slice
+     - make signoff: sign-off with ``--record`` (PASS), and ``--release`` (PASS)
+     - +12.9
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 4,772.3
+   * - 16
+     - b9f7872 (clean clone), ECO scripts of 9a708cb
+     - copp_agg
+     - make signoff: sign-off with ``--record`` (PASS), and ``--release`` (PASS)
+     - +35.9
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 3,502.3
+   * - 16
+     - 3600f77 (same build, second invocation of make)
+     - copp_top (run 16's partitions)
+     - make signoff: ECO in two rounds, sign-off with ``--record`` (OPEN: ir, a tool row), ``--release`` (FAIL: ir), make checks (FAIL: tap spread at SS 21.6 ps, summed IR on sign-off's figures)
+     - +45.8
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 1,233.2
