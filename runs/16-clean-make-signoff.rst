@@ -268,3 +268,36 @@ Figures before and after
    * - Grid estimate, spread current
      - 1.98% VDD at u_agg
      - 1.98% VDD at u_agg
+
+An experiment on the taps, outside make
+---------------------------------------
+
+After the run, ``flow/eco_top.tcl`` of 3600f77 ran once more on run 16's
+``6_final`` in a scratch build, with one change: ``eco_estimate_changed_nets``
+before the tap compensation, so that the compensation and the repairs time
+their new nets from placement estimates. One round, one attempt, 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 16's ECO (two rounds)
+     - Experiment (one round)
+   * - Tap delay buffers
+     - 14 (``group2`` took one)
+     - 13 (``group2`` took none)
+   * - Hold buffers
+     - 444 + 1
+     - 768
+   * - Routed setup at SS / hold at FF (flow extraction)
+     - +45.57 / +10.08 ps
+     - +76.58 / +7.72 ps
+   * - Tap spread at SS / TT / FF (func)
+     - 21.7 / 15.9 / 14.0 ps
+     - 18.9 / 9.7 / 11.1 ps
+
+The taps meet their target with the estimates
+(``runs/reports/16_exp_taps_estimated.rpt``), but the hold repair added 324
+more buffers. With 1,092 hold buffers the top's share was 9.04% of its cell
+area against 10%, so about 1,416 would likely exceed the limit; that was not
+measured, nor was the experiment signed off. It is not in the flow.

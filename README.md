@@ -180,8 +180,10 @@ Open (each with its figure in signoff/pending and the runs' records):
 * The taps spread 21.7 ps at SS once routed (run 16), against 20 ps, so `make
   checks` fails. The compensation chose its cells on timing in which the new
   buffers' nets had no wires, and `group2` took a buffer that put it 7 ps
-  later than predicted. The fix (placement estimates for the compensation,
-  and a second look at the taps in the ECO's second round) has not run.
+  later than predicted. An experiment outside make with the compensation's
+  nets timed from placement estimates gave 18.9 ps at SS, but 768 hold
+  buffers instead of 444, which likely breaks the top's 10% hold-buffer share;
+  it is not in the flow (`runs/16-clean-make-signoff.rst`).
 * One `make signoff` with SIGNOFF PASS at every level: run 16 took two
   invocations, and the top is OPEN.
 * Three port groups exceed their maximum budgets in run 16's flat figures
