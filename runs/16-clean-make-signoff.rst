@@ -155,7 +155,8 @@ tap. Without that buffer the routed spread would be about 15 ps (``u_agg`` at
 209.6 ps to ``group8`` at 224.6 ps), which is a reading of the report, not a
 run. The fix belongs in the ECO: time the compensation's new nets from
 placement estimates as the partitions' ECO now does, and read the taps again
-on the first round's extraction in the second round. Neither has run.
+on the first round's extraction in the second round. The first part ran as
+an experiment after the run (below); the second has not run.
 
 The top's sign-off, flat timing and checks
 ------------------------------------------
