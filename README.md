@@ -70,8 +70,8 @@ others from the flow's reports or the project's checks named in the table.
 | Hold buffers | under 10% of cell area | slice 7.83%, aggregate 4.07%, top 9.04% | checks/targets.py, run 16, 3600f77 | closed |
 | Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.237%, aggregate 0.448%; top 4.50% VDD and 4.28% VSS in sign-off, which places each partition's current at its straps' centres; 1.98% and 1.68% with the current spread along the straps (`flow/grid_top.tcl`), so 2.43% summed at the aggregate partition | sign-off ir and `make checks`, run 16, 3600f77 | open (tool row) |
 | Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 16, 3600f77 | closed |
-| Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 87% / 100% | sign-off mutants, run 16 | closed |
-| Coverage | 90% of lines and branches | slice 98.9% / 97.9%, agg 100% / 100%, top 99.1% / 98.6% | sign-off coverage, run 16 | closed |
+| Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 87% / 100% | sign-off mutants, run 16, 3600f77 | closed |
+| Coverage | 90% of lines and branches | slice 98.9% / 97.9%, agg 100% / 100%, top 99.1% / 98.6% | sign-off coverage, run 16, 3600f77 | closed |
 
 ## Tools
 
