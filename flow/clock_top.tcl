@@ -250,6 +250,61 @@ proc compensate_taps {cells tolerance} {
     }
     return $added
 }
+# Tap retune on the extracted tree
+# The first round's delay buffers were chosen while their nets had no wires, and once routed some taps
+# came out 3 to 7 ps later than predicted (group2 at 231.2 ps against 224.0 ps, run 16), while the
+# smallest delay buffer adds 18 ps or more. With every net extracted, the branch, pad, tap and delay
+# buffers of the latest or the earliest tap are resized, one at a time, until the spread is within the
+# goal or no size narrows it.
+# Resizing keeps the nets and their extracted parasitics. No tap's slew may rise above the worst tap
+# slew before the retune. Returns the resized buffers.
+proc retune_taps {cells goal} {
+    set slew_limit [tcl::mathfunc::max {*}[dict values [tap_slews]]]
+    set resized {}
+    while 1 {
+        set arrivals [tap_arrivals]
+        set spread [tap_spread $arrivals]
+        if {$spread <= $goal} {
+            break
+        }
+        set order [lsort -real -stride 2 -index 1 $arrivals]
+        set best_spread $spread
+        set best ""
+        foreach tap [list [lindex $order end-1] [lindex $order 0]] {
+            foreach buffer [lmap cell [get_cells -quiet "htree_branch_$tap htree_pad_$tap htree_tap_$tap htree_comp_${tap}_*"] {get_full_name $cell}] {
+                set original [get_property [get_cells $buffer] ref_name]
+                foreach cell $cells {
+                    replace_cell $buffer $cell
+                    set trial [tap_spread [tap_arrivals]]
+                    if {$trial < $best_spread - 0.1 && [tcl::mathfunc::max {*}[dict values [tap_slews]]] <= $slew_limit} {
+                        set best_spread $trial
+                        set best [list $buffer $cell]
+                    }
+                }
+                replace_cell $buffer $original
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        replace_cell {*}$best
+        lappend resized [lindex $best 0]
+        puts [format "taps: %s to %s, spread %.1f to %.1f ps" {*}$best $spread $best_spread]
+    }
+    return [lsort -unique $resized]
+}
+proc tap_slews {} {
+    set slews {}
+    foreach inst [get_cells htree_tap_*] {
+        set tap [string range [get_full_name $inst] 10 end]
+        dict set slews $tap [get_property [get_pins [tap_pin $tap]] slew_max_rise]
+    }
+    return $slews
+}
+proc tap_spread {arrivals} {
+    set values [dict values $arrivals]
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
 proc remove_tap_delay {buffer} {
     set block [ord::get_db_block]
     set inst [$block findInst $buffer]

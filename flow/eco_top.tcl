@@ -10,8 +10,9 @@ set level copp_top
 
 # Rounds
 # The first round compensates the taps and repairs slew and hold on the final stage's database. A
-# second round, on the first round's database and extraction, repairs hold alone, and runs only if the
-# first one left a hold miss once extracted (flow/eco_rounds.sh decides).
+# second round, on the first round's database and extraction, retunes the taps and repairs hold. It
+# runs only if the first one left a hold miss or a tap spread over top_tap_retune_ps once extracted
+# (flow/eco_rounds.sh decides).
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set input [dict get {1 6_final 2 7_eco_r1} $round]
 read_db build/copp_top/$input.odb
@@ -52,6 +53,8 @@ remove_fillers
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -start_incremental
 if {$round == 2} {
+    set retuned [retune_taps [concat $top_tap_delay_cells $top_tap_retune_cells] $top_tap_retune_ps]
+    puts "eco: [llength $retuned] tap delay buffers resized"
     # The second round's new nets are timed from placement estimates (eco_estimate_changed_nets).
     eco_estimate_changed_nets $corner_spefs
 } else {
@@ -111,9 +114,15 @@ eco_slack_summary after
 report_check_types -max_slew -max_capacitance -violators > $reports.after.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $reports.after.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $reports.after.rpt
-# The worst extracted hold slack at FF, which flow/eco_rounds.sh reads to decide on a second round
+# The worst extracted hold slack at FF and the tap spread at SS, which flow/eco_rounds.sh reads to
+# decide on a second round
+set spread [tap_spread [tap_arrivals]]
 set stream [open $reports.hold w]
 puts $stream [format "round %d fast hold wns %.2f ps" $round [sta::worst_slack -corner fast -min]]
+puts $stream [format "round %d slow tap spread %.2f ps" $round $spread]
+if {$round == 1 && $spread > $top_tap_retune_ps} {
+    puts $stream "round 1 retune taps"
+}
 close $stream
 
 # The edited figure times the first round's new nets without wires, and in run 16 it read 74.7 ps

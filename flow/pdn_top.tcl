@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # Mesh
 # M6 and M7 stay free for the H-tree, so the mesh reaches M5 by stacked vias. The vertical M9 pitch is
-# a sixth of the slice pitch, so that every slice sees the same straps and bumps.
+# a twelfth of the slice pitch, so that every slice sees the same straps and bumps.
 # pdngen sets V6 cuts 34 nm apart and V8 cuts too close for the deck, hence the cut pitches.
 # A full stack under a 1.6 um M8 strap takes the whole strap width in M6 and M7 at every M5 strap,
 # which left no M6 track under the mesh and overflowed global routing. Two rows of cuts a stack
@@ -29,7 +29,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slice_pitch [expr {([lindex [[$block findInst u_slice1] getLocation] 0] - [lindex [[$block findInst u_slice0] getLocation] 0]) / double($dbu)}]
-set mesh_pitch_x [expr {$slice_pitch / 6.0}]
+set mesh_pitch_x [expr {$slice_pitch / 12.0}]
 puts "pdn: slice pitch $slice_pitch um, M9 pitch $mesh_pitch_x um"
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch_y -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch_x -offset $mesh_offset
@@ -40,17 +40,33 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Their M5 straps are their supply pins, and the mesh reaches them with the same stacked vias.
 # The halo also ends the top's own M5 straps short of each partition. It must leave them over the
 # first row beside the partition, whose rails lie 0.54 and 0.81 um out.
-# The partitions draw their current all along those straps, so they get M8 pairs of their own at
-# half the core's pitch, counted from each partition's edge. At the core's pitch the aggregate
-# partition's straps ran 16 um past their last stack, and with the current spread along the straps
-# the top's estimate read 2.9% at the slices and 3.8% at the aggregate partition. Each extra pair
-# takes two M6 tracks across the partition and no M7 track, since its stacks land on the same
-# straps. The core's M8 straps now end at each halo, and the M9 pair over each channel feeds them.
+# Sign-off's IR analysis joins a partition's supply pin to the middle of each of its straps, so all of
+# a partition's current enters there. The M8 pairs over a partition are therefore spaced so that one
+# pair stands on that middle line, and its stacks take more cut rows than the core's. With pairs
+# every 10.08 um counted from the edge, two cut rows and M9 at a sixth of the slice pitch, the drop
+# read 3.4% at the slices and 4.5% at the aggregate partition (run 16). Each cut row takes an M6
+# track across the partition, and no M7 track, since the stacks land on the same straps. The core's
+# M8 straps end at each halo, and the M9 pairs feed them.
 set halo [lrepeat 4 $partition_grid_halo]
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {copp_slice copp_agg} -halo $halo
-add_pdn_stripe -grid partitions -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $partition_mesh_pitch -offset $partition_mesh_offset
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
-add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
+set pair_half [expr {($mesh_width + $mesh_spacing) / 2}]
+foreach partition {copp_slice copp_agg} {
+    set master [[ord::get_db] findMaster $partition]
+    set centres {}
+    foreach mpin [[$master findMTerm VDD] getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend centres [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+    }
+    set centre [expr {[tcl::mathop::+ {*}$centres] / [llength $centres]}]
+    set first [expr {$partition_mesh_offset + $pair_half}]
+    set pairs [expr {int(ceil(($centre - $first) / $partition_mesh_pitch))}]
+    set pitch [expr {round(($centre - $first) / $pairs * $dbu) / double($dbu)}]
+    puts [format "pdn: %s supply pins centred at %.3f um, M8 pairs %.4f um apart" $partition $centre $pitch]
+    define_pdn_grid -name $partition -voltage_domains CORE -macro -cells $partition -halo $halo
+    add_pdn_stripe -grid $partition -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $pitch -offset $partition_mesh_offset
+    add_pdn_connect -grid $partition -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $partition_stack_rows
+    add_pdn_connect -grid $partition -layers {M8 M9} -cut_pitch {0.114 0.114}
+}
 
 # Descriptor FIFO memory
 # Its supply pins are M4 bars across the whole macro, which the core's M5 straps cross. It draws the

@@ -10,9 +10,12 @@ set stack_rows 2
 # The top's M5 straps end this far from a partition. At 1.0 um the rails of the first row beside a
 # partition had no strap and were fed along the 0.018 um rails from the channels, and dropped 11%.
 set partition_grid_halo 0.3
-# M8 pairs over the partitions, from each partition's lower edge
-set partition_mesh_pitch 10.08
+# M8 pairs over the partitions: the widest pitch, and the first pair's offset from each partition's
+# lower edge
+set partition_mesh_pitch 5.04
 set partition_mesh_offset 1.0
+# Cut rows in the partitions' stacks
+set partition_stack_rows 4
 # Pitch of the M8 and M9 pairs over the FIFO memory
 set memory_mesh_pitch 4.0
 
@@ -34,6 +37,16 @@ set top_delay_buffer BUFx4_ASAP7_75t_L
 # within the tolerance of the latest.
 set top_tap_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
 set top_tap_tolerance_ps 4
+# A routed spread above this at SS gets a second ECO round that resizes the tree's buffers on the
+# extracted tree until the spread is within it, which leaves 10 ps of the 20 ps target for the resized
+# buffers' new routes.
+set top_tap_retune_ps 10
+set top_tap_retune_cells {}
+foreach flavour {SL R L} {
+    foreach size {x6f x8 x10 x12f x16f} {
+        lappend top_tap_retune_cells BUF${size}_ASAP7_75t_$flavour
+    }
+}
 set top_hold_margin_ps 10
 # The routed ECO repairs hold only where the top comes within this of a miss at FF. Flat timing read
 # desc_data[27] at -2.8 ps in shift at FF (run 12) where the top's own timing passed, since the port
