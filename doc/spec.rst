@@ -944,8 +944,15 @@ takes the cell of six that lands its tap nearest the latest, and a tap that a
 buffer would take further past the latest than it was keeps none. On run 14's
 routed top the taps spread over 25.5 ps at SS after compensation with one
 cell, and over 16.5 ps with this choice. In run 16 they spread over 21.7 ps,
-over the 20 ps target: the cells are chosen on timing in which the new
-buffers' nets have no wires, and one tap landed 7 ps later than predicted. The tap report of
+over the 20 ps target, because the cells are chosen on timing in which the new
+buffers' nets have no wires, and one tap landed 7 ps later than predicted.
+
+A second ECO round therefore retunes the taps on the first round's extraction
+whenever their spread at SS is over 10 ps. It resizes the branch, pad, tap or
+delay buffer of the latest or the earliest tap, one at a time, while the spread
+narrows and no tap's slew rises above the worst one before. Resizing keeps every
+net, so each step is timed on extracted wires. On run 16's first round it took
+the spread from 21.7 ps to 9.9 ps with six branch buffers. The tap report of
 the routed ECO database gives every tap at every corner and mode.
 
 Hold margins
@@ -1030,23 +1037,24 @@ sign-off run (32.5 mW a slice and 29.6 mW for the aggregate in run 08).
 
 A slice draws about 46 mA per rail, which reaches its 37 straps per rail
 (0.12 um wide, 3.86 ohm/um on M5) through the stacks where M8 crosses them.
-At the core's M8 pitch of 20.16 um the aggregate partition's straps ran 16 um
-past their last stack, and with the current spread along the straps the top's
-drop was 2.9% at the slices and 3.8% at the aggregate partition. The
-partitions' own grid therefore adds M8 pairs at 10.08 um, counted from each
-partition's edge, which brings the estimate to 1.4% and 2.0%. Each extra pair
-takes two M6 tracks across a partition and no M7 track, because its stacks
-land on the straps that already have them. ``make grid-copp_top`` gives the
-estimate (``flow/grid_top.tcl``), and ``make checks`` runs it on the final top
-with the instance power of the top's sign-off run.
+Sign-off's IR analysis gives a hardened partition's supply pin one node, joined
+to the middle of each of its pin shapes, so all of a slice's current enters its
+straps along one line across its middle. The grid over the partitions is built
+for that case. Its M8 pairs are spaced so that one pair stands on that line
+(4.69 um apart over a slice and 4.55 um over the aggregate partition, at most
+5.04 um), their stacks keep four cut rows, and the M9 pitch is a twelfth of the
+slice pitch (10.12 um). Run 16's grid had pairs every 10.08 um counted from the
+partition's edge, two cut rows and M9 at 20.23 um. The current then ran 4 to
+7 um along the straps to the nearest stacks, and sign-off read 4.50% at the
+aggregate partition. Each cut row takes an M6 track across the partition, about
+16% of M6 over a slice, and no M7 track, because the stacks land on the straps.
 
-Sign-off's IR analysis gives a hardened partition's supply pin one node, tied
-to the centre of each of its pin shapes, so all of a slice's current enters its
-straps along one line across its middle and runs along the 0.12 um straps to
-the nearest stacks. With the current placed that way, the estimate on the same
-grid reads 3.4% at the slices and 4.5% at the aggregate partition. The cells of a partition draw their current all along
-its straps, which the spread estimate models, so the spread figure is the one
-held to the top's 2.5% share.
+``make grid-copp_top`` estimates the drop in two ways (``flow/grid_top.tcl``):
+with sign-off's model, and with each partition's current spread along its
+straps, as its cells draw it. On run 16's top with that run's instance power the
+new grid reads 1.88% and 0.84% at worst, where the old one read 4.49% and 1.98%.
+``make checks`` runs the spread estimate on the final top with the instance
+power of the top's sign-off run.
 
 Scan
 ----

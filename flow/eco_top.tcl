@@ -54,7 +54,7 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -start_incremental
 if {$round == 2} {
     set retuned [retune_taps [concat $top_tap_delay_cells $top_tap_retune_cells] $top_tap_retune_ps]
-    puts "eco: [llength $retuned] tap delay buffers resized"
+    puts "eco: [llength $retuned] H-tree buffers resized"
     # The second round's new nets are timed from placement estimates (eco_estimate_changed_nets).
     eco_estimate_changed_nets $corner_spefs
 } else {
