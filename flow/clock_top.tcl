@@ -254,13 +254,14 @@ proc compensate_taps {cells tolerance} {
 # The first round's delay buffers were chosen while their nets had no wires, and once routed some taps
 # came out 3 to 7 ps later than predicted (group2 at 231.2 ps against 224.0 ps, run 16), while the
 # smallest delay buffer adds 18 ps or more. With every net extracted, the branch, pad, tap and delay
-# buffers of the latest or the earliest tap are resized, one at a time, until the spread is within the
-# goal or no size narrows it.
-# Resizing keeps the nets and their extracted parasitics. No tap's slew may rise above the worst tap
-# slew before the retune. Returns the resized buffers.
-proc retune_taps {cells goal} {
+# buffers of the latest or the earliest tap take another threshold flavour, one at a time, until the
+# spread is within the goal or no swap narrows it. The flavours share one layout, so every wire stays
+# as routed and each step is timed on its extraction. A change of size moved the pins, and the ECO's
+# router then took two branch runs down to M2 and M4, 40 to 50 ps later than timed. No tap's slew may
+# rise above the worst tap slew before the retune. Returns the swapped buffers.
+proc retune_taps {flavours goal} {
     set slew_limit [tcl::mathfunc::max {*}[dict values [tap_slews]]]
-    set resized {}
+    set swapped {}
     while 1 {
         set arrivals [tap_arrivals]
         set spread [tap_spread $arrivals]
@@ -273,7 +274,12 @@ proc retune_taps {cells goal} {
         foreach tap [list [lindex $order end-1] [lindex $order 0]] {
             foreach buffer [lmap cell [get_cells -quiet "htree_branch_$tap htree_pad_$tap htree_tap_$tap htree_comp_${tap}_*"] {get_full_name $cell}] {
                 set original [get_property [get_cells $buffer] ref_name]
-                foreach cell $cells {
+                regsub {_ASAP7_75t_[A-Z]+$} $original {} base
+                foreach flavour $flavours {
+                    set cell ${base}_ASAP7_75t_$flavour
+                    if {$cell eq $original || [[ord::get_db] findMaster $cell] eq "NULL"} {
+                        continue
+                    }
                     replace_cell $buffer $cell
                     set trial [tap_spread [tap_arrivals]]
                     if {$trial < $best_spread - 0.1 && [tcl::mathfunc::max {*}[dict values [tap_slews]]] <= $slew_limit} {
@@ -288,10 +294,10 @@ proc retune_taps {cells goal} {
             break
         }
         replace_cell {*}$best
-        lappend resized [lindex $best 0]
+        lappend swapped [lindex $best 0]
         puts [format "taps: %s to %s, spread %.1f to %.1f ps" {*}$best $spread $best_spread]
     }
-    return [lsort -unique $resized]
+    return [lsort -unique $swapped]
 }
 proc tap_slews {} {
     set slews {}

@@ -53,8 +53,11 @@ remove_fillers
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -start_incremental
 if {$round == 2} {
-    set retuned [retune_taps [concat $top_tap_delay_cells $top_tap_retune_cells] $top_tap_retune_ps]
-    puts "eco: [llength $retuned] H-tree buffers resized"
+    # A swapped buffer keeps its place and its wires, so placement and routing leave it as it is.
+    foreach buffer [retune_taps $top_tap_flavours $top_tap_retune_ps] {
+        set cell_before($buffer) [lreplace $cell_before($buffer) 0 0 [get_property [get_cells $buffer] ref_name]]
+        puts "eco: $buffer swapped to [lindex $cell_before($buffer) 0]"
+    }
     # The second round's new nets are timed from placement estimates (eco_estimate_changed_nets).
     eco_estimate_changed_nets $corner_spefs
 } else {

@@ -37,16 +37,11 @@ set top_delay_buffer BUFx4_ASAP7_75t_L
 # within the tolerance of the latest.
 set top_tap_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
 set top_tap_tolerance_ps 4
-# A routed spread above this at SS gets a second ECO round that resizes the tree's buffers on the
-# extracted tree until the spread is within it, which leaves 10 ps of the 20 ps target for the resized
-# buffers' new routes.
+# A routed spread above this at SS gets a second ECO round that swaps the tree's buffers between
+# threshold flavours on the extracted tree until the spread is within it, which leaves 10 ps of the
+# 20 ps target to the corners.
 set top_tap_retune_ps 10
-set top_tap_retune_cells {}
-foreach flavour {SL R L} {
-    foreach size {x6f x8 x10 x12f x16f} {
-        lappend top_tap_retune_cells BUF${size}_ASAP7_75t_$flavour
-    }
-}
+set top_tap_flavours {SL R L}
 set top_hold_margin_ps 10
 # The routed ECO repairs hold only where the top comes within this of a miss at FF. Flat timing read
 # desc_data[27] at -2.8 ps in shift at FF (run 12) where the top's own timing passed, since the port
