@@ -45,6 +45,17 @@ report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $rep
 set block [ord::get_db_block]
 eco_snapshot
 
+# Tap retune
+# A swapped buffer keeps its place and its wires, so placement and routing leave it as it is. The
+# swaps come before the incremental global route, whose end takes the wires off every net of a
+# swapped cell: in run 17 that left six branch runs unrouted and the taps 92 ps apart.
+if {$round == 2} {
+    foreach buffer [retune_taps $top_tap_flavours $top_tap_retune_ps] {
+        set cell_before($buffer) [lreplace $cell_before($buffer) 0 0 [get_property [get_cells $buffer] ref_name]]
+        puts "eco: $buffer swapped to [lindex $cell_before($buffer) 0]"
+    }
+}
+
 # Tap compensation
 # The H-tree's branches are matched in length, but their extracted delays differ by the split
 # between branch and pad runs and by the loads. Each tap gets delay buffers ahead of its tap buffer
@@ -53,11 +64,6 @@ remove_fillers
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -start_incremental
 if {$round == 2} {
-    # A swapped buffer keeps its place and its wires, so placement and routing leave it as it is.
-    foreach buffer [retune_taps $top_tap_flavours $top_tap_retune_ps] {
-        set cell_before($buffer) [lreplace $cell_before($buffer) 0 0 [get_property [get_cells $buffer] ref_name]]
-        puts "eco: $buffer swapped to [lindex $cell_before($buffer) 0]"
-    }
     # The second round's new nets are timed from placement estimates (eco_estimate_changed_nets).
     eco_estimate_changed_nets $corner_spefs
 } else {
@@ -98,6 +104,18 @@ eco_place_new -max_displacement {3000 600}
 # The partitions are done by then, so the top's detailed route takes its routing threads.
 set_thread_count $top_route_threads
 eco_route M2-M7 $reports.drc.rpt
+
+# Every signal net with two pins or more has wires
+set unrouted {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    utl::error FLW 50 "[llength $unrouted] nets have no wires after routing, first [lrange $unrouted 0 4]"
+}
 eco_finish build/copp_top/7_eco
 
 # Timing on the routed result
