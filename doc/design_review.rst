@@ -114,11 +114,12 @@ the same way. A run marked "planned" has not been done yet.
        grid's estimate with each partition's current spread along its straps
        is 1.38% at the slices and 1.97% at ``u_agg`` (``make
        grid-copp_top``), while sign-off, which places the current at the
-       straps' centres, reads 4.50% and 4.28% (run 14). On run 16, from
-       ``make signoff``, sign-off reads the same 4.50% and 4.28%, and the
-       estimate with the current spread reads 1.98% VDD and 1.68% VSS at
-       ``u_agg`` (``make checks``). The finding stays open on that check (a
-       tool row in ``signoff/pending``)
+       straps' centres, reads 4.50% and 4.28% (runs 14 and 16). With an M8
+       pair on the straps' middle line, four cut rows there and M9 at
+       10.12 um, run 17's top reads 2.12% on VDD and 2.11% on VSS in
+       sign-off, worst at the FIFO memory, and at most 2.26% summed with a
+       partition's own drop; the estimate with the current spread reads
+       0.93% at most (``make checks``). The finding is closed
    * - R9
      - The slice's macro column did not fit
      - A 42 um SRAM at mid-height of a 90 um slice spans 24 to 66 um, and the
@@ -138,14 +139,13 @@ the same way. A run marked "planned" has not been done yet.
      - Slice insertion equal to that of the top's registers, H-tree budget
        180 ps and at most 250 ps in a partition, the root at the
        tap-balance point, header hold buffers counted in the area estimate
-     - Flat timing of run 16 (``make signoff`` from a clean checkout, every
+     - Flat timing of run 17 (the top rebuilt on run 16's partitions, every
        level on the second rebudget): every boundary hold is met at FF, worst
-       +6.6 ps from ``u_agg`` into the top, skew across the hierarchy is
-       45.5 ps at SS and 38.3 ps at FF, and the latest register is 461.3 ps
+       +11.0 ps from ``u_agg`` into the top, skew across the hierarchy is
+       42.4 ps at SS and 41.5 ps at FF, and the latest register is 454.8 ps
        from ``clk``. The slice's hold buffers are 7.83% of its cell area.
-       The taps spread 21.7 ps at SS once routed, against 20 ps (16.5 ps in
-       run 14), so the tap part of the finding stays open
-       (``signoff/pending``: tap_spread). Run 09 had missed five boundary
+       The taps spread 9.8 ps at SS once routed, against 20 ps (21.7 ps in
+       run 16, before the ECO's tap retune). Run 09 had missed five boundary
        holds by up to 14.3 ps
    * - R11
      - The aggregate pipeline had no cycle for the refill

@@ -264,17 +264,21 @@ over the whole L, joined by stacked vias to the partitions' M5 straps and to
 the top's own M5 straps, with M1 rails in every row. Power enters through
 bumps on the M9 straps. Each macro column of a slice, the aggregate's bucket
 pair and drop counter file, and the FIFO memory have a ``VDD`` and a ``VSS``
-bump above them (11 groups). The other bumps form a grid of 30.456 um in x (a
+bump above them (11 groups). The other bumps form a grid of 30.348 um in x (a
 quarter of the slice pitch, so that every slice sees the same pattern) by
 37.62 um in y for each rail, and each point is moved to the nearest M9 strap of
-its rail. The map lists 62 distinct ``VDD`` and 65 distinct ``VSS`` points.
+its rail. The map (``signoff/copp_top.bumps.toml``, written by
+``flow/bumps_top.py``) lists 61 ``VDD`` and 61 ``VSS`` points.
 
-M8 pairs run at 20.16 um over the top's own logic and at 10.08 um over the
-partitions, where each partition's current reaches its M5 straps through
-stacked vias. The static IR drop limit is 3% per rail, split between the
-levels because their drops add: 0.5% in each partition and 2.5% at the top,
-from the bumps to the partition pins. Every SRAM is taken at 3 mW in the analysis, so each
-figure below rests on that assumption.
+M9 pairs run every 10.116 um (a twelfth of the slice pitch). M8 pairs run at
+20.16 um over the top's own logic, and over each partition at 4.69 um (slice)
+or 4.55 um (aggregate), spaced so that one pair stands on the middle line of
+the partition's supply straps, where sign-off's IR analysis feeds a hardened
+block. Their stacks down to the partitions' M5 straps have four cut rows. The
+static IR drop limit is 3% per rail, split between the levels because their
+drops add: 0.5% in each partition and 2.5% at the top, from the bumps to the
+partition pins. Every SRAM is taken at 3 mW in the analysis, so each figure
+below rests on that assumption.
 
 .. list-table::
    :header-rows: 1
@@ -287,163 +291,54 @@ figure below rests on that assumption.
      - Run
    * - ``copp_slice``
      - 0.5%
-     - 0.20%
-     - 0.19%
-     - 08
+     - 0.24%
+     - 0.21%
+     - 16
    * - ``copp_agg``
      - 0.5%
      - 0.45%
      - 0.39%
-     - 08
+     - 16
    * - ``copp_top``
      - 2.5%
-     - 11.17%
-     - 7.56%
-     - 09
+     - 2.12%
+     - 2.11%
+     - 17
    * - Partition and top summed at each partition pin
      - 3%
-     - 0.21% to 0.71%
-     - 0.19% to 0.68%
-     - 09
+     - 1.56% to 1.97%
+     - 1.81% to 2.26%
+     - 17
 
-The top misses its share. The worst ``VDD`` drop is at a west port buffer
-(1.9, 120.7) and the worst ``VSS`` drop at the FIFO memory.
+The top's worst drop, on both rails, is at the FIFO memory
+(121.7, 179.2). At the partitions sign-off reads 1.32% to 1.52% on ``VDD``
+and 1.59% to 1.88% on ``VSS`` (``checks/targets.py``). With each
+partition's current spread along its straps, as its cells draw it, the grid's
+estimate is 0.93% at most (``make checks``, ``runs/reports/17_grid_final.txt``).
 
 Clock tree
 ----------
 
-``clk`` enters on the notch's south edge at x = 234.924 um, the point that
+``clk`` enters on the notch's south edge at x = 181.788 um, the point that
 balances the farthest taps, and reaches 15 taps through an H-tree on M6
 (horizontal) and M7 (vertical). A partition's tap is its ``clk`` pin, and each
 of the ten groups of the top's own registers has a tap buffer of its own.
-Every branch is padded to a run of at least 201.4 um from the root (up to
-212.9 um), so that the L is balanced as a whole. The arrivals below are at the
-taps in ``func``, from the tap report of run 09 with extracted parasitics.
+Every tap is reached through a root, a branch, a pad and a tap buffer, and the
+branch and pad runs of every tap add up to 255.1 um, so that the L is balanced
+as a whole. After routing, the ECO puts delay buffers behind the early tap
+buffers and then swaps the tree's buffers between threshold flavours on the
+extracted tree (doc/spec.rst, *Clock tree*). The arrivals below are at the taps in
+``func``, from the tap report of the routed ECO database
+(``runs/reports/17_taps.rpt``), which also gives ``shift``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 12 20 18 12 12 12
+.. include:: taps.inc
 
-   * - Tap
-     - Sinks
-     - Position (um)
-     - Branch and pad (um)
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - ``u_slice0``
-     - 1
-     - (57.8, 119.68)
-     - 195.2 + 8.5
-     - 182.1
-     - 144.8
-     - 123.3
-   * - ``u_slice1``
-     - 1
-     - (179.63, 119.68)
-     - 131.1 + 70.4
-     - 183.3
-     - 145.6
-     - 124.0
-   * - ``u_slice2``
-     - 1
-     - (301.45, 119.68)
-     - 134.6 + 66.9
-     - 167.5
-     - 131.6
-     - 111.2
-   * - ``u_slice3``
-     - 1
-     - (423.28, 119.68)
-     - 194.7 + 6.5
-     - 172.3
-     - 137.0
-     - 116.7
-   * - ``u_agg``
-     - 1
-     - (62.89, 131.96)
-     - 192.2 + 19.7
-     - 196.6
-     - 157.5
-     - 135.1
-   * - ``group0``
-     - 109
-     - (38.29, 127.95)
-     - 65.9 + 135.5
-     - 179.4
-     - 142.8
-     - 121.9
-   * - ``group1``
-     - 227
-     - (54.77, 124.63)
-     - 194.8 + 6.5
-     - 181.1
-     - 144.2
-     - 122.9
-   * - ``group2``
-     - 213
-     - (66.27, 125.13)
-     - 192.5 + 20.4
-     - 191.0
-     - 151.9
-     - 129.3
-   * - ``group3``
-     - 156
-     - (100.14, 122.59)
-     - 169.7 + 31.7
-     - 172.1
-     - 135.8
-     - 114.8
-   * - ``group4``
-     - 37
-     - (110.3, 176.19)
-     - 139.3 + 61.5
-     - 187.6
-     - 149.9
-     - 128.0
-   * - ``group5``
-     - 306
-     - (113.26, 161.21)
-     - 145.9 + 55.5
-     - 178.4
-     - 141.6
-     - 120.5
-   * - ``group6``
-     - 295
-     - (140.14, 123.93)
-     - 150.8 + 51.1
-     - 172.4
-     - 135.8
-     - 114.6
-   * - ``group7``
-     - 146
-     - (181.83, 122.21)
-     - 128.5 + 72.9
-     - 184.6
-     - 147.0
-     - 125.3
-   * - ``group8``
-     - 146
-     - (220.33, 122.21)
-     - 109.3 + 92.2
-     - 167.9
-     - 132.0
-     - 111.5
-   * - ``group9``
-     - 146
-     - (301.73, 122.21)
-     - 134.1 + 67.3
-     - 165.9
-     - 130.1
-     - 109.6
-
-The taps spread by 30.7, 27.5 and 25.5 ps at SS, TT and FF, against 20 ps.
-The pads equalize length, but the branches' delays differ by layer and vias.
-From the ``clk`` pin to the registers the insertion is 321.6 to 397.1 ps at SS
-in the tap report, which takes a partition's own insertion from its model.
-Flat timing traces every register and finds 299 to 422 ps at SS, within the
-595 ps limit, and a skew across the hierarchy of 123.2 ps against 100 ps
-(run 09).
+At SS the taps spread 9.8 ps (9.5 ps at TT and 10.1 ps at FF), against
+20 ps. From the ``clk`` pin to the registers the insertion is 439.1 to
+487.8 ps at SS in the tap report, which takes a partition's own insertion
+from its model. Flat timing traces every register and finds the latest at
+454.8 ps at SS, within the 595 ps limit, and a skew across the hierarchy of
+42.4 ps at SS and 41.5 ps at FF against 100 ps (run 17).
 
 Views
 -----
@@ -451,7 +346,7 @@ Views
 ``make views`` writes the views of every level from its final database.
 Paths are under ``build/``, and ``LEVEL`` is ``copp_slice``, ``copp_agg`` or
 ``copp_top``. The partitions' views come from their databases after the hold
-ECO (run 08), and the top's from its final database (run 09). The memories
+ECO (run 16), and the top's from its database after the routed ECO. The memories
 have a typical timing view only, which serves at SS and FF under a 10% derate.
 Every figure that the Liberty models give is therefore an estimate, although
 their arcs begin or end at registers and the memories enter only through the
@@ -567,8 +462,9 @@ Port budgets
 ------------
 
 Each partition port faces either a station register at the top, the FIFO or a
-top pin. The partitions' budgets were rebudgeted once from flat timing of run
-12 and are set against the mean clock arrival inside the partition. Each
+top pin. The partitions' budgets were taken again from flat timing of run 14
+(the routed top on run 13's partitions) and are set against the mean clock
+arrival inside the partition. Each
 budget after is the flat figure plus 25 ps. Every minimum delay is 0, and flat
 timing's boundary hold check judges the minimum side of the assembled design;
 the specification's *Port budgets from flat timing* says why. ``make flat`` writes each group's figure to
@@ -581,23 +477,18 @@ top can measure its own figures so and compare them with these budgets.
 What is open
 ------------
 
-Each item stands with its figure in ``signoff/pending`` and in the record of
-run 16, the ``make signoff`` from a clean checkout whose views a build gives.
+Each item stands with its figure in ``signoff/pending`` and in the records of
+runs 16 and 17.
 
-* Both partitions pass sign-off (also under ``--release``); the top's verdict
-  is SIGNOFF OPEN on the IR check below, so the design is not signed off.
-* The taps spread 21.7 ps at SS once routed (run 16), against 20 ps, and the
-  latest tap is 1.2 ps over the H-tree's 230 ps share.
-* Three port groups exceed their maximum budgets in run 16's flat figures at
-  SS while flat setup is met: the slice's header inputs (744.7 against
-  670 ps), the aggregate partition's station inputs (468.0 against 445 ps)
-  and its scan outputs (685.3 against 570 ps).
-* Sign-off's IR check reads 4.5% at the partitions against the top's 2.5%,
-  because it places all of a partition's current at the centres of its pin
-  straps. With the current spread along the straps the grid's estimate is
-  2.0% at most (see *Power and bumps*).
+* Every level passes sign-off in run 17, but those results come from run 16's
+  build folder and several invocations of make. One ``make signoff`` from an
+  empty build folder with SIGNOFF PASS at every level is still to run.
+* Three port groups exceed their maximum budgets in run 17's flat figures at
+  SS while flat setup is met: the slice's header inputs (740.0 against
+  670 ps) and scan outputs (686.1 against 620 ps), and the aggregate
+  partition's station inputs (472.7 against 445 ps).
 * The minimum side of the partitions' port budgets stays at 0, and boundary
   hold is judged flat (see *Port budgets*).
 * The views carry the limits noted above: the abstract's bounding box, the
   top's clock tree path attributes, and the sign-off tool's procedures that
-  the SDCs source.
+  the SDCs source. The top's pin figures under *Views* are run 09's.

@@ -948,11 +948,18 @@ over the 20 ps target, because the cells are chosen on timing in which the new
 buffers' nets have no wires, and one tap landed 7 ps later than predicted.
 
 A second ECO round therefore retunes the taps on the first round's extraction
-whenever their spread at SS is over 10 ps. It resizes the branch, pad, tap or
-delay buffer of the latest or the earliest tap, one at a time, while the spread
-narrows and no tap's slew rises above the worst one before. Resizing keeps every
-net, so each step is timed on extracted wires. On run 16's first round it took
-the spread from 21.7 ps to 9.9 ps with six branch buffers. The tap report of
+whenever their spread at SS is over 10 ps. It gives the branch, pad, tap or
+delay buffer of the latest or the earliest tap another threshold flavour, one
+at a time, while the spread narrows and no tap's slew rises above the worst one
+before. The flavours of a cell share one layout, so every wire stays as routed
+and each step is timed on extracted wires. The swaps are made before the
+ECO's incremental global route, because its end takes the wires off every net
+of a swapped cell. Resizing would give a wider range, but a resized buffer's
+long run is rerouted, and in a trial two branch runs went down to M2 and M4
+and arrived 40 to 50 ps later than timed. In run 17 the first round left the
+taps 21.7 ps apart at SS, and six branch buffers swapped in the second round
+brought them to 9.8 ps, as timed, and 9.5 ps at TT and 10.1 ps at FF.
+The tap report of
 the routed ECO database gives every tap at every corner and mode.
 
 Hold margins
@@ -1053,8 +1060,10 @@ aggregate partition. Each cut row takes an M6 track across the partition, about
 with sign-off's model, and with each partition's current spread along its
 straps, as its cells draw it. On run 16's top with that run's instance power the
 new grid reads 1.88% and 0.84% at worst, where the old one read 4.49% and 1.98%.
+In run 17, the top rebuilt with this grid, sign-off reads 2.12% on VDD and
+2.11% on VSS, worst at the FIFO memory, and 1.32% to 1.88% at the partitions.
 ``make checks`` runs the spread estimate on the final top with the instance
-power of the top's sign-off run.
+power of the top's sign-off run (0.93% at most in run 17).
 
 Scan
 ----

@@ -258,3 +258,23 @@ stage did not produce that figure.
      - 0
      - 0
      - 1,233.2
+   * - 17
+     - 12781dd (run 16's build)
+     - copp_top (run 16's partitions)
+     - make signoff: new grid, ECO retune by resizing; sign-off FAIL on slack (hold -28.2 ps, taps 63.2 ps at SS)
+     - +56.4
+     - 0
+     - -28.2
+     - 0
+     - 0
+     - 1,209.6
+   * - 17
+     - eaf7e97 (run 16's build)
+     - copp_top (run 16's partitions)
+     - ECO with the retune by threshold flavours, sign-off with ``--record`` (PASS) and ``--release`` (PASS), make checks (PASS)
+     - +49.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 1,210.3

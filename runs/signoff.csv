@@ -29,16 +29,16 @@ copp_slice,timed_endpoints,28974
 copp_slice,wire_length_um,205837
 copp_top,bench_max_latency_cycles,28
 copp_top,bench_verdicts_per_kcycle,1000
-copp_top,cell_area_um2,1233.23
+copp_top,cell_area_um2,1210.3
 copp_top,core_area_um2,107750
 copp_top,die_area_um2,109273
 copp_top,excepted_endpoints,340
 copp_top,exceptions,14
-copp_top,hold_slack_ns,0.010546
+copp_top,hold_slack_ns,0.010134
 copp_top,max_delays_ns,1.176
 copp_top,period_ns,1.176
-copp_top,power_mw,171.702
-copp_top,setup_slack_ns,0.045824
+copp_top,power_mw,171.694
+copp_top,setup_slack_ns,0.049687
 copp_top,synth_cells,4309
 copp_top,timed_endpoints,11272
-copp_top,wire_length_um,200316
+copp_top,wire_length_um,201779
