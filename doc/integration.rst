@@ -11,9 +11,10 @@ registers is specified in *Consuegra-CoPP interface*, and how it is built in
 *Consuegra-CoPP specification*. These notes give what the chip team needs to
 place, connect, time and test it.
 
-The block is not signed off. The partitions' figures come from run 08 and the
-top's from run 09 (see ``runs/runs.rst``), and the views below are written
-from those same databases. Open items are listed at the end.
+Every level passes sign-off in run 17, with the partitions of run 16 and the
+top rebuilt on them (see ``runs/runs.rst``), and the views below are written
+from those databases. A figure that names an earlier run comes from that run.
+Open items are listed at the end.
 
 Outline and notch
 -----------------
@@ -226,9 +227,8 @@ Scan
 The block has full scan in 21 chains of at most 2,000 flops, one clock each.
 In ``shift`` both clocks run at 100 MHz from their own pins and ``scan_en`` is
 1. The chains invert, because the scan flop has only an inverted output. The
-lengths come from the stitch reports of run 08 (partitions) and run 09 (top).
-The scan shift simulation passed on every chain of the final netlists
-(``runs/reports/09_scan_shift.txt``).
+lengths are those that the scan shift simulation traced in run 17's final
+netlists, and it passed on every chain (``runs/reports/17_scan_shift.txt``).
 
 =====  ============  =====  ============  =================================
 Chain  Owner         Flops  Clock         Ports
@@ -411,50 +411,19 @@ the three Liberty files with every LEF pin present, the netlist linked
 against the cell libraries, the SPEF at all three corners and both SDCs. No other tool has
 read them yet.
 
-The top's models (run 09) give these requirements and delays at its pins,
+The top's models (run 17) give these requirements and delays at its pins,
 measured from the edge at ``clk`` or ``mgmt_clk``. Each is the worst over the group's
 bits and both edges, and the clock-to-output is taken at the SDC's 4 fF load.
+The core clock's insertion of about 440 ps to the partitions' registers is
+why the header inputs need about 290 ps of hold at the pin at SS.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Pins
-     - SS (ps)
-     - FF (ps)
-   * - ``hdr{i}`` inputs, setup and hold
-     - 34.5 and 140.3
-     - -30.7 and 104.7
-   * - ``desc_ready``, setup and hold
-     - 78.8 and 201.7
-     - 28.4 and 124.9
-   * - ``reg_addr``, ``reg_wdata``, ``reg_write``, setup and hold
-     - 25.2 and 22.7
-     - -1.4 and 20.2
-   * - ``reg_req``, setup and hold
-     - 155.4 and -21.6
-     - 67.2 and 0.5
-   * - ``scan_in``, setup and hold in ``func``
-     - 21.6 and 207.5
-     - -20.7 and 140.6
-   * - ``hdr{i}_ready``, clock to output
-     - 456.8 to 466.7
-     - 270.8 to 274.9
-   * - ``desc_valid``, ``desc_data``, clock to output
-     - 333.9 to 368.7
-     - 190.7 to 209.1
-   * - ``reg_ack``, ``reg_rdata``, clock to output
-     - 217.4 to 227.8
-     - 122.0 to 126.9
-   * - ``scan_out``, clock to output in ``func``
-     - 229.5 to 692.0
-     - 125.9 to 391.1
+.. include:: top_pins.inc
 
 The models describe ``func`` only. ``scan_en`` is held at 0 there and has no
 arcs, and the resets have setup arcs alone. The clock tree path attributes of
-the top's models do not match the block. At SS they give 203.1 ps as the
-minimum and 88.4 ps as the maximum for ``clk``, while the clock reaches the
-partitions' clock pins and the top's registers 128.7 to 379.9 ps after the
+the top's models do not match the block. At SS they give 387.3 ps as the
+minimum and 190.4 ps as the maximum rise for ``clk``, while the tap report
+puts the taps 207.4 to 217.2 ps and the registers 439.1 to 487.8 ps after the
 pin. Use the insertion under *Clock tree*
 to balance the chip's tree.
 
@@ -491,4 +460,4 @@ runs 16 and 17.
   hold is judged flat (see *Port budgets*).
 * The views carry the limits noted above: the abstract's bounding box, the
   top's clock tree path attributes, and the sign-off tool's procedures that
-  the SDCs source. The top's pin figures under *Views* are run 09's.
+  the SDCs source.
