@@ -125,7 +125,9 @@ globally routed, which is how the port budgets were measured. `make views`
 writes the hand-off views of every level (GDS, LEF, Liberty at three corners
 with each partition's measured register latency, netlist, SPEF, SDC for each
 mode), listed in doc/integration.rst, and `make picture-copp_top` draws the
-routed top. A stage reruns only when the content of its inputs or its
+routed top. `flow/tap_table.py` and `flow/pin_table.py` write the
+integration notes' tap and pin tables (`doc/taps.inc`, `doc/top_pins.inc`)
+from the tap report and the top's views. A stage reruns only when the content of its inputs or its
 command changes, and `STAGE_DRY_RUN=1 make TARGET` lists the stages that
 would run. `make help` lists the stages.
 
@@ -191,8 +193,8 @@ Open (each with its figure in signoff/pending and the runs' records):
   scripts, the library loading in `flow/libs.tcl` and `flow/corners.tcl`.
 * The slice's four-entry request queue is never filled by legal traffic,
   because credits come back within the round trip; it stays as a guard.
-* The top's timing models in doc/integration.rst (pin requirements and clock
-  tree path attributes) are still run 09's figures.
+* The integration notes' example of the top's mean clock arrival (344.1 ps at
+  SS) and the die coordinates are run 09's figures.
 
 ## Release 1.0
 
