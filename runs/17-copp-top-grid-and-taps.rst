@@ -42,8 +42,10 @@ The grid (12781dd)
 Sign-off joins a hardened partition's supply pin to the middle of each of its
 pin shapes, so each slice's 46 mA enters its 37 straps per rail along one line
 across its middle. The estimate of ``flow/grid_top.tcl`` with that model
-reproduced sign-off on run 16's top (4.49% against 4.4989%). Its figures on
-run 16's floorplan with run 16's instance power, for the grids tried:
+reproduced sign-off on run 16's top (4.49% against 4.4989%). Each grid below
+was built by ``flow/pdn_top.tcl`` on run 16's floorplan outside make and
+estimated with run 16's instance power. The M6 column is worked out from the
+cut rows and pairs, not measured:
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +54,7 @@ run 16's floorplan with run 16's instance power, for the grids tried:
    * - Grid
      - Sign-off's model
      - Current spread
-     - M6 over a slice
+     - M6 tracks under stacks over a slice
    * - Run 16: partition M8 pairs every 10.08 um from the edge, 2 cut rows, M9 at 20.23 um
      - 4.49%
      - 1.98%
@@ -69,14 +71,26 @@ run 16's floorplan with run 16's instance power, for the grids tried:
      - 2.50%
      - 1.48%
      -
+   * - 4 rows, M9 at 10.12 um
+     - 2.57%
+     - 1.34%
+     -
    * - 8 rows, M9 at 10.12 um
      - 2.21%
      - 1.30%
+     -
+   * - 16 rows, M9 at 10.12 um
+     - 1.88%
+     - 1.44%
      -
    * - 4 rows, M9 at 10.12 um, pairs at most 5.04 um apart (taken)
      - 1.88%
      - 0.84%
      - about 16%
+   * - 6 rows, M9 at 10.12 um, pairs at most 5.04 um apart
+     - 1.72%
+     - 0.82%
+     -
    * - 8 rows, M9 at 10.12 um, pairs at most 5.04 um apart
      - 1.69%
      - 0.81%
@@ -86,8 +100,8 @@ With two cut rows the stack on the middle line carries a whole strap's current
 through two cuts per via layer, and the pairs either side are 4 to 7 um away
 along 3.86 ohm/um of M5. More rows cut the stack's share, and the denser M9
 and M8 shorten the mesh's path from the bumps. The grid taken costs M6 tracks
-over the partitions only, where the top's global route used 9.9% of M6 in
-this run (no overflow). The bump map was regenerated for the new M9 straps
+over the partitions only. The top's global route used 9.9% of M6 over the
+whole top in this run, with no overflow. The bump map was regenerated for the new M9 straps
 (61 + 61 points).
 
 The tap retune
@@ -113,8 +127,9 @@ database: the wire is kept by ``replace_cell`` and gone after
 ``global_route -end_incremental``). With nothing else to route, the second
 round left ``clk_root`` and six branch runs without wires, and the taps read
 91.8 ps apart. At eaf7e97 the swaps come before the incremental global route,
-and the ECO fails if a signal net with two pins or more has no wires (FLW-0050;
-on the database of 945df43 it finds 23 such nets, on the first round's 0)::
+and the ECO fails if a signal net with two pins or more has no wires
+(FLW-0050). The same test, run alone, finds 23 such nets in the database of
+945df43 and none in the first round's::
 
   round 1 fast hold wns 8.01 ps, slow tap spread 21.70 ps
   taps: htree_branch_u_slice1 to BUFx16f_ASAP7_75t_SL, spread 21.7 to 19.5 ps
@@ -128,6 +143,12 @@ on the database of 945df43 it finds 23 such nets, on the first round's 0)::
 
 The tap report of the ECO database (``runs/reports/17_taps.rpt``) gives 9.8,
 9.5 and 10.1 ps at SS, TT and FF, and the ECO stage took 15 minutes (927 s).
+
+The second round also ran outside make, with ``ECO_ROUND=2``, on copies of
+first-round databases. On run 16's, resizing gave 9.7 ps at SS once routed,
+and flavour swaps inside the incremental route gave 15.6 ps, in a round where
+one hold buffer made the ECO run the detailed router. On run 17's, the code of
+eaf7e97 gave 9.8 ps, as in the run.
 
 The top's sign-off and checks (eaf7e97)
 ---------------------------------------
