@@ -133,13 +133,12 @@ $(addprefix final-,$(PARTITIONS)): final-%: route-%
 	  env LEVEL=$* $(OPENROAD) flow/finish.tcl
 
 # Hold ECO on the routed database, which the GDS, views and sign-off then take
-# Run 16's partitions ran this first round alone. flow/eco.tcl writes its extracted hold to
-# build/LEVEL/7_eco.hold, and a partition joins flow/eco_rounds.sh, as the top does, when it is next
-# rebuilt; the change would void run 16's ECO stamps.
+# A second round repairs hold on the first round's extraction if that still misses (flow/eco_rounds.sh).
+# Run 16's partitions ran the first round alone, with the same flow/eco.tcl.
 $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
-	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl flow/eco_steps.tcl flow/eco_attempts.sh $(BACKEND) constraints/$*_func.sdc \
+	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl flow/eco_steps.tcl flow/eco_attempts.sh flow/eco_rounds.sh $(BACKEND) constraints/$*_func.sdc \
 	  --outputs build/$*/7_eco.odb build/$*/7_eco.def build/$*/7_eco.v -- \
-	  env LEVEL=$* flow/eco_attempts.sh build/$*/7_eco flow/eco.tcl
+	  flow/eco_rounds.sh $* flow/eco.tcl
 
 # GDS streamed by KLayout, and a picture of it
 $(addprefix gds-,$(PARTITIONS)): gds-%: eco-%

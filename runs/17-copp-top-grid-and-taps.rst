@@ -220,3 +220,9 @@ inputs 472.7 against 445), with flat setup met.
 picture-copp_top`` then listed no stage to run. One ``make signoff`` from an
 empty build folder has not run on this tree.
 
+
+After the run the partitions' ECO recipe was changed to ``flow/eco_rounds.sh``,
+as the top's is. That voids the partitions' ECO stamps in this build, and
+run 17's partitions are those of run 16, which ran one round. The second round
+on a partition ran once outside make, on a copy of the aggregate partition's
+run-16 database, where it found nothing to repair (hold +4.13 ps, 87 s).

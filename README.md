@@ -91,9 +91,9 @@ change documents, run records and signoff/pending only.
 `make -j4 signoff` builds every level from synthesis and runs sign-off on
 each, then `make checks`. The slice routes on 8 threads and the aggregate
 partition on 6, side by side, and the top on 12 once both are done. The ECO
-stages run in rounds where needed (`flow/eco_rounds.sh` at the top): a second
-round retunes the H-tree's taps and repairs hold on the first round's
-extraction. A
+stages run in rounds where needed (`flow/eco_rounds.sh`): a second
+round repairs hold on the first round's extraction, and at the top it first
+retunes the H-tree's taps. A
 partition's chain is synthesis, floorplan, placement, scan stitching, the
 clock tree, global and detailed routing, the final database, the hold and
 slew ECO, GDS and views (`make signoff-copp_slice`, likewise `copp_agg`). The
@@ -182,9 +182,11 @@ Open (each with its figure in signoff/pending and the runs' records):
   while flat setup is met. A rebudget needs another rebuild of both
   partitions.
 * The minimum side of the port budgets stays at 0, judged by flat timing.
-* The partitions' ECO recipe runs one round; `flow/eco.tcl` writes its
-  extracted hold, and the partitions join `flow/eco_rounds.sh` at their next
-  rebuild, since the change would void run 16's stamps.
+* The partitions' ECO now runs in rounds (`flow/eco_rounds.sh`) as the top's
+  does. Run 16's partitions ran one round, so the partitions' ECO stamps in
+  run 16's build are stale, and a second round on a partition has run only
+  where nothing needed repair (the aggregate partition's run-16 database,
+  outside make, 87 s).
 * The top's first ECO round times its compensation and repairs on the final
   stage's extraction with new nets unwired. The second round corrects the taps
   within the range of the threshold flavours (about 5 to 10 ps a buffer).
