@@ -122,7 +122,7 @@ them came out on M2 and M4::
 
 At 945df43 the retune swapped threshold flavours only, which share one layout.
 It ran inside the ECO's incremental global route, whose end took the wires off
-every net of a swapped cell (checked in a session on the first round's
+every net of a swapped cell (checked in an OpenROAD session on run 16's first-round
 database: the wire is kept by ``replace_cell`` and gone after
 ``global_route -end_incremental``). With nothing else to route, the second
 round left ``clk_root`` and six branch runs without wires, and the taps read
