@@ -57,7 +57,7 @@ others from the flow's reports or the project's checks named in the table.
 | Setup / hold slack, copp_top (sign-off) | at least 0 | +49.7 / +10.1 ps | run 17, eaf7e97 | closed |
 | Utilization, routed slice / aggregate | 54% / 52% | 54.42% / 52.10% | run 16, 9a708cb | closed |
 | Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,949.8 / 8,622.0 | run 16, 9a708cb | closed |
-| Channels between partitions | at most 12 um | 10.37 um (slices), 11.88 um (aggregate) | checks/targets.py, run 16, 3600f77 | closed |
+| Channels between partitions | at most 12 um | 10.37 um (slices), 11.88 um (aggregate) | checks/targets.py, run 17, eaf7e97 | closed |
 | Tap arrival spread | at most 20 ps | 9.8 / 9.5 / 10.1 ps at SS / TT / FF after the routed ECO's compensation and retune (`runs/reports/17_taps.rpt`) | run 17, eaf7e97 | closed |
 | Insertion delay (flat, SS) | at most 595 ps | 454.8 ps, latest register | flat timing, run 17, eaf7e97 | closed |
 | Mean register latency inside a partition (SS, from its clk pin) | at most 250 ps | slice 240.4 ps, aggregate 229.6 ps | views, run 16, 9a708cb | closed |
@@ -70,6 +70,9 @@ others from the flow's reports or the project's checks named in the table.
 | Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 17, eaf7e97 | closed |
 | Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100% (run 16); top 87% / 100% | sign-off mutants, run 17, eaf7e97 | closed |
 | Coverage | 90% of lines and branches | slice 98.9% / 97.9%, agg 100% / 100%, top 99.1% / 98.6% | sign-off coverage, run 16, 3600f77 | closed |
+| One `make signoff` from an empty build folder | SIGNOFF PASS at every level, `make checks` PASS | not run on this tree; run 16 (clean) had the top OPEN on ir, run 17 passes everywhere in run 16's build over several invocations | run 16, b9f7872; run 17, eaf7e97 | open |
+| Port budgets, maximum side, against flat figures | flat figure within its budget | three groups over: slice header inputs 740.0 / 670 ps, slice scan outputs 686.1 / 620 ps, aggregate station inputs 472.7 / 445 ps; flat setup met (`runs/flat/budgets_slow.txt`) | flat timing, run 17, eaf7e97 | open |
+| Port budgets, minimum side | a budget per group | left at 0; flat figures at FF down to -13.0 and -28.1 ps, judged by flat boundary hold (all met) | flat timing, run 17, eaf7e97 | open |
 
 ## Tools
 
