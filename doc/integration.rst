@@ -25,50 +25,9 @@ partition, with the register logic to its west and the descriptor FIFO to its
 east. The notch, north of the long arm and east of the short arm, is left for
 the CPU queue manager. It contains no rows, cells, wires or supply of ours,
 and the database blocks routing there on every layer. Coordinates are in um
-from the lower left corner of the die, from the top's database (run 09).
+from the lower left corner of the die, from the top's database.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - Coordinates (um)
-   * - Die outline
-     - (0, 0), (481.248, 0), (481.248, 131.76), (125.28, 131.76),
-       (125.28, 227.88), (0, 227.88)
-   * - Bounding box
-     - 481.248 x 227.88
-   * - Long arm
-     - (0, 0) to (481.248, 131.76)
-   * - Short arm
-     - (0, 131.76) to (125.28, 227.88)
-   * - Notch
-     - (125.28, 131.76) to (481.248, 227.88), 355.968 x 96.12
-   * - Core rows
-     - 1.08 inside every edge of the outline
-   * - Area of the L
-     - 75,451 um2
-
-.. list-table:: Partitions and the top's memory
-   :header-rows: 1
-   :widths: 30 26 22 22
-
-   * - Instance
-     - Master
-     - Lower left (um)
-     - Size (um)
-   * - ``u_slice0`` to ``u_slice3``
-     - ``copp_slice``, R0
-     - (2.16, 3.24), then every 121.824 in x
-     - 111.456 x 116.64
-   * - ``u_agg``
-     - ``copp_agg``, R0
-     - (18.144, 131.76)
-     - 88.992 x 95.04
-   * - ``u_desc_fifo.u_memory.u_rf``
-     - ``fakeregfile_64x64``, R0
-     - (115.83, 165.264)
-     - 8.36 x 28.0
+.. include:: top_outline.inc
 
 LEF has no L-shaped macro, so the abstract's ``SIZE`` is the bounding box.
 The ASAP7 technology LEF defines no ``OVERLAP`` layer, so the L cannot be given
@@ -85,72 +44,16 @@ north on the west and notch edges. Each header group sits below its own slice,
 so that its nets run straight north on M5, with ``valid``, ``last``, ``ready``,
 ``meta`` and ``data`` in that order from the west.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 27 7 22 6 9 17
-
-   * - Group
-     - Ports
-     - Width
-     - Edge and position (um)
-     - Layer
-     - Clock
-     - Budget (ps)
-   * - Header i
-     - ``hdr{i}_valid``, ``hdr{i}_last``, ``hdr{i}_meta[31:0]``,
-       ``hdr{i}_data[255:0]`` in, ``hdr{i}_ready`` out
-     - 291
-     - South, x 3.408 to 112.344 for i = 0, then every 121.824
-     - M5
-     - ``clk``
-     - 470 in, 410 out
-   * - Descriptor
-     - ``desc_valid``, ``desc_data[63:0]`` out, ``desc_ready`` in
-     - 66
-     - Notch, x = 125.28, y 133.248 to 225.432
-     - M4
-     - ``clk``
-     - 470 in, 410 out
-   * - Register
-     - ``reg_req``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
-       in, ``reg_ack``, ``reg_rdata[31:0]`` out
-     - 83
-     - West, y 137.52 to 225.384
-     - M4
-     - ``mgmt_clk``
-     - 2,500 in and out
-   * - Core clock
-     - ``clk``
-     - 1
-     - Notch, south edge, x 234.924
-     - M5
-     - 
-     - 
-   * - Management clock and resets
-     - ``mgmt_clk``, ``rst_n``, ``mgmt_rst_n``
-     - 3
-     - West, y 134.304 to 136.488
-     - M4
-     - 
-     - Resets: at most 1,176 to their synchronizer
-   * - Scan
-     - ``scan_en``, ``scan_in[20:0]``, ``scan_out[20:0]``
-     - 43
-     - West, y 6.72 to 128.328
-     - M4
-     - ``clk``, chain 20 ``mgmt_clk``
-     - 470 in and 410 out in ``func``, 2,000 both ways in ``shift``
+.. include:: top_pin_groups.inc
 
 Every minimum delay is 0. The budgets are not measured from the clock pin.
 They are set against the mean arrival of the clock at the block's own
 registers, which the SDC finds on the routed layout with ``at_mean_arrival``,
-a procedure that the sign-off tool supplies to SDC files. At SS that mean
-arrival is 344.1 ps after the edge at ``clk`` and 152.8 ps after the edge at
-``mgmt_clk``. At FF it is 216.8 ps and 86.8 ps (run 09). For example, a
-header bit with 470 ps of input delay may change at the pin until
-344.1 + 470 = 814.1 ps after the ``clk`` edge at SS, and it must not change
-before 344.1 ps. The Liberty models below give what the layout itself needs at
-each pin, as setup and hold arcs measured from ``clk``.
+a procedure that the sign-off tool supplies to SDC files.
+
+.. include:: top_arrival.inc
+
+The Liberty models below give what the layout itself needs at each pin, as setup and hold arcs measured from ``clk``.
 
 Clocks and resets
 -----------------

@@ -770,9 +770,10 @@ strips and a 5 um margin. The L covers about 68,900 um2 inside a 460 x 220 um
 bounding box.
 
 A strip of 2.16 um of rows below the slices holds a buffer for every header
-pin. With the routed partitions (slices 111.456 x 116.640 um, aggregate
-88.992 x 95.040 um) the long arm is 481.248 x 131.760 um, the short arm
-125.280 x 96.120 um, and the L covers 75,451 um2 inside 481.248 x 227.880 um.
+pin. With the routed partitions of run 17 (slices 111.024 x 116.640 um,
+aggregate 90.720 x 95.040 um) the long arm is 479.520 x 131.760 um, the short
+arm 127.008 x 96.120 um, and the L covers 75,390 um2 inside 479.520 x 227.880
+um (the top's database; doc/top_outline.inc).
 
 Inside the slice the data flows north. Each side edge holds a column of two
 macros stacked down from the north edge: a register file (33.6 um) in the

@@ -37,6 +37,21 @@ report_wns
 report_worst_slack -min
 write_timing_model -library_name copp_top_$corner $views/copp_top_$corner.lib
 
+# Mean clock arrival at this corner, from which the top's port budgets count
+# The same measure as the SDC's at_mean_arrival, over the registers, memories and partition clock pins
+# that each clock reaches. One line a clock: name, arrival in ps, clock pins.
+set stream [open $views/copp_top_$corner.arrival w]
+foreach clock {clk mgmt_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {[dict size $means] != 1} {
+        utl::error FLW 51 "$clock: expected the mean clock arrival at one corner, got [dict size $means]"
+    }
+    set mean [sta::time_sta_ui [lindex [dict values $means] 0]]
+    puts $stream [format "%s %.1f %d" $name $mean [dict size $pins]]
+    puts [format "arrival: %s mean %.1f ps over %d clock pins" $name $mean [dict size $pins]]
+}
+close $stream
+
 # Abstract and netlist, once
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $views/copp_top.lef

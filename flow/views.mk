@@ -4,7 +4,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 view_files = build/$(1)/views/$(1).lef build/$(1)/views/$(1).v build/$(1)/views/$(1).sdc \
   $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib build/$(1)/views/$(1)_$(corner).spef) \
-  $(if $(filter copp_top,$(1)),,$(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).insertion)) \
+  $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).$(if $(filter copp_top,$(1)),arrival,insertion)) \
   $(foreach mode,$(VIEW_MODES),build/$(1)/views/$(1)_$(mode).sdc)
 
 # GDS and views of the partitions and the top
@@ -31,6 +31,14 @@ views-copp_top: gds-copp_top
 	  bash -c 'for corner in $(VIEW_CORNERS); do \
 	  CORNER=$$corner DB=build/copp_top/$(TOP_VIEWS_STAGE).odb $(OPENROAD) flow/handoff_top.tcl || exit 1; done && \
 	  cp $(foreach mode,$(VIEW_MODES),constraints/copp_top_$(mode).sdc) build/copp_top/views/'
+
+# Tables of doc/integration.rst from the routed top, its tap report and its views: make doc-tables RUN="run 18"
+.PHONY: doc-tables
+doc-tables: views-copp_top
+	@test -n "$(RUN)" || { echo 'doc-tables: name the run, for example RUN="run 18"'; exit 1; }
+	python3 flow/tap_table.py "$(RUN)"
+	python3 flow/pin_table.py "$(RUN)"
+	$(OPENROAD_PYTHON) flow/outline_table.py "$(RUN)"
 
 # Layout picture of the routed top for the README
 picture-copp_top: gds-copp_top

@@ -128,9 +128,13 @@ globally routed, which is how the port budgets were measured. `make views`
 writes the hand-off views of every level (GDS, LEF, Liberty at three corners
 with each partition's measured register latency, netlist, SPEF, SDC for each
 mode), listed in doc/integration.rst, and `make picture-copp_top` draws the
-routed top. `flow/tap_table.py` and `flow/pin_table.py` write the
-integration notes' tap and pin tables (`doc/taps.inc`, `doc/top_pins.inc`)
-from the tap report and the top's views. A stage reruns only when the content of its inputs or its
+routed top. `make doc-tables RUN="run N"` writes the integration notes'
+generated tables from the routed top: `flow/tap_table.py` the taps
+(`doc/taps.inc`, from the tap report), `flow/pin_table.py` the pin timing
+(`doc/top_pins.inc`, from the top's Liberty views), and `flow/outline_table.py`
+the outline, placements and pin groups (`doc/top_outline.inc`,
+`doc/top_pin_groups.inc`, from the top's database) and the mean clock arrival
+that the top's budgets count from (`doc/top_arrival.inc`, from the views). A stage reruns only when the content of its inputs or its
 command changes, and `STAGE_DRY_RUN=1 make TARGET` lists the stages that
 would run. `make help` lists the stages.
 
@@ -198,8 +202,11 @@ Open (each with its figure in signoff/pending and the runs' records):
   scripts, the library loading in `flow/libs.tcl` and `flow/corners.tcl`.
 * The slice's four-entry request queue is never filled by legal traffic,
   because credits come back within the round trip; it stays as a guard.
-* The integration notes' example of the top's mean clock arrival (344.1 ps at
-  SS) and the die coordinates are run 09's figures.
+* The integration notes' outline, placements, pin groups and mean clock
+  arrival are now generated from the top's database and views
+  (`flow/outline_table.py`). Until then they held run 09's figures, which
+  the later outline (479.520 um wide, not 481.248), the clock pin (x 181.776,
+  not 234.924) and the scan ports beside their partitions had left behind.
 
 ## Release 1.0
 
