@@ -10,7 +10,7 @@ set level copp_top
 
 # Rounds
 # The first round compensates the taps and repairs slew and hold on the final stage's database. A
-# second round, on the first round's database and extraction, retunes the taps and repairs hold. It
+# second round, on the first round's database and extraction, retunes the taps and repairs slew and hold. It
 # runs only if the first one left a hold miss or a tap spread over top_tap_retune_ps once extracted
 # (flow/eco_rounds.sh decides).
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
@@ -74,10 +74,9 @@ if {$round == 2} {
 # Slew repair
 # Sign-off found station and scan nets up to 67 ps over the 320 ps limit once routed, so the extracted
 # parasitics are repaired with a margin, and drivers of nets that stay over it are upsized or buffered.
-if {$round == 1} {
-    repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
-    buffer_drivers [upsize_slew_drivers $reports.slew.rpt]
-}
+# A second round repairs again, since run 18's first round left four pins up to 15 ps over once routed.
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
+buffer_drivers [upsize_slew_drivers $reports.slew.rpt]
 
 # Hold repair
 # Only where the top comes within the margin of a hold miss at FF, so that a clean top gets no new cells. The
@@ -128,25 +127,11 @@ write_spef $reports.spef
 foreach corner {slow typical fast} {
     file copy -force $reports.spef ${reports}_$corner.spef
 }
-foreach corner $corners {
-    read_spef -corner $corner $reports.spef
-}
-eco_slack_summary after
-report_check_types -max_slew -max_capacitance -violators > $reports.after.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $reports.after.rpt
-report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $reports.after.rpt
-# The worst extracted hold slack at FF and the tap spread at SS, which flow/eco_rounds.sh reads to
-# decide on a second round
-set spread [tap_spread [tap_arrivals]]
-set stream [open $reports.hold w]
-puts $stream [format "round %d fast hold wns %.2f ps" $round [sta::worst_slack -corner fast -min]]
-puts $stream [format "round %d slow tap spread %.2f ps" $round $spread]
-if {$round == 1 && $spread > $top_tap_retune_ps} {
-    puts $stream "round 1 retune taps"
-}
-close $stream
+# The routed result is timed in a session of its own (flow/eco_timing_top.tcl), which reads the SDC on
+# the final arrivals. The edited figure times the first round's new nets without wires, and in run 16
+# it read 74.7 ps against 47.6 ps once routed (53.2 ps before the edits), so the routed result is held
+# to the lower of the figures before and after the edits.
+set floor [expr {min($setup_before, $setup_edited)}]
+exec env ECO_ROUND=$round ECO_SETUP_FLOOR=$floor openroad -no_init -no_splash -exit flow/eco_timing_top.tcl \
+    >@ stdout 2>@ stderr
 
-# The edited figure times the first round's new nets without wires, and in run 16 it read 74.7 ps
-# against 47.6 ps once routed (53.2 ps before the edits). The routed result is therefore held to the
-# lower of the figures before and after the edits.
-eco_check_setup [expr {min($setup_before, $setup_edited)}]

@@ -207,7 +207,7 @@ final-copp_top: route-copp_top
 # Tap compensation, slew and hold ECO on the routed top, with its retries and a second hold round if
 # needed (flow/eco_rounds.sh), then the tap report of the result
 eco-copp_top: final-copp_top
-	$(STAGE) --inputs build/copp_top/6_final.odb $(foreach corner,slow fast,build/copp_top/6_final_$(corner).spef) flow/eco_top.tcl \
+	$(STAGE) --inputs build/copp_top/6_final.odb $(foreach corner,slow fast,build/copp_top/6_final_$(corner).spef) flow/eco_top.tcl flow/eco_timing_top.tcl \
 	  flow/eco_steps.tcl flow/eco_attempts.sh flow/eco_rounds.sh flow/clock_top.tcl flow/insertion.tcl flow/taps_top.tcl flow/corner_top.tcl flow/timing_setup.tcl \
 	  constraints/copp_top_func.sdc constraints/copp_top_shift.sdc $(SETTINGS) $(TOP_VIEWS) \
 	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),typical)) \
