@@ -11,9 +11,9 @@ registers is specified in *Consuegra-CoPP interface*, and how it is built in
 *Consuegra-CoPP specification*. These notes give what the chip team needs to
 place, connect, time and test it.
 
-Every level passes sign-off in run 17, with the partitions of run 16 and the
-top rebuilt on them (see ``runs/runs.rst``), and the views below are written
-from those databases. A figure that names an earlier run comes from that run.
+Every level passes sign-off in run 18, which built them from an empty build
+folder (see ``runs/runs.rst``), and the views below are written from those
+databases. A figure that names an earlier run comes from that run.
 Open items are listed at the end.
 
 Outline and notch
@@ -130,8 +130,8 @@ Scan
 The block has full scan in 21 chains of at most 2,000 flops, one clock each.
 In ``shift`` both clocks run at 100 MHz from their own pins and ``scan_en`` is
 1. The chains invert, because the scan flop has only an inverted output. The
-lengths are those that the scan shift simulation traced in run 17's final
-netlists, and it passed on every chain (``runs/reports/17_scan_shift.txt``).
+lengths are those that the scan shift simulation traced in run 18's final
+netlists, and it passed on every chain (``runs/reports/18_scan_shift.txt``).
 
 =====  ============  =====  ============  =================================
 Chain  Owner         Flops  Clock         Ports
@@ -196,28 +196,28 @@ below rests on that assumption.
      - 0.5%
      - 0.24%
      - 0.21%
-     - 16
+     - 18
    * - ``copp_agg``
      - 0.5%
      - 0.45%
      - 0.39%
-     - 16
+     - 18
    * - ``copp_top``
      - 2.5%
      - 2.12%
      - 2.11%
-     - 17
+     - 18
    * - Partition and top summed at each partition pin
      - 3%
-     - 1.56% to 1.97%
+     - 1.54% to 1.95%
      - 1.81% to 2.26%
-     - 17
+     - 18
 
 The top's worst drop, on both rails, is at the FIFO memory
-(121.7, 179.2). At the partitions sign-off reads 1.32% to 1.52% on ``VDD``
+(121.7, 179.2). At the partitions sign-off reads 1.30% to 1.50% on ``VDD``
 and 1.59% to 1.88% on ``VSS`` (``checks/targets.py``). With each
 partition's current spread along its straps, as its cells draw it, the grid's
-estimate is 0.93% at most (``make checks``, ``runs/reports/17_grid_final.txt``).
+estimate is 0.84% at most (``make checks``, ``runs/reports/18_grid_final.txt``).
 
 Clock tree
 ----------
@@ -232,16 +232,16 @@ as a whole. After routing, the ECO puts delay buffers behind the early tap
 buffers and then swaps the tree's buffers between threshold flavours on the
 extracted tree (doc/spec.rst, *Clock tree*). The arrivals below are at the taps in
 ``func``, from the tap report of the routed ECO database
-(``runs/reports/17_taps.rpt``), which also gives ``shift``.
+(``runs/reports/18_taps.rpt``), which also gives ``shift``.
 
 .. include:: taps.inc
 
-At SS the taps spread 9.8 ps (9.5 ps at TT and 10.1 ps at FF), against
-20 ps. From the ``clk`` pin to the registers the insertion is 439.1 to
-487.8 ps at SS in the tap report, which takes a partition's own insertion
+At SS the taps spread 10.6 ps (12.1 ps at TT and 15.4 ps at FF), against
+20 ps. From the ``clk`` pin to the registers the insertion is 421.8 to
+503.8 ps at SS in the tap report, which takes a partition's own insertion
 from its model. Flat timing traces every register and finds the latest at
-454.8 ps at SS, within the 595 ps limit, and a skew across the hierarchy of
-42.4 ps at SS and 41.5 ps at FF against 100 ps (run 17).
+470.4 ps at SS, within the 595 ps limit, and a skew across the hierarchy of
+78.4 ps at SS and 50.9 ps at FF against 100 ps (run 18).
 
 Views
 -----
@@ -249,7 +249,7 @@ Views
 ``make views`` writes the views of every level from its final database.
 Paths are under ``build/``, and ``LEVEL`` is ``copp_slice``, ``copp_agg`` or
 ``copp_top``. The partitions' views come from their databases after the hold
-ECO (run 16), and the top's from its database after the routed ECO. The memories
+ECO (run 18), and the top's from its database after the routed ECO. The memories
 have a typical timing view only, which serves at SS and FF under a 10% derate.
 Every figure that the Liberty models give is therefore an estimate, although
 their arcs begin or end at registers and the memories enter only through the
@@ -309,25 +309,26 @@ loaded gives the fast model the slow clock-to-output. With SS and FF loaded
 together, ``copp_agg``'s fast model gave ``desc_valid`` 324.4 ps at the
 smallest load instead of 195.4 ps.
 
-Every view of the three levels has been read back into OpenROAD: the LEF,
+Run 17's views of the three levels were read back into OpenROAD: the LEF,
 the three Liberty files with every LEF pin present, the netlist linked
-against the cell libraries, the SPEF at all three corners and both SDCs. No other tool has
-read them yet.
+against the cell libraries, the SPEF at all three corners and both SDCs.
+Run 18's views, written by the same scripts, have not been read back, and no
+other tool has read either set.
 
-The top's models (run 17) give these requirements and delays at its pins,
+The top's models (run 18) give these requirements and delays at its pins,
 measured from the edge at ``clk`` or ``mgmt_clk``. Each is the worst over the group's
 bits and both edges, and the clock-to-output is taken at the SDC's 4 fF load.
-The core clock's insertion of about 440 ps to the partitions' registers is
-why the header inputs need about 290 ps of hold at the pin at SS.
+The core clock's insertion of about 450 ps to the partitions' registers is
+why the header inputs need about 300 ps of hold at the pin at SS.
 
 .. include:: top_pins.inc
 
 The models describe ``func`` only. ``scan_en`` is held at 0 there and has no
 arcs, and the resets have setup arcs alone. The clock tree path attributes of
-the top's models do not match the block. At SS they give 387.3 ps as the
-minimum and 190.4 ps as the maximum rise for ``clk``, while the tap report
-puts the taps 207.4 to 217.2 ps and the registers 439.1 to 487.8 ps after the
-pin. Use the insertion under *Clock tree*
+the top's models do not describe the block's tree. At SS they give 368.4 ps
+as the minimum and 463.8 ps as the maximum rise for ``clk`` (run 18), while
+the tap report puts the taps 209.3 to 219.9 ps and the registers 421.8 to
+503.8 ps after the pin. Use the insertion under *Clock tree*
 to balance the chip's tree.
 
 Port budgets
@@ -350,15 +351,15 @@ What is open
 ------------
 
 Each item stands with its figure in ``signoff/pending`` and in the records of
-runs 16 and 17.
+runs 17 and 18.
 
-* Every level passes sign-off in run 17, but those results come from run 16's
-  build folder and several invocations of make. One ``make signoff`` from an
-  empty build folder with SIGNOFF PASS at every level is still to run.
-* Three port groups exceed their maximum budgets in run 17's flat figures at
-  SS while flat setup is met: the slice's header inputs (740.0 against
-  670 ps) and scan outputs (686.1 against 620 ps), and the aggregate
-  partition's station inputs (472.7 against 445 ps).
+* Every level passes sign-off in run 18 from an empty build folder, but in
+  two invocations of make, since the first stopped in the top's ECO. One
+  uninterrupted ``make signoff`` is still to run.
+* Three port groups exceed their maximum budgets in run 18's flat figures at
+  SS while flat setup is met: the slice's header inputs (740.5 against
+  670 ps) and scan inputs (755.1 against 655 ps), and the aggregate
+  partition's station inputs (511.6 against 445 ps).
 * The minimum side of the partitions' port budgets stays at 0, and boundary
   hold is judged flat (see *Port budgets*).
 * The views carry the limits noted above: the abstract's bounding box, the

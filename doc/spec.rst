@@ -770,7 +770,7 @@ strips and a 5 um margin. The L covers about 68,900 um2 inside a 460 x 220 um
 bounding box.
 
 A strip of 2.16 um of rows below the slices holds a buffer for every header
-pin. With the routed partitions of run 17 (slices 111.024 x 116.640 um,
+pin. With the routed partitions of run 18 (slices 111.024 x 116.640 um,
 aggregate 90.720 x 95.040 um) the long arm is 479.520 x 131.760 um, the short
 arm 127.008 x 96.120 um, and the L covers 75,390 um2 inside 479.520 x 227.880
 um (the top's database; doc/top_outline.inc).

@@ -32,10 +32,10 @@ views-copp_top: gds-copp_top
 	  CORNER=$$corner DB=build/copp_top/$(TOP_VIEWS_STAGE).odb $(OPENROAD) flow/handoff_top.tcl || exit 1; done && \
 	  cp $(foreach mode,$(VIEW_MODES),constraints/copp_top_$(mode).sdc) build/copp_top/views/'
 
-# Tables of doc/integration.rst from the routed top, its tap report and its views: make doc-tables RUN="run 18"
+# Tables of doc/integration.rst from the routed top, its tap report and its views: make doc-tables RUN=18
 .PHONY: doc-tables
 doc-tables: views-copp_top
-	@test -n "$(RUN)" || { echo 'doc-tables: name the run, for example RUN="run 18"'; exit 1; }
+	@test -n "$(RUN)" || { echo 'doc-tables: name the run by its number, for example RUN=18'; exit 1; }
 	python3 flow/tap_table.py "$(RUN)"
 	python3 flow/pin_table.py "$(RUN)"
 	$(OPENROAD_PYTHON) flow/outline_table.py "$(RUN)"

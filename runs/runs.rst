@@ -278,3 +278,43 @@ stage did not produce that figure.
      - 0
      - 0
      - 1,210.3
+   * - 18
+     - 43dad88 (empty build folder)
+     - copp_slice
+     - make signoff to sign-off with ``--record`` (PASS), again at b083529 (PASS); ``--release`` (PASS)
+     - +50.9
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 4,768.4
+   * - 18
+     - 43dad88 (empty build folder)
+     - copp_agg
+     - make signoff to sign-off with ``--record`` (PASS), again at b083529 (PASS); ``--release`` (PASS)
+     - +35.9
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 3,502.3
+   * - 18
+     - 43dad88 (empty build folder)
+     - copp_top
+     - make signoff stopped in the ECO's round 1 on FLW-0004 (-12.6 ps against a stale port reference)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - 18
+     - b083529 (same build folder)
+     - copp_top
+     - make signoff from the ECO: two rounds, sign-off with ``--record`` (PASS) and ``--release`` (PASS), make checks (PASS)
+     - +26.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 1,196.2

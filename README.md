@@ -9,21 +9,20 @@ protocol-group and a CPU-queue bucket to every conforming packet and sends a
 `copp_slice` hardened once and placed four times, `copp_agg`, and the top
 `copp_top` on an L-shaped outline, with 20 SRAM macros.
 
-<img src="runs/img/17_copp_top_overview.png" alt="The routed L of run 17: four slices, the aggregate partition, the memories, and the H-tree in red with its tap buffers" width="800">
+<img src="runs/img/18_copp_top_overview.png" alt="The routed L of run 18: four slices, the aggregate partition, the memories, and the H-tree in red with its tap buffers" width="800">
 
-The routed top of run 17, drawn by `make picture-copp_top`: the four slices
+The routed top of run 18, drawn by `make picture-copp_top`: the four slices
 along the south edge, the aggregate partition in the short arm, the 20
 memories, and the core clock's H-tree in red with its tap buffers. Every
 level stands on the final port budgets.
 
-In run 17 every level gives **SIGNOFF PASS**: copp_slice and copp_agg as
-built by run 16's `make signoff` from a clean checkout, and copp_top rebuilt
-on them with a grid made for sign-off's IR model and a tap retune in its ECO.
-`make checks` passes as well (flat timing, the 30 target rows, the grid
-estimate and the scan shift). These results come from run 16's build folder
-and several invocations of make, so one `make signoff` from an empty build
-folder with SIGNOFF PASS at every level is still open. See *Status* and
-*Release 1.0*.
+In run 18 every level gives **SIGNOFF PASS** in `make signoff` from an empty
+build folder, and `make checks` passes (flat timing, the 30 target rows, the
+grid estimate and the scan shift). The run took two invocations of make: the
+first stopped in the top's ECO on a check of its own, which was fixed at
+b083529, and the second found every earlier stage current by content and
+finished. One uninterrupted `make signoff` is therefore still open. See
+*Status* and *Release 1.0*.
 
 ## Documents
 
@@ -44,35 +43,35 @@ others from the flow's reports or the project's checks named in the table.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Verdicts per 1,000 cycles (workload) | at least 1000 | 1000 | sign-off bench, run 16, 3600f77 | closed |
-| Header to descriptor latency | at most 30 cycles | 28 | sign-off bench, run 16, 3600f77 | closed |
-| Slice cells, synthesis and placement (`RULES` 24) | about 24,000 | 20,819 and 21,467 (27,015 placed after the tree and routing, run 16) | run 08, afcb2fa; run 16, b9f7872 | estimate |
-| Aggregate cells, synthesis and placement | about 18,000 | 17,869 and 18,549 (21,340 placed after routing, run 16) | run 08, afcb2fa; run 16, b9f7872 | estimate |
-| Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,788 (7,847 placed after routing) | run 17, eaf7e97 | estimate |
-| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, recorded; **PASS** under `--release` (29) | run 16, b9f7872 with the ECO scripts of 9a708cb | closed |
-| copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, recorded; **PASS** under `--release` (29) | run 16, b9f7872 with the ECO scripts of 9a708cb | closed |
-| copp_top sign-off verdict | SIGNOFF PASS | **PASS**, 29 checks, recorded; **PASS** under `--release` (30) | run 17, eaf7e97 on run 16's partitions | closed |
-| Setup / hold slack, copp_slice (sign-off) | at least 0 | +12.9 / +3.1 ps | run 16, 9a708cb | closed |
-| Setup / hold slack, copp_agg (sign-off) | at least 0 | +35.9 / +3.5 ps | run 16, 9a708cb | closed |
-| Setup / hold slack, copp_top (sign-off) | at least 0 | +49.7 / +10.1 ps | run 17, eaf7e97 | closed |
-| Utilization, routed slice / aggregate | 54% / 52% | 54.42% / 52.10% | run 16, 9a708cb | closed |
-| Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,949.8 / 8,622.0 | run 16, 9a708cb | closed |
-| Channels between partitions | at most 12 um | 10.37 um (slices), 11.88 um (aggregate) | checks/targets.py, run 17, eaf7e97 | closed |
-| Tap arrival spread | at most 20 ps | 9.8 / 9.5 / 10.1 ps at SS / TT / FF after the routed ECO's compensation and retune (`runs/reports/17_taps.rpt`) | run 17, eaf7e97 | closed |
-| Insertion delay (flat, SS) | at most 595 ps | 454.8 ps, latest register | flat timing, run 17, eaf7e97 | closed |
-| Mean register latency inside a partition (SS, from its clk pin) | at most 250 ps | slice 240.4 ps, aggregate 229.6 ps | views, run 16, 9a708cb | closed |
-| Skew in a partition (flat, SS) | at most 80 ps | slice 32.4 ps, aggregate 22.2 ps | flat timing, run 17, eaf7e97 | closed |
-| Skew across the hierarchy (flat) | at most 100 ps | 42.4 ps at SS, 41.5 ps at FF | flat timing, run 17, eaf7e97 | closed |
-| Flat hold across partition boundaries (FF) | no violation | every boundary met, worst +11.0 ps (`u_agg` to the top) | flat timing, run 17, eaf7e97 | closed |
-| Flat setup (SS) and hold (FF) | at least 0 | +12.9 ps / +4.7 ps in both modes (`runs/flat/`, `runs/reports/17_flat_summary.txt`) | flat timing, run 17, eaf7e97 | closed |
-| Hold buffers | under 10% of cell area | slice 7.83%, aggregate 4.07%, top 6.92% | checks/targets.py, run 17, eaf7e97 | closed |
-| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.237%, aggregate 0.448% (run 16); top 2.12% VDD and 2.11% VSS in sign-off, worst at the FIFO memory; summed at each partition 1.56% to 2.26% | sign-off ir and checks/targets.py, run 17, eaf7e97 | closed |
-| Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 17, eaf7e97 | closed |
-| Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100% (run 16); top 87% / 100% | sign-off mutants, run 17, eaf7e97 | closed |
-| Coverage | 90% of lines and branches | slice 98.9% / 97.9%, agg 100% / 100%, top 99.1% / 98.6% | sign-off coverage, run 16, 3600f77 | closed |
-| One `make signoff` from an empty build folder | SIGNOFF PASS at every level, `make checks` PASS | not run on this tree; run 16 (clean) had the top OPEN on ir, run 17 passes everywhere in run 16's build over several invocations | run 16, b9f7872; run 17, eaf7e97 | open |
-| Port budgets, maximum side, against flat figures | flat figure within its budget | three groups over: slice header inputs 740.0 / 670 ps, slice scan outputs 686.1 / 620 ps, aggregate station inputs 472.7 / 445 ps; flat setup met (`runs/flat/budgets_slow.txt`) | flat timing, run 17, eaf7e97 | open |
-| Port budgets, minimum side | a budget per group | left at 0; flat figures at FF down to -13.0 and -28.1 ps, judged by flat boundary hold (all met) | flat timing, run 17, eaf7e97 | open |
+| Verdicts per 1,000 cycles (workload) | at least 1000 | 1000 | sign-off bench, run 18, b083529 | closed |
+| Header to descriptor latency | at most 30 cycles | 28 | sign-off bench, run 18, b083529 | closed |
+| Slice cells, synthesis and placement (`RULES` 24) | about 24,000 | 20,819 and 21,467 (26,977 placed after the tree and routing, run 18) | run 08, afcb2fa; run 18, 43dad88 | estimate |
+| Aggregate cells, synthesis and placement | about 18,000 | 17,869 and 18,549 (21,340 placed after routing, run 18) | run 08, afcb2fa; run 18, 43dad88 | estimate |
+| Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,788 (7,734 placed after routing, run 18) | run 17, eaf7e97; run 18, b083529 | estimate |
+| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, recorded; **PASS** under `--release` (29) | run 18, 43dad88 and b083529 | closed |
+| copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, recorded; **PASS** under `--release` (29) | run 18, 43dad88 and b083529 | closed |
+| copp_top sign-off verdict | SIGNOFF PASS | **PASS**, 29 checks, recorded; **PASS** under `--release` (30) | run 18, b083529 | closed |
+| Setup / hold slack, copp_slice (sign-off) | at least 0 | +50.9 / +5.3 ps | run 18, b083529 | closed |
+| Setup / hold slack, copp_agg (sign-off) | at least 0 | +35.9 / +3.5 ps | run 18, b083529 | closed |
+| Setup / hold slack, copp_top (sign-off) | at least 0 | +26.6 / +10.5 ps | run 18, b083529 | closed |
+| Utilization, routed slice / aggregate | 54% / 52% | 54.39% / 52.10% | run 18, b083529 | closed |
+| Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,949.8 / 8,622.0 | run 18, b083529 | closed |
+| Channels between partitions | at most 12 um | 10.37 um (slices), 11.88 um (aggregate) | checks/targets.py, run 18, b083529 | closed |
+| Tap arrival spread | at most 20 ps | 10.5 / 12.0 / 15.5 ps at SS / TT / FF after the routed ECO's compensation and retune (`runs/reports/18_taps.rpt`) | run 18, b083529 | closed |
+| Insertion delay (flat, SS) | at most 595 ps | 470.4 ps, latest register | flat timing, run 18, b083529 | closed |
+| Mean register latency inside a partition (SS, from its clk pin) | at most 250 ps | slice 237.8 ps, aggregate 229.6 ps | views, run 18, 43dad88 | closed |
+| Skew in a partition (flat, SS) | at most 80 ps | slice 28.8 ps, aggregate 22.2 ps | flat timing, run 18, b083529 | closed |
+| Skew across the hierarchy (flat) | at most 100 ps | 78.4 ps at SS, 50.9 ps at FF | flat timing, run 18, b083529 | closed |
+| Flat hold across partition boundaries (FF) | no violation | every boundary met, worst +4.9 ps (`u_agg` to the top) | flat timing, run 18, b083529 | closed |
+| Flat setup (SS) and hold (FF) | at least 0 | +28.9 ps / +4.9 ps in both modes (`runs/flat/`, `runs/reports/18_flat_summary.txt`) | flat timing, run 18, b083529 | closed |
+| Hold buffers | under 10% of cell area | slice 7.75%, aggregate 4.07%, top 6.75% | checks/targets.py, run 18, b083529 | closed |
+| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.237%, aggregate 0.448%; top 2.12% VDD and 2.11% VSS in sign-off, worst at the FIFO memory; summed at each partition 1.54% to 2.26% | sign-off ir and checks/targets.py, run 18, b083529 | closed |
+| Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 18, b083529 | closed |
+| Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 87% / 100% | sign-off mutants, run 18, b083529 | closed |
+| Coverage | 90% of lines and branches | slice 98.9% / 97.9%, agg 100% / 100%, top 99.1% / 98.6% | sign-off coverage, run 18, b083529 | closed |
+| One `make signoff` from an empty build folder | SIGNOFF PASS at every level, `make checks` PASS | PASS at every level and `make checks` PASS from an empty build folder, in two invocations (the first stopped in the top's ECO) | run 18, 43dad88 and b083529 | open |
+| Port budgets, maximum side, against flat figures | flat figure within its budget | three groups over: slice header inputs 740.5 / 670 ps, slice scan inputs 755.1 / 655 ps, aggregate station inputs 511.6 / 445 ps; flat setup met (`runs/flat/budgets_slow.txt`) | flat timing, run 18, b083529 | open |
+| Port budgets, minimum side | a budget per group | left at 0; flat figures at FF down to -12.5 and -32.3 ps, judged by flat boundary hold (all met) | flat timing, run 18, b083529 | open |
 
 ## Tools
 
@@ -88,8 +87,8 @@ lock, design, bench, coverage and mutant checks at every level, the
 four-state reset check (`tests/xcheck/run.sh`), the slice's flow through
 global placement with the floorplan and scan check, and sign-off's early
 checks at every level. It passed on a clean clone with an empty HOME at
-f99ea32 in 18 minutes. The commits after it
-change documents, run records and signoff/pending only.
+b083529 in CI_TIME minutes. The commits after it change documents, run
+records and signoff/pending only.
 
 `make -j4 signoff` builds every level from synthesis and runs sign-off on
 each, then `make checks`. The slice routes on 8 threads and the aggregate
@@ -104,21 +103,19 @@ top waits for both partitions' views and GDS, so that it is assembled from
 exactly what their own sign-off judges, and `make gds-copp_top` takes it
 through its routed ECO (tap compensation and retune, slew and hold) to the assembled GDS
 of the L. The bump map is regenerated from the top's grid before its
-sign-off. Run 16 ran `make signoff` from a clean checkout in two invocations
-in one build folder: 3 hours 6 minutes until it was stopped in the top's ECO
-(whose setup check was then corrected), and 1 hour 45 minutes from there to
-the end of `make checks`. Its stages add up to about 4 hours 30 minutes in
-one invocation: the slice about 2 hours 20 minutes to its views (84 minutes
-of detailed route, 37 of ECO), the top about 1 hour 15 minutes from its
-floorplan to its GDS (18 minutes of detailed route, 39 of ECO in two rounds),
-the top's sign-off about 50 minutes and `make checks` about 12. In run 17
-the top took 45 minutes from its floorplan to its final database (at 12781dd,
-beside the partitions' sign-off runs), 15 for its ECO in two rounds, 17 for
-its sign-off and 15 for `make checks`.
+sign-off. Run 18 ran `make signoff` from an empty build folder in two
+invocations: 3 hours 26 minutes until the top's ECO stopped on its own setup
+check (corrected at b083529), and 1 hour 18 minutes from there to the end of
+`make checks`, with both partitions' sign-off run again. Its stages add up to
+about 4 hours 10 minutes in one invocation: the slice 2 hours 40 minutes to
+its views (57 minutes of detailed route, 87 of ECO over three routing
+attempts), the top 25 minutes from its floorplan to its final database and
+36 for its ECO in two rounds, 23 for its sign-off and about 7 for
+`make checks`.
 
 `make checks` runs the project's own checks on the final databases: flat
 timing in both modes at SS and FF (`make flat`, results and the partitions'
-port budgets in `runs/flat/`, now those of run 17), the targets that sign-off does not measure,
+port budgets in `runs/flat/`, now those of run 18), the targets that sign-off does not measure,
 the top's IR drop with each partition's current spread along its straps
 (`flow/grid_top.tcl`), and the scan shift simulation. `make grid-copp_top`
 gives that estimate on the top's grid alone, and also with sign-off's model,
@@ -128,7 +125,7 @@ globally routed, which is how the port budgets were measured. `make views`
 writes the hand-off views of every level (GDS, LEF, Liberty at three corners
 with each partition's measured register latency, netlist, SPEF, SDC for each
 mode), listed in doc/integration.rst, and `make picture-copp_top` draws the
-routed top. `make doc-tables RUN="run N"` writes the integration notes'
+routed top. `make doc-tables RUN=N` writes the integration notes'
 generated tables from the routed top: `flow/tap_table.py` the taps
 (`doc/taps.inc`, from the tap report), `flow/pin_table.py` the pin timing
 (`doc/top_pins.inc`, from the top's Liberty views), and `flow/outline_table.py`
@@ -141,12 +138,9 @@ would run. `make help` lists the stages.
 ## Status
 
 Figures come from the runs and commits in the table; this text describes the
-tree as of the commit that last changed it. The latest results are run 17
-(`runs/17-copp-top-grid-and-taps.rst`): the top rebuilt in run 16's build
-folder on run 16's partitions, at 12781dd and 945df43, with its ECO, sign-off
-and `make checks` at eaf7e97. Run 16 (`runs/16-clean-make-signoff.rst`) is
-the last `make signoff` from a clean checkout, and the partitions' databases,
-views and GDS are still its own.
+tree as of the commit that last changed it. The latest results are run 18
+(`runs/18-clean-make-signoff.rst`): `make signoff` from an empty build folder
+on a fresh clone, in two invocations at 43dad88 and b083529.
 
 The RTL is frozen as of 538a891 (see *RTL freeze* in doc/spec.rst). No change
 to `rtl/` was needed since.
@@ -155,72 +149,71 @@ Closed:
 
 * RTL of every level at full size (`RULES` 24), with the testbench's twelve
   runs passing at every level, coverage above 97%, and the mutant bar met at
-  every level (the top's at 26 of 30).
-* copp_slice and copp_agg: **SIGNOFF PASS** in run 16 on the second rebudget
-  of the ports, at their locked outlines, recorded, and again under
-  `signoff run --release`. Their sign-off ran again at 945df43 and passed.
-* copp_top: **SIGNOFF PASS** in run 17, 29 checks, recorded. Setup +49.7 ps,
-  hold +10.1 ps, IR 2.12% on VDD and 2.11% on VSS against 2.5%, 0 DRC
-  markers.
+  every level.
+* copp_slice, copp_agg and copp_top: **SIGNOFF PASS** in run 18's
+  `make signoff`, recorded, and again under `signoff run --release`. The top:
+  setup +26.6 ps, hold +10.5 ps, IR 2.12% on VDD and 2.11% on VSS against
+  2.5%, 0 DRC markers.
 * The top's grid meets sign-off's IR model, which joins a hardened partition's
   supply pin to the middle of each of its straps. An M8 pair over each
   partition stands on that line, the stacks there have four cut rows, and M9
-  runs at a twelfth of the slice pitch. In run 16 the grid read 4.50% there.
-* The taps spread 9.8 / 9.5 / 10.1 ps at SS / TT / FF (run 17, 21.7 ps at SS in
-  run 16). The ECO's second round swaps the tree's buffers between threshold
+  runs at a twelfth of the slice pitch (run 17).
+* The taps spread 10.5 / 12.0 / 15.5 ps at SS / TT / FF (35.7 ps at SS before
+  the ECO). The ECO's second round swaps the tree's buffers between threshold
   flavours on the first round's extraction, which keeps every wire.
-* The partitions' ECO times the nets that its repairs change from placement
-  estimates (run 16).
-* Flat timing of run 17, both modes: setup +12.9 ps at SS, hold +4.7 ps at FF,
-  every boundary hold met (worst +11.0 ps), skew across the hierarchy 42.4 ps,
-  insertion 454.8 ps, skew in the partitions 32.4 ps at most.
-* `make checks` passes in run 17: 30 of 30 target rows (summed IR 2.26% at
-  most), the grid estimate with the current spread (0.93% at most) and the scan
+* The top's ECO times each round's routed result in a session of its own, in
+  which the SDC picks its port reference pin from the final arrivals, as
+  sign-off does (b083529).
+* The integration notes' outline, placements, pin groups and mean clock
+  arrival are generated from the routed top (`flow/outline_table.py`,
+  c42547b). Until then they held run 09's figures.
+* Flat timing of run 18, both modes: setup +28.9 ps at SS, hold +4.9 ps at FF,
+  every boundary hold met (worst +4.9 ps), skew across the hierarchy 78.4 ps,
+  insertion 470.4 ps, skew in the partitions 28.8 ps at most.
+* `make checks` passes in run 18: 30 of 30 target rows (summed IR 2.26% at
+  most), the grid estimate with the current spread (0.84% at most) and the scan
   shift of all 21 chains.
 
 Open (each with its figure in signoff/pending and the runs' records):
 
-* One `make signoff` from an empty build folder with SIGNOFF PASS at every
-  level. Run 16 was one, with the top OPEN on IR; run 17 passes everywhere
-  but reused run 16's build and ran in several invocations.
-* Three port groups exceed their maximum budgets in run 17's flat figures
-  (the slice's header inputs 740.0 against 670 ps and its scan outputs 686.1
-  against 620, the aggregate partition's station inputs 472.7 against 445),
-  while flat setup is met. A rebudget needs another rebuild of both
-  partitions.
+* One uninterrupted `make signoff`. Run 18 passed at every level from an empty
+  build folder, but its first invocation stopped in the top's ECO, and the
+  second, after the fix, went on from there.
+* Three port groups exceed their maximum budgets in run 18's flat figures
+  (the slice's header inputs 740.5 against 670 ps and its scan inputs 755.1
+  against 655, the aggregate partition's station inputs 511.6 against 445),
+  while flat setup is met. The one rebudget from flat timing is f25771b, and
+  another would need a rebuild of both partitions.
 * The minimum side of the port budgets stays at 0, judged by flat timing.
-* The partitions' ECO now runs in rounds (`flow/eco_rounds.sh`) as the top's
-  does. Run 16's partitions ran one round, so the partitions' ECO stamps in
-  run 16's build are stale, and a second round on a partition has run only
-  where nothing needed repair (the aggregate partition's run-16 database,
-  outside make, 87 s).
+* A partition's second ECO round has not yet had to repair anything: in run
+  18 both partitions ended their first round with hold met once extracted.
 * The top's first ECO round times its compensation and repairs on the final
   stage's extraction with new nets unwired. The second round corrects the taps
-  within the range of the threshold flavours (about 5 to 10 ps a buffer).
+  within the range of the threshold flavours (about 5 to 10 ps a buffer). Its
+  edited figure still uses the reference pin picked before the compensation.
+* Skew across the hierarchy rose from 42.4 ps (run 17) to 78.4 ps at SS,
+  within the 100 ps limit. Its cause has not been read from the paths yet.
 * Repeated code that `duplicates` lists in the flow: the chain ordering of
   `flow/scan_stitch.py` in `flow/scan_stitch_top.py`, the filler step in three
   scripts, the library loading in `flow/libs.tcl` and `flow/corners.tcl`.
 * The slice's four-entry request queue is never filled by legal traffic,
   because credits come back within the round trip; it stays as a guard.
-* The integration notes' outline, placements, pin groups and mean clock
-  arrival are now generated from the top's database and views
-  (`flow/outline_table.py`). Until then they held run 09's figures, which
-  the later outline (479.520 um wide, not 481.248), the clock pin (x 181.776,
-  not 234.924) and the scan ports beside their partitions had left behind.
 
 ## Release 1.0
 
-Release 1.0 is run 17's databases: copp_slice and copp_agg from run 16 at
-b9f7872 (ECO scripts of 9a708cb), and copp_top at eaf7e97. Until run 17 it
-was run 16 at 3600f77, whose top failed the release bar on IR. Every figure in
-the table above comes from those runs. `signoff run --release` on each level:
+Release 1.0 is run 18's databases: every level built by `make signoff` from an
+empty build folder, the partitions at 43dad88 and the top's ECO onwards at
+b083529, whose earlier stages are those of 43dad88 by content. Every figure
+in the table above comes from run 18 unless the row names another run.
+`signoff run --release` on each level:
 
 | Level | `--release` verdict | Report |
 |---|---|---|
-| copp_slice | SIGNOFF PASS, 29 checks (run 16) | `runs/reports/16_copp_slice_release.txt` |
-| copp_agg | SIGNOFF PASS, 29 checks (run 16) | `runs/reports/16_copp_agg_release.txt` |
-| copp_top | SIGNOFF PASS, 30 checks (run 17) | `runs/reports/17_copp_top_release.txt` |
+| copp_slice | SIGNOFF PASS, 29 checks (run 18, at 43dad88) | `runs/reports/18_copp_slice_release.txt` |
+| copp_agg | SIGNOFF PASS, 29 checks (run 18, at 43dad88) | `runs/reports/18_copp_agg_release.txt` |
+| copp_top | SIGNOFF PASS, 30 checks (run 18, at b083529) | `runs/reports/18_copp_top_release.txt` |
 
 The pending rows are `make_signoff`, `port_budgets_min` and
-`port_budgets_flat`. The release does not rest on one `make signoff` from an
-empty build folder, which is the open `make_signoff` row.
+`port_budgets_flat`. The release rests on a `make signoff` from an empty build
+folder in two invocations, not on one uninterrupted run, which is the open
+`make_signoff` row.
