@@ -140,3 +140,10 @@ Not done in this run
   second invocation found each of them current by content at b083529.
 * The partitions' ``--release`` runs were made at 43dad88, after their
   first sign-off. Their inputs did not change in the second invocation.
+* After the run, a ``make signoff`` meant as a dry run (``STAGE_DRY_RUN=1``,
+  which stops only the stamped stages) started the slice's sign-off again in
+  ``build/signoff/copp_slice`` and was stopped after five minutes, which
+  emptied that folder. The slice's verdict and figures above come from the
+  make logs, and its ``--release`` run from its own folder. The folder was
+  then refilled by a sign-off run without ``--record``, which is not part of
+  this record.

@@ -87,7 +87,7 @@ lock, design, bench, coverage and mutant checks at every level, the
 four-state reset check (`tests/xcheck/run.sh`), the slice's flow through
 global placement with the floorplan and scan check, and sign-off's early
 checks at every level. It passed on a clean clone with an empty HOME at
-b083529 in CI_TIME minutes. The commits after it change documents, run
+b083529 in 15 minutes, beside the build of the views. The commits after it change documents, run
 records and signoff/pending only.
 
 `make -j4 signoff` builds every level from synthesis and runs sign-off on
