@@ -16,3 +16,19 @@ flat:
 $(FLAT_RUNS): flat-%:
 	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 	  sta -no_init -no_splash -threads 2 -exit checks/flat_timing.tcl
+
+# Hand-off views read back into OpenROAD: every level at every corner and in both modes
+# Not part of make checks, since make signoff writes no views. Reports go to build/views_check.
+VIEW_CHECKS := $(foreach level,copp_slice copp_agg copp_top,$(foreach corner,slow typical fast,\
+  $(foreach mode,func shift,check-views-$(level)-$(corner)-$(mode))))
+
+.PHONY: check-views $(VIEW_CHECKS)
+check-views: views
+	@$(MAKE) --no-print-directory -f $(FLAT_MAKEFILE) -k -j4 -Otarget $(VIEW_CHECKS) && echo "check-views PASS" || \
+	  { echo "check-views FAIL"; exit 1; }
+
+$(VIEW_CHECKS): check-views-%:
+	@mkdir -p build/views_check
+	@LEVEL=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) MODE=$(word 3,$(subst -, ,$*)) \
+	  openroad -no_init -no_splash -threads 2 -exit checks/views_readback.tcl > build/views_check/$*.txt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|views_readback)' build/views_check/$*.txt; exit $$status
