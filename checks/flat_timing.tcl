@@ -268,39 +268,15 @@ read_parasitics $joined_file
 line "Parasitics: [file tail $spef(copp_slice)] in four copies, [file tail $spef(copp_agg)],\
     [file tail $spef(copp_top)], and $joined nets joined across partition pins"
 
-# Every driver with a load must be annotated to the last load. The clock tree builder's dummy loads
-# (clkload*) drive no net, so they have nothing to annotate and are passed over by that rule.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation \
-          -> unannotated partial]} {
-    fail_now "report_parasitic_annotation gave no count of unannotated drivers"
+# Every driver with a load must be annotated to the last load (checks/sta_steps.tcl).
+source checks/sta_steps.tcl
+if {[catch {unannotated_drivers} result]} {
+    fail_now $result
 }
-set section ""
-set missed {}
-set no_net 0
-foreach text [split $annotation \n] {
-    if {[regexp {^Found \d+ (partially )?unannotated} $text -> partially]} {
-        set section [expr {$partially eq "" ? "none" : "partial"}]
-    } elseif {$section eq "partial" && [regexp {^ (\S.*)$} $text -> name]} {
-        lappend missed $name
-    } elseif {$section eq "none" && [regexp {^ (\S.*)$} $text -> name]} {
-        set pin [get_pins -quiet $name]
-        if {$pin ne "" && [$pin net] eq "NULL"} {
-            incr no_net
-        } else {
-            lappend missed $name
-        }
-    }
-}
-if {$no_net + [llength $missed] != $unannotated + $partial} {
-    fail_now "the list of unannotated drivers has [expr {$no_net + [llength $missed]}] names for\
-        [expr {$unannotated + $partial}] drivers"
-}
+lassign $result listed missed no_net
 line ""
 judge [expr {![llength $missed]}] "drivers with a load unannotated" [llength $missed] \
-    "of [expr {$unannotated + $partial}] listed, $no_net of which drive no net"
+    "of $listed listed, $no_net of which drive no net"
 if {[llength $missed]} {
     line "      first: [join [lrange $missed 0 4]]"
 }
@@ -324,8 +300,7 @@ set_propagated_clock [all_clocks]
 # note that they share no period (STA-1010) is expected.
 suppress_msg 1010
 
-# Clock gates held open (checks/clock_gates.tcl)
-source checks/clock_gates.tcl
+# Clock gates held open (checks/sta_steps.tcl)
 set held_pins [open_held_clock_gates]
 line "Clock gate pins held at 1 and timed as open: [llength $held_pins]"
 

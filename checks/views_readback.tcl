@@ -172,33 +172,13 @@ judge [expr {![llength $only_netlist] && ![llength $only_abstract]}] "ports in o
 if {[catch {read_spef $views/${level}_$corner.spef} message]} {
     fail_now "reading $views/${level}_$corner.spef: $message"
 }
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation \
-          -> unannotated partial]} {
-    fail_now "report_parasitic_annotation gave no count of unannotated drivers"
+source checks/sta_steps.tcl
+if {[catch {unannotated_drivers} result]} {
+    fail_now $result
 }
-set section ""
-set missed {}
-set listed 0
-foreach text [split $annotation \n] {
-    if {[regexp {^Found \d+ (partially )?unannotated} $text -> partially]} {
-        set section [expr {$partially eq "" ? "none" : "partial"}]
-    } elseif {$section ne "" && [regexp {^ (\S.*)$} $text -> name]} {
-        incr listed
-        # The tree builder's dummy loads drive no net, so they have nothing to annotate.
-        set pin [get_pins -quiet $name]
-        if {$section eq "partial" || $pin eq "" || [$pin net] ne "NULL"} {
-            lappend missed $name
-        }
-    }
-}
-if {$listed != $unannotated + $partial} {
-    fail_now "the list of unannotated drivers has $listed names for [expr {$unannotated + $partial}] drivers"
-}
+lassign $result listed missed no_net
 judge [expr {![llength $missed]}] "drivers with a load unannotated" [llength $missed] \
-    "of $listed listed [lrange $missed 0 3]"
+    "of $listed listed, $no_net of which drive no net [lrange $missed 0 3]"
 
 # Constraints
 # The mode's SDC sources the sign-off tool's procedures, which find the mean clock arrival.
@@ -213,7 +193,6 @@ if {[catch {read_sdc $views/${level}_$mode.sdc} message]} {
 rename ::sta::sta_warn {}
 rename ::readback_sta_warn ::sta::sta_warn
 set_propagated_clock [all_clocks]
-source checks/clock_gates.tcl
 puts "Clock gate pins held at 1 and timed as open: [llength [open_held_clock_gates]]"
 judge [expr {[llength [all_clocks]] > 0}] "clocks" [llength [all_clocks]] [lmap clock [all_clocks] {get_full_name $clock}]
 set registers [all_registers -clock_pins]

@@ -963,6 +963,26 @@ brought them to 9.8 ps, as timed, and 9.5 ps at TT and 10.1 ps at FF.
 The tap report of
 the routed ECO database gives every tap at every corner and mode.
 
+The compensation also moves the top's own registers. A register group's
+delay buffers go behind its tap buffer, ahead of the group's branch delay
+buffers, which the tree stage had already added so that the group's registers
+meet the common insertion from the tap's early arrival. Delaying the tap then
+delays those registers by as much again. In run 18 the groups' taps at SS moved
+by 9.8 to 47.2 ps (group8 from 172.7 to 219.9 ps) and their registers' earliest
+arrivals by 9.7 to 53.4 ps, while the partitions' clock pins moved by 9.5 to
+28.4 ps. The top's registers spread from 412.1 to 461.7 ps before the ECO and
+from 421.8 to 503.8 ps after it, against 439.4 to 455.8 ps at the partitions
+(tap reports ``6_taps.rpt`` and ``7_taps.rpt`` of run 18). The late end is
+group7 (496.6 to 503.8 ps), whose tap moved by 39.3 ps. The early end is the
+branch behind the register core's access gate in group2 (``cfg_wdata`` and
+``access_unit``, 421.8 to 425.1 ps), which was already the earliest before the
+ECO. Skew across the hierarchy, which the top's own registers set at both
+ends, went from 49.5 to 82.0 ps in the tap report, and flat timing read
+78.4 ps against 100 ps (42.4 ps in run 17). The remedy that follows from this
+is for the ECO to take off a register group's branch delay buffers as its tap
+is delayed, until the group's mean arrival again meets the
+partitions'. The flow does not do that yet; the target is met without it.
+
 Hold margins
 ------------
 
