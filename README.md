@@ -124,7 +124,11 @@ flat FLAT_TOP_STAGE=6_1_groute` give flat timing of a top that is only
 globally routed, which is how the port budgets were measured. `make views`
 writes the hand-off views of every level (GDS, LEF, Liberty at three corners
 with each partition's measured register latency, netlist, SPEF, SDC for each
-mode), listed in doc/integration.rst, and `make picture-copp_top` draws the
+mode), listed in doc/integration.rst, and `make check-views` reads them back
+into OpenROAD, each level at every corner and in both modes
+(`checks/views_readback.tcl`: abstract, model and netlist ports agree, the
+netlist links, the SPEF annotates every loaded driver, the SDC reads without a
+warning and every register has a clock). `make picture-copp_top` draws the
 routed top. `make doc-tables RUN=N` writes the integration notes'
 generated tables from the routed top: `flow/tap_table.py` the taps
 (`doc/taps.inc`, from the tap report), `flow/pin_table.py` the pin timing
@@ -133,7 +137,9 @@ the outline, placements and pin groups (`doc/top_outline.inc`,
 `doc/top_pin_groups.inc`, from the top's database) and the mean clock arrival
 that the top's budgets count from (`doc/top_arrival.inc`, from the views). A stage reruns only when the content of its inputs or its
 command changes, and `STAGE_DRY_RUN=1 make TARGET` lists the stages that
-would run. `make help` lists the stages.
+would run. It lists only stages: the `signoff run` commands of `make signoff`
+are not stages and run even then, so use it on a stage target such as
+`make gds-copp_top`, not on `signoff`. `make help` lists the stages.
 
 ## Status
 
