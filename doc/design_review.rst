@@ -117,10 +117,11 @@ the same way. A run marked "planned" has not been done yet.
        straps' centres, reads 4.50% and 4.28% (runs 14 and 16). With an M8
        pair on the straps' middle line, four cut rows there and M9 at
        10.12 um, run 17's top reads 2.12% on VDD and 2.11% on VSS in
-       sign-off, worst at the FIFO memory, and so does run 18's, built from
-       an empty build folder. Summed with a partition's own drop it is at
+       sign-off, worst at the FIFO memory, and so do runs 18 and 19, built
+       from an empty build folder (run 19 in one uninterrupted
+       ``make signoff``). Summed with a partition's own drop it is at
        most 2.26%, and the estimate with the current spread reads 0.84% at
-       most (``make checks``, run 18). The finding is closed
+       most (``make checks``, run 19). The finding is closed
    * - R9
      - The slice's macro column did not fit
      - A 42 um SRAM at mid-height of a 90 um slice spans 24 to 66 um, and the
@@ -140,10 +141,13 @@ the same way. A run marked "planned" has not been done yet.
      - Slice insertion equal to that of the top's registers, H-tree budget
        180 ps and at most 250 ps in a partition, the root at the
        tap-balance point, header hold buffers counted in the area estimate
-     - Flat timing of run 18 (every level built from an empty build folder
-       on the second rebudget): every boundary hold is met at FF, worst
+     - Flat timing of run 19 (every level built by one uninterrupted
+       ``make signoff`` from an empty build folder on the second rebudget,
+       the same figures as run 18): every boundary hold is met at FF, worst
        +4.9 ps from ``u_agg`` into the top, skew across the hierarchy is
-       78.4 ps at SS and 50.9 ps at FF, and the latest register is 470.4 ps
+       78.4 ps at SS and 50.9 ps at FF (set by the top's own register groups,
+       which the tap compensation moves with their taps), and the latest
+       register is 470.4 ps
        from ``clk``. The slice's hold buffers are 7.75% of its cell area.
        The taps spread 10.6 ps at SS once routed, against 20 ps (35.7 ps
        before the ECO). Run 17 had read +11.0 ps, 42.4 ps and 454.8 ps, and

@@ -11,10 +11,11 @@ registers is specified in *Consuegra-CoPP interface*, and how it is built in
 *Consuegra-CoPP specification*. These notes give what the chip team needs to
 place, connect, time and test it.
 
-Every level passes sign-off in run 18, which built them from an empty build
-folder (see ``runs/runs.rst``), and the views below are written from those
-databases. A figure that names an earlier run comes from that run.
-Open items are listed at the end.
+Every level passes sign-off in run 19, one uninterrupted ``make signoff``
+from an empty build folder (see ``runs/runs.rst``), and the views below are
+written from those databases. Run 19 reproduced run 18's databases exactly.
+A figure that names an earlier run comes from that run. Open items are listed
+at the end.
 
 Outline and notch
 -----------------
@@ -130,8 +131,8 @@ Scan
 The block has full scan in 21 chains of at most 2,000 flops, one clock each.
 In ``shift`` both clocks run at 100 MHz from their own pins and ``scan_en`` is
 1. The chains invert, because the scan flop has only an inverted output. The
-lengths are those that the scan shift simulation traced in run 18's final
-netlists, and it passed on every chain (``runs/reports/18_scan_shift.txt``).
+lengths are those that the scan shift simulation traced in run 19's final
+netlists, and it passed on every chain (``runs/reports/19_scan_shift.txt``).
 
 =====  ============  =====  ============  =================================
 Chain  Owner         Flops  Clock         Ports
@@ -217,7 +218,7 @@ The top's worst drop, on both rails, is at the FIFO memory
 (121.7, 179.2). At the partitions sign-off reads 1.30% to 1.50% on ``VDD``
 and 1.59% to 1.88% on ``VSS`` (``checks/targets.py``). With each
 partition's current spread along its straps, as its cells draw it, the grid's
-estimate is 0.84% at most (``make checks``, ``runs/reports/18_grid_final.txt``).
+estimate is 0.84% at most (``make checks``, ``runs/reports/19_grid_final.txt``).
 
 Clock tree
 ----------
@@ -232,7 +233,7 @@ as a whole. After routing, the ECO puts delay buffers behind the early tap
 buffers and then swaps the tree's buffers between threshold flavours on the
 extracted tree (doc/spec.rst, *Clock tree*). The arrivals below are at the taps in
 ``func``, from the tap report of the routed ECO database
-(``runs/reports/18_taps.rpt``), which also gives ``shift``.
+(``runs/reports/19_taps.rpt``), which also gives ``shift``.
 
 .. include:: taps.inc
 
@@ -241,7 +242,9 @@ At SS the taps spread 10.6 ps (12.1 ps at TT and 15.4 ps at FF), against
 503.8 ps at SS in the tap report, which takes a partition's own insertion
 from its model. Flat timing traces every register and finds the latest at
 470.4 ps at SS, within the 595 ps limit, and a skew across the hierarchy of
-78.4 ps at SS and 50.9 ps at FF against 100 ps (run 18).
+78.4 ps at SS and 50.9 ps at FF against 100 ps (run 19). The top's own
+registers set both ends of that spread: the tap compensation delays a
+register group together with its tap (doc/spec.rst, *Clock tree*).
 
 Views
 -----
@@ -249,7 +252,7 @@ Views
 ``make views`` writes the views of every level from its final database.
 Paths are under ``build/``, and ``LEVEL`` is ``copp_slice``, ``copp_agg`` or
 ``copp_top``. The partitions' views come from their databases after the hold
-ECO (run 18), and the top's from its database after the routed ECO. The memories
+ECO (run 19), and the top's from its database after the routed ECO. The memories
 have a typical timing view only, which serves at SS and FF under a 10% derate.
 Every figure that the Liberty models give is therefore an estimate, although
 their arcs begin or end at registers and the memories enter only through the
@@ -309,13 +312,19 @@ loaded gives the fast model the slow clock-to-output. With SS and FF loaded
 together, ``copp_agg``'s fast model gave ``desc_valid`` 324.4 ps at the
 smallest load instead of 195.4 ps.
 
-Run 17's views of the three levels were read back into OpenROAD: the LEF,
-the three Liberty files with every LEF pin present, the netlist linked
-against the cell libraries, the SPEF at all three corners and both SDCs.
-Run 18's views, written by the same scripts, have not been read back, and no
-other tool has read either set.
+``make check-views`` reads every level's views back into OpenROAD, one
+session for each corner and mode (``checks/views_readback.tcl``). Each
+session checks that the abstract's pins, the model's ports and the netlist's
+ports are the same, that the netlist links to the cell, memory and partition
+views, that the SPEF annotates every driver with a load, that the mode's SDC
+reads without a warning, that every register has a clock, and that the mean
+arrival file parses. Run 19's views pass all 18 sessions
+(``runs/reports/19_check_views.txt``), and their worst slacks equal
+sign-off's: at SS in ``func`` +50.9 ps for the slice, +35.9 ps for the
+aggregate partition and +26.6 ps for the top; at FF +5.3, +3.5 and
++10.5 ps. No tool other than OpenROAD has read the views.
 
-The top's models (run 18) give these requirements and delays at its pins,
+The top's models (run 19) give these requirements and delays at its pins,
 measured from the edge at ``clk`` or ``mgmt_clk``. Each is the worst over the group's
 bits and both edges, and the clock-to-output is taken at the SDC's 4 fF load.
 The core clock's insertion of about 450 ps to the partitions' registers is
@@ -326,7 +335,7 @@ why the header inputs need about 300 ps of hold at the pin at SS.
 The models describe ``func`` only. ``scan_en`` is held at 0 there and has no
 arcs, and the resets have setup arcs alone. The clock tree path attributes of
 the top's models do not describe the block's tree. At SS they give 368.4 ps
-as the minimum and 463.8 ps as the maximum rise for ``clk`` (run 18), while
+as the minimum and 463.8 ps as the maximum rise for ``clk`` (run 19), while
 the tap report puts the taps 209.3 to 219.9 ps and the registers 421.8 to
 503.8 ps after the pin. Use the insertion under *Clock tree*
 to balance the chip's tree.
@@ -351,12 +360,9 @@ What is open
 ------------
 
 Each item stands with its figure in ``signoff/pending`` and in the records of
-runs 17 and 18.
+runs 18 and 19.
 
-* Every level passes sign-off in run 18 from an empty build folder, but in
-  two invocations of make, since the first stopped in the top's ECO. One
-  uninterrupted ``make signoff`` is still to run.
-* Three port groups exceed their maximum budgets in run 18's flat figures at
+* Three port groups exceed their maximum budgets in run 19's flat figures at
   SS while flat setup is met: the slice's header inputs (740.5 against
   670 ps) and scan inputs (755.1 against 655 ps), and the aggregate
   partition's station inputs (511.6 against 445 ps).

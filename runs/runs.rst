@@ -318,3 +318,33 @@ stage did not produce that figure.
      - 0
      - 0
      - 1,196.2
+   * - 19
+     - 8fc7b72 (empty build folder)
+     - copp_slice
+     - one uninterrupted make signoff: sign-off with ``--record`` (PASS); ``--release`` (PASS)
+     - +50.9
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 4,768.4
+   * - 19
+     - 8fc7b72 (empty build folder)
+     - copp_agg
+     - one uninterrupted make signoff: sign-off with ``--record`` (PASS); ``--release`` (PASS)
+     - +35.9
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 3,502.3
+   * - 19
+     - 8fc7b72 (empty build folder)
+     - copp_top
+     - one uninterrupted make signoff: ECO in two rounds, sign-off with ``--record`` (PASS), make checks (PASS); ``--release`` (PASS)
+     - +26.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 1,196.2

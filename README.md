@@ -9,20 +9,19 @@ protocol-group and a CPU-queue bucket to every conforming packet and sends a
 `copp_slice` hardened once and placed four times, `copp_agg`, and the top
 `copp_top` on an L-shaped outline, with 20 SRAM macros.
 
-<img src="runs/img/18_copp_top_overview.png" alt="The routed L of run 18: four slices, the aggregate partition, the memories, and the H-tree in red with its tap buffers" width="800">
+<img src="runs/img/19_copp_top_overview.png" alt="The routed L of run 19: four slices, the aggregate partition, the memories, and the H-tree in red with its tap buffers" width="800">
 
-The routed top of run 18, drawn by `make picture-copp_top`: the four slices
+The routed top of run 19, drawn by `make picture-copp_top`: the four slices
 along the south edge, the aggregate partition in the short arm, the 20
 memories, and the core clock's H-tree in red with its tap buffers. Every
 level stands on the final port budgets.
 
-In run 18 every level gives **SIGNOFF PASS** in `make signoff` from an empty
-build folder, and `make checks` passes (flat timing, the 30 target rows, the
-grid estimate and the scan shift). The run took two invocations of make: the
-first stopped in the top's ECO on a check of its own, which was fixed at
-b083529, and the second found every earlier stage current by content and
-finished. One uninterrupted `make signoff` is therefore still open. See
-*Status* and *Release 1.0*.
+In run 19 one uninterrupted `make signoff` from an empty build folder on a
+fresh clone of 8fc7b72 gives **SIGNOFF PASS** at every level, and
+`make checks` passes (flat timing, the 30 target rows, the grid estimate and
+the scan shift), in 3 hours 50 minutes. Each level also passes under
+`signoff run --release`. The design is signed off. See *Status* and
+*Release 1.0*.
 
 ## Documents
 
@@ -43,35 +42,35 @@ others from the flow's reports or the project's checks named in the table.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Verdicts per 1,000 cycles (workload) | at least 1000 | 1000 | sign-off bench, run 18, b083529 | closed |
-| Header to descriptor latency | at most 30 cycles | 28 | sign-off bench, run 18, b083529 | closed |
-| Slice cells, synthesis and placement (`RULES` 24) | about 24,000 | 20,819 and 21,467 (26,977 placed after the tree and routing, run 18) | run 08, afcb2fa; run 18, 43dad88 | estimate |
-| Aggregate cells, synthesis and placement | about 18,000 | 17,869 and 18,549 (21,340 placed after routing, run 18) | run 08, afcb2fa; run 18, 43dad88 | estimate |
-| Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,788 (7,734 placed after routing, run 18) | run 17, eaf7e97; run 18, b083529 | estimate |
-| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, recorded; **PASS** under `--release` (29) | run 18, 43dad88 and b083529 | closed |
-| copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, recorded; **PASS** under `--release` (29) | run 18, 43dad88 and b083529 | closed |
-| copp_top sign-off verdict | SIGNOFF PASS | **PASS**, 29 checks, recorded; **PASS** under `--release` (30) | run 18, b083529 | closed |
-| Setup / hold slack, copp_slice (sign-off) | at least 0 | +50.9 / +5.3 ps | run 18, b083529 | closed |
-| Setup / hold slack, copp_agg (sign-off) | at least 0 | +35.9 / +3.5 ps | run 18, b083529 | closed |
-| Setup / hold slack, copp_top (sign-off) | at least 0 | +26.6 / +10.5 ps | run 18, b083529 | closed |
-| Utilization, routed slice / aggregate | 54% / 52% | 54.39% / 52.10% | run 18, b083529 | closed |
-| Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,949.8 / 8,622.0 | run 18, b083529 | closed |
-| Channels between partitions | at most 12 um | 10.37 um (slices), 11.88 um (aggregate) | checks/targets.py, run 18, b083529 | closed |
-| Tap arrival spread | at most 20 ps | 10.5 / 12.0 / 15.5 ps at SS / TT / FF after the routed ECO's compensation and retune (`runs/reports/18_taps.rpt`) | run 18, b083529 | closed |
-| Insertion delay (flat, SS) | at most 595 ps | 470.4 ps, latest register | flat timing, run 18, b083529 | closed |
-| Mean register latency inside a partition (SS, from its clk pin) | at most 250 ps | slice 237.8 ps, aggregate 229.6 ps | views, run 18, 43dad88 | closed |
-| Skew in a partition (flat, SS) | at most 80 ps | slice 28.8 ps, aggregate 22.2 ps | flat timing, run 18, b083529 | closed |
-| Skew across the hierarchy (flat) | at most 100 ps | 78.4 ps at SS, 50.9 ps at FF | flat timing, run 18, b083529 | closed |
-| Flat hold across partition boundaries (FF) | no violation | every boundary met, worst +4.9 ps (`u_agg` to the top) | flat timing, run 18, b083529 | closed |
-| Flat setup (SS) and hold (FF) | at least 0 | +28.9 ps / +4.9 ps in both modes (`runs/flat/`, `runs/reports/18_flat_summary.txt`) | flat timing, run 18, b083529 | closed |
-| Hold buffers | under 10% of cell area | slice 7.75%, aggregate 4.07%, top 6.75% | checks/targets.py, run 18, b083529 | closed |
-| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.237%, aggregate 0.448%; top 2.12% VDD and 2.11% VSS in sign-off, worst at the FIFO memory; summed at each partition 1.54% to 2.26% | sign-off ir and checks/targets.py, run 18, b083529 | closed |
-| Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 18, b083529 | closed |
-| Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 87% / 100% | sign-off mutants, run 18, b083529 | closed |
-| Coverage | 90% of lines and branches | slice 98.9% / 97.9%, agg 100% / 100%, top 99.1% / 98.6% | sign-off coverage, run 18, b083529 | closed |
-| One `make signoff` from an empty build folder | SIGNOFF PASS at every level, `make checks` PASS | PASS at every level and `make checks` PASS from an empty build folder, in two invocations (the first stopped in the top's ECO) | run 18, 43dad88 and b083529 | open |
-| Port budgets, maximum side, against flat figures | flat figure within its budget | three groups over: slice header inputs 740.5 / 670 ps, slice scan inputs 755.1 / 655 ps, aggregate station inputs 511.6 / 445 ps; flat setup met (`runs/flat/budgets_slow.txt`) | flat timing, run 18, b083529 | open |
-| Port budgets, minimum side | a budget per group | left at 0; flat figures at FF down to -12.5 and -32.3 ps, judged by flat boundary hold (all met) | flat timing, run 18, b083529 | open |
+| Verdicts per 1,000 cycles (workload) | at least 1000 | 1000 | sign-off bench, run 19, 8fc7b72 | closed |
+| Header to descriptor latency | at most 30 cycles | 28 | sign-off bench, run 19, 8fc7b72 | closed |
+| Slice cells, synthesis and placement (`RULES` 24) | about 24,000 | 20,819 and 21,467 (26,977 placed after the tree and routing, run 19) | run 08, afcb2fa; run 19, 8fc7b72 | estimate |
+| Aggregate cells, synthesis and placement | about 18,000 | 17,869 and 18,549 (21,340 placed after routing, run 19) | run 08, afcb2fa; run 19, 8fc7b72 | estimate |
+| Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,788 (7,734 placed after routing, run 19) | run 17, eaf7e97; run 19, 8fc7b72 | estimate |
+| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, recorded; **PASS** under `--release` (29) | run 19, 8fc7b72 | closed |
+| copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, recorded; **PASS** under `--release` (29) | run 19, 8fc7b72 | closed |
+| copp_top sign-off verdict | SIGNOFF PASS | **PASS**, 29 checks, recorded; **PASS** under `--release` (30) | run 19, 8fc7b72 | closed |
+| Setup / hold slack, copp_slice (sign-off) | at least 0 | +50.9 / +5.3 ps | run 19, 8fc7b72 | closed |
+| Setup / hold slack, copp_agg (sign-off) | at least 0 | +35.9 / +3.5 ps | run 19, 8fc7b72 | closed |
+| Setup / hold slack, copp_top (sign-off) | at least 0 | +26.6 / +10.5 ps | run 19, 8fc7b72 | closed |
+| Utilization, routed slice / aggregate | 54% / 52% | 54.39% / 52.10% | run 19, 8fc7b72 | closed |
+| Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,949.8 / 8,622.0 | run 19, 8fc7b72 | closed |
+| Channels between partitions | at most 12 um | 10.37 um (slices), 11.88 um (aggregate) | checks/targets.py, run 19, 8fc7b72 | closed |
+| Tap arrival spread | at most 20 ps | 10.5 / 12.0 / 15.5 ps at SS / TT / FF after the routed ECO's compensation and retune (`runs/reports/19_taps.rpt`) | run 19, 8fc7b72 | closed |
+| Insertion delay (flat, SS) | at most 595 ps | 470.4 ps, latest register | flat timing, run 19, 8fc7b72 | closed |
+| Mean register latency inside a partition (SS, from its clk pin) | at most 250 ps | slice 237.8 ps, aggregate 229.6 ps | views, run 19, 8fc7b72 | closed |
+| Skew in a partition (flat, SS) | at most 80 ps | slice 28.8 ps, aggregate 22.2 ps | flat timing, run 19, 8fc7b72 | closed |
+| Skew across the hierarchy (flat) | at most 100 ps | 78.4 ps at SS, 50.9 ps at FF | flat timing, run 19, 8fc7b72 | closed |
+| Flat hold across partition boundaries (FF) | no violation | every boundary met, worst +4.9 ps (`u_agg` to the top) | flat timing, run 19, 8fc7b72 | closed |
+| Flat setup (SS) and hold (FF) | at least 0 | +28.9 ps / +4.9 ps in both modes (`runs/flat/`, `runs/reports/19_flat_summary.txt`) | flat timing, run 19, 8fc7b72 | closed |
+| Hold buffers | under 10% of cell area | slice 7.75%, aggregate 4.07%, top 6.75% | checks/targets.py, run 19, 8fc7b72 | closed |
+| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.237%, aggregate 0.448%; top 2.12% VDD and 2.11% VSS in sign-off, worst at the FIFO memory; summed at each partition 1.54% to 2.26% | sign-off ir and checks/targets.py, run 19, 8fc7b72 | closed |
+| Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 19, 8fc7b72 | closed |
+| Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 87% / 100% | sign-off mutants, run 19, 8fc7b72 | closed |
+| Coverage | 90% of lines and branches | slice 98.9% / 97.9%, agg 100% / 100%, top 99.1% / 98.6% | sign-off coverage, run 19, 8fc7b72 | closed |
+| One `make signoff` from an empty build folder | SIGNOFF PASS at every level, `make checks` PASS | PASS at every level and `make checks` PASS in one invocation from an empty build folder, 3 h 50 min | run 19, 8fc7b72 | closed |
+| Port budgets, maximum side, against flat figures | flat figure within its budget | three groups over: slice header inputs 740.5 / 670 ps, slice scan inputs 755.1 / 655 ps, aggregate station inputs 511.6 / 445 ps; flat setup met (`runs/flat/budgets_slow.txt`) | flat timing, run 19, 8fc7b72 | open |
+| Port budgets, minimum side | a budget per group | left at 0; flat figures at FF down to -12.5 and -32.3 ps, judged by flat boundary hold (all met) | flat timing, run 19, 8fc7b72 | open |
 
 ## Tools
 
@@ -87,8 +86,8 @@ lock, design, bench, coverage and mutant checks at every level, the
 four-state reset check (`tests/xcheck/run.sh`), the slice's flow through
 global placement with the floorplan and scan check, and sign-off's early
 checks at every level. It passed on a clean clone with an empty HOME at
-b083529 in 15 minutes, beside the build of the views. The commits after it change documents, run
-records and signoff/pending only.
+6ce7f41 in 23 minutes, beside run 19's detailed routing. The commits after it
+change documents, run records and signoff/pending only.
 
 `make -j4 signoff` builds every level from synthesis and runs sign-off on
 each, then `make checks`. The slice routes on 8 threads and the aggregate
@@ -103,19 +102,16 @@ top waits for both partitions' views and GDS, so that it is assembled from
 exactly what their own sign-off judges, and `make gds-copp_top` takes it
 through its routed ECO (tap compensation and retune, slew and hold) to the assembled GDS
 of the L. The bump map is regenerated from the top's grid before its
-sign-off. Run 18 ran `make signoff` from an empty build folder in two
-invocations: 3 hours 26 minutes until the top's ECO stopped on its own setup
-check (corrected at b083529), and 1 hour 18 minutes from there to the end of
-`make checks`, with both partitions' sign-off run again. Its stages add up to
-about 4 hours 10 minutes in one invocation: the slice 2 hours 40 minutes to
-its views (57 minutes of detailed route, 87 of ECO over three routing
-attempts), the top 25 minutes from its floorplan to its final database and
-36 for its ECO in two rounds, 23 for its sign-off and about 7 for
-`make checks`.
+sign-off. Run 19 ran `make -j4 signoff` from an empty build folder in one
+invocation in 3 hours 49 minutes (07:07 to 10:57): the slice 2 hours 27
+minutes to its views (62 minutes of detailed route, 76 of ECO over three
+routing attempts), then the top 29 minutes from its floorplan to its final
+database and 28 for its ECO in two rounds, about 16 for its sign-off and 10
+for `make checks`. The aggregate partition had finished its sign-off at 07:58.
 
 `make checks` runs the project's own checks on the final databases: flat
 timing in both modes at SS and FF (`make flat`, results and the partitions'
-port budgets in `runs/flat/`, now those of run 18), the targets that sign-off does not measure,
+port budgets in `runs/flat/`, now those of run 19), the targets that sign-off does not measure,
 the top's IR drop with each partition's current spread along its straps
 (`flow/grid_top.tcl`), and the scan shift simulation. `make grid-copp_top`
 gives that estimate on the top's grid alone, and also with sign-off's model,
@@ -144,9 +140,11 @@ are not stages and run even then, so use it on a stage target such as
 ## Status
 
 Figures come from the runs and commits in the table; this text describes the
-tree as of the commit that last changed it. The latest results are run 18
-(`runs/18-clean-make-signoff.rst`): `make signoff` from an empty build folder
-on a fresh clone, in two invocations at 43dad88 and b083529.
+tree as of the commit that last changed it. The latest results are run 19
+(`runs/19-clean-make-signoff.rst`): one uninterrupted `make signoff` from an
+empty build folder on a fresh clone of 8fc7b72. It reproduced run 18
+(`runs/18-clean-make-signoff.rst`) exactly: the same final databases, views,
+sign-off figures and flat timing reports.
 
 The RTL is frozen as of 538a891 (see *RTL freeze* in doc/spec.rst). No change
 to `rtl/` was needed since.
@@ -156,10 +154,12 @@ Closed:
 * RTL of every level at full size (`RULES` 24), with the testbench's twelve
   runs passing at every level, coverage above 97%, and the mutant bar met at
   every level.
-* copp_slice, copp_agg and copp_top: **SIGNOFF PASS** in run 18's
-  `make signoff`, recorded, and again under `signoff run --release`. The top:
-  setup +26.6 ps, hold +10.5 ps, IR 2.12% on VDD and 2.11% on VSS against
-  2.5%, 0 DRC markers.
+* One uninterrupted `make signoff` from an empty build folder (run 19,
+  3 hours 50 minutes): copp_slice, copp_agg and copp_top **SIGNOFF PASS**,
+  recorded, and `make checks` PASS. Each level also gives SIGNOFF PASS under
+  `signoff run --release` on run 19's databases. The top: setup +26.6 ps,
+  hold +10.5 ps, IR 2.12% on VDD and 2.11% on VSS against 2.5%, 0 DRC
+  markers.
 * The top's grid meets sign-off's IR model, which joins a hardened partition's
   supply pin to the middle of each of its straps. An M8 pair over each
   partition stands on that line, the stacks there have four cut rows, and M9
@@ -167,59 +167,71 @@ Closed:
 * The taps spread 10.5 / 12.0 / 15.5 ps at SS / TT / FF (35.7 ps at SS before
   the ECO). The ECO's second round swaps the tree's buffers between threshold
   flavours on the first round's extraction, which keeps every wire.
-* The top's ECO times each round's routed result in a session of its own, in
-  which the SDC picks its port reference pin from the final arrivals, as
-  sign-off does (b083529).
-* The integration notes' outline, placements, pin groups and mean clock
-  arrival are generated from the routed top (`flow/outline_table.py`,
-  c42547b). Until then they held run 09's figures.
-* Flat timing of run 18, both modes: setup +28.9 ps at SS, hold +4.9 ps at FF,
+* Flat timing of run 19, both modes: setup +28.9 ps at SS, hold +4.9 ps at FF,
   every boundary hold met (worst +4.9 ps), skew across the hierarchy 78.4 ps,
   insertion 470.4 ps, skew in the partitions 28.8 ps at most.
-* `make checks` passes in run 18: 30 of 30 target rows (summed IR 2.26% at
+* `make checks` passes in run 19: 30 of 30 target rows (summed IR 2.26% at
   most), the grid estimate with the current spread (0.84% at most) and the scan
   shift of all 21 chains.
+* The hand-off views of run 19 read back into OpenROAD at every level, corner
+  and mode (`make check-views`, 18 of 18 sessions), with the same worst slacks
+  as sign-off. The integration notes' tables are generated from run 19's top.
+* The cause of the rise in skew across the hierarchy from 42.4 ps (run 17) to
+  78.4 ps, read from the tap reports before and after the top's ECO: the tap
+  compensation delays a register group's registers on top of the branch delay
+  buffers that already matched them to the common insertion (doc/spec.rst,
+  *Clock tree*).
 
 Open (each with its figure in signoff/pending and the runs' records):
 
-* One uninterrupted `make signoff`. Run 18 passed at every level from an empty
-  build folder, but its first invocation stopped in the top's ECO, and the
-  second, after the fix, went on from there.
-* Three port groups exceed their maximum budgets in run 18's flat figures
+* Three port groups exceed their maximum budgets in run 19's flat figures
   (the slice's header inputs 740.5 against 670 ps and its scan inputs 755.1
   against 655, the aggregate partition's station inputs 511.6 against 445),
   while flat setup is met. The one rebudget from flat timing is f25771b, and
   another would need a rebuild of both partitions.
 * The minimum side of the port budgets stays at 0, judged by flat timing.
-* A partition's second ECO round has not yet had to repair anything: in run
-  18 both partitions ended their first round with hold met once extracted.
+
+Known weaknesses, not targets:
+
+* The tap compensation moves the top's register groups with their taps
+  (group7 by 53.4 ps), which the flow does not undo. Taking off a group's
+  branch delay buffers as its tap is delayed would bring its registers back to
+  the common insertion; the flow does not do it yet, and skew across the
+  hierarchy is within its limit without it.
+* A partition's second ECO round has not yet had to repair anything: in runs
+  18 and 19 both partitions ended their first round with hold met once
+  extracted.
 * The top's first ECO round times its compensation and repairs on the final
   stage's extraction with new nets unwired. The second round corrects the taps
   within the range of the threshold flavours (about 5 to 10 ps a buffer). Its
   edited figure still uses the reference pin picked before the compensation.
-* Skew across the hierarchy rose from 42.4 ps (run 17) to 78.4 ps at SS,
-  within the 100 ps limit. Its cause has not been read from the paths yet.
+* The slice's ECO routes clean only on its third attempt in runs 18 and 19
+  (DRT-1231 twice), which is half of the slice's 76 minutes of ECO.
 * Repeated code that `duplicates` lists in the flow: the chain ordering of
   `flow/scan_stitch.py` in `flow/scan_stitch_top.py`, the filler step in three
   scripts, the library loading in `flow/libs.tcl` and `flow/corners.tcl`.
+  Merging them changes the flow's stage inputs, so it waits for the next
+  rebuild.
 * The slice's four-entry request queue is never filled by legal traffic,
   because credits come back within the round trip; it stays as a guard.
 
 ## Release 1.0
 
-Release 1.0 is run 18's databases: every level built by `make signoff` from an
-empty build folder, the partitions at 43dad88 and the top's ECO onwards at
-b083529, whose earlier stages are those of 43dad88 by content. Every figure
-in the table above comes from run 18 unless the row names another run.
-`signoff run --release` on each level:
+Release 1.0 is run 19's databases: every level built by one uninterrupted
+`make signoff` from an empty build folder at 8fc7b72. Every figure in the
+table above comes from run 19 unless the row names another run.
+`signoff run --release` on each level of run 19's build folder:
 
 | Level | `--release` verdict | Report |
 |---|---|---|
-| copp_slice | SIGNOFF PASS, 29 checks (run 18, at 43dad88) | `runs/reports/18_copp_slice_release.txt` |
-| copp_agg | SIGNOFF PASS, 29 checks (run 18, at 43dad88) | `runs/reports/18_copp_agg_release.txt` |
-| copp_top | SIGNOFF PASS, 30 checks (run 18, at b083529) | `runs/reports/18_copp_top_release.txt` |
+| copp_slice | SIGNOFF PASS, 29 checks | `runs/reports/19_copp_slice_release.txt` |
+| copp_agg | SIGNOFF PASS, 29 checks | `runs/reports/19_copp_agg_release.txt` |
+| copp_top | SIGNOFF PASS, 30 checks | `runs/reports/19_copp_top_release.txt` |
 
-The pending rows are `make_signoff`, `port_budgets_min` and
-`port_budgets_flat`. The release rests on a `make signoff` from an empty build
-folder in two invocations, not on one uninterrupted run, which is the open
-`make_signoff` row.
+The pending rows are `port_budgets_flat` and `port_budgets_min`: both are
+hand-off figures of the port budgets, while every timing target of the
+assembled design is met. The commits after 8fc7b72 add the views' read-back
+check (`make check-views`), move two steps of flat timing into a file shared
+with it (flat timing on run 18 gave the same reports before and after), and
+change documents and run records; none is an input of a stage of
+`make signoff`.
