@@ -86,8 +86,8 @@ lock, design, bench, coverage and mutant checks at every level, the
 four-state reset check (`tests/xcheck/run.sh`), the slice's flow through
 global placement with the floorplan and scan check, and sign-off's early
 checks at every level. It passed on a clean clone with an empty HOME at
-6ce7f41 in 23 minutes, beside run 19's detailed routing. The commits after it
-change documents, run records and signoff/pending only.
+bdb0e5e in 15 minutes (and at 6ce7f41 in 23 minutes, beside run 19's
+detailed routing). The commits after it change the README only.
 
 `make -j4 signoff` builds every level from synthesis and runs sign-off on
 each, then `make checks`. The slice routes on 8 threads and the aggregate
