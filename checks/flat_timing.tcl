@@ -471,6 +471,7 @@ if {$slew_limit ne ""} {
 # Port budgets of the partitions, in func mode
 if {$mode eq "func"} {
     source checks/port_budgets.tcl
+    source checks/port_paths.tcl
 }
 
 # Worst paths

@@ -17,51 +17,8 @@ foreach instance $partitions {
     dict set mean_latency $instance [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
 }
 
-# The ports named by a get_ports command as written in the SDC
-proc port_list {command} {
-    if {[regexp {^\[get_ports \{(.*)\}\]$} $command -> ports] || [regexp {^\[get_ports (\S+)\]$} $command -> ports]} {
-        return $ports
-    }
-    return ""
-}
-
-# Port groups of a partition's SDC: direction, side, budget and port patterns
-proc sdc_port_groups {file} {
-    set stream [open $file]
-    set text [read $stream]
-    close $stream
-    set variables {}
-    foreach {match name target} [regexp -all -inline -line {^set (\w+) (\[get_ports .*\])$} $text] {
-        dict set variables $name [port_list $target]
-    }
-    set groups {}
-    foreach {match direction side value target} [regexp -all -inline -line \
-            {^set_(input|output)_delay \{\*\}\$outside -(max|min) (-?[0-9.]+) (.*)$} $text] {
-        if {[regexp {^\$(\w+)$} $target -> name] && [dict exists $variables $name]} {
-            set ports [dict get $variables $name]
-        } else {
-            set ports [port_list $target]
-        }
-        if {$ports eq ""} {
-            fail_now "$file: port list not understood in '$match'"
-        }
-        dict set groups [list $direction $ports] $side $value
-    }
-    if {![dict size $groups]} {
-        fail_now "$file sets no port budget"
-    }
-    return $groups
-}
-
-proc sdc_uncertainty {file side} {
-    set stream [open $file]
-    set text [read $stream]
-    close $stream
-    if {![regexp -line "^set_clock_uncertainty -$side (\[0-9.\]+) \\\[get_clocks clk\\\]$" $text -> value]} {
-        fail_now "$file sets no $side uncertainty on clk"
-    }
-    return $value
-}
+# Port groups of the partitions' SDC files (flow/port_groups.tcl, shared with the top's ECO)
+source flow/port_groups.tcl
 
 # Latest or earliest arrival at a pin over both edges, in ps, or nothing where no path is timed
 proc pin_arrival {pin side} {
@@ -110,12 +67,22 @@ puts $budgets "# Port budgets from flat timing, side -$side, corner $corner, top
 dict for {instance mean} $mean_latency {
     puts $budgets [format "# mean register latency of %s %.1f ps" $instance $mean]
 }
-puts $budgets [format "%-10s %-6s %-60s %8s %8s %6s  %s" partition dir ports before flat pins "worst pin"]
+# over: the pins whose figure lies beyond the budget (above it at SS, below it at FF)
+puts $budgets [format "%-10s %-6s %-60s %8s %8s %6s %5s  %s" partition dir ports before flat pins over "worst pin"]
+# Worst pin of each group, its group and its figure, for the path report (checks/port_paths.tcl)
+set worst_pins {}
+set pins_over 0
+set groups_over {}
 foreach level {copp_slice copp_agg} {
     set sdc_file constraints/${level}_func.sdc
-    set uncertainty [sdc_uncertainty $sdc_file [dict get {max setup min hold} $side]]
+    if {[catch {sdc_uncertainty $sdc_file [dict get {max setup min hold} $side]} uncertainty]} {
+        fail_now $uncertainty
+    }
+    if {[catch {sdc_port_groups $sdc_file} port_groups]} {
+        fail_now $port_groups
+    }
     set instances [lmap instance $partitions {expr {[dict get $level_of $instance] eq $level ? $instance : [continue]}}]
-    dict for {group sides} [sdc_port_groups $sdc_file] {
+    dict for {group sides} $port_groups {
         lassign $group direction ports
         set figures {}
         foreach instance $instances {
@@ -140,13 +107,41 @@ foreach level {copp_slice copp_agg} {
         }
         # A group held constant in this mode, such as scan_en, has no figure and keeps its budget.
         if {![llength $figures]} {
-            puts $budgets [format "%-10s %-6s %-60s %8s %8s %6d" $level $direction $ports [dict get $sides $side] untimed 0]
+            puts $budgets [format "%-10s %-6s %-60s %8s %8s %6d %5d" $level $direction $ports [dict get $sides $side] untimed 0 0]
             continue
         }
         lassign [lindex [lsort -real -index 0 -[dict get {max decreasing min increasing} $side] $figures] 0] flat worst
-        puts $budgets [format "%-10s %-6s %-60s %8s %8.1f %6d  %s" $level $direction $ports [dict get $sides $side] $flat \
-            [llength $figures] $worst]
+        set budget [dict get $sides $side]
+        set over [llength [lmap entry $figures {
+            expr {($side eq "max" ? [lindex $entry 0] > $budget : [lindex $entry 0] < $budget) ? 1 : [continue]}
+        }]]
+        lappend worst_pins $worst "$level $direction $ports" $flat
+        if {$over} {
+            incr pins_over $over
+            lappend groups_over "$level [lindex $ports 0]"
+        }
+        puts $budgets [format "%-10s %-6s %-60s %8s %8.1f %6d %5d  %s" $level $direction $ports $budget $flat \
+            [llength $figures] $over $worst]
     }
 }
 close $budgets
 line "Port budgets written to $report_dir/budgets_$corner.txt"
+
+# A budget missed is a failure unless signoff/pending lists it under this corner's key.
+set pending_key [dict get {slow port_budgets_flat fast port_budgets_min} $corner]
+set listed 0
+if {[file readable signoff/pending]} {
+    set stream [open signoff/pending]
+    foreach pending_line [split [read $stream] "\n"] {
+        if {[lindex $pending_line 0] eq $pending_key} {
+            set listed 1
+        }
+    }
+    close $stream
+}
+set verdict [expr {!$pins_over ? "PASS" : ($listed ? "OPEN" : "FAIL")}]
+if {$verdict eq "FAIL"} {
+    incr failures
+}
+line [format "%-4s  %-30s %10d  %s" $verdict "port budgets -$side, pins beyond" $pins_over \
+    [expr {$pins_over ? "in [join $groups_over {, }][expr {$listed ? ", listed in signoff/pending as $pending_key" : ""}]" : "every group within its budget"}]]
