@@ -636,6 +636,32 @@ meet. The minimum budgets therefore stay at 0, and flat timing's boundary hold
 check judges the assembled design. In run 14 it failed on one path, from
 ``u_agg``'s ``desc_data[31]`` into the FIFO memory, at -1.9 ps.
 
+The top's own timing runs on the partitions' views, whose setup arcs carry
+the partitions' own slack and not their budgets, so nothing in it stops a
+budget pin from going past its budget while the top meets its timing. Run 19
+shows this on four pins (``runs/reports/19_port_paths_slow.txt`` takes each
+group's worst path apart): the slice header input ``hdr3_last`` and the scan
+input ``scan_in[14]`` each carry two ``HB4xp67`` hold buffers from the tree
+stage's hold repair, 208 and 220 ps at SS, and two station inputs of the
+aggregate partition come through an ``INVx1`` that takes 99 ps. The tree
+stage repairs hold on estimated taps, and the routed taps are then matched:
+``hdr3_last`` keeps 77 ps of hold slack at FF with both buffers in place. The
+routed ECO therefore repairs the budgets after its hold repair
+(``repair_port_budgets`` in ``flow/budgets_top.tcl``). Every partition pin with
+a budget in its partition's SDC gets its figures at SS and FF, counted as flat
+timing counts them, but from the partition's mean register latency in its view
+(the mean of early and late arrival at the partition's clock pin plus the
+view's mean latency). On run 19's routed top the worst figures came within
+2.1 ps of flat timing's.
+A pin within 15 ps of its maximum budget at SS, or over it, then gets these
+moves on the top's cells of its worst path, the slowest cell first: a
+feed-through hold buffer of an input is taken off where the pin's hold slack
+at FF stays at 15 ps and its figure at FF does not fall below its minimum
+budget, and any other cell takes a faster threshold flavour or a larger size.
+A move stays only if it brings the figure down by 1 ps or more and neither
+the pin's hold slack, the worst setup slack at SS nor the worst hold slack at
+FF falls below its floor.
+
 .. include:: port_budgets.inc
 
 Sizes
@@ -978,10 +1004,27 @@ branch behind the register core's access gate in group2 (``cfg_wdata`` and
 ``access_unit``, 421.8 to 425.1 ps), which was already the earliest before the
 ECO. Skew across the hierarchy, which the top's own registers set at both
 ends, went from 49.5 to 82.0 ps in the tap report, and flat timing read
-78.4 ps against 100 ps (42.4 ps in run 17). The remedy that follows from this
-is for the ECO to take off a register group's branch delay buffers as its tap
-is delayed, until the group's mean arrival again meets the
-partitions'. The flow does not do that yet; the target is met without it.
+78.4 ps against 100 ps (42.4 ps in run 17).
+
+The ECO therefore matches the top's register branches again once the taps
+have moved (``rebalance_branches`` in ``flow/clock_top.tcl``). After the tap
+compensation, and in the second round after the tap retune, the target is the
+partitions' mean arrival at SS as the tree stage defines it: the arrival at
+each partition's clock pin plus its view's mean register latency, averaged
+over the five partitions. Each register branch (a group's free registers behind
+their ``htree_free`` buffer, or the registers behind one of the group's clock
+gates) then gives up the branch delay buffer nearest its root while its
+registers' mean arrival is later than the target by more than half the last
+step, and takes one more ``BUFx4`` there while it is earlier by as much. A
+step that does not bring the branch nearer is undone, and a branch stops after
+six steps or when it has no delay buffer left. The buffers are taken off or
+added beside the branch root only, so the tap nets, the branch runs and the
+H-tree keep their pins, and the tap spread, which is measured at the tap
+buffers, does not change. Read on run 19's routed top, the branches lay 24.1
+ps before to 48.2 ps after their target of 450.2 ps at SS, and each holds four
+to seven delay buffers of about 15 ps. The routed result's timing session
+reports every branch against the target, and a branch further than 10 ps from
+it once routed (``top_branch_tolerance_ps``) brings a second round.
 
 Hold margins
 ------------

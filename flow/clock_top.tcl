@@ -325,6 +325,32 @@ proc remove_tap_delay {buffer} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
 }
+# A buffer taken off, and what puts an equal one back ahead of the same loads
+proc take_off_buffer {buffer} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $buffer]
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    set undo [list [[$inst getMaster] getName] $loads [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    remove_tap_delay $buffer
+    return $undo
+}
+
+# The buffer goes back under a new name, as a new cell that the ECO's placement legalizes. Under its
+# old name the placement took it as unchanged and locked it where a resized neighbour had grown into.
+proc put_back_buffer {undo name net_name} {
+    lassign $undo master loads x y
+    set pins [lmap load $loads {get_pins $load}]
+    insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $net_name
+    name_driver [get_full_name [lindex $pins 0]] $name $net_name
+}
+
 proc insert_tap_delay {tap index cell} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -349,6 +375,130 @@ proc insert_tap_delay {tap index cell} {
 # pin and the buffer's net are renamed after it.
 proc name_driver {pin name net_name} {
     set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-    [[$net getFirstOutput] getInst] rename $name
-    $net rename $net_name
+    if {![[[$net getFirstOutput] getInst] rename $name] || ![$net rename $net_name]} {
+        utl::error FLW 65 "$name or $net_name is already taken"
+    }
+}
+
+# Mean of early and late clock arrival at a pin at one corner, in ps
+# The signoff SDC library's ::clock_arrival::at_vertex gives it per corner, from updated arrivals.
+proc mid_arrival {pin corner} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk $corner]} {
+        utl::error FLW 64 "no $corner clock arrival at [get_full_name $pin]"
+    }
+    return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+# Mean register arrival of a partition instance at a corner: the mean arrival at its clk pin plus the
+# mean register latency that its view records
+proc partition_mean_at {inst corner} {
+    return [expr {[mid_arrival [get_pins $inst/clk] $corner] \
+        + [partition_insertion [get_property [get_cells $inst] ref_name] $corner]}]
+}
+
+# The partitions' mean register arrival at a corner, each partition instance counted once
+proc partition_mean_mid {corner} {
+    set times [lmap inst [get_cells -filter "ref_name=~copp_*"] {partition_mean_at [get_full_name $inst] $corner}]
+    return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+}
+
+proc branch_mean_mid {pins corner} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [mid_arrival $pin $corner]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Branch delay buffers above a branch root pin, nearest the root first: the tree stage's htree_delay
+# buffers and the ECO's htree_rebalance buffers, as long as each drives the next alone
+proc branch_delays {root} {
+    set net [[sta::sta_to_db_pin [get_pins $root]] getNet]
+    set chain {}
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![regexp {^htree_(delay|rebalance)} [$inst getName]]
+                || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+            break
+        }
+        lappend chain [$inst getName]
+        set net [[$inst findITerm A] getNet]
+    }
+    return $chain
+}
+
+# One more delay buffer right above a branch root, beside the root's cell
+proc add_branch_delay {root name net_name} {
+    global top_delay_buffer
+    set pin [get_pins $root]
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $top_delay_buffer -load_pins [list $pin] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name $name -net_name $net_name
+    name_driver $root $name $net_name
+}
+
+# Register branches back at the common insertion after the taps have moved
+# The tap compensation delays a tap, and the tap retune changes it, after the tree's branch delay
+# buffers had matched each branch of the top's registers to the partitions' mean arrival on placement
+# estimates. In run 19 that left group7's registers 48 ps late and group2's access-gate branch 24 ps
+# early at SS. Each branch therefore gives up the delay buffer nearest its root while its registers'
+# mean arrival at SS (early and late averaged, as the partitions' target) is later than the target
+# by more than half the last step, and takes one more while it is earlier by as much. A step stays
+# only if it brings the branch nearer the target and the worst setup slack at SS stays at or above
+# the lower of its value before and setup_floor. Every branch keeps one delay buffer, so the tap and
+# compensation nets keep their pins, and a branch stops after six steps. Returns the buffers taken off
+# and added.
+proc rebalance_branches {target prefix setup_floor} {
+    set removed 0
+    set added 0
+    set serial 0
+    set floor [expr {min([sta::worst_slack -corner slow -max], $setup_floor)}]
+    dict for {root pins} [register_branches] {
+        set step 15.0
+        set before [branch_mean_mid $pins slow]
+        for {set count 0} {$count < 6} {incr count} {
+            set mean [branch_mean_mid $pins slow]
+            set off [expr {$mean - $target}]
+            if {abs($off) < $step / 2} {
+                break
+            }
+            set chain [branch_delays $root]
+            if {$off > 0} {
+                if {[llength $chain] < 2} {
+                    puts [format "branches: %s %.1f ps late with one delay buffer left" $root $off]
+                    break
+                }
+                set undo [take_off_buffer [lindex $chain 0]]
+                set trial [branch_mean_mid $pins slow]
+                if {abs($trial - $target) >= abs($off) || [sta::worst_slack -corner slow -max] < $floor} {
+                    incr serial
+                    put_back_buffer $undo ${prefix}_$serial ${prefix}_net_$serial
+                    break
+                }
+                incr removed
+            } else {
+                set buffer ${prefix}_[incr serial]
+                add_branch_delay $root $buffer ${prefix}_net_$serial
+                set trial [branch_mean_mid $pins slow]
+                if {abs($trial - $target) >= abs($off) || [sta::worst_slack -corner slow -max] < $floor} {
+                    remove_tap_delay $buffer
+                    break
+                }
+                incr added
+            }
+            set step [expr {max(5.0, abs($trial - $mean))}]
+        }
+        set after [branch_mean_mid $pins slow]
+        puts [format "branches: %-45s %4d registers, mean %6.1f to %6.1f ps (%+.1f), %d delay buffers" $root \
+            [llength $pins] $before $after [expr {$after - $target}] [llength [branch_delays $root]]]
+    }
+    return [list $removed $added]
 }

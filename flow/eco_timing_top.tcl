@@ -6,6 +6,7 @@ set corners {slow fast}
 source flow/corners_top.tcl
 source flow/eco_steps.tcl
 source flow/clock_top.tcl
+source flow/budgets_top.tcl
 set round $::env(ECO_ROUND)
 set reports build/copp_top/7_eco
 read_db $reports.odb
@@ -33,14 +34,50 @@ report_check_types -max_slew -max_capacitance -violators > $reports.after.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $reports.after.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $reports.after.rpt
 
+# The partitions' port budgets on the routed result
+set records [budget_pins]
+set means [budget_means]
+report_budgets routed $records $means $top_budget_margin_ps
+set budget_over 0
+foreach record $records {
+    set high [lindex [budget_figures $record $means] 0]
+    if {$high ne "" && $high > [dict get $record max]} {
+        incr budget_over
+    }
+}
+
 # The worst extracted hold slack at FF and the tap spread at SS, which flow/eco_rounds.sh reads to
 # decide on a second round
 set spread [tap_spread [tap_arrivals]]
+
+# and the register branches against the partitions' mean arrival, early and late averaged, at SS and
+# FF. Only a branch that can move counts: one late with a single delay buffer left cannot.
+set branch_off 0.0
+foreach corner {slow fast} {
+    dict set targets $corner [partition_mean_mid $corner]
+}
+dict for {root pins} [register_branches] {
+    set offsets {}
+    foreach corner {slow fast} {
+        dict set offsets $corner [expr {[branch_mean_mid $pins $corner] - [dict get $targets $corner]}]
+    }
+    set off [dict get $offsets slow]
+    puts [format "branches: %-45s %4d registers, %+.1f ps at SS, %+.1f ps at FF, %d delay buffers" $root \
+        [llength $pins] $off [dict get $offsets fast] [llength [branch_delays $root]]]
+    if {$off < 0 || [llength [branch_delays $root]] > 1} {
+        set branch_off [expr {max($branch_off, abs($off))}]
+    }
+}
 set stream [open $reports.hold w]
 puts $stream [format "round %d fast hold wns %.2f ps" $round [sta::worst_slack -corner fast -min]]
 puts $stream [format "round %d slow tap spread %.2f ps" $round $spread]
-if {$round == 1 && $spread > $top_tap_retune_ps} {
-    puts $stream "round 1 retune taps"
+puts $stream [format "round %d slow branch offset %.2f ps from %.2f ps" $round $branch_off [dict get $targets slow]]
+puts $stream [format "round %d budget pins over their budget %d" $round $budget_over]
+# flow/eco_rounds.sh reads "retune taps" as the call for a second round, which also matches the
+# branches and repairs the budgets again.
+if {$round == 1 && ($spread > $top_tap_retune_ps || $branch_off > $top_branch_tolerance_ps || $budget_over)} {
+    puts $stream [format "round 1 retune taps (spread %.2f ps, branch offset %.2f ps, %d budget pins over)" \
+        $spread $branch_off $budget_over]
 }
 close $stream
 

@@ -6,13 +6,15 @@ source flow/corners_top.tcl
 source flow/hold_pad.tcl
 source flow/eco_steps.tcl
 source flow/clock_top.tcl
+source flow/budgets_top.tcl
 set level copp_top
 
 # Rounds
-# The first round compensates the taps and repairs slew and hold on the final stage's database. A
-# second round, on the first round's database and extraction, retunes the taps and repairs slew and hold. It
-# runs only if the first one left a hold miss or a tap spread over top_tap_retune_ps once extracted
-# (flow/eco_rounds.sh decides).
+# The first round compensates the taps, matches the register branches, and repairs slew, hold and the
+# partitions' port budgets on the final stage's database. A second round, on the first round's database
+# and extraction, retunes the taps and does the rest again. It runs only if the first one left a hold
+# miss, a tap spread over top_tap_retune_ps, a register branch over top_branch_tolerance_ps from its
+# target or a budget pin over its budget once extracted (flow/eco_rounds.sh decides).
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set input [dict get {1 6_final 2 7_eco_r1} $round]
 read_db build/copp_top/$input.odb
@@ -63,12 +65,37 @@ if {$round == 2} {
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -start_incremental
-if {$round == 2} {
-    # The second round's new nets are timed from placement estimates (eco_estimate_changed_nets).
-    eco_estimate_changed_nets $corner_spefs
-} else {
+if {$round == 1} {
     set compensation [compensate_taps $top_tap_delay_cells $top_tap_tolerance_ps]
     puts "eco: [llength $compensation] tap delay buffers"
+}
+
+# Register branches at the common insertion
+# The compensation and the retune move the taps of the top's register groups, and each group's
+# registers with them, after the tree stage had matched every branch to the partitions' mean arrival.
+# The branches are matched to it again on the moved taps, so that the top's registers stay where the
+# port budgets count from (flow/clock_top.tcl, rebalance_branches).
+set target [partition_mean_mid slow]
+lassign [rebalance_branches $target htree_rebalance_r$round $top_rebalance_setup_floor_ps] removed added
+puts [format "eco: register branches matched to the partitions' mean arrival at SS, %.1f ps: %d delay buffers taken off, %d added" \
+    $target $removed $added]
+
+# Partition port budgets
+# The partitions' views give the top their own slack, not their port budgets, so the tree stage's hold
+# repair and the station repeaters can take a budget pin past its budget while the top meets its
+# timing. Each budget pin within the margin of its budget at SS, or over it, gets its feed-through hold
+# buffers taken off where hold allows, and faster cells on its worst path (flow/budgets_top.tcl). The
+# first round repairs them after its hold repair. The second round must do it before the placement
+# estimates of its new nets, after which insert_buffer stops with EST-0104, and so before its hold repair.
+proc budget_repair {} {
+    global top_budget_margin_ps top_eco_hold_margin_ps round
+    set moves [repair_port_budgets $top_budget_margin_ps $top_eco_hold_margin_ps budget_r$round]
+    puts "eco: $moves moves on the partitions' budget pins"
+}
+if {$round == 2} {
+    budget_repair
+    # The second round's new nets are timed from placement estimates (eco_estimate_changed_nets).
+    eco_estimate_changed_nets $corner_spefs
 }
 
 # Slew repair
@@ -90,6 +117,10 @@ foreach pin [all_registers -clock_pins] {
 if {[sta::worst_slack -corner fast -min] < $top_eco_hold_margin_ps} {
     repair_timing -hold -hold_margin $top_eco_hold_margin_ps -max_utilization 90
     pad_hold $top_eco_hold_margin_ps $top_hold_cell
+}
+
+if {$round == 1} {
+    budget_repair
 }
 
 # The compensation moves taps by up to a delay buffer, and hold buffers slow their paths, so the

@@ -42,6 +42,15 @@ set top_tap_tolerance_ps 4
 # 20 ps target to the corners.
 set top_tap_retune_ps 10
 set top_tap_flavours {SL R L}
+# A register branch of the top whose registers' mean arrival at SS is further than this from the
+# partitions' mean arrival once routed gets a second ECO round, half a BUFx4 delay buffer's step and
+# a little more. A step of the branch match stays only while the top's setup at SS keeps the lower of
+# its value before and the floor.
+set top_branch_tolerance_ps 10
+set top_rebalance_setup_floor_ps 20
+# The routed ECO brings every partition budget pin this far inside its budget at SS. Its figures, with
+# the partitions' latencies from their views, came within 2.1 ps of flat timing's in run 19.
+set top_budget_margin_ps 15
 set top_hold_margin_ps 10
 # The routed ECO repairs hold only where the top comes within this of a miss at FF. Flat timing read
 # desc_data[27] at -2.8 ps in shift at FF (run 12) where the top's own timing passed, since the port
