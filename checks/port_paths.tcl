@@ -87,7 +87,8 @@ foreach {pin_name group figure} $worst_pins {
     }
     set capture_times ""
     if {$capture ne "" && $capture ne "NULL"} {
-        set capture_times [list [get_full_name $capture] [pin_arrival $capture min] [pin_arrival $capture max]]
+        set capture_times [list [get_full_name $capture] [get_property $capture arrival_min_rise] \
+            [get_property $capture arrival_max_rise]]
     }
     lappend found_paths [list $pin_name $group $figure $start_name $end_name $slack $launch_times $capture_times $points \
         [pin_arrival [get_pins $pin_name] $side]]
