@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work started, by
 reviewers who had no part in it. Every finding below was shown with a concrete
 failing case, and its fix is now in the specification or the interface. Rows
 R11 to R14 came from later work that changed the architecture and were reviewed
-the same way. A run marked "planned" has not been done yet.
+the same way, and rows R15 to R29 from the review of the top's branch matching
+and budget repair before it was built (*Top clock tree and port budgets*
+below). A run marked "planned" has not been done yet.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +205,156 @@ reset only if the gate's enable includes the reset. The specification states
 how soon after ``rst_n`` falls the header ports stop accepting. The platform's
 default don't-use list bars the scan flops, clock gates and hold cells, so the
 flow lifts it for those cells.
+
+Top clock tree and port budgets
+-------------------------------
+
+The branch matching and the budget repair of the top's routed ECO
+(doc/spec.rst, *Clock tree* and *Port budgets from flat timing*) were reviewed
+before they were built, by a reviewer with no part in them, against the
+requirements and the specification. Two points were outside the change:
+``pad_hold`` passes its margin in seconds where ``find_timing_paths`` may
+take picoseconds, which was not checked against the installed OpenSTA, and the
+change is a flow change for a new release rebuilt from an empty build folder,
+not an ECO on a frozen database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 15 28 7 27 18
+
+   * -
+     - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R15
+     - The top's budget figures of a feed-through input do not follow flat
+       timing's reference
+     - Flat timing picks the reference pin of the port delays from every
+       register, the top's picks it from the top's own. Once the branches are
+       matched, the top's registers move by about 14 ps and flat timing's
+       reference hardly does, so the top reads ``hdr3_last`` clear at 655 ps
+       while flat timing reads about 670
+     - High
+     - A feed-through's figures move by the partitions' mean arrival less the
+       reference pin's, at each corner (``budget_means``). A feed-through is
+       found by walking back through one-input cells to a port
+     - Run 20: routed figures against flat timing's for every group
+   * - R16
+     - The branch match cannot see the buffers it adds
+     - ``branch_delays`` matched only ``htree_delay``, so after one add, or an
+       undone removal, a branch looked empty and the second round reported it
+       late with no buffer left
+     - High
+     - Chains take ``htree_delay`` and ``htree_rebalance`` buffers, and a
+       buffer put back is named ``htree_rebalance_rN_K``
+     - Run 20: round 2 counts each chain, 5 to 7 buffers
+   * - R17
+     - Taking delay buffers off costs setup that nothing checks
+     - Three buffers off group7 move its registers about 45 ps earlier, against
+       28.9 ps of flat setup. The ECO's setup floor is the lower of the figures
+       before and after the edits, so any loss passes
+     - High
+     - A step of the match stays only while the worst setup at SS stays at or
+       above the lower of its value before and 20 ps
+     - Run 20: setup +41.9 ps after round 1 and +50.5 ps after round 2, +33.7
+       ps before
+   * - R18
+     - Hold buffers come off scan inputs that the ECO times in func mode only
+     - In shift the reference pin differs, and the ECO never times shift
+     - Medium
+     - A scan input keeps 10 ps more hold slack at FF than other pins when a
+       buffer comes off. On run 19, shift read 1.8 ps more than func at
+       ``u_slice3/scan_in[2]``. Flat timing and sign-off time shift
+     - Run 20: ``scan_in[2]`` keeps 22.6 ps in the ECO; flat shift hold in run
+       20 and run 21
+   * - R19
+     - A budget pin left over its budget passes silently
+     - Flat timing passed run 19 with 740.5 ps against 670
+     - High
+     - Flat timing fails on any pin beyond its budget unless signoff/pending
+       lists that side, and the routed ECO's timing calls a second round for a
+       pin over its budget
+     - Run 19's build without its pending row: FAIL, 4 pins; with it: OPEN. Run
+       20: 2 pins over after round 1 brought round 2
+   * - R20
+     - The branch target compares late arrivals with a nominal latency
+     - The tree stage's target is the late arrival at a partition's clock pin
+       plus its view's nominal latency, and the branches were measured late, so
+       a matched top would sit about 11 ps early in nominal terms
+     - Medium
+     - The ECO matches the mean of early and late arrival at both ends
+       (``partition_mean_mid``, ``branch_mean_mid``)
+     - Run 20
+   * - R21
+     - FF is left unmatched
+     - The branches are matched at SS only, and flat boundary hold at FF was
+       4.9 ps at worst
+     - Medium
+     - None in the match: one delay buffer count cannot meet both corners. The
+       routed timing reports every branch at FF, and the ECO's hold repair,
+       flat timing and sign-off judge hold at FF
+     - Run 20: branches -27.1 to -5.6 ps at FF; flat hold in run 20 and run 21
+   * - R22
+     - Emptying a chain changes the pins of a tap or compensation net
+     - A branch late by more than its chain would hang its root on the tap net,
+       which the router then reroutes on M2 to M7
+     - Medium
+     - Every chain keeps one delay buffer, and a branch late with one left is
+       reported and does not call a second round
+     - Run 20: no chain below five buffers
+   * - R23
+     - A chain buffer that drives other loads moves them too
+     - Taking off a buffer moves every load of its output net
+     - Low
+     - A chain ends at a buffer whose output net has another load or a port
+     - Code (``branch_delays``); no such chain in run 20
+   * - R24
+     - A buffer put back under its old name breaks placement
+     - Put back as ``budget_restore_N``, a hold buffer lost its ``hold`` name
+       and could collide in round 2. Under its own name, run 20 locked it in
+       place where a resized register had grown, and placement stopped with
+       DPL-0033
+     - High
+     - Buffers go back as new cells under new names (``htree_rebalance_rN_K``,
+       ``hold_budget_rN_K``) that placement legalizes, and renaming fails on a
+       taken name
+     - Run 20's third attempt: placement and routing clean
+   * - R25
+     - A faster cell is picked for the most gain, not the least change
+     - The largest or SLVT cell won even where a flavour swap was enough
+     - Low
+     - Faster flavours of the same size come first, then sizes up to four times
+       the drive, and the first that clears the margin is taken
+     - Run 20: INVx1 to INVx2, AO32x1 and AND2x2 to SLVT, HB1xp67 repeaters to
+       BUFx2
+   * - R26
+     - A second round is called for branches it cannot move
+     - A late branch with no buffer left would bring a round that changes
+       nothing
+     - Low
+     - Only a branch that can move counts towards the call
+     - Code (``flow/eco_timing_top.tcl``)
+   * - R27
+     - Clock arrivals can be read before the timing is updated
+     - After an edit ``at_vertex`` could give stale figures
+     - Medium
+     - ``mid_arrival`` updates the timing first
+     - Run 20
+   * - R28
+     - A hold buffer that drives a top port, or a pin with no figure at FF, is
+       taken off
+     - ``remove_tap_delay`` moves only cell pins, so a port would lose its
+       driver, and an empty figure broke the comparison
+     - Low
+     - Such buffers are left alone
+     - Code (``repair_port_budgets``)
+   * - R29
+     - The FIFO memory's clock moves with its branch but is not in the branch's
+       mean
+     - ``desc_data`` was 354.9 ps against its 360 ps budget
+     - Low
+     - The budget repair judges the descriptor outputs with the memory as their
+       capture
+     - Run 20: descriptor outputs 338.4 ps after round 2

@@ -348,3 +348,13 @@ stage did not produce that figure.
      - 0
      - 0
      - 1,196.2
+   * - 20
+     - f7c8c62 (run 18's build folder)
+     - copp_top
+     - ECO with the branch match and budget repair on run 18's routed top, round 2 by hand; sign-off not recorded (PASS), make checks (PASS)
+     - +48.6
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 1,207.0
