@@ -651,8 +651,9 @@ routed ECO therefore repairs the budgets after its hold repair
 a budget in its partition's SDC gets its figures at SS and FF, counted as flat
 timing counts them, but from the partition's mean register latency in its view
 (the mean of early and late arrival at the partition's clock pin plus the
-view's mean latency). On run 19's routed top the worst figures came within
-2.1 ps of flat timing's.
+view's mean latency). On run 19's routed top each group's worst figure came
+within 5.4 ps of flat timing's, except the slice's station outputs, which the
+top read 8.9 ps higher.
 A pin within 15 ps of its maximum budget at SS, or over it, then gets these
 moves on the top's cells of its worst path, the slowest cell first: a
 feed-through hold buffer of an input is taken off where the pin's hold slack
@@ -1009,22 +1010,29 @@ ends, went from 49.5 to 82.0 ps in the tap report, and flat timing read
 The ECO therefore matches the top's register branches again once the taps
 have moved (``rebalance_branches`` in ``flow/clock_top.tcl``). After the tap
 compensation, and in the second round after the tap retune, the target is the
-partitions' mean arrival at SS as the tree stage defines it: the arrival at
-each partition's clock pin plus its view's mean register latency, averaged
-over the five partitions. Each register branch (a group's free registers behind
-their ``htree_free`` buffer, or the registers behind one of the group's clock
-gates) then gives up the branch delay buffer nearest its root while its
-registers' mean arrival is later than the target by more than half the last
-step, and takes one more ``BUFx4`` there while it is earlier by as much. A
-step that does not bring the branch nearer is undone, and a branch stops after
-six steps or when it has no delay buffer left. The buffers are taken off or
-added beside the branch root only, so the tap nets, the branch runs and the
-H-tree keep their pins, and the tap spread, which is measured at the tap
-buffers, does not change. Read on run 19's routed top, the branches lay 24.1
-ps before to 48.2 ps after their target of 450.2 ps at SS, and each holds four
-to seven delay buffers of about 15 ps. The routed result's timing session
-reports every branch against the target, and a branch further than 10 ps from
-it once routed (``top_branch_tolerance_ps``) brings a second round.
+partitions' mean arrival at SS: the arrival at each partition's clock pin plus
+its view's mean register latency, averaged over the five partitions, with
+early and late arrival averaged at the clock pin and at the top's registers
+alike, as the budgets count them. Each register branch (a group's free
+registers behind their ``htree_free`` buffer, or the registers behind one of
+the group's clock gates) then gives up the branch delay buffer nearest its
+root while its registers' mean arrival is later than the target by more than
+half the last step, and takes one more ``BUFx4`` there while it is earlier by
+as much. A step stays only if it brings the branch nearer and the top's worst
+setup at SS stays at or above the lower of its value before and 20 ps, a
+branch stops after six steps, and every branch keeps one delay buffer. The
+buffers are taken off or added beside the branch root only, so the tap nets,
+the branch runs and the H-tree keep their pins, and the tap spread, which is
+measured at the tap buffers, does not change. Read on run 19's routed top,
+the branches lay 38.8 ps before to 30.8 ps after their target of 434.7 ps at
+SS, and each holds four to seven delay buffers of 23 to 28 ps once routed.
+The routed result's timing session reports every branch at SS and FF, and a
+branch that can still move and lies further than 10 ps from its target at SS
+(``top_branch_tolerance_ps``) brings a second round. One count of delay
+buffers cannot match both corners, and the branches are matched at SS, where
+the maximum budgets bind. In run 20 they came to 11.8 ps before to 15.7 ps
+after their target at SS and lay 5.6 to 27.1 ps before the partitions at FF,
+where flat timing and sign-off judge the boundary holds.
 
 Hold margins
 ------------

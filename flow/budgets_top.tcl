@@ -13,7 +13,8 @@
 # port, counts from the SDC's reference pin, and flat timing picks that pin from every register, the
 # partitions' too, where the top's own timing picks it from the top's registers. Its figures are
 # therefore moved by the partitions' mean arrival less the reference pin's, at each corner. On run
-# 19's routed top the worst figure of every timed group came within 5.4 ps of flat timing's.
+# 19's routed top the worst figure of each timed group came within 5.4 ps of flat timing's, except
+# the slice's station outputs, which read 8.9 ps higher here.
 source flow/port_groups.tcl
 
 # Latest (max) or earliest (min) arrival, or required time, at a pin over both edges; "" if untimed

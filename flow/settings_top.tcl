@@ -49,7 +49,7 @@ set top_tap_flavours {SL R L}
 set top_branch_tolerance_ps 10
 set top_rebalance_setup_floor_ps 20
 # The routed ECO brings every partition budget pin this far inside its budget at SS. Its figures, with
-# the partitions' latencies from their views, came within 2.1 ps of flat timing's in run 19.
+# the partitions' latencies from their views, came within 8.9 ps of flat timing's in run 19.
 set top_budget_margin_ps 15
 set top_hold_margin_ps 10
 # The routed ECO repairs hold only where the top comes within this of a miss at FF. Flat timing read
