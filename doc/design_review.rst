@@ -212,11 +212,16 @@ Top clock tree and port budgets
 The branch matching and the budget repair of the top's routed ECO
 (doc/spec.rst, *Clock tree* and *Port budgets from flat timing*) were reviewed
 before they were built, by a reviewer with no part in them, against the
-requirements and the specification. Two points were outside the change:
-``pad_hold`` passes its margin in seconds where ``find_timing_paths`` may
-take picoseconds, which was not checked against the installed OpenSTA, and the
-change is a flow change for a new release rebuilt from an empty build folder,
-not an ECO on a frozen database.
+requirements and the specification. Two points were outside the change. The
+first is that ``pad_hold`` (``flow/hold_pad.tcl``) passes its margin to
+``find_timing_paths -slack_max`` in seconds, while the installed OpenSTA reads
+that option in the session's time unit, picoseconds here
+(``sta::find_timing_paths_cmd``), so it pads only endpoints below 0 ps and
+not below its 10 ps margin. The ``repair_timing -hold`` ahead of it uses the
+margin as meant. The file is a stage input of every level, so its fix waits
+for a rebuild of the partitions. The second is that the change is a flow
+change for a new release rebuilt from an empty build folder, not an ECO on a
+frozen database.
 
 .. list-table::
    :header-rows: 1
