@@ -23,6 +23,15 @@ the scan shift), in 3 hours 50 minutes. Each level also passes under
 `signoff run --release`. The design is signed off. See *Status* and
 *Release 1.0*.
 
+Release 1.1 changes only the top's routed ECO: it matches the top's register
+branches again to the partitions' mean arrival after the tap compensation, and
+repairs the partitions' port budgets on the top's side. On run 18's routed top
+(run 20, `runs/20-top-branches-and-budgets.rst`) every partition pin came
+within its maximum budget and skew across the hierarchy fell from 78.4 to
+37.8 ps, with SIGNOFF PASS at the top and `make checks` PASS. The release
+itself is one `make signoff` from an empty build folder (run 21), not yet
+finished at this commit; see *Release 1.1*.
+
 ## Documents
 
 | File | Contents |
@@ -86,8 +95,9 @@ lock, design, bench, coverage and mutant checks at every level, the
 four-state reset check (`tests/xcheck/run.sh`), the slice's flow through
 global placement with the floorplan and scan check, and sign-off's early
 checks at every level. It passed on a clean clone with an empty HOME at
-bdb0e5e in 15 minutes (and at 6ce7f41 in 23 minutes, beside run 19's
-detailed routing). The commits after it change the README only.
+dd2c737 in 21 minutes, beside run 21's detailed routing (and at bdb0e5e in
+15 minutes). The commits after dd2c737 change documents, run records and two
+comments of the flow.
 
 `make -j4 signoff` builds every level from synthesis and runs sign-off on
 each, then `make checks`. The slice routes on 8 threads and the aggregate
@@ -180,24 +190,45 @@ Closed:
   78.4 ps, read from the tap reports before and after the top's ECO: the tap
   compensation delays a register group's registers on top of the branch delay
   buffers that already matched them to the common insertion (doc/spec.rst,
-  *Clock tree*).
+  *Clock tree*). The ECO now matches the branches again (f7c8c62).
+* The cause of the three groups over their maximum budgets, read from their
+  worst paths in run 19 (`runs/reports/19_port_paths_slow.txt`): two
+  `HB4xp67` hold buffers on one header pin and one scan pin, 208 and 220 ps at
+  SS, left by the tree stage's hold repair on unrouted taps, and a station
+  input's `INVx1` of 99 ps behind a register 48 ps late. The ECO now repairs
+  the budgets on the top's side (f7c8c62), and flat timing fails on a pin
+  beyond its budget unless signoff/pending lists it.
 
 Open (each with its figure in signoff/pending and the runs' records):
 
-* Three port groups exceed their maximum budgets in run 19's flat figures
-  (the slice's header inputs 740.5 against 670 ps and its scan inputs 755.1
-  against 655, the aggregate partition's station inputs 511.6 against 445),
-  while flat setup is met. The one rebudget from flat timing is f25771b, and
-  another would need a rebuild of both partitions.
-* The minimum side of the port budgets stays at 0, judged by flat timing.
+* Three port groups exceed their maximum budgets in release 1.0's flat
+  figures (the slice's header inputs 740.5 against 670 ps and its scan inputs
+  755.1 against 655, the aggregate partition's station inputs 511.6 against
+  445), while flat setup is met. Run 20 met every maximum budget with the new
+  ECO; release 1.1 (run 21) is still running at this commit.
+* The minimum side of the port budgets stays at 0, judged by flat timing. Four
+  groups read below it at FF (run 20: the slice's header inputs -12.0 ps and
+  station outputs -8.6, the aggregate partition's station outputs -8.6 and
+  descriptor outputs -33.9). The header figure comes from the 5% early
+  derate on the reference pin and the slices' mean sitting after it, and the
+  descriptor figure from the FIFO memory's hold requirement; padding the
+  descriptor path would cost about 100 ps of its 24 ps at SS. Flat boundary
+  hold is met on every path.
 
 Known weaknesses, not targets:
 
-* The tap compensation moves the top's register groups with their taps
-  (group7 by 53.4 ps), which the flow does not undo. Taking off a group's
-  branch delay buffers as its tap is delayed would bring its registers back to
-  the common insertion; the flow does not do it yet, and skew across the
-  hierarchy is within its limit without it.
+* The top's register branches are matched at SS only. In run 20 they lay 5.6
+  to 27.1 ps before the partitions at FF, where flat timing and sign-off judge
+  the boundary holds (worst +3.4 ps in run 20).
+* The first ECO round times its budget repair with its new nets unwired. In
+  run 20 two `HB1xp67` repeaters of the slew repair read 263 ps behind a slice
+  output in the edited netlist and 374 ps once routed, and the second round
+  repaired them.
+* `pad_hold` (`flow/hold_pad.tcl`) passes its margin to `find_timing_paths` in
+  seconds, which OpenSTA reads in picoseconds, so it pads only endpoints below
+  0 ps. It is a stage input of every level, so its fix waits for a rebuild of
+  the partitions.
+* Run 14's databases are gone, so its port groups could not be taken apart.
 * A partition's second ECO round has not yet had to repair anything: in runs
   18 and 19 both partitions ended their first round with hold met once
   extracted.
@@ -235,3 +266,30 @@ check (`make check-views`), move two steps of flat timing into a file shared
 with it (flat timing on run 18 gave the same reports before and after), and
 change documents and run records; none is an input of a stage of
 `make signoff`.
+
+To rebuild release 1.0, check out 8fc7b72 and run `make -j4 signoff` from an
+empty build folder; run 19 did so in 3 hours 50 minutes and reproduced run 18
+byte for byte.
+
+## Release 1.1
+
+Release 1.1 is to be one `make -j4 signoff` from an empty build folder on a
+fresh clone of f7c8c62 (run 21), started at 17:36 and not finished at this
+commit. Its partitions are built by the same stages as release 1.0's
+(`STAGE_DRY_RUN=1 make gds-copp_top` on run 19's build at f7c8c62 lists every
+partition stage as up to date), and its top runs the new ECO. Run 20 gave these
+figures with the same ECO on run 18's partitions and routed top:
+
+| Figure | Release 1.0 (run 19) | Run 20 |
+|---|---|---|
+| Port pins over a maximum budget (flat, SS) | 4, in three groups | 0 |
+| Slice header / scan / aggregate station inputs (flat, SS) | 740.5 / 755.1 / 511.6 ps | 639.6 / 639.4 / 412.3 ps |
+| Port pins below a minimum budget (flat, FF) | 895, in four groups | 893, in four groups |
+| Skew across the hierarchy, SS / FF (flat) | 78.4 / 50.9 ps | 37.8 / 39.9 ps |
+| Insertion at SS (flat, latest register) | 470.4 ps | 450.4 ps |
+| Top's register branches against the partitions' mean at SS | -38.8 to +30.8 ps | -11.8 to +15.7 ps |
+| Tap spread SS / TT / FF | 10.6 / 12.1 / 15.4 ps | 9.2 / 12.1 / 15.6 ps |
+| Worst boundary hold at FF (flat) | +4.9 ps | +3.4 ps |
+| Flat setup at SS | +28.9 ps | +35.9 ps |
+| Top sign-off setup / hold | +26.6 / +10.5 ps | +48.6 / +10.6 ps |
+| Top hold buffers | 80.7 um2, 6.75% | 91.0 um2, 7.54% |
