@@ -315,11 +315,22 @@ def signoff_drops(level):
     return drops
 
 
+# The supply from the top's worst drop in volts and in percent. The items print the drop to 0.1 mV,
+# which moved the supply by 2 mV and the top's share at a partition by 0.3 points (run 21), so the
+# report's unrounded figures are used.
+def supply_volts():
+    path = need(f"{setting('SIGNOFF_DIR', 'build/signoff')}/copp_top/report.json")
+    figures = json.loads(Path(path).read_text())["figures"]
+    if "ir_drop_mv" not in figures or "ir_drop_pct" not in figures or not figures["ir_drop_pct"]:
+        raise ValueError(f"{path} has no ir_drop_mv and ir_drop_pct figures")
+    return figures["ir_drop_mv"] / figures["ir_drop_pct"] * 100.0 / 1000.0
+
+
 def ir_drop():
     own = {level: signoff_drops(level) for level in LEVELS}
     folder = Path(setting("SIGNOFF_DIR", "build/signoff")) / "copp_top" / "ir"
+    supply = supply_volts()
     for net, (top_pct, top_mv) in sorted(own["copp_top"].items()):
-        supply = top_mv / top_pct * 100.0 / 1000.0
         with open(need(folder / f"{net}.voltage.csv")) as stream:
             rows = [row for row in csv.DictReader(stream)]
         voltages = [float(row["Voltage"]) for row in rows]
