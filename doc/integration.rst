@@ -11,9 +11,9 @@ registers is specified in *Consuegra-CoPP interface*, and how it is built in
 *Consuegra-CoPP specification*. These notes give what the chip team needs to
 place, connect, time and test it.
 
-Every level passes sign-off in run 19, one uninterrupted ``make signoff``
-from an empty build folder (see ``runs/runs.rst``), and the views below are
-written from those databases. Run 19 reproduced run 18's databases exactly.
+Every level passes sign-off in run 21 (release 1.1), one uninterrupted
+``make signoff`` from an empty build folder (see ``runs/runs.rst``), and the
+views below are written from those databases.
 A figure that names an earlier run comes from that run. Open items are listed
 at the end.
 
@@ -131,8 +131,8 @@ Scan
 The block has full scan in 21 chains of at most 2,000 flops, one clock each.
 In ``shift`` both clocks run at 100 MHz from their own pins and ``scan_en`` is
 1. The chains invert, because the scan flop has only an inverted output. The
-lengths are those that the scan shift simulation traced in run 19's final
-netlists, and it passed on every chain (``runs/reports/19_scan_shift.txt``).
+lengths are those that the scan shift simulation traced in run 21's final
+netlists, and it passed on every chain (``runs/reports/21_scan_shift.txt``).
 
 =====  ============  =====  ============  =================================
 Chain  Owner         Flops  Clock         Ports
@@ -197,28 +197,30 @@ below rests on that assumption.
      - 0.5%
      - 0.24%
      - 0.21%
-     - 18
+     - 21
    * - ``copp_agg``
      - 0.5%
      - 0.45%
      - 0.39%
-     - 18
+     - 21
    * - ``copp_top``
      - 2.5%
      - 2.12%
      - 2.11%
-     - 18
+     - 21
    * - Partition and top summed at each partition pin
      - 3%
-     - 1.54% to 1.95%
-     - 1.81% to 2.26%
-     - 18
+     - 1.86% to 2.28%
+     - 1.81% to 2.27%
+     - 21
 
 The top's worst drop, on both rails, is at the FIFO memory
-(121.7, 179.2). At the partitions sign-off reads 1.30% to 1.50% on ``VDD``
-and 1.59% to 1.88% on ``VSS`` (``checks/targets.py``). With each
-partition's current spread along its straps, as its cells draw it, the grid's
-estimate is 0.84% at most (``make checks``, ``runs/reports/19_grid_final.txt``).
+(121.7, 179.2). At the partitions sign-off reads 1.63% to 1.83% on ``VDD``
+and 1.60% to 1.88% on ``VSS`` (``checks/targets.py``, whose rows before
+24c3451 took the supply from the drop as printed to 0.1 mV and read up to
+0.3 points off). With each partition's current spread along its straps, as
+its cells draw it, the grid's estimate is 0.93% at most (``make checks``,
+``runs/reports/21_grid_final.txt``).
 
 Clock tree
 ----------
@@ -233,18 +235,19 @@ as a whole. After routing, the ECO puts delay buffers behind the early tap
 buffers and then swaps the tree's buffers between threshold flavours on the
 extracted tree (doc/spec.rst, *Clock tree*). The arrivals below are at the taps in
 ``func``, from the tap report of the routed ECO database
-(``runs/reports/19_taps.rpt``), which also gives ``shift``.
+(``runs/reports/21_taps.rpt``), which also gives ``shift``.
 
 .. include:: taps.inc
 
-At SS the taps spread 10.6 ps (12.1 ps at TT and 15.4 ps at FF), against
-20 ps. From the ``clk`` pin to the registers the insertion is 421.8 to
-503.8 ps at SS in the tap report, which takes a partition's own insertion
+At SS the taps spread 9.8 ps (9.5 ps at TT and 10.1 ps at FF), against
+20 ps. From the ``clk`` pin to the registers the insertion is 439.1 to
+483.4 ps at SS in the tap report, which takes a partition's own insertion
 from its model. Flat timing traces every register and finds the latest at
-470.4 ps at SS, within the 595 ps limit, and a skew across the hierarchy of
-78.4 ps at SS and 50.9 ps at FF against 100 ps (run 19). The top's own
-registers set both ends of that spread: the tap compensation delays a
-register group together with its tap (doc/spec.rst, *Clock tree*).
+454.3 ps at SS, within the 595 ps limit, and a skew across the hierarchy of
+39.1 ps at SS and 41.8 ps at FF against 100 ps (run 21). The top's ECO
+matches its register branches to the partitions' mean arrival at SS after
+the tap compensation (doc/spec.rst, *Clock tree*), and they lie 11.2 ps
+before to 8.6 ps after it. At FF they lie 6.8 to 28.7 ps before it.
 
 Views
 -----
@@ -252,7 +255,7 @@ Views
 ``make views`` writes the views of every level from its final database.
 Paths are under ``build/``, and ``LEVEL`` is ``copp_slice``, ``copp_agg`` or
 ``copp_top``. The partitions' views come from their databases after the hold
-ECO (run 19), and the top's from its database after the routed ECO. The memories
+ECO (run 21), and the top's from its database after the routed ECO. The memories
 have a typical timing view only, which serves at SS and FF under a 10% derate.
 Every figure that the Liberty models give is therefore an estimate, although
 their arcs begin or end at registers and the memories enter only through the
@@ -318,13 +321,13 @@ session checks that the abstract's pins, the model's ports and the netlist's
 ports are the same, that the netlist links to the cell, memory and partition
 views, that the SPEF annotates every driver with a load, that the mode's SDC
 reads without a warning, that every register has a clock, and that the mean
-arrival file parses. Run 19's views pass all 18 sessions
-(``runs/reports/19_check_views.txt``), and their worst slacks equal
-sign-off's: at SS in ``func`` +50.9 ps for the slice, +35.9 ps for the
-aggregate partition and +26.6 ps for the top; at FF +5.3, +3.5 and
-+10.5 ps. No tool other than OpenROAD has read the views.
+arrival file parses. Run 21's views pass all 18 sessions
+(``runs/reports/21_check_views.txt``), and their worst slacks equal
+sign-off's: at SS in ``func`` +12.9 ps for the slice, +35.9 ps for the
+aggregate partition and +50.1 ps for the top; at FF +3.1, +3.5 and
++8.6 ps. No tool other than OpenROAD has read the views.
 
-The top's models (run 19) give these requirements and delays at its pins,
+The top's models (run 21) give these requirements and delays at its pins,
 measured from the edge at ``clk`` or ``mgmt_clk``. Each is the worst over the group's
 bits and both edges, and the clock-to-output is taken at the SDC's 4 fF load.
 The core clock's insertion of about 450 ps to the partitions' registers is
@@ -334,10 +337,10 @@ why the header inputs need about 300 ps of hold at the pin at SS.
 
 The models describe ``func`` only. ``scan_en`` is held at 0 there and has no
 arcs, and the resets have setup arcs alone. The clock tree path attributes of
-the top's models do not describe the block's tree. At SS they give 368.4 ps
-as the minimum and 463.8 ps as the maximum rise for ``clk`` (run 19), while
-the tap report puts the taps 209.3 to 219.9 ps and the registers 421.8 to
-503.8 ps after the pin. Use the insertion under *Clock tree*
+the top's models do not describe the block's tree. At SS they give 175.7 ps
+as the minimum and 190.4 ps as the maximum rise for ``clk`` (run 21), while
+the tap report puts the taps 207.4 to 217.2 ps and the registers 439.1 to
+483.4 ps after the pin. Use the insertion under *Clock tree*
 to balance the chip's tree.
 
 Port budgets
@@ -360,14 +363,13 @@ What is open
 ------------
 
 Each item stands with its figure in ``signoff/pending`` and in the records of
-runs 18 and 19.
+runs 20 and 21.
 
-* Three port groups exceed their maximum budgets in run 19's flat figures at
-  SS while flat setup is met: the slice's header inputs (740.5 against
-  670 ps) and scan inputs (755.1 against 655 ps), and the aggregate
-  partition's station inputs (511.6 against 445 ps).
 * The minimum side of the partitions' port budgets stays at 0, and boundary
-  hold is judged flat (see *Port budgets*).
+  hold is judged flat (see *Port budgets*). In run 21, 914 pins in five groups
+  read below it at FF, down to -13.8 ps on the slice's header inputs and
+  -28.8 ps on the aggregate partition's descriptor outputs, while every
+  boundary hold is met (worst +10.2 ps). Every maximum budget is met in run 21.
 * The views carry the limits noted above: the abstract's bounding box, the
   top's clock tree path attributes, and the sign-off tool's procedures that
   the SDCs source.

@@ -916,22 +916,22 @@ arrives with the clock of the registers around it.
 
    * - Part of the insertion delay at SS
      - Budget
-     - Measured (run 19)
+     - Measured (run 21)
    * - H-tree, ``clk`` pin to each tap, with the tap compensation
      - at most 230 ps
-     - 209.3 to 219.9 ps (tap report)
+     - 207.4 to 217.2 ps (tap report)
    * - Mean register latency inside a partition, from its clock pin
      - at most 250 ps
-     - slice 237.8 ps, aggregate 229.6 ps (views with their wires)
+     - slice 240.4 ps, aggregate 229.6 ps (views with their wires)
    * - Latest register above its partition's mean, and margin
      - 115 ps
      - slice 30 ps above the mean (run 14)
    * - Insertion from ``clk`` to the latest register, the target
      - 595 ps
-     - 470.4 ps (flat timing)
+     - 454.3 ps (flat timing)
 
 The plan's split gave the H-tree 180 ps and left 165 ps for the root driver
-and margin. The routed tree reaches its taps in 209 to 220 ps (run 19; 210
+and margin. The routed tree reaches its taps in 207 to 217 ps (run 21; 210
 to 231 ps in run 16, 206 to 222 ps in run 14), because every
 tap is padded to the longest run and the early ones are then delayed to the
 latest, so the split is set to the measured figures above. Run 16's latest

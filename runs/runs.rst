@@ -358,3 +358,33 @@ stage did not produce that figure.
      - 0
      - 0
      - 1,207.0
+   * - 21
+     - f7c8c62 (empty build folder)
+     - copp_slice
+     - one uninterrupted make signoff (release 1.1): sign-off with ``--record`` (PASS); ``--release`` (PASS)
+     - +12.9
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 4,772.3
+   * - 21
+     - f7c8c62 (empty build folder)
+     - copp_agg
+     - one uninterrupted make signoff (release 1.1): sign-off with ``--record`` (PASS); ``--release`` (PASS)
+     - +35.9
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 3,502.3
+   * - 21
+     - f7c8c62 (empty build folder)
+     - copp_top
+     - one uninterrupted make signoff (release 1.1): ECO in two rounds with the branch match and budget repair, sign-off with ``--record`` (PASS), make checks (PASS); ``--release`` (PASS)
+     - +50.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 1,198.1

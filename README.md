@@ -9,28 +9,22 @@ protocol-group and a CPU-queue bucket to every conforming packet and sends a
 `copp_slice` hardened once and placed four times, `copp_agg`, and the top
 `copp_top` on an L-shaped outline, with 20 SRAM macros.
 
-<img src="runs/img/19_copp_top_overview.png" alt="The routed L of run 19: four slices, the aggregate partition, the memories, and the H-tree in red with its tap buffers" width="800">
+<img src="runs/img/21_copp_top_overview.png" alt="The routed L of run 21: four slices, the aggregate partition, the memories, and the H-tree in red with its tap buffers" width="800">
 
-The routed top of run 19, drawn by `make picture-copp_top`: the four slices
-along the south edge, the aggregate partition in the short arm, the 20
-memories, and the core clock's H-tree in red with its tap buffers. Every
-level stands on the final port budgets.
+The routed top of run 21 (release 1.1), drawn by `make picture-copp_top`: the
+four slices along the south edge, the aggregate partition in the short arm,
+the 20 memories, and the core clock's H-tree in red with its tap buffers.
 
-In run 19 one uninterrupted `make signoff` from an empty build folder on a
-fresh clone of 8fc7b72 gives **SIGNOFF PASS** at every level, and
-`make checks` passes (flat timing, the 30 target rows, the grid estimate and
-the scan shift), in 3 hours 50 minutes. Each level also passes under
-`signoff run --release`. The design is signed off. See *Status* and
+Release 1.1 is run 21: one uninterrupted `make signoff` from an empty build
+folder on a fresh clone of f7c8c62, which gives **SIGNOFF PASS** at every
+level, and `make checks` passes (flat timing with the port budgets, the 30
+target rows, the grid estimate and the scan shift), in 3 hours. Each level
+also passes under `signoff run --release`. The design is signed off, and
+every partition pin is within its maximum port budget. Release 1.1 changes
+only the top's routed ECO: it matches the top's register branches to the
+partitions' mean arrival again after the tap compensation, and repairs the
+partitions' port budgets on the top's side. See *Status*, *Release 1.1* and
 *Release 1.0*.
-
-Release 1.1 changes only the top's routed ECO: it matches the top's register
-branches again to the partitions' mean arrival after the tap compensation, and
-repairs the partitions' port budgets on the top's side. On run 18's routed top
-(run 20, `runs/20-top-branches-and-budgets.rst`) every partition pin came
-within its maximum budget and skew across the hierarchy fell from 78.4 to
-37.8 ps, with SIGNOFF PASS at the top and `make checks` PASS. The release
-itself is one `make signoff` from an empty build folder (run 21), not yet
-finished at this commit; see *Release 1.1*.
 
 ## Documents
 
@@ -51,35 +45,35 @@ others from the flow's reports or the project's checks named in the table.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Verdicts per 1,000 cycles (workload) | at least 1000 | 1000 | sign-off bench, run 19, 8fc7b72 | closed |
-| Header to descriptor latency | at most 30 cycles | 28 | sign-off bench, run 19, 8fc7b72 | closed |
-| Slice cells, synthesis and placement (`RULES` 24) | about 24,000 | 20,819 and 21,467 (26,977 placed after the tree and routing, run 19) | run 08, afcb2fa; run 19, 8fc7b72 | estimate |
-| Aggregate cells, synthesis and placement | about 18,000 | 17,869 and 18,549 (21,340 placed after routing, run 19) | run 08, afcb2fa; run 19, 8fc7b72 | estimate |
-| Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,788 (7,734 placed after routing, run 19) | run 17, eaf7e97; run 19, 8fc7b72 | estimate |
-| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, recorded; **PASS** under `--release` (29) | run 19, 8fc7b72 | closed |
-| copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, recorded; **PASS** under `--release` (29) | run 19, 8fc7b72 | closed |
-| copp_top sign-off verdict | SIGNOFF PASS | **PASS**, 29 checks, recorded; **PASS** under `--release` (30) | run 19, 8fc7b72 | closed |
-| Setup / hold slack, copp_slice (sign-off) | at least 0 | +50.9 / +5.3 ps | run 19, 8fc7b72 | closed |
-| Setup / hold slack, copp_agg (sign-off) | at least 0 | +35.9 / +3.5 ps | run 19, 8fc7b72 | closed |
-| Setup / hold slack, copp_top (sign-off) | at least 0 | +26.6 / +10.5 ps | run 19, 8fc7b72 | closed |
-| Utilization, routed slice / aggregate | 54% / 52% | 54.39% / 52.10% | run 19, 8fc7b72 | closed |
-| Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,949.8 / 8,622.0 | run 19, 8fc7b72 | closed |
-| Channels between partitions | at most 12 um | 10.37 um (slices), 11.88 um (aggregate) | checks/targets.py, run 19, 8fc7b72 | closed |
-| Tap arrival spread | at most 20 ps | 10.5 / 12.0 / 15.5 ps at SS / TT / FF after the routed ECO's compensation and retune (`runs/reports/19_taps.rpt`) | run 19, 8fc7b72 | closed |
-| Insertion delay (flat, SS) | at most 595 ps | 470.4 ps, latest register | flat timing, run 19, 8fc7b72 | closed |
-| Mean register latency inside a partition (SS, from its clk pin) | at most 250 ps | slice 237.8 ps, aggregate 229.6 ps | views, run 19, 8fc7b72 | closed |
-| Skew in a partition (flat, SS) | at most 80 ps | slice 28.8 ps, aggregate 22.2 ps | flat timing, run 19, 8fc7b72 | closed |
-| Skew across the hierarchy (flat) | at most 100 ps | 78.4 ps at SS, 50.9 ps at FF | flat timing, run 19, 8fc7b72 | closed |
-| Flat hold across partition boundaries (FF) | no violation | every boundary met, worst +4.9 ps (`u_agg` to the top) | flat timing, run 19, 8fc7b72 | closed |
-| Flat setup (SS) and hold (FF) | at least 0 | +28.9 ps / +4.9 ps in both modes (`runs/flat/`, `runs/reports/19_flat_summary.txt`) | flat timing, run 19, 8fc7b72 | closed |
-| Hold buffers | under 10% of cell area | slice 7.75%, aggregate 4.07%, top 6.75% | checks/targets.py, run 19, 8fc7b72 | closed |
-| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.237%, aggregate 0.448%; top 2.12% VDD and 2.11% VSS in sign-off, worst at the FIFO memory; summed at each partition 1.54% to 2.26% | sign-off ir and checks/targets.py, run 19, 8fc7b72 | closed |
-| Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 19, 8fc7b72 | closed |
-| Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 87% / 100% | sign-off mutants, run 19, 8fc7b72 | closed |
-| Coverage | 90% of lines and branches | slice 98.9% / 97.9%, agg 100% / 100%, top 99.1% / 98.6% | sign-off coverage, run 19, 8fc7b72 | closed |
-| One `make signoff` from an empty build folder | SIGNOFF PASS at every level, `make checks` PASS | PASS at every level and `make checks` PASS in one invocation from an empty build folder, 3 h 50 min | run 19, 8fc7b72 | closed |
-| Port budgets, maximum side, against flat figures | flat figure within its budget | three groups over: slice header inputs 740.5 / 670 ps, slice scan inputs 755.1 / 655 ps, aggregate station inputs 511.6 / 445 ps; flat setup met (`runs/flat/budgets_slow.txt`) | flat timing, run 19, 8fc7b72 | open |
-| Port budgets, minimum side | a budget per group | left at 0; flat figures at FF down to -12.5 and -32.3 ps, judged by flat boundary hold (all met) | flat timing, run 19, 8fc7b72 | open |
+| Verdicts per 1,000 cycles (workload) | at least 1000 | 1000 | sign-off bench, run 21, f7c8c62 | closed |
+| Header to descriptor latency | at most 30 cycles | 28 | sign-off bench, run 21, f7c8c62 | closed |
+| Slice cells, synthesis and placement (`RULES` 24) | about 24,000 | 20,819 and 21,467 (27,015 placed after the tree and routing, run 21) | run 08, afcb2fa; run 21, f7c8c62 | estimate |
+| Aggregate cells, synthesis and placement | about 18,000 | 17,869 and 18,549 (21,340 placed after routing, run 21) | run 08, afcb2fa; run 21, f7c8c62 | estimate |
+| Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,788 (7,727 placed after routing, run 21) | run 17, eaf7e97; run 21, f7c8c62 | estimate |
+| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, recorded; **PASS** under `--release` (29) | run 21, f7c8c62 | closed |
+| copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, recorded; **PASS** under `--release` (29) | run 21, f7c8c62 | closed |
+| copp_top sign-off verdict | SIGNOFF PASS | **PASS**, 29 checks, recorded; **PASS** under `--release` (30) | run 21, f7c8c62 | closed |
+| Setup / hold slack, copp_slice (sign-off) | at least 0 | +12.9 / +3.1 ps | run 21, f7c8c62 | closed |
+| Setup / hold slack, copp_agg (sign-off) | at least 0 | +35.9 / +3.5 ps | run 21, f7c8c62 | closed |
+| Setup / hold slack, copp_top (sign-off) | at least 0 | +50.1 / +8.6 ps | run 21, f7c8c62 | closed |
+| Utilization, routed slice / aggregate | 54% / 52% | 54.42% / 52.10% | run 21, f7c8c62 | closed |
+| Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,949.8 / 8,622.0 | run 21, f7c8c62 | closed |
+| Channels between partitions | at most 12 um | 10.37 um (slices), 11.88 um (aggregate) | checks/targets.py, run 21, f7c8c62 | closed |
+| Tap arrival spread | at most 20 ps | 9.8 / 9.5 / 10.1 ps at SS / TT / FF after the routed ECO's compensation and retune (`runs/reports/21_taps.rpt`) | run 21, f7c8c62 | closed |
+| Insertion delay (flat, SS) | at most 595 ps | 454.3 ps, latest register | flat timing, run 21, f7c8c62 | closed |
+| Mean register latency inside a partition (SS, from its clk pin) | at most 250 ps | slice 240.4 ps, aggregate 229.6 ps | views, run 21, f7c8c62 | closed |
+| Skew in a partition (flat, SS) | at most 80 ps | slice 32.4 ps, aggregate 22.2 ps | flat timing, run 21, f7c8c62 | closed |
+| Skew across the hierarchy (flat) | at most 100 ps | 39.1 ps at SS, 41.8 ps at FF | flat timing, run 21, f7c8c62 | closed |
+| Flat hold across partition boundaries (FF) | no violation | every boundary met, worst +10.2 ps (`u_agg` to the top) | flat timing, run 21, f7c8c62 | closed |
+| Flat setup (SS) and hold (FF) | at least 0 | +12.9 ps / +4.7 ps in both modes (`runs/flat/`, `runs/reports/21_flat_summary.txt`) | flat timing, run 21, f7c8c62 | closed |
+| Hold buffers | under 10% of cell area | slice 7.83%, aggregate 4.07%, top 5.91% | checks/targets.py, run 21, f7c8c62 | closed |
+| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.237%, aggregate 0.448%; top 2.12% VDD and 2.11% VSS in sign-off, worst at the FIFO memory; summed at each partition 1.81% to 2.28% (`runs/reports/21_targets_ir_fixed.txt`) | sign-off ir, run 21, f7c8c62; checks/targets.py at 24c3451 on run 21 | closed |
+| Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 21, f7c8c62 | closed |
+| Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 87% / 100% | sign-off mutants, run 21, f7c8c62 | closed |
+| Coverage | 90% of lines and branches | slice 98.9% / 97.9%, agg 100% / 100%, top 99.1% / 98.6% | sign-off coverage, run 21, f7c8c62 | closed |
+| One `make signoff` from an empty build folder | SIGNOFF PASS at every level, `make checks` PASS | PASS at every level and `make checks` PASS in one invocation from an empty build folder, 3 h 0 min | run 21, f7c8c62 | closed |
+| Port budgets, maximum side, against flat figures | flat figure within its budget | every pin within its budget; closest the slice's scan outputs 615.8 / 620 ps and header inputs 638.0 / 670 ps (`runs/flat/budgets_slow.txt`) | flat timing, run 21, f7c8c62 | closed |
+| Port budgets, minimum side | a budget per group | left at 0; 914 pins in five groups below it at FF, down to -13.8 ps on the slice's header inputs and -28.8 ps on the descriptor outputs, judged by flat boundary hold (all met) | flat timing, run 21, f7c8c62 | open |
 
 ## Tools
 
@@ -96,32 +90,37 @@ four-state reset check (`tests/xcheck/run.sh`), the slice's flow through
 global placement with the floorplan and scan check, and sign-off's early
 checks at every level. It passed on a clean clone with an empty HOME at
 dd2c737 in 21 minutes, beside run 21's detailed routing (and at bdb0e5e in
-15 minutes). The commits after dd2c737 change documents, run records and two
-comments of the flow.
+15 minutes). The commits after dd2c737 change documents, run records, two
+comments of the flow and the IR rows of `checks/targets.py`.
 
 `make -j4 signoff` builds every level from synthesis and runs sign-off on
 each, then `make checks`. The slice routes on 8 threads and the aggregate
 partition on 6, side by side, and the top on 12 once both are done. The ECO
 stages run in rounds where needed (`flow/eco_rounds.sh`): a second
 round repairs hold on the first round's extraction, and at the top it first
-retunes the H-tree's taps. A
+retunes the H-tree's taps. The top's ECO also matches its register branches to
+the partitions' mean arrival again and repairs the partitions' port budgets on
+its side (`flow/clock_top.tcl`, `flow/budgets_top.tcl`). A
 partition's chain is synthesis, floorplan, placement, scan stitching, the
 clock tree, global and detailed routing, the final database, the hold and
 slew ECO, GDS and views (`make signoff-copp_slice`, likewise `copp_agg`). The
 top waits for both partitions' views and GDS, so that it is assembled from
 exactly what their own sign-off judges, and `make gds-copp_top` takes it
-through its routed ECO (tap compensation and retune, slew and hold) to the assembled GDS
-of the L. The bump map is regenerated from the top's grid before its
-sign-off. Run 19 ran `make -j4 signoff` from an empty build folder in one
-invocation in 3 hours 49 minutes (07:07 to 10:57): the slice 2 hours 27
-minutes to its views (62 minutes of detailed route, 76 of ECO over three
-routing attempts), then the top 29 minutes from its floorplan to its final
-database and 28 for its ECO in two rounds, about 16 for its sign-off and 10
-for `make checks`. The aggregate partition had finished its sign-off at 07:58.
+through its routed ECO (tap compensation and retune, branch match, slew, hold
+and port budgets) to the assembled GDS of the L. The bump map is regenerated
+from the top's grid before its sign-off. Run 21 ran `make -j4 signoff` from an
+empty build folder in one invocation in 2 hours 59 minutes (17:36 to 20:35):
+the slice 1 hour 52 minutes to its views (69 minutes of detailed route, 34 of
+ECO routed on its first attempt), then the top 26 minutes from its floorplan
+to its final database and 22 for its ECO in two rounds, 11 for its sign-off
+and 8 for `make checks`. The aggregate partition had finished its sign-off at
+18:31. Run 19 took 3 hours 50 minutes, with the slice's ECO on its third
+routing attempt.
 
 `make checks` runs the project's own checks on the final databases: flat
 timing in both modes at SS and FF (`make flat`, results and the partitions'
-port budgets in `runs/flat/`, now those of run 19), the targets that sign-off does not measure,
+port budgets in `runs/flat/`, now those of run 21, with each group's worst
+path taken apart by `checks/port_paths.tcl`), the targets that sign-off does not measure,
 the top's IR drop with each partition's current spread along its straps
 (`flow/grid_top.tcl`), and the scan shift simulation. `make grid-copp_top`
 gives that estimate on the top's grid alone, and also with sign-off's model,
@@ -150,11 +149,11 @@ are not stages and run even then, so use it on a stage target such as
 ## Status
 
 Figures come from the runs and commits in the table; this text describes the
-tree as of the commit that last changed it. The latest results are run 19
-(`runs/19-clean-make-signoff.rst`): one uninterrupted `make signoff` from an
-empty build folder on a fresh clone of 8fc7b72. It reproduced run 18
-(`runs/18-clean-make-signoff.rst`) exactly: the same final databases, views,
-sign-off figures and flat timing reports.
+tree as of the commit that last changed it. The latest results are run 21
+(`runs/21-clean-make-signoff.rst`): release 1.1, one uninterrupted
+`make signoff` from an empty build folder on a fresh clone of f7c8c62. Run 20
+(`runs/20-top-branches-and-budgets.rst`) took release 1.0's port groups apart
+and tried the new ECO on run 18's routed top first.
 
 The RTL is frozen as of 538a891 (see *RTL freeze* in doc/spec.rst). No change
 to `rtl/` was needed since.
@@ -164,66 +163,71 @@ Closed:
 * RTL of every level at full size (`RULES` 24), with the testbench's twelve
   runs passing at every level, coverage above 97%, and the mutant bar met at
   every level.
-* One uninterrupted `make signoff` from an empty build folder (run 19,
-  3 hours 50 minutes): copp_slice, copp_agg and copp_top **SIGNOFF PASS**,
-  recorded, and `make checks` PASS. Each level also gives SIGNOFF PASS under
-  `signoff run --release` on run 19's databases. The top: setup +26.6 ps,
-  hold +10.5 ps, IR 2.12% on VDD and 2.11% on VSS against 2.5%, 0 DRC
-  markers.
+* One uninterrupted `make signoff` from an empty build folder (run 21,
+  3 hours): copp_slice, copp_agg and copp_top **SIGNOFF PASS**, recorded, and
+  `make checks` PASS. Each level also gives SIGNOFF PASS under `signoff run
+  --release` on run 21's databases. The top: setup +50.1 ps, hold +8.6 ps,
+  IR 2.12% on VDD and 2.11% on VSS against 2.5%, 0 DRC markers.
+* Every partition pin within its maximum port budget in flat timing (run 21,
+  `port budgets -max` PASS). Release 1.0 had four pins over in three groups
+  (the slice's header inputs 740.5 ps against 670, its scan inputs 755.1
+  against 655, the aggregate partition's station inputs 511.6 against 445).
+  Their worst paths (`runs/reports/19_port_paths_slow.txt`) showed the cause:
+  two `HB4xp67` hold buffers of 208 and 220 ps at SS on one header pin and one
+  scan pin, left by the tree stage's hold repair on unrouted taps, and a
+  station input's `INVx1` of 99 ps behind a register 48 ps late. The top's ECO
+  now takes off feed-through hold buffers that hold does not need and speeds
+  up the top's cells on a budget pin's worst path, and flat timing fails on a
+  pin beyond its budget unless signoff/pending lists that side.
+* The top's register branches back at the common insertion: 11.2 ps before to
+  8.6 ps after the partitions' mean arrival at SS in run 21, against 38.8 ps
+  before to 30.8 ps after in release 1.0. Skew across the hierarchy 39.1 ps at
+  SS and 41.8 ps at FF (78.4 and 50.9 ps), insertion 454.3 ps (470.4 ps).
+* The taps spread 9.8 / 9.5 / 10.1 ps at SS / TT / FF (21.7 ps at SS after
+  the first ECO round). The ECO's second round swaps the tree's buffers between
+  threshold flavours on the first round's extraction, which keeps every wire.
+* Flat timing of run 21, both modes: setup +12.9 ps at SS, hold +4.7 ps at FF,
+  every boundary hold met (worst +10.2 ps, release 1.0 +4.9 ps).
+* `make checks` passes in run 21: 30 of 30 target rows, the grid estimate with
+  the current spread (0.93% at most), the scan shift of all 21 chains.
 * The top's grid meets sign-off's IR model, which joins a hardened partition's
-  supply pin to the middle of each of its straps. An M8 pair over each
-  partition stands on that line, the stacks there have four cut rows, and M9
-  runs at a twelfth of the slice pitch (run 17).
-* The taps spread 10.5 / 12.0 / 15.5 ps at SS / TT / FF (35.7 ps at SS before
-  the ECO). The ECO's second round swaps the tree's buffers between threshold
-  flavours on the first round's extraction, which keeps every wire.
-* Flat timing of run 19, both modes: setup +28.9 ps at SS, hold +4.9 ps at FF,
-  every boundary hold met (worst +4.9 ps), skew across the hierarchy 78.4 ps,
-  insertion 470.4 ps, skew in the partitions 28.8 ps at most.
-* `make checks` passes in run 19: 30 of 30 target rows (summed IR 2.26% at
-  most), the grid estimate with the current spread (0.84% at most) and the scan
-  shift of all 21 chains.
-* The hand-off views of run 19 read back into OpenROAD at every level, corner
-  and mode (`make check-views`, 18 of 18 sessions), with the same worst slacks
-  as sign-off. The integration notes' tables are generated from run 19's top.
-* The cause of the rise in skew across the hierarchy from 42.4 ps (run 17) to
-  78.4 ps, read from the tap reports before and after the top's ECO: the tap
-  compensation delays a register group's registers on top of the branch delay
-  buffers that already matched them to the common insertion (doc/spec.rst,
-  *Clock tree*). The ECO now matches the branches again (f7c8c62).
-* The cause of the three groups over their maximum budgets, read from their
-  worst paths in run 19 (`runs/reports/19_port_paths_slow.txt`): two
-  `HB4xp67` hold buffers on one header pin and one scan pin, 208 and 220 ps at
-  SS, left by the tree stage's hold repair on unrouted taps, and a station
-  input's `INVx1` of 99 ps behind a register 48 ps late. The ECO now repairs
-  the budgets on the top's side (f7c8c62), and flat timing fails on a pin
-  beyond its budget unless signoff/pending lists it.
+  supply pin to the middle of each of its straps (run 17).
+* The hand-off views of run 21 read back into OpenROAD at every level, corner
+  and mode (`make check-views`, 18 of 18 sessions, with the same worst slacks as sign-off). The integration notes'
+  tables are generated from run 21's top.
 
 Open (each with its figure in signoff/pending and the runs' records):
 
-* Three port groups exceed their maximum budgets in release 1.0's flat
-  figures (the slice's header inputs 740.5 against 670 ps and its scan inputs
-  755.1 against 655, the aggregate partition's station inputs 511.6 against
-  445), while flat setup is met. Run 20 met every maximum budget with the new
-  ECO; release 1.1 (run 21) is still running at this commit.
-* The minimum side of the port budgets stays at 0, judged by flat timing. Four
-  groups read below it at FF (run 20: the slice's header inputs -12.0 ps and
-  station outputs -8.6, the aggregate partition's station outputs -8.6 and
-  descriptor outputs -33.9). The header figure comes from the 5% early
-  derate on the reference pin and the slices' mean sitting after it, and the
-  descriptor figure from the FIFO memory's hold requirement; padding the
-  descriptor path would cost about 100 ps of its 24 ps at SS. Flat boundary
-  hold is met on every path.
+* The minimum side of the port budgets stays at 0, judged by flat timing. Five
+  groups read below it at FF in run 21, on 914 pins: the slice's header inputs
+  down to -13.8 ps, station outputs -1.8 and scan inputs -10.6, the aggregate
+  partition's station outputs -15.3 and descriptor outputs -28.8. The header
+  figure comes from the 5% early derate on the reference pin, which arrives
+  before the slices' mean, with only a port buffer behind it. The descriptor
+  figure comes from the FIFO memory's hold requirement, and padding that path
+  by 29 ps at FF would cost about 90 ps of the 24.3 ps left at SS. Flat
+  boundary hold is met on every path.
 
 Known weaknesses, not targets:
 
-* The top's register branches are matched at SS only. In run 20 they lay 5.6
-  to 27.1 ps before the partitions at FF, where flat timing and sign-off judge
-  the boundary holds (worst +3.4 ps in run 20).
+* The top's register branches are matched at SS only. In run 21 they lay 6.8
+  to 28.7 ps before the partitions at FF, where flat timing and sign-off judge
+  the boundary holds (worst +10.2 ps).
 * The first ECO round times its budget repair with its new nets unwired. In
   run 20 two `HB1xp67` repeaters of the slew repair read 263 ps behind a slice
-  output in the edited netlist and 374 ps once routed, and the second round
-  repaired them.
+  output in the edited netlist and 374 ps once routed, and in run 21 such
+  repeaters left four pins over their budgets after the first round. The
+  second round repaired them both times, and the slice's scan outputs ended
+  4.2 ps inside their budget in run 21.
+* The budget repair's faster cells keep a pin's hold slack at FF but not its
+  figure against the minimum budget.
+* Run 21's slice is not release 1.0's. Its stages and their inputs are the
+  same, but the detailed placement at the end of its tree stage mirrored
+  11,252 instances against 11,254 in run 19, while the machine ran other work;
+  every later slice database differs. Its setup at sign-off is +12.9 ps
+  (release 1.0 +50.9 ps), and its ECO routed on its first attempt. Runs 18 and
+  19, which ran alone, matched byte for byte. The aggregate partition matched
+  run 19 byte for byte.
 * `pad_hold` (`flow/hold_pad.tcl`) passes its margin to `find_timing_paths` in
   seconds, which OpenSTA reads in picoseconds, so it pads only endpoints below
   0 ps. It is a stage input of every level, so its fix waits for a rebuild of
@@ -246,11 +250,56 @@ Known weaknesses, not targets:
 * The slice's four-entry request queue is never filled by legal traffic,
   because credits come back within the round trip; it stays as a guard.
 
+## Release 1.1
+
+Release 1.1 is run 21's databases: every level built by one uninterrupted
+`make -j4 signoff` from an empty build folder on a fresh clone of f7c8c62,
+from 17:36 to 20:35. Every figure in the targets table comes from run 21
+unless the row names another run. Its partitions are built by the same stages
+as release 1.0's (`STAGE_DRY_RUN=1 make gds-copp_top` on run 19's build at
+f7c8c62 lists all 28 partition stages as up to date), and its top runs the new
+ECO. `signoff run --release` on each level of run 21's build folder, each with
+its own `--out`:
+
+| Level | `--release` verdict | Report |
+|---|---|---|
+| copp_slice | SIGNOFF PASS, 29 checks | `runs/reports/21_copp_slice_release.txt` |
+| copp_agg | SIGNOFF PASS, 29 checks | `runs/reports/21_copp_agg_release.txt` |
+| copp_top | SIGNOFF PASS, 30 checks | `runs/reports/21_copp_top_release.txt` |
+
+The pending row is `port_budgets_min`, a hand-off figure of the port budgets;
+`port_budgets_flat` is closed. The commits after f7c8c62 change documents, run
+records, two comments of the flow (`flow/budgets_top.tcl`,
+`flow/settings_top.tcl`, both inputs of the top's ECO stage, which therefore
+runs again at a later commit) and the IR rows of `checks/targets.py`.
+
+| Figure | Release 1.0 (run 19) | Run 20 | Release 1.1 (run 21) |
+|---|---|---|---|
+| Port pins over a maximum budget (flat, SS) | 4, in three groups | 0 | 0 |
+| Slice header / scan / aggregate station inputs (flat, SS) | 740.5 / 755.1 / 511.6 ps | 639.6 / 639.4 / 412.3 ps | 638.0 / 638.2 / 402.4 ps |
+| Port pins below a minimum budget (flat, FF) | 895, in four groups | 893, in four groups | 914, in five groups |
+| Figures at FF of those groups | -12.5, -5.1, -8.7, -32.3 ps | -12.0, -8.6, -8.6, -33.9 ps | -13.8, -1.8, -10.6, -15.3, -28.8 ps |
+| Skew across the hierarchy, SS / FF (flat) | 78.4 / 50.9 ps | 37.8 / 39.9 ps | 39.1 / 41.8 ps |
+| Top's mean clock arrival, SS / FF (views) | 421.1 / 265.4 ps | - | 420.9 / 264.7 ps |
+| Insertion at SS (flat, latest register) | 470.4 ps | 450.4 ps | 454.3 ps |
+| Top's register branches against the partitions' mean at SS | -38.8 to +30.8 ps | -11.8 to +15.7 ps | -11.2 to +8.6 ps |
+| Tap spread SS / TT / FF | 10.6 / 12.1 / 15.4 ps | 9.2 / 12.1 / 15.6 ps | 9.8 / 9.5 / 10.1 ps |
+| Worst boundary hold at FF (flat) | +4.9 ps | +3.4 ps | +10.2 ps |
+| Flat setup at SS | +28.9 ps | +35.9 ps | +12.9 ps (a slice path) |
+| Top sign-off setup / hold | +26.6 / +10.5 ps | +48.6 / +10.6 ps | +50.1 / +8.6 ps |
+| Top hold buffers | 80.7 um2, 6.75% | 91.0 um2, 7.54% | 70.8 um2, 5.91% |
+
+Run 20 ran the new ECO on run 18's partitions and routed top, with its second
+round by hand. The groups at FF are the slice's header inputs, its station
+outputs, (in run 21) its scan inputs, and the aggregate partition's station and
+descriptor outputs.
+
 ## Release 1.0
 
 Release 1.0 is run 19's databases: every level built by one uninterrupted
-`make signoff` from an empty build folder at 8fc7b72. Every figure in the
-table above comes from run 19 unless the row names another run.
+`make signoff` from an empty build folder at 8fc7b72. To rebuild it, check
+out 8fc7b72 and run `make -j4 signoff` from an empty build folder; run 19 did
+so in 3 hours 50 minutes and reproduced run 18 byte for byte.
 `signoff run --release` on each level of run 19's build folder:
 
 | Level | `--release` verdict | Report |
@@ -259,37 +308,6 @@ table above comes from run 19 unless the row names another run.
 | copp_agg | SIGNOFF PASS, 29 checks | `runs/reports/19_copp_agg_release.txt` |
 | copp_top | SIGNOFF PASS, 30 checks | `runs/reports/19_copp_top_release.txt` |
 
-The pending rows are `port_budgets_flat` and `port_budgets_min`: both are
-hand-off figures of the port budgets, while every timing target of the
-assembled design is met. The commits after 8fc7b72 add the views' read-back
-check (`make check-views`), move two steps of flat timing into a file shared
-with it (flat timing on run 18 gave the same reports before and after), and
-change documents and run records; none is an input of a stage of
-`make signoff`.
-
-To rebuild release 1.0, check out 8fc7b72 and run `make -j4 signoff` from an
-empty build folder; run 19 did so in 3 hours 50 minutes and reproduced run 18
-byte for byte.
-
-## Release 1.1
-
-Release 1.1 is to be one `make -j4 signoff` from an empty build folder on a
-fresh clone of f7c8c62 (run 21), started at 17:36 and not finished at this
-commit. Its partitions are built by the same stages as release 1.0's
-(`STAGE_DRY_RUN=1 make gds-copp_top` on run 19's build at f7c8c62 lists every
-partition stage as up to date), and its top runs the new ECO. Run 20 gave these
-figures with the same ECO on run 18's partitions and routed top:
-
-| Figure | Release 1.0 (run 19) | Run 20 |
-|---|---|---|
-| Port pins over a maximum budget (flat, SS) | 4, in three groups | 0 |
-| Slice header / scan / aggregate station inputs (flat, SS) | 740.5 / 755.1 / 511.6 ps | 639.6 / 639.4 / 412.3 ps |
-| Port pins below a minimum budget (flat, FF) | 895, in four groups | 893, in four groups |
-| Skew across the hierarchy, SS / FF (flat) | 78.4 / 50.9 ps | 37.8 / 39.9 ps |
-| Insertion at SS (flat, latest register) | 470.4 ps | 450.4 ps |
-| Top's register branches against the partitions' mean at SS | -38.8 to +30.8 ps | -11.8 to +15.7 ps |
-| Tap spread SS / TT / FF | 10.6 / 12.1 / 15.4 ps | 9.2 / 12.1 / 15.6 ps |
-| Worst boundary hold at FF (flat) | +4.9 ps | +3.4 ps |
-| Flat setup at SS | +28.9 ps | +35.9 ps |
-| Top sign-off setup / hold | +26.6 / +10.5 ps | +48.6 / +10.6 ps |
-| Top hold buffers | 80.7 um2, 6.75% | 91.0 um2, 7.54% |
+Release 1.0's pending rows were `port_budgets_flat` and `port_budgets_min`,
+both hand-off figures of the port budgets, while every timing target of the
+assembled design was met. Its figures are in `runs/19-clean-make-signoff.rst`.
