@@ -89,9 +89,8 @@ lock, design, bench, coverage and mutant checks at every level, the
 four-state reset check (`tests/xcheck/run.sh`), the slice's flow through
 global placement with the floorplan and scan check, and sign-off's early
 checks at every level. It passed on a clean clone with an empty HOME at
-dd2c737 in 21 minutes, beside run 21's detailed routing (and at bdb0e5e in
-15 minutes). The commits after dd2c737 change documents, run records, two
-comments of the flow and the IR rows of `checks/targets.py`.
+7bd59b2 in 14 minutes, and at dd2c737 in 21 minutes beside run 21's detailed
+routing. The commits after 7bd59b2 change the README only.
 
 `make -j4 signoff` builds every level from synthesis and runs sign-off on
 each, then `make checks`. The slice routes on 8 threads and the aggregate
@@ -120,7 +119,9 @@ routing attempt.
 `make checks` runs the project's own checks on the final databases: flat
 timing in both modes at SS and FF (`make flat`, results and the partitions'
 port budgets in `runs/flat/`, now those of run 21, with each group's worst
-path taken apart by `checks/port_paths.tcl`), the targets that sign-off does not measure,
+path taken apart by `checks/port_paths.tcl`; a pin beyond its budget fails flat
+timing unless signoff/pending lists that side, as `port_budgets_min` lists the
+minimum side), the targets that sign-off does not measure,
 the top's IR drop with each partition's current spread along its straps
 (`flow/grid_top.tcl`), and the scan shift simulation. `make grid-copp_top`
 gives that estimate on the top's grid alone, and also with sign-off's model,
