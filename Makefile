@@ -25,8 +25,14 @@ checks:
 	if [ $$status -ne 0 ]; then echo "checks FAIL"; else echo "checks PASS"; fi; \
 	exit $$status
 
+# Host and tool versions, for the run record
+.PHONY: host-info
+host-info:
+	@mkdir -p build
+	flow/host_info.sh > build/host.txt
+
 # Every level from synthesis to GDS and its sign-off run, then the project checks
 .PHONY: signoff
-signoff: signoff-copp_slice signoff-copp_agg gds-copp_top bumps-copp_top
+signoff: host-info signoff-copp_slice signoff-copp_agg gds-copp_top bumps-copp_top
 	signoff run signoff/copp_top.toml $(SIGNOFF_ARGS) --out build/signoff/copp_top
 	$(MAKE) checks

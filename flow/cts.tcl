@@ -3,6 +3,7 @@ source flow/settings.tcl
 set corners {slow fast}
 source flow/corners.tcl
 source flow/hold_pad.tcl
+source flow/tree_report.tcl
 set level $::env(LEVEL)
 read_db build/$level/4_3_stitch.odb
 source flow/timing_setup.tcl
@@ -285,26 +286,6 @@ read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Insertion is counted from the clk pin, so the port's driving cell is left out.
-proc report_tree {label} {
-    lassign [::clock_arrival::measure clk] name pins means
-    set root_pin [lindex [get_pins -of_objects [get_nets clk] -filter "direction == input"] 0]
-    set at_port [dict get [::clock_arrival::at_vertex [lindex [$root_pin vertices] 0] rise] clk]
-    foreach corner [dict keys $means] {
-        set low ""
-        set high ""
-        dict for {pin times} $pins {
-            set time [dict get $times $corner]
-            if {$low eq "" || $time < $low} { set low $time }
-            if {$high eq "" || $time > $high} { set high $time }
-        }
-        set start [dict get $at_port $corner]
-        puts [format "cts: %s %s insertion from the pin mean %.1f ps, min %.1f, max %.1f, spread %.1f, pin %.1f, %d registers" \
-            $label $corner [expr {([dict get $means $corner] - $start) * 1e12}] [expr {($low - $start) * 1e12}] \
-            [expr {($high - $start) * 1e12}] [expr {($high - $low) * 1e12}] [expr {$start * 1e12}] [dict size $pins]]
-    }
-    return [expr {([dict get $means slow] - [dict get $at_port slow]) * 1e12}]
-}
 set insertion [report_tree tree]
 
 # Common insertion
@@ -340,36 +321,8 @@ pad_hold $hold_margin_ps $hold_cell
 repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap -max_passes 5
 
 # Detailed placement
+# optimize_mirroring gives different results from the same database in a session that has run the
+# threaded steps above, so it runs in a session of its own (flow/mirror.tcl) on the database below.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
-
-# Reports at both corners
-set reports build/$level/5_cts
-report_tree final
-set hold_cells 0
-set hold_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} {
-        incr hold_cells
-        set hold_area [expr {$hold_area + $area}]
-    }
-}
-write_slack_summary $reports.summary.rpt
-set summary [open $reports.summary.rpt a]
-puts $summary "hold buffers $hold_cells, [format %.1f $hold_area] um2, [format %.2f [expr {100 * $hold_area / $cell_area}]]% of [format %.1f $cell_area] um2 of cells"
-close $summary
-puts [exec cat $reports.summary.rpt]
-report_clock_skew -setup > $reports.skew.rpt
-report_clock_skew -hold >> $reports.skew.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports.paths.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $reports.paths.rpt
-report_design_area
-
-write_db build/$level/5_cts.odb
+write_db build/$level/5_0_tree.odb

@@ -112,9 +112,13 @@ $(addprefix stitch-,$(PARTITIONS)): stitch-%: place-%
 	  env LEVEL=$* $(OPENROAD_PYTHON) flow/scan_stitch.py
 
 # Clock tree and repair at both corners
+# optimize_mirroring runs in a session of its own, which repeats exactly (flow/mirror.tcl).
 $(addprefix cts-,$(PARTITIONS)): cts-%: stitch-%
-	$(STAGE) --inputs build/$*/4_3_stitch.odb flow/cts.tcl $(BACKEND) constraints/$*_func.sdc --outputs build/$*/5_cts.odb -- \
-	  env LEVEL=$* $(OPENROAD) flow/cts.tcl
+	$(STAGE) --inputs build/$*/4_3_stitch.odb flow/cts.tcl flow/tree_report.tcl flow/mirror.tcl flow/cts_report.tcl flow/libs.tcl \
+	  $(BACKEND) constraints/$*_func.sdc --outputs build/$*/5_0_tree.odb build/$*/5_cts.odb -- \
+	  bash -c 'LEVEL=$* $(OPENROAD) flow/cts.tcl && \
+	  DB_IN=build/$*/5_0_tree.odb DB_OUT=build/$*/5_cts.odb $(OPENROAD) flow/mirror.tcl && \
+	  LEVEL=$* $(OPENROAD) flow/cts_report.tcl'
 
 # Global route and repair on its parasitics
 $(addprefix groute-,$(PARTITIONS)): groute-%: cts-%
@@ -162,8 +166,10 @@ tap_report = rm -f $(2) && for corner in $(TOP_CORNERS); do for mode in $(TOP_MO
 stitch-copp_top: place-copp_top
 	$(STAGE) --inputs build/copp_top/4_place.odb flow/scan_stitch_top.py flow/stitch_top.tcl flow/timing_setup.tcl \
 	  constraints/copp_top_func.sdc $(SETTINGS) flow/settings_top.tcl \
-	  --outputs build/copp_top/4_3_stitch.odb -- \
-	  bash -c 'LEVEL=copp_top $(OPENROAD_PYTHON) flow/scan_stitch_top.py && LEVEL=copp_top $(OPENROAD) flow/stitch_top.tcl'
+	  flow/mirror.tcl flow/run_top.tcl --outputs build/copp_top/4_3_stitch_dpl.odb build/copp_top/4_3_stitch.odb -- \
+	  bash -c 'LEVEL=copp_top $(OPENROAD_PYTHON) flow/scan_stitch_top.py && LEVEL=copp_top $(OPENROAD) flow/stitch_top.tcl && \
+	  DB_IN=build/copp_top/4_3_stitch_dpl.odb DB_OUT=build/copp_top/4_3_stitch.odb LEVEL=copp_top SCRIPT=flow/mirror.tcl \
+	  $(OPENROAD) flow/run_top.tcl'
 
 cts-copp_top: stitch-copp_top
 	$(STAGE) --inputs build/copp_top/4_3_stitch.odb flow/htree_top.py flow/cts_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/timing_setup.tcl \

@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import os
+import re
 import subprocess
 import sys
 import time
@@ -21,6 +22,21 @@ def digest(inputs, variables, command):
     return hasher.hexdigest()
 
 
+def sourced(paths):
+    """Files that the Tcl and SDC inputs source by a literal path, such as the signoff SDC library."""
+    found = []
+    pending = [path for path in paths if path.endswith((".tcl", ".sdc"))]
+    while pending:
+        path = pending.pop()
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                match = re.match(r"\s*source\s+([^\s$\[;]+)\s*$", line)
+                if match and os.path.isfile(match.group(1)) and match.group(1) not in paths + found:
+                    found.append(match.group(1))
+                    pending.append(match.group(1))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stamp", required=True)
@@ -36,7 +52,11 @@ def main():
     if missing:
         sys.exit(f"stage: missing input {' '.join(missing)}")
 
-    current = digest(sorted(set(args.inputs)), args.env, command)
+    # A file that an input sources counts as an input too. The SDC files source the signoff command's
+    # library, which the stages' results depend on and which lies outside the repository.
+    inputs = sorted(set(args.inputs))
+    extra = sorted(sourced(inputs))
+    current = digest(inputs + extra, args.env, command)
     outputs_present = all(os.path.exists(path) for path in args.outputs)
     if outputs_present and os.path.isfile(args.stamp):
         with open(args.stamp) as handle:
@@ -55,6 +75,8 @@ def main():
     os.makedirs(os.path.dirname(args.log) or ".", exist_ok=True)
     start = time.time()
     with open(args.log, "w") as log:
+        if extra:
+            log.write(f"stage: sourced inputs {' '.join(extra)}\n")
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             sys.stdout.write(line)

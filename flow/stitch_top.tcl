@@ -20,7 +20,6 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 # stations, so every wire longer than the setting gets repeaters.
 repair_design -max_wire_length $long_wire_um -max_utilization 90
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
@@ -28,4 +27,5 @@ report_wns
 report_tns
 report_worst_slack -min
 report_design_area
-write_db build/copp_top/4_3_stitch.odb
+# Mirroring follows in a session of its own (flow/mirror.tcl).
+write_db build/copp_top/4_3_stitch_dpl.odb
