@@ -26,6 +26,22 @@ report_worst_slack -min
 
 # Repair
 global_route -start_incremental
+
+# Hold buffers of the tree stage off
+# The tree stage repairs hold on placement estimates. Taken off here and repaired once on global-route
+# parasitics, the slice's hold buffers fell from 3,660 to 3,483 (7.83% to 7.48% of cell area) and its
+# setup slack rose from -20.0 to +17.5 ps (run 23). remove_buffers with no names would strip every buffer.
+set tree_hold_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        lappend tree_hold_buffers [$inst getName]
+    }
+}
+puts "groute: [llength $tree_hold_buffers] hold buffers of the tree stage taken off"
+if {[llength $tree_hold_buffers]} {
+    remove_buffers {*}$tree_hold_buffers
+}
+
 repair_design -max_utilization 90
 repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap -max_passes 5
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 90
