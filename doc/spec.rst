@@ -892,6 +892,106 @@ Channels between partitions must stay at most 12 um. The project's own scripts
 find macros, pins and cells by query and measure utilization, channel widths,
 keep-outs, pin sides and macro orientation on the placed database.
 
+Spare cells
+-----------
+
+A logic fix found once the base layers are made must be built from cells that
+are already on the die, and only the metal layers change. Every level
+therefore carries spare cells in groups of one fixed mix. Each level spreads
+its groups over its rows and puts one beside each unit that a fix is most
+likely to touch. The plan below lives in three files, which the flow reads to
+build the groups and ``checks/spares.py`` reads to measure them:
+``flow/spare_cells.csv``, ``flow/spare_levels.csv`` and
+``flow/spare_units.csv``.
+
+.. csv-table:: Cells of one group
+   :file: ../flow/spare_cells.csv
+   :header-rows: 1
+   :widths: 16 36 14 34
+
+The library has no two-input mux, so ``AO22x1`` with one of the group's
+inverters on the select stands in for one (``A1`` and ``B1`` take the data,
+``A2`` the select and ``B2`` its inverse). The cells are the x1 sizes and the
+LVT flavour that the netlists already use, because the platform bars the *xp*
+cells from our synthesis and repair. The flops are plain ``DFFHQNx1`` and
+``DFFASRHQNx1``. The scan stitch takes only ``SDF`` cells, so the spare flops
+stay on no chain, and a fix that adds a flop adds one that is not scanned. A
+group holds ten spare cells and its two tie cells on 1.516 um2.
+
+.. csv-table:: Groups at each level
+   :file: ../flow/spare_levels.csv
+   :header-rows: 1
+   :widths: 25 20 25 30
+
+.. csv-table:: Groups beside units
+   :file: ../flow/spare_units.csv
+   :header-rows: 1
+   :widths: 14 16 30 40
+
+A unit's cells are found by the prefix of their hierarchical names, or, for an
+entry such as ``u_slice0/req_*``, as the cells on the nets of those pins. The
+top's station flops are named after their nets, so the stations of a slice
+are found from its request and configuration pins.
+
+Each level gets about 1% of its cells as spares. The slice gets 28 groups,
+280 spare cells against the 27,015 cells of run 21's routed slice (1.04%).
+They take 42.46 um2, 0.34 points of its 12,462.8 um2 core, so the routed
+slice, 54.42% in run 21, comes to about 54.76% against the 55.0% that the
+requirement of 54% allows within one point. The aggregate partition gets 22
+groups, 220 cells against 21,340 (1.03%) and 33.36 um2, 0.41 points of its
+8,225.5 um2 core (52.10% to about 52.51% against 53.0%). The top gets 15
+groups, 150 cells against its own 7,727 (1.94%), and has no utilization
+target. The outlines and their die areas stay as locked.
+
+The groups are added to the globally placed database, before repair and
+detailed placement (``flow/spares.py``, the stage ``spares``). A unit's group
+goes to the free row place nearest the median position of the unit's cells.
+The other groups are spread. Each in turn goes to the row point farthest from
+every group so far, and then for 20 rounds each spread group moves to the
+middle of the row points nearest to it, and the best round stays. A group
+stands in two adjacent rows, 2.9 um wide. Detailed placement legalizes the
+groups with every other cell, and the spare cells are then fixed (``FIRM``),
+so the later stages leave them where they are.
+
+Distances run along x plus y, from a point on a row to the centre of a cell.
+A row counts where a cell can stand, which is the row minus macros,
+partitions and hard blockages, and minus slivers narrower than the narrowest
+spare cell (0.162 um). The tree stage removes the partitions' macro
+keep-outs, so the spread counts their rows. The check samples the middle of
+every such row every 0.216 um, and the largest distance from any point to the
+nearest cell of each kind must stay within the level's figure above. With
+these counts the spread leaves every row point of the globally placed slice
+within 18.9 um of a group's middle, of the aggregate partition within 17.7 um
+and of the top within 81.3 um. A group's cells lie up to about 1.5 um from its
+middle and legalization moves them a little further, so each figure above
+allows 3 to 6 um beyond these. The top's rows are thin strips (the 478 um
+header strip below the slices, the three channels, the station band and the
+two strips of the short arm), which is why its figure is four times the
+partitions'. Its farthest point is the north-west corner of the register
+strip, 72 um above the register port's group.
+
+Every input of a group sits on the group's own tie net, ``spare_G_low``
+from its ``TIELOx1``. The reset flop's ``RESETN`` and ``SETN`` are active low,
+so they sit on ``spare_G_high`` from its ``TIEHIx1``. Outputs are left open.
+The flops' clock pins are on the low tie net, so the flops are off every clock
+tree, and with open outputs and no scan input they are on no chain. Every
+spare cell but the flops, both tie cells and both tie nets are dont_touch, so
+that no repair sizes, buffers or removes them. A dont_touch flop stops the
+tree builder (ODB-0370), so the flops are left free. Nothing loads or clocks
+them, so no repair has a reason to change them. Instances are named
+``spare_G_KIND``, with a copy number for the inverters, where ``G`` is the
+unit group's name or ``spread00`` and up.
+
+Our own checks leave the spare flops out where they ask for a clock on every
+register (flat timing and the views' read-back) or a scan flop in place of
+every flop (the floorplan check), by the name prefix ``spare_``.
+``make spares`` measures the groups on each level's final database against
+the plan: the count and kind of every group, the largest distance to each
+kind, every input on its own group's tie net and no other cell on that net,
+every output unloaded, the flops' clock pins on the tie net, dont_touch where
+it belongs and the supply pins connected. It also prints the utilization with
+and without the spares. ``make checks`` runs it.
+
 Clock tree
 ----------
 
@@ -1335,3 +1435,6 @@ Measured figures are kept in the README.
    * - Planned cells
      - 24,000 per slice, 18,000 in the aggregate partition, 10,000 of the
        top's own
+   * - Spare cells
+     - the groups of *Spare cells* at every level, each kind within the
+       level's largest distance of every row
