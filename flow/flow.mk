@@ -79,9 +79,15 @@ gplace-%: scan-%
 	  --outputs build/$*/4_2_gplace.odb build/$*/4_2_gplace_legal.odb -- \
 	  env LEVEL=$* $(OPENROAD) flow/gplace.tcl
 
+# Spare cell groups on the globally placed database
+SPARE_PLAN := flow/spare_cells.csv flow/spare_levels.csv flow/spare_units.csv
+spares-%: gplace-%
+	$(STAGE) --inputs build/$*/4_2_gplace.odb flow/spares.py $(SPARE_PLAN) --outputs build/$*/4_2_spares.odb -- \
+	  env LEVEL=$* $(OPENROAD_PYTHON) flow/spares.py
+
 # Repair, detailed placement, reports, picture and abstract
-place-%: gplace-%
-	$(STAGE) --inputs build/$*/4_2_gplace.odb flow/place.tcl flow/timing_setup.tcl constraints/$*_func.sdc $(SETTINGS) \
+place-%: spares-%
+	$(STAGE) --inputs build/$*/4_2_spares.odb flow/place.tcl flow/timing_setup.tcl constraints/$*_func.sdc $(SETTINGS) \
 	  --outputs build/$*/4_place.odb -- \
 	  env LEVEL=$* $(OPENROAD) flow/place.tcl
 	LEVEL=$* INPUT=build/$*/4_place.odb REPORT=build/$*/4_place_cells.txt $(OPENROAD_PYTHON) flow/cell_report.py
@@ -229,8 +235,8 @@ gplace-copp_top: scan-copp_top
 	  --outputs build/copp_top/4_2_gplace.odb build/copp_top/4_2_gplace_legal.odb -- \
 	  env LEVEL=copp_top SCRIPT=flow/gplace.tcl $(OPENROAD) flow/run_top.tcl
 
-place-copp_top: gplace-copp_top
-	$(STAGE) --inputs build/copp_top/4_2_gplace.odb flow/place.tcl flow/run_top.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) \
+place-copp_top: spares-copp_top
+	$(STAGE) --inputs build/copp_top/4_2_spares.odb flow/place.tcl flow/run_top.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) \
 	  --outputs build/copp_top/4_place.odb -- \
 	  env LEVEL=copp_top SCRIPT=flow/place.tcl $(OPENROAD) flow/run_top.tcl
 	LEVEL=copp_top INPUT=build/copp_top/4_place.odb REPORT=build/copp_top/4_place_cells.txt $(OPENROAD_PYTHON) flow/cell_report.py

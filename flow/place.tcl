@@ -2,7 +2,7 @@
 source flow/settings.tcl
 source flow/libs.tcl
 set level $::env(LEVEL)
-read_db build/$level/4_2_gplace.odb
+read_db build/$level/4_2_spares.odb
 source flow/timing_setup.tcl
 estimate_parasitics -placement
 
@@ -18,6 +18,13 @@ if {$level ne "copp_top"} {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Spare cells stay where they were legalized, so that the later placements leave the plan's distances.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 
 # Reports at SS
 estimate_parasitics -placement
