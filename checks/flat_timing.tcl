@@ -411,19 +411,28 @@ detail [format "%-10s %-10s %9s %12s %12s %10s" clock group registers "min (ps)"
 detail [join $spread_table \n]
 detail ""
 
-# Registers that no clock reaches are not timed at all, so each one is a failure.
+# Registers that no clock reaches are not timed at all, so each one is a failure. Spare flops have their
+# clock pin on a tie net until a metal fix takes them, so they are counted apart.
 set clocked {}
 dict for {clock pins} $latencies {
     dict for {pin corners} $pins {
         dict set clocked [get_full_name $pin] 1
     }
 }
-set unclocked [lmap pin [all_registers -clock_pins] {
-    expr {[dict exists $clocked [get_full_name $pin]] ? [continue] : [get_full_name $pin]}
-}]
+set unclocked {}
+set spare_flops 0
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $clocked $name]} continue
+    if {[string match spare_* [lindex [split $name /] end-1]]} {
+        incr spare_flops
+    } else {
+        lappend unclocked $name
+    }
+}
 line ""
 judge [expr {![llength $unclocked]}] "registers with no clock" [llength $unclocked] \
-    "of [expr {[dict size $clocked] + [llength $unclocked]}]"
+    "of [expr {[dict size $clocked] + [llength $unclocked]}], $spare_flops spare flops apart"
 if {[llength $unclocked]} {
     line "      first: [join [lrange $unclocked 0 4]]"
 }

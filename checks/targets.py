@@ -75,13 +75,15 @@ def area(master):
 def utilization(level):
     top = block(level)
     core = top.getCoreArea()
-    used = sum(area(inst.getMaster()) for inst in top.getInsts()
-               if not inst.getMaster().getName().startswith(("FILLER", "DECAP"))
-               and inst.getMaster().getType() != "CORE_SPACER")
+    counted = [inst for inst in top.getInsts() if not inst.getMaster().getName().startswith(("FILLER", "DECAP"))
+               and inst.getMaster().getType() != "CORE_SPACER"]
+    used = sum(area(inst.getMaster()) for inst in counted)
+    spare = sum(area(inst.getMaster()) for inst in counted if inst.getName().startswith("spare_"))
     measured = 100.0 * used / (core.dx() * core.dy())
     target = UTILIZATION[level]
     judge(f"utilization_{level}", abs(measured - target) <= 1.0,
-          f"{measured:.1f}% against {target:.0f}% (within 1 point)")
+          f"{measured:.2f}% against {target:.0f}% (within 1 point), {100.0 * (used - spare) / (core.dx() * core.dy()):.2f}% "
+          f"without the spare cells")
 
 
 # Channels between partitions

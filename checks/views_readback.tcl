@@ -195,7 +195,13 @@ rename ::readback_sta_warn ::sta::sta_warn
 set_propagated_clock [all_clocks]
 puts "Clock gate pins held at 1 and timed as open: [llength [open_held_clock_gates]]"
 judge [expr {[llength [all_clocks]] > 0}] "clocks" [llength [all_clocks]] [lmap clock [all_clocks] {get_full_name $clock}]
-set registers [all_registers -clock_pins]
+# Spare flops have their clock pin on a tie net until a metal fix takes them, so they are left out.
+set registers {}
+foreach pin [all_registers -clock_pins] {
+    if {![string match spare_* [lindex [split [get_full_name $pin] /] end-1]]} {
+        lappend registers $pin
+    }
+}
 set unclocked 0
 foreach pin $registers {
     set arrival [get_property $pin arrival_max_rise]

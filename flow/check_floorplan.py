@@ -36,10 +36,12 @@ macros = [inst for inst in insts if inst.getMaster().isBlock()]
 # Cells and taps (fill excluded) and macros over the core. A placed database sits below the target by
 # the room left for repair and the clock tree, so it must lie from 8 points below to 1 point above it.
 target = 100 * float(setting(f"utilization({level})"))
-used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts
-           if not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
+placed = [inst for inst in insts if not inst.getMaster().getName().startswith(("FILLER", "DECAP"))]
+used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in placed)
+spare = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in placed if inst.getName().startswith("spare_"))
 utilization = 100 * used / (core.dx() * core.dy())
-print(f"check: utilization {utilization:.1f}% against a target of {target:.0f}%")
+print(f"check: utilization {utilization:.1f}% against a target of {target:.0f}%, "
+      f"{100 * (used - spare) / (core.dx() * core.dy()):.1f}% without the spare cells")
 if not target - 8 <= utilization <= target + 1:
     fail(f"utilization {utilization:.1f}% is outside {target - 8:.0f} to {target + 1:.0f}%")
 
@@ -160,9 +162,11 @@ for net in block.getNets():
                 break
 
 # Scan flops
-# Every flop must be a scan flop with SE on scan_en. SI stays open until the chains are stitched.
+# Every flop must be a scan flop with SE on scan_en. SI stays open until the chains are stitched. Spare
+# flops stay plain, since a metal fix cannot take a scan flop out of its chain.
 scan_enable = block.findNet("scan_en")
-plain = [inst.getName() for inst in insts if inst.getMaster().getName().startswith("DFF")]
+plain = [inst.getName() for inst in insts if inst.getMaster().getName().startswith("DFF")
+         and not inst.getName().startswith("spare_")]
 scan = [inst for inst in insts if inst.getMaster().getName().startswith("SDF")]
 if plain:
     fail(f"{len(plain)} flops have not been swapped, first {plain[0]}")

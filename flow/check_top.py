@@ -156,9 +156,12 @@ core_area = 0
 for row in block.getRows():
     box = row.getBBox()
     core_area += (box.xMax() - box.xMin()) * (box.yMax() - box.yMin())
-used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
-           if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
-print(f"check: the top's own rows hold {100 * used / core_area:.1f}% of their area ({used / dbu ** 2:.0f} of {core_area / dbu ** 2:.0f} um2)")
+own = [inst for inst in block.getInsts()
+       if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(("FILLER", "DECAP"))]
+used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in own)
+spare = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in own if inst.getName().startswith("spare_"))
+print(f"check: the top's own rows hold {100 * used / core_area:.1f}% of their area ({used / dbu ** 2:.0f} of {core_area / dbu ** 2:.0f} um2), "
+      f"{100 * (used - spare) / core_area:.1f}% without the spare cells")
 
 for message in failures:
     print(f"check: FAIL {message}")
