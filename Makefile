@@ -2,7 +2,7 @@
 
 .PHONY: help
 help:
-	@echo "make synth-LEVEL floorplan-LEVEL pdn-LEVEL place-LEVEL check-LEVEL  (LEVEL: copp_slice copp_agg copp_top)"
+	@echo "make synth-LEVEL floorplan-LEVEL pdn-LEVEL spares-LEVEL place-LEVEL check-LEVEL  (LEVEL: copp_slice copp_agg copp_top)"
 	@echo "make flow        every level through placement"
 	@echo "make ci-flow     copp_slice through global placement with its checks"
 	@echo "make ci-early    sign-off's early checks at every level"
@@ -12,8 +12,8 @@ include checks/checks.mk
 
 # Project checks on the final databases: flat timing in both modes at both corners, the targets that
 # sign-off does not measure, the top's IR drop with each partition's current spread along its straps
-# (it reads the instance power of the top's sign-off run), and the scan shift simulation. Every check
-# runs, and any failure fails.
+# (it reads the instance power of the top's sign-off run), the scan shift simulation and the spare
+# cells. Every check runs, and any failure fails.
 .PHONY: checks
 checks:
 	@status=0; \
@@ -22,6 +22,7 @@ checks:
 	DB=build/copp_top/7_eco.odb POWER=build/signoff/copp_top/power/instances.tsv SPREAD=1 OUT=build/copp_top/grid/final \
 	  openroad -no_init -no_splash -exit flow/grid_top.tcl || status=1; \
 	python3 checks/scan_shift.py || status=1; \
+	openroad -python -no_splash -exit checks/spares.py || status=1; \
 	if [ $$status -ne 0 ]; then echo "checks FAIL"; else echo "checks PASS"; fi; \
 	exit $$status
 

@@ -32,3 +32,9 @@ $(VIEW_CHECKS): check-views-%:
 	@LEVEL=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) MODE=$(word 3,$(subst -, ,$*)) \
 	  openroad -no_init -no_splash -threads 2 -exit checks/views_readback.tcl > build/views_check/$*.txt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|views_readback)' build/views_check/$*.txt; exit $$status
+
+# Spare cell groups of every level against their plan, on the final databases or on those given as
+# LEVEL=PATH, for example SPARES_DBS="copp_slice=build/copp_slice/6_1_groute.odb"
+.PHONY: spares
+spares:
+	openroad -python -no_splash -exit checks/spares.py $(SPARES_DBS)
