@@ -359,6 +359,92 @@ top can measure its own figures so and compare them with these budgets.
 
 .. include:: port_budgets.inc
 
+Spare cells
+-----------
+
+Every level carries spare cells for a metal-only fix: 28 groups in each
+slice, 22 in the aggregate partition and 15 in the top's own rows, 149
+groups and 1,490 spare cells across the assembled design. A group holds two ``INVx1``, one each of
+``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``XOR2x1``, ``AO22x1``,
+``DFFHQNx1`` and ``DFFASRHQNx1``, all LVT, and its own ``TIELOx1`` and
+``TIEHIx1``. The library has no two-input mux, and ``AO22x1`` with one of the
+group's inverters on the select makes one. The plan and the way the groups
+are spread are in *Consuegra-CoPP specification*, section *Spare cells*.
+
+A level has one group beside each of the units that a fix is most likely to
+touch, and spreads the rest so that every point of its rows lies within a
+stated distance of each kind of cell, measured along x plus y.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Level
+     - Groups
+     - Beside
+     - Largest distance from a row to each kind
+   * - ``copp_slice``
+     - 28
+     - parser, hash lookup and rules, meter
+     - 24 um
+   * - ``copp_agg``
+     - 22
+     - protocol-group and CPU-queue bucket updates
+     - 21 um
+   * - ``copp_top``
+     - 15
+     - register port, descriptor FIFO, the stations of each slice
+     - 88 um
+
+Instances are named ``spare_G_KIND``, where ``G`` is a unit's group
+(``parser``, ``classifier``, ``meter``, ``groupbucket``, ``queuebucket``,
+``regport``, ``fifo``, ``station0`` to ``station3``) or a spread group
+(``spread00`` and up), and ``KIND`` is ``inverter0``, ``inverter1``,
+``buffer``, ``nand2``, ``nor2``, ``aoi21``, ``xor2``, ``mux2``, ``flop``,
+``resetflop``, ``tielow`` or ``tiehigh``. Inside the top's assembly a
+partition's spares carry its instance name in front (``u_slice2/spare_meter_nand2``).
+The nearest group to a point is found on the level's final database, for
+example in OpenROAD:
+
+.. code-block:: tcl
+
+   set point {52.0 90.0}
+   set block [ord::get_db_block]
+   set scale [$block getDbUnitsPerMicron]
+   set best {}
+   foreach inst [$block getInsts] {
+       if {![string match spare_*_nand2 [$inst getName]]} continue
+       set box [$inst getBBox]
+       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}]
+       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]
+       set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+       if {$best eq "" || $distance < [lindex $best 1]} {
+           set best [list [$inst getName] $distance]
+       }
+   }
+   puts $best
+
+Every input of a group sits on its own tie net (``spare_G_low``, and
+``spare_G_high`` for the reset flop's ``RESETN`` and ``SETN``), every output
+is open, and the cells are fixed in place (``FIRM``). The tie cells, the tie
+nets and every spare cell but the two flops are dont_touch, and OpenDB
+refuses to disconnect a pin from a dont_touch net (ODB-0372). A fix that takes
+a cell therefore first clears dont_touch on that cell and on its group's tie
+net (``unset_dont_touch``, or ``setDoNotTouch 0`` in OpenDB), moves the pins it
+needs from the tie net to the fix's nets, and leaves the other pins tied. A
+spare flop needs its ``CLK`` moved off the tie net onto the clock tree, to the
+output net of a leaf buffer near it, and its ``D`` onto the fix's logic. For
+``DFFASRHQNx1`` the reset stays tied high unless the fix uses it. A taken flop
+joins no scan chain and is clocked as late as the leaf it is hung on, so its
+paths must be timed again. Only the changed nets are routed again, on the
+metal layers, and the base layers stay as they are.
+
+``make spares`` (``checks/spares.py``) measures the groups on each level's
+final database: the count and kind of every group, the largest distance to
+each kind, the tie nets, the open outputs, the free flops and dont_touch. A
+fix that takes spares is judged against its own plan, since the counts then
+fall.
+
 What is open
 ------------
 

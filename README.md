@@ -100,9 +100,9 @@ round repairs hold on the first round's extraction, and at the top it first
 retunes the H-tree's taps. The top's ECO also matches its register branches to
 the partitions' mean arrival again and repairs the partitions' port budgets on
 its side (`flow/clock_top.tcl`, `flow/budgets_top.tcl`). A
-partition's chain is synthesis, floorplan, placement, scan stitching, the
-clock tree, global and detailed routing, the final database, the hold and
-slew ECO, GDS and views (`make signoff-copp_slice`, likewise `copp_agg`). The
+partition's chain is synthesis, floorplan, global placement, the spare cells,
+placement, scan stitching, the clock tree, global and detailed routing, the
+final database, the hold and slew ECO, GDS and views (`make signoff-copp_slice`, likewise `copp_agg`). The
 top waits for both partitions' views and GDS, so that it is assembled from
 exactly what their own sign-off judges, and `make gds-copp_top` takes it
 through its routed ECO (tap compensation and retune, branch match, slew, hold
@@ -123,7 +123,8 @@ path taken apart by `checks/port_paths.tcl`; a pin beyond its budget fails flat
 timing unless signoff/pending lists that side, as `port_budgets_min` lists the
 minimum side), the targets that sign-off does not measure,
 the top's IR drop with each partition's current spread along its straps
-(`flow/grid_top.tcl`), and the scan shift simulation. `make grid-copp_top`
+(`flow/grid_top.tcl`), the scan shift simulation, and the spare cells
+(`make spares`). `make grid-copp_top`
 gives that estimate on the top's grid alone, and also with sign-off's model,
 which feeds each partition at the middle of its straps. `make groute_parasitics-copp_top` and `make
 flat FLAT_TOP_STAGE=6_1_groute` give flat timing of a top that is only
@@ -135,7 +136,16 @@ into OpenROAD, each level at every corner and in both modes
 (`checks/views_readback.tcl`: abstract, model and netlist ports agree, the
 netlist links, the SPEF annotates every loaded driver, the SDC reads without a
 warning and every register has a clock). `make picture-copp_top` draws the
-routed top. `make doc-tables RUN=N` writes the integration notes'
+routed top.
+
+Every level carries spare cells for a metal-only fix (doc/spec.rst, *Spare
+cells*). The stage `spares-LEVEL` adds them to the globally placed database
+(`flow/spares.py`), after the plan in `flow/spare_cells.csv`,
+`flow/spare_levels.csv` and `flow/spare_units.csv`, and `place-LEVEL` goes on
+from there. `make spares` (`checks/spares.py`) measures them on each level's
+final database against the same plan, or on other databases given as
+`SPARES_DBS="copp_slice=build/copp_slice/6_1_groute.odb"`, and prints the
+utilization with and without them. `make doc-tables RUN=N` writes the integration notes'
 generated tables from the routed top: `flow/tap_table.py` the taps
 (`doc/taps.inc`, from the tap report), `flow/pin_table.py` the pin timing
 (`doc/top_pins.inc`, from the top's Liberty views), and `flow/outline_table.py`
