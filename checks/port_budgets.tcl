@@ -4,7 +4,7 @@
 # partition's registers: at an input the arrival at the pin, at an output the period less the
 # required time at the pin and the uncertainty. Each port group of the partition's SDC gets the worst
 # figure over its pins and over every instance of the partition. SS gives the -max side and FF the
-# -min side, so each corner writes its own side.
+# -min side, so each corner writes its own side and judges each group against that side's budget.
 
 # Mean register latency of each partition instance
 set owner_times {}
@@ -68,7 +68,7 @@ dict for {instance mean} $mean_latency {
     puts $budgets [format "# mean register latency of %s %.1f ps" $instance $mean]
 }
 # over: the pins whose figure lies beyond the budget (above it at SS, below it at FF)
-puts $budgets [format "%-10s %-6s %-60s %8s %8s %6s %5s  %s" partition dir ports before flat pins over "worst pin"]
+puts $budgets [format "%-10s %-6s %-60s %8s %8s %6s %5s  %s" partition dir ports budget flat pins over "worst pin"]
 # Worst pin of each group, its group and its figure, for the path report (checks/port_paths.tcl)
 set worst_pins {}
 set pins_over 0

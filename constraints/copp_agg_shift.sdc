@@ -33,18 +33,19 @@ set outside [at_mean_arrival clk]
 set station_in [get_ports {rst_n req_valid[*] req_data[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] ts[*]}]
 set station_out [get_ports {req_credit[*] cfg_ack cfg_rdata[*]}]
 set_input_delay {*}$outside -max 445 $station_in
-set_input_delay {*}$outside -min 0 $station_in
+set_input_delay {*}$outside -min -20 $station_in
 set_output_delay {*}$outside -max 330 $station_out
-set_output_delay {*}$outside -min 0 $station_out
+set_output_delay {*}$outside -min -40 $station_out
 
 # Descriptor FIFO beside the east edge
 set_output_delay {*}$outside -max 360 [get_ports {desc_valid desc_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$outside -min -50 [get_ports {desc_valid desc_data[*]}]
 set_input_delay {*}$outside -max 195 [get_ports fifo_read]
-set_input_delay {*}$outside -min 0 [get_ports fifo_read]
+set_input_delay {*}$outside -min -5 [get_ports fifo_read]
 
 # Scan ports
 # The top keeps 2000 ps for the tester and 3000 ps for the run to its west pins.
+# Flat timing gives their minimum side in func only, so it stays at 0 here.
 set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]

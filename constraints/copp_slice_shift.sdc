@@ -31,7 +31,7 @@ set outside [at_mean_arrival clk]
 # Header, straight from the top's pins
 set header_in [get_ports {hdr_valid hdr_data[*] hdr_meta[*] hdr_last}]
 set_input_delay {*}$outside -max 670 $header_in
-set_input_delay {*}$outside -min 0 $header_in
+set_input_delay {*}$outside -min -35 $header_in
 set_output_delay {*}$outside -max 455 [get_ports hdr_ready]
 set_output_delay {*}$outside -min 0 [get_ports hdr_ready]
 
@@ -40,12 +40,13 @@ set_output_delay {*}$outside -min 0 [get_ports hdr_ready]
 set station_in [get_ports {rst_n req_credit cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] cfg_skip ts[*]}]
 set station_out [get_ports {req_valid req_data[*] cfg_ack cfg_rdata[*]}]
 set_input_delay {*}$outside -max 395 $station_in
-set_input_delay {*}$outside -min 0 $station_in
+set_input_delay {*}$outside -min -20 $station_in
 set_output_delay {*}$outside -max 360 $station_out
-set_output_delay {*}$outside -min 0 $station_out
+set_output_delay {*}$outside -min -25 $station_out
 
 # Scan ports
 # The top keeps 2000 ps for the tester and 3000 ps for the run to its west pins.
+# Flat timing gives their minimum side in func only, so it stays at 0 here.
 set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]

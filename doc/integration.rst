@@ -350,9 +350,10 @@ Each partition port faces either a station register at the top, the FIFO or a
 top pin. The partitions' budgets were taken again from flat timing of run 14
 (the routed top on run 13's partitions) and are set against the mean clock
 arrival inside the partition. Each
-budget after is the flat figure plus 25 ps. Every minimum delay is 0, and flat
-timing's boundary hold check judges the minimum side of the assembled design;
-the specification's *Port budgets from flat timing* says why. ``make flat`` writes each group's figure to
+maximum budget after is the flat figure plus 25 ps. Each minimum budget is
+run 21's flat figure at FF less 20 ps, no higher than 0, so that each
+partition repairs its own hold against this top; the specification's
+*Minimum budgets* derives the margin. ``make flat`` writes each group's figure to
 ``runs/flat/budgets_slow.txt`` and ``runs/flat/budgets_fast.txt``
 (``checks/port_budgets.tcl``). A chip that places the partitions in another
 top can measure its own figures so and compare them with these budgets.
@@ -362,14 +363,14 @@ top can measure its own figures so and compare them with these budgets.
 What is open
 ------------
 
-Each item stands with its figure in ``signoff/pending`` and in the records of
-runs 20 and 21.
+Each item stands with its figure in the records of runs 20 and 21.
 
-* The minimum side of the partitions' port budgets stays at 0, and boundary
-  hold is judged flat (see *Port budgets*). In run 21, 914 pins in five groups
-  read below it at FF, down to -13.8 ps on the slice's header inputs and
-  -28.8 ps on the aggregate partition's descriptor outputs, while every
-  boundary hold is met (worst +10.2 ps). Every maximum budget is met in run 21.
+* The partitions' minimum port budgets are set from run 21's figures (see
+  *Port budgets*), and no partition has been built against them yet. In
+  run 21, 914 pins in five groups read below the old minimum of 0 at FF, down
+  to -13.8 ps on the slice's header inputs and -28.8 ps on the aggregate
+  partition's descriptor outputs, while every boundary hold is met (worst
+  +10.2 ps). Every maximum budget is met in run 21.
 * The views carry the limits noted above: the abstract's bounding box, the
   top's clock tree path attributes, and the sign-off tool's procedures that
   the SDCs source.

@@ -29,7 +29,11 @@ The RTL is frozen as of commit 538a891, the last commit that changed ``rtl/``,
 after the first pass took every level to a routed database. The first routed
 runs called for no RTL change. From here on, each change to ``rtl/`` must give
 its reason from a report, a review finding or a failing test, and the
-partition outlines in *Sizes* are locked as die areas.
+partition outlines in *Sizes* are locked as die areas. The minimum port
+budgets needed no RTL change either. A register stage in the descriptor path
+would have fitted the 30-cycle latency (28 edges at worst, see *Pipeline
+budgets*), but the descriptor outputs' paths, taken apart under *Minimum
+budgets*, call for none.
 
 How a header flows through
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -593,8 +597,10 @@ period and are now rebudgeted from flat timing, once. The first budgets gave
 the top 706 ps of each 1,176 ps hop at a station or the FIFO, which left
 470 ps inside the partition, and gave the slice the top's header budgets plus
 40 ps for the port buffer and the short run north on M5. Scan ports in
-``func`` had 900 ps and in ``shift`` 5,000 ps. Every minimum delay was 0, so
-each partition repairs its own hold at its pins.
+``func`` had 900 ps and in ``shift`` 5,000 ps. Every minimum delay was 0
+until the minimum side was budgeted from flat timing as well (see *Minimum
+budgets*). Each partition repairs its own hold at its pins against its
+minimum budgets.
 
 Port budgets from flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -626,15 +632,8 @@ Each budget after is the flat figure plus a margin of 25 ps, rounded up to
 5 ps. The margin covers the rebuilt partitions' own clock trees and the top's
 tap compensation after routing, which moves every tap towards the latest
 one. Every partition port is registered, so a larger budget costs the
-partition only the slack of one short path. Only the maximum side is
-rebudgeted. On the minimum side run 14's figures at FF go down to -18.2 ps on
-the slice's header inputs and -34.9 ps on the aggregate partition's FIFO
-outputs (``runs/reports/14_flat/budgets_fast.txt``). A budget of the figure
-less 25 ps would put about 45 ps of hold delay into each of the 1,160 header
-inputs of every slice, and the FIFO memory's 50 ps hold time is the top's to
-meet. The minimum budgets therefore stay at 0, and flat timing's boundary hold
-check judges the assembled design. In run 14 it failed on one path, from
-``u_agg``'s ``desc_data[31]`` into the FIFO memory, at -1.9 ps.
+partition only the slack of one short path. This rebudget changed the
+maximum side only, and its figures stay.
 
 The top's own timing runs on the partitions' views, whose setup arcs carry
 the partitions' own slack and not their budgets, so nothing in it stops a
@@ -657,11 +656,182 @@ top read 8.9 ps higher.
 A pin within 15 ps of its maximum budget at SS, or over it, then gets these
 moves on the top's cells of its worst path, the slowest cell first: a
 feed-through hold buffer of an input is taken off where the pin's hold slack
-at FF stays at 15 ps and its figure at FF does not fall below its minimum
-budget, and any other cell takes a faster threshold flavour or a larger size.
-A move stays only if it brings the figure down by 1 ps or more and neither
-the pin's hold slack, the worst setup slack at SS nor the worst hold slack at
-FF falls below its floor.
+at FF stays at 15 ps, and any other cell takes a faster threshold flavour or a
+larger size. A move stays only if it brings the figure down by 1 ps or more,
+the pin's figure at FF stays at its minimum budget plus 10 ps (the guard of
+*Minimum budgets*), and neither the pin's hold slack, the worst setup slack at
+SS nor the worst hold slack at FF falls below its floor. A faster cell lowers
+the figure at FF too, which the ECO did not check before.
+
+Minimum budgets
+~~~~~~~~~~~~~~~
+
+The minimum side of a budget says how early the top may change a partition's
+input, or how soon after the clock it may need a partition's output to hold
+still, counted from the same mean arrival as the maximum side. At an input the
+figure is the earliest arrival at the pin, at an output the mean arrival plus
+the hold uncertainty less the pin's required time at FF. Each partition
+repairs its own hold against its minimum, so its own sign-off covers its side
+of every boundary path in the assembly that it is placed in. Until release 1.1
+every minimum was 0, and only flat timing's boundary hold check covered the
+assembly. Run 21 read 914 pins in five groups below 0 at FF while every
+boundary hold was met, worst +10.2 ps.
+
+Each minimum is run 21's flat figure at FF less a margin of 20 ps, rounded
+down to 5 ps and no higher than 0, the highest minimum that sign-off's port
+entries allow. A partition's own session times a minimum budget almost as
+flat timing times the figure. An input delay counts from the early arrival of
+the partition's reference pin, with the 5% derate of the partition's own tree,
+where the flat figure carries the derate of the top's tap. At FF the tap is
+about 142 ps and the partition's mean latency from its pin about 143 ps, so
+the two differ by under 1 ps, and an output delay counts from the late
+arrival in the same way. A partition that meets hold at its minimum with the
+flow's margin therefore keeps at least the 20 ps margin in flat timing, less
+what has moved since run 21. The margin is shared as follows.
+
+.. list-table:: The 20 ps margin of the minimum budgets (ps at FF)
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Share
+     - ps
+     - What it covers
+   * - The partition's own tree
+     - 5
+     - A rebuilt partition's mean register arrival lands within 8 ps of the
+       common insertion at SS (``clock_insertion_tolerance_ps``). Its tree's
+       delay at FF is 0.62 of that at SS (148.3 against 240.0 ps in the
+       aggregate partition's tree stage).
+   * - The top's taps
+     - 5
+     - The taps are retuned to within 10 ps at SS and spread 10.1 ps at FF in
+       run 21, so a partition's tap lies within about 5 ps of the middle of
+       the taps, which the top's registers follow.
+   * - The top's register branches
+     - 5
+     - The routed ECO matches the branches at FF (see *Clock tree*) only while
+       every budget pin's figure at FF stays at its minimum plus 10 ps, so
+       the taps and the branches together take at most 10 ps.
+   * - Derates, reference pin and the top's view
+     - 5
+     - The derated parts differ by under 1 ps, the reference pin is the
+       register nearest the mean, and the top's ECO reads the figures from the
+       views, within 2.9 ps of flat timing's at FF in run 21 on every group
+       that read below +5 ps.
+
+A group whose figure clears the margin keeps 0 (the slice's ``hdr_ready``
+and scan outputs, the aggregate partition's scan ports). The header inputs
+read -13.8 ps although the top gives its header pins a minimum of 0, because
+the early arrival of the top's reference pin (264.6 ps) comes 24.3 ps before
+the slice's mean (288.9 ps), most of it by the 5% derate, and only a port
+buffer and its wires of 10.5 ps follow it. The minima are in the second table
+below.
+
+The cost is hold delay on each pin whose own hold slack falls short of the
+new minimum, in every instance of the partition. We ran the tree stage
+(``flow/cts.tcl``) on placements of both partitions from a fresh build, with
+the SDCs before and after, on four threads:
+
+.. list-table:: Hold buffers at the tree stage with the minimum budgets
+   :header-rows: 1
+   :widths: 22 26 16 18 18
+
+   * - Partition
+     - Minima
+     - Hold buffers
+     - Area (um2)
+     - Share of cell area
+   * - ``copp_slice``
+     - 0
+     - 3,397
+     - 346.7
+     - 7.31%
+   * - ``copp_slice``
+     - as in the table below
+     - 3,694
+     - 377.0
+     - 7.90%
+   * - ``copp_agg``
+     - 0
+     - 1,242
+     - 126.8
+     - 3.64%
+   * - ``copp_agg``
+     - as in the table below
+     - 1,270
+     - 129.6
+     - 3.72%
+
+On the slice's database before, the new minima leave 277 of the 291 header
+paths below the tree stage's 10 ps hold margin, 10.3 ps short on average,
+with 12 station inputs and 6 scan inputs. The repair adds one hold buffer to
+most header bits: 297 buffers and 30.3 um2 in each slice, 0.6 points of hold
+buffers and 0.24 points of utilization. On run 21's routed slice (7.83% and
+54.42%) that gives about 8.4% against 10%, and 54.7% against the 55.0% that
+``checks/targets.py`` allows (54% and 1 point). The
+aggregate partition needs 28 buffers (2.8 um2), all on station inputs.
+
+The descriptor outputs were left at 0 because 29 ps more at FF was thought
+to cost about 90 ps of the 24.3 ps that the group had left at SS. Taken apart
+at both corners (``runs/flat/port_paths_*.txt``, run 21), the two figures
+come from different pins and paths:
+
+.. list-table:: The descriptor group's worst paths in run 21 (ps)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - 
+     - FF, figure -28.8
+     - SS, figure 335.7 against 360
+   * - Pin and path
+     - ``desc_data[28]`` into the FIFO memory's ``wdata_in[28]``
+     - ``desc_valid`` through the FIFO's level logic to ``fifo_level[5]``
+   * - Launch clock, clock to output
+     - 265.3 (the partition's mean 282.4), 31.8
+     - 455.9, 97.9
+   * - Inside the partition
+     - 33.6 (an ``INVx1`` and the ``HB3xp67`` port buffer)
+     - 209.4
+   * - The top, after the pin
+     - 21.6 (one repair buffer and wire)
+     - 318.8 (six cells of logic and wire)
+   * - Capture
+     - Write clock at 252.9, early, and the memory's 50 ps hold time
+     - ``fifo_level[5]_reg`` at 418.4, early
+   * - Slack
+     - +11.6 (hold)
+     - +463.3 (setup)
+
+A figure counts only what the top needs beyond the pin. The 24.3 ps left at
+SS belong to ``desc_valid``'s path into the level logic, and a hold buffer
+inside the partition, ahead of the pin, changes neither that figure nor the
+top's setup beyond the pin. It spends the partition's own setup slack at its
+descriptor pins instead, 436.3 ps at SS against the 360 ps budget in the
+aggregate partition's tree stage above. The FF figure is set by the
+memory's hold time, while the memory's write clock already arrives 29.5 ps
+before the partition's mean (its early arrival against the mean), which is
+what keeps the path at +11.6 ps. The three fixes on the top's side or in the
+RTL are therefore not needed. A write clock earlier still would need a branch
+of its own off group5's tap. Hold buffers at the memory's write pins in the
+top's ECO would raise the figure as well and would cost only the paths into
+the memory at SS, but they move the partition's hold onto the top. A register
+stage would cost an edge and an RTL change. The descriptor outputs get a
+minimum of -50 ps like every other group, and the tree stage of the trial met
+it without a new cell (12.7 ps of hold at those pins, 62.7 ps before). The
+top keeps its 20 ps of hold uncertainty on the memory's clock pins
+(``top_memory_hold_uncertainty_ps``).
+
+Flat timing judges every group against its minimum at FF
+(``checks/port_budgets.tcl``), and a pin below it fails unless
+signoff/pending lists ``port_budgets_min``. The top's ECO takes no move that
+leaves a budget pin's figure at FF below its minimum plus 10 ps
+(``top_budget_fast_guard_ps``, ``budget_fast_floor`` in
+``flow/budgets_top.tcl``): neither the branch match at FF nor the budget
+repair at SS. The flow reads the minima where it reads the maxima: the tree
+stage, global route and both ECOs read the SDC once the tree is built, and on
+the tree stage's database the worst hold at the aggregate partition's
+station inputs read 12.0 ps with a minimum of 0 and -8.0 ps with -20, and at
+its descriptor outputs 62.7 and 12.7 ps with 0 and -50.
 
 .. include:: port_budgets.inc
 
