@@ -1196,13 +1196,68 @@ the branch runs and the H-tree keep their pins, and the tap spread, which is
 measured at the tap buffers, does not change. Read on run 19's routed top,
 the branches lay 38.8 ps before to 30.8 ps after their target of 434.7 ps at
 SS, and each holds four to seven delay buffers of 23 to 28 ps once routed.
-The routed result's timing session reports every branch at SS and FF, and a
-branch that can still move and lies further than 10 ps from its target at SS
-(``top_branch_tolerance_ps``) brings a second round. One count of delay
-buffers cannot match both corners, and the branches are matched at SS, where
-the maximum budgets bind. In run 20 they came to 11.8 ps before to 15.7 ps
-after their target at SS and lay 5.6 to 27.1 ps before the partitions at FF,
-where flat timing and sign-off judge the boundary holds.
+In run 20 they came to 11.8 ps before to 15.7 ps after their target at SS,
+and in run 21 to 11.2 ps before to 8.6 ps after it.
+
+At FF the same branches lay 5.6 to 27.1 ps (run 20) and 6.8 to 28.7 ps
+(run 21) before the partitions, where flat timing and sign-off judge the
+boundary holds. One count of LVT delay buffers cannot match both corners,
+because their delay scales differently from the partitions' trees. With a
+``BUFx4``'s load and slew, the kit's tables give these delays:
+
+.. list-table:: ``BUFx4`` delay by threshold flavour (ps, driven by a ``BUFx4``, driving a ``BUFx4`` and 3 fF)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Flavour
+     - SS
+     - FF
+     - SS / FF
+   * - SLVT
+     - 26.0
+     - 15.3
+     - 1.70
+   * - LVT
+     - 31.1
+     - 16.7
+     - 1.86
+   * - RVT
+     - 41.0
+     - 19.6
+     - 2.09
+
+Below their taps, the partitions' SLVT trees with their wires scale by about
+1.54 (220 ps at SS and 143 ps at FF in run 21) and the top's register
+branches by about 1.70 (210 and 124 ps). Where a branch's delay comes from
+SLVT buffers instead of LVT ones at the same delay at SS, it is about 8 ps
+later at FF for 150 ps of delay buffers. After the match at SS the ECO
+therefore matches each branch at FF too (``match_branches_fast`` in
+``flow/clock_top.tcl``), against the partitions' mean arrival at FF, counted
+as at SS. A branch more than 5 ps early at FF (``top_branch_fast_tolerance_ps``)
+takes one more SLVT ``BUFx4`` beside its root and gives its other delay
+buffers the SLVT flavour, root first, until its mean arrival at SS is back at
+or before where it was. A branch more than 5 ps late gives up the delay buffer
+at its root and gives the others the next slower flavour (SLVT to LVT, LVT to
+RVT) until its SS mean is back at or after where it was. A swapped buffer
+keeps its footprint and pins, and its short net beside the branch root is
+routed again. A step stays only if all of these hold:
+
+* the branch comes 1 ps or more nearer its target at FF;
+* it stays within 10 ps of its target at SS, or no further than it was;
+* the top's worst setup at SS and worst hold at FF stay at their floors;
+* every partition budget pin's figure at FF stays at its minimum budget plus
+  10 ps (``top_budget_fast_guard_ps``), or where it was if that is lower.
+
+Moving a branch later at FF raises the figures of the partition inputs that
+its registers launch and lowers those of the partition outputs that they
+capture, so the last rule stops a branch before it takes more than the top's
+share of the minimum budgets' margin (see *Minimum budgets*). Every branch
+keeps one delay buffer, and a branch stops after six steps. The routed
+result's timing session reports every branch at SS and FF with the flavours
+of its delay buffers. A branch that can still move and lies further than
+10 ps from its target at SS (``top_branch_tolerance_ps``), or any branch
+further than 15 ps from its target at FF (``top_branch_fast_bound_ps``),
+brings a second round.
 
 Hold margins
 ------------

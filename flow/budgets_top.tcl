@@ -276,19 +276,26 @@ proc budget_drives_port {inst} {
     return [llength [$net getBTerms]]
 }
 
+# The lowest figure at FF that a move of the top may leave on a budget pin: its minimum budget plus the
+# guard, or the figure before the move where that is lower already
+proc budget_fast_floor {record low guard} {
+    return [expr {min([dict get $record min] + $guard, $low)}]
+}
+
 # Repair of the budget pins at SS
 # A pin whose figure at SS is within the margin of its budget, or over it, gets these moves on the
 # top's cells of its worst path, one at a time and the slowest cell first, until it is clear of it:
 #   - an input's feed-through hold buffer (hold*, HB*) is taken off, if its hold slack at FF stays at
 #     the hold margin plus 5 ps, or plus 10 ps on a scan input, whose hold in shift mode the ECO does
-#     not time (on run 19 it read 1.8 ps more in shift than in func at u_slice3/scan_in[2]), and its
-#     figure at FF does not fall below the budget's minimum side or below where it was;
+#     not time (on run 19 it read 1.8 ps more in shift than in func at u_slice3/scan_in[2]);
 #   - any other cell takes the first faster flavour or size that clears the margin, or else the one
 #     that gains most.
 # A move stays only if it brings the figure down by 1 ps or more, the pin's hold slack stays at the
-# hold margin, and neither the worst setup slack at SS nor the worst hold slack at FF falls below its
-# value before the repair or the hold margin, whichever is lower. Returns the number of moves that stayed.
-proc repair_port_budgets {margin hold_margin prefix} {
+# hold margin, its figure at FF stays at its minimum budget plus the guard (budget_fast_floor), and
+# neither the worst setup slack at SS nor the worst hold slack at FF falls below its value before the
+# repair or the hold margin, whichever is lower. A faster cell lowers the figure at FF as well as at SS.
+# Returns the number of moves that stayed.
+proc repair_port_budgets {margin hold_margin fast_guard prefix} {
     set records [budget_pins]
     set means [budget_means]
     report_budgets before $records $means $margin
@@ -326,7 +333,7 @@ proc repair_port_budgets {margin hold_margin prefix} {
                     lassign [budget_figures $record $means] trial_high trial_low
                     set slack [get_property $pin slack_min]
                     if {$trial_high <= $high - 1.0 && $slack >= $needed
-                            && $trial_low ne "" && $trial_low >= min([dict get $record min], $low)
+                            && $trial_low ne "" && $trial_low >= [budget_fast_floor $record $low $fast_guard]
                             && [sta::worst_slack -corner slow -max] >= $setup_floor
                             && [sta::worst_slack -corner fast -min] >= $hold_floor} {
                         puts [format "budgets: %s %.1f to %.1f ps at SS, %s taken off (hold %.1f ps)" \
@@ -341,8 +348,9 @@ proc repair_port_budgets {margin hold_margin prefix} {
                 set trials {}
                 foreach faster [budget_faster_cells $ref [expr {![string match hold* $inst]}]] {
                     replace_cell $inst $faster
-                    set trial_high [lindex [budget_figures $record $means] 0]
+                    lassign [budget_figures $record $means] trial_high trial_low
                     if {$trial_high <= $high - 1.0 && [get_property $pin slack_min] >= $hold_margin
+                            && ($low eq "" || ($trial_low ne "" && $trial_low >= [budget_fast_floor $record $low $fast_guard]))
                             && [sta::worst_slack -corner slow -max] >= $setup_floor
                             && [sta::worst_slack -corner fast -min] >= $hold_floor} {
                         lappend trials [list $faster $trial_high]

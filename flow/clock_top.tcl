@@ -413,7 +413,7 @@ proc branch_mean_mid {pins corner} {
 }
 
 # Branch delay buffers above a branch root pin, nearest the root first: the tree stage's htree_delay
-# buffers and the ECO's htree_rebalance buffers, as long as each drives the next alone
+# buffers and the ECO's htree_rebalance and htree_fast buffers, as long as each drives the next alone
 proc branch_delays {root} {
     set net [[sta::sta_to_db_pin [get_pins $root]] getNet]
     set chain {}
@@ -423,7 +423,7 @@ proc branch_delays {root} {
             break
         }
         set inst [$driver getInst]
-        if {![regexp {^htree_(delay|rebalance)} [$inst getName]]
+        if {![regexp {^htree_(delay|rebalance|fast)} [$inst getName]]
                 || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
             break
         }
@@ -434,12 +434,15 @@ proc branch_delays {root} {
 }
 
 # One more delay buffer right above a branch root, beside the root's cell
-proc add_branch_delay {root name net_name} {
+proc add_branch_delay {root name net_name {cell ""}} {
     global top_delay_buffer
+    if {$cell eq ""} {
+        set cell $top_delay_buffer
+    }
     set pin [get_pins $root]
     set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $top_delay_buffer -load_pins [list $pin] \
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
         -buffer_name $name -net_name $net_name
     name_driver $root $name $net_name
@@ -501,4 +504,167 @@ proc rebalance_branches {target prefix setup_floor} {
             [llength $pins] $before $after [expr {$after - $target}] [llength [branch_delays $root]]]
     }
     return [list $removed $added]
+}
+
+# A kit cell's name without its threshold flavour, and the flavour
+proc cell_flavour {cell} {
+    if {![regexp {^(.+)_ASAP7_75t_([A-Z]+)$} $cell -> base flavour]} {
+        utl::error FLW 68 "$cell has no threshold flavour in its name"
+    }
+    return [list $base $flavour]
+}
+
+proc flavour_cell {cell flavour} {
+    set name [lindex [cell_flavour $cell] 0]_ASAP7_75t_$flavour
+    if {[[ord::get_db] findMaster $name] eq "NULL"} {
+        utl::error FLW 69 "no master $name for the $flavour flavour of $cell"
+    }
+    return $name
+}
+
+# A branch's offsets from the targets at SS and FF, in ps
+proc branch_offsets {pins targets} {
+    return [list [expr {[branch_mean_mid $pins slow] - [dict get $targets slow]}] \
+        [expr {[branch_mean_mid $pins fast] - [dict get $targets fast]}]]
+}
+
+# The delay buffers of a branch by flavour, such as "5 L 2 SL"
+proc branch_flavours {root} {
+    set counts {}
+    foreach buffer [branch_delays $root] {
+        dict incr counts [lindex [cell_flavour [get_property [get_cells $buffer] ref_name]] 1]
+    }
+    return [join [lmap {flavour count} $counts {list $count $flavour}]]
+}
+
+# Register branches at FF
+# The branch delay buffers are LVT BUFx4, whose delay at SS is about 1.86 times their delay at FF at
+# that load, while the partitions' SLVT trees with their wires scale by about 1.54. Matched at SS, the
+# top's registers therefore arrive early at FF, 6.8 to 28.7 ps in run 21. An SLVT BUFx4 scales by 1.70
+# and an RVT one by 2.09. A branch earlier at FF than the tolerance takes one more SLVT delay buffer at
+# its root and gives its other delay buffers the SLVT flavour, root first, until its mean arrival at SS
+# is back at or before where it was, which moves it about 8 ps later at FF. A branch later than the
+# tolerance gives up the delay buffer at its root and gives the others the next slower flavour (SLVT to
+# LVT, LVT to RVT) until its SS mean is back at or after where it was. A swapped buffer keeps its
+# footprint and pins. A step stays only if it brings the branch 1 ps or more nearer its target at FF,
+# leaves it within the SS tolerance or no further from the SS target than it was, keeps the worst setup
+# at SS and the worst hold at FF at their floors, and leaves every partition budget pin's figure at FF
+# at its minimum budget plus the guard (budget_fast_floor, flow/budgets_top.tcl). The guard stops a
+# branch that captures a partition's outputs before it takes more of their hold margin than the top's
+# share of it. Every branch keeps one delay buffer, and a branch stops after six steps. Returns the
+# number of steps that stayed.
+proc match_branches_fast {targets prefix setup_floor hold_floor guard} {
+    global top_branch_tolerance_ps top_branch_fast_tolerance_ps top_branch_fast_buffer
+    foreach corner {slow fast} {
+        if {![dict exists $targets $corner]} {
+            utl::error FLW 70 "match_branches_fast: no target at the $corner corner"
+        }
+    }
+    set branches [register_branches]
+    if {![dict size $branches]} {
+        utl::error FLW 71 "match_branches_fast: the top has no register branches"
+    }
+    set records [budget_pins]
+    set means [budget_means]
+    set floors {}
+    foreach record $records {
+        set low [lindex [budget_figures $record $means] 1]
+        if {$low ne ""} {
+            dict set floors [dict get $record pin] [budget_fast_floor $record $low $guard]
+        }
+    }
+    if {![dict size $floors]} {
+        utl::error FLW 72 "match_branches_fast: no partition budget pin is timed at FF"
+    }
+    set setup_floor [expr {min([sta::worst_slack -corner slow -max], $setup_floor)}]
+    set hold_floor [expr {min([sta::worst_slack -corner fast -min], $hold_floor)}]
+    set steps 0
+    set serial 0
+    dict for {root pins} $branches {
+        if {![llength [branch_delays $root]]} {
+            utl::error FLW 73 "match_branches_fast: branch $root has no delay buffer"
+        }
+        set offsets [branch_offsets $pins $targets]
+        set before $offsets
+        set stop ""
+        for {set count 0} {$count < 6} {incr count} {
+            lassign $offsets slow_off fast_off
+            if {abs($fast_off) <= $top_branch_fast_tolerance_ps} {
+                break
+            }
+            set chain [branch_delays $root]
+            set swapped {}
+            if {$fast_off < 0} {
+                set added ${prefix}_[incr serial]
+                add_branch_delay $root $added ${prefix}_net_$serial $top_branch_fast_buffer
+                foreach buffer $chain {
+                    if {[lindex [branch_offsets $pins $targets] 0] <= $slow_off} {
+                        break
+                    }
+                    set cell [get_property [get_cells $buffer] ref_name]
+                    if {[lindex [cell_flavour $cell] 1] ne "SL"} {
+                        replace_cell $buffer [flavour_cell $cell SL]
+                        lappend swapped $buffer $cell
+                    }
+                }
+            } else {
+                if {[llength $chain] < 2} {
+                    set stop "one delay buffer left"
+                    break
+                }
+                set undo [take_off_buffer [lindex $chain 0]]
+                foreach buffer [lrange $chain 1 end] {
+                    if {[lindex [branch_offsets $pins $targets] 0] >= $slow_off} {
+                        break
+                    }
+                    set cell [get_property [get_cells $buffer] ref_name]
+                    set flavour [lindex [cell_flavour $cell] 1]
+                    if {[dict exists {SL L L R} $flavour]} {
+                        replace_cell $buffer [flavour_cell $cell [dict get {SL L L R} $flavour]]
+                        lappend swapped $buffer $cell
+                    }
+                }
+            }
+            lassign [branch_offsets $pins $targets] trial_slow trial_fast
+            set stop [expr {abs($trial_fast) > abs($fast_off) - 1.0 ? "no gain at FF"
+                : abs($trial_slow) > max($top_branch_tolerance_ps, abs($slow_off)) ? "SS off its target"
+                : [sta::worst_slack -corner slow -max] < $setup_floor ? "setup floor"
+                : [sta::worst_slack -corner fast -min] < $hold_floor ? "hold floor"
+                : ![budget_fast_clear $records $floors] ? "a budget pin's guard" : ""}]
+            if {$stop ne ""} {
+                foreach {buffer cell} $swapped {
+                    replace_cell $buffer $cell
+                }
+                if {$fast_off < 0} {
+                    remove_tap_delay $added
+                } else {
+                    incr serial
+                    put_back_buffer $undo ${prefix}_$serial ${prefix}_net_$serial
+                }
+                break
+            }
+            set offsets [list $trial_slow $trial_fast]
+            incr steps
+        }
+        puts [format "branches fast: %-45s %4d registers, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF, %d steps%s, delay buffers %s" \
+            $root [llength $pins] [lindex $before 0] [lindex $offsets 0] [lindex $before 1] [lindex $offsets 1] $count \
+            [expr {$stop eq "" ? "" : " (stopped: $stop)"}] [branch_flavours $root]]
+    }
+    return $steps
+}
+
+# Whether every budget pin's figure at FF is at or above its floor
+proc budget_fast_clear {records floors} {
+    set means [budget_means]
+    foreach record $records {
+        set pin [dict get $record pin]
+        if {![dict exists $floors $pin]} {
+            continue
+        }
+        set low [lindex [budget_figures $record $means] 1]
+        if {$low eq "" || $low < [dict get $floors $pin] - 0.05} {
+            return 0
+        }
+    }
+    return 1
 }

@@ -39,10 +39,14 @@ set records [budget_pins]
 set means [budget_means]
 report_budgets routed $records $means $top_budget_margin_ps
 set budget_over 0
+set budget_under 0
 foreach record $records {
-    set high [lindex [budget_figures $record $means] 0]
+    lassign [budget_figures $record $means] high low
     if {$high ne "" && $high > [dict get $record max]} {
         incr budget_over
+    }
+    if {$low ne "" && $low < [dict get $record min]} {
+        incr budget_under
     }
 }
 
@@ -52,32 +56,38 @@ set spread [tap_spread [tap_arrivals]]
 
 # and the register branches against the partitions' mean arrival, early and late averaged, at SS and
 # FF. Only a branch that can move counts: one late with a single delay buffer left cannot.
+# At FF every branch counts, one that the budgets' guard held back too.
 set branch_off 0.0
+set branch_fast_off 0.0
 foreach corner {slow fast} {
     dict set targets $corner [partition_mean_mid $corner]
 }
-dict for {root pins} [register_branches] {
-    set offsets {}
-    foreach corner {slow fast} {
-        dict set offsets $corner [expr {[branch_mean_mid $pins $corner] - [dict get $targets $corner]}]
-    }
-    set off [dict get $offsets slow]
-    puts [format "branches: %-45s %4d registers, %+.1f ps at SS, %+.1f ps at FF, %d delay buffers" $root \
-        [llength $pins] $off [dict get $offsets fast] [llength [branch_delays $root]]]
+set branches [register_branches]
+if {![dict size $branches]} {
+    utl::error FLW 71 "the routed top has no register branches to report"
+}
+dict for {root pins} $branches {
+    lassign [branch_offsets $pins $targets] off fast_off
+    puts [format "branches: %-45s %4d registers, %+.1f ps at SS, %+.1f ps at FF, delay buffers %s" $root \
+        [llength $pins] $off $fast_off [branch_flavours $root]]
     if {$off < 0 || [llength [branch_delays $root]] > 1} {
         set branch_off [expr {max($branch_off, abs($off))}]
     }
+    set branch_fast_off [expr {max($branch_fast_off, abs($fast_off))}]
 }
 set stream [open $reports.hold w]
 puts $stream [format "round %d fast hold wns %.2f ps" $round [sta::worst_slack -corner fast -min]]
 puts $stream [format "round %d slow tap spread %.2f ps" $round $spread]
 puts $stream [format "round %d slow branch offset %.2f ps from %.2f ps" $round $branch_off [dict get $targets slow]]
+puts $stream [format "round %d fast branch offset %.2f ps from %.2f ps" $round $branch_fast_off [dict get $targets fast]]
 puts $stream [format "round %d budget pins over their budget %d" $round $budget_over]
+puts $stream [format "round %d budget pins below their minimum %d" $round $budget_under]
 # flow/eco_rounds.sh reads "retune taps" as the call for a second round, which also matches the
 # branches and repairs the budgets again.
-if {$round == 1 && ($spread > $top_tap_retune_ps || $branch_off > $top_branch_tolerance_ps || $budget_over)} {
-    puts $stream [format "round 1 retune taps (spread %.2f ps, branch offset %.2f ps, %d budget pins over)" \
-        $spread $branch_off $budget_over]
+if {$round == 1 && ($spread > $top_tap_retune_ps || $branch_off > $top_branch_tolerance_ps
+        || $branch_fast_off > $top_branch_fast_bound_ps || $budget_over)} {
+    puts $stream [format "round 1 retune taps (spread %.2f ps, branch offset %.2f ps at SS and %.2f ps at FF, %d budget pins over)" \
+        $spread $branch_off $branch_fast_off $budget_over]
 }
 close $stream
 

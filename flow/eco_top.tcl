@@ -14,7 +14,8 @@ set level copp_top
 # partitions' port budgets on the final stage's database. A second round, on the first round's database
 # and extraction, retunes the taps and does the rest again. It runs only if the first one left a hold
 # miss, a tap spread over top_tap_retune_ps, a register branch over top_branch_tolerance_ps from its
-# target or a budget pin over its budget once extracted (flow/eco_rounds.sh decides).
+# target at SS or over top_branch_fast_bound_ps at FF, or a budget pin over its budget once extracted
+# (flow/eco_rounds.sh decides).
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set input [dict get {1 6_final 2 7_eco_r1} $round]
 read_db build/copp_top/$input.odb
@@ -80,6 +81,17 @@ lassign [rebalance_branches $target htree_rebalance_r$round $top_rebalance_setup
 puts [format "eco: register branches matched to the partitions' mean arrival at SS, %.1f ps: %d delay buffers taken off, %d added" \
     $target $removed $added]
 
+# Register branches at FF
+# Matched at SS with LVT delay buffers, the branches arrive 7 to 29 ps before the partitions at FF
+# (run 21), where the boundary holds are judged. SLVT delay buffers bring them nearer at FF, while no
+# partition budget pin's figure at FF falls below its minimum budget plus the guard
+# (match_branches_fast in flow/clock_top.tcl).
+set targets [dict create slow $target fast [partition_mean_mid fast]]
+set steps [match_branches_fast $targets htree_fast_r$round $top_rebalance_setup_floor_ps $top_eco_hold_margin_ps \
+    $top_budget_fast_guard_ps]
+puts [format "eco: register branches matched at FF to the partitions' mean arrival, %.1f ps: %d steps" \
+    [dict get $targets fast] $steps]
+
 # Partition port budgets
 # The partitions' views give the top their own slack, not their port budgets, so the tree stage's hold
 # repair and the station repeaters can take a budget pin past its budget while the top meets its
@@ -88,8 +100,8 @@ puts [format "eco: register branches matched to the partitions' mean arrival at 
 # first round repairs them after its hold repair. The second round must do it before the placement
 # estimates of its new nets, after which insert_buffer stops with EST-0104, and so before its hold repair.
 proc budget_repair {} {
-    global top_budget_margin_ps top_eco_hold_margin_ps round
-    set moves [repair_port_budgets $top_budget_margin_ps $top_eco_hold_margin_ps budget_r$round]
+    global top_budget_margin_ps top_eco_hold_margin_ps top_budget_fast_guard_ps round
+    set moves [repair_port_budgets $top_budget_margin_ps $top_eco_hold_margin_ps $top_budget_fast_guard_ps budget_r$round]
     puts "eco: $moves moves on the partitions' budget pins"
 }
 if {$round == 2} {

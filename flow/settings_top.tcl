@@ -48,9 +48,17 @@ set top_tap_flavours {SL R L}
 # its value before and the floor.
 set top_branch_tolerance_ps 10
 set top_rebalance_setup_floor_ps 20
+# At FF a branch is brought within this of the partitions' mean arrival with SLVT delay buffers, as
+# far as the guard below allows, and one further than the bound once routed gets a second ECO round.
+set top_branch_fast_tolerance_ps 5
+set top_branch_fast_bound_ps 15
+set top_branch_fast_buffer BUFx4_ASAP7_75t_SL
 # The routed ECO brings every partition budget pin this far inside its budget at SS. Its figures, with
 # the partitions' latencies from their views, came within 8.9 ps of flat timing's in run 19.
 set top_budget_margin_ps 15
+# No move of the ECO may take a partition pin's figure at FF below its minimum budget plus this, the
+# part of the budgets' 20 ps margin that is not the top's taps and branches.
+set top_budget_fast_guard_ps 10
 set top_hold_margin_ps 10
 # The routed ECO repairs hold only where the top comes within this of a miss at FF. Flat timing read
 # desc_data[27] at -2.8 ps in shift at FF (run 12) where the top's own timing passed, since the port
