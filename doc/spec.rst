@@ -1235,10 +1235,10 @@ therefore matches each branch at FF too (``match_branches_fast`` in
 ``flow/clock_top.tcl``), against the partitions' mean arrival at FF, counted
 as at SS. A branch more than 5 ps early at FF (``top_branch_fast_tolerance_ps``)
 takes one more SLVT ``BUFx4`` beside its root and gives its other delay
-buffers the SLVT flavour, root first, until its mean arrival at SS is back at
-or before where it was. A branch more than 5 ps late gives up the delay buffer
-at its root and gives the others the next slower flavour (SLVT to LVT, LVT to
-RVT) until its SS mean is back at or after where it was. A swapped buffer
+buffers the SLVT flavour, root first, while each swap brings its mean arrival
+at SS back towards where it was. A branch more than 5 ps late gives up the
+delay buffer at its root and gives the others the next slower flavour (SLVT
+to LVT, LVT to RVT) in the same way. A swapped buffer
 keeps its footprint and pins, and its short net beside the branch root is
 routed again. A step stays only if all of these hold:
 
@@ -1255,9 +1255,15 @@ share of the minimum budgets' margin (see *Minimum budgets*). Every branch
 keeps one delay buffer, and a branch stops after six steps. The routed
 result's timing session reports every branch at SS and FF with the flavours
 of its delay buffers. A branch that can still move and lies further than
-10 ps from its target at SS (``top_branch_tolerance_ps``), or any branch
-further than 15 ps from its target at FF (``top_branch_fast_bound_ps``),
-brings a second round.
+10 ps from its target at SS (``top_branch_tolerance_ps``), or further than
+15 ps from its target at FF (``top_branch_fast_bound_ps``), brings a second
+round.
+
+A branch of six LVT delay buffers can therefore come about 7 ps nearer at
+FF, and no more once they are all SLVT, so the branches will still lie up to
+about 20 ps early at FF. The minimum budgets were taken with the branches
+where run 21 put them, and the guard keeps any later move within the top's
+share of their margin.
 
 Hold margins
 ------------

@@ -542,11 +542,11 @@ proc branch_flavours {root} {
 # that load, while the partitions' SLVT trees with their wires scale by about 1.54. Matched at SS, the
 # top's registers therefore arrive early at FF, 6.8 to 28.7 ps in run 21. An SLVT BUFx4 scales by 1.70
 # and an RVT one by 2.09. A branch earlier at FF than the tolerance takes one more SLVT delay buffer at
-# its root and gives its other delay buffers the SLVT flavour, root first, until its mean arrival at SS
-# is back at or before where it was, which moves it about 8 ps later at FF. A branch later than the
-# tolerance gives up the delay buffer at its root and gives the others the next slower flavour (SLVT to
-# LVT, LVT to RVT) until its SS mean is back at or after where it was. A swapped buffer keeps its
-# footprint and pins. A step stays only if it brings the branch 1 ps or more nearer its target at FF,
+# its root and gives its other delay buffers the SLVT flavour, root first, while that brings its mean
+# arrival at SS back towards where it was, which moves it about 6 ps later at FF for six buffers. A
+# branch later than the tolerance gives up the delay buffer at its root and gives the others the next
+# slower flavour (SLVT to LVT, LVT to RVT) in the same way. A swapped buffer keeps its footprint and
+# pins. A step stays only if it brings the branch 1 ps or more nearer its target at FF,
 # leaves it within the SS tolerance or no further from the SS target than it was, keeps the worst setup
 # at SS and the worst hold at FF at their floors, and leaves every partition budget pin's figure at FF
 # at its minimum budget plus the guard (budget_fast_floor, flow/budgets_top.tcl). The guard stops a
@@ -593,37 +593,17 @@ proc match_branches_fast {targets prefix setup_floor hold_floor guard} {
                 break
             }
             set chain [branch_delays $root]
-            set swapped {}
             if {$fast_off < 0} {
                 set added ${prefix}_[incr serial]
                 add_branch_delay $root $added ${prefix}_net_$serial $top_branch_fast_buffer
-                foreach buffer $chain {
-                    if {[lindex [branch_offsets $pins $targets] 0] <= $slow_off} {
-                        break
-                    }
-                    set cell [get_property [get_cells $buffer] ref_name]
-                    if {[lindex [cell_flavour $cell] 1] ne "SL"} {
-                        replace_cell $buffer [flavour_cell $cell SL]
-                        lappend swapped $buffer $cell
-                    }
-                }
+                set swapped [swap_towards $pins $targets $slow_off $chain {L SL R L}]
             } else {
                 if {[llength $chain] < 2} {
                     set stop "one delay buffer left"
                     break
                 }
                 set undo [take_off_buffer [lindex $chain 0]]
-                foreach buffer [lrange $chain 1 end] {
-                    if {[lindex [branch_offsets $pins $targets] 0] >= $slow_off} {
-                        break
-                    }
-                    set cell [get_property [get_cells $buffer] ref_name]
-                    set flavour [lindex [cell_flavour $cell] 1]
-                    if {[dict exists {SL L L R} $flavour]} {
-                        replace_cell $buffer [flavour_cell $cell [dict get {SL L L R} $flavour]]
-                        lappend swapped $buffer $cell
-                    }
-                }
+                set swapped [swap_towards $pins $targets $slow_off [lrange $chain 1 end] {SL L L R}]
             }
             lassign [branch_offsets $pins $targets] trial_slow trial_fast
             set stop [expr {abs($trial_fast) > abs($fast_off) - 1.0 ? "no gain at FF"
@@ -651,6 +631,30 @@ proc match_branches_fast {targets prefix setup_floor hold_floor guard} {
             [expr {$stop eq "" ? "" : " (stopped: $stop)"}] [branch_flavours $root]]
     }
     return $steps
+}
+
+# Flavour swaps of a branch's delay buffers, in order, while each brings the branch's offset at SS
+# nearer the given one; flavours maps each flavour to its next. Returns the swapped buffers and their
+# cells before.
+proc swap_towards {pins targets slow_off buffers flavours} {
+    set swapped {}
+    set off [lindex [branch_offsets $pins $targets] 0]
+    foreach buffer $buffers {
+        set cell [get_property [get_cells $buffer] ref_name]
+        set flavour [lindex [cell_flavour $cell] 1]
+        if {![dict exists $flavours $flavour]} {
+            continue
+        }
+        replace_cell $buffer [flavour_cell $cell [dict get $flavours $flavour]]
+        set trial [lindex [branch_offsets $pins $targets] 0]
+        if {abs($trial - $slow_off) >= abs($off - $slow_off)} {
+            replace_cell $buffer $cell
+            break
+        }
+        lappend swapped $buffer $cell
+        set off $trial
+    }
+    return $swapped
 }
 
 # Whether every budget pin's figure at FF is at or above its floor

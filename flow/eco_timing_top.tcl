@@ -56,7 +56,8 @@ set spread [tap_spread [tap_arrivals]]
 
 # and the register branches against the partitions' mean arrival, early and late averaged, at SS and
 # FF. Only a branch that can move counts: one late with a single delay buffer left cannot.
-# At FF every branch counts, one that the budgets' guard held back too.
+# At FF a branch counts while it can still move: early with a delay buffer that is not SLVT, or late
+# with two delay buffers or more.
 set branch_off 0.0
 set branch_fast_off 0.0
 foreach corner {slow fast} {
@@ -73,7 +74,9 @@ dict for {root pins} $branches {
     if {$off < 0 || [llength [branch_delays $root]] > 1} {
         set branch_off [expr {max($branch_off, abs($off))}]
     }
-    set branch_fast_off [expr {max($branch_fast_off, abs($fast_off))}]
+    if {$fast_off < 0 ? [regexp {\m(L|R)\M} [branch_flavours $root]] : [llength [branch_delays $root]] > 1} {
+        set branch_fast_off [expr {max($branch_fast_off, abs($fast_off))}]
+    }
 }
 set stream [open $reports.hold w]
 puts $stream [format "round %d fast hold wns %.2f ps" $round [sta::worst_slack -corner fast -min]]

@@ -49,7 +49,8 @@ set top_tap_flavours {SL R L}
 set top_branch_tolerance_ps 10
 set top_rebalance_setup_floor_ps 20
 # At FF a branch is brought within this of the partitions' mean arrival with SLVT delay buffers, as
-# far as the guard below allows, and one further than the bound once routed gets a second ECO round.
+# far as the guard below allows, and one that can still move and lies further than the bound once
+# routed gets a second ECO round.
 set top_branch_fast_tolerance_ps 5
 set top_branch_fast_bound_ps 15
 set top_branch_fast_buffer BUFx4_ASAP7_75t_SL
