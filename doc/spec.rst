@@ -729,47 +729,45 @@ below.
 
 The cost is hold delay on each pin whose own hold slack falls short of the
 new minimum, in every instance of the partition. We ran the tree stage
-(``flow/cts.tcl``) on placements of both partitions from a fresh build, with
-the SDCs before and after, on four threads:
+(``flow/cts.tcl``) and global route (``flow/groute.tcl``) on placements of
+both partitions from a fresh build, with the SDCs before and after, on four
+threads. Before, global route gave run 21's figures again (the aggregate
+partition's 4.07% and 3,502.3 um2 of cells exactly, the slice's 7.83%).
 
-.. list-table:: Hold buffers at the tree stage with the minimum budgets
+.. list-table:: Hold buffers with the minimum budgets (count, um2, share of cell area)
    :header-rows: 1
-   :widths: 22 26 16 18 18
+   :widths: 20 20 30 30
 
    * - Partition
      - Minima
-     - Hold buffers
-     - Area (um2)
-     - Share of cell area
+     - Tree stage
+     - Global route
    * - ``copp_slice``
      - 0
-     - 3,397
-     - 346.7
-     - 7.31%
+     - 3,397, 346.7, 7.31%
+     - 3,660, 373.5, 7.83%
    * - ``copp_slice``
      - as in the table below
-     - 3,694
-     - 377.0
-     - 7.90%
+     - 3,694, 377.0, 7.90%
+     - 3,927, 400.8, 8.35%
    * - ``copp_agg``
      - 0
-     - 1,242
-     - 126.8
-     - 3.64%
+     - 1,242, 126.8, 3.64%
+     - 1,398, 142.7, 4.07%
    * - ``copp_agg``
      - as in the table below
-     - 1,270
-     - 129.6
-     - 3.72%
+     - 1,270, 129.6, 3.72%
+     - 1,401, 143.0, 4.08%
 
-On the slice's database before, the new minima leave 277 of the 291 header
-paths below the tree stage's 10 ps hold margin, 10.3 ps short on average,
-with 12 station inputs and 6 scan inputs. The repair adds one hold buffer to
-most header bits: 297 buffers and 30.3 um2 in each slice, 0.6 points of hold
-buffers and 0.24 points of utilization. On run 21's routed slice (7.83% and
-54.42%) that gives about 8.4% against 10%, and 54.7% against the 55.0% that
-``checks/targets.py`` allows (54% and 1 point). The
-aggregate partition needs 28 buffers (2.8 um2), all on station inputs.
+On the slice's tree-stage database before, the new minima leave 277 of the
+291 header paths below the stage's 10 ps hold margin, 10.3 ps short on
+average, with 12 station inputs and 6 scan inputs, and the repair adds about
+one hold buffer to each of them. At global route the slice carries 267 more
+hold buffers and 27.2 um2 more cells, which takes its hold buffers from 7.83%
+to 8.35% against 10%, and its utilization from run 21's 54.42% to about
+54.64% against the 55.0% that ``checks/targets.py`` allows (54% and 1 point).
+The aggregate partition's tree stage needs 28 more buffers, all on station
+inputs, and by global route only 3 remain more than before.
 
 The descriptor outputs were left at 0 because 29 ps more at FF was thought
 to cost about 90 ps of the 24.3 ps that the group had left at SS. Taken apart

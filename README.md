@@ -73,7 +73,7 @@ others from the flow's reports or the project's checks named in the table.
 | Coverage | 90% of lines and branches | slice 98.9% / 97.9%, agg 100% / 100%, top 99.1% / 98.6% | sign-off coverage, run 21, f7c8c62 | closed |
 | One `make signoff` from an empty build folder | SIGNOFF PASS at every level, `make checks` PASS | PASS at every level and `make checks` PASS in one invocation from an empty build folder, 3 h 0 min | run 21, f7c8c62 | closed |
 | Port budgets, maximum side, against flat figures | flat figure within its budget | every pin within its budget; closest the slice's scan outputs 615.8 / 620 ps and header inputs 638.0 / 670 ps (`runs/flat/budgets_slow.txt`) | flat timing, run 21, f7c8c62 | closed |
-| Port budgets, minimum side | a budget per group | left at 0; 914 pins in five groups below it at FF, down to -13.8 ps on the slice's header inputs and -28.8 ps on the descriptor outputs, judged by flat boundary hold (all met) | flat timing, run 21, f7c8c62 | open |
+| Port budgets, minimum side | a budget per group | set at run 21's figures at FF less 20 ps, no higher than 0 (`doc/port_budgets.inc`); in run 21, before they were set, 914 pins in five groups read below 0, down to -13.8 ps on the slice's header inputs and -28.8 ps on the descriptor outputs | flat timing, run 21, f7c8c62; budgets at ea8dbea | open, no build against them yet |
 
 ## Tools
 
@@ -120,8 +120,8 @@ routing attempt.
 timing in both modes at SS and FF (`make flat`, results and the partitions'
 port budgets in `runs/flat/`, now those of run 21, with each group's worst
 path taken apart by `checks/port_paths.tcl`; a pin beyond its budget fails flat
-timing unless signoff/pending lists that side, as `port_budgets_min` lists the
-minimum side), the targets that sign-off does not measure,
+timing unless signoff/pending lists that side, `port_budgets_flat` for the
+maximum and `port_budgets_min` for the minimum), the targets that sign-off does not measure,
 the top's IR drop with each partition's current spread along its straps
 (`flow/grid_top.tcl`), and the scan shift simulation. `make grid-copp_top`
 gives that estimate on the top's grid alone, and also with sign-off's model,
@@ -197,31 +197,41 @@ Closed:
   and mode (`make check-views`, 18 of 18 sessions, with the same worst slacks as sign-off). The integration notes'
   tables are generated from run 21's top.
 
-Open (each with its figure in signoff/pending and the runs' records):
+Open (each with its figure in the runs' records):
 
-* The minimum side of the port budgets stays at 0, judged by flat timing. Five
-  groups read below it at FF in run 21, on 914 pins: the slice's header inputs
-  down to -13.8 ps, station outputs -1.8 and scan inputs -10.6, the aggregate
-  partition's station outputs -15.3 and descriptor outputs -28.8. The header
-  figure comes from the 5% early derate on the reference pin, which arrives
-  before the slices' mean, with only a port buffer behind it. The descriptor
-  figure comes from the FIFO memory's hold requirement, and padding that path
-  by 29 ps at FF would cost about 90 ps of the 24.3 ps left at SS. Flat
-  boundary hold is met on every path.
+* The minimum side of the port budgets is set but not yet built. Each group
+  takes run 21's flat figure at FF less 20 ps, rounded down to 5 ps and no
+  higher than 0 (*Minimum budgets* in doc/spec.rst): the slice's header and
+  scan inputs -35 ps, station inputs -20 and outputs -25, the aggregate
+  partition's station inputs -20 and outputs -40, descriptor outputs -50 and
+  `fifo_read` -5. Run 21 read five groups below the old 0 on 914 pins. The
+  tree stage and global route on fresh placements of both partitions (four
+  threads) took the slice's hold buffers from 7.83% to 8.35% of its cells at
+  global route (267 more, 27.2 um2) and the aggregate partition's from 4.07%
+  to 4.08%. The descriptor outputs needed no top
+  or RTL change: their FF figure is `desc_data` into the FIFO memory and their
+  SS figure `desc_valid` into the FIFO's level logic, so a pad inside the
+  partition costs no maximum budget. signoff/pending has no row, so flat
+  timing fails on a pin below its minimum.
 
 Known weaknesses, not targets:
 
-* The top's register branches are matched at SS only. In run 21 they lay 6.8
-  to 28.7 ps before the partitions at FF, where flat timing and sign-off judge
-  the boundary holds (worst +10.2 ps).
+* The top's register branches were matched at SS only. In run 21 they lay
+  6.8 to 28.7 ps before the partitions at FF, where flat timing and sign-off
+  judge the boundary holds (worst +10.2 ps). The routed ECO now also matches
+  them at FF with SLVT delay buffers (`match_branches_fast`), which reach
+  about 7 ps for a branch of six buffers and stop where a partition pin's
+  figure at FF would come within 10 ps of its minimum. It has not run on a
+  routed top yet, and adds SLVT cells to the top.
 * The first ECO round times its budget repair with its new nets unwired. In
   run 20 two `HB1xp67` repeaters of the slew repair read 263 ps behind a slice
   output in the edited netlist and 374 ps once routed, and in run 21 such
   repeaters left four pins over their budgets after the first round. The
   second round repaired them both times, and the slice's scan outputs ended
   4.2 ps inside their budget in run 21.
-* The budget repair's faster cells keep a pin's hold slack at FF but not its
-  figure against the minimum budget.
+* The budget repair's faster cells now keep a pin's figure at FF at its
+  minimum budget plus 10 ps as well as its hold slack, not yet tried on a
+  routed top.
 * Run 21's slice is not release 1.0's. Its stages and their inputs are the
   same, but the detailed placement at the end of its tree stage mirrored
   11,252 instances against 11,254 in run 19, while the machine ran other work;
@@ -229,10 +239,17 @@ Known weaknesses, not targets:
   (release 1.0 +50.9 ps), and its ECO routed on its first attempt. Runs 18 and
   19, which ran alone, matched byte for byte. The aggregate partition matched
   run 19 byte for byte.
-* `pad_hold` (`flow/hold_pad.tcl`) passes its margin to `find_timing_paths` in
-  seconds, which OpenSTA reads in picoseconds, so it pads only endpoints below
-  0 ps. It is a stage input of every level, so its fix waits for a rebuild of
-  the partitions.
+* `pad_hold` (`flow/hold_pad.tcl`) passed its margin to `find_timing_paths` in
+  seconds, which OpenSTA reads in picoseconds, so it padded only endpoints
+  below 0 ps. Since 5dd73d6 it converts the margin, and on the tree stage's
+  databases it finds 44 slice and 62 aggregate endpoints below 10 ps where it
+  found none. In the tree stage and global route of both partitions it added
+  no cell, because the repair before it leaves none below the margin there
+  (the aggregate partition's databases came out byte for byte the same; the
+  slice's hold buffers read 7.83% and 7.75% at global route, because its tree
+  stage's detailed placement differs from run to run here, as in run 21).
+  Its effect on the routed ECOs (5 ps in the slice, 10 ps at the top) is not
+  yet measured.
 * Run 14's databases are gone, so its port groups could not be taken apart.
 * A partition's second ECO round has not yet had to repair anything: in runs
   18 and 19 both partitions ended their first round with hold met once
