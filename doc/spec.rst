@@ -672,7 +672,7 @@ still, counted from the same mean arrival as the maximum side. At an input the
 figure is the earliest arrival at the pin, at an output the mean arrival plus
 the hold uncertainty less the pin's required time at FF. Each partition
 repairs its own hold against its minimum, so its own sign-off covers its side
-of every boundary path in the assembly that it is placed in. Until release 1.1
+of every boundary path in the assembly that it is placed in. In release 1.1
 every minimum was 0, and only flat timing's boundary hold check covered the
 assembly. Run 21 read 914 pins in five groups below 0 at FF while every
 boundary hold was met, worst +10.2 ps.
@@ -685,9 +685,9 @@ the partition's reference pin, with the 5% derate of the partition's own tree,
 where the flat figure carries the derate of the top's tap. At FF the tap is
 about 142 ps and the partition's mean latency from its pin about 143 ps, so
 the two differ by under 1 ps, and an output delay counts from the late
-arrival in the same way. A partition that meets hold at its minimum with the
-flow's margin therefore keeps at least the 20 ps margin in flat timing, less
-what has moved since run 21. The margin is shared as follows.
+arrival in the same way. A partition that meets hold at its minimum therefore
+keeps about the margin in flat timing, less what has moved since run 21. The
+margin is shared as follows.
 
 .. list-table:: The 20 ps margin of the minimum budgets (ps at FF)
    :header-rows: 1
@@ -806,13 +806,13 @@ inside the partition, ahead of the pin, changes neither that figure nor the
 top's setup beyond the pin. It spends the partition's own setup slack at its
 descriptor pins instead, 436.3 ps at SS against the 360 ps budget in the
 aggregate partition's tree stage above. The FF figure is set by the
-memory's hold time, while the memory's write clock already arrives 29.5 ps
-before the partition's mean (its early arrival against the mean), which is
-what keeps the path at +11.6 ps. The three fixes on the top's side or in the
-RTL are therefore not needed. A write clock earlier still would need a branch
-of its own off group5's tap. Hold buffers at the memory's write pins in the
-top's ECO would raise the figure as well and would cost only the paths into
-the memory at SS, but they move the partition's hold onto the top. A register
+memory's hold time, while the memory's write clock already arrives early
+(252.9 ps against the partition's mean of 282.4 ps), which is what keeps the
+path at +11.6 ps. None of the fixes on the top's side or in the RTL is
+therefore needed. A write clock earlier still would need a branch of its own
+off group5's tap. Hold buffers at the memory's write pins in the top's ECO
+would raise the figure as well and would cost only the paths into the memory
+at SS, but they would move the partition's hold onto the top. A register
 stage would cost an edge and an RTL change. The descriptor outputs get a
 minimum of -50 ps like every other group, and the tree stage of the trial met
 it without a new cell (12.7 ps of hold at those pins, 62.7 ps before). The
@@ -826,10 +826,9 @@ leaves a budget pin's figure at FF below its minimum plus 10 ps
 (``top_budget_fast_guard_ps``, ``budget_fast_floor`` in
 ``flow/budgets_top.tcl``): neither the branch match at FF nor the budget
 repair at SS. The flow reads the minima where it reads the maxima: the tree
-stage, global route and both ECOs read the SDC once the tree is built, and on
-the tree stage's database the worst hold at the aggregate partition's
-station inputs read 12.0 ps with a minimum of 0 and -8.0 ps with -20, and at
-its descriptor outputs 62.7 and 12.7 ps with 0 and -50.
+stage, global route and both ECOs read the SDC once the tree is built. On
+the aggregate partition's tree-stage database, for example, the worst hold at
+its station inputs read 12.0 ps with a minimum of 0 and -8.0 ps with -20.
 
 .. include:: port_budgets.inc
 
