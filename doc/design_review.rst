@@ -218,8 +218,9 @@ first is that ``pad_hold`` (``flow/hold_pad.tcl``) passes its margin to
 that option in the session's time unit, picoseconds here
 (``sta::find_timing_paths_cmd``), so it pads only endpoints below 0 ps and
 not below its 10 ps margin. The ``repair_timing -hold`` ahead of it uses the
-margin as meant. The file is a stage input of every level, so its fix waits
-for a rebuild of the partitions. The second is that the change is a flow
+margin as meant. The file is a stage input of every level, so its fix waited
+for a rebuild of the partitions. It came in 5dd73d6, which converts the margin
+to the session's unit. The second is that the change is a flow
 change for a new release rebuilt from an empty build folder, not an ECO on a
 frozen database.
 

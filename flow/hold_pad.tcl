@@ -22,13 +22,23 @@ proc hold_pad_endpoints {margin_ps {limit 1000}} {
     return $pins
 }
 
-proc pad_hold {margin_ps cell {limit 8}} {
+# An endpoint that meets hold but not the margin is padded only while its setup slack keeps room for
+# one more cell (an HB1xp67 takes about 58 ps at SS), since repair_timing may have left it for setup.
+# An endpoint that misses hold is padded whatever its setup.
+proc pad_hold {margin_ps cell {limit 8} {setup_room_ps 60}} {
     set block [ord::get_db_block]
     set added 0
     for {set round 0} {$round < $limit} {incr round} {
         set pins [hold_pad_endpoints $margin_ps]
+        set skipped 0
+        dict for {name pin} $pins {
+            if {[get_property $pin slack_min] >= 0 && [get_property $pin slack_max] < $setup_room_ps} {
+                dict unset pins $name
+                incr skipped
+            }
+        }
+        puts "hold_pad: round $round, [dict size $pins] endpoints below $margin_ps ps padded, $skipped left for setup"
         if {![dict size $pins]} break
-        puts "hold_pad: round $round, [dict size $pins] endpoints below $margin_ps ps"
         dict for {name pin} $pins {
             set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
             set x [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}]

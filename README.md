@@ -243,7 +243,8 @@ Known weaknesses, not targets:
   seconds, which OpenSTA reads in picoseconds, so it padded only endpoints
   below 0 ps. Since 5dd73d6 it converts the margin, and on the tree stage's
   databases it finds 44 slice and 62 aggregate endpoints below 10 ps where it
-  found none. In the tree stage and global route of both partitions it added
+  found none. It pads an endpoint that meets hold but not the margin only
+  while its setup slack is 60 ps or more. In the tree stage and global route of both partitions it added
   no cell, because the repair before it leaves none below the margin there
   (the aggregate partition's databases came out byte for byte the same; the
   slice's hold buffers read 7.83% and 7.75% at global route, because its tree
