@@ -1236,8 +1236,10 @@ buffers the SLVT flavour, root first, while each swap brings its mean arrival
 at SS back towards where it was. A branch more than 5 ps late gives up the
 delay buffer at its root and gives the others the next slower flavour (SLVT
 to LVT, LVT to RVT) in the same way. A swapped buffer
-keeps its footprint and pins, and its short net beside the branch root is
-routed again. A step stays only if all of these hold:
+keeps its footprint and pins, but the ECO's incremental route takes the wires
+off its nets and routes them again. These are short nets beside the branch
+root, except for the buffer farthest from it, which hangs on the tap's net and
+keeps its flavour. A step stays only if all of these hold:
 
 * the branch comes 1 ps or more nearer its target at FF;
 * it stays within 10 ps of its target at SS, or no further than it was;
@@ -1256,7 +1258,7 @@ of its delay buffers. A branch that can still move and lies further than
 15 ps from its target at FF (``top_branch_fast_bound_ps``), brings a second
 round.
 
-A branch of six LVT delay buffers can therefore come about 7 ps nearer at
+A branch of six LVT delay buffers can therefore come about 6 ps nearer at
 FF, and no more once they are all SLVT, so the branches will still lie up to
 about 20 ps early at FF. The minimum budgets were taken with the branches
 where run 21 put them, and the guard keeps any later move within the top's

@@ -546,7 +546,8 @@ proc branch_flavours {root} {
 # arrival at SS back towards where it was, which moves it about 6 ps later at FF for six buffers. A
 # branch later than the tolerance gives up the delay buffer at its root and gives the others the next
 # slower flavour (SLVT to LVT, LVT to RVT) in the same way. A swapped buffer keeps its footprint and
-# pins. A step stays only if it brings the branch 1 ps or more nearer its target at FF,
+# pins, but the ECO's incremental route takes the wires off its nets, so the buffer on the tap's net,
+# farthest from the root, keeps its flavour. A step stays only if it brings the branch 1 ps or more nearer its target at FF,
 # leaves it within the SS tolerance or no further from the SS target than it was, keeps the worst setup
 # at SS and the worst hold at FF at their floors, and leaves every partition budget pin's figure at FF
 # at its minimum budget plus the guard (budget_fast_floor, flow/budgets_top.tcl). The guard stops a
@@ -596,14 +597,14 @@ proc match_branches_fast {targets prefix setup_floor hold_floor guard} {
             if {$fast_off < 0} {
                 set added ${prefix}_[incr serial]
                 add_branch_delay $root $added ${prefix}_net_$serial $top_branch_fast_buffer
-                set swapped [swap_towards $pins $targets $slow_off $chain {L SL R L}]
+                set swapped [swap_towards $pins $targets $slow_off [lrange $chain 0 end-1] {L SL R L}]
             } else {
                 if {[llength $chain] < 2} {
                     set stop "one delay buffer left"
                     break
                 }
                 set undo [take_off_buffer [lindex $chain 0]]
-                set swapped [swap_towards $pins $targets $slow_off [lrange $chain 1 end] {SL L L R}]
+                set swapped [swap_towards $pins $targets $slow_off [lrange $chain 1 end-1] {SL L L R}]
             }
             lassign [branch_offsets $pins $targets] trial_slow trial_fast
             set stop [expr {abs($trial_fast) > abs($fast_off) - 1.0 ? "no gain at FF"

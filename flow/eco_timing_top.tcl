@@ -56,8 +56,8 @@ set spread [tap_spread [tap_arrivals]]
 
 # and the register branches against the partitions' mean arrival, early and late averaged, at SS and
 # FF. Only a branch that can move counts: one late with a single delay buffer left cannot.
-# At FF a branch counts while it can still move: early with a delay buffer that is not SLVT, or late
-# with two delay buffers or more.
+# At FF a branch counts while it can still move: early with a delay buffer that is not SLVT and not
+# on the tap's net, or late with two delay buffers or more.
 set branch_off 0.0
 set branch_fast_off 0.0
 foreach corner {slow fast} {
@@ -74,7 +74,11 @@ dict for {root pins} $branches {
     if {$off < 0 || [llength [branch_delays $root]] > 1} {
         set branch_off [expr {max($branch_off, abs($off))}]
     }
-    if {$fast_off < 0 ? [regexp {\m(L|R)\M} [branch_flavours $root]] : [llength [branch_delays $root]] > 1} {
+    set chain [branch_delays $root]
+    set swappable [lmap buffer [lrange $chain 0 end-1] {
+        expr {[lindex [cell_flavour [get_property [get_cells $buffer] ref_name]] 1] ne "SL" ? $buffer : [continue]}
+    }]
+    if {$fast_off < 0 ? [llength $swappable] > 0 : [llength $chain] > 1} {
         set branch_fast_off [expr {max($branch_fast_off, abs($fast_off))}]
     }
 }
