@@ -388,3 +388,23 @@ stage did not produce that figure.
      - 0
      - 0
      - 1,198.1
+   * - 22
+     - ea8dbea (trial, four threads)
+     - copp_slice
+     - global route, with the minimum budgets and pad_hold's margin in ps; no detailed route
+     - +19.3
+     - 0
+     - +10.0
+     - 0
+     - -
+     - 4,798.6
+   * - 22
+     - ea8dbea (trial, four threads)
+     - copp_agg
+     - global route, with the minimum budgets and pad_hold's margin in ps; no detailed route
+     - +4.1
+     - 0
+     - +10.0
+     - 0
+     - -
+     - 3,502.8
