@@ -8,7 +8,7 @@ RTL_copp_agg := $(sort $(wildcard rtl/copp_agg*.sv) $(SHARED_RTL))
 RTL_copp_top := $(sort $(wildcard rtl/*.sv))
 OPENROAD := openroad -no_init -no_splash -exit
 OPENROAD_PYTHON := openroad -python -no_splash -exit
-SETTINGS := flow/settings.tcl flow/libs.tcl
+SETTINGS := flow/settings.tcl flow/libs.tcl flow/cell_views.tcl
 STAGE = python3 flow/stage.py --stamp build/$(word 2,$(subst -, ,$@))/$(word 1,$(subst -, ,$@)).stamp \
   --log build/$(word 2,$(subst -, ,$@))/logs/$(word 1,$(subst -, ,$@)).log --env FLOW_HOME
 export TMPDIR := /tmp
@@ -45,7 +45,7 @@ TOP_CORNERS := slow typical fast
 partition_view = $(if $(wildcard build/$(1)/views/$(1)_$(2).lib),build/$(1)/views/$(1).lef build/$(1)/views/$(1)_$(2).lib build/$(1)/views/$(1)_$(2).insertion,build/$(1)/$(1).lef build/copp_top/estimate/$(1)_$(2).lib build/copp_top/estimate/$(1)_$(2).insertion)
 estimate-copp_top: place-copp_slice place-copp_agg
 	@mkdir -p build/copp_top/logs
-	$(STAGE) --inputs flow/views_top.tcl flow/insertion.tcl flow/corner_top.tcl flow/partition_views_top.tcl flow/settings.tcl \
+	$(STAGE) --inputs flow/views_top.tcl flow/insertion.tcl flow/corner_top.tcl flow/cell_views.tcl flow/partition_views_top.tcl flow/settings.tcl \
 	  $(foreach level,copp_slice copp_agg,build/$(level)/4_place.odb constraints/$(level)_func.sdc) \
 	  --outputs $(foreach level,copp_slice copp_agg,$(foreach corner,$(TOP_CORNERS),build/copp_top/estimate/$(level)_$(corner).lib build/copp_top/estimate/$(level)_$(corner).insertion)) -- \
 	  bash -c 'for level in copp_slice copp_agg; do for corner in $(TOP_CORNERS); do \
@@ -104,7 +104,7 @@ ci-early: gplace-copp_slice synth-copp_agg synth-copp_top
 
 # Partition back end: scan chains, clock tree, routing, final database, GDS, views and sign-off
 PARTITIONS := copp_slice copp_agg
-BACKEND := flow/settings.tcl flow/corners.tcl flow/timing_setup.tcl flow/hold_pad.tcl
+BACKEND := flow/settings.tcl flow/corners.tcl flow/cell_views.tcl flow/timing_setup.tcl flow/hold_pad.tcl
 
 # Scan chains stitched by location
 $(addprefix stitch-,$(PARTITIONS)): stitch-%: place-%
@@ -151,7 +151,7 @@ $(addprefix signoff-,$(PARTITIONS)): signoff-%: gds-% views-%
 	signoff run signoff/$*.toml $(SIGNOFF_ARGS) --out build/signoff/$*
 
 # Top back end: H-tree, trees below its register taps, tap report, routing, GDS and assembly
-TOP_VIEWS = flow/partition_views_top.tcl flow/corners_top.tcl flow/corners.tcl flow/settings_top.tcl flow/hold_pad.tcl \
+TOP_VIEWS = flow/partition_views_top.tcl flow/corners_top.tcl flow/corners.tcl flow/cell_views.tcl flow/settings_top.tcl flow/hold_pad.tcl \
   $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),slow) $(call partition_view,$(level),fast))
 TOP_MODES := func shift
 tap_report = rm -f $(2) && for corner in $(TOP_CORNERS); do for mode in $(TOP_MODES); do \
@@ -172,7 +172,7 @@ cts-copp_top: stitch-copp_top
 	  bash -c 'LEVEL=copp_top $(OPENROAD_PYTHON) flow/htree_top.py && LEVEL=copp_top $(OPENROAD) flow/cts_top.tcl'
 
 taps-copp_top: cts-copp_top
-	$(STAGE) --inputs build/copp_top/5_cts.odb flow/taps_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/corner_top.tcl constraints/copp_top_func.sdc \
+	$(STAGE) --inputs build/copp_top/5_cts.odb flow/taps_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/corner_top.tcl flow/cell_views.tcl constraints/copp_top_func.sdc \
 	  constraints/copp_top_shift.sdc $(foreach corner,$(TOP_CORNERS),$(foreach level,copp_slice copp_agg,$(call partition_view,$(level),$(corner)))) \
 	  --outputs build/copp_top/5_taps.rpt -- \
 	  bash -c '$(call tap_report,build/copp_top/5_cts.odb,build/copp_top/5_taps.rpt)'
