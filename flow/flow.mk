@@ -108,7 +108,7 @@ BACKEND := flow/settings.tcl flow/corners.tcl flow/cell_views.tcl flow/timing_se
 
 # Scan chains stitched by location
 $(addprefix stitch-,$(PARTITIONS)): stitch-%: place-%
-	$(STAGE) --inputs build/$*/4_place.odb flow/scan_stitch.py $(SETTINGS) --outputs build/$*/4_3_stitch.odb -- \
+	$(STAGE) --inputs build/$*/4_place.odb flow/scan_stitch.py flow/scan_chains.py flow/session.py $(SETTINGS) --outputs build/$*/4_3_stitch.odb -- \
 	  env LEVEL=$* $(OPENROAD_PYTHON) flow/scan_stitch.py
 
 # Clock tree and repair at both corners
@@ -160,7 +160,7 @@ tap_report = rm -f $(2) && for corner in $(TOP_CORNERS); do for mode in $(TOP_MO
 # Chains 19 and 20 stitched by location, then port buffers and repeaters on long wires
 # The partitions' views give only pin loads here, so the routed views rerun the top from the tree on.
 stitch-copp_top: place-copp_top
-	$(STAGE) --inputs build/copp_top/4_place.odb flow/scan_stitch_top.py flow/stitch_top.tcl flow/timing_setup.tcl \
+	$(STAGE) --inputs build/copp_top/4_place.odb flow/scan_stitch_top.py flow/scan_chains.py flow/session.py flow/stitch_top.tcl flow/timing_setup.tcl \
 	  constraints/copp_top_func.sdc $(SETTINGS) flow/settings_top.tcl \
 	  --outputs build/copp_top/4_3_stitch.odb -- \
 	  bash -c 'LEVEL=copp_top $(OPENROAD_PYTHON) flow/scan_stitch_top.py && LEVEL=copp_top $(OPENROAD) flow/stitch_top.tcl'

@@ -3,16 +3,14 @@ import os
 import sys
 
 import odb
-from openroad import Design, Tech
+from scan_chains import centre, clock_root, distance, driver_of, link_net
+from session import open_design
 
 level = os.environ["LEVEL"]
 build = f"build/{level}"
 
-tech = Tech()
-design = Design(tech)
+tech, design = open_design(f"{build}/4_place.odb")
 tcl = design.evalTclString
-tcl("source flow/settings.tcl; source flow/libs.tcl")
-design.readDb(f"{build}/4_place.odb")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 chain_count = int(tcl("set scan_chains"))
@@ -20,36 +18,8 @@ chain_limit = int(tcl("set scan_chain_max"))
 band = float(tcl("set scan_band_um")) * dbu
 
 
-def center(inst):
-    box = inst.getBBox()
-    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
-
-
-def port_center(name):
-    box = block.findBTerm(name).getBBox()
-    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
-
-
-def distance(a, b):
-    return abs(a[0] - b[0]) + abs(a[1] - b[1])
-
-
-def driver_of(net):
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal():
-            return iterm
-    return None
-
-
-def clock_root(inst):
-    # Follow the clock pin back through clock gates to the net that a port drives.
-    net = inst.findITerm("CLK").getNet()
-    while net is not None and not net.getBTerms():
-        driver = driver_of(net)
-        if driver is None or not driver.getInst().getMaster().getName().startswith("ICG"):
-            return None
-        net = driver.getInst().findITerm("CLK").getNet()
-    return net.getName() if net is not None else None
+def port_centre(name):
+    return centre(block.findBTerm(name).getBBox())
 
 
 flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
@@ -86,7 +56,7 @@ body = [inst for inst in flops if inst.getName() not in end_registers]
 # Order by location
 # A serpentine over horizontal bands, split into equal runs, keeps every chain in one region of the core.
 def serpentine(inst):
-    x, y = center(inst)
+    x, y = centre(inst.getBBox())
     row = y // band
     return (row, x if row % 2 == 0 else -x)
 
@@ -102,11 +72,11 @@ chains = [body[index * size:(index + 1) * size] for index in range(chain_count)]
 # buffer itself, the run ends at that buffer, so the last QN, which also feeds logic, stays short.
 for index, chain in enumerate(chains):
     if ends[index][0] == "register":
-        anchor = port_center(f"scan_in[{index}]")
-        flip = distance(center(chain[-1]), anchor) < distance(center(chain[0]), anchor)
+        anchor = port_centre(f"scan_in[{index}]")
+        flip = distance(centre(chain[-1].getBBox()), anchor) < distance(centre(chain[0].getBBox()), anchor)
     else:
-        anchor = center(ends[index][2].getInst())
-        flip = distance(center(chain[0]), anchor) < distance(center(chain[-1]), anchor)
+        anchor = centre(ends[index][2].getInst().getBBox())
+        flip = distance(centre(chain[0].getBBox()), anchor) < distance(centre(chain[-1].getBBox()), anchor)
     if flip:
         chain.reverse()
     # A synchronizer's first stage may go metastable, so it never drives the scan_out path.
@@ -119,28 +89,19 @@ for index, chain in enumerate(chains):
         chain.append(ends[index][1])
 
 
-def output_net(inst):
-    iterm = inst.findITerm("QN")
-    net = iterm.getNet()
-    if net is None:
-        net = odb.dbNet_create(block, f"scan_link_{inst.getName()}")
-        iterm.connect(net)
-    return net
-
-
 # Stitch
 report = []
 for index, chain in enumerate(chains):
     chain[0].findITerm("SI").connect(block.findBTerm(f"scan_in[{index}]").getNet())
-    wire = distance(port_center(f"scan_in[{index}]"), center(chain[0]))
+    wire = distance(port_centre(f"scan_in[{index}]"), centre(chain[0].getBBox()))
     for previous, current in zip(chain, chain[1:]):
-        current.findITerm("SI").connect(output_net(previous))
-        wire += distance(center(previous), center(current))
+        current.findITerm("SI").connect(link_net(block, previous))
+        wire += distance(centre(previous.getBBox()), centre(current.getBBox()))
     kind, inst, source = ends[index]
     if kind == "tie":
         source.disconnect()
-        source.connect(output_net(chain[-1]))
-        wire += distance(center(chain[-1]), center(source.getInst()))
+        source.connect(link_net(block, chain[-1]))
+        wire += distance(centre(chain[-1].getBBox()), centre(source.getInst().getBBox()))
     report.append(
         f"chain {index} scan_in[{index}] -> scan_out[{index}] flops {len(chain)} wire_um {wire / dbu:.0f}"
         f" first {chain[0].getName()} last {chain[-1].getName()}"

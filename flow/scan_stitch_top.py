@@ -3,46 +3,16 @@ import os
 import sys
 
 import odb
-from openroad import Design, Tech
+from scan_chains import centre, clock_root, distance, driver_of, link_net
+from session import open_design
 
 build = "build/copp_top"
 chains = {"clk": 19, "mgmt_clk": 20}
 
-tech = Tech()
-design = Design(tech)
-tcl = design.evalTclString
-tcl("source flow/settings.tcl; source flow/libs.tcl")
-design.readDb(os.environ.get("INPUT", f"{build}/4_place.odb"))
+tech, design = open_design(os.environ.get("INPUT", f"{build}/4_place.odb"))
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
-chain_limit = int(tcl("set scan_chain_max"))
-
-
-def centre(box):
-    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
-
-
-def distance(a, b):
-    return abs(a[0] - b[0]) + abs(a[1] - b[1])
-
-
-def driver_of(net):
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal():
-            return iterm
-    return None
-
-
-def clock_root(inst):
-    # Back from the clock pin through clock gates to the net of a clock port
-    net = inst.findITerm("CLK").getNet()
-    while net is not None and not net.getBTerms():
-        driver = driver_of(net)
-        if driver is None or not driver.getInst().getMaster().getName().startswith("ICG"):
-            return None
-        net = driver.getInst().findITerm("CLK").getNet()
-    return net.getName() if net is not None else None
-
+chain_limit = int(design.evalTclString("set scan_chain_max"))
 
 # Flops by clock
 flops = {name: [] for name in chains}
@@ -89,23 +59,15 @@ for clock, index in chains.items():
     order.append(final)
 
     # Stitch
-    # SDFH has only QN, so each link takes the inverted output, which the chain's test inverts back.
     order[0].findITerm("SI").connect(block.findBTerm(f"scan_in[{index}]").getNet())
     wire = distance(port_point, centre(order[0].getBBox()))
     for previous, current in zip(order, order[1:]):
-        output = previous.findITerm("QN")
-        net = output.getNet()
-        if net is None:
-            net = odb.dbNet_create(block, f"scan_link_{previous.getName()}")
-            output.connect(net)
-        current.findITerm("SI").connect(net)
+        current.findITerm("SI").connect(link_net(block, previous))
         wire += distance(centre(previous.getBBox()), centre(current.getBBox()))
-    output = order[-1].findITerm("QN")
-    if output.getNet() is None:
-        output.connect(odb.dbNet_create(block, f"scan_link_{order[-1].getName()}"))
+    last_net = link_net(block, order[-1])
     tie_net = out_input.getNet()
     out_input.disconnect()
-    out_input.connect(output.getNet())
+    out_input.connect(last_net)
     wire += distance(centre(order[-1].getBBox()), centre(out_buffer.getBBox()))
     report.append(f"chain {index} {clock} scan_in[{index}] -> scan_out[{index}] flops {len(order)} wire_um {wire / dbu:.0f}"
                   f" first {order[0].getName()} last {order[-1].getName()}")
