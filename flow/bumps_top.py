@@ -4,16 +4,13 @@ import os
 import sys
 
 import odb
-from openroad import Design, Tech
+from session import open_design
 
 build = "build/copp_top"
 output = os.environ.get("OUTPUT", "signoff/copp_top.bumps.toml")
 grid_limit = 40.0
 
-tech = Tech()
-design = Design(tech)
-design.evalTclString("source flow/settings.tcl; source flow/libs.tcl")
-design.readDb(os.environ.get("DB", f"{build}/3_pdn.odb"))
+tech, design = open_design(os.environ.get("DB", f"{build}/3_pdn.odb"))
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 

@@ -4,16 +4,12 @@ import re
 import sys
 import tomllib
 
-from openroad import Design, Tech
+from session import open_design
 
 level = os.environ["LEVEL"]
-database = os.environ["DB"]
 
-tech = Tech()
-design = Design(tech)
+tech, design = open_design(os.environ["DB"])
 tcl = design.evalTclString
-tcl("source flow/settings.tcl; source flow/libs.tcl")
-design.readDb(database)
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()

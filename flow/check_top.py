@@ -2,16 +2,11 @@
 import os
 import sys
 
-from openroad import Design, Tech
+from session import open_design
 
-database = os.environ.get("DB", "build/copp_top/4_place.odb")
 channel_limit = 12.0
 
-tech = Tech()
-design = Design(tech)
-tcl = design.evalTclString
-tcl("source flow/settings.tcl; source flow/libs.tcl")
-design.readDb(database)
+tech, design = open_design(os.environ.get("DB", "build/copp_top/4_place.odb"))
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 failures = []

@@ -4,17 +4,13 @@ import os
 import sys
 
 import odb
-from openroad import Design, Tech
+from session import open_design
 
 level = os.environ["LEVEL"]
 build = f"build/{level}"
 
-tech = Tech()
-design = Design(tech)
+tech, design = open_design(netlist=f"{build}/1_synth.v", level=level)
 tcl = design.evalTclString
-tcl("source flow/settings.tcl; source flow/libs.tcl")
-design.readVerilog(f"{build}/1_synth.v")
-design.link(level)
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 

@@ -4,17 +4,14 @@ import re
 import sys
 
 import odb
-from openroad import Design, Tech
+from session import open_design
 
 level = "copp_top"
 build = f"build/{level}"
 
-tech = Tech()
-design = Design(tech)
+tech, design = open_design(netlist=f"{build}/1_synth.v", level=level,
+                           settings=("flow/settings.tcl", "flow/settings_top.tcl"), threads=4)
 tcl = design.evalTclString
-tcl("source flow/settings.tcl; source flow/settings_top.tcl; source flow/libs.tcl; set_thread_count 4")
-design.readVerilog(f"{build}/1_synth.v")
-design.link(level)
 block = design.getBlock()
 db = design.getDb()
 dbu = block.getDbUnitsPerMicron()

@@ -26,13 +26,13 @@ synth-%:
 
 # Floorplan, macros, pins, rows and taps
 floorplan-%: synth-%
-	$(STAGE) --inputs build/$*/1_synth.v flow/floorplan.py $(SETTINGS) --outputs build/$*/2_floorplan.odb -- \
+	$(STAGE) --inputs build/$*/1_synth.v flow/floorplan.py flow/session.py $(SETTINGS) --outputs build/$*/2_floorplan.odb -- \
 	  env LEVEL=$* $(OPENROAD_PYTHON) flow/floorplan.py
 
 # The top places its partitions from their routed views, so that it is assembled from exactly the
 # databases that the partitions' own sign-off judges.
 floorplan-copp_top: synth-copp_top views-copp_slice views-copp_agg
-	$(STAGE) --inputs build/copp_top/1_synth.v flow/floorplan_top.py $(SETTINGS) flow/settings_top.tcl flow/partition_views_top.tcl \
+	$(STAGE) --inputs build/copp_top/1_synth.v flow/floorplan_top.py flow/session.py $(SETTINGS) flow/settings_top.tcl flow/partition_views_top.tcl \
 	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),slow)) \
 	  --outputs build/copp_top/2_floorplan.odb -- \
 	  env LEVEL=copp_top $(OPENROAD_PYTHON) flow/floorplan_top.py
@@ -70,7 +70,7 @@ grid-copp_top: pdn-copp_top
 
 # Scan swap
 scan-%: pdn-%
-	$(STAGE) --inputs build/$*/3_pdn.odb flow/scan_swap.py $(SETTINGS) --outputs build/$*/4_1_scan.odb -- \
+	$(STAGE) --inputs build/$*/3_pdn.odb flow/scan_swap.py flow/session.py $(SETTINGS) --outputs build/$*/4_1_scan.odb -- \
 	  env LEVEL=$* $(OPENROAD_PYTHON) flow/scan_swap.py
 
 # Global placement
@@ -166,7 +166,7 @@ stitch-copp_top: place-copp_top
 	  bash -c 'LEVEL=copp_top $(OPENROAD_PYTHON) flow/scan_stitch_top.py && LEVEL=copp_top $(OPENROAD) flow/stitch_top.tcl'
 
 cts-copp_top: stitch-copp_top
-	$(STAGE) --inputs build/copp_top/4_3_stitch.odb flow/htree_top.py flow/cts_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/timing_setup.tcl \
+	$(STAGE) --inputs build/copp_top/4_3_stitch.odb flow/htree_top.py flow/session.py flow/cts_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/timing_setup.tcl \
 	  constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
 	  --outputs build/copp_top/5_1_htree.odb build/copp_top/5_cts.odb -- \
 	  bash -c 'LEVEL=copp_top $(OPENROAD_PYTHON) flow/htree_top.py && LEVEL=copp_top $(OPENROAD) flow/cts_top.tcl'
@@ -179,7 +179,7 @@ taps-copp_top: cts-copp_top
 
 # Global route, then the H-tree trunks' own guides
 groute-copp_top: cts-copp_top
-	$(STAGE) --inputs build/copp_top/5_cts.odb flow/groute_top.tcl flow/trunks_top.py flow/eco_steps.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc \
+	$(STAGE) --inputs build/copp_top/5_cts.odb flow/groute_top.tcl flow/trunks_top.py flow/session.py flow/eco_steps.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc \
 	  $(SETTINGS) $(TOP_VIEWS) --outputs build/copp_top/6_1_groute.odb -- \
 	  bash -c 'LEVEL=copp_top $(OPENROAD) flow/groute_top.tcl && LEVEL=copp_top $(OPENROAD_PYTHON) flow/trunks_top.py'
 

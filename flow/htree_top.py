@@ -4,15 +4,11 @@ import math
 import sys
 
 import odb
-from openroad import Design, Tech
+from session import open_design
 
 build = "build/copp_top"
 
-tech = Tech()
-design = Design(tech)
-tcl = design.evalTclString
-tcl("source flow/settings.tcl; source flow/libs.tcl; set_thread_count 4")
-design.readDb(f"{build}/4_3_stitch.odb")
+tech, design = open_design(f"{build}/4_3_stitch.odb", threads=4)
 block = design.getBlock()
 db = design.getDb()
 dbu = block.getDbUnitsPerMicron()

@@ -4,15 +4,12 @@ import re
 import sys
 
 import odb
-from openroad import Design, Tech
+from session import open_design
 
 level = os.environ["LEVEL"]
 build = f"build/{level}"
 
-tech = Tech()
-design = Design(tech)
-design.evalTclString("source flow/settings.tcl; source flow/libs.tcl")
-design.readDb(f"{build}/3_pdn.odb")
+tech, design = open_design(f"{build}/3_pdn.odb")
 block = design.getBlock()
 db = design.getDb()
 

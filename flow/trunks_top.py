@@ -8,15 +8,12 @@
 import os
 
 import odb
-from openroad import Design, Tech
+from session import open_design
 
 build = "build/copp_top"
 database = os.environ.get("DB", f"{build}/6_1_groute.odb")
 
-tech = Tech()
-design = Design(tech)
-design.evalTclString("source flow/settings.tcl; source flow/libs.tcl; set_thread_count 4")
-design.readDb(database)
+tech, design = open_design(database, threads=4)
 block = design.getBlock()
 tech_db = design.getDb().getTech()
 dbu = block.getDbUnitsPerMicron()
