@@ -1,15 +1,13 @@
 # GDS of the top, streamed by KLayout, and the L assembled with the partitions' own GDS
-import glob
 import os
 import subprocess
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+from stream import platform, read_routed_def, save_picture
 
 level = "copp_top"
 build = f"build/{level}"
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 partitions = ("copp_slice", "copp_agg")
 
 
@@ -19,31 +17,10 @@ def partition_lef(partition):
     return subprocess.run(["tclsh"], input=command, capture_output=True, text=True, check=True).stdout.strip()
 
 
-# Layer map and LEF
-# The technology file names its LEF relative to the flow's folder, so the list is given in full here.
-technology = db.Technology()
-technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
-options = technology.load_layout_options
-lefdef = options.lefdef_config
-lefdef.read_lef_with_def = False
-lefdef.lef_files = (
-    [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
-    + sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-    + [os.path.join(platform, "lef", "fakeregfile_64x64.lef")]
-    + [os.path.abspath(partition_lef(partition)) for partition in partitions]
-)
-options.lefdef_config = lefdef
-
-layout = db.Layout()
-layout.read(f"{build}/7_eco.def", options)
-top_index = layout.cell(level).cell_index()
-
-# Cells take their contents from the library GDS, and the partitions and the memory stay empty here.
-for cell in layout.each_cell():
-    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
-        cell.clear()
-for path in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
-    layout.read(path)
+# The partitions and the memory stay empty here.
+lef_files = [os.path.join(platform, "lef", "fakeregfile_64x64.lef")]
+lef_files += [os.path.abspath(partition_lef(partition)) for partition in partitions]
+layout = read_routed_def(f"{build}/7_eco.def", level, lef_files)
 
 top_only = db.Layout()
 top_only.dbu = layout.dbu
@@ -80,11 +57,5 @@ else:
     print(f"assemble: {build}/7_eco.gds holds the top and the GDS of {' '.join(partitions)}")
 
 # Picture of the L
-view = lay.LayoutView()
-view.load_layout(f"{build}/7_eco.gds", True)
-view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
-view.set_config("text-visible", "false")
-view.max_hier()
-view.zoom_fit()
-view.save_image(f"{build}/7_eco.png", 1600, 800)
+save_picture(f"{build}/7_eco.gds", f"{build}/7_eco.png", 1600, 800)
 print(f"assemble: {build}/7_eco.png")

@@ -142,7 +142,7 @@ $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
 
 # GDS streamed by KLayout, and a picture of it
 $(addprefix gds-,$(PARTITIONS)): gds-%: eco-%
-	$(STAGE) --inputs build/$*/7_eco.def flow/gds.py --outputs build/$*/7_eco.gds -- \
+	$(STAGE) --inputs build/$*/7_eco.def flow/gds.py flow/stream.py --outputs build/$*/7_eco.gds -- \
 	  env LEVEL=$* INPUT=build/$*/7_eco.def OUTPUT=build/$*/7_eco.gds $(PYTHON_EXE) flow/gds.py
 
 # Sign-off of a routed partition, recorded in runs/signoff.csv
@@ -219,7 +219,7 @@ eco-copp_top: final-copp_top
 
 # The assembly takes the partitions' final GDS.
 gds-copp_top: eco-copp_top gds-copp_slice gds-copp_agg
-	$(STAGE) --inputs build/copp_top/7_eco.def flow/assemble_top.py $(TOP_VIEWS) build/copp_slice/7_eco.gds build/copp_agg/7_eco.gds \
+	$(STAGE) --inputs build/copp_top/7_eco.def flow/assemble_top.py flow/stream.py $(TOP_VIEWS) build/copp_slice/7_eco.gds build/copp_agg/7_eco.gds \
 	  --outputs build/copp_top/7_top.gds build/copp_top/7_eco.gds build/copp_top/7_eco.png -- \
 	  env $(PYTHON_EXE) flow/assemble_top.py
 

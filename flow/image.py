@@ -1,19 +1,17 @@
 # Layout picture of a placed level, drawn by KLayout from its DEF
-import glob
 import os
 
 import klayout.db as db
 import klayout.lay as lay
+from stream import cell_lefs, platform
 
 level = os.environ["LEVEL"]
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.read_lef_with_def = False
 lefdef.lef_files = (
-    [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
-    + sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+    cell_lefs()
     + [os.path.join(platform, "lef", f"{name}.lef") for name in ("fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64")]
     + [os.path.abspath(f"build/{name}/{name}.lef") for name in ("copp_slice", "copp_agg") if level == "copp_top"]
 )
