@@ -8,7 +8,7 @@ RTL_copp_agg := $(sort $(wildcard rtl/copp_agg*.sv) $(SHARED_RTL))
 RTL_copp_top := $(sort $(wildcard rtl/*.sv))
 OPENROAD := openroad -no_init -no_splash -exit
 OPENROAD_PYTHON := openroad -python -no_splash -exit
-SETTINGS := flow/settings.tcl flow/libs.tcl
+SETTINGS := flow/settings.tcl flow/libs.tcl flow/cell_views.tcl
 STAGE = python3 flow/stage.py --stamp build/$(word 2,$(subst -, ,$@))/$(word 1,$(subst -, ,$@)).stamp \
   --log build/$(word 2,$(subst -, ,$@))/logs/$(word 1,$(subst -, ,$@)).log --env FLOW_HOME
 export TMPDIR := /tmp
@@ -26,13 +26,13 @@ synth-%:
 
 # Floorplan, macros, pins, rows and taps
 floorplan-%: synth-%
-	$(STAGE) --inputs build/$*/1_synth.v flow/floorplan.py $(SETTINGS) --outputs build/$*/2_floorplan.odb -- \
+	$(STAGE) --inputs build/$*/1_synth.v flow/floorplan.py flow/session.py $(SETTINGS) --outputs build/$*/2_floorplan.odb -- \
 	  env LEVEL=$* $(OPENROAD_PYTHON) flow/floorplan.py
 
 # The top places its partitions from their routed views, so that it is assembled from exactly the
 # databases that the partitions' own sign-off judges.
 floorplan-copp_top: synth-copp_top views-copp_slice views-copp_agg
-	$(STAGE) --inputs build/copp_top/1_synth.v flow/floorplan_top.py $(SETTINGS) flow/settings_top.tcl flow/partition_views_top.tcl \
+	$(STAGE) --inputs build/copp_top/1_synth.v flow/floorplan_top.py flow/session.py $(SETTINGS) flow/settings_top.tcl flow/partition_views_top.tcl \
 	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),slow)) \
 	  --outputs build/copp_top/2_floorplan.odb -- \
 	  env LEVEL=copp_top $(OPENROAD_PYTHON) flow/floorplan_top.py
@@ -45,7 +45,7 @@ TOP_CORNERS := slow typical fast
 partition_view = $(if $(wildcard build/$(1)/views/$(1)_$(2).lib),build/$(1)/views/$(1).lef build/$(1)/views/$(1)_$(2).lib build/$(1)/views/$(1)_$(2).insertion,build/$(1)/$(1).lef build/copp_top/estimate/$(1)_$(2).lib build/copp_top/estimate/$(1)_$(2).insertion)
 estimate-copp_top: place-copp_slice place-copp_agg
 	@mkdir -p build/copp_top/logs
-	$(STAGE) --inputs flow/views_top.tcl flow/insertion.tcl flow/corner_top.tcl flow/partition_views_top.tcl flow/settings.tcl \
+	$(STAGE) --inputs flow/views_top.tcl flow/insertion.tcl flow/corner_top.tcl flow/cell_views.tcl flow/partition_views_top.tcl flow/settings.tcl \
 	  $(foreach level,copp_slice copp_agg,build/$(level)/4_place.odb constraints/$(level)_func.sdc) \
 	  --outputs $(foreach level,copp_slice copp_agg,$(foreach corner,$(TOP_CORNERS),build/copp_top/estimate/$(level)_$(corner).lib build/copp_top/estimate/$(level)_$(corner).insertion)) -- \
 	  bash -c 'for level in copp_slice copp_agg; do for corner in $(TOP_CORNERS); do \
@@ -70,7 +70,7 @@ grid-copp_top: pdn-copp_top
 
 # Scan swap
 scan-%: pdn-%
-	$(STAGE) --inputs build/$*/3_pdn.odb flow/scan_swap.py $(SETTINGS) --outputs build/$*/4_1_scan.odb -- \
+	$(STAGE) --inputs build/$*/3_pdn.odb flow/scan_swap.py flow/session.py $(SETTINGS) --outputs build/$*/4_1_scan.odb -- \
 	  env LEVEL=$* $(OPENROAD_PYTHON) flow/scan_swap.py
 
 # Global placement
@@ -110,11 +110,11 @@ ci-early: gplace-copp_slice synth-copp_agg synth-copp_top
 
 # Partition back end: scan chains, clock tree, routing, final database, GDS, views and sign-off
 PARTITIONS := copp_slice copp_agg
-BACKEND := flow/settings.tcl flow/corners.tcl flow/timing_setup.tcl flow/hold_pad.tcl
+BACKEND := flow/settings.tcl flow/corners.tcl flow/cell_views.tcl flow/timing_setup.tcl flow/hold_pad.tcl
 
 # Scan chains stitched by location
 $(addprefix stitch-,$(PARTITIONS)): stitch-%: place-%
-	$(STAGE) --inputs build/$*/4_place.odb flow/scan_stitch.py $(SETTINGS) --outputs build/$*/4_3_stitch.odb -- \
+	$(STAGE) --inputs build/$*/4_place.odb flow/scan_stitch.py flow/scan_chains.py flow/session.py $(SETTINGS) --outputs build/$*/4_3_stitch.odb -- \
 	  env LEVEL=$* $(OPENROAD_PYTHON) flow/scan_stitch.py
 
 # Clock tree and repair at both corners
@@ -152,7 +152,7 @@ $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
 
 # GDS streamed by KLayout, and a picture of it
 $(addprefix gds-,$(PARTITIONS)): gds-%: eco-%
-	$(STAGE) --inputs build/$*/7_eco.def flow/gds.py --outputs build/$*/7_eco.gds -- \
+	$(STAGE) --inputs build/$*/7_eco.def flow/gds.py flow/stream.py --outputs build/$*/7_eco.gds -- \
 	  env LEVEL=$* INPUT=build/$*/7_eco.def OUTPUT=build/$*/7_eco.gds $(PYTHON_EXE) flow/gds.py
 
 # Sign-off of a routed partition, recorded in runs/signoff.csv
@@ -161,7 +161,7 @@ $(addprefix signoff-,$(PARTITIONS)): signoff-%: gds-% views-%
 	signoff run signoff/$*.toml $(SIGNOFF_ARGS) --out build/signoff/$*
 
 # Top back end: H-tree, trees below its register taps, tap report, routing, GDS and assembly
-TOP_VIEWS = flow/partition_views_top.tcl flow/corners_top.tcl flow/corners.tcl flow/settings_top.tcl flow/hold_pad.tcl \
+TOP_VIEWS = flow/partition_views_top.tcl flow/corners_top.tcl flow/corners.tcl flow/cell_views.tcl flow/settings_top.tcl flow/hold_pad.tcl \
   $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),slow) $(call partition_view,$(level),fast))
 TOP_MODES := func shift
 tap_report = rm -f $(2) && for corner in $(TOP_CORNERS); do for mode in $(TOP_MODES); do \
@@ -170,7 +170,7 @@ tap_report = rm -f $(2) && for corner in $(TOP_CORNERS); do for mode in $(TOP_MO
 # Chains 19 and 20 stitched by location, then port buffers and repeaters on long wires
 # The partitions' views give only pin loads here, so the routed views rerun the top from the tree on.
 stitch-copp_top: place-copp_top
-	$(STAGE) --inputs build/copp_top/4_place.odb flow/scan_stitch_top.py flow/stitch_top.tcl flow/timing_setup.tcl \
+	$(STAGE) --inputs build/copp_top/4_place.odb flow/scan_stitch_top.py flow/scan_chains.py flow/session.py flow/stitch_top.tcl flow/timing_setup.tcl \
 	  constraints/copp_top_func.sdc $(SETTINGS) flow/settings_top.tcl \
 	  flow/mirror.tcl flow/run_top.tcl --outputs build/copp_top/4_3_stitch_dpl.odb build/copp_top/4_3_stitch.odb -- \
 	  bash -c 'LEVEL=copp_top $(OPENROAD_PYTHON) flow/scan_stitch_top.py && LEVEL=copp_top $(OPENROAD) flow/stitch_top.tcl && \
@@ -178,20 +178,20 @@ stitch-copp_top: place-copp_top
 	  $(OPENROAD) flow/run_top.tcl'
 
 cts-copp_top: stitch-copp_top
-	$(STAGE) --inputs build/copp_top/4_3_stitch.odb flow/htree_top.py flow/cts_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/timing_setup.tcl \
+	$(STAGE) --inputs build/copp_top/4_3_stitch.odb flow/htree_top.py flow/session.py flow/cts_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/timing_setup.tcl \
 	  constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
 	  --outputs build/copp_top/5_1_htree.odb build/copp_top/5_cts.odb -- \
 	  bash -c 'LEVEL=copp_top $(OPENROAD_PYTHON) flow/htree_top.py && LEVEL=copp_top $(OPENROAD) flow/cts_top.tcl'
 
 taps-copp_top: cts-copp_top
-	$(STAGE) --inputs build/copp_top/5_cts.odb flow/taps_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/corner_top.tcl constraints/copp_top_func.sdc \
+	$(STAGE) --inputs build/copp_top/5_cts.odb flow/taps_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/corner_top.tcl flow/cell_views.tcl constraints/copp_top_func.sdc \
 	  constraints/copp_top_shift.sdc $(foreach corner,$(TOP_CORNERS),$(foreach level,copp_slice copp_agg,$(call partition_view,$(level),$(corner)))) \
 	  --outputs build/copp_top/5_taps.rpt -- \
 	  bash -c '$(call tap_report,build/copp_top/5_cts.odb,build/copp_top/5_taps.rpt)'
 
 # Global route, then the H-tree trunks' own guides
 groute-copp_top: cts-copp_top
-	$(STAGE) --inputs build/copp_top/5_cts.odb flow/groute_top.tcl flow/trunks_top.py flow/eco_steps.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc \
+	$(STAGE) --inputs build/copp_top/5_cts.odb flow/groute_top.tcl flow/trunks_top.py flow/session.py flow/eco_steps.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc \
 	  $(SETTINGS) $(TOP_VIEWS) --outputs build/copp_top/6_1_groute.odb -- \
 	  bash -c 'LEVEL=copp_top $(OPENROAD) flow/groute_top.tcl && LEVEL=copp_top $(OPENROAD_PYTHON) flow/trunks_top.py'
 
@@ -231,7 +231,7 @@ eco-copp_top: final-copp_top
 
 # The assembly takes the partitions' final GDS.
 gds-copp_top: eco-copp_top gds-copp_slice gds-copp_agg
-	$(STAGE) --inputs build/copp_top/7_eco.def flow/assemble_top.py $(TOP_VIEWS) build/copp_slice/7_eco.gds build/copp_agg/7_eco.gds \
+	$(STAGE) --inputs build/copp_top/7_eco.def flow/assemble_top.py flow/stream.py $(TOP_VIEWS) build/copp_slice/7_eco.gds build/copp_agg/7_eco.gds \
 	  --outputs build/copp_top/7_top.gds build/copp_top/7_eco.gds build/copp_top/7_eco.png -- \
 	  env $(PYTHON_EXE) flow/assemble_top.py
 
