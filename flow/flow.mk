@@ -87,9 +87,11 @@ spares-%: gplace-%
 
 # Repair, detailed placement, reports, picture and abstract
 place-%: spares-%
-	$(STAGE) --inputs build/$*/4_2_spares.odb flow/place.tcl flow/timing_setup.tcl constraints/$*_func.sdc $(SETTINGS) \
-	  --outputs build/$*/4_place.odb -- \
-	  env LEVEL=$* $(OPENROAD) flow/place.tcl
+	$(STAGE) --inputs build/$*/4_2_spares.odb flow/place.tcl flow/mirror.tcl flow/place_report.tcl flow/timing_setup.tcl \
+	  constraints/$*_func.sdc $(SETTINGS) --outputs build/$*/4_2_dpl.odb build/$*/4_2_mirror.odb build/$*/4_place.odb -- \
+	  bash -c 'LEVEL=$* $(OPENROAD) flow/place.tcl && \
+	  DB_IN=build/$*/4_2_dpl.odb DB_OUT=build/$*/4_2_mirror.odb $(OPENROAD) flow/mirror.tcl && \
+	  LEVEL=$* $(OPENROAD) flow/place_report.tcl'
 	LEVEL=$* INPUT=build/$*/4_place.odb REPORT=build/$*/4_place_cells.txt $(OPENROAD_PYTHON) flow/cell_report.py
 	LEVEL=$* $(OPENROAD) flow/path_summary.tcl
 	LEVEL=$* $(PYTHON_EXE) flow/image.py
@@ -242,9 +244,12 @@ gplace-copp_top: scan-copp_top
 	  env LEVEL=copp_top SCRIPT=flow/gplace.tcl $(OPENROAD) flow/run_top.tcl
 
 place-copp_top: spares-copp_top
-	$(STAGE) --inputs build/copp_top/4_2_spares.odb flow/place.tcl flow/run_top.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) \
-	  --outputs build/copp_top/4_place.odb -- \
-	  env LEVEL=copp_top SCRIPT=flow/place.tcl $(OPENROAD) flow/run_top.tcl
+	$(STAGE) --inputs build/copp_top/4_2_spares.odb flow/place.tcl flow/mirror.tcl flow/place_report.tcl flow/run_top.tcl flow/timing_setup.tcl \
+	  constraints/copp_top_func.sdc $(SETTINGS) \
+	  --outputs build/copp_top/4_2_dpl.odb build/copp_top/4_2_mirror.odb build/copp_top/4_place.odb -- \
+	  bash -c 'LEVEL=copp_top SCRIPT=flow/place.tcl $(OPENROAD) flow/run_top.tcl && \
+	  DB_IN=build/copp_top/4_2_dpl.odb DB_OUT=build/copp_top/4_2_mirror.odb LEVEL=copp_top SCRIPT=flow/mirror.tcl $(OPENROAD) flow/run_top.tcl && \
+	  LEVEL=copp_top SCRIPT=flow/place_report.tcl $(OPENROAD) flow/run_top.tcl'
 	LEVEL=copp_top INPUT=build/copp_top/4_place.odb REPORT=build/copp_top/4_place_cells.txt $(OPENROAD_PYTHON) flow/cell_report.py
 	LEVEL=copp_top SCRIPT=flow/path_summary.tcl $(OPENROAD) flow/run_top.tcl
 	LEVEL=copp_top $(PYTHON_EXE) flow/image.py

@@ -1,7 +1,7 @@
-Run 22: the partitions' flow with the minimum budgets and pad_hold's margin
+Run 23: the partitions' flow with the minimum budgets and pad_hold's margin
 ===========================================================================
 
-Run 22 tries three changes on the partitions' own stages before a rebuild:
+Run 23 tries three changes on the partitions' own stages before a rebuild:
 ``pad_hold`` with its margin in the session's unit (5dd73d6), the minimum port
 budgets in the partition SDCs (ea8dbea), and both together. It starts from the
 placed databases (``4_3_stitch.odb``) of a fresh build of both partitions and

@@ -164,8 +164,8 @@ tree as of the commit that last changed it. The latest results are run 21
 (`runs/21-clean-make-signoff.rst`): release 1.1, one uninterrupted
 `make signoff` from an empty build folder on a fresh clone of f7c8c62. Run 20
 (`runs/20-top-branches-and-budgets.rst`) took release 1.0's port groups apart
-and tried the new ECO on run 18's routed top first. Run 22
-(`runs/22-minimum-budget-trials.rst`) took both partitions through the tree
+and tried the new ECO on run 18's routed top first. Run 23
+(`runs/23-minimum-budget-trials.rst`) took both partitions through the tree
 stage and global route with the minimum port budgets and `pad_hold`'s margin
 in ps, which no full build has used yet.
 
