@@ -30,7 +30,7 @@ global_route -start_incremental
 # Hold buffers of the tree stage off
 # The tree stage repairs hold on placement estimates. Taken off here and repaired once on global-route
 # parasitics, the slice's hold buffers fell from 3,660 to 3,483 (7.83% to 7.48% of cell area) and its
-# setup slack rose from -20.0 to +17.5 ps (run 23). remove_buffers with no names would strip every buffer.
+# setup slack rose from -20.0 to +17.5 ps (run 24). remove_buffers with no names would strip every buffer.
 set tree_hold_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match hold* [$inst getName]]} {
@@ -49,6 +49,18 @@ pad_hold $hold_margin_ps $hold_cell
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion_incremental.rpt
 estimate_parasitics -global_routing
+
+# Setup after the hold repair
+# The hold buffers and their legalization lengthen other nets, and nothing repaired setup after them:
+# with the spare cells and the minimum budgets the slice went from 0 to -41.6 ps here (run 24), on a
+# meter path whose AND4x1 then drove 21 fF.
+global_route -start_incremental
+repair_design -max_utilization 90
+repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap -max_passes 5
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_wns
 
 # Hold on the routes that detailed routing follows
 # The incremental route also reroutes clock nets whose pins never moved. In run 13 it took
