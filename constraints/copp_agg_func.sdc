@@ -28,9 +28,10 @@ set outside [at_mean_arrival clk]
 # Port budgets
 # Each -max figure is the delay that the top adds outside the partition in flat timing of run 14 (the
 # routed top on views with wires, checks/port_budgets.tcl), plus a 25 ps margin, rounded up to 5 ps.
-# Each -min figure is that delay at FF in flat timing of run 21 less a 20 ps margin, rounded down to
-# 5 ps. A group whose figure clears the margin keeps 0, the highest minimum that sign-off's port
-# entries allow.
+# Each -min figure is that delay at FF in flat timing of run 21 less a 20 ps margin, and less 25 ps
+# more at an output, whose hold this session times from the reference pin's early arrival and at the
+# 4 fF load. It is rounded down to 5 ps, and a group whose figure clears it keeps 0, the highest
+# minimum that sign-off's port entries allow.
 
 # Requests, credits, configuration, timestamp and reset, from and to the stations
 # The stations' clock to output and wire (flat 417.5 and 303.9 ps, and +2.6 and -15.3 ps at FF).
@@ -39,13 +40,13 @@ set station_out [get_ports {req_credit[*] cfg_ack cfg_rdata[*]}]
 set_input_delay {*}$outside -max 445 $station_in
 set_input_delay {*}$outside -min -20 $station_in
 set_output_delay {*}$outside -max 330 $station_out
-set_output_delay {*}$outside -min -40 $station_out
+set_output_delay {*}$outside -min -65 $station_out
 
 # Descriptor FIFO beside the east edge
 # The wire to the FIFO and its write setup, and the FIFO's read request (flat 335.0 and 168.9 ps). At FF
 # the FIFO memory's 50 ps hold time sets the descriptor's figure (-28.8 ps, and +18.1 ps for fifo_read).
 set_output_delay {*}$outside -max 360 [get_ports {desc_valid desc_data[*]}]
-set_output_delay {*}$outside -min -50 [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$outside -min -75 [get_ports {desc_valid desc_data[*]}]
 set_input_delay {*}$outside -max 195 [get_ports fifo_read]
 set_input_delay {*}$outside -min -5 [get_ports fifo_read]
 

@@ -35,11 +35,11 @@ set station_out [get_ports {req_credit[*] cfg_ack cfg_rdata[*]}]
 set_input_delay {*}$outside -max 445 $station_in
 set_input_delay {*}$outside -min -20 $station_in
 set_output_delay {*}$outside -max 330 $station_out
-set_output_delay {*}$outside -min -40 $station_out
+set_output_delay {*}$outside -min -65 $station_out
 
 # Descriptor FIFO beside the east edge
 set_output_delay {*}$outside -max 360 [get_ports {desc_valid desc_data[*]}]
-set_output_delay {*}$outside -min -50 [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$outside -min -75 [get_ports {desc_valid desc_data[*]}]
 set_input_delay {*}$outside -max 195 [get_ports fifo_read]
 set_input_delay {*}$outside -min -5 [get_ports fifo_read]
 

@@ -28,9 +28,10 @@ set outside [at_mean_arrival clk]
 # Port budgets
 # Each -max figure is the delay that the top adds outside the partition in flat timing of run 14 (the
 # routed top on views with wires, checks/port_budgets.tcl), plus a 25 ps margin, rounded up to 5 ps.
-# Each -min figure is that delay at FF in flat timing of run 21 less a 20 ps margin, rounded down to
-# 5 ps. A group whose figure clears the margin keeps 0, the highest minimum that sign-off's port
-# entries allow.
+# Each -min figure is that delay at FF in flat timing of run 21 less a 20 ps margin, and less 25 ps
+# more at an output, whose hold this session times from the reference pin's early arrival and at the
+# 4 fF load. It is rounded down to 5 ps, and a group whose figure clears it keeps 0, the highest
+# minimum that sign-off's port entries allow.
 
 # Header, straight from the top's pins
 # The top's 470 ps and 410 ps, its port and hold buffers and the short run north (flat 641.9 and 426.8 ps).
@@ -39,7 +40,7 @@ set header_in [get_ports {hdr_valid hdr_data[*] hdr_meta[*] hdr_last}]
 set_input_delay {*}$outside -max 670 $header_in
 set_input_delay {*}$outside -min -35 $header_in
 set_output_delay {*}$outside -max 455 [get_ports hdr_ready]
-set_output_delay {*}$outside -min 0 [get_ports hdr_ready]
+set_output_delay {*}$outside -min -15 [get_ports hdr_ready]
 
 # Request, credit, configuration, timestamp and reset, from and to the stations
 # The stations' clock to output and wire (flat 367.4 and 332.8 ps, and +4.9 and -1.8 ps at FF).
@@ -48,7 +49,7 @@ set station_out [get_ports {req_valid req_data[*] cfg_ack cfg_rdata[*]}]
 set_input_delay {*}$outside -max 395 $station_in
 set_input_delay {*}$outside -min -20 $station_in
 set_output_delay {*}$outside -max 360 $station_out
-set_output_delay {*}$outside -min -25 $station_out
+set_output_delay {*}$outside -min -50 $station_out
 
 # Scan ports, idle in this mode
 # The top's 470 ps and 410 ps and the run to the pins beside the slice (flat 627.8 and 593.1 ps, and
@@ -57,6 +58,6 @@ set_output_delay {*}$outside -min -25 $station_out
 set_input_delay {*}$outside -max 655 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min -35 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 620 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -5 [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 900 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -33,7 +33,7 @@ set header_in [get_ports {hdr_valid hdr_data[*] hdr_meta[*] hdr_last}]
 set_input_delay {*}$outside -max 670 $header_in
 set_input_delay {*}$outside -min -35 $header_in
 set_output_delay {*}$outside -max 455 [get_ports hdr_ready]
-set_output_delay {*}$outside -min 0 [get_ports hdr_ready]
+set_output_delay {*}$outside -min -15 [get_ports hdr_ready]
 
 # Request, credit, configuration, timestamp and reset, from and to the stations
 # Functional budgets, which the slow shift clock meets with room.
@@ -42,7 +42,7 @@ set station_out [get_ports {req_valid req_data[*] cfg_ack cfg_rdata[*]}]
 set_input_delay {*}$outside -max 395 $station_in
 set_input_delay {*}$outside -min -20 $station_in
 set_output_delay {*}$outside -max 360 $station_out
-set_output_delay {*}$outside -min -25 $station_out
+set_output_delay {*}$outside -min -50 $station_out
 
 # Scan ports
 # The top keeps 2000 ps for the tester and 3000 ps for the run to its west pins.

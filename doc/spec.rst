@@ -658,8 +658,8 @@ moves on the top's cells of its worst path, the slowest cell first: a
 feed-through hold buffer of an input is taken off where the pin's hold slack
 at FF stays at 15 ps, and any other cell takes a faster threshold flavour or a
 larger size. A move stays only if it brings the figure down by 1 ps or more,
-the pin's figure at FF stays at its minimum budget plus 10 ps (the guard of
-*Minimum budgets*), and neither the pin's hold slack, the worst setup slack at
+the pin's figure at FF stays at its minimum budget plus the guard of
+*Minimum budgets*, and neither the pin's hold slack, the worst setup slack at
 SS nor the worst hold slack at FF falls below its floor. A faster cell lowers
 the figure at FF too, which the ECO did not check before.
 
@@ -677,17 +677,55 @@ every minimum was 0, and only flat timing's boundary hold check covered the
 assembly. Run 21 read 914 pins in five groups below 0 at FF while every
 boundary hold was met, worst +10.2 ps.
 
-Each minimum is run 21's flat figure at FF less a margin of 20 ps, rounded
-down to 5 ps and no higher than 0, the highest minimum that sign-off's port
-entries allow. A partition's own session times a minimum budget almost as
-flat timing times the figure. An input delay counts from the early arrival of
-the partition's reference pin, with the 5% derate of the partition's own tree,
-where the flat figure carries the derate of the top's tap. At FF the tap is
-about 142 ps and the partition's mean latency from its pin about 143 ps, so
-the two differ by under 1 ps, and an output delay counts from the late
-arrival in the same way. A partition that meets hold at its minimum therefore
-keeps about the margin in flat timing, less what has moved since run 21. The
-margin is shared as follows.
+Each minimum is run 21's flat figure at FF less a margin of 20 ps, and less
+25 ps more at an output, rounded down to 5 ps and no higher than 0, the
+highest minimum that sign-off's port entries allow. The 25 ps come from how
+the partition's own session times an output. OpenSTA checks hold at an output
+port against the early arrival of the SDC's reference pin, 5% of the
+insertion (about 14 ps at FF) before the mean arrival that the figure counts
+from. The SDC also loads the port with 4 fF, more than the top's wire and
+buffer, which slows the partition's port buffer (an ``HB3xp67`` by 7.8 ps).
+Both make the partition's own check more lenient than the figure. At an input
+the same early arrival starts the path while the capturing register is timed
+late, so there the partition's own check is the stricter one. We compared the
+two on run 21's aggregate partition, routed again (run 22), against run 21's
+flat timing, with the partition's slack moved to the flat figure's
+requirement:
+
+.. list-table:: The partition's own hold check against flat timing, run 21's aggregate partition (ps at FF)
+   :header-rows: 1
+   :widths: 28 14 16 14 28
+
+   * - Path
+     - Flat figure
+     - Flat slack
+     - Own slack at the figure
+     - Own less flat
+   * - To ``desc_data[28]`` (output)
+     - -28.8
+     - +11.6
+     - +38.8
+     - +27.2 (more lenient)
+   * - To ``req_credit[1]`` (output)
+     - -15.3
+     - +38.0
+     - +63.5
+     - +25.5 (more lenient)
+   * - From ``ts[7]`` (input)
+     - +2.6
+     - +47.0
+     - +39.8
+     - -7.2 (stricter)
+   * - From ``fifo_read`` (input)
+     - +18.1
+     - +77.6
+     - +59.0
+     - -18.6 (stricter)
+
+The output minima take the smaller of the two outputs' figures, 25 ps, beyond
+the margin. A partition that meets hold at its minimum then keeps about the
+margin in flat timing, and more at an input, less what has moved since
+run 21. The margin is shared as follows.
 
 .. list-table:: The 20 ps margin of the minimum budgets (ps at FF)
    :header-rows: 1
@@ -710,17 +748,20 @@ margin is shared as follows.
    * - The top's register branches
      - 5
      - The routed ECO matches the branches at FF (see *Clock tree*) only while
-       every budget pin's figure at FF stays at its minimum plus 10 ps, so
-       the taps and the branches together take at most 10 ps.
+       every budget pin's figure at FF stays at its minimum plus 10 ps (plus
+       35 ps at an output), so the taps and the branches together take at
+       most 10 ps.
    * - Derates, reference pin and the top's view
      - 5
-     - The derated parts differ by under 1 ps, the reference pin is the
-       register nearest the mean, and the top's ECO reads the figures from the
-       views, within 2.9 ps of flat timing's at FF in run 21 on every group
-       that read below +5 ps.
+     - Beyond the 25 ps at an output, the two sessions' derates differ by
+       0.05 of the difference between the tap (about 142 ps at FF) and the
+       partition's own latency (about 143 ps), the reference pin is the
+       register nearest the mean, and the top's ECO reads the figures from
+       the views, within 2.9 ps of flat timing's at FF in run 21 on every
+       group that read below +5 ps.
 
-A group whose figure clears the margin keeps 0 (the slice's ``hdr_ready``
-and scan outputs, the aggregate partition's scan ports). The header inputs
+A group whose figure clears the margin keeps 0 (the aggregate partition's
+scan ports). The header inputs
 read -13.8 ps although the top gives its header pins a minimum of 0, because
 the early arrival of the top's reference pin (264.6 ps) comes 24.3 ps before
 the slice's mean (288.9 ps), most of it by the 5% derate, and only a port
@@ -749,25 +790,27 @@ partition's 4.07% and 3,502.3 um2 of cells exactly, the slice's 7.83%).
    * - ``copp_slice``
      - as in the table below
      - 3,694, 377.0, 7.90%
-     - 3,927, 400.8, 8.35%
+     - 3,921, 400.1, 8.34%
    * - ``copp_agg``
      - 0
      - 1,242, 126.8, 3.64%
      - 1,398, 142.7, 4.07%
    * - ``copp_agg``
      - as in the table below
-     - 1,270, 129.6, 3.72%
-     - 1,401, 143.0, 4.08%
+     - 1,363, 139.1, 3.98%
+     - 1,501, 153.2, 4.36%
 
 On the slice's tree-stage database before, the new minima leave 277 of the
 291 header paths below the stage's 10 ps hold margin, 10.3 ps short on
 average, with 12 station inputs and 6 scan inputs, and the repair adds about
-one hold buffer to each of them. At global route the slice carries 267 more
-hold buffers and 27.2 um2 more cells, which takes its hold buffers from 7.83%
-to 8.35% against 10%, and its utilization from run 21's 54.42% to about
-54.64% against the 55.0% that ``checks/targets.py`` allows (54% and 1 point).
-The aggregate partition's tree stage needs 28 more buffers, all on station
-inputs, and by global route only 3 remain more than before.
+one hold buffer to each of them. Its outputs keep 13 ps or more. At global
+route the slice carries 261 more hold buffers and 26.6 um2 more cells, which
+takes its hold buffers from 7.83% to 8.34% against 10%, and its utilization
+from run 21's 54.42% to about 54.63% against the 55.0% that
+``checks/targets.py`` allows (54% and 1 point). In the aggregate partition
+28 station inputs, 33 station outputs and 64 descriptor pins fall below the
+margin, and at global route it carries 103 more hold buffers (10.5 um2,
+4.07% to 4.36%).
 
 The descriptor outputs were left at 0 because 29 ps more at FF was thought
 to cost about 90 ps of the 24.3 ps that the group had left at SS. Taken apart
@@ -804,8 +847,8 @@ A figure counts only what the top needs beyond the pin. The 24.3 ps left at
 SS belong to ``desc_valid``'s path into the level logic, and a hold buffer
 inside the partition, ahead of the pin, changes neither that figure nor the
 top's setup beyond the pin. It spends the partition's own setup slack at its
-descriptor pins instead, 436.3 ps at SS against the 360 ps budget in the
-aggregate partition's tree stage above. The FF figure is set by the
+descriptor pins instead, which stayed at 436.1 ps at SS against the 360 ps
+budget at global route with the pads in place. The FF figure is set by the
 memory's hold time, while the memory's write clock already arrives early
 (252.9 ps against the partition's mean of 282.4 ps), which is what keeps the
 path at +11.6 ps. None of the fixes on the top's side or in the RTL is
@@ -814,16 +857,19 @@ off group5's tap. Hold buffers at the memory's write pins in the top's ECO
 would raise the figure as well and would cost only the paths into the memory
 at SS, but they would move the partition's hold onto the top. A register
 stage would cost an edge and an RTL change. The descriptor outputs get a
-minimum of -50 ps like every other group, and the tree stage of the trial met
-it without a new cell (12.7 ps of hold at those pins, 62.7 ps before). The
-top keeps its 20 ps of hold uncertainty on the memory's clock pins
+minimum of -75 ps like every other output group. On the tree stage's
+database before, their worst hold read +62.7 ps with a minimum of 0 and
+-12.3 ps with -75, and after the tree stage's repair and global route
++27.1 ps, with one hold buffer on most of the 65 pins. The top keeps its
+20 ps of hold uncertainty on the memory's clock pins
 (``top_memory_hold_uncertainty_ps``).
 
 Flat timing judges every group against its minimum at FF
 (``checks/port_budgets.tcl``), and a pin below it fails unless
 signoff/pending lists ``port_budgets_min``. The top's ECO takes no move that
-leaves a budget pin's figure at FF below its minimum plus 10 ps
-(``top_budget_fast_guard_ps``, ``budget_fast_floor`` in
+leaves a budget pin's figure at FF below its minimum plus 10 ps, or plus
+35 ps at an output (``top_budget_fast_guard_ps``,
+``top_budget_fast_output_ps``, ``budget_fast_floor`` in
 ``flow/budgets_top.tcl``): neither the branch match at FF nor the budget
 repair at SS. The flow reads the minima where it reads the maxima: the tree
 stage, global route and both ECOs read the SDC once the tree is built. On
@@ -1245,7 +1291,8 @@ keeps its flavour. A step stays only if all of these hold:
 * it stays within 10 ps of its target at SS, or no further than it was;
 * the top's worst setup at SS and worst hold at FF stay at their floors;
 * every partition budget pin's figure at FF stays at its minimum budget plus
-  10 ps (``top_budget_fast_guard_ps``), or where it was if that is lower.
+  10 ps, or plus 35 ps at an output (``top_budget_fast_guard_ps`` and
+  ``top_budget_fast_output_ps``), or where it was if that is lower.
 
 Moving a branch later at FF raises the figures of the partition inputs that
 its registers launch and lowers those of the partition outputs that they

@@ -277,9 +277,12 @@ proc budget_drives_port {inst} {
 }
 
 # The lowest figure at FF that a move of the top may leave on a budget pin: its minimum budget plus the
-# guard, or the figure before the move where that is lower already
+# guard, and at an output plus the part of the minimum that the partition's own session does not see,
+# or the figure before the move where that is lower already
 proc budget_fast_floor {record low guard} {
-    return [expr {min([dict get $record min] + $guard, $low)}]
+    global top_budget_fast_output_ps
+    set unseen [expr {[dict get $record direction] eq "output" ? $top_budget_fast_output_ps : 0}]
+    return [expr {min([dict get $record min] + $guard + $unseen, $low)}]
 }
 
 # Repair of the budget pins at SS

@@ -58,8 +58,11 @@ set top_branch_fast_buffer BUFx4_ASAP7_75t_SL
 # the partitions' latencies from their views, came within 8.9 ps of flat timing's in run 19.
 set top_budget_margin_ps 15
 # No move of the ECO may take a partition pin's figure at FF below its minimum budget plus this, the
-# part of the budgets' 20 ps margin that is not the top's taps and branches.
+# part of the budgets' 20 ps margin that is not the top's taps and branches. An output's minimum is
+# 25 ps lower again, since the partition times its hold from the reference pin's early arrival and at
+# the SDC's 4 fF load, and the top may not take those 25 ps either.
 set top_budget_fast_guard_ps 10
+set top_budget_fast_output_ps 25
 set top_hold_margin_ps 10
 # The routed ECO repairs hold only where the top comes within this of a miss at FF. Flat timing read
 # desc_data[27] at -2.8 ps in shift at FF (run 12) where the top's own timing passed, since the port
