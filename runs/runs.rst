@@ -390,21 +390,31 @@ stage did not produce that figure.
      - 1,198.1
    * - 22
      - ea8dbea (trial, four threads)
-     - copp_slice
-     - global route, with the minimum budgets and pad_hold's margin in ps; no detailed route
-     - +19.3
-     - 0
-     - +10.0
-     - 0
-     - -
-     - 4,798.6
-   * - 22
-     - ea8dbea (trial, four threads)
      - copp_agg
-     - global route, with the minimum budgets and pad_hold's margin in ps; no detailed route
-     - +4.1
+     - hold ECO, with the first minimum budgets and pad_hold's margin in ps
+     - +38.8
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 3,502.8
+   * - 22
+     - output minima 25 ps lower (trial, four threads)
+     - copp_slice
+     - global route, with the final minimum budgets and pad_hold's margin in ps
+     - -7.4
+     - -27.5
+     - +10.0
+     - 0
+     - -
+     - 4,798.0
+   * - 22
+     - output minima 25 ps lower (trial, four threads)
+     - copp_agg
+     - global route, with the final minimum budgets and pad_hold's margin in ps
+     - +3.9
      - 0
      - +10.0
      - 0
      - -
-     - 3,502.8
+     - 3,513.1

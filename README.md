@@ -203,18 +203,20 @@ Closed:
 Open (each with its figure in the runs' records):
 
 * The minimum side of the port budgets is set but not yet built. Each group
-  takes run 21's flat figure at FF less 20 ps, rounded down to 5 ps and no
-  higher than 0 (*Minimum budgets* in doc/spec.rst): the slice's header and
-  scan inputs -35 ps, station inputs -20 and outputs -25, the aggregate
-  partition's station inputs -20 and outputs -40, descriptor outputs -50 and
-  `fifo_read` -5. Run 21 read five groups below the old 0 on 914 pins. The
-  tree stage and global route on fresh placements of both partitions (four
-  threads) took the slice's hold buffers from 7.83% to 8.35% of its cells at
-  global route (267 more, 27.2 um2) and the aggregate partition's from 4.07%
-  to 4.08%. The descriptor outputs needed no top
-  or RTL change: their FF figure is `desc_data` into the FIFO memory and their
-  SS figure `desc_valid` into the FIFO's level logic, so a pad inside the
-  partition costs no maximum budget. signoff/pending has no row, so flat
+  takes run 21's flat figure at FF less 20 ps, and 25 ps more at an output,
+  whose hold the partition's own session times more leniently than the
+  figure; rounded down to 5 ps and no higher than 0 (*Minimum budgets* in
+  doc/spec.rst). The slice's header and scan inputs get -35 ps, its station
+  inputs -20 and outputs -50, `hdr_ready` -15 and scan outputs -5; the
+  aggregate partition's station inputs -20 and outputs -65, descriptor
+  outputs -75 and `fifo_read` -5. Run 21 read five groups below the old 0 on
+  914 pins. The tree stage and global route on fresh placements of both
+  partitions (four threads, run 22) took the slice's hold buffers from 7.83%
+  to 8.34% of its cells at global route (261 more, 26.6 um2) and the
+  aggregate partition's from 4.07% to 4.36%. The descriptor outputs needed no
+  top or RTL change: their FF figure is `desc_data` into the FIFO memory and
+  their SS figure `desc_valid` into the FIFO's level logic, so a pad inside
+  the partition costs no maximum budget. signoff/pending has no row, so flat
   timing fails on a pin below its minimum.
 
 Known weaknesses, not targets:
@@ -223,9 +225,9 @@ Known weaknesses, not targets:
   6.8 to 28.7 ps before the partitions at FF, where flat timing and sign-off
   judge the boundary holds (worst +10.2 ps). The routed ECO now also matches
   them at FF with SLVT delay buffers (`match_branches_fast`), which reach
-  about 7 ps for a branch of six buffers and stop where a partition pin's
-  figure at FF would come within 10 ps of its minimum. It has not run on a
-  routed top yet, and adds SLVT cells to the top.
+  about 6 ps for a branch of six buffers and stop where a partition pin's
+  figure at FF would come within 10 ps of its minimum (35 ps at an output).
+  It has not run on a routed top yet, and adds SLVT cells to the top.
 * The first ECO round times its budget repair with its new nets unwired. In
   run 20 two `HB1xp67` repeaters of the slew repair read 263 ps behind a slice
   output in the edited netlist and 374 ps once routed, and in run 21 such
@@ -233,8 +235,8 @@ Known weaknesses, not targets:
   second round repaired them both times, and the slice's scan outputs ended
   4.2 ps inside their budget in run 21.
 * The budget repair's faster cells now keep a pin's figure at FF at its
-  minimum budget plus 10 ps as well as its hold slack, not yet tried on a
-  routed top.
+  minimum budget plus the same guard as well as its hold slack, not yet tried
+  on a routed top.
 * Run 21's slice is not release 1.0's. Its stages and their inputs are the
   same, but the detailed placement at the end of its tree stage mirrored
   11,252 instances against 11,254 in run 19, while the machine ran other work;
