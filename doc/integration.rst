@@ -351,9 +351,9 @@ top pin. The partitions' budgets were taken again from flat timing of run 14
 (the routed top on run 13's partitions) and are set against the mean clock
 arrival inside the partition. Each
 maximum budget after is the flat figure plus 25 ps. Each minimum budget is
-run 21's flat figure at FF less 20 ps, no higher than 0, so that each
-partition repairs its own hold against this top; the specification's
-*Minimum budgets* derives the margin. ``make flat`` writes each group's figure to
+run 21's flat figure at FF less 20 ps at an input and 45 ps at an output, no
+higher than 0, so that each partition repairs its own hold against this top;
+the specification's *Minimum budgets* derives the margins. ``make flat`` writes each group's figure to
 ``runs/flat/budgets_slow.txt`` and ``runs/flat/budgets_fast.txt``
 (``checks/port_budgets.tcl``). A chip that places the partitions in another
 top can measure its own figures so and compare them with these budgets.

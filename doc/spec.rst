@@ -722,8 +722,8 @@ requirement:
      - +59.0
      - -18.6 (stricter)
 
-The output minima take the smaller of the two outputs' figures, 25 ps, beyond
-the margin. A partition that meets hold at its minimum then keeps about the
+The output minima take 25 ps beyond the margin, the smaller of the two
+outputs' differences rounded down. A partition that meets hold at its minimum then keeps about the
 margin in flat timing, and more at an input, less what has moved since
 run 21. The margin is shared as follows.
 
