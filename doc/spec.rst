@@ -688,7 +688,7 @@ buffer, which slows the partition's port buffer (an ``HB3xp67`` by 7.8 ps).
 Both make the partition's own check more lenient than the figure. At an input
 the same early arrival starts the path while the capturing register is timed
 late, so there the partition's own check is the stricter one. We compared the
-two on run 21's aggregate partition, routed again (run 22), against run 21's
+two on run 21's aggregate partition, routed again (run 23), against run 21's
 flat timing, with the partition's slack moved to the flat figure's
 requirement:
 

@@ -389,6 +389,16 @@ stage did not produce that figure.
      - 0
      - 1,198.1
    * - 22
+     - 0ffd187 (trial, eight threads)
+     - copp_slice
+     - tree stage four times and global route twice from one placed slice, to find the step that does not repeat (optimize_mirroring); global route figures
+     - -20.0
+     - -352.0
+     - +10.0
+     - 0
+     - -
+     - 4,771.4
+   * - 23
      - ea8dbea (trial, four threads)
      - copp_agg
      - hold ECO, with the first minimum budgets and pad_hold's margin in ps
@@ -398,7 +408,7 @@ stage did not produce that figure.
      - 0
      - 0
      - 3,502.8
-   * - 22
+   * - 23
      - output minima 25 ps lower (trial, four threads)
      - copp_slice
      - global route, with the final minimum budgets and pad_hold's margin in ps
@@ -408,7 +418,7 @@ stage did not produce that figure.
      - 0
      - -
      - 4,798.0
-   * - 22
+   * - 23
      - output minima 25 ps lower (trial, four threads)
      - copp_agg
      - global route, with the final minimum budgets and pad_hold's margin in ps

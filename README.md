@@ -221,7 +221,7 @@ Open (each with its figure in the runs' records):
   aggregate partition's station inputs -20 and outputs -65, descriptor
   outputs -75 and `fifo_read` -5. Run 21 read five groups below the old 0 on
   914 pins. The tree stage and global route on fresh placements of both
-  partitions (four threads, run 22) took the slice's hold buffers from 7.83%
+  partitions (four threads, run 23) took the slice's hold buffers from 7.83%
   to 8.34% of its cells at global route (261 more, 26.6 um2) and the
   aggregate partition's from 4.07% to 4.36%. The descriptor outputs needed no
   top or RTL change: their FF figure is `desc_data` into the FIFO memory and
