@@ -285,6 +285,65 @@ proc budget_fast_floor {record low guard} {
     return [expr {min([dict get $record min] + $guard + $unseen, $low)}]
 }
 
+# Every budget pin's figures now: a dict of pin to {max min}
+proc budget_snapshot {records} {
+    set means [budget_means]
+    set figures {}
+    foreach record $records {
+        dict set figures [dict get $record pin] [budget_figures $record $means]
+    }
+    return $figures
+}
+
+# Limits of the clock moves on each budget pin, taken once before the tap compensation or retune:
+# a dict of pin to {ceiling floor}. The ceiling is the maximum budget less the margin at SS, the floor
+# the minimum budget plus the guard at FF (budget_fast_floor), each moved to the pin's figure where
+# that already lies beyond it.
+proc budget_limits {records guard margin} {
+    set limits {}
+    set figures [budget_snapshot $records]
+    foreach record $records {
+        set pin [dict get $record pin]
+        lassign [dict get $figures $pin] high low
+        set ceiling [expr {$high eq "" ? "" : max([dict get $record max] - $margin, $high)}]
+        set floor [expr {$low eq "" ? "" : [budget_fast_floor $record $low $guard]}]
+        dict set limits $pin [list $ceiling $floor]
+    }
+    if {![llength [lmap {pin limit} $limits {expr {[lindex $limit 1] ne "" ? 1 : [continue]}}]]} {
+        utl::error FLW 72 "no partition budget pin is timed at FF"
+    }
+    return $limits
+}
+
+# The guard of a clock move: whether every budget pin keeps its limits, or where it already lay beyond
+# one, got no worse than before the move. before is a budget_snapshot from before the move, and sides
+# names the limits to judge (max, min or both). Returns the snapshot after it and the first pin that
+# broke its limit, or "" if none did.
+proc budget_guard {records limits before {sides {max min}}} {
+    set after [budget_snapshot $records]
+    set broken ""
+    dict for {pin limit} $limits {
+        lassign $limit ceiling floor
+        lassign [dict get $before $pin] high_before low_before
+        lassign [dict get $after $pin] high low
+        if {$low_before ne "" && $floor ne ""} {
+            set floor [expr {min($floor, $low_before)}]
+        }
+        if {$high_before ne "" && $ceiling ne ""} {
+            set ceiling [expr {max($ceiling, $high_before)}]
+        }
+        if {"min" in $sides && $floor ne "" && ($low eq "" || $low < $floor - 0.05)} {
+            set broken [format "%s at %s ps at FF" $pin [expr {$low eq "" ? "untimed" : [format %.1f $low]}]]
+            break
+        }
+        if {"max" in $sides && $ceiling ne "" && $high ne "" && $high > $ceiling + 0.05} {
+            set broken [format "%s at %.1f ps at SS" $pin $high]
+            break
+        }
+    }
+    return [list $after $broken]
+}
+
 # Repair of the budget pins at SS
 # A pin whose figure at SS is within the margin of its budget, or over it, gets these moves on the
 # top's cells of its worst path, one at a time and the slowest cell first, until it is clear of it:
@@ -392,3 +451,4 @@ proc repair_port_budgets {margin hold_margin fast_guard prefix} {
     report_budgets after $records $means $margin
     return $moves
 }
+

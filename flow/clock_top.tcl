@@ -258,9 +258,13 @@ proc compensate_taps {cells tolerance} {
 # spread is within the goal or no swap narrows it. The flavours share one layout, so every wire stays
 # as routed and each step is timed on its extraction. A change of size moved the pins, and the ECO's
 # router then took two branch runs down to M2 and M4, 40 to 50 ps later than timed. No tap's slew may
-# rise above the worst tap slew before the retune. Returns the swapped buffers.
-proc retune_taps {flavours goal} {
+# rise above the worst tap slew before the retune. A swap moves every register behind its tap, so it
+# must also leave every partition budget pin at its floor at FF taken before the retune (budget_guard,
+# flow/budgets_top.tcl). The swap that narrows the spread most and passes is taken. Returns the swapped
+# buffers.
+proc retune_taps {flavours goal records limits} {
     set slew_limit [tcl::mathfunc::max {*}[dict values [tap_slews]]]
+    set figures [budget_snapshot $records]
     set swapped {}
     while 1 {
         set arrivals [tap_arrivals]
@@ -269,8 +273,7 @@ proc retune_taps {flavours goal} {
             break
         }
         set order [lsort -real -stride 2 -index 1 $arrivals]
-        set best_spread $spread
-        set best ""
+        set trials {}
         foreach tap [list [lindex $order end-1] [lindex $order 0]] {
             foreach buffer [lmap cell [get_cells -quiet "htree_branch_$tap htree_pad_$tap htree_tap_$tap htree_comp_${tap}_*"] {get_full_name $cell}] {
                 set original [get_property [get_cells $buffer] ref_name]
@@ -282,20 +285,31 @@ proc retune_taps {flavours goal} {
                     }
                     replace_cell $buffer $cell
                     set trial [tap_spread [tap_arrivals]]
-                    if {$trial < $best_spread - 0.1 && [tcl::mathfunc::max {*}[dict values [tap_slews]]] <= $slew_limit} {
-                        set best_spread $trial
-                        set best [list $buffer $cell]
+                    if {$trial < $spread - 0.1 && [tcl::mathfunc::max {*}[dict values [tap_slews]]] <= $slew_limit} {
+                        lappend trials [list $trial $buffer $cell $original]
                     }
                 }
                 replace_cell $buffer $original
             }
         }
+        set best ""
+        foreach entry [lsort -real -index 0 $trials] {
+            lassign $entry trial buffer cell original
+            replace_cell $buffer $cell
+            lassign [budget_guard $records $limits $figures min] trial_figures broken
+            if {$broken eq ""} {
+                set best $entry
+                set figures $trial_figures
+                break
+            }
+            puts [format "taps: %s to %s left out by the budget guard, %s" $buffer $cell $broken]
+            replace_cell $buffer $original
+        }
         if {$best eq ""} {
             break
         }
-        replace_cell {*}$best
-        lappend swapped [lindex $best 0]
-        puts [format "taps: %s to %s, spread %.1f to %.1f ps" {*}$best $spread $best_spread]
+        lappend swapped [lindex $best 1]
+        puts [format "taps: %s to %s, spread %.1f to %.1f ps" [lindex $best 1] [lindex $best 2] $spread [lindex $best 0]]
     }
     return [lsort -unique $swapped]
 }
@@ -455,53 +469,74 @@ proc add_branch_delay {root name net_name {cell ""}} {
 # early at SS. Each branch therefore gives up the delay buffer nearest its root while its registers'
 # mean arrival at SS (early and late averaged, as the partitions' target) is later than the target
 # by more than half the last step, and takes one more while it is earlier by as much. A step stays
-# only if it brings the branch nearer the target and the worst setup slack at SS stays at or above
-# the lower of its value before and setup_floor. Every branch keeps one delay buffer, so the tap and
-# compensation nets keep their pins, and a branch stops after six steps. Returns the buffers taken off
-# and added.
-proc rebalance_branches {target prefix setup_floor} {
+# only if it brings the branch nearer the target, the worst setup slack at SS stays at or above the
+# lower of its value before and setup_floor, and every partition budget pin keeps the floor at FF
+# taken before the compensation (budget_guard, flow/budgets_top.tcl). A BUFx4 step moves a branch 13 to
+# 15 ps at FF, as far as the FF match's own steps, and a branch that captures a partition's outputs
+# would otherwise take them past their minimum here. The maximum side is left to the budget repair
+# that follows, since this match brings the registers back to where the maximum budgets count from. Every branch keeps one delay buffer, so the tap
+# and compensation nets keep their pins, and a branch stops after six steps. Why each branch stopped
+# goes into branch_stops. Returns the buffers taken off and added.
+proc rebalance_branches {target prefix setup_floor records limits} {
+    global branch_stops
     set removed 0
     set added 0
     set serial 0
     set floor [expr {min([sta::worst_slack -corner slow -max], $setup_floor)}]
+    set figures [budget_snapshot $records]
     dict for {root pins} [register_branches] {
         set step 15.0
         set before [branch_mean_mid $pins slow]
+        set stop "six steps"
         for {set count 0} {$count < 6} {incr count} {
             set mean [branch_mean_mid $pins slow]
             set off [expr {$mean - $target}]
             if {abs($off) < $step / 2} {
+                set stop "within half a step"
                 break
             }
             set chain [branch_delays $root]
             if {$off > 0} {
                 if {[llength $chain] < 2} {
-                    puts [format "branches: %s %.1f ps late with one delay buffer left" $root $off]
+                    set stop "one delay buffer left"
                     break
                 }
                 set undo [take_off_buffer [lindex $chain 0]]
-                set trial [branch_mean_mid $pins slow]
-                if {abs($trial - $target) >= abs($off) || [sta::worst_slack -corner slow -max] < $floor} {
-                    incr serial
-                    put_back_buffer $undo ${prefix}_$serial ${prefix}_net_$serial
-                    break
-                }
-                incr removed
             } else {
                 set buffer ${prefix}_[incr serial]
                 add_branch_delay $root $buffer ${prefix}_net_$serial
-                set trial [branch_mean_mid $pins slow]
-                if {abs($trial - $target) >= abs($off) || [sta::worst_slack -corner slow -max] < $floor} {
-                    remove_tap_delay $buffer
-                    break
+            }
+            set trial [branch_mean_mid $pins slow]
+            set stop [expr {abs($trial - $target) >= abs($off) ? "no gain at SS"
+                : [sta::worst_slack -corner slow -max] < $floor ? "setup floor" : ""}]
+            if {$stop eq ""} {
+                lassign [budget_guard $records $limits $figures min] trial_figures broken
+                if {$broken ne ""} {
+                    set stop "budget guard, $broken"
                 }
+            }
+            if {$stop ne ""} {
+                if {$off > 0} {
+                    incr serial
+                    put_back_buffer $undo ${prefix}_$serial ${prefix}_net_$serial
+                } else {
+                    remove_tap_delay $buffer
+                }
+                break
+            }
+            set figures $trial_figures
+            set stop "six steps"
+            if {$off > 0} {
+                incr removed
+            } else {
                 incr added
             }
             set step [expr {max(5.0, abs($trial - $mean))}]
         }
+        dict set branch_stops $root slow $stop
         set after [branch_mean_mid $pins slow]
-        puts [format "branches: %-45s %4d registers, mean %6.1f to %6.1f ps (%+.1f), %d delay buffers" $root \
-            [llength $pins] $before $after [expr {$after - $target}] [llength [branch_delays $root]]]
+        puts [format "branches: %-45s %4d registers, mean %6.1f to %6.1f ps (%+.1f), %d delay buffers, stopped: %s" $root \
+            [llength $pins] $before $after [expr {$after - $target}] [llength [branch_delays $root]] $stop]
     }
     return [list $removed $added]
 }
@@ -541,21 +576,23 @@ proc branch_flavours {root} {
 # The branch delay buffers are LVT BUFx4, whose delay at SS is about 1.86 times their delay at FF at
 # that load, while the partitions' SLVT trees with their wires scale by about 1.54. Matched at SS, the
 # top's registers therefore arrive early at FF, 6.8 to 28.7 ps in run 21. An SLVT BUFx4 scales by 1.70
-# and an RVT one by 2.09. A branch earlier at FF than the tolerance takes one more SLVT delay buffer at
+# and an RVT one by 2.09, and no buffer or hold cell of the kit comes nearer 1.54 than the largest
+# SLVT buffers (1.67). A branch earlier at FF than the tolerance takes one more SLVT delay buffer at
 # its root and gives its other delay buffers the SLVT flavour, root first, while that brings its mean
 # arrival at SS back towards where it was, which moves it about 6 ps later at FF for six buffers. A
 # branch later than the tolerance gives up the delay buffer at its root and gives the others the next
 # slower flavour (SLVT to LVT, LVT to RVT) in the same way. A swapped buffer keeps its footprint and
 # pins, but the ECO's incremental route takes the wires off its nets, so the buffer on the tap's net,
-# farthest from the root, keeps its flavour. A step stays only if it brings the branch 1 ps or more nearer its target at FF,
-# leaves it within the SS tolerance or no further from the SS target than it was, keeps the worst setup
-# at SS and the worst hold at FF at their floors, and leaves every partition budget pin's figure at FF
-# at its minimum budget plus the guard (budget_fast_floor, flow/budgets_top.tcl). The guard stops a
-# branch that captures a partition's outputs before it takes more of their hold margin than the top's
-# share of it. Every branch keeps one delay buffer, and a branch stops after six steps. Returns the
-# number of steps that stayed.
-proc match_branches_fast {targets prefix setup_floor hold_floor guard} {
-    global top_branch_tolerance_ps top_branch_fast_tolerance_ps top_branch_fast_buffer
+# farthest from the root, keeps its flavour. A step stays only if it brings the branch 1 ps or more
+# nearer its target at FF, leaves it within the SS tolerance or no further from the SS target than it
+# was, keeps the worst setup at SS and the worst hold at FF at their floors, and leaves every
+# partition budget pin within the limits taken before the tap compensation (budget_guard,
+# flow/budgets_top.tcl). The partitions' minimum budgets are the contract, so a branch that captures
+# a partition's outputs stops before it takes more of their hold margin than the top's share of it.
+# Every branch keeps one delay buffer, and a branch stops after six steps. Why each branch stopped
+# goes into branch_stops. Returns the number of steps that stayed.
+proc match_branches_fast {targets prefix setup_floor hold_floor records limits} {
+    global top_branch_tolerance_ps top_branch_fast_tolerance_ps top_branch_fast_buffer branch_stops
     foreach corner {slow fast} {
         if {![dict exists $targets $corner]} {
             utl::error FLW 70 "match_branches_fast: no target at the $corner corner"
@@ -565,18 +602,7 @@ proc match_branches_fast {targets prefix setup_floor hold_floor guard} {
     if {![dict size $branches]} {
         utl::error FLW 71 "match_branches_fast: the top has no register branches"
     }
-    set records [budget_pins]
-    set means [budget_means]
-    set floors {}
-    foreach record $records {
-        set low [lindex [budget_figures $record $means] 1]
-        if {$low ne ""} {
-            dict set floors [dict get $record pin] [budget_fast_floor $record $low $guard]
-        }
-    }
-    if {![dict size $floors]} {
-        utl::error FLW 72 "match_branches_fast: no partition budget pin is timed at FF"
-    }
+    set figures [budget_snapshot $records]
     set setup_floor [expr {min([sta::worst_slack -corner slow -max], $setup_floor)}]
     set hold_floor [expr {min([sta::worst_slack -corner fast -min], $hold_floor)}]
     set steps 0
@@ -587,10 +613,11 @@ proc match_branches_fast {targets prefix setup_floor hold_floor guard} {
         }
         set offsets [branch_offsets $pins $targets]
         set before $offsets
-        set stop ""
+        set stop "six steps"
         for {set count 0} {$count < 6} {incr count} {
             lassign $offsets slow_off fast_off
             if {abs($fast_off) <= $top_branch_fast_tolerance_ps} {
+                set stop "within tolerance"
                 break
             }
             set chain [branch_delays $root]
@@ -610,8 +637,13 @@ proc match_branches_fast {targets prefix setup_floor hold_floor guard} {
             set stop [expr {abs($trial_fast) > abs($fast_off) - 1.0 ? "no gain at FF"
                 : abs($trial_slow) > max($top_branch_tolerance_ps, abs($slow_off)) ? "SS off its target"
                 : [sta::worst_slack -corner slow -max] < $setup_floor ? "setup floor"
-                : [sta::worst_slack -corner fast -min] < $hold_floor ? "hold floor"
-                : ![budget_fast_clear $records $floors] ? "a budget pin's guard" : ""}]
+                : [sta::worst_slack -corner fast -min] < $hold_floor ? "hold floor" : ""}]
+            if {$stop eq ""} {
+                lassign [budget_guard $records $limits $figures] trial_figures broken
+                if {$broken ne ""} {
+                    set stop "budget guard, $broken"
+                }
+            }
             if {$stop ne ""} {
                 foreach {buffer cell} $swapped {
                     replace_cell $buffer $cell
@@ -624,14 +656,31 @@ proc match_branches_fast {targets prefix setup_floor hold_floor guard} {
                 }
                 break
             }
+            set figures $trial_figures
+            set stop "six steps"
             set offsets [list $trial_slow $trial_fast]
             incr steps
         }
-        puts [format "branches fast: %-45s %4d registers, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF, %d steps%s, delay buffers %s" \
+        dict set branch_stops $root fast $stop
+        puts [format "branches fast: %-45s %4d registers, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF, %d steps, stopped: %s, delay buffers %s" \
             $root [llength $pins] [lindex $before 0] [lindex $offsets 0] [lindex $before 1] [lindex $offsets 1] $count \
-            [expr {$stop eq "" ? "" : " (stopped: $stop)"}] [branch_flavours $root]]
+            $stop [branch_flavours $root]]
     }
     return $steps
+}
+
+# Why each branch's match stopped at SS and FF, one line a branch, for the routed timing session
+proc write_branch_stops {file} {
+    global branch_stops
+    set stream [open $file w]
+    dict for {root reasons} $branch_stops {
+        foreach corner {slow fast} {
+            if {[dict exists $reasons $corner]} {
+                puts $stream [list $root $corner [dict get $reasons $corner]]
+            }
+        }
+    }
+    close $stream
 }
 
 # Flavour swaps of a branch's delay buffers, in order, while each brings the branch's offset at SS
@@ -656,20 +705,4 @@ proc swap_towards {pins targets slow_off buffers flavours} {
         set off $trial
     }
     return $swapped
-}
-
-# Whether every budget pin's figure at FF is at or above its floor
-proc budget_fast_clear {records floors} {
-    set means [budget_means]
-    foreach record $records {
-        set pin [dict get $record pin]
-        if {![dict exists $floors $pin]} {
-            continue
-        }
-        set low [lindex [budget_figures $record $means] 1]
-        if {$low eq "" || $low < [dict get $floors $pin] - 0.05} {
-            return 0
-        }
-    }
-    return 1
 }

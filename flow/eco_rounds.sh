@@ -21,7 +21,7 @@ if awk -v wns="$wns" 'BEGIN {exit !(wns < 0)}' || grep -q "retune taps" "$dir/7_
     echo "eco: the first round left hold at $wns ps once extracted, or taps to retune, so a second round runs"
     cat "$dir/7_eco.hold"
     rm -f "$dir"/7_eco_r1.*
-    for suffix in .odb .def .v .spef .hold .before.rpt .after.rpt .drc.rpt .slew.rpt _slow.spef _typical.spef _fast.spef; do
+    for suffix in .odb .def .v .spef .hold .before.rpt .after.rpt .drc.rpt .slew.rpt .branches.rpt .branch_stops _slow.spef _typical.spef _fast.spef; do
         # A round that changed nothing routes nothing and writes no routing report, and only the
         # top writes a slew report and a SPEF for each corner.
         if [ -e "$dir/7_eco$suffix" ]; then

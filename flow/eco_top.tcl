@@ -48,12 +48,19 @@ report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $rep
 set block [ord::get_db_block]
 eco_snapshot
 
+# Limits of the clock moves on the partitions' budget pins
+# Taken before the tap compensation or retune, so that the retune, the branch match at SS and the
+# branch match at FF share them (budget_limits, flow/budgets_top.tcl).
+set budget_records [budget_pins]
+set limits [budget_limits $budget_records $top_budget_fast_guard_ps $top_budget_margin_ps]
+set branch_stops {}
+
 # Tap retune
 # A swapped buffer keeps its place and its wires, so placement and routing leave it as it is. The
 # swaps come before the incremental global route, whose end takes the wires off every net of a
 # swapped cell: in run 17 that left six branch runs unrouted and the taps 92 ps apart.
 if {$round == 2} {
-    foreach buffer [retune_taps $top_tap_flavours $top_tap_retune_ps] {
+    foreach buffer [retune_taps $top_tap_flavours $top_tap_retune_ps $budget_records $limits] {
         set cell_before($buffer) [lreplace $cell_before($buffer) 0 0 [get_property [get_cells $buffer] ref_name]]
         puts "eco: $buffer swapped to [lindex $cell_before($buffer) 0]"
     }
@@ -77,20 +84,22 @@ if {$round == 1} {
 # The branches are matched to it again on the moved taps, so that the top's registers stay where the
 # port budgets count from (flow/clock_top.tcl, rebalance_branches).
 set target [partition_mean_mid slow]
-lassign [rebalance_branches $target htree_rebalance_r$round $top_rebalance_setup_floor_ps] removed added
+lassign [rebalance_branches $target htree_rebalance_r$round $top_rebalance_setup_floor_ps $budget_records $limits] \
+    removed added
 puts [format "eco: register branches matched to the partitions' mean arrival at SS, %.1f ps: %d delay buffers taken off, %d added" \
     $target $removed $added]
 
 # Register branches at FF
 # Matched at SS with LVT delay buffers, the branches arrive 7 to 29 ps before the partitions at FF
-# (run 21), where the boundary holds are judged. SLVT delay buffers bring them nearer at FF, while no
-# partition budget pin's figure at FF falls below its minimum budget plus the guard
-# (match_branches_fast in flow/clock_top.tcl).
+# (run 21), where the boundary holds are judged. SLVT delay buffers bring them nearer at FF, as far as
+# the budget pins' limits allow (match_branches_fast in flow/clock_top.tcl). The routed timing session
+# reads why each branch stopped, and calls a second round only for a branch that the guards did not stop.
 set targets [dict create slow $target fast [partition_mean_mid fast]]
 set steps [match_branches_fast $targets htree_fast_r$round $top_rebalance_setup_floor_ps $top_eco_hold_margin_ps \
-    $top_budget_fast_guard_ps]
+    $budget_records $limits]
 puts [format "eco: register branches matched at FF to the partitions' mean arrival, %.1f ps: %d steps" \
     [dict get $targets fast] $steps]
+write_branch_stops $reports.branch_stops
 
 # Partition port budgets
 # The partitions' views give the top their own slack, not their port budgets, so the tree stage's hold
