@@ -452,3 +452,129 @@ proc repair_port_budgets {margin hold_margin fast_guard prefix} {
     return $moves
 }
 
+# A point beside a partition pin on the top's side, in microns, a micron outside the partition's edge
+# nearest the pin
+proc budget_pin_outside {pin_name} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set box [[$iterm getInst] getBBox]
+    set step $dbu
+    set sides [list [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $step}] $y] \
+        [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $step}] $y] \
+        [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $step}]] \
+        [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $step}]]]
+    lassign [lindex [lsort -integer -stride 2 -index 0 $sides] 1] x y
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Repair of the budget pins at FF
+# A pin whose figure at FF lies below its minimum budget plus the margin gets a delay buffer on the top's
+# net beside it: ahead of an input, which delays that pin alone, or behind an output, which takes every
+# load of the output's net. Each of the cells is tried in turn, and the first that brings the figure to
+# the goal is kept, or else the one that raises it most. A buffer stays only if it raises the figure
+# by 1 ps or more, keeps the pin's figure at SS, and that of any other budget pin on the net, within
+# its maximum budget less top_budget_margin_ps (or no higher than before, where it was beyond), and
+# keeps the worst setup slack at SS at its value before the repair or the setup floor, whichever is
+# lower. A pin gets at most two buffers. An output that drives a top port is left alone. Returns the
+# number of buffers that stayed.
+proc repair_port_minima {records margin setup_floor cells prefix} {
+    global top_budget_margin_ps
+    set means [budget_means]
+    set setup_floor [expr {min([sta::worst_slack -corner slow -max], $setup_floor)}]
+    set under {}
+    set by_pin {}
+    foreach record $records {
+        dict set by_pin [dict get $record pin] $record
+        set low [lindex [budget_figures $record $means] 1]
+        if {$low ne "" && $low < [dict get $record min] + $margin} {
+            lappend under [list [expr {$low - [dict get $record min]}] $record]
+        }
+    }
+    puts "budgets: [llength $under] pins within $margin ps of their minimum at FF or below it"
+    set added 0
+    set serial 0
+    foreach entry [lsort -real -increasing -index 0 $under] {
+        set record [lindex $entry 1]
+        set pin_name [dict get $record pin]
+        set direction [dict get $record direction]
+        set goal [expr {[dict get $record min] + $margin}]
+        lassign [budget_figures $record $means] start_high start_low
+        for {set count 0} {$count < 2} {incr count} {
+            lassign [budget_figures $record $means] high low
+            if {$low eq "" || $low >= $goal} {
+                break
+            }
+            set pin [get_pins $pin_name]
+            if {$direction eq "input"} {
+                set loads [list $pin]
+            } else {
+                if {[llength [[[sta::sta_to_db_pin $pin] getNet] getBTerms]]} {
+                    puts "budgets: $pin_name drives a top port and keeps its figure of [format %.1f $low] ps at FF"
+                    break
+                }
+                set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+            }
+            # The budget pins that the buffer moves, with their ceilings at SS
+            set moved {}
+            foreach load [concat [list $pin_name] [lmap load $loads {get_full_name $load}]] {
+                if {[dict exists $by_pin $load] && ![dict exists $moved $load]} {
+                    set other [dict get $by_pin $load]
+                    set other_high [lindex [budget_figures $other $means] 0]
+                    set ceiling [expr {[dict get $other max] - $top_budget_margin_ps}]
+                    dict set moved $load [expr {$other_high eq "" ? $ceiling : max($ceiling, $other_high)}]
+                }
+            }
+            set buffer ${prefix}_[incr serial]
+            insert_buffer -buffer_cell [lindex $cells 0] -load_pins $loads \
+                -location [budget_pin_outside $pin_name] -buffer_name $buffer -net_name ${prefix}_net_$serial
+            # Named as name_driver does, from the database, since a load's name can hold escaped brackets
+            set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+            if {![[[$net getFirstOutput] getInst] rename $buffer] || ![$net rename ${prefix}_net_$serial]} {
+                utl::error FLW 75 "$buffer or ${prefix}_net_$serial is already taken"
+            }
+            set trials {}
+            foreach cell $cells {
+                replace_cell $buffer $cell
+                lassign [budget_figures $record $means] trial_high trial_low
+                if {$trial_low eq "" || $trial_low < $low + 1.0
+                        || [sta::worst_slack -corner slow -max] < $setup_floor} {
+                    continue
+                }
+                set clear 1
+                dict for {load ceiling} $moved {
+                    set other_high [lindex [budget_figures [dict get $by_pin $load] $means] 0]
+                    if {$other_high ne "" && $other_high > $ceiling + 0.05} {
+                        set clear 0
+                    }
+                }
+                if {$clear} {
+                    lappend trials [list $cell $trial_low]
+                    if {$trial_low >= $goal} {
+                        break
+                    }
+                }
+            }
+            if {![llength $trials]} {
+                remove_tap_delay $buffer
+                break
+            }
+            if {[lindex $trials end 1] >= $goal} {
+                lassign [lindex $trials end] best best_low
+            } else {
+                lassign [lindex [lsort -real -decreasing -index 1 $trials] 0] best best_low
+            }
+            replace_cell $buffer $best
+            puts [format "budgets: %s %.1f to %.1f ps at FF, %s %s beside it" $pin_name $low $best_low $best $buffer]
+            incr added
+        }
+        set low [lindex [budget_figures $record $means] 1]
+        if {$low ne "" && $low < [dict get $record min]} {
+            puts [format "budgets: %s stays below its minimum of %s ps at %.1f ps (%.1f before)" $pin_name \
+                [dict get $record min] $low $start_low]
+        }
+    }
+    return $added
+}

@@ -126,9 +126,9 @@ puts $stream [format "round %d budget pins below their minimum %d" $round $budge
 # flow/eco_rounds.sh reads "retune taps" as the call for a second round, which also matches the
 # branches and repairs the budgets again.
 if {$round == 1 && ($spread > $top_tap_retune_ps || $branch_off > $top_branch_tolerance_ps
-        || $branch_fast_off > $top_branch_fast_bound_ps || $budget_over)} {
-    puts $stream [format "round 1 retune taps (spread %.2f ps, branch offset %.2f ps at SS and %.2f ps at FF, %d budget pins over)" \
-        $spread $branch_off $branch_fast_off $budget_over]
+        || $branch_fast_off > $top_branch_fast_bound_ps || $budget_over || $budget_under)} {
+    puts $stream [format "round 1 retune taps (spread %.2f ps, branch offset %.2f ps at SS and %.2f ps at FF, %d budget pins over, %d below their minimum)" \
+        $spread $branch_off $branch_fast_off $budget_over $budget_under]
 }
 close $stream
 

@@ -108,10 +108,16 @@ write_branch_stops $reports.branch_stops
 # buffers taken off where hold allows, and faster cells on its worst path (flow/budgets_top.tcl). The
 # first round repairs them after its hold repair. The second round must do it before the placement
 # estimates of its new nets, after which insert_buffer stops with EST-0104, and so before its hold repair.
+# A pin below its minimum budget at FF then gets a delay buffer beside it on the top's side, where its
+# figure at SS keeps its maximum budget less the margin (repair_port_minima).
 proc budget_repair {} {
-    global top_budget_margin_ps top_eco_hold_margin_ps top_budget_fast_guard_ps round
+    global top_budget_margin_ps top_eco_hold_margin_ps top_budget_fast_guard_ps round budget_records
+    global top_budget_min_margin_ps top_rebalance_setup_floor_ps top_budget_min_cells
     set moves [repair_port_budgets $top_budget_margin_ps $top_eco_hold_margin_ps $top_budget_fast_guard_ps budget_r$round]
     puts "eco: $moves moves on the partitions' budget pins"
+    set added [repair_port_minima $budget_records $top_budget_min_margin_ps $top_rebalance_setup_floor_ps \
+        $top_budget_min_cells hold_minimum_r$round]
+    puts "eco: $added delay buffers beside the partitions' budget pins at FF"
 }
 if {$round == 2} {
     budget_repair

@@ -63,6 +63,10 @@ set top_budget_margin_ps 15
 # the SDC's 4 fF load, and the top may not take those 25 ps either.
 set top_budget_fast_guard_ps 10
 set top_budget_fast_output_ps 25
+# A budget pin within this of its minimum at FF, or below it, gets a delay buffer on the top's side,
+# the first of these cells that clears it. The margin covers the new net's wire once routed.
+set top_budget_min_margin_ps 5
+set top_budget_min_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set top_hold_margin_ps 10
 # The routed ECO repairs hold only where the top comes within this of a miss at FF. Flat timing read
 # desc_data[27] at -2.8 ps in shift at FF (run 12) where the top's own timing passed, since the port
