@@ -5,9 +5,11 @@ The plan was reviewed against the requirements before design work started, by
 reviewers who had no part in it. Every finding below was shown with a concrete
 failing case, and its fix is now in the specification or the interface. Rows
 R11 to R14 came from later work that changed the architecture and were reviewed
-the same way, and rows R15 to R29 from the review of the top's branch matching
+the same way, rows R15 to R29 from the review of the top's branch matching
 and budget repair before it was built (*Top clock tree and port budgets*
-below). A run marked "planned" has not been done yet.
+below), and rows R30 to R37 from the review of its FF match and the minimum
+budgets (*Top FF branch match and minimum budgets*). A run marked "planned"
+has not been done yet.
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +366,94 @@ frozen database.
      - The budget repair judges the descriptor outputs with the memory as their
        capture
      - Run 20: descriptor outputs 338.4 ps after round 2
+
+Top FF branch match and minimum budgets
+---------------------------------------
+
+The FF branch match and the minimum budgets (doc/spec.rst, *Clock tree* and
+*Minimum budgets*) were reviewed in the same way before they ran on a routed
+top. Rows R30 to R37 give the result. The review quoted run 21's flat timing
+(``runs/flat/port_paths_fast.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 15 28 7 27 18
+
+   * -
+     - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R30
+     - The FF match cannot reach its target, and nothing says so
+     - Flavour swaps move a six-buffer branch about 7 ps at FF, and run 21
+       left the branches 6.8 to 28.7 ps early there. An all-SLVT branch 20 ps
+       early neither fails nor calls a second round
+     - High
+     - No kit cell scales nearer the partitions' 1.54 than the SLVT buffers
+       (1.66 to 1.89, hold cells 1.83 or more), so the reach is stated in the
+       specification. The routed timing writes every branch's offset at SS
+       and FF with why its match stopped (``7_eco.branches.rpt``) and the FF
+       range in ``7_eco.hold``
+     - Run 23 (estimated partition views)
+   * - R31
+     - The output minima assume the unmatched top
+     - Matched at FF, the capturing branches take the slice's station outputs
+       from -1.8 to -27.8 ps, the aggregate partition's from -15.3 to -33.2 ps
+       and the descriptor outputs from -28.8 to -58.3 ps
+     - High
+     - The partitions' minima are the contract. The FF match moves a branch
+       only as far as every budget pin keeps its floor, and the report names
+       the pin that stopped it
+     - Run 23: the stops in ``7_eco.branches.rpt``
+   * - R32
+     - The steps before the FF match are unguarded
+     - A ``BUFx4`` step of the SS match, or a tap retune swap, moves a capture
+       branch 13 to 15 ps at FF and can take the descriptor outputs below
+       their minimum
+     - Medium
+     - The tap retune and the SS match keep every budget pin's floor at FF,
+       with the limits taken before the tap compensation (``budget_limits``,
+       ``budget_guard``)
+     - Run 23: SS match steps stopped by a slice station output's floor
+   * - R33
+     - A pin below its minimum is only printed
+     - ``budget_under`` was counted after routing but neither called a second
+       round nor led to a repair, so ``make checks`` would find it hours later
+     - Medium
+     - Such a pin calls a second round, and ``repair_port_minima`` puts a delay
+       buffer on the top's net beside it where its figure at SS keeps its
+       maximum budget less 15 ps
+     - Run 23, with the repair's margin raised to make it act
+   * - R34
+     - The FF match checks no maximum budget
+     - A branch moved earlier raises the SS figure of the partition outputs
+       that it captures
+     - Medium
+     - Each FF match step keeps every budget pin within its maximum less
+       ``top_budget_margin_ps`` at SS, or no further beyond than before
+     - Code (``match_branches_fast``)
+   * - R35
+     - The second round is called for branches it cannot move
+     - A branch stopped by the guard, or to keep SS on target, still holding
+       LVT buffers counted towards the call
+     - Low
+     - Each match records why every branch stopped, and only a branch stopped
+       for neither reason counts
+     - Run 23: ``7_eco.branch_stops`` read by the routed timing
+   * - R36
+     - The slice's shift-mode ``scan_in`` minimum is 0
+     - Flat timing reads -10.6 ps at ``scan_in`` in ``func``, and the chain
+       uses the same wires in ``shift``
+     - Low
+     - The shift SDCs take the ``func`` minima of the scan ports
+     - Next build of the partitions
+   * - R37
+     - Sign-off's port entries hold the minima to 0
+     - ``[[timing.port]]`` lower bounds stayed at 0.0 while the SDCs set
+       negative minima, so a still lower SDC minimum would pass
+     - Low
+     - Each entry's first figure is its group's minimum in ns, with
+       ``scan_en`` in ``shift`` in an entry of its own
+     - ``signoff validate`` on both configurations

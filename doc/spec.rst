@@ -870,9 +870,20 @@ signoff/pending lists ``port_budgets_min``. The top's ECO takes no move that
 leaves a budget pin's figure at FF below its minimum plus 10 ps, or plus
 35 ps at an output (``top_budget_fast_guard_ps``,
 ``top_budget_fast_output_ps``, ``budget_fast_floor`` in
-``flow/budgets_top.tcl``): neither the branch match at FF nor the budget
-repair at SS. The flow reads the minima where it reads the maxima: the tree
-stage, global route and both ECOs read the SDC once the tree is built. On
+``flow/budgets_top.tcl``): neither the tap retune, the branch matches at SS
+and FF nor the budget repair at SS. A pin that still lies less than 5 ps above
+its minimum at FF (``top_budget_min_margin_ps``), or below it, gets a delay
+buffer on the top's net beside it, ahead of an input or behind an output,
+placed just outside the partition (``repair_port_minima``). The cells are
+tried in the order ``BUFx2``, ``HB1xp67`` and ``HB2xp67`` (RVT,
+``top_budget_min_cells``), and the first that clears the pin is kept. A
+buffer stays only where the pin's figure at SS, and that of any other budget
+pin on the net, stays within its maximum budget less 15 ps, and the top's
+worst setup keeps its floor. A pin gets at most two, and an output that
+drives a top port gets none. A pin still below its minimum in the routed
+result brings a second round. The flow reads the minima where it reads the
+maxima: the tree stage, global route and both ECOs read the SDC once the tree
+is built. On
 the aggregate partition's tree-stage database, for example, the worst hold at
 its station inputs read 12.0 ps with a minimum of 0 and -8.0 ps with -20.
 
@@ -1191,9 +1202,10 @@ buffers' nets have no wires, and one tap landed 7 ps later than predicted.
 A second ECO round therefore retunes the taps on the first round's extraction
 whenever their spread at SS is over 10 ps. It gives the branch, pad, tap or
 delay buffer of the latest or the earliest tap another threshold flavour, one
-at a time, while the spread narrows and no tap's slew rises above the worst one
-before. The flavours of a cell share one layout, so every wire stays as routed
-and each step is timed on extracted wires. The swaps are made before the
+at a time, while the spread narrows, no tap's slew rises above the worst one
+before and every partition budget pin keeps its floor at FF (see the limits of
+the clock moves below). The flavours of a cell share one layout, so every wire
+stays as routed and each step is timed on extracted wires. The swaps are made before the
 ECO's incremental global route, because its end takes the wires off every net
 of a swapped cell. Resizing would give a wider range, but a resized buffer's
 long run is rerouted, and in a trial two branch runs went down to M2 and M4
@@ -1231,10 +1243,11 @@ registers behind their ``htree_free`` buffer, or the registers behind one of
 the group's clock gates) then gives up the branch delay buffer nearest its
 root while its registers' mean arrival is later than the target by more than
 half the last step, and takes one more ``BUFx4`` there while it is earlier by
-as much. A step stays only if it brings the branch nearer and the top's worst
-setup at SS stays at or above the lower of its value before and 20 ps, a
-branch stops after six steps, and every branch keeps one delay buffer. The
-buffers are taken off or added beside the branch root only, so the tap nets,
+as much. A step stays only if it brings the branch nearer, the top's worst
+setup at SS stays at or above the lower of its value before and 20 ps, and
+every partition budget pin keeps its floor at FF (see the limits of the clock
+moves below). A branch stops after six steps, and every branch keeps one
+delay buffer. The buffers are taken off or added beside the branch root only, so the tap nets,
 the branch runs and the H-tree keep their pins, and the tap spread, which is
 measured at the tap buffers, does not change. Read on run 19's routed top,
 the branches lay 38.8 ps before to 30.8 ps after their target of 434.7 ps at
@@ -1290,26 +1303,53 @@ keeps its flavour. A step stays only if all of these hold:
 * the branch comes 1 ps or more nearer its target at FF;
 * it stays within 10 ps of its target at SS, or no further than it was;
 * the top's worst setup at SS and worst hold at FF stay at their floors;
-* every partition budget pin's figure at FF stays at its minimum budget plus
-  10 ps, or plus 35 ps at an output (``top_budget_fast_guard_ps`` and
-  ``top_budget_fast_output_ps``), or where it was if that is lower.
+* every partition budget pin keeps the limits of the clock moves (see
+  below).
 
-Moving a branch later at FF raises the figures of the partition inputs that
-its registers launch and lowers those of the partition outputs that they
-capture, so the last rule stops a branch before it takes more than the top's
-share of the minimum budgets' margin (see *Minimum budgets*). Every branch
-keeps one delay buffer, and a branch stops after six steps. The routed
-result's timing session reports every branch at SS and FF with the flavours
-of its delay buffers. A branch that can still move and lies further than
-10 ps from its target at SS (``top_branch_tolerance_ps``), or further than
-15 ps from its target at FF (``top_branch_fast_bound_ps``), brings a second
-round.
+Every branch keeps one delay buffer, and a branch stops after six steps.
 
-A branch of six LVT delay buffers can therefore come about 6 ps nearer at
-FF, and no more once they are all SLVT, so the branches will still lie up to
-about 20 ps early at FF. The minimum budgets were taken with the branches
-where run 21 put them, and the guard keeps any later move within the top's
-share of their margin.
+Nothing else in the kit reaches further. We looked for a delay cell whose
+delay scales nearer the partitions' 1.54 from the kit's tables, driving a
+``BUFx4`` and 3 to 40 fF: the SLVT buffers of every size scale by 1.66
+(``BUFx24``) to 1.89, and the hold cells by 1.83 or more in SLVT and about
+2.0 in LVT. A branch of six LVT delay buffers can therefore come about 6 to
+7 ps nearer at FF, and no more once they are all SLVT, so the branches will
+still lie up to about 20 ps early at FF after the match.
+
+The minimum budgets of the partitions are the contract, and the top's clock
+moves take only the top's share of their margin. Moving a branch later at FF
+raises the figures of the partition inputs that its registers launch and
+lowers those of the partition outputs that they capture. Matched fully at
+FF, the capturing branches would take the slice's station outputs from
+-1.8 to -27.8 ps, the aggregate partition's station outputs from -15.3 to
+-33.2 ps and its descriptor outputs from -28.8 to -58.3 ps
+(``runs/flat/port_paths_fast.txt``, run 21), while their floors are -15,
+-30 and -40 ps. So a branch that captures them stops after 11 to 15 ps. The
+limits are taken once, before the tap compensation (in the second round,
+before the tap retune). Each budget pin gets a floor at FF, its minimum
+budget plus 10 ps, or plus 35 ps at an output (``top_budget_fast_guard_ps``
+and ``top_budget_fast_output_ps``), and a ceiling at SS, its maximum budget
+less 15 ps (``top_budget_margin_ps``). Where the pin's figure already lies
+beyond a limit, the figure is the limit. A move may leave no pin beyond its
+limit, or further beyond than before the move (``budget_guard`` in
+``flow/budgets_top.tcl``). The FF match judges both limits. The tap retune
+and the match at SS judge the floor alone. A ``BUFx4`` step of the match at
+SS moves a branch 13 to 15 ps at FF too, and can take the outputs that it
+captures below their minimum, while their maximum side is left to the budget
+repair, which follows them and counts from where they put the registers.
+
+The routed result's timing session writes every branch with its offsets at
+SS and FF, the flavours of its delay buffers and why each match stopped
+(``build/copp_top/7_eco.branches.rpt``), and the range of the offsets at FF
+(``fast branch range`` in ``7_eco.hold``), which the run records quote. A
+match stops within its tolerance, after six steps, with no gain, with one
+delay buffer left, off its SS target, at a setup or hold floor, or at a
+budget pin's limit, which names the pin. A branch that can still move and
+lies further than 10 ps from its target at SS (``top_branch_tolerance_ps``),
+or further than 15 ps from its target at FF (``top_branch_fast_bound_ps``),
+brings a second round, unless its match stopped at a floor, at a limit, off
+its SS target or with one buffer left, where a second round would stop it
+the same way.
 
 Hold margins
 ------------
