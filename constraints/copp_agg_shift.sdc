@@ -45,7 +45,7 @@ set_input_delay {*}$outside -min -5 [get_ports fifo_read]
 
 # Scan ports
 # The top keeps 2000 ps for the tester and 3000 ps for the run to its west pins.
-# Flat timing gives their minimum side in func only, so it stays at 0 here.
+# Their minimum side is func's, since the chain runs the same wires and cells in both modes.
 set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
