@@ -34,18 +34,18 @@ output_ns = [0.0, 0.9]
 
 [[timing.port]]                   # descriptor FIFO beside the east edge
 name = "desc_*"
-input_ns = [0.0, 0.36]
-output_ns = [0.0, 0.36]
+input_ns = [-0.075, 0.36]
+output_ns = [-0.075, 0.36]
 
 [[timing.port]]
 name = "fifo_read"
-input_ns = [0.0, 0.195]
-output_ns = [0.0, 0.195]
+input_ns = [-0.005, 0.195]
+output_ns = [-0.005, 0.195]
 
 [[timing.port]]                   # stations
 name = "*"
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.33]
+input_ns = [-0.02, 0.445]
+output_ns = [-0.065, 0.33]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -10,26 +10,32 @@ gds = "build/copp_slice/7_eco.gds"
 # (doc/spec.rst, "Port budgets from flat timing"); the SDCs set the same figures.
 [[timing.port]]                   # header, straight from the top's pins through its port and hold buffers
 name = "hdr*"
-input_ns = [0.0, 0.67]
-output_ns = [0.0, 0.455]
+input_ns = [-0.035, 0.67]
+output_ns = [-0.015, 0.455]
 
-[[timing.port]]                   # scan ports in shift
-name = "scan_*"
+[[timing.port]]                   # held at 1 in shift
+name = "scan_en"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+[[timing.port]]                   # scan ports in shift
+name = "scan_*"
+modes = ["shift"]
+input_ns = [-0.035, 5.0]
+output_ns = [-0.005, 5.0]
+
 [[timing.port]]                   # scan ports in func, to the top's pins beside the slice
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.655]
-output_ns = [0.0, 0.655]
+input_ns = [-0.035, 0.655]
+output_ns = [-0.035, 0.655]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-input_ns = [0.0, 0.62]
-output_ns = [0.0, 0.62]
+input_ns = [-0.005, 0.62]
+output_ns = [-0.005, 0.62]
 
 [[timing.port]]                   # held at 0 in func, so flat timing gives it no figure
 name = "scan_en"
@@ -39,8 +45,8 @@ output_ns = [0.0, 0.9]
 
 [[timing.port]]                   # stations
 name = "*"
-input_ns = [0.0, 0.395]
-output_ns = [0.0, 0.36]
+input_ns = [-0.02, 0.395]
+output_ns = [-0.05, 0.36]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
