@@ -418,3 +418,13 @@ stage did not produce that figure.
      - 0
      - -
      - 3,513.1
+   * - 23
+     - 86c93e8 and 1232139's minimum repair (trial, three threads)
+     - copp_top
+     - routed ECO, two rounds, on a top built from estimated partition views; first round routed with 0 violations
+     - +40.9
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -

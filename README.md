@@ -64,6 +64,7 @@ others from the flow's reports or the project's checks named in the table.
 | Mean register latency inside a partition (SS, from its clk pin) | at most 250 ps | slice 240.4 ps, aggregate 229.6 ps | views, run 21, f7c8c62 | closed |
 | Skew in a partition (flat, SS) | at most 80 ps | slice 32.4 ps, aggregate 22.2 ps | flat timing, run 21, f7c8c62 | closed |
 | Skew across the hierarchy (flat) | at most 100 ps | 39.1 ps at SS, 41.8 ps at FF | flat timing, run 21, f7c8c62 | closed |
+| Top's register branches against the partitions' mean arrival at FF | reported, no limit (`fast branch range` in `7_eco.hold`, each branch in `7_eco.branches.rpt`) | run 21: -28.7 to -6.8 ps, matched at SS only; run 23 on estimated partition views, not a release figure: -17.1 to +12.4 ps before the ECO, -3.7 to +9.6 ps after its first round | routed ECO, run 21, f7c8c62; run 23, 1232139 | open |
 | Flat hold across partition boundaries (FF) | no violation | every boundary met, worst +10.2 ps (`u_agg` to the top) | flat timing, run 21, f7c8c62 | closed |
 | Flat setup (SS) and hold (FF) | at least 0 | +12.9 ps / +4.7 ps in both modes (`runs/flat/`, `runs/reports/21_flat_summary.txt`) | flat timing, run 21, f7c8c62 | closed |
 | Hold buffers | under 10% of cell area | slice 7.83%, aggregate 4.07%, top 5.91% | checks/targets.py, run 21, f7c8c62 | closed |
@@ -157,7 +158,10 @@ tree as of the commit that last changed it. The latest results are run 21
 and tried the new ECO on run 18's routed top first. Run 22
 (`runs/22-minimum-budget-trials.rst`) took both partitions through the tree
 stage and global route with the minimum port budgets and `pad_hold`'s margin
-in ps, which no full build has used yet.
+in ps, which no full build has used yet. Run 23
+(`runs/23-top-eco-guards-on-estimates.rst`) ran the top's ECO with the budget
+guards and the minimum-side repair on a routed top built from estimated
+partition views, which gives no release figure.
 
 The RTL is frozen as of 538a891 (see *RTL freeze* in doc/spec.rst). No change
 to `rtl/` was needed since.
@@ -225,9 +229,15 @@ Known weaknesses, not targets:
   6.8 to 28.7 ps before the partitions at FF, where flat timing and sign-off
   judge the boundary holds (worst +10.2 ps). The routed ECO now also matches
   them at FF with SLVT delay buffers (`match_branches_fast`), which reach
-  about 6 ps for a branch of six buffers and stop where a partition pin's
-  figure at FF would come within 10 ps of its minimum (35 ps at an output).
-  It has not run on a routed top yet, and adds SLVT cells to the top.
+  about 6 to 7 ps for a branch of six buffers, since no cell of the kit scales
+  nearer the partitions' 1.54 from FF to SS than the SLVT buffers (1.66 to
+  1.89). The partitions' minimum budgets are the contract: the tap retune and
+  both branch matches stop where a partition pin's figure at FF would come
+  within 10 ps of its minimum (35 ps at an output), so the branches will still
+  lie up to about 20 ps early at FF. The routed timing writes every branch's
+  offset at SS and FF with the reason its match stopped
+  (`build/copp_top/7_eco.branches.rpt`). Run 23 ran it on an older routed top
+  with estimated partition views only.
 * The first ECO round times its budget repair with its new nets unwired. In
   run 20 two `HB1xp67` repeaters of the slew repair read 263 ps behind a slice
   output in the edited netlist and 374 ps once routed, and in run 21 such
@@ -235,8 +245,10 @@ Known weaknesses, not targets:
   second round repaired them both times, and the slice's scan outputs ended
   4.2 ps inside their budget in run 21.
 * The budget repair's faster cells now keep a pin's figure at FF at its
-  minimum budget plus the same guard as well as its hold slack, not yet tried
-  on a routed top.
+  minimum budget plus the same guard as well as its hold slack, and a pin
+  below its minimum gets a delay buffer on the top's side beside it
+  (`repair_port_minima`). Run 23 found no such pin on estimated partition
+  views, and the repair has acted only in sessions with its margin raised.
 * Run 21's slice is not release 1.0's. Its stages and their inputs are the
   same, but the detailed placement at the end of its tree stage mirrored
   11,252 instances against 11,254 in run 19, while the machine ran other work;
