@@ -949,7 +949,7 @@ goes to the free row place nearest the median position of the unit's cells.
 The other groups are spread. Each in turn goes to the row point farthest from
 every group so far, and then for 20 rounds each spread group moves to the
 middle of the row points nearest to it, and the best round stays. A group
-stands in two adjacent rows, 2.9 um wide. Detailed placement legalizes the
+stands in two adjacent rows, 2.8 um wide. Detailed placement legalizes the
 groups with every other cell, and the spare cells are then fixed (``FIRM``),
 so the later stages leave them where they are.
 

@@ -388,3 +388,33 @@ stage did not produce that figure.
      - 0
      - 0
      - 1,198.1
+   * - 22
+     - 53d0f5f (empty build folder)
+     - copp_slice
+     - spare cells: final database (detailed route 0 violations); the ECO was killed for memory
+     - +27.5
+     - 0
+     - +5.7
+     - -
+     - 0
+     - 4,805.5
+   * - 22
+     - 53d0f5f (empty build folder)
+     - copp_agg
+     - spare cells: global route
+     - -14.8
+     - -21.9
+     - +10.0
+     - -
+     - -
+     - 3,533.7
+   * - 22
+     - 53d0f5f (empty build folder)
+     - copp_top
+     - spare cells: global route on the partitions' views estimated at placement
+     - +5.1
+     - 0
+     - -152.9
+     - -
+     - -
+     - 1,173.2

@@ -58,6 +58,7 @@ others from the flow's reports or the project's checks named in the table.
 | Setup / hold slack, copp_top (sign-off) | at least 0 | +50.1 / +8.6 ps | run 21, f7c8c62 | closed |
 | Utilization, routed slice / aggregate | 54% / 52% | 54.42% / 52.10% | run 21, f7c8c62 | closed |
 | Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,949.8 / 8,622.0 | run 21, f7c8c62 | closed |
+| Spare cells at every level (doc/spec.rst, *Spare cells*) | 28 / 22 / 15 groups, each kind within 24 / 21 / 88 um of every row, utilization within 55.0% / 53.0% | every group intact; 19.0 to 20.5 um and 54.68% in the routed slice before its ECO, 17.5 to 18.3 um and 52.48% in the aggregate at global route, 81.0 to 82.9 um at the top at global route on estimated views (`make spares`, `runs/22-spare-cells.rst`) | run 22, 53d0f5f | open |
 | Channels between partitions | at most 12 um | 10.37 um (slices), 11.88 um (aggregate) | checks/targets.py, run 21, f7c8c62 | closed |
 | Tap arrival spread | at most 20 ps | 9.8 / 9.5 / 10.1 ps at SS / TT / FF after the routed ECO's compensation and retune (`runs/reports/21_taps.rpt`) | run 21, f7c8c62 | closed |
 | Insertion delay (flat, SS) | at most 595 ps | 454.3 ps, latest register | flat timing, run 21, f7c8c62 | closed |
@@ -208,6 +209,12 @@ Closed:
   tables are generated from run 21's top.
 
 Open (each with its figure in signoff/pending and the runs' records):
+
+* The spare cells (run 22) have reached the slice's final database, the
+  aggregate partition's global route and the top's global route on estimated
+  views. No level has a routed ECO database, GDS or views with them yet, so
+  `make spares`, DRC and LVS have not judged them there. The slice's ECO was
+  killed twice for memory on a machine shared with other builds.
 
 * The minimum side of the port budgets stays at 0, judged by flat timing. Five
   groups read below it at FF in run 21, on 914 pins: the slice's header inputs
