@@ -4,6 +4,7 @@ set corners {slow fast}
 source flow/corners.tcl
 source flow/hold_pad.tcl
 source flow/eco_steps.tcl
+source flow/final_steps.tcl
 set level $::env(LEVEL)
 
 # Rounds
@@ -76,7 +77,7 @@ eco_place_new
 set reports build/$level/7_eco
 eco_route M2-$top_layer($level) $reports.drc.rpt
 
-eco_finish build/$level/7_eco
+finish_database build/$level/7_eco
 
 # Timing on the routed result
 define_process_corner -ext_model_index 0 X

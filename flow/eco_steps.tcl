@@ -165,24 +165,6 @@ proc eco_route {layer_range drc_report} {
     }
 }
 
-# Filler cells, supply connections and the final database
-# The database is written before extraction, which drops the router's patch shapes.
-proc eco_finish {prefix} {
-    global filler_masters impl_vts
-    set fillers {}
-    foreach master $filler_masters {
-        foreach vt $impl_vts {
-            lappend fillers [regsub {_[A-Z]+$} $master _$vt]
-        }
-    }
-    filler_placement $fillers
-    global_connect
-    check_placement -verbose
-    write_db $prefix.odb
-    write_def $prefix.def
-    write_verilog $prefix.v
-}
-
 # The ECO may cost setup no more than this at the slow corner.
 proc eco_check_setup {before {limit_ps 10}} {
     set after [sta::worst_slack -corner slow -max]

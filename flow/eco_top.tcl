@@ -5,6 +5,7 @@ set corners {slow fast}
 source flow/corners_top.tcl
 source flow/hold_pad.tcl
 source flow/eco_steps.tcl
+source flow/final_steps.tcl
 source flow/clock_top.tcl
 source flow/budgets_top.tcl
 set level copp_top
@@ -146,7 +147,7 @@ foreach net [$block getNets] {
 if {[llength $unrouted]} {
     utl::error FLW 50 "[llength $unrouted] nets have no wires after routing, first [lrange $unrouted 0 4]"
 }
-eco_finish build/copp_top/7_eco
+finish_database build/copp_top/7_eco
 
 # Timing on the routed result
 # The platform gives M8 and M9 no resistance, so they take the extraction rules' figures.

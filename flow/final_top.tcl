@@ -2,6 +2,7 @@
 source flow/settings.tcl
 set corners {slow typical fast}
 source flow/corners_top.tcl
+source flow/final_steps.tcl
 set level copp_top
 read_db build/copp_top/6_2_route.odb
 set ::clock_tree_built 1
@@ -11,21 +12,8 @@ set_propagated_clock [all_clocks]
 # Antennas
 check_antennas -report_file build/copp_top/6_final.antenna.rpt
 
-# Filler cells
-# The placer wants fillers of every threshold flavour in use, so each master is taken in all of them.
-set fillers {}
-foreach master $filler_masters {
-    foreach vt $impl_vts {
-        lappend fillers [regsub {_[A-Z]+$} $master _$vt]
-    }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-write_db build/copp_top/6_final.odb
-write_def build/copp_top/6_final.def
-write_verilog build/copp_top/6_final.v
+# Filler cells and the final database
+finish_database build/copp_top/6_final
 
 # Extraction
 # Extraction drops the router's patch shapes, so it runs only after the database is saved. The

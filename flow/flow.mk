@@ -128,7 +128,7 @@ $(addprefix route-,$(PARTITIONS)): route-%: groute-%
 
 # Antennas, filler cells and the final database
 $(addprefix final-,$(PARTITIONS)): final-%: route-%
-	$(STAGE) --inputs build/$*/6_2_route.odb flow/finish.tcl $(BACKEND) \
+	$(STAGE) --inputs build/$*/6_2_route.odb flow/finish.tcl flow/final_steps.tcl $(BACKEND) \
 	  --outputs build/$*/6_final.odb build/$*/6_final.def build/$*/6_final.v build/$*/6_final.spef -- \
 	  env LEVEL=$* $(OPENROAD) flow/finish.tcl
 
@@ -136,7 +136,7 @@ $(addprefix final-,$(PARTITIONS)): final-%: route-%
 # A second round repairs hold on the first round's extraction if that still misses (flow/eco_rounds.sh).
 # Run 16's partitions ran the first round alone, with the same flow/eco.tcl.
 $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
-	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl flow/eco_steps.tcl flow/eco_attempts.sh flow/eco_rounds.sh $(BACKEND) constraints/$*_func.sdc \
+	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl flow/eco_steps.tcl flow/final_steps.tcl flow/eco_attempts.sh flow/eco_rounds.sh $(BACKEND) constraints/$*_func.sdc \
 	  --outputs build/$*/7_eco.odb build/$*/7_eco.def build/$*/7_eco.v -- \
 	  flow/eco_rounds.sh $* flow/eco.tcl
 
@@ -197,7 +197,7 @@ route-copp_top: groute-copp_top
 	  env LEVEL=copp_top $(OPENROAD) flow/route_top.tcl
 
 final-copp_top: route-copp_top
-	$(STAGE) --inputs build/copp_top/6_2_route.odb flow/final_top.tcl flow/taps_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
+	$(STAGE) --inputs build/copp_top/6_2_route.odb flow/final_top.tcl flow/final_steps.tcl flow/taps_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
 	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),typical)) \
 	  --outputs build/copp_top/6_final.odb build/copp_top/6_final.def build/copp_top/6_final.v build/copp_top/6_final.spef \
 	  $(foreach corner,$(TOP_CORNERS),build/copp_top/6_final_$(corner).spef) -- \
@@ -208,7 +208,7 @@ final-copp_top: route-copp_top
 # needed (flow/eco_rounds.sh), then the tap report of the result
 eco-copp_top: final-copp_top
 	$(STAGE) --inputs build/copp_top/6_final.odb $(foreach corner,slow fast,build/copp_top/6_final_$(corner).spef) flow/eco_top.tcl flow/eco_timing_top.tcl \
-	  flow/eco_steps.tcl flow/eco_attempts.sh flow/eco_rounds.sh flow/clock_top.tcl flow/insertion.tcl flow/taps_top.tcl flow/corner_top.tcl flow/timing_setup.tcl \
+	  flow/eco_steps.tcl flow/final_steps.tcl flow/eco_attempts.sh flow/eco_rounds.sh flow/clock_top.tcl flow/insertion.tcl flow/taps_top.tcl flow/corner_top.tcl flow/timing_setup.tcl \
 	  flow/budgets_top.tcl flow/port_groups.tcl constraints/copp_slice_func.sdc constraints/copp_agg_func.sdc \
 	  constraints/copp_top_func.sdc constraints/copp_top_shift.sdc $(SETTINGS) $(TOP_VIEWS) \
 	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),typical)) \
