@@ -9,6 +9,8 @@ RTL_copp_top := $(sort $(wildcard rtl/*.sv))
 OPENROAD := openroad -no_init -no_splash -exit
 OPENROAD_PYTHON := openroad -python -no_splash -exit
 SETTINGS := flow/settings.tcl flow/libs.tcl flow/cell_views.tcl
+# At the top, flow/libs.tcl also reads the partition views that flow/partition_views_top.tcl picks.
+TOP_SETTINGS := $(SETTINGS) flow/partition_views_top.tcl
 STAGE = python3 flow/stage.py --stamp build/$(word 2,$(subst -, ,$@))/$(word 1,$(subst -, ,$@)).stamp \
   --log build/$(word 2,$(subst -, ,$@))/logs/$(word 1,$(subst -, ,$@)).log --env FLOW_HOME
 export TMPDIR := /tmp
@@ -70,7 +72,7 @@ grid-copp_top: pdn-copp_top
 
 # Scan swap
 scan-%: pdn-%
-	$(STAGE) --inputs build/$*/3_pdn.odb flow/scan_swap.py flow/session.py $(SETTINGS) --outputs build/$*/4_1_scan.odb -- \
+	$(STAGE) --inputs build/$*/3_pdn.odb flow/scan_swap.py flow/session.py $(if $(filter copp_top,$*),$(TOP_SETTINGS),$(SETTINGS)) --outputs build/$*/4_1_scan.odb -- \
 	  env LEVEL=$* $(OPENROAD_PYTHON) flow/scan_swap.py
 
 # Global placement
@@ -161,7 +163,7 @@ tap_report = rm -f $(2) && for corner in $(TOP_CORNERS); do for mode in $(TOP_MO
 # The partitions' views give only pin loads here, so the routed views rerun the top from the tree on.
 stitch-copp_top: place-copp_top
 	$(STAGE) --inputs build/copp_top/4_place.odb flow/scan_stitch_top.py flow/scan_chains.py flow/session.py flow/stitch_top.tcl flow/timing_setup.tcl \
-	  constraints/copp_top_func.sdc $(SETTINGS) flow/settings_top.tcl \
+	  constraints/copp_top_func.sdc $(TOP_SETTINGS) flow/settings_top.tcl \
 	  --outputs build/copp_top/4_3_stitch.odb -- \
 	  bash -c 'LEVEL=copp_top $(OPENROAD_PYTHON) flow/scan_stitch_top.py && LEVEL=copp_top $(OPENROAD) flow/stitch_top.tcl'
 
@@ -172,7 +174,8 @@ cts-copp_top: stitch-copp_top
 	  bash -c 'LEVEL=copp_top $(OPENROAD_PYTHON) flow/htree_top.py && LEVEL=copp_top $(OPENROAD) flow/cts_top.tcl'
 
 taps-copp_top: cts-copp_top
-	$(STAGE) --inputs build/copp_top/5_cts.odb flow/taps_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/corner_top.tcl flow/cell_views.tcl constraints/copp_top_func.sdc \
+	$(STAGE) --inputs build/copp_top/5_cts.odb flow/taps_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/corner_top.tcl flow/cell_views.tcl \
+	  flow/settings.tcl flow/partition_views_top.tcl constraints/copp_top_func.sdc \
 	  constraints/copp_top_shift.sdc $(foreach corner,$(TOP_CORNERS),$(foreach level,copp_slice copp_agg,$(call partition_view,$(level),$(corner)))) \
 	  --outputs build/copp_top/5_taps.rpt -- \
 	  bash -c '$(call tap_report,build/copp_top/5_cts.odb,build/copp_top/5_taps.rpt)'
@@ -192,12 +195,12 @@ groute_parasitics-copp_top: groute-copp_top
 	  bash -c 'LEVEL=copp_top $(OPENROAD) flow/groute_spef_top.tcl && python3 flow/spef_estimate.py'
 
 route-copp_top: groute-copp_top
-	$(STAGE) --inputs build/copp_top/6_1_groute.odb flow/route_top.tcl $(SETTINGS) flow/settings_top.tcl \
+	$(STAGE) --inputs build/copp_top/6_1_groute.odb flow/route_top.tcl $(TOP_SETTINGS) flow/settings_top.tcl \
 	  --outputs build/copp_top/6_2_route.odb -- \
 	  env LEVEL=copp_top $(OPENROAD) flow/route_top.tcl
 
 final-copp_top: route-copp_top
-	$(STAGE) --inputs build/copp_top/6_2_route.odb flow/final_top.tcl flow/final_steps.tcl flow/taps_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
+	$(STAGE) --inputs build/copp_top/6_2_route.odb flow/final_top.tcl flow/final_steps.tcl flow/taps_top.tcl flow/corner_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
 	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),typical)) \
 	  --outputs build/copp_top/6_final.odb build/copp_top/6_final.def build/copp_top/6_final.v build/copp_top/6_final.spef \
 	  $(foreach corner,$(TOP_CORNERS),build/copp_top/6_final_$(corner).spef) -- \
@@ -225,12 +228,12 @@ gds-copp_top: eco-copp_top gds-copp_slice gds-copp_agg
 
 # Placement of the top, by the shared scripts on the top's four threads
 gplace-copp_top: scan-copp_top
-	$(STAGE) --inputs build/copp_top/4_1_scan.odb flow/gplace.tcl flow/run_top.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) \
+	$(STAGE) --inputs build/copp_top/4_1_scan.odb flow/gplace.tcl flow/run_top.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(TOP_SETTINGS) \
 	  --outputs build/copp_top/4_2_gplace.odb build/copp_top/4_2_gplace_legal.odb -- \
 	  env LEVEL=copp_top SCRIPT=flow/gplace.tcl $(OPENROAD) flow/run_top.tcl
 
 place-copp_top: gplace-copp_top
-	$(STAGE) --inputs build/copp_top/4_2_gplace.odb flow/place.tcl flow/run_top.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) \
+	$(STAGE) --inputs build/copp_top/4_2_gplace.odb flow/place.tcl flow/run_top.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(TOP_SETTINGS) \
 	  --outputs build/copp_top/4_place.odb -- \
 	  env LEVEL=copp_top SCRIPT=flow/place.tcl $(OPENROAD) flow/run_top.tcl
 	LEVEL=copp_top INPUT=build/copp_top/4_place.odb REPORT=build/copp_top/4_place_cells.txt $(OPENROAD_PYTHON) flow/cell_report.py
