@@ -9,6 +9,8 @@ RTL_copp_top := $(sort $(wildcard rtl/*.sv))
 OPENROAD := openroad -no_init -no_splash -exit
 OPENROAD_PYTHON := openroad -python -no_splash -exit
 SETTINGS := flow/settings.tcl flow/libs.tcl flow/cell_views.tcl
+# At the top, flow/libs.tcl also reads the partition views that flow/partition_views_top.tcl picks.
+TOP_SETTINGS := $(SETTINGS) flow/partition_views_top.tcl
 STAGE = python3 flow/stage.py --stamp build/$(word 2,$(subst -, ,$@))/$(word 1,$(subst -, ,$@)).stamp \
   --log build/$(word 2,$(subst -, ,$@))/logs/$(word 1,$(subst -, ,$@)).log --env FLOW_HOME
 export TMPDIR := /tmp
@@ -70,7 +72,7 @@ grid-copp_top: pdn-copp_top
 
 # Scan swap
 scan-%: pdn-%
-	$(STAGE) --inputs build/$*/3_pdn.odb flow/scan_swap.py flow/session.py $(SETTINGS) --outputs build/$*/4_1_scan.odb -- \
+	$(STAGE) --inputs build/$*/3_pdn.odb flow/scan_swap.py flow/session.py $(if $(filter copp_top,$*),$(TOP_SETTINGS),$(SETTINGS)) --outputs build/$*/4_1_scan.odb -- \
 	  env LEVEL=$* $(OPENROAD_PYTHON) flow/scan_swap.py
 
 # Global placement
@@ -140,7 +142,7 @@ $(addprefix route-,$(PARTITIONS)): route-%: groute-%
 
 # Antennas, filler cells and the final database
 $(addprefix final-,$(PARTITIONS)): final-%: route-%
-	$(STAGE) --inputs build/$*/6_2_route.odb flow/finish.tcl $(BACKEND) \
+	$(STAGE) --inputs build/$*/6_2_route.odb flow/finish.tcl flow/final_steps.tcl $(BACKEND) \
 	  --outputs build/$*/6_final.odb build/$*/6_final.def build/$*/6_final.v build/$*/6_final.spef -- \
 	  env LEVEL=$* $(OPENROAD) flow/finish.tcl
 
@@ -148,7 +150,7 @@ $(addprefix final-,$(PARTITIONS)): final-%: route-%
 # A second round repairs hold on the first round's extraction if that still misses (flow/eco_rounds.sh).
 # Run 16's partitions ran the first round alone, with the same flow/eco.tcl.
 $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
-	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl flow/eco_steps.tcl flow/eco_attempts.sh flow/eco_rounds.sh $(BACKEND) constraints/$*_func.sdc \
+	$(STAGE) --inputs build/$*/6_final.odb build/$*/6_final.spef flow/eco.tcl flow/eco_steps.tcl flow/final_steps.tcl flow/eco_attempts.sh flow/eco_rounds.sh $(BACKEND) constraints/$*_func.sdc \
 	  --outputs build/$*/7_eco.odb build/$*/7_eco.def build/$*/7_eco.v -- \
 	  flow/eco_rounds.sh $* flow/eco.tcl
 
@@ -173,7 +175,7 @@ tap_report = rm -f $(2) && for corner in $(TOP_CORNERS); do for mode in $(TOP_MO
 # The partitions' views give only pin loads here, so the routed views rerun the top from the tree on.
 stitch-copp_top: place-copp_top
 	$(STAGE) --inputs build/copp_top/4_place.odb flow/scan_stitch_top.py flow/scan_chains.py flow/session.py flow/stitch_top.tcl flow/timing_setup.tcl \
-	  constraints/copp_top_func.sdc $(SETTINGS) flow/settings_top.tcl \
+	  constraints/copp_top_func.sdc $(TOP_SETTINGS) flow/settings_top.tcl \
 	  flow/mirror.tcl flow/run_top.tcl --outputs build/copp_top/4_3_stitch_dpl.odb build/copp_top/4_3_stitch.odb -- \
 	  bash -c 'LEVEL=copp_top $(OPENROAD_PYTHON) flow/scan_stitch_top.py && LEVEL=copp_top $(OPENROAD) flow/stitch_top.tcl && \
 	  DB_IN=build/copp_top/4_3_stitch_dpl.odb DB_OUT=build/copp_top/4_3_stitch.odb LEVEL=copp_top SCRIPT=flow/mirror.tcl \
@@ -186,7 +188,8 @@ cts-copp_top: stitch-copp_top
 	  bash -c 'LEVEL=copp_top $(OPENROAD_PYTHON) flow/htree_top.py && LEVEL=copp_top $(OPENROAD) flow/cts_top.tcl'
 
 taps-copp_top: cts-copp_top
-	$(STAGE) --inputs build/copp_top/5_cts.odb flow/taps_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/corner_top.tcl flow/cell_views.tcl constraints/copp_top_func.sdc \
+	$(STAGE) --inputs build/copp_top/5_cts.odb flow/taps_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/corner_top.tcl flow/cell_views.tcl \
+	  flow/settings.tcl flow/partition_views_top.tcl constraints/copp_top_func.sdc \
 	  constraints/copp_top_shift.sdc $(foreach corner,$(TOP_CORNERS),$(foreach level,copp_slice copp_agg,$(call partition_view,$(level),$(corner)))) \
 	  --outputs build/copp_top/5_taps.rpt -- \
 	  bash -c '$(call tap_report,build/copp_top/5_cts.odb,build/copp_top/5_taps.rpt)'
@@ -206,12 +209,12 @@ groute_parasitics-copp_top: groute-copp_top
 	  bash -c 'LEVEL=copp_top $(OPENROAD) flow/groute_spef_top.tcl && python3 flow/spef_estimate.py'
 
 route-copp_top: groute-copp_top
-	$(STAGE) --inputs build/copp_top/6_1_groute.odb flow/route_top.tcl $(SETTINGS) flow/settings_top.tcl \
+	$(STAGE) --inputs build/copp_top/6_1_groute.odb flow/route_top.tcl $(TOP_SETTINGS) flow/settings_top.tcl \
 	  --outputs build/copp_top/6_2_route.odb -- \
 	  env LEVEL=copp_top $(OPENROAD) flow/route_top.tcl
 
 final-copp_top: route-copp_top
-	$(STAGE) --inputs build/copp_top/6_2_route.odb flow/final_top.tcl flow/taps_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
+	$(STAGE) --inputs build/copp_top/6_2_route.odb flow/final_top.tcl flow/final_steps.tcl flow/taps_top.tcl flow/corner_top.tcl flow/clock_top.tcl flow/insertion.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
 	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),typical)) \
 	  --outputs build/copp_top/6_final.odb build/copp_top/6_final.def build/copp_top/6_final.v build/copp_top/6_final.spef \
 	  $(foreach corner,$(TOP_CORNERS),build/copp_top/6_final_$(corner).spef) -- \
@@ -222,7 +225,7 @@ final-copp_top: route-copp_top
 # needed (flow/eco_rounds.sh), then the tap report of the result
 eco-copp_top: final-copp_top
 	$(STAGE) --inputs build/copp_top/6_final.odb $(foreach corner,slow fast,build/copp_top/6_final_$(corner).spef) flow/eco_top.tcl flow/eco_timing_top.tcl \
-	  flow/eco_steps.tcl flow/eco_attempts.sh flow/eco_rounds.sh flow/clock_top.tcl flow/insertion.tcl flow/taps_top.tcl flow/corner_top.tcl flow/timing_setup.tcl \
+	  flow/eco_steps.tcl flow/final_steps.tcl flow/eco_attempts.sh flow/eco_rounds.sh flow/clock_top.tcl flow/insertion.tcl flow/taps_top.tcl flow/corner_top.tcl flow/timing_setup.tcl \
 	  flow/budgets_top.tcl flow/port_groups.tcl constraints/copp_slice_func.sdc constraints/copp_agg_func.sdc \
 	  constraints/copp_top_func.sdc constraints/copp_top_shift.sdc $(SETTINGS) $(TOP_VIEWS) \
 	  $(foreach level,copp_slice copp_agg,$(call partition_view,$(level),typical)) \
@@ -239,13 +242,13 @@ gds-copp_top: eco-copp_top gds-copp_slice gds-copp_agg
 
 # Placement of the top, by the shared scripts on the top's four threads
 gplace-copp_top: scan-copp_top
-	$(STAGE) --inputs build/copp_top/4_1_scan.odb flow/gplace.tcl flow/run_top.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(SETTINGS) \
+	$(STAGE) --inputs build/copp_top/4_1_scan.odb flow/gplace.tcl flow/run_top.tcl flow/timing_setup.tcl constraints/copp_top_func.sdc $(TOP_SETTINGS) \
 	  --outputs build/copp_top/4_2_gplace.odb build/copp_top/4_2_gplace_legal.odb -- \
 	  env LEVEL=copp_top SCRIPT=flow/gplace.tcl $(OPENROAD) flow/run_top.tcl
 
 place-copp_top: spares-copp_top
 	$(STAGE) --inputs build/copp_top/4_2_spares.odb flow/place.tcl flow/mirror.tcl flow/place_report.tcl flow/run_top.tcl flow/timing_setup.tcl \
-	  constraints/copp_top_func.sdc $(SETTINGS) \
+	  constraints/copp_top_func.sdc $(TOP_SETTINGS) \
 	  --outputs build/copp_top/4_2_dpl.odb build/copp_top/4_2_mirror.odb build/copp_top/4_place.odb -- \
 	  bash -c 'LEVEL=copp_top SCRIPT=flow/place.tcl $(OPENROAD) flow/run_top.tcl && \
 	  DB_IN=build/copp_top/4_2_dpl.odb DB_OUT=build/copp_top/4_2_mirror.odb LEVEL=copp_top SCRIPT=flow/mirror.tcl $(OPENROAD) flow/run_top.tcl && \
