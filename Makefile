@@ -9,6 +9,7 @@ help:
 
 include flow/flow.mk
 include checks/checks.mk
+include flow/trials.mk
 
 # Project checks on the final databases: flat timing in both modes at both corners, the targets that
 # sign-off does not measure, the top's IR drop with each partition's current spread along its straps

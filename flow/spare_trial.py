@@ -1,0 +1,305 @@
+# Spare cell trial: a metal-only logic change on a scratch copy of the routed slice
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+trial = "build/trial"
+tech = Tech()
+design = Design(tech)
+tcl = design.evalTclString
+# The trial runs beside other builds, on four threads.
+tcl("source flow/settings.tcl; set pnr_threads 4; set corners {slow fast}; source flow/corners.tcl")
+threads = int(tcl("set pnr_threads"))
+tcl(f"set level copp_slice; read_db {trial}/start.odb")
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def fail(text):
+    print(f"trial: ERROR {text}")
+    sys.exit(1)
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def output_net(name):
+    inst = block.findInst(name)
+    if inst is None:
+        fail(f"no instance {name}")
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            return iterm.getNet()
+    fail(f"{name} drives no net")
+
+
+def slack_summary(label):
+    for corner, side, check in (("slow", "max", "setup"), ("fast", "min", "hold")):
+        worst = float(tcl(f"sta::worst_slack -corner {corner} -{side}"))
+        total = float(tcl(f"sta::total_negative_slack -corner {corner} -{side}"))
+        print(f"trial: {label} {corner} {check} wns {worst:.2f} ps tns {total:.2f} ps")
+
+
+# Timing before the edit
+tcl(f"foreach corner $corners {{read_spef -corner $corner {trial}/start.spef}}")
+tcl("set ::clock_tree_built 1; source flow/timing_setup.tcl; set_propagated_clock [all_clocks]")
+slack_summary("before")
+
+# Signals of the change
+# Three bits of the meter's conform counter, taken at their registers' QN nets. The first one chooses
+# the spare group.
+select_register = "u_meter.conformed_q\\[22\\]_reg"
+data_registers = ["u_meter.conformed_q\\[23\\]_reg", "u_meter.conformed_q\\[26\\]_reg"]
+existing = {"select": output_net(select_register),
+            "first": output_net(data_registers[0]),
+            "second": output_net(data_registers[1])}
+anchor = centre(block.findInst(select_register))
+
+# Nearest spare group
+# A group counts only while every cell that the change takes is still on its tie net.
+taken = ["buffer", "inverter0", "mux2", "nor2", "xor2", "nand2", "aoi21", "flop"]
+groups = []
+for inst in block.getInsts():
+    name = inst.getName()
+    if not (name.startswith("spare_") and name.endswith("_tielow")):
+        continue
+    group = name[len("spare_"):-len("_tielow")]
+    low = inst.findITerm("L").getNet()
+    cells = [block.findInst(f"spare_{group}_{kind}") for kind in taken]
+    if any(cell is None for cell in cells):
+        continue
+    if all(iterm.getNet() is not None and iterm.getNet().getName() == low.getName()
+           for cell in cells for iterm in cell.getITerms() if iterm.isInputSignal()):
+        groups.append((distance(anchor, centre(inst)), group))
+if not groups:
+    fail("no spare group has every cell that the trial takes still tied")
+gap, group = min(groups)
+print(f"trial: group {group}, {gap:.2f} um from {select_register}")
+low_net = block.findNet(f"spare_{group}_low")
+flop = block.findInst(f"spare_{group}_flop")
+
+# Nearest clock leaf to the spare flop
+leaves = []
+for net in block.getNets():
+    if net.getSigType() != "CLOCK" or not net.getName().startswith("clknet_leaf_"):
+        continue
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            leaves.append((distance(centre(flop), centre(iterm.getInst())), net.getName()))
+gap, leaf = min(leaves)
+existing["leaf"] = block.findNet(leaf)
+print(f"trial: clock leaf {leaf}, driver {gap:.2f} um from the spare flop")
+for net in existing.values():
+    if net.isDoNotTouch():
+        fail(f"{net.getName()} is dont_touch")
+
+# The change
+# Each row names a spare, a pin and the net it moves to from the tie net or from nothing. In true
+# polarity the flop takes q22 ? ~q23 : ~(q23 | q26).
+edit = [
+    ("buffer", "Y", "trial_select"),
+    ("inverter0", "Y", "trial_select_n"),
+    ("mux2", "Y", "trial_mux"),
+    ("nor2", "Y", "trial_carry"),
+    ("xor2", "Y", "trial_xor"),
+    ("nand2", "Y", "trial_nand"),
+    ("aoi21", "Y", "trial_watch"),
+    ("buffer", "A", "select"),
+    ("inverter0", "A", "trial_select"),
+    ("mux2", "A1", "first"),
+    ("mux2", "A2", "trial_select"),
+    ("mux2", "B1", "second"),
+    ("mux2", "B2", "trial_select_n"),
+    ("nor2", "A", "trial_select"),
+    ("nor2", "B", "first"),
+    ("xor2", "A", "trial_mux"),
+    ("xor2", "B", "trial_carry"),
+    ("nand2", "A", "trial_xor"),
+    ("nand2", "B", "second"),
+    ("aoi21", "A1", "trial_nand"),
+    ("aoi21", "A2", "trial_select"),
+    ("aoi21", "B", "trial_carry"),
+    ("flop", "D", "trial_watch"),
+    ("flop", "CLK", "leaf"),
+]
+
+# Taps
+# The global router follows the pin changes from here on. dont_touch comes off the taken cells and the
+# tie net first, since OpenDB refuses to move a pin off a dont_touch net (ODB-0372), and goes back on
+# once the pins are moved.
+route_start = time.time()
+tcl("global_route -start_incremental")
+global_seconds = time.time() - route_start
+kept = [cell for cell in (block.findInst(f"spare_{group}_{kind}") for kind in taken) if cell.isDoNotTouch()]
+for item in kept + [low_net]:
+    item.setDoNotTouch(False)
+new_nets = {}
+for kind, pin, name in edit:
+    net = existing.get(name) or new_nets.get(name)
+    if net is None:
+        net = new_nets[name] = odb.dbNet_create(block, name)
+    iterm = block.findInst(f"spare_{group}_{kind}").findITerm(pin)
+    iterm.disconnect()
+    iterm.connect(net)
+    print(f"trial: spare_{group}_{kind}/{pin} -> {net.getName()}")
+for item in kept + [low_net]:
+    item.setDoNotTouch(True)
+
+# Changed nets
+# Only the nets whose pins changed lose their wires. The new nets have none.
+touched = list(existing.values()) + [low_net]
+for net in touched:
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+print(f"trial: {len(touched)} nets unwired: {' '.join(net.getName() for net in touched)}")
+print(f"trial: {len(new_nets)} new nets: {' '.join(new_nets)}")
+route_start = time.time()
+tcl("global_route -end_incremental")
+global_seconds += time.time() - route_start
+
+
+# Held nets
+# The detailed router takes every wired net as its own to rip up and repair, which moves neighbours
+# and, on the whole slice, needs about 12 GB. Every other signal net is therefore made special for the
+# detailed route, with its wires copied as special shapes, so that the router sees them as fixed
+# obstacles and routes the changed nets alone. Their wires and global routing guides are set aside
+# meanwhile: the router deletes the wires of special nets, and stops on their guides (DRT-0218). The
+# path iterator leaves out the router's patches (RECT), which are taken from the raw wire data,
+# relative to the last point before them.
+def raw_rects(wire):
+    rects = []
+    x = y = 0
+    points = {}
+    index, length = 0, wire.length()
+    while index < length:
+        opcode, data = wire.getOpcode(index) & 0x1F, wire.getData(index)
+        if opcode == 4:
+            x = data
+        elif opcode == 5:
+            y = data
+        elif opcode in (1, 2, 13):
+            x, y = points.get(data, (x, y))
+        elif opcode == 14:
+            deltas = [data] + [wire.getData(index + step) for step in (1, 2, 3)]
+            rects.append((x + deltas[0], y + deltas[1], x + deltas[2], y + deltas[3]))
+            index += 3
+        points[index] = (x, y)
+        index += 1
+    return rects
+
+
+def hold(net):
+    wire = net.getWire()
+    special = odb.dbSWire_create(net, "ROUTED")
+    iterator, path, shape = odb.dbWirePathItr(), odb.dbWirePath(), odb.dbWirePathShape()
+    iterator.begin(wire)
+    while iterator.getNextPath(path):
+        while iterator.getNextShape(shape):
+            box = shape.shape.getBox()
+            if shape.shape.isVia():
+                via = shape.shape.getTechVia() or shape.shape.getVia()
+                odb.dbSBox_create(special, via, shape.point.getX(), shape.point.getY(), "NONE")
+            else:
+                odb.dbSBox_create(special, shape.shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(),
+                                  box.yMax(), "NONE")
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    rects = iter(raw_rects(wire))
+    while (opcode := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+        if opcode == odb.dbWireDecoder.RECT:
+            odb.dbSBox_create(special, decoder.getLayer(), *next(rects), "NONE")
+    wire.detach()
+    net.setSpecial()
+    return wire
+
+
+def take_guides(net):
+    guides = []
+    for guide in net.getGuides():
+        box = guide.getBox()
+        guides.append((guide.getLayer(), guide.getViaLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()),
+                       guide.isCongested(), guide.isConnectedToTerm(), guide.isJumper()))
+    net.clearGuides()
+    return guides
+
+
+def put_guides(net, guides):
+    for layer, via_layer, box, congested, connected, jumper in reversed(guides):
+        guide = odb.dbGuide_create(net, layer, via_layer, odb.Rect(*box), congested)
+        guide.setIsConnectedToTerm(connected)
+        guide.setIsJumper(jumper)
+
+
+def digest(net):
+    wire = net.getWire()
+    return [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())]
+
+
+hold_start = time.time()
+routed = {net.getName() for net in touched} | set(new_nets)
+held = [net for net in block.getNets() if not net.isSpecial() and net.getName() not in routed]
+unwired = [net.getName() for net in held if net.getWire() is None]
+before = {net.getName(): digest(net) for net in held if net.getWire() is not None}
+guides, wires = {}, {}
+for net in held:
+    guides[net.getName()] = take_guides(net)
+    if net.getWire() is not None:
+        wires[net.getName()] = hold(net)
+    else:
+        net.setSpecial()
+hold_seconds = time.time() - hold_start
+print(f"trial: {len(held)} nets held as special for the detailed route, {len(unwired)} of them without wires")
+
+# Detailed route
+# The router's access points stored in the database are cleared first: with them, the router crashed
+# while writing its new ones back (signal 11 in dbITerm::setAccessPoint). It computes them again.
+for point in list(block.getAccessPoints()):
+    odb.dbAccessPoint_destroy(point)
+route_start = time.time()
+tcl(f"set_routing_layers -signal M2-$top_layer($level) -clock M2-$top_layer($level)")
+tcl(f"detailed_route -output_drc {trial}/spare_trial.drc.rpt -verbose 1")
+detail_seconds = time.time() - route_start
+markers = int(tcl("drt::detailed_route_num_drvs"))
+
+# Held nets back to plain signal nets, with their wires as they were
+release_start = time.time()
+for net in held:
+    for special in list(net.getSWires()):
+        odb.dbSWire_destroy(special)
+    net.clearSpecial()
+    if net.getName() in wires:
+        wires[net.getName()].attach(net)
+    put_guides(net, guides[net.getName()])
+hold_seconds += time.time() - release_start
+changed = [name for name, figure in before.items()
+           if block.findNet(name).getWire() is None or digest(block.findNet(name)) != figure]
+unrouted = [net.getName() for net in touched + list(new_nets.values()) if net.getWire() is None]
+print(f"trial: routing {global_seconds + hold_seconds + detail_seconds:.1f} s on {threads} threads: incremental global "
+      f"route {global_seconds:.1f} s, holding and releasing the other nets {hold_seconds:.1f} s, detailed route "
+      f"{detail_seconds:.1f} s, {markers} violations after detailed routing")
+print(f"trial: {len(changed)} held nets changed, {len(unrouted)} changed nets without wires")
+if markers or changed or unrouted:
+    fail(f"{markers} routing violations, held nets changed {changed[:5]}, unrouted {unrouted}")
+
+# The trial's database, DEF and netlist, before extraction drops the router's patch shapes
+tcl(f"write_db {trial}/spare_trial.odb; write_def {trial}/spare_trial.def; write_verilog {trial}/spare_trial.v")
+
+# Timing after the edit
+tcl("define_process_corner -ext_model_index 0 X")
+tcl("extract_parasitics -ext_model_file $platform/rcx_patterns.rules")
+tcl(f"write_spef {trial}/spare_trial.spef")
+tcl(f"foreach corner $corners {{read_spef -corner $corner {trial}/spare_trial.spef}}")
+slack_summary("after")
+report = f"{trial}/spare_trial.timing.rpt"
+tcl(f"report_checks -path_delay max -corner slow -to [get_pins spare_{group}_flop/D] -digits 1 > {report}")
+tcl(f"report_checks -path_delay min -corner fast -to [get_pins spare_{group}_flop/D] -digits 1 >> {report}")
+for name in [select_register] + data_registers:
+    tcl(f"report_checks -path_delay max -corner slow -through [get_pins {{{name}/QN}}] -digits 1 >> {report}")
