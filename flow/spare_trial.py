@@ -1,4 +1,6 @@
 # Spare cell trial: a metal-only logic change on a scratch copy of the routed slice
+import itertools
+import re
 import sys
 import time
 
@@ -152,6 +154,33 @@ for kind, pin, name in edit:
     print(f"trial: spare_{group}_{kind}/{pin} -> {net.getName()}")
 for item in kept + [low_net]:
     item.setDoNotTouch(True)
+
+# Function of the change
+# The flop's D is evaluated through the Liberty functions of the spares behind it, for every value of
+# the three counter bits (their QN nets carry the inverse), against the function intended.
+def evaluate(net, values):
+    if net.getName() in values:
+        return values[net.getName()]
+    driver = next(iterm for iterm in net.getITerms() if iterm.isOutputSignal())
+    cell = driver.getInst()
+    if not cell.getName().startswith(f"spare_{group}_"):
+        fail(f"{net.getName()} of the change is driven by {cell.getName()}")
+    function = tcl(f"[lindex [get_lib_pins */{cell.getMaster().getName()}/{driver.getMTerm().getName()}] 0] function")
+    inputs = {iterm.getMTerm().getName(): evaluate(iterm.getNet(), values)
+              for iterm in cell.getITerms() if iterm.isInputSignal()}
+    expression = re.sub(r"[A-Za-z_]\w*", lambda match: f"inputs[{match.group()!r}]", function)
+    return eval(expression.replace("!", " not ").replace("*", " and ").replace("+", " or "), {"inputs": inputs})
+
+
+wrong = []
+for q22, q23, q26 in itertools.product((False, True), repeat=3):
+    values = {existing["select"].getName(): not q22, existing["first"].getName(): not q23,
+              existing["second"].getName(): not q26}
+    if evaluate(flop.findITerm("D").getNet(), values) != ((not q23) if q22 else not (q23 or q26)):
+        wrong.append((int(q22), int(q23), int(q26)))
+if wrong:
+    fail(f"the flop's D differs from q22 ? ~q23 : ~(q23 | q26) at (q22, q23, q26) = {wrong}")
+print("trial: the flop's D is q22 ? ~q23 : ~(q23 | q26) for all 8 values of the three bits")
 
 # Changed nets
 # Only the nets whose pins changed lose their wires. The new nets have none.
