@@ -36,26 +36,32 @@ partitions' mean arrival at SS and FF and why each match stopped
 
 .. list-table:: Register branches against the partitions' mean arrival, estimated views (ps)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - 
      - Before the ECO
      - After round 1 (routed)
+     - After round 2 (routed)
    * - At SS
      - -33.0 to +12.3
      - -19.1 to +23.9
+     - -18.0 to +10.8
    * - At FF
      - -17.1 to +12.4
      - -3.7 to +9.6
+     - -8.7 to +3.9
    * - Tap spread at SS
      - 34.2
      - 22.5
+     - 6.9
    * - Top setup at SS / hold at FF
      - +46.3 / +2.4
      - +40.9 / +5.0
+     - +46.2 / +10.0
    * - Budget pins over their maximum / below their minimum
      - 5 / 0
      - 0 / 0
+     - 1 / 0
 
 With these views the branches lie near the partitions at FF already, unlike
 run 21's, because the estimated partition trees scale from FF to SS much as
@@ -73,12 +79,37 @@ called the second round. Its tap retune took the spread from 22.5 to 6.8 ps
 as timed in eight flavour swaps, none of them held back by the guard, and its
 two branch matches took off two delay buffers and took two FF steps. The FF
 match left ``g_queue[2]`` at -9.2 ps at FF, stopped to keep SS on its target
-(-13.1 ps).
+(-13.1 ps). Both rounds routed with 0 violations, and the whole ECO took
+98 minutes. The second round's report:
+
+.. code-block:: text
+
+   round 2 fast hold wns 9.98 ps
+   round 2 slow tap spread 6.94 ps
+   round 2 slow branch offset 12.33 ps from 450.89 ps
+   round 2 fast branch offset 3.89 ps from 277.70 ps
+   round 2 fast branch range -8.67 to +3.89 ps, 1 held
+   round 2 budget pins over their budget 1
+   round 2 budget pins below their minimum 0
+
+``htree_free_group2`` stays 18.0 ps early at SS, held by
+``u_slice0/req_valid``'s floor in both rounds, and ``g_queue[2]`` is the one
+branch held beyond the FF tolerance.
+
+The pin over its maximum is ``u_agg/desc_valid`` at 366.9 ps against 360. The
+second round's budget repair read it at 334.4 ps, after both branch matches,
+and the routed result 32.5 ps higher. Its worst path runs through the FIFO's
+level logic (six top cells, 209 ps) to ``fifo_level[5]_reg``, captured at
+402.7 ps at SS. The second round's budget repair comes before its slew and
+hold repair and before routing, so nothing repairs a pin that goes over after
+it, and we did not find which of these moved it. With routed partitions flat
+timing would fail on such a pin.
 
 What was not run
 ----------------
 
 No top built on routed partitions has run this ECO, so the FF match's reach
 on run 21's early branches, the minimum-side repair on a real pin and the
-guard's cost at SS on real views remain untested. The tap report of the
+guard's cost at SS on real views remain untested. The cause of
+``desc_valid``'s rise in the second round is open. The tap report of the
 result (``7_taps.rpt``), flat timing and sign-off did not run.

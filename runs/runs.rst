@@ -421,10 +421,10 @@ stage did not produce that figure.
    * - 23
      - 86c93e8 and 1232139's minimum repair (trial, three threads)
      - copp_top
-     - routed ECO, two rounds, on a top built from estimated partition views; first round routed with 0 violations
-     - +40.9
+     - routed ECO, two rounds, on a top built from estimated partition views, each routed with 0 violations; one budget pin over its maximum after round 2
+     - +46.2
      - 0
-     - +5.0
+     - +10.0
      - -
      - 0
      - -

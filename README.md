@@ -64,7 +64,7 @@ others from the flow's reports or the project's checks named in the table.
 | Mean register latency inside a partition (SS, from its clk pin) | at most 250 ps | slice 240.4 ps, aggregate 229.6 ps | views, run 21, f7c8c62 | closed |
 | Skew in a partition (flat, SS) | at most 80 ps | slice 32.4 ps, aggregate 22.2 ps | flat timing, run 21, f7c8c62 | closed |
 | Skew across the hierarchy (flat) | at most 100 ps | 39.1 ps at SS, 41.8 ps at FF | flat timing, run 21, f7c8c62 | closed |
-| Top's register branches against the partitions' mean arrival at FF | reported, no limit (`fast branch range` in `7_eco.hold`, each branch in `7_eco.branches.rpt`) | run 21: -28.7 to -6.8 ps, matched at SS only; run 23 on estimated partition views, not a release figure: -17.1 to +12.4 ps before the ECO, -3.7 to +9.6 ps after its first round | routed ECO, run 21, f7c8c62; run 23, 1232139 | open |
+| Top's register branches against the partitions' mean arrival at FF | reported, no limit (`fast branch range` in `7_eco.hold`, each branch in `7_eco.branches.rpt`) | run 21: -28.7 to -6.8 ps, matched at SS only; run 23 on estimated partition views, not a release figure: -17.1 to +12.4 ps before the ECO, -8.7 to +3.9 ps after its second round | routed ECO, run 21, f7c8c62; run 23, 1232139 | open |
 | Flat hold across partition boundaries (FF) | no violation | every boundary met, worst +10.2 ps (`u_agg` to the top) | flat timing, run 21, f7c8c62 | closed |
 | Flat setup (SS) and hold (FF) | at least 0 | +12.9 ps / +4.7 ps in both modes (`runs/flat/`, `runs/reports/21_flat_summary.txt`) | flat timing, run 21, f7c8c62 | closed |
 | Hold buffers | under 10% of cell area | slice 7.83%, aggregate 4.07%, top 5.91% | checks/targets.py, run 21, f7c8c62 | closed |
@@ -161,7 +161,10 @@ stage and global route with the minimum port budgets and `pad_hold`'s margin
 in ps, which no full build has used yet. Run 23
 (`runs/23-top-eco-guards-on-estimates.rst`) ran the top's ECO with the budget
 guards and the minimum-side repair on a routed top built from estimated
-partition views, which gives no release figure.
+partition views, which gives no release figure. Both rounds ran without error
+and routed clean, but the second round left `u_agg/desc_valid` at 366.9 ps
+against its 360 ps budget, over after that round's budget repair had read
+334.4 ps.
 
 The RTL is frozen as of 538a891 (see *RTL freeze* in doc/spec.rst). No change
 to `rtl/` was needed since.
