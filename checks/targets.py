@@ -147,8 +147,9 @@ def slvt(level):
 
 # Hold buffers
 # repair_timing -hold names every buffer that it inserts hold<N> (seen on a scratch copy of the
-# placed top), so they are found by name and not by cell type.
-HOLD_NAME = re.compile(r"^hold\d+$")
+# placed top), so they are found by name and not by cell type. pad_hold's delay cells and the top's
+# minimum-budget buffers count too.
+HOLD_NAME = re.compile(r"^hold(\d+|_pad_\d+|_minimum_r\d+_\d+)$")
 
 
 def hold_buffers():

@@ -396,7 +396,7 @@ top. Rows R30 to R37 give the result. The review quoted run 21's flat timing
        specification. The routed timing writes every branch's offset at SS
        and FF with why its match stopped (``7_eco.branches.rpt``) and the FF
        range in ``7_eco.hold``
-     - Run 23 (estimated partition views)
+     - Run 27 (estimated partition views)
    * - R31
      - The output minima assume the unmatched top
      - Matched at FF, the capturing branches take the slice's station outputs
@@ -406,7 +406,7 @@ top. Rows R30 to R37 give the result. The review quoted run 21's flat timing
      - The partitions' minima are the contract. The FF match moves a branch
        only as far as every budget pin keeps its floor, and the report names
        the pin that stopped it
-     - Run 23: the stops in ``7_eco.branches.rpt``
+     - Run 27: the stops in ``7_eco.branches.rpt``
    * - R32
      - The steps before the FF match are unguarded
      - A ``BUFx4`` step of the SS match, or a tap retune swap, moves a capture
@@ -416,7 +416,7 @@ top. Rows R30 to R37 give the result. The review quoted run 21's flat timing
      - The tap retune and the SS match keep every budget pin's floor at FF,
        with the limits taken before the tap compensation (``budget_limits``,
        ``budget_guard``)
-     - Run 23: SS match steps stopped by a slice station output's floor
+     - Run 27: SS match steps stopped by a slice station output's floor
    * - R33
      - A pin below its minimum is only printed
      - ``budget_under`` was counted after routing but neither called a second
@@ -425,7 +425,7 @@ top. Rows R30 to R37 give the result. The review quoted run 21's flat timing
      - Such a pin calls a second round, and ``repair_port_minima`` puts a delay
        buffer on the top's net beside it where its figure at SS keeps its
        maximum budget less 15 ps
-     - Run 23, with the repair's margin raised to make it act
+     - Run 27, with the repair's margin raised to make it act
    * - R34
      - The FF match checks no maximum budget
      - A branch moved earlier raises the SS figure of the partition outputs
@@ -441,7 +441,7 @@ top. Rows R30 to R37 give the result. The review quoted run 21's flat timing
      - Low
      - Each match records why every branch stopped, and only a branch stopped
        for neither reason counts
-     - Run 23: ``7_eco.branch_stops`` read by the routed timing
+     - Run 27: ``7_eco.branch_stops`` read by the routed timing
    * - R36
      - The slice's shift-mode ``scan_in`` minimum is 0
      - Flat timing reads -10.6 ps at ``scan_in`` in ``func``, and the chain

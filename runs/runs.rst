@@ -428,7 +428,7 @@ stage did not produce that figure.
      - 0
      - -
      - 3,513.1
-   * - 23
+   * - 27
      - 86c93e8 and 1232139's minimum repair (trial, three threads)
      - copp_top
      - routed ECO, two rounds, on a top built from estimated partition views, each routed with 0 violations; one budget pin over its maximum after round 2

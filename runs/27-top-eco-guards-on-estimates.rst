@@ -1,7 +1,7 @@
-Run 23: the top's ECO with the budget guards, on estimated partition views
+Run 27: the top's ECO with the budget guards, on estimated partition views
 ===========================================================================
 
-Run 23 runs the top's routed ECO (``flow/eco_rounds.sh copp_top
+Run 27 runs the top's routed ECO (``flow/eco_rounds.sh copp_top
 flow/eco_top.tcl``) at 86c93e8 with the minimum-side repair of 1232139, before
 the fix described below, on the only routed top on the machine: one
 built by the release 1.1 flow from partition views estimated from their

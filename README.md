@@ -65,7 +65,7 @@ others from the flow's reports or the project's checks named in the table.
 | Mean register latency inside a partition (SS, from its clk pin) | at most 250 ps | slice 240.4 ps, aggregate 229.6 ps | views, run 21, f7c8c62 | closed |
 | Skew in a partition (flat, SS) | at most 80 ps | slice 32.4 ps, aggregate 22.2 ps | flat timing, run 21, f7c8c62 | closed |
 | Skew across the hierarchy (flat) | at most 100 ps | 39.1 ps at SS, 41.8 ps at FF | flat timing, run 21, f7c8c62 | closed |
-| Top's register branches against the partitions' mean arrival at FF | reported, no limit (`fast branch range` in `7_eco.hold`, each branch in `7_eco.branches.rpt`) | run 21: -28.7 to -6.8 ps, matched at SS only; run 23 on estimated partition views, not a release figure: -17.1 to +12.4 ps before the ECO, -8.7 to +3.9 ps after its second round | routed ECO, run 21, f7c8c62; run 23, 1232139 | open |
+| Top's register branches against the partitions' mean arrival at FF | reported, no limit (`fast branch range` in `7_eco.hold`, each branch in `7_eco.branches.rpt`) | run 21: -28.7 to -6.8 ps, matched at SS only; run 27 on estimated partition views, not a release figure: -17.1 to +12.4 ps before the ECO, -8.7 to +3.9 ps after its second round | routed ECO, run 21, f7c8c62; run 27, 1232139 | open |
 | Flat hold across partition boundaries (FF) | no violation | every boundary met, worst +10.2 ps (`u_agg` to the top) | flat timing, run 21, f7c8c62 | closed |
 | Flat setup (SS) and hold (FF) | at least 0 | +12.9 ps / +4.7 ps in both modes (`runs/flat/`, `runs/reports/21_flat_summary.txt`) | flat timing, run 21, f7c8c62 | closed |
 | Hold buffers | under 10% of cell area | slice 7.83%, aggregate 4.07%, top 5.91% | checks/targets.py, run 21, f7c8c62 | closed |
@@ -169,8 +169,8 @@ tree as of the commit that last changed it. The latest results are run 21
 and tried the new ECO on run 18's routed top first. Run 23
 (`runs/23-minimum-budget-trials.rst`) took both partitions through the tree
 stage and global route with the minimum port budgets and `pad_hold`'s margin
-in ps, which no full build has used yet. Run 23
-(`runs/23-top-eco-guards-on-estimates.rst`) ran the top's ECO with the budget
+in ps, which no full build has used yet. Run 27
+(`runs/27-top-eco-guards-on-estimates.rst`) ran the top's ECO with the budget
 guards and the minimum-side repair on a routed top built from estimated
 partition views, which gives no release figure. Both rounds ran without error
 and routed clean, but the second round left `u_agg/desc_valid` at 366.9 ps
@@ -255,7 +255,7 @@ Known weaknesses, not targets:
   within 10 ps of its minimum (35 ps at an output), so the branches will still
   lie up to about 20 ps early at FF. The routed timing writes every branch's
   offset at SS and FF with the reason its match stopped
-  (`build/copp_top/7_eco.branches.rpt`). Run 23 ran it on an older routed top
+  (`build/copp_top/7_eco.branches.rpt`). Run 27 ran it on an older routed top
   with estimated partition views only.
 * The first ECO round times its budget repair with its new nets unwired. In
   run 20 two `HB1xp67` repeaters of the slew repair read 263 ps behind a slice
@@ -266,7 +266,7 @@ Known weaknesses, not targets:
 * The budget repair's faster cells now keep a pin's figure at FF at its
   minimum budget plus the same guard as well as its hold slack, and a pin
   below its minimum gets a delay buffer on the top's side beside it
-  (`repair_port_minima`). Run 23 found no such pin on estimated partition
+  (`repair_port_minima`). Run 27 found no such pin on estimated partition
   views, and the repair has acted only in sessions with its margin raised.
 * Run 21's slice is not release 1.0's. Its stages and their inputs are the
   same, but the detailed placement at the end of its tree stage mirrored
