@@ -1,5 +1,6 @@
 # Spare cell groups of each level against the plan in flow/spare_*.csv
 import csv
+import fnmatch
 import os
 import sys
 
@@ -8,6 +9,7 @@ import odb
 
 LEVELS = ["copp_slice", "copp_agg", "copp_top"]
 SAMPLE_UM = 0.216
+UNIT_UM = 8.0
 
 
 def table(name):
@@ -42,6 +44,33 @@ def expected_names(group):
 
 def inside(box, core):
     return core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and core.yMin() <= box.yMin() and box.yMax() <= core.yMax()
+
+
+def centre(box):
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+# A unit's cells, found as in flow/spares.py, and the selectors that find none
+def unit_cells(block, selectors):
+    found, empty = {}, []
+    for selector in selectors:
+        matched = {}
+        if "/" in selector:
+            owner, pins = selector.split("/", 1)
+            inst = block.findInst(owner)
+            for iterm in inst.getITerms() if inst is not None else []:
+                if iterm.getNet() is None or not fnmatch.fnmatchcase(iterm.getMTerm().getName(), pins):
+                    continue
+                for other in iterm.getNet().getITerms():
+                    if not other.getInst().getMaster().isBlock() and not other.getInst().getName().startswith("spare_"):
+                        matched[other.getInst().getName()] = other.getInst()
+        else:
+            matched = {inst.getName(): inst for inst in block.getInsts()
+                       if inst.getName().startswith(selector) and not inst.getName().startswith("spare_")}
+        if not matched:
+            empty.append(selector)
+        found.update(matched)
+    return list(found.values()), empty
 
 
 # A sliver between a macro's halo and its keep-out holds no cell, so spans narrower than the narrowest
@@ -101,12 +130,30 @@ def check(level, path):
 
     # Placement and supply
     core = block.getCoreArea()
-    unplaced = [name for name, inst in spares.items() if inst.getPlacementStatus() not in ("PLACED", "LOCKED", "FIRM")
+    unplaced = [name for name, inst in spares.items() if inst.getPlacementStatus() != "FIRM"
                 or not inside(inst.getBBox(), core)]
-    judge(level, "cells not placed in the core", not unplaced, first(unplaced))
+    judge(level, "cells not FIRM in the core", not unplaced, first(unplaced))
     unpowered = [name for name, inst in spares.items() for iterm in inst.getITerms()
                  if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None]
     judge(level, "supply pins open", not unpowered, first(unpowered))
+
+    # Unit groups
+    # The middle of each unit's group must lie within UNIT_UM of the median of the unit's cells, and
+    # every selector of the unit must find a cell.
+    for row in units:
+        if row["level"] != level:
+            continue
+        members, empty = unit_cells(block, row["cells"].split())
+        group_cells = [inst for name, inst in spares.items() if expected.get(name, (None,))[0] == row["group"]]
+        if empty or not members or not group_cells:
+            judge(level, f"unit {row['group']}", False,
+                  f"{len(members)} unit cells, {len(group_cells)} group cells, selectors finding nothing: {' '.join(empty) or 'none'}")
+            continue
+        unit_x, unit_y = numpy.median(numpy.array([centre(inst.getBBox()) for inst in members]), axis=0)
+        group_x, group_y = numpy.mean(numpy.array([centre(inst.getBBox()) for inst in group_cells]), axis=0)
+        gap = (abs(group_x - unit_x) + abs(group_y - unit_y)) / dbu
+        judge(level, f"unit {row['group']}", gap <= UNIT_UM,
+              f"group middle {gap:.2f} um from the median of {len(members)} unit cells against {UNIT_UM:.1f} um")
 
     # Ties, open outputs, free flops
     # Every input must sit on its own group's tie net, which nothing else loads, and every output must

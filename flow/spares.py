@@ -100,6 +100,7 @@ def nearest_place(x, y):
 def unit_cells(selectors):
     found = {}
     for selector in selectors:
+        matched = {}
         if "/" in selector:
             owner, pins = selector.split("/", 1)
             inst = block.findInst(owner)
@@ -110,9 +111,12 @@ def unit_cells(selectors):
                     continue
                 for other in iterm.getNet().getITerms():
                     if not other.getInst().getMaster().isBlock():
-                        found[other.getInst().getName()] = other.getInst()
+                        matched[other.getInst().getName()] = other.getInst()
         else:
-            found.update((inst.getName(), inst) for inst in block.getInsts() if inst.getName().startswith(selector))
+            matched = {inst.getName(): inst for inst in block.getInsts() if inst.getName().startswith(selector)}
+        if not matched:
+            sys.exit(f"spares: selector {selector} finds no cell in {level}")
+        found.update(matched)
     return list(found.values())
 
 
