@@ -435,16 +435,21 @@ net (``unset_dont_touch``, or ``setDoNotTouch 0`` in OpenDB), moves the pins it
 needs from the tie net to the fix's nets, and leaves the other pins tied. A
 spare flop needs its ``CLK`` moved off the tie net onto the clock tree, to the
 output net of a leaf buffer near it, and its ``D`` onto the fix's logic. For
-``DFFASRHQNx1`` the reset stays tied high unless the fix uses it. A taken flop
+``DFFASRHQNx1`` the reset stays tied high unless the fix uses it. That flop
+is meant only for a fix whose output must change without a clock edge. A flop
+with a synchronous reset is ``DFFHQNx1`` with the group's ``AO22x1`` (data and
+reset on ``A1`` and ``A2``, ``B1`` and ``B2`` left on the low tie) in front of
+its ``D``. A taken flop
 joins no scan chain and is clocked as late as the leaf it is hung on, so its
 paths must be timed again. Only the changed nets are routed again, on the
 metal layers, and the base layers stay as they are.
 
 ``make spares`` (``checks/spares.py``) measures the groups on each level's
-final database: the count and kind of every group, the largest distance to
-each kind, the tie nets, the open outputs, the free flops and dont_touch. A
-fix that takes spares is judged against its own plan, since the counts then
-fall.
+final database: the count and kind of every group, every cell ``FIRM``, each
+unit's group within 8 um of its unit, the largest distance to each kind, the
+tie nets, the open outputs, the free flops and dont_touch. ``make
+check-LEVEL`` runs it on the placed database as well. A fix that takes spares
+is judged against its own plan, since the counts then fall.
 
 What is open
 ------------

@@ -1135,12 +1135,24 @@ build the groups and ``checks/spares.py`` reads to measure them:
 
 The library has no two-input mux, so ``AO22x1`` with one of the group's
 inverters on the select stands in for one (``A1`` and ``B1`` take the data,
-``A2`` the select and ``B2`` its inverse). The cells are the x1 sizes and the
-LVT flavour that the netlists already use, because the platform bars the *xp*
-cells from our synthesis and repair. The flops are plain ``DFFHQNx1`` and
-``DFFASRHQNx1``. The scan stitch takes only ``SDF`` cells, so the spare flops
-stay on no chain, and a fix that adds a flop adds one that is not scanned. A
-group holds ten spare cells and its two tie cells on 1.516 um2.
+``A2`` the select and ``B2`` its inverse). The cells are LVT and of the
+smallest sizes that synthesis and repair may use, since the platform bars the
+*xp* cells. Every kind but the reset flop is a cell that our netlists can
+already contain. ``DFFASRHQNx1`` is barred from synthesis and repair
+(``synth_dont_use`` and ``impl_dont_use`` in ``flow/settings.tcl``), because
+no scan flop pairs with it, and every register of the design has a
+synchronous reset. It is carried for the one fix that no other cell of a group
+can build, a flop whose output must change without a clock edge. An example
+is a reset synchronizer changed to assert on the pin's edge and release two
+edges later, which then is the only place where the asynchronous pin may
+reach a register (see *Reset synchronizers*). A fix that needs a flop with a
+synchronous reset builds it from ``DFFHQNx1`` and a gate of the same group.
+``AO22x1`` with ``A1`` on the data, ``A2`` on the active-low reset and ``B1``
+and ``B2`` left on the low tie gives ``D`` = data and reset, and when the
+``AO22x1`` is taken, ``NAND2x1`` and an inverter do the same. The scan stitch
+takes only ``SDF`` cells, so the spare flops stay on no chain, and a fix that
+adds a flop adds one that is not scanned. A group holds ten spare cells and
+its two tie cells on 1.516 um2.
 
 .. csv-table:: Groups at each level
    :file: ../flow/spare_levels.csv
@@ -1175,7 +1187,18 @@ every group so far, and then for 20 rounds each spread group moves to the
 middle of the row points nearest to it, and the best round stays. A group
 stands in two adjacent rows, 2.8 um wide. Detailed placement legalizes the
 groups with every other cell, and the spare cells are then fixed (``FIRM``),
-so the later stages leave them where they are.
+so the later stages leave them where they are. Every spare cell must be
+``FIRM`` on every later database. A selector of ``flow/spare_units.csv`` that
+finds no cell stops the stage, so that a renamed unit cannot leave its group
+to the spread.
+
+A unit's group must stand within 8 um of the median of its unit's cells, from
+the mean of its cells' centres along x plus y. The median can fall where no
+group fits (a macro, or between the top's strips), and the group then goes to
+the nearest free place. The farthest measured is the top's ``fifo`` group at
+5.0 um (global route on estimated views, run 26), and every partition's group
+is within 1.1 um (routed). The limit of 8 um leaves 3 um beyond the top's
+figure, and a group moved 20 um from its unit fails it.
 
 Distances run along x plus y, from a point on a row to the centre of a cell.
 A row counts where a cell can stand, which is the row minus macros,
@@ -1187,8 +1210,33 @@ nearest cell of each kind must stay within the level's figure above. With
 these counts the spread leaves every row point of the globally placed slice
 within 18.9 um of a group's middle, of the aggregate partition within 17.7 um
 and of the top within 81.3 um. A group's cells lie up to about 1.5 um from its
-middle and legalization moves them a little further, so each figure above
-allows 3 to 6 um beyond these. The top's rows are thin strips (the 478 um
+middle and legalization moves them a little further. Each figure is the
+largest distance measured on a built database, rounded up, plus a margin of
+about 3 um for the moves of a later build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Level
+     - Measured, nearest cell of each kind
+     - Figure
+     - Margin
+   * - ``copp_slice``
+     - 19.0 to 20.5 um (routed, run 26)
+     - 24 um
+     - 3.5 um
+   * - ``copp_agg``
+     - 17.5 to 18.3 um (routed)
+     - 21 um
+     - 2.7 um
+   * - ``copp_top``
+     - 81.0 to 82.9 um (global route on estimated views, run 26)
+     - 88 um
+     - 5.1 um
+
+The top's margin is larger because its partitions' routed views will change
+the top's placement, which run 26 could not yet measure. The top's rows are thin strips (the 478 um
 header strip below the slices, the three channels, the station band and the
 two strips of the short arm), which is why its figure is four times the
 partitions'. Its farthest point is the north-west corner of the register
@@ -1210,11 +1258,13 @@ Our own checks leave the spare flops out where they ask for a clock on every
 register (flat timing and the views' read-back) or a scan flop in place of
 every flop (the floorplan check), by the name prefix ``spare_``.
 ``make spares`` measures the groups on each level's final database against
-the plan: the count and kind of every group, the largest distance to each
-kind, every input on its own group's tie net and no other cell on that net,
-every output unloaded, the flops' clock pins on the tie net, dont_touch where
-it belongs and the supply pins connected. It also prints the utilization with
-and without the spares. ``make checks`` runs it.
+the plan: the count and kind of every group, every cell ``FIRM`` in the core,
+each unit's group beside its unit with every selector finding a cell, the
+largest distance to each kind, every input on its own group's tie net and no
+other cell on that net, every output unloaded, the flops' clock pins on the
+tie net, dont_touch where it belongs and the supply pins connected. It also
+prints the utilization with and without the spares. ``make checks`` runs it,
+and ``make check-LEVEL`` runs it on the placed database.
 
 Clock tree
 ----------
@@ -1753,5 +1803,6 @@ Measured figures are kept in the README.
      - 24,000 per slice, 18,000 in the aggregate partition, 10,000 of the
        top's own
    * - Spare cells
-     - the groups of *Spare cells* at every level, each kind within the
-       level's largest distance of every row
+     - the groups of *Spare cells* at every level, ``FIRM``, each kind
+       within the level's largest distance of every row and each unit's
+       group within 8 um of its unit
