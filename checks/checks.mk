@@ -38,3 +38,23 @@ $(VIEW_CHECKS): check-views-%:
 .PHONY: spares
 spares:
 	openroad -python -no_splash -exit checks/spares.py $(SPARES_DBS)
+
+# The spare check seen to fail: a copy of a routed database without one group must fail the check
+# for the missing group, and this target passes only then. A check that stops (run, database) does
+# not count as a failure here.
+SPARES_DEMO_LEVEL ?= copp_agg
+SPARES_DEMO_GROUP ?= groupbucket
+SPARES_DEMO_DB ?= build/$(SPARES_DEMO_LEVEL)/7_eco.odb
+SPARES_DEMO_BAD := build/spares_bad/$(SPARES_DEMO_LEVEL)_no_$(SPARES_DEMO_GROUP).odb
+
+.PHONY: spares-fail-demo
+spares-fail-demo:
+	@mkdir -p build/spares_bad
+	openroad -python -no_splash -threads 2 -exit checks/spares_remove_group.py $(SPARES_DEMO_DB) $(SPARES_DEMO_GROUP) $(SPARES_DEMO_BAD)
+	@openroad -python -no_splash -threads 2 -exit checks/spares.py $(SPARES_DEMO_LEVEL)=$(SPARES_DEMO_BAD) \
+	  > build/spares_bad/spares_fail_demo.txt 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL|spares)' build/spares_bad/spares_fail_demo.txt; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL  $(SPARES_DEMO_LEVEL) groups ' build/spares_bad/spares_fail_demo.txt \
+	    && ! grep -qE '^FAIL  [^ ]+ (run|database|plan) ' build/spares_bad/spares_fail_demo.txt; then \
+	    echo "spares-fail-demo PASS: the check fails without group $(SPARES_DEMO_GROUP)"; \
+	  else echo "spares-fail-demo FAIL: the check did not fail for the missing group $(SPARES_DEMO_GROUP)"; exit 1; fi
