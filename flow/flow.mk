@@ -98,17 +98,18 @@ place-%: spares-%
 	LEVEL=$* $(OPENROAD) flow/path_summary.tcl
 	LEVEL=$* $(PYTHON_EXE) flow/image.py
 
-# Floorplan and scan check on the placed database
+# Floorplan, scan and spare cell checks on the placed database
 check-%: place-%
 	LEVEL=$* DB=build/$*/4_place.odb $(OPENROAD_PYTHON) flow/check_floorplan.py
+	$(OPENROAD_PYTHON) checks/spares.py $*=build/$*/4_place.odb
 
-# CI: the slice through global placement, then its floorplan and scan check
-ci-flow: gplace-copp_slice
-	LEVEL=copp_slice DB=build/copp_slice/4_2_gplace_legal.odb $(OPENROAD_PYTHON) flow/check_floorplan.py
+# CI: the slice through detailed placement, then its floorplan, scan and spare cell checks
+# Placement rather than global placement, so that CI sees the spare cells legalized.
+ci-flow: check-copp_slice
 
 # CI: sign-off's early checks, on the placed slice and the other levels' netlists
-ci-early: gplace-copp_slice synth-copp_agg synth-copp_top
-	signoff run signoff/copp_slice.toml --early build/copp_slice/4_2_gplace_legal.odb --out build/ci/copp_slice-early
+ci-early: place-copp_slice synth-copp_agg synth-copp_top
+	signoff run signoff/copp_slice.toml --early build/copp_slice/4_place.odb --out build/ci/copp_slice-early
 	signoff run signoff/copp_agg.toml --early build/copp_agg/1_synth.v --out build/ci/copp_agg-early
 	signoff run signoff/copp_top.toml --early build/copp_top/1_synth.v --out build/ci/copp_top-early
 
