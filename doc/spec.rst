@@ -1185,7 +1185,13 @@ goes to the free row place nearest the median position of the unit's cells.
 The other groups are spread. Each in turn goes to the row point farthest from
 every group so far, and then for 20 rounds each spread group moves to the
 middle of the row points nearest to it, and the best round stays. A group
-stands in two adjacent rows, 2.8 um wide. Detailed placement legalizes the
+stands in two adjacent rows, 2.8 um wide, so a place counts only where the row
+above or below has room for the group's second half. At the top, the groups
+keep off the station flops, which the floorplan fixes, and off the places
+where the tree stage puts the H-tree's buffers: 20 um by 4 um under the
+``clk`` pin for the root and branch buffers, the two rows on the middle line
+of the station band and 2 um wide columns on the middle lines of the two
+strips of the short arm for the pad buffers. Detailed placement legalizes the
 groups with every other cell, and the spare cells are then fixed (``FIRM``),
 so the later stages leave them where they are. Every spare cell must be
 ``FIRM`` on every later database. A selector of ``flow/spare_units.csv`` that
@@ -1208,8 +1214,8 @@ keep-outs, so the spread counts their rows. The check samples the middle of
 every such row every 0.216 um, and the largest distance from any point to the
 nearest cell of each kind must stay within the level's figure above. With
 these counts the spread leaves every row point of the globally placed slice
-within 18.9 um of a group's middle, of the aggregate partition within 17.7 um
-and of the top within 81.3 um. A group's cells lie up to about 1.5 um from its
+within 19.0 um of a group's middle, of the aggregate partition within 17.7 um
+and of the top within 81.9 um. A group's cells lie up to about 1.5 um from its
 middle and legalization moves them a little further. Each figure is the
 largest distance measured on a built database, rounded up, plus a margin of
 about 3 um for the moves of a later build:

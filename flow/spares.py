@@ -1,4 +1,5 @@
 # Spare cell groups, added to the globally placed database before repair and detailed placement
+import bisect
 import csv
 import fnmatch
 import os
@@ -52,16 +53,25 @@ group_width = max(widths)
 # hold buffers, so the distances are taken over the rows with them. A sliver narrower than the
 # narrowest spare cell holds none, and is left out.
 narrowest = min(master.getWidth() for master in masters.values())
+rows = sorted(block.getRows(), key=lambda row: row.getBBox().yMin())
+row_floors = [row.getBBox().yMin() for row in rows]
+tallest = max(row.getBBox().dy() for row in rows)
 
 
 def row_spans(obstacles):
+    cuts = [[] for _ in rows]
+    for obstacle in obstacles:
+        for index in range(bisect.bisect_left(row_floors, obstacle.yMin() - tallest), len(rows)):
+            box = rows[index].getBBox()
+            if box.yMin() >= obstacle.yMax():
+                break
+            if box.yMax() > obstacle.yMin():
+                cuts[index].append(obstacle)
     spans = []
-    for row in block.getRows():
+    for row, row_cuts in zip(rows, cuts):
         box = row.getBBox()
         pieces = [(box.xMin(), box.xMax())]
-        for obstacle in obstacles:
-            if obstacle.yMin() >= box.yMax() or obstacle.yMax() <= box.yMin():
-                continue
+        for obstacle in row_cuts:
             pieces = [piece for low, high in pieces
                       for piece in ((low, min(high, obstacle.xMin())), (max(low, obstacle.xMax()), high))
                       if piece[1] > piece[0]]
@@ -70,7 +80,28 @@ def row_spans(obstacles):
 
 
 blocks = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
-spans = row_spans(blocks + [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()])
+obstacles = blocks + [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
+
+# The top's fixed cells and clock buffers
+# The floorplan fixes the station flops, which detailed placement cannot move a group off. The tree
+# stage puts the H-tree's root and branch buffers under the clk pin, and its pad buffers on the middle
+# line of the station band and of the two strips of the short arm (flow/htree_top.py). Groups keep off
+# those places, so that the tree's buffers stay on their points. The partitions' tap cells are left to
+# legalization, which keeps their groups where run 26 measured them.
+if level == "copp_top":
+    obstacles += [inst.getBBox() for inst in block.getInsts() if not inst.getMaster().isBlock()
+                  and inst.getPlacementStatus() in ("FIXED", "FIRM", "LOCKED", "COVER")]
+    clock_pin = block.findBTerm("clk").getBBox()
+    aggregate = block.findInst("u_agg").getBBox()
+    band_low = max(inst.getBBox().yMax() for inst in block.getInsts() if inst.getMaster().getName() == "copp_slice")
+    band_middle = (band_low + clock_pin.yMax()) // 2
+    core = block.getCoreArea()
+    root_x, root_y = (clock_pin.xMin() + clock_pin.xMax()) // 2, clock_pin.yMax() - dbu
+    obstacles.append(odb.Rect(root_x - 10 * dbu, root_y - 3 * dbu, root_x + 10 * dbu, root_y + dbu))
+    obstacles.append(odb.Rect(core.xMin(), band_middle - tallest, core.xMax(), band_middle + tallest))
+    for strip_x in ((core.xMin() + aggregate.xMin()) // 2, (aggregate.xMax() + clock_pin.xMin()) // 2):
+        obstacles.append(odb.Rect(strip_x - dbu, aggregate.yMin(), strip_x + dbu, aggregate.yMax()))
+spans = row_spans(obstacles)
 
 # Points every 1.08 um along the middle of each row span, and the places where half a group fits
 step = round(1.08 * dbu)
@@ -78,12 +109,30 @@ points = []
 for row, low, high in row_spans(blocks):
     middle = (row.getBBox().yMin() + row.getBBox().yMax()) // 2
     points += [(x, middle) for x in range(low + min(step, high - low) // 2, high, step)]
+# A place must have a free span in the row above or below that holds the group's second half.
+spans_by_floor = {}
+for row, low, high in spans:
+    spans_by_floor.setdefault(row.getBBox().yMin(), []).append((row, low, high))
+
+
+def neighbour(row, x):
+    box = row.getBBox()
+    for floor in (box.yMin() - box.dy(), box.yMax()):
+        for other, low, high in spans_by_floor.get(floor, []):
+            if low <= x - group_width // 2 and x + group_width // 2 <= high:
+                return other
+    return None
+
+
 places = []
 for row, low, high in spans:
     middle = (row.getBBox().yMin() + row.getBBox().yMax()) // 2
     if high - low >= group_width:
-        places += [(min(max(x, low + group_width // 2), high - group_width // 2), middle, row)
-                   for x in range(low + step // 2, high, step)]
+        places += [(x, middle, row) for x in sorted({min(max(x, low + group_width // 2), high - group_width // 2)
+                                                     for x in range(low + step // 2, high, step)})
+                   if neighbour(row, x) is not None]
+if not places:
+    sys.exit(f"spares: no place in {level} holds a group in two adjacent rows")
 points = numpy.array(points, dtype=float)
 place_xy = numpy.array([place[:2] for place in places], dtype=float)
 
@@ -153,7 +202,7 @@ print(f"spares: spread groups by farthest point, every sampled row point within 
 
 # Refinement
 # Each spread group then moves to the middle (along x plus y) of the row points nearest to it, and the
-# best of 20 rounds stays. This took the slice's largest distance from 24.7 to 18.9 um.
+# best of 20 rounds stays. This took the slice's largest distance from 24.7 to 19.0 um.
 best = (distance.max(), list(anchors))
 for _ in range(20):
     centres = numpy.array([place[:2] for _, place in anchors], dtype=float)
@@ -182,17 +231,6 @@ print(f"spares: {len(anchors)} groups, every sampled row point within {best[0] /
 # flops stay free. Nothing loads or clocks them, so no repair has a reason to touch them.
 site = spans[0][0].getSite().getWidth()
 kept = []
-
-
-def neighbour(row, x):
-    # The row above, or else below, whose free span holds the group's second half around x
-    box = row.getBBox()
-    for other, low, high in spans:
-        other_box = other.getBBox()
-        if (other_box.yMin() == box.yMax() or other_box.yMax() == box.yMin()) \
-                and low <= x - group_width // 2 and x + group_width // 2 <= high:
-            return other
-    return row
 
 
 for group, (x, y, row) in anchors:
