@@ -1189,8 +1189,8 @@ stands in two adjacent rows, 2.8 um wide, so a place counts only where the row
 above or below has room for the group's second half. At the top, the groups
 keep off the station flops, which the floorplan fixes, and off the places
 where the tree stage puts the H-tree's buffers: 20 um by 4 um under the
-``clk`` pin for the root and branch buffers, the two rows on the middle line
-of the station band and 2 um wide columns on the middle lines of the two
+``clk`` pin for the root and branch buffers, the rows within one row height
+of the middle line of the station band and 2 um wide columns on the middle lines of the two
 strips of the short arm for the pad buffers. Detailed placement legalizes the
 groups with every other cell, and the spare cells are then fixed (``FIRM``),
 so the later stages leave them where they are. Every spare cell must be
