@@ -100,3 +100,48 @@ against 24 um, and it fails on the missing final databases
 Not run: the slice's ECO, GDS and views, the aggregate partition past global
 route, the top from the partitions' routed views, DRC, LVS, sign-off beyond
 the early checks, flat timing, the views' read-back and ``make checks``.
+
+Checks added after the run
+--------------------------
+
+The spare check now requires every spare cell to be ``FIRM``, each unit's
+group to stand within 8 um of the median of its unit's cells, and every
+selector of ``flow/spare_units.csv`` to find a cell. On a later build of the
+same commits, the slice at global route and the aggregate partition after its
+ECO pass 51 of 51 items (``runs/reports/26_spares_recheck.txt``). Every cell
+is ``FIRM``, and the unit groups stand 0.73 to 1.06 um from their units. On
+this run's top at global route the unit groups stand 0.8 to 5.0 um from theirs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure, later build
+     - copp_slice
+     - copp_agg
+     - limit
+   * - Largest distance to a kind
+     - 19.0 to 20.5 um
+     - 17.5 to 18.3 um (routed)
+     - 24 and 21 um
+   * - Unit group from its unit
+     - 0.73 to 0.91 um
+     - 0.73 to 1.06 um
+     - 8 um
+
+``make spares-fail-demo`` removes ``groupbucket`` from a copy of the routed
+aggregate partition, and the check fails on it with 21 of 22 groups, the
+unit's group missing and every kind 27.1 to 27.6 um from the farthest row
+point against 21 um (``runs/reports/26_spares_fail_demo.txt``). A copy with
+``groupbucket`` moved 20 um failed the unit item at 21.06 um, a copy with one
+spare cell set to ``PLACED`` failed the ``FIRM`` item, and a selector that
+finds no cell failed both the check and the spares stage.
+
+The spares stage now keeps the top's groups off the fixed station flops and
+the H-tree's buffer places, and takes a place only where an adjacent row
+holds the group's second half. Run on copies of this run's globally placed
+databases, the top's groups overlap no fixed cell (24 station flops and 14 tap
+cells before), and the spread reaches every row point within 81.9 um at the
+top (81.3 um before), 19.0 um in the slice (18.9 um) and 17.7 um in the
+aggregate partition (unchanged). No level has been placed or routed with
+this version yet.
