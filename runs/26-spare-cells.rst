@@ -139,8 +139,9 @@ finds no cell failed both the check and the spares stage.
 
 The spares stage now keeps the top's groups off the fixed station flops and
 the H-tree's buffer places, and takes a place only where an adjacent row
-holds the group's second half. Run on copies of this run's globally placed
-databases, the top's groups overlap no fixed cell (24 station flops and 14 tap
+holds the group's second half. Run on copies of the globally placed
+databases (the top of this run, the partitions of the later build), the top's
+groups overlap no fixed cell (24 station flops and 14 tap
 cells before), and the spread reaches every row point within 81.9 um at the
 top (81.3 um before), 19.0 um in the slice (18.9 um) and 17.7 um in the
 aggregate partition (unchanged). No level has been placed or routed with
