@@ -7,8 +7,9 @@ failing case, and its fix is now in the specification or the interface. Rows
 R11 to R14 came from later work that changed the architecture and were reviewed
 the same way, rows R15 to R29 from the review of the top's branch matching
 and budget repair before it was built (*Top clock tree and port budgets*
-below), and rows R30 to R37 from the review of its FF match and the minimum
-budgets (*Top FF branch match and minimum budgets*). A run marked "planned"
+below), and rows R30 to R46 from one review of the spare cells, the minimum
+budgets and the top's FF branch match before they were built (*Spare cells,
+minimum budgets and the FF branch match*). A run marked "planned"
 has not been done yet.
 
 .. list-table::
@@ -367,12 +368,13 @@ frozen database.
        capture
      - Run 20: descriptor outputs 338.4 ps after round 2
 
-Top FF branch match and minimum budgets
----------------------------------------
+Spare cells, minimum budgets and the FF branch match
+---------------------------------------------------
 
-The FF branch match and the minimum budgets (doc/spec.rst, *Clock tree* and
-*Minimum budgets*) were reviewed in the same way before they ran on a routed
-top. Rows R30 to R37 give the result. The review quoted run 21's flat timing
+The spare cells, the minimum budgets and the FF branch match (doc/spec.rst,
+*Spare cells*, *Clock tree* and *Minimum budgets*) were reviewed in the same
+way before they were built, against the requirements and the specification.
+Rows R30 to R46 give the result. The review quoted run 21's flat timing
 (``runs/flat/port_paths_fast.txt``).
 
 .. list-table::
@@ -457,3 +459,91 @@ top. Rows R30 to R37 give the result. The review quoted run 21's flat timing
      - Each entry's first figure is its group's minimum in ns, with
        ``scan_en`` in ``shift`` in an entry of its own
      - ``signoff validate`` on both configurations
+   * - R38
+     - The spares and the minimum budgets together overrun the slice's
+       utilization
+     - Spares add 42.5 um2 (0.34 point of the 12,462.8 um2 core) and the
+       minima 27.2 um2 at global route (0.22 point). 54.42% + 0.56 = 54.98%
+       against 55.0%, with 3.8 um2 of run-to-run swing in hold buffers
+     - High
+     - Global route takes the tree stage's hold buffers off and repairs hold
+       once on its own parasitics, which on one slice took 18 um2 of cell
+       area off (hold buffers 7.83% to 7.48%) and raised setup at global
+       route from -20.0 to +17.5 ps
+     - Run 24: the slice with spares and the first minima 54.77% at global
+       route. The final minima with the spares: planned
+   * - R39
+     - The descriptor pins do need pads once routed
+     - Run 21's flat slack of +11.6 ps at a figure of -28.8 ps leaves the
+       partition's own routed slack at about -9.6 ps against a minimum of
+       -50, so its routed ECO must pad all 65 pins
+     - Medium
+     - The partition's own session times an output more leniently than flat
+       timing (27.2 and 25.5 ps on two routed outputs), so every output
+       minimum takes 25 ps more margin (descriptor -75 ps), and the pads go
+       in at the tree stage and global route
+     - Run 23 (the first minima routed, no ECO cell). The final minima
+       routed: planned
+   * - R40
+     - CI and the early checks never see the spares
+     - ``ci-flow``, ``ci-early`` and global placement's ``check_setup`` read
+       ``4_2_gplace_legal.odb``, which is written before the spares stage,
+       and ``checks/spares.py`` ran only in ``make checks``
+     - Medium
+     - ``check-LEVEL`` runs the spare check on ``4_place.odb``, and CI's flow
+       check and early checks read the placed slice
+     - ``check-copp_slice`` by hand on run 24's placed slice (PASS). CI:
+       planned
+   * - R41
+     - The spare check's failure on a missing group is not wired up
+     - ``checks/spares_remove_group.py`` was named by no target or record
+     - Medium
+     - ``make spares-fail-demo`` removes a group from a copy of a routed
+       database and passes only if the check fails for that group
+     - ``runs/reports/26_spares_fail_demo.txt`` on run 24's routed aggregate
+       partition (21 of 22 groups, every kind 27.1 to 27.6 um against 21)
+   * - R42
+     - The distance limits were not derived
+     - The aggregate partition's and the top's figures were not yet measured
+       while ``flow/spare_levels.csv`` set 21 and 88 um
+     - Medium
+     - The specification gives each limit with its measured figure and
+       margin (slice 20.5 against 24, aggregate 18.3 against 21, top 82.9
+       against 88 um)
+     - Run 26 and run 24 (``make spares``)
+   * - R43
+     - The reset flop is not a cell the netlists use
+     - ``DFFASRHQN*`` is barred from synthesis and repair, and every register
+       has a synchronous reset, while the specification said the spares are
+       cells the netlists already use
+     - Medium
+     - The specification states what the asynchronous-reset flop is for and
+       how a fix builds a synchronous-reset flop from ``DFFHQNx1`` and a gate
+       of the group. The mix is unchanged
+     - Specification only; the construction has not been simulated
+   * - R44
+     - "Beside the units" is not checked
+     - A unit group 20 um from its unit passed, and a selector that matched
+       nothing passed while another of its entry matched
+     - Medium
+     - Each unit group must lie within 8 um of the median of its unit's
+       cells, and a selector that finds no cell stops the spares stage and
+       fails the check
+     - ``runs/reports/26_spares_recheck.txt``: 0.73 to 1.06 um in the
+       partitions, a group moved 20 um fails at 21.06 um
+   * - R45
+     - The top's groups ignore fixed cells and the H-tree
+     - Groups landed on 24 fixed station flops and 14 tap cells, and a group
+       could fall back to both halves in one row
+     - Low
+     - A group needs room in an adjacent row, and the top's groups keep off
+       fixed cells and the H-tree's buffer places
+     - Copies of the globally placed databases (0 overlaps). A build with the
+       new stage: planned
+   * - R46
+     - The check accepts PLACED spare cells
+     - A later stage that reset the spares' placement status would pass
+     - Low
+     - Every spare cell must be FIRM
+     - Run 24's routed aggregate partition (264 of 264 FIRM); a copy with one
+       cell PLACED fails
