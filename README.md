@@ -162,20 +162,43 @@ are not stages and run even then, so use it on a stage target such as
 ## Status
 
 Figures come from the runs and commits in the table; this text describes the
-tree as of the commit that last changed it. The latest results are run 21
-(`runs/21-clean-make-signoff.rst`): release 1.1, one uninterrupted
-`make signoff` from an empty build folder on a fresh clone of f7c8c62. Run 20
-(`runs/20-top-branches-and-budgets.rst`) took release 1.0's port groups apart
-and tried the new ECO on run 18's routed top first. Run 23
-(`runs/23-minimum-budget-trials.rst`) took both partitions through the tree
-stage and global route with the minimum port budgets and `pad_hold`'s margin
-in ps, which no full build has used yet. Run 27
-(`runs/27-top-eco-guards-on-estimates.rst`) ran the top's ECO with the budget
-guards and the minimum-side repair on a routed top built from estimated
-partition views, which gives no release figure. Both rounds ran without error
-and routed clean, but the second round left `u_agg/desc_valid` at 366.9 ps
-against its 360 ps budget, over after that round's budget repair had read
-334.4 ps.
+tree as of the commit that last changed it. The latest release is 1.1, run 21
+(`runs/21-clean-make-signoff.rst`): one uninterrupted `make signoff` from an
+empty build folder on a fresh clone of f7c8c62. The targets table is on it.
+
+Release 1.2 is being built and is not released. It adds spare cells at every
+level, minimum port budgets for every partition port group, `pad_hold`'s
+margin in the unit that OpenSTA reads, a match of the top's register branches
+at FF, a tree stage that repeats exactly, global route repairing hold once on
+its own parasitics, and the merged flow code. Its plan was reviewed before it
+was built (doc/design_review.rst, R30 to R46). What stands:
+
+* Run 22 (`runs/22-tree-stage-repeat.rst`) found why the slice's tree stage did
+  not repeat. From one placed slice, two tree-stage sessions wrote
+  byte-identical databases after each of their 13 steps up to the last
+  detailed placement and differed only after `optimize_mirroring` (11,253 and
+  11,252 cells mirrored). The command's result follows what the session did
+  before it, not the database or the threads, which fits an order taken from
+  memory addresses inside OpenROAD. It now runs in a session of its own
+  (`flow/mirror.tcl`), in the placement, tree and top stitch stages, and four
+  builds of the tree stage matched byte for byte. `flow/stage.py` also hashes
+  the files that an input sources, such as the signoff SDC library, and
+  `make signoff` writes the host and tool versions to `build/host.txt`.
+* Run 23 (`runs/23-minimum-budget-trials.rst`) set the minimum budgets and
+  measured their cost at global route. Run 27
+  (`runs/27-top-eco-guards-on-estimates.rst`) ran the top's ECO with the budget
+  guards, the FF match and the minimum-side repair on a top built from
+  estimated partition views, which gives no release figure.
+* Run 24 (`runs/24-partitions-with-spares.rst`) rebuilt both partitions with
+  the spares and the first minima (20 ps below run 21's FF figures at every
+  group). The aggregate partition gave **SIGNOFF PASS** (setup +36.0 ps, hold
+  +3.7 ps, 52.36% with its 22 spare groups, every spare kind within 18.3 um of
+  every row against 21). The slice reached 54.77% with its 28 groups at
+  global route (55.0% allowed), with hold buffers at 7.82%. The top was not
+  built.
+* Run 25 (`runs/25-spare-trial.rst`) made a metal-only change on the spares of
+  a routed slice and judged it with sign-off's `frozen` check. Run 26
+  (`runs/26-spare-cells.rst`) built the spares at every level first.
 
 The RTL is frozen as of 538a891 (see *RTL freeze* in doc/spec.rst). No change
 to `rtl/` was needed since.
@@ -220,27 +243,35 @@ Closed:
 
 Open (each with its figure in the runs' records):
 
-* The minimum side of the port budgets is set but not yet built. Each group
-  takes run 21's flat figure at FF less 20 ps, and 25 ps more at an output,
-  whose hold the partition's own session times more leniently than the
-  figure; rounded down to 5 ps and no higher than 0 (*Minimum budgets* in
+* Release 1.2 as one uninterrupted `make signoff` from an empty build folder
+  on a fresh clone, with SIGNOFF PASS at every level, `make checks` PASS and
+  `--release` PASS. Not run. The tree after run 24 differs from run 24's in
+  the partitions' stages (the output minima 25 ps lower, the review's fixes
+  to the spares stage, the merged flow code), so every stage runs again.
+* The minimum side of the port budgets (signoff/pending, `port_budgets_min`).
+  Each group takes run 21's flat figure at FF less 20 ps, and 25 ps more at an
+  output, whose hold the partition's own session times more leniently than
+  the figure; rounded down to 5 ps and no higher than 0 (*Minimum budgets* in
   doc/spec.rst). The slice's header and scan inputs get -35 ps, its station
   inputs -20 and outputs -50, `hdr_ready` -15 and scan outputs -5; the
   aggregate partition's station inputs -20 and outputs -65, descriptor
-  outputs -75 and `fifo_read` -5. Run 21 read five groups below the old 0 on
-  914 pins. The tree stage and global route on fresh placements of both
-  partitions (four threads, run 23) took the slice's hold buffers from 7.83%
-  to 8.34% of its cells at global route (261 more, 26.6 um2) and the
-  aggregate partition's from 4.07% to 4.36%. The descriptor outputs needed no
-  top or RTL change: their FF figure is `desc_data` into the FIFO memory and
-  their SS figure `desc_valid` into the FIFO's level logic, so a pad inside
-  the partition costs no maximum budget. signoff/pending has no row, so flat
-  timing fails on a pin below its minimum.
-* The spare cells (run 26) have reached the slice's final database, the
-  aggregate partition's global route and the top's global route on estimated
-  views. No level has a routed ECO database, GDS or views with them yet, so
-  `make spares`, DRC and LVS have not judged them there. The slice's ECO was
-  killed twice for memory on a machine shared with other builds.
+  outputs -75 and `fifo_read` -5. At global route they took the slice's hold
+  buffers from 7.83% to 8.34% and the aggregate partition's from 4.07% to
+  4.36% (run 23). No top has been built with them, so no group is shown to
+  meet its minimum in flat timing. The descriptor outputs need no top or RTL
+  change: their FF figure is `desc_data` into the FIFO memory and their SS
+  figure `desc_valid` into the FIFO's level logic, so a pad inside the
+  partition costs no maximum budget.
+* Spare cells at every level. The aggregate partition carries them through
+  sign-off (run 24). The slice's routed ECO database, GDS, DRC and LVS with
+  them, and the top's, are not yet built; the top has them only at global
+  route on estimated views (run 26).
+* The top's register branches at FF. The FF match has run only on estimated
+  partition views (run 27: -8.7 to +3.9 ps after two rounds), and its reach
+  is about 6 to 7 ps a branch.
+* The slice's utilization with the spares and the final minima together.
+  With the first minima it read 54.77% at global route against 55.0%; the
+  final minima add hold buffers at its 146 station outputs.
 
 Known weaknesses, not targets:
 
@@ -268,13 +299,12 @@ Known weaknesses, not targets:
   below its minimum gets a delay buffer on the top's side beside it
   (`repair_port_minima`). Run 27 found no such pin on estimated partition
   views, and the repair has acted only in sessions with its margin raised.
-* Run 21's slice is not release 1.0's. Its stages and their inputs are the
-  same, but the detailed placement at the end of its tree stage mirrored
-  11,252 instances against 11,254 in run 19, while the machine ran other work;
-  every later slice database differs. Its setup at sign-off is +12.9 ps
-  (release 1.0 +50.9 ps), and its ECO routed on its first attempt. Runs 18 and
-  19, which ran alone, matched byte for byte. The aggregate partition matched
-  run 19 byte for byte.
+* Run 21's slice is not release 1.0's. The cause is `optimize_mirroring` in
+  its tree stage (run 22), whose result follows the session's history. The
+  step now runs in a session of its own, where it repeated in every trial, but
+  the order inside the command was not read, since OpenROAD's source is not on
+  the machine. Release 1.0 and 1.1 rebuilt with their own commits keep the old
+  stage and may mirror differently again.
 * `pad_hold` (`flow/hold_pad.tcl`) passed its margin to `find_timing_paths` in
   seconds, which OpenSTA reads in picoseconds, so it padded only endpoints
   below 0 ps. Since 5dd73d6 it converts the margin, and on the tree stage's
@@ -284,9 +314,9 @@ Known weaknesses, not targets:
   no cell, because the repair before it leaves none below the margin there
   (the aggregate partition's databases came out byte for byte the same; the
   slice's hold buffers read 7.83% and 7.75% at global route, because its tree
-  stage's detailed placement differs from run to run here, as in run 21).
-  Its effect on the routed ECOs (5 ps in the slice, 10 ps at the top) is not
-  yet measured.
+  stage's mirroring then differed from run to run, run 22). In run 24 the
+  aggregate partition's ECO added no cell. Its effect on the slice's and the
+  top's routed ECOs is not yet measured.
 * Run 14's databases are gone, so its port groups could not be taken apart.
 * A partition's second ECO round has not yet had to repair anything: in runs
   18 and 19 both partitions ended their first round with hold met once
