@@ -147,6 +147,17 @@ would run. It lists only stages: the `signoff run` commands of `make signoff`
 are not stages and run even then, so use it on a stage target such as
 `make gds-copp_top`, not on `signoff`. `make help` lists the stages.
 
+Code that several flow scripts share lies in `flow/cell_views.tcl` (the
+technology, cell and macro views), `flow/final_steps.tcl` (fillers and the
+final database), `flow/session.py` (an OpenROAD session with the libraries),
+`flow/scan_chains.py` (the stitching steps) and `flow/stream.py` (the GDS and
+pictures). Each is an input of every stage that reads it, so a build folder
+from before them reruns every stage after synthesis. On 2525e45's inputs, every
+level's stages up to its stitching, the top's up to its final database and both
+GDS scripts wrote the same files as 2525e45 (GDS but for their dates, SPEF but
+for its date line). The partitions' stages from the clock tree on and both ECO
+stages were not run again for that comparison.
+
 ## Status
 
 Figures come from the runs and commits in the table; this text describes the
@@ -243,11 +254,10 @@ Known weaknesses, not targets:
   edited figure still uses the reference pin picked before the compensation.
 * The slice's ECO routes clean only on its third attempt in runs 18 and 19
   (DRT-1231 twice), which is half of the slice's 76 minutes of ECO.
-* Repeated code that `duplicates` lists in the flow: the chain ordering of
-  `flow/scan_stitch.py` in `flow/scan_stitch_top.py`, the filler step in three
-  scripts, the library loading in `flow/libs.tcl` and `flow/corners.tcl`.
-  Merging them changes the flow's stage inputs, so it waits for the next
-  rebuild.
+* `duplicates` still lists three pairs in the flow: the session headers of
+  `flow/cts.tcl` and `flow/groute.tcl`, those of `flow/place.tcl` and
+  `flow/path_summary.tcl`, and the verdict lines of the two floorplan checks,
+  which are alike in shape only.
 * The slice's four-entry request queue is never filled by legal traffic,
   because credits come back within the round trip; it stays as a guard.
 
