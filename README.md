@@ -337,7 +337,13 @@ Known weaknesses, not targets:
   within the range of the threshold flavours (about 5 to 10 ps a buffer). Its
   edited figure still uses the reference pin picked before the compensation.
 * The slice's ECO routes clean only on its third attempt in runs 18 and 19
-  (DRT-1231 twice), which is half of the slice's 76 minutes of ECO.
+  (DRT-1231 twice), which is half of the slice's 76 minutes of ECO. The cause
+  is not found. Every pin that the records name is an `SI` or `SE` pin of a
+  scan flop on a net that the ECO did not reroute, and rerouting that net
+  always cleared it. On a routed top, access points of existing pins did not
+  move when the ECO placed 186 buffers beside flops, a routed database routed
+  again unchanged gave 0 violations, and rerouting 359 flops' `D` nets gave no
+  DRT-1231, so the flow was not changed. No routed slice has been probed yet.
 * `duplicates` still lists three pairs in the flow: the session headers of
   `flow/cts.tcl` and `flow/groute.tcl`, those of `flow/place.tcl` and
   `flow/path_summary.tcl`, and the verdict lines of the two floorplan checks,
