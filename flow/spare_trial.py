@@ -5,6 +5,7 @@ import sys
 import time
 
 import odb
+from held_route import route_held
 from openroad import Design, Tech
 
 trial = "build/trial"
@@ -194,141 +195,18 @@ route_start = time.time()
 tcl("global_route -end_incremental")
 global_seconds += time.time() - route_start
 
-
-# Held nets
-# The detailed router takes every wired net as its own to rip up and repair, which moves neighbours
-# and, on the whole slice, needs about 12 GB. Every other signal net is therefore made special for the
-# detailed route, with its wires copied as special shapes, so that the router sees them as fixed
-# obstacles and routes the changed nets alone. Their wires and global routing guides are set aside
-# meanwhile: the router deletes the wires of special nets, and stops on their guides (DRT-0218). The
-# path iterator leaves out the router's patches (RECT), which are taken from the raw wire data,
-# relative to the last point before them.
-def raw_rects(wire):
-    rects = []
-    x = y = 0
-    points = {}
-    index, length = 0, wire.length()
-    while index < length:
-        opcode, data = wire.getOpcode(index) & 0x1F, wire.getData(index)
-        if opcode == 4:
-            x = data
-        elif opcode == 5:
-            y = data
-        elif opcode in (1, 2, 13):
-            x, y = points.get(data, (x, y))
-        elif opcode == 14:
-            deltas = [data] + [wire.getData(index + step) for step in (1, 2, 3)]
-            rects.append((x + deltas[0], y + deltas[1], x + deltas[2], y + deltas[3]))
-            index += 3
-        points[index] = (x, y)
-        index += 1
-    return rects
-
-
-def hold(net):
-    wire = net.getWire()
-    special = odb.dbSWire_create(net, "ROUTED")
-    iterator, path, shape = odb.dbWirePathItr(), odb.dbWirePath(), odb.dbWirePathShape()
-    iterator.begin(wire)
-    while iterator.getNextPath(path):
-        while iterator.getNextShape(shape):
-            box = shape.shape.getBox()
-            if shape.shape.isVia():
-                via = shape.shape.getTechVia() or shape.shape.getVia()
-                odb.dbSBox_create(special, via, shape.point.getX(), shape.point.getY(), "NONE")
-            else:
-                odb.dbSBox_create(special, shape.shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(),
-                                  box.yMax(), "NONE")
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    rects = iter(raw_rects(wire))
-    while (opcode := decoder.next()) != odb.dbWireDecoder.END_DECODE:
-        if opcode == odb.dbWireDecoder.RECT:
-            odb.dbSBox_create(special, decoder.getLayer(), *next(rects), "NONE")
-    wire.detach()
-    net.setSpecial()
-    return wire
-
-
-def take_guides(net):
-    guides = []
-    for guide in net.getGuides():
-        box = guide.getBox()
-        guides.append((guide.getLayer(), guide.getViaLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()),
-                       guide.isCongested(), guide.isConnectedToTerm(), guide.isJumper()))
-    net.clearGuides()
-    return guides
-
-
-def put_guides(net, guides):
-    for layer, via_layer, box, congested, connected, jumper in reversed(guides):
-        guide = odb.dbGuide_create(net, layer, via_layer, odb.Rect(*box), congested)
-        guide.setIsConnectedToTerm(connected)
-        guide.setIsJumper(jumper)
-
-
-def digest(net):
-    wire = net.getWire()
-    return [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())]
-
-
-hold_start = time.time()
-routed = {net.getName() for net in touched} | set(new_nets)
-held = [net for net in block.getNets() if not net.isSpecial() and net.getName() not in routed]
-unwired = [net.getName() for net in held if net.getWire() is None]
-before = {net.getName(): digest(net) for net in held if net.getWire() is not None}
-guides, wires = {}, {}
-for net in held:
-    guides[net.getName()] = take_guides(net)
-    if net.getWire() is not None:
-        wires[net.getName()] = hold(net)
-    else:
-        net.setSpecial()
-hold_seconds = time.time() - hold_start
-print(f"trial: {len(held)} nets held as special for the detailed route, {len(unwired)} of them without wires")
-
-# Detailed route
-# The router's access points stored in the database are cleared first: with them, the router crashed
-# while writing its new ones back (signal 11 in dbITerm::setAccessPoint). It computes them again.
-for point in list(block.getAccessPoints()):
-    odb.dbAccessPoint_destroy(point)
-route_start = time.time()
-tcl(f"set_routing_layers -signal M2-$top_layer($level) -clock M2-$top_layer($level)")
-tcl(f"detailed_route -output_drc {trial}/spare_trial.drc.rpt -verbose 1")
-detail_seconds = time.time() - route_start
-markers = int(tcl("drt::detailed_route_num_drvs"))
-
-# Held nets back to plain signal nets, with their wires as they were
-release_start = time.time()
-for net in held:
-    for special in list(net.getSWires()):
-        odb.dbSWire_destroy(special)
-    net.clearSpecial()
-    if net.getName() in wires:
-        wires[net.getName()].attach(net)
-    put_guides(net, guides[net.getName()])
-hold_seconds += time.time() - release_start
-changed = [name for name, figure in before.items()
-           if block.findNet(name).getWire() is None or digest(block.findNet(name)) != figure]
-unrouted = [net.getName() for net in touched + list(new_nets.values()) if net.getWire() is None]
-print(f"trial: routing {global_seconds + hold_seconds + detail_seconds:.1f} s on {threads} threads: incremental global "
-      f"route {global_seconds:.1f} s, holding and releasing the other nets {hold_seconds:.1f} s, detailed route "
-      f"{detail_seconds:.1f} s, {markers} violations after detailed routing")
+# Detailed route, first pass
+# The changed nets alone, with every other net held (flow/held_route.py)
+tcl("set_routing_layers -signal M2-$top_layer($level) -clock M2-$top_layer($level)")
+changed_nets = touched + list(new_nets.values())
+names = {net.getName() for net in changed_nets}
+seconds, routing, outcome, held, changed = route_held(block, tcl, names, f"{trial}/spare_first.drc.rpt")
+unrouted = [net.getName() for net in changed_nets if net.getWire() is None]
+print(f"trial: first pass {global_seconds + seconds:.1f} s on {threads} threads: incremental global route "
+      f"{global_seconds:.1f} s, detailed route {routing:.1f} s with {held} nets held, router's outcome {outcome}")
 print(f"trial: {len(changed)} held nets changed, {len(unrouted)} changed nets without wires")
-if markers or changed or unrouted:
-    fail(f"{markers} routing violations, held nets changed {changed[:5]}, unrouted {unrouted}")
-
-# The trial's database, DEF and netlist, before extraction drops the router's patch shapes
-tcl(f"write_db {trial}/spare_trial.odb; write_def {trial}/spare_trial.def; write_verilog {trial}/spare_trial.v")
-
-# Timing after the edit
-tcl("define_process_corner -ext_model_index 0 X")
-tcl("extract_parasitics -ext_model_file $platform/rcx_patterns.rules")
-tcl(f"write_spef {trial}/spare_trial.spef")
-tcl(f"foreach corner $corners {{read_spef -corner $corner {trial}/spare_trial.spef}}")
-slack_summary("after")
-report = f"{trial}/spare_trial.timing.rpt"
-tcl(f"report_checks -path_delay max -corner slow -to [get_pins spare_{group}_flop/D] -digits 1 > {report}")
-tcl(f"report_checks -path_delay min -corner fast -to [get_pins spare_{group}_flop/D] -digits 1 >> {report}")
-for name in [select_register] + data_registers:
-    tcl(f"report_checks -path_delay max -corner slow -through [get_pins {{{name}/QN}}] -digits 1 >> {report}")
+if not outcome.isdigit() or changed or unrouted:
+    fail(f"router's outcome {outcome}, held nets changed {changed[:5]}, unrouted {unrouted}")
+tcl(f"write_db {trial}/spare_first.odb")
+with open(f"{trial}/spare_first.nets", "w") as stream:
+    stream.write("\n".join(sorted(names)) + "\n")
