@@ -60,13 +60,19 @@ Figures
      - 23 of 23 at global route, every kind within 19.0 to 20.7 um (24)
      - 23 of 23 on the routed ECO database, 17.5 to 18.3 um (21)
    * - Detailed route
-     - see below
+     - 119 min on shared cores, 0 violations
      - 77 min, 0 violations
+   * - Final database: setup / hold (ps)
+     - +74.4 / +1.5 (before the ECO)
+     - +36.0 / +3.7 (before the ECO)
+   * - Spare check on the final database
+     - 23 of 23, 54.43% / 54.77%
+     - -
    * - ECO
-     - see below
+     - stopped before it ended, to land
      - one round, no cell added, 3 min
    * - Sign-off
-     - see below
+     - not run
      - **SIGNOFF PASS**, 28 checks: setup +36.0 ps, hold +3.7 ps,
        utilization 52.36%, IR 0.448%
 
@@ -79,5 +85,7 @@ a release.
 Not done
 --------
 
-The top was not built in this run, so flat timing, the port budgets against
+The slice's ECO was stopped while it ran, so the slice has no ECO database,
+GDS, views or sign-off from this run, and its ECO routing attempts (DRT-1231)
+were not observed. The top was not built in this run, so flat timing, the port budgets against
 their minima, the FF branch match and ``make checks`` have no figures from it.

@@ -204,11 +204,14 @@ was built (doc/design_review.rst, R30 to R46). What stands:
   the spares and the first minima (20 ps below run 21's FF figures at every
   group). The aggregate partition gave **SIGNOFF PASS** (setup +36.0 ps, hold
   +3.7 ps, 52.36% with its 22 spare groups, every spare kind within 18.3 um of
-  every row against 21). The slice reached 54.77% with its 28 groups at
-  global route (55.0% allowed), with hold buffers at 7.82%. The top was not
-  built.
-* Run 25 (`runs/25-spare-trial.rst`) made a metal-only change on the spares of
-  a routed slice and judged it with sign-off's `frozen` check. Run 26
+  every row against 21). The slice routed with 0 violations and reached
+  54.77% with its 28 groups on its final database (55.0% allowed), with hold
+  buffers at 7.82% at global route; its ECO was stopped unfinished to end the
+  session. The top was not built.
+* The metal-only trial on the spares of a routed slice (`make spare-trial`) is
+  written but not finished: its routing, with every other net held, left
+  corner-spacing markers against held nets (branch work, not yet recorded as
+  a run). Run 26
   (`runs/26-spare-cells.rst`) built the spares at every level first.
 
 The RTL is frozen as of 538a891 (see *RTL freeze* in doc/spec.rst). No change
