@@ -91,8 +91,9 @@ lock, design, bench, coverage and mutant checks at every level, the
 four-state reset check (`tests/xcheck/run.sh`), the slice's flow through
 global placement with the floorplan and scan check, and sign-off's early
 checks at every level. It passed on a clean clone with an empty HOME at
-7bd59b2 in 14 minutes, and at dd2c737 in 21 minutes beside run 21's detailed
-routing. The commits after 7bd59b2 change the README only.
+f0bba15 in 44 minutes, beside run 24's detailed route. The later commits
+change documents and add the spare trial (`make spare-trial`), which CI does
+not run.
 
 `make -j4 signoff` builds every level from synthesis and runs sign-off on
 each, then `make checks`. The slice routes on 8 threads and the aggregate
