@@ -5,7 +5,6 @@ import sys
 import time
 
 import odb
-from held_route import route_held
 from openroad import Design, Tech
 
 trial = "build/trial"
@@ -195,18 +194,44 @@ route_start = time.time()
 tcl("global_route -end_incremental")
 global_seconds += time.time() - route_start
 
-# Detailed route, first pass
-# The changed nets alone, with every other net held (flow/held_route.py)
-tcl("set_routing_layers -signal M2-$top_layer($level) -clock M2-$top_layer($level)")
+# Detailed route
+# As in the routed ECO (flow/eco_steps.tcl), the router takes the unwired nets from their new guides
+# and checks and repairs the kept wires around them, which can move neighbours and clock trunks but no
+# cell. It needs about 12 GB on the slice. Routing the changed nets alone, with every other net held as
+# a special net, took a minute and 4 GB, but the router does not judge corner spacing against special
+# nets' shapes, and sign-off's routing check found a new via 2 nm corner to corner from a held one.
+def digest(net):
+    wire = net.getWire()
+    return None if wire is None else [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())]
+
+
 changed_nets = touched + list(new_nets.values())
 names = {net.getName() for net in changed_nets}
-seconds, routing, outcome, held, changed = route_held(block, tcl, names, f"{trial}/spare_first.drc.rpt")
+before = {net.getName(): digest(net) for net in block.getNets() if not net.isSpecial() and net.getName() not in names}
+tcl("set_routing_layers -signal M2-$top_layer($level) -clock M2-$top_layer($level)")
+route_start = time.time()
+outcome = tcl(f"if {{[catch {{detailed_route -output_drc {trial}/spare_trial.drc.rpt -verbose 1}} message]}} "
+              f"{{set message}} else {{drt::detailed_route_num_drvs}}")
+detail_seconds = time.time() - route_start
+rerouted = sorted(name for name, wires in before.items() if digest(block.findNet(name)) != wires)
 unrouted = [net.getName() for net in changed_nets if net.getWire() is None]
-print(f"trial: first pass {global_seconds + seconds:.1f} s on {threads} threads: incremental global route "
-      f"{global_seconds:.1f} s, detailed route {routing:.1f} s with {held} nets held, router's outcome {outcome}")
-print(f"trial: {len(changed)} held nets changed, {len(unrouted)} changed nets without wires")
-if not outcome.isdigit() or changed or unrouted:
-    fail(f"router's outcome {outcome}, held nets changed {changed[:5]}, unrouted {unrouted}")
-tcl(f"write_db {trial}/spare_first.odb")
-with open(f"{trial}/spare_first.nets", "w") as stream:
-    stream.write("\n".join(sorted(names)) + "\n")
+print(f"trial: routing {global_seconds + detail_seconds:.1f} s on {threads} threads: incremental global route "
+      f"{global_seconds:.1f} s, detailed route {detail_seconds:.1f} s, router's outcome {outcome}")
+print(f"trial: {len(rerouted)} other nets rerouted by the router: {' '.join(rerouted[:40])}")
+if outcome != "0" or unrouted:
+    fail(f"router's outcome {outcome}, changed nets without wires {unrouted}")
+
+# The trial's database, DEF and netlist, before extraction drops the router's patch shapes
+tcl(f"write_db {trial}/spare_trial.odb; write_def {trial}/spare_trial.def; write_verilog {trial}/spare_trial.v")
+
+# Timing after the edit
+tcl("define_process_corner -ext_model_index 0 X")
+tcl("extract_parasitics -ext_model_file $platform/rcx_patterns.rules")
+tcl(f"write_spef {trial}/spare_trial.spef")
+tcl(f"foreach corner $corners {{read_spef -corner $corner {trial}/spare_trial.spef}}")
+slack_summary("after")
+report = f"{trial}/spare_trial.timing.rpt"
+tcl(f"report_checks -path_delay max -corner slow -to [get_pins {flop.getName()}/D] -digits 1 > {report}")
+tcl(f"report_checks -path_delay min -corner fast -to [get_pins {flop.getName()}/D] -digits 1 >> {report}")
+for name in [select_register] + data_registers:
+    tcl(f"report_checks -path_delay max -corner slow -through [get_pins {{{name}/QN}}] -digits 1 >> {report}")
