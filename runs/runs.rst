@@ -438,6 +438,16 @@ stage did not produce that figure.
      - -
      - 0
      - -
+   * - 25
+     - 3f48e95 (trial, four threads)
+     - copp_slice
+     - spare trial on run 26's routed slice: a metal-only change from the meter group; frozen (base_layers, pins, outline) PASS, routing PASS
+     - +27.4
+     - 0
+     - -20.8 (the trial script's own session, not sign-off's)
+     - -
+     - 0
+     - -
    * - 26
      - 53d0f5f (empty build folder)
      - copp_slice

@@ -209,10 +209,18 @@ was built (doc/design_review.rst, R30 to R46). What stands:
   54.77% with its 28 groups on its final database (55.0% allowed), with hold
   buffers at 7.82% at global route; its ECO was stopped unfinished to end the
   session. The top was not built.
-* The metal-only trial on the spares of a routed slice (`make spare-trial`) is
-  written but not finished: its routing, with every other net held, left
-  corner-spacing markers against held nets (branch work, not yet recorded as
-  a run). Run 26
+* Run 25 (`runs/25-spare-trial.rst`, `make spare-trial`) built a metal-only
+  change from the meter group's spares on a routed slice: a buffer, an
+  inverter, the AO22 mux, NOR2, XOR2, NAND2 and AOI21 feed a spare flop on the
+  nearest clock leaf, which registers `q22 ? ~q23 : ~(q23 | q26)` of
+  `u_meter.conformed_q`. Detailed route 74 minutes on four threads (13.2 GB),
+  0 violations. Sign-off's `frozen` check with `base_layers`, `pins` and
+  `outline` passed on `signoff/trials/copp_slice_spare_trial.toml` (0 cells
+  added, removed, resized or moved, 310 nets rerouted), and failed on a copy
+  with one filler removed. The routing check passed, DRC, LVS and timing were
+  not run on the result, and it ran on run 26's slice, not on a release
+  candidate's. Routing only the changed nets, with every other net held, left
+  corner-spacing markers against held wires and was dropped. Run 26
   (`runs/26-spare-cells.rst`) built the spares at every level first.
 
 The RTL is frozen as of 538a891 (see *RTL freeze* in doc/spec.rst). No change
@@ -278,7 +286,8 @@ Open (each with its figure in the runs' records):
   figure `desc_valid` into the FIFO's level logic, so a pad inside the
   partition costs no maximum budget.
 * Spare cells at every level. The aggregate partition carries them through
-  sign-off (run 24). The slice's routed ECO database, GDS, DRC and LVS with
+  sign-off (run 24), and a metal-only change on them passed the `frozen`
+  check on run 26's slice (run 25). The slice's routed ECO database, GDS, DRC and LVS with
   them, and the top's, are not yet built; the top has them only at global
   route on estimated views (run 26).
 * The top's register branches at FF. The FF match has run only on estimated
