@@ -438,6 +438,26 @@ stage did not produce that figure.
      - -
      - 0
      - -
+   * - 24
+     - 58ab534 (development build, shared cores)
+     - copp_slice
+     - spares and the first minimum budgets: global route, detailed route (0 violations, 119 min), final database; ECO stopped unfinished
+     - +74.4
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 4,816.1
+   * - 24
+     - 58ab534 (development build, shared cores)
+     - copp_agg
+     - spares and the first minimum budgets: through sign-off (PASS, 28 checks, not recorded)
+     - +36.0
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 3,524.4
    * - 25
      - 3f48e95 (trial, four threads)
      - copp_slice

@@ -58,7 +58,7 @@ others from the flow's reports or the project's checks named in the table.
 | Setup / hold slack, copp_top (sign-off) | at least 0 | +50.1 / +8.6 ps | run 21, f7c8c62 | closed |
 | Utilization, routed slice / aggregate | 54% / 52% | 54.42% / 52.10% | run 21, f7c8c62 | closed |
 | Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,949.8 / 8,622.0 | run 21, f7c8c62 | closed |
-| Spare cells at every level (doc/spec.rst, *Spare cells*) | 28 / 22 / 15 groups, each kind within 24 / 21 / 88 um of every row, utilization within 55.0% / 53.0% | every group intact; 19.0 to 20.5 um and 54.68% in the routed slice before its ECO, 17.5 to 18.3 um and 52.48% in the aggregate at global route, 81.0 to 82.9 um at the top at global route on estimated views (`make spares`, `runs/26-spare-cells.rst`) | run 26, 53d0f5f | open |
+| Spare cells at every level (doc/spec.rst, *Spare cells*) | 28 / 22 / 15 groups, each kind within 24 / 21 / 88 um of every row, utilization within 55.0% / 53.0% | aggregate through sign-off with its spares, 17.5 to 18.3 um, 52.36% (run 24); slice on its routed final database 54.77%, spare check PASS, ECO not finished (run 24); top 81.0 to 82.9 um at global route on estimated views (run 26); a metal-only change on the slice's spares, `frozen` with base layers PASS (run 25) | run 24, 58ab534; run 25, 3f48e95; run 26, 53d0f5f | open: the slice's and the top's routed ECO, DRC and LVS with spares |
 | Channels between partitions | at most 12 um | 10.37 um (slices), 11.88 um (aggregate) | checks/targets.py, run 21, f7c8c62 | closed |
 | Tap arrival spread | at most 20 ps | 9.8 / 9.5 / 10.1 ps at SS / TT / FF after the routed ECO's compensation and retune (`runs/reports/21_taps.rpt`) | run 21, f7c8c62 | closed |
 | Insertion delay (flat, SS) | at most 595 ps | 454.3 ps, latest register | flat timing, run 21, f7c8c62 | closed |
@@ -74,6 +74,7 @@ others from the flow's reports or the project's checks named in the table.
 | Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 87% / 100% | sign-off mutants, run 21, f7c8c62 | closed |
 | Coverage | 90% of lines and branches | slice 98.9% / 97.9%, agg 100% / 100%, top 99.1% / 98.6% | sign-off coverage, run 21, f7c8c62 | closed |
 | One `make signoff` from an empty build folder | SIGNOFF PASS at every level, `make checks` PASS | PASS at every level and `make checks` PASS in one invocation from an empty build folder, 3 h 0 min | run 21, f7c8c62 | closed |
+| Release 1.2: one `make signoff` from an empty build folder with the spares and minimum budgets | SIGNOFF PASS at every level, `make checks` PASS, `--release` PASS | not run; run 24 built the partitions only (aggregate SIGNOFF PASS, slice routed) | run 24, 58ab534 | open |
 | Port budgets, maximum side, against flat figures | flat figure within its budget | every pin within its budget; closest the slice's scan outputs 615.8 / 620 ps and header inputs 638.0 / 670 ps (`runs/flat/budgets_slow.txt`) | flat timing, run 21, f7c8c62 | closed |
 | Port budgets, minimum side | a budget per group | set at run 21's figures at FF less 20 ps, no higher than 0 (`doc/port_budgets.inc`); in run 21, before they were set, 914 pins in five groups read below 0, down to -13.8 ps on the slice's header inputs and -28.8 ps on the descriptor outputs | flat timing, run 21, f7c8c62; budgets at ea8dbea | open, no build against them yet |
 
