@@ -145,7 +145,7 @@ module copp_agg_config (
 
   // Holding registers
   assign write_hold_enable = reset | (complete_now & is_table & access_write & low_word);
-  assign read_hold_enable = reset | (op_done & is_table);
+  assign read_hold_enable = reset | (op_done & is_table & ~access_write);
 
   copp_clock_gate u_write_hold_gate (
     .clk         (clk),

@@ -59,6 +59,7 @@ module copp_slice_capture (
   logic       in_header_q;
   logic [1:0] beat_index_q;
   logic [1:0] slot_age_q;
+  logic       age_full_q;
   logic       write_slot_q;
   logic       skip_pending_q;
   logic [3:0] room_q;
@@ -101,7 +102,9 @@ module copp_slice_capture (
   assign current_room = room_q - {3'd0, take_first};
   assign boundary_ok = clear_done & ~skip_pending_q & (current_room != 4'd0) & ~reset;
   assign end_ok = (current_age == 2'd2) & boundary_ok;
-  assign phantom_start = ~current_in_header & (current_age == 2'd2) & skip_pending_q & ~hdr_ready;
+  // A skipped slot starts no earlier than the cycle after the one in which the slot's age reached 2,
+  // so that it follows the low window of the header before it (up to and including c+3) in full.
+  assign phantom_start = ~current_in_header & (current_age == 2'd2) & age_full_q & skip_pending_q & ~hdr_ready;
 
   assign ready_if_idle = ~reset & (current_in_header | end_ok);
 
@@ -136,6 +139,7 @@ module copp_slice_capture (
       in_header_q <= 1'b0;
       beat_index_q <= 2'd0;
       slot_age_q <= 2'd2;
+      age_full_q <= 1'b1;
       write_slot_q <= 1'b1;
       skip_pending_q <= 1'b0;
       room_q <= 4'd8;
@@ -152,6 +156,7 @@ module copp_slice_capture (
         slot_age_q <= current_age;
       end
 
+      age_full_q <= current_age == 2'd2;
       skip_pending_q <= skip_q | (skip_pending_q & ~phantom_start);
       room_q <= current_room + {3'd0, credit_return} + {3'd0, request_dropped};
     end
