@@ -147,9 +147,11 @@ def slvt(level):
 
 # Hold buffers
 # repair_timing -hold names every buffer that it inserts hold<N> (seen on a scratch copy of the
-# placed top), so they are found by name and not by cell type. pad_hold's delay cells and the top's
-# minimum-budget buffers count too.
-HOLD_NAME = re.compile(r"^hold(\d+|_pad_\d+|_minimum_r\d+_\d+)$")
+# placed top), so they are found by name and not by cell type. The flow's own hold cells count too:
+# pad_hold's hold_pad_<N>, the top's minimum-budget hold_minimum_r<R>_<N> and the feed-through buffers
+# that its budget repair puts back as hold_budget_r<R>_<N>. Any other name that starts with hold fails
+# the row, so that a new kind cannot drop out of the count unseen.
+HOLD_NAME = re.compile(r"^hold(\d+|_pad_\d+|_minimum_r\d+_\d+|_budget_r\d+_\d+)$")
 
 
 def hold_buffers():
@@ -157,18 +159,23 @@ def hold_buffers():
     total_hold = total_area = 0
     for level in LEVELS:
         hold = cell_area = buffers = 0
+        unknown = []
         for inst in block(level).getInsts():
             master = inst.getMaster()
             if master.isBlock() or physical_only(master):
                 continue
             cell_area += area(master)
-            if HOLD_NAME.match(inst.getName().split("/")[-1]):
+            name = inst.getName().split("/")[-1]
+            if HOLD_NAME.match(name):
                 hold += area(master)
                 buffers += 1
+            elif name.startswith("hold"):
+                unknown.append(name)
         scale = block(level).getDbUnitsPerMicron() ** 2
         share = 100.0 * hold / cell_area
-        judge(f"hold_buffers_{level}", share < 10.0,
-              f"{buffers} buffers, {hold / scale:.1f} of {cell_area / scale:.1f} um2 ({share:.2f}%) against 10%")
+        judge(f"hold_buffers_{level}", share < 10.0 and not unknown,
+              f"{buffers} buffers, {hold / scale:.1f} of {cell_area / scale:.1f} um2 ({share:.2f}%) against 10%"
+              + (f", {len(unknown)} cells named hold* of no known kind ({', '.join(unknown[:3])})" if unknown else ""))
         total_hold += counts[level] * hold / scale
         total_area += counts[level] * cell_area / scale
     share = 100.0 * total_hold / total_area

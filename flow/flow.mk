@@ -65,7 +65,8 @@ pdn-copp_top: floorplan-copp_top
 	  env LEVEL=copp_top $(OPENROAD) flow/pdn_top.tcl
 
 # IR drop of the top's grid from the bump map, first with each partition's current at the centres
-# of its straps, as sign-off places it, then spread along them
+# of its straps, as sign-off places it, then spread along them. The partitions' power comes from their
+# sign-off runs; before those, name planning figures with PARTITION_MW="copp_slice 32.6 copp_agg 29.8".
 grid-copp_top: pdn-copp_top
 	OUT=build/copp_top/grid/point $(OPENROAD) flow/grid_top.tcl
 	OUT=build/copp_top/grid/spread SPREAD=1 $(OPENROAD) flow/grid_top.tcl

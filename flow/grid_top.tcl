@@ -26,15 +26,28 @@ set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0
 
 # Partition and memory power
-# Each partition draws the total of its own sign-off run, taken from the top's sign-off configuration.
-set config [open signoff/copp_top.toml]
+# Each partition draws the total of its own sign-off run, as in sign-off's IR check. Before those runs
+# exist, PARTITION_MW gives planning figures (for example "copp_slice 32.6 copp_agg 29.8").
+package require json
 set power_mw {}
-foreach line [split [read $config] "\n"] {
-    if {[regexp {^macro_mw\.(\w+)\s*=\s*([0-9.]+)} $line -> master milliwatts]} {
-        dict set power_mw $master $milliwatts
+if {[info exists ::env(PARTITION_MW)]} {
+    set power_mw $::env(PARTITION_MW)
+} else {
+    foreach level {copp_slice copp_agg} {
+        set report build/signoff/$level/report.json
+        if {![file exists $report]} {
+            utl::error FLW 28 "$report is missing: run $level's sign-off, or give PARTITION_MW"
+        }
+        set channel [open $report]
+        set figures [dict get [json::json2dict [read $channel]] figures]
+        close $channel
+        if {![dict exists $figures power_mw] || ![string is double -strict [dict get $figures power_mw]]} {
+            utl::error FLW 29 "$report gives no power_mw"
+        }
+        dict set power_mw $level [dict get $figures power_mw]
     }
 }
-close $config
+puts "grid: partition power $power_mw mW"
 set partitions [dict keys $power_mw]
 foreach master $macro_masters {
     dict set power_mw $master $memory_power_mw

@@ -7,11 +7,8 @@ design = "design.json"
 slice_views = "build/copp_slice/views"
 slice_lef = "build/copp_slice/views/copp_slice.lef"
 
-# The partitions' power in the top's IR drop: the total that each partition's own sign-off run
-# measured (run 08), since the top's share runs from the bumps to the partitions' pins.
-[power]
-macro_mw.copp_slice = 32.5
-macro_mw.copp_agg = 29.6
+# The top's IR drop counts each partition instance at the power of the partition's own sign-off
+# run (build/signoff/LEVEL), which is sign-off's default for a hardened block.
 
 [files]
 synth = "build/copp_top/1_synth.v"
