@@ -379,8 +379,9 @@ Latency and throughput
 ----------------------
 
 With empty queues and ``desc_ready`` high, ``desc_valid`` rises at most 28
-cycles after the cycle in which a header's first beat was taken, 25 when no
-other slice's request arrives in the same cycle. The limit is 30. Each slice
+cycles after a header's first beat, 25 when no other slice's request arrives
+in the same cycle. Both are counted in ``clk`` edges from the edge that takes
+the first beat to the edge at which ``desc_valid`` rises. The limit is 30. Each slice
 takes a header every four cycles and the block gives one verdict a cycle.
 
 Register port
@@ -403,16 +404,21 @@ the aggregate partition under full load.
 
 Each access to the aggregate partition costs one header slot of one slice.
 When the core side issues it, it also tells one slice, in rotation 0, 1, 2, 3,
-to skip its next header slot (``hdr{i}_ready`` low for those four cycles), so
-that the aggregate partition sees a cycle with no request waiting. The access
-is performed in such a cycle, and request backlog never grows from it.
+starting with slice 0 after ``rst_n``, to skip its next header slot
+(``hdr{i}_ready`` low for those four cycles), so that the aggregate partition
+sees a cycle with no request waiting. The access is performed in such a cycle,
+and request backlog never grows from it. The skipped slot takes the four
+cycles after the later of cycle c+3 and the cycle of the last beat of the
+header in progress (first beat in cycle c), or, with no header in progress,
+four cycles from the one after the skip reaches the slice.
 
 Registers
 ---------
 
 Addresses are word addresses. ``reg_addr[15:13]`` selects the unit and
 ``reg_addr[12:0]`` the register. An address that names no register reads 0,
-ignores writes and is acknowledged like any other.
+ignores writes and is acknowledged like any other. Bits that a register's row
+does not name read 0 and ignore writes.
 
 .. list-table:: Units
    :header-rows: 1
@@ -436,6 +442,9 @@ whatever entry it came from, and touches no table. A write of the low word only
 loads the unit's write holding register; a write of the high word writes the
 whole entry, with the high word from ``reg_wdata`` and the low word from that
 register. Software therefore writes the low word first and reads it first.
+Only a low-word read loads the read holding register, and only a low-word
+write loads the write holding register. A slice's read holding register is
+undefined after reset until its first low-word read.
 
 .. list-table:: Slice registers
    :header-rows: 1
@@ -514,7 +523,9 @@ register. Software therefore writes the low word first and reads it first.
    * - 0x0000
      - RW
      - ``PRESCALE``: ``[15:0]``, ``ts`` advances every PRESCALE + 1 cycles
-       (reset 849, a 1 us tick)
+       (reset 849, a 1 us tick). A write takes effect at once. If the running
+       count has already reached the new value, ``ts`` advances in the next
+       cycle.
    * - 0x0001
      - RO
      - ``TIMESTAMP``: ``[11:0]`` the top's ``ts``
@@ -523,10 +534,12 @@ register. Software therefore writes the low word first and reads it first.
      - ``ID``: 0x434F5050
    * - 0x0003
      - RO
-     - ``FIFO_LEVEL``: ``[6:0]`` entries held in the descriptor FIFO
+     - ``FIFO_LEVEL``: ``[6:0]`` descriptors written into the FIFO and not
+       yet taken at ``desc_*``, 0 to 64
 
 After reset every table entry (hash ways, meters, counters, buckets, drop
-counters) is 0, every rule is invalid and the class map is 0. A zero meter
+counters) is 0, every rule is invalid and the class map is 0. Words 0 to 2 of
+a rule are not reset and read undefined values until written. A zero meter
 drops every packet of its class, so software configures a class before use.
 
 Requests that meet
@@ -593,8 +606,8 @@ reset.
   ``rst_n`` falls until the table clear is done. Beats taken in those eight
   cycles are lost, and so is a descriptor still on ``desc_data``.
 * ``hdr{i}_ready`` rises at most 300 cycles after ``rst_n`` rises.
-* The register port starts no access until 300 ``clk`` cycles after the core
-  leaves reset, so that every partition has finished its table clear.
+* The register port starts no access until 300 ``clk`` cycles after ``rst_n``
+  rises, so that every partition has finished its table clear.
 * A register access in progress is done again after the reset and table
   clear, unless ``reg_ack`` has already risen; in that case ``reg_ack`` stays
   high with the same read data until ``reg_req`` falls, and the access is not

@@ -35,6 +35,21 @@ would have fitted the 30-cycle latency (28 edges at worst, see *Pipeline
 budgets*), but the descriptor outputs' paths, taken apart under *Minimum
 budgets*, call for none.
 
+Two later RTL changes each have a failing testbench case as their reason (run
+``skip_slots`` of the testbench):
+
+* With all four slices taking one-, two- or three-beat headers in phase at full
+  rate, a read of an aggregate bucket was not acknowledged while the traffic
+  lasted (5.57 us in one case). The skipped slot that the read's ``cfg_skip``
+  asks for started in cycle c+3 of the header before it, inside that header's
+  low window, so it held ``hdr_ready`` low for only three more cycles and the
+  aggregate partition never saw a cycle with no request waiting. The slot now
+  starts only after the low window.
+* At the aggregate partition, a read of a high word after a high-word write
+  returned the written word instead of bits 63:32 of the last low-word read,
+  because every table operation loaded the read holding register. Only reads
+  load it now, as in the slices.
+
 How a header flows through
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -411,6 +426,11 @@ aggregate partition. It spends one for each request and gets it back with
 ``req_credit``. The round trip is at least seven cycles, so two credits would
 carry a slice's full rate and four leave room for the arbiter's wait.
 
+A slice has room for eight headers, its four credits and its own four-entry
+request queue. It keeps ``hdr_ready`` low while eight headers that it has
+taken have neither been dropped by its meter nor had their request's
+``req_credit`` back.
+
 The register bus has one access in flight at a time. The top sends
 ``cfg_valid`` to the unit that ``reg_addr[15:13]`` names and waits for its
 ``cfg_ack``. For the aggregate partition it sends the access first and then a
@@ -509,8 +529,9 @@ How soon the ports stop
    * - Slice's ``hdr_ready`` register cleared
      - 6
 
-The top's descriptor output register is cleared at edge 3, or at edge 4 when the
-top registers the synchronized reset once more for its own fan-out. The
+The top registers the synchronized reset once more for its own registers, so
+the descriptor output register and the core side of the register crossing are
+cleared at edge 4. The
 interface promises ``hdr{i}_ready`` and ``desc_valid`` low from the eighth
 edge, so two edges remain on the slice path, for example for a register that
 fans the reset out inside the slice. After the release the same
@@ -534,22 +555,25 @@ reset, or it would do the access again.
 
    * - Step
      - ``clk`` cycles
-   * - The reset passes the core synchronizer, and until then the crossing can
-       still raise its acknowledge
-     - 3
-   * - The management side takes the acknowledge through its synchronizer and
-       withdraws its request, 3 ``mgmt_clk`` cycles or 15 ns
-     - 13
+   * - The reset passes the core synchronizer and the top's own reset
+       register, from which the core side of the crossing is reset, and until
+       then the crossing can still raise its acknowledge
+     - 4
+   * - The acknowledge crosses to the management side, which takes it through
+       its synchronizer and withdraws its request, 3 ``mgmt_clk`` cycles
+       (15 ns), and the request crosses back, with each of the two crossing
+       wires up to 1.176 ns under the crossing's maximum delay, 17.4 ns
+     - 15
    * - The withdrawal passes the core's request synchronizer
      - 3
    * - The stations, which reset a partition three edges after the top, and
        bring back an acknowledge that it sent just before in three more
      - 6
    * - Sum
-     - 25
+     - 28
 
 The release passes the same synchronizer and stations as the assertion, so the
-sum is an upper bound. The interface sets 32 cycles, which leaves 7 cycles over
+sum is an upper bound. The interface sets 32 cycles, which leaves 4 cycles over
 it.
 
 For ``mgmt_rst_n`` the hazard is the core not seeing the request fall. It would
@@ -1585,7 +1609,7 @@ straight above it. Elsewhere the stacks from M5 to M8 keep two cut rows, which
 leaves M6 and M7 tracks under the mesh for the H-tree. Grid bumps are placed
 only where an M9 strap runs within half a pitch, so none stands over the
 notch. The top's IR check counts each partition at the power of its own
-sign-off run (32.5 mW a slice and 29.6 mW for the aggregate in run 08).
+sign-off run (32.6 mW a slice and 29.8 mW for the aggregate in run 21).
 
 A slice draws about 46 mA per rail, which reaches its 37 straps per rail
 (0.12 um wide, 3.86 ohm/um on M5) through the stacks where M8 crosses them.
