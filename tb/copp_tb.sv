@@ -208,6 +208,8 @@ module copp_tb;
   // Register host
   int  host_req_cycle;
   int  host_ack_cycle;
+  realtime host_req_time;
+  realtime host_ack_time;
   int  agg_accesses;
   int  reg_accesses;
   bit  host_busy;
@@ -886,6 +888,7 @@ module copp_tb;
       reg_addr <= request.addr;
       reg_wdata <= request.wdata;
       host_req_cycle = cycle;
+      host_req_time = $realtime;
       host_raises++;
       reg_accesses++;
       if (request.addr[15:13] == UNIT_AGG) begin
@@ -901,6 +904,7 @@ module copp_tb;
           host_result = reg_rdata;
           host_acked = 1'b1;
           host_ack_cycle = cycle;
+          host_ack_time = $realtime;
           break;
         end
       end
@@ -3771,6 +3775,201 @@ module copp_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // skip_slots: aggregate accesses under full load, and the read holding registers
+
+  // Skipped slot monitor. Only skip_slots turns it on, because a full request
+  // queue also refuses a first beat at a slot boundary.
+  bit slot_watch;
+  int slot_beats [4];
+  int slot_first [4];
+  int skip_until [4];
+  int skipped_slots;
+  int last_skip_slice;
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (slot_watch && rst_n) begin
+        if (hdr_ready[s] && cycle <= skip_until[s]) begin
+          fail($sformatf("hdr%0d_ready high in cycle c+%0d of a skipped slot (first beat before it in c)",
+                         s, cycle - slot_first[s]));
+          skip_until[s] = -1;
+        end
+
+        // A slot boundary with a beat offered and refused starts a skipped slot
+        if (cycle == slot_first[s] + 4 && hdr_valid[s] && !hdr_ready[s]) begin
+          skip_until[s] = cycle + 3;
+          skipped_slots++;
+          if (last_skip_slice >= 0 && s != (last_skip_slice + 1) % 4) begin
+            fail($sformatf("slice %0d skipped a slot after slice %0d, expected slice %0d", s,
+                           last_skip_slice, (last_skip_slice + 1) % 4));
+          end
+          last_skip_slice = s;
+        end
+
+        if (hdr_valid[s] && hdr_ready[s]) begin
+          if (slot_beats[s] == 0) begin
+            slot_first[s] = cycle;
+          end
+          slot_beats[s]++;
+          if (hdr_last[s] || slot_beats[s] == 4) begin
+            slot_beats[s] = 0;
+          end
+        end
+      end else begin
+        slot_beats[s] = 0;
+        slot_first[s] = -100;
+        skip_until[s] = -1;
+      end
+    end
+  end
+
+  // Write, read, write elsewhere, then read a high word of a third table
+  task automatic check_read_holding(int unit, int first, int second, int third, string what);
+    logic [15:0] base;
+    base = {3'(unit), 13'd0};
+    write64(base | 16'(first), 64'h1111222233334444);
+    reg_expect(base | 16'(first), 32'h33334444, 32'hFFFFFFFF, {what, " low word"});
+    write64(base | 16'(second), 64'h5555666677778888);
+    reg_expect(base | 16'(third + 1), 32'h11112222, 32'hFFFFFFFF,
+               {what, " high word after a write elsewhere"});
+  endtask
+
+  task automatic timed_read(input logic [15:0] addr, input real bound_ns,
+                            output logic [31:0] data, inout real longest_ns);
+    real taken_ns;
+    reg_rd(addr, data);
+    taken_ns = host_ack_time - host_req_time;
+    if (taken_ns > longest_ns) begin
+      longest_ns = taken_ns;
+    end
+    if (taken_ns > bound_ns) begin
+      fail($sformatf("skip_slots: read of %04h acknowledged after %0.1f ns, bound %0.1f ns",
+                     addr, taken_ns, bound_ns));
+    end
+  endtask
+
+  // One run of back-to-back headers of the given length in all four slices
+  task automatic skip_phase(int beats, real bound_ns);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] expected;
+    real         longest_ns;
+    int          reads;
+    int          end_cycle;
+    bit          reads_done;
+
+    expected = bucket(65535, 4095, 65535);
+    for (int s = 0; s < 4; s++) begin
+      repeat (3) send_shaped(s, 0, beats, 1'b0);
+    end
+    wait (build_done == build_posted);
+    skipped_slots = 0;
+    last_skip_slice = -1;
+    slot_watch = 1'b1;
+    start_all(4'hF);
+    wait_cycles(100);
+
+    // Traffic runs until the reads are done, or a while past their end
+    longest_ns = 0.0;
+    reads = 0;
+    reads_done = 1'b0;
+    end_cycle = cycle + 1500;
+    fork
+      while (!reads_done && cycle < end_cycle + 1000) begin
+        for (int s = 0; s < 4; s++) begin
+          if (pending[s].size() < 3) begin
+            send_shaped(s, 0, beats, 1'b0);
+          end
+        end
+        @(posedge clk);
+      end
+      begin
+        while (cycle < end_cycle) begin
+          timed_read(agg_addr('h200 + 2 * 45), bound_ns, low, longest_ns);
+          if (low != 32'd0) begin
+            fail($sformatf("skip_slots: group bucket 45 low word %08h", low));
+          end
+          timed_read(agg_addr('h200 + 2 * 3), bound_ns, low, longest_ns);
+          timed_read(agg_addr('h200 + 2 * 3 + 1), bound_ns, high, longest_ns);
+          if (({high, low} & 64'hFFFFFFFF_F0000000) != (expected & 64'hFFFFFFFF_F0000000)
+              || low[15:0] > high[23:8]) begin
+            fail($sformatf("skip_slots: group bucket 3 reads %08h%08h", high, low));
+          end
+          timed_read(agg_addr('h300 + 2 * 4), bound_ns, low, longest_ns);
+          timed_read(agg_addr('h300 + 2 * 4 + 1), bound_ns, high, longest_ns);
+          if (({high, low} & 64'hFFFFFFFF_F0000000) != (expected & 64'hFFFFFFFF_F0000000)
+              || low[15:0] > high[23:8]) begin
+            fail($sformatf("skip_slots: queue bucket 4 reads %08h%08h", high, low));
+          end
+          timed_read(agg_addr('h400 + 2 * 120), bound_ns, low, longest_ns);
+          timed_read(agg_addr('h400 + 2 * 120 + 1), bound_ns, high, longest_ns);
+          if ({high, low} != 64'd0) begin
+            fail($sformatf("skip_slots: drop counters of class 120 read %08h%08h", high, low));
+          end
+          timed_read(agg_addr(120), bound_ns, low, longest_ns);
+          if ((low & 32'h00003F3F) != 32'h00000304) begin
+            fail($sformatf("skip_slots: class map 120 reads %08h", low));
+          end
+          reads += 8;
+        end
+        reads_done = 1'b1;
+      end
+    join
+
+    wait_drained(2000, "skip_slots");
+    start_all(4'h0);
+    slot_watch = 1'b0;
+    $display("skip_slots: %0d-beat headers, %0d aggregate reads, longest %0.1f ns, %0d skipped slots",
+             beats, reads, longest_ns, skipped_slots);
+    if (skipped_slots != reads) begin
+      fail($sformatf("skip_slots: %0d skipped slots for %0d aggregate accesses", skipped_slots,
+                     reads));
+    end
+  endtask
+
+  task automatic test_skip_slots();
+    real bound_ns;
+
+    // Bound: about 60 ns per access plus four header slots of four clk cycles
+    bound_ns = 60.0 + 4 * 4 * clk_period_ns;
+
+    // Read holding registers
+    check_read_holding(4, 'h200 + 2 * 5, 'h300 + 2 * 7, 'h400 + 2 * 9, "aggregate holding");
+    for (int s = 0; s < 4; s++) begin
+      check_read_holding(s, 'h400 + 2 * 5, 'h500 + 2 * 7, 'h200 + 2 * 9,
+                         $sformatf("slice %0d holding", s));
+    end
+
+    // Class 120 for every malformed header, with room for one a cycle at every level
+    reg_wr(top_addr(0), 32'd3);
+    for (int s = 0; s < 4; s++) begin
+      set_ctrl(s, 0, 120);
+      set_meter(s, 120, bucket(65535, 4095, 65535));
+    end
+    set_class_map(120, 3, 4);
+    set_group(3, bucket(65535, 4095, 65535));
+    set_queue(4, bucket(65535, 4095, 65535));
+    wait_idle_drivers();
+    start_all(4'h0);
+    wait_cycles(200);
+    clear_tallies();
+    fate_must = 1'b1;
+    latency_check = 1'b1;
+
+    for (int beats = 1; beats <= 3; beats++) begin
+      skip_phase(beats, bound_ns);
+    end
+    for (int s = 0; s < 4; s++) begin
+      check_slice_counts(s, 120, taken_class[s][120], 0, "skip_slots");
+    end
+    check_drop_counts(120, 0, 0, "skip_slots");
+    if (delivered != taken[0] + taken[1] + taken[2] + taken[3]) begin
+      fail($sformatf("skip_slots: %0d descriptors for %0d headers", delivered,
+                     taken[0] + taken[1] + taken[2] + taken[3]));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // One process per run keeps each generated coroutine small
 
   bit test_go;
@@ -3797,6 +3996,15 @@ module copp_tb;
     if (test_name == "poll") begin
       test_poll();
       test_poll_alone();
+      test_skip_slots();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "skip_slots") begin
+      test_skip_slots();
       test_done = 1'b1;
     end
   end
@@ -3883,7 +4091,7 @@ module copp_tb;
 
   initial begin
     wait (test_go);
-    if (!(test_name inside {"workload", "parse", "poll", "cfgload", "fifofull", "malformed", "lookup", "buckets", "flood", "reset_core", "reset_mgmt", "resets"})) begin
+    if (!(test_name inside {"workload", "parse", "poll", "cfgload", "fifofull", "malformed", "lookup", "buckets", "flood", "reset_core", "reset_mgmt", "resets", "skip_slots"})) begin
       fail($sformatf("unknown test '%s'", test_name));
       test_done = 1'b1;
     end
@@ -3955,6 +4163,7 @@ module copp_tb;
       hdr_meta[s] = 32'd0;
       hdr_last[s] = 1'b0;
     end
+    slot_watch = 1'b0;
     clear_tallies();
     shadow_reset();
 
