@@ -35,8 +35,8 @@ would have fitted the 30-cycle latency (28 edges at worst, see *Pipeline
 budgets*), but the descriptor outputs' paths, taken apart under *Minimum
 budgets*, call for none.
 
-Two later RTL changes each have a failing testbench case as their reason (run
-``skip_slots`` of the testbench):
+Two later RTL changes each have a failing testbench case as their reason
+(``test_skip_slots``, part of the testbench's ``poll`` run):
 
 * With all four slices taking one-, two- or three-beat headers in phase at full
   rate, a read of an aggregate bucket was not acknowledged while the traffic
