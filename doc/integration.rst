@@ -121,9 +121,10 @@ section *Registers*.
      - May raise ``reg_req`` again once ``reg_ack`` is low
      - Takes no new request while ``reg_ack`` is high
 
-An access takes about 60 ns when it reaches a slice or the top, and can take
-up to four header slots longer when it reaches the aggregate partition under
-full load.
+An access takes at most 50 ns from the rise of ``reg_req`` to the rise of
+``reg_ack`` when it reaches a slice or the top, and at most 75 ns when it
+reaches the aggregate partition, which under full load waits for the header
+slot that it has a slice skip.
 
 Scan
 ----

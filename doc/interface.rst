@@ -398,9 +398,10 @@ The port is a four-phase handshake on ``mgmt_clk``:
 
 The host takes an access as done on the rise of ``reg_ack``. Once ``reg_ack``
 is high it stays high, with the same read data, until ``reg_req`` falls, even
-if the core is reset in between. An access takes about 60 ns when it reaches a
-slice or the top, and can take up to four header slots longer when it reaches
-the aggregate partition under full load.
+if the core is reset in between. From the rise of ``reg_req`` to the rise of
+``reg_ack`` an access takes at most 50 ns when it reaches a slice or the top,
+and at most 75 ns when it reaches the aggregate partition, which under full
+load waits for the header slot that it has a slice skip.
 
 Each access to the aggregate partition costs one header slot of one slice.
 When the core side issues it, it also tells one slice, in rotation 0, 1, 2, 3,

@@ -438,6 +438,43 @@ The register bus has one access in flight at a time. The top sends
 until a cycle in which no request is waiting, which the skipped slot brings
 about under full load.
 
+The interface's bounds on an access (50 ns, and 75 ns at the aggregate
+partition) come from the RTL's cycle counts. The management side takes
+``reg_req`` at its next edge (5 ns), and the acknowledge passes its
+synchronizer and the ``reg_ack`` register in three ``mgmt_clk`` cycles
+(15 ns). With the two crossing wires of up to 1.176 ns each, that side adds
+22.4 ns. The core side counts ``clk`` cycles from the request's arrival at
+its synchronizer to the rise of its acknowledge.
+
+.. list-table:: Register access, worst case
+   :header-rows: 1
+   :widths: 46 12 42
+
+   * - Unit
+     - ``clk`` cycles
+     - Total
+   * - Top (synchronizer, capture, answer)
+     - 5
+     - 28.2 ns
+   * - Aggregate partition, idle (one station each way, five pipeline
+       stages)
+     - 15
+     - 40.0 ns
+   * - Slice (two stations each way, the meter pipeline, and up to three
+       cycles for a free meter cycle between headers)
+     - 20
+     - 45.9 ns
+   * - Aggregate partition under full load (the skip reaches the slice in
+       five cycles, its slot starts within four, the missing request would
+       have reached the arbiter 16 edges after the slot's first beat, and
+       the requests queued ahead of the gap take up to three more)
+     - 40
+     - 69.4 ns
+
+A host on ``mgmt_clk`` sees these rounded up to its 5 ns edges. The
+testbench's ``skip_slots`` case measured at most 65 ns at the aggregate
+partition under full load with one- to three-beat headers.
+
 Pipeline budgets
 ----------------
 
