@@ -3930,8 +3930,8 @@ module copp_tb;
   task automatic test_skip_slots();
     real bound_ns;
 
-    // Bound: about 60 ns per access plus four header slots of four clk cycles
-    bound_ns = 60.0 + 4 * 4 * clk_period_ns;
+    // Access bound at the aggregate partition
+    bound_ns = 75.0;
 
     // Read holding registers
     check_read_holding(4, 'h200 + 2 * 5, 'h300 + 2 * 7, 'h400 + 2 * 9, "aggregate holding");
