@@ -1759,7 +1759,13 @@ stitched netlists too, since the slices' ``scan_out`` registers still load
    * - poll
      - Register polling of slice and aggregate registers at full rate under
        the full workload. Latency stays at most 30 cycles and header stalls
-       at most one slot per aggregate access.
+       at most one slot per aggregate access. Then all four slices take one-,
+       two- and three-beat headers in phase at full rate while the host reads
+       aggregate buckets, drop counters and the class map: each read is
+       acknowledged within 75 ns, and each skipped slot keeps
+       ``hdr{i}_ready`` low for its four cycles. Last, a high-word read after
+       a high-word write returns the last low-word read's bits 63:32 at the
+       aggregate partition and at each slice.
    * - cfgload
      - Counters cleared and a meter rewritten while that class takes headers
        at full rate

@@ -225,8 +225,11 @@ was built (doc/design_review.rst, R30 to R46). What stands:
   corner-spacing markers against held wires and was dropped. Run 26
   (`runs/26-spare-cells.rst`) built the spares at every level first.
 
-The RTL is frozen as of 538a891 (see *RTL freeze* in doc/spec.rst). No change
-to `rtl/` was needed since.
+The RTL is frozen as of 538a891 (see *RTL freeze* in doc/spec.rst). Two
+changes since, at fb3a725, each have a failing testbench case as their reason:
+a slice's skipped header slot now starts after the low window of a one- to
+three-beat header, and the aggregate partition's read holding register loads
+on reads only.
 
 Closed:
 
