@@ -28,7 +28,7 @@ micron = top.getDefUnits()
 layout = db.Layout()
 layout.dbu = 1 / micron
 cell = layout.create_cell(level)
-layer_names = ("die", "copp_slice", "copp_agg", "memory", "clock", "htree", "tap", "text")
+layer_names = ("die", "copp_slice", "copp_agg", "memory", "spare", "clock", "htree", "tap", "text")
 layers = {name: layout.layer(number, 0) for number, name in enumerate(layer_names, 1)}
 
 
@@ -51,11 +51,14 @@ outline = db.Polygon([db.Point(point.getX(), point.getY()) for point in top.getD
 cell.shapes(layers["die"]).insert(outline)
 die = outline.bbox()
 
-# Partitions with the memories from their own routed databases, and the top's memory
+# Partitions with the memories and spare cells from their own routed databases, and the top's own
 memories = {}
+partition_spares = {}
 for partition in partitions:
-    memories[partition] = [box(inst.getBBox()) for inst in load(f"build/{partition}/7_eco.odb").getInsts()
-                           if inst.getMaster().isBlock()]
+    insts = load(f"build/{partition}/7_eco.odb").getInsts()
+    memories[partition] = [box(inst.getBBox()) for inst in insts if inst.getMaster().isBlock()]
+    partition_spares[partition] = [box(inst.getBBox()) for inst in insts if inst.getName().startswith("spare_")]
+spares = db.Region()
 orientations = {"R0": db.Trans.R0, "R90": db.Trans.R90, "R180": db.Trans.R180, "R270": db.Trans.R270,
                 "MX": db.Trans.M0, "MXR90": db.Trans.M45, "MY": db.Trans.M90, "MYR90": db.Trans.M135}
 taps = []
@@ -68,11 +71,22 @@ for inst in top.getInsts():
         placement = db.Trans(orientations[inst.getOrient()], x, y)
         for memory in memories[master]:
             cell.shapes(layers["memory"]).insert(placement * memory)
+        for spare in partition_spares[master]:
+            spares.insert(placement * spare)
         add_text(inst.getName(), 10, footprint.center())
     elif inst.getMaster().isBlock():
         cell.shapes(layers["memory"]).insert(box(inst.getBBox()))
     elif inst.getName().startswith("htree_tap_"):
         taps.append(box(inst.getBBox()).center())
+    elif inst.getName().startswith("spare_"):
+        spares.insert(box(inst.getBBox()))
+
+# Spare cells
+# A group's cells are drawn grown by 1 um, so that each group shows as one spot.
+cell.shapes(layers["spare"]).insert(spares.sized(1.0 * micron))
+print(f"picture: {spares.count()} spare cells")
+if spares.is_empty():
+    sys.exit(f"picture: no spare cell found in {build}/7_eco.odb or the partitions' databases")
 
 # Clock wires
 # The wires are drawn wider than routed, because a 0.1 um wire is well under a pixel here.
@@ -108,7 +122,8 @@ add_text("50 um", 9, db.Point(die.left + bar + 4 * micron, row), "left")
 add_text(f"die {die.width() / micron:.1f} x {die.height() / micron:.1f} um", 9, db.Point(die.right, row), "right")
 
 row -= 14 * micron
-legend = (("htree", "H-tree"), ("tap", "tap buffer"), ("clock", "other clocks"), ("memory", "memory macro"))
+legend = (("htree", "H-tree"), ("tap", "tap buffer"), ("clock", "other clocks"), ("memory", "memory macro"),
+          ("spare", "spare cells"))
 for column, (name, meaning) in enumerate(legend):
     swatch = db.Point(die.left + column * die.width() // len(legend) + 4 * micron, row)
     if name == "tap":
@@ -127,7 +142,7 @@ view.set_config("text-font", "2")
 view.set_config("apply-text-trans", "true")
 view.show_layout(layout, False)
 view.clear_layers()
-colours = {"die": 0xd6d6d0, "copp_slice": 0x9db2c8, "copp_agg": 0xa7c2a0, "memory": 0x5f5a52,
+colours = {"die": 0xd6d6d0, "copp_slice": 0x9db2c8, "copp_agg": 0xa7c2a0, "memory": 0x5f5a52, "spare": 0x7b3294,
            "clock": 0xf2a65a, "htree": 0xd7191c, "tap": 0x1a1a1a, "text": 0x202020}
 for name in layer_names:
     properties = lay.LayerPropertiesNode()
