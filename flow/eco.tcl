@@ -52,6 +52,25 @@ if {$round == 1} {
     repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
 }
 
+# Drivers of routed nets still over the limit
+# repair_design judges a net by its Steiner tree. In run 28 the slice kept nine scan-enable pins up to
+# 5.6 ps over the limit at FF behind a BUFx24, which has no larger size and whose slew is mostly the
+# wire's, so such a net is split and its far half of loads gets a buffer. A net to an output port gets
+# a buffer beside its driver instead.
+if {$round == 1} {
+    set index 0
+    set beside {}
+    foreach pin [upsize_slew_drivers build/$level/7_eco.slew.rpt] {
+        if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+            lappend beside $pin
+        } else {
+            split_slew_net $pin [incr index]
+        }
+    }
+    buffer_drivers $beside
+    eco_slack_summary slew_repaired
+}
+
 # Setup repair
 # Only a partition that misses setup at SS once routed. Setup usually gains 10 to 45 ps from global
 # route to the routed extraction, but the slice of run 16 reached global route at -20.0 ps (a u_meter

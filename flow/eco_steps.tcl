@@ -230,3 +230,26 @@ proc buffer_drivers {pins} {
             -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
     }
 }
+
+# A net over the slew limit whose driver has no larger size: its far half of loads takes a buffer
+proc split_slew_net {pin index} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu}]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    set loads {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_full_name $load] eq [get_full_name $pin]} continue
+        set box [[sta::sta_to_db_pin $load] getBBox]
+        set x [expr {double([$box xMin]) / $dbu}]
+        set y [expr {double([$box yMin]) / $dbu}]
+        lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $load]
+    }
+    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [lmap load $far {lindex $load 3}] -location [list $x $y] \
+        -buffer_name slew_split_$index -net_name slew_split_net_$index
+    puts [format "eco: %s split, %d of %d loads behind slew_split_%d at (%.1f, %.1f)" [get_full_name $pin] \
+        [llength $far] [llength $loads] $index $x $y]
+}
