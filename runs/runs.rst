@@ -498,3 +498,24 @@ stage did not produce that figure.
      - -
      - -
      - 1,173.2
+
+   * - 28
+     - 24fb8a3 (empty build folder)
+     - copp_slice
+     - RTL changes of fb3a725 with spares and minimum budgets: sign-off FAIL on slew at nine scan-enable pins at FF
+     - +48.2
+     - 0
+     - +4.6
+     - -
+     - 0
+     - 4,829.4
+   * - 28
+     - 24fb8a3 (empty build folder)
+     - copp_agg
+     - RTL changes of fb3a725 with spares and minimum budgets: SIGNOFF PASS
+     - +7.2
+     - 0
+     - +2.6
+     - -
+     - 0
+     - 3,510.8

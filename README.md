@@ -69,13 +69,13 @@ others from the flow's reports or the project's checks named in the table.
 | Flat hold across partition boundaries (FF) | no violation | every boundary met, worst +10.2 ps (`u_agg` to the top) | flat timing, run 21, f7c8c62 | closed |
 | Flat setup (SS) and hold (FF) | at least 0 | +12.9 ps / +4.7 ps in both modes (`runs/flat/`, `runs/reports/21_flat_summary.txt`) | flat timing, run 21, f7c8c62 | closed |
 | SLVT cells | at most 35% of cells at every level | slice 5.1%, aggregate 5.4%, top 0.5% | checks/targets.py, run 21, f7c8c62 | closed |
-| Hold buffers | under 10% of cell area | slice 7.83%, aggregate 4.07%, top 5.91% | checks/targets.py, run 21, f7c8c62 | closed |
+| Hold buffers | under 10% of cell area | slice 7.83%, aggregate 4.07%, top 5.91% by a pattern that left out `pad_hold`'s cells; run 28 with the corrected count: slice 8.10%, aggregate 3.57%, top not built | checks/targets.py, run 21, f7c8c62; run 28, 24fb8a3 | open: the top's figure with the corrected count |
 | Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.237%, aggregate 0.448%; top 2.12% VDD and 2.11% VSS in sign-off, worst at the FIFO memory; summed at each partition 1.81% to 2.28% (`runs/reports/21_targets_ir_fixed.txt`) | sign-off ir, run 21, f7c8c62; checks/targets.py at 24c3451 on run 21 | closed |
 | Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 21, f7c8c62 | closed |
 | Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 87% / 100% | sign-off mutants, run 21, f7c8c62 | closed |
 | Coverage | 90% of lines and branches | slice 98.9% / 97.9%, agg 100% / 100%, top 99.1% / 98.6% | sign-off coverage, run 21, f7c8c62 | closed |
 | One `make signoff` from an empty build folder | SIGNOFF PASS at every level, `make checks` PASS | PASS at every level and `make checks` PASS in one invocation from an empty build folder, 3 h 0 min | run 21, f7c8c62 | closed |
-| Release 1.2: one `make signoff` from an empty build folder with the spares and minimum budgets | SIGNOFF PASS at every level, `make checks` PASS, `--release` PASS | not run; run 24 built the partitions only (aggregate SIGNOFF PASS, slice routed) | run 24, 58ab534 | open |
+| Release 1.2: one `make signoff` from an empty build folder with the spares and minimum budgets | SIGNOFF PASS at every level, `make checks` PASS, `--release` PASS | run 28 with the RTL changes of fb3a725: aggregate SIGNOFF PASS; slice FAIL on `electrical` (nine scan-enable pins 325.6 ps against 320 at FF), fix in fd5eef2 not yet run; top not built | run 28, 24fb8a3 | open |
 | Port budgets, maximum side, against flat figures | flat figure within its budget | every pin within its budget; closest the slice's scan outputs 615.8 / 620 ps and header inputs 638.0 / 670 ps (`runs/flat/budgets_slow.txt`) | flat timing, run 21, f7c8c62 | closed |
 | Port budgets, minimum side | a budget per group | set at run 21's figures at FF less 20 ps, no higher than 0 (`doc/port_budgets.inc`); in run 21, before they were set, 914 pins in five groups read below 0, down to -13.8 ps on the slice's header inputs and -28.8 ps on the descriptor outputs | flat timing, run 21, f7c8c62; budgets at ea8dbea | open, no build against them yet |
 
@@ -93,9 +93,11 @@ lock, design, bench, coverage and mutant checks at every level, the
 four-state reset check (`tests/xcheck/run.sh`), the slice's flow through
 global placement with the floorplan and scan check, and sign-off's early
 checks at every level. It passed on a clean clone with an empty HOME at
-f0bba15 in 44 minutes, beside run 24's detailed route. The later commits
-change documents and add the spare trial (`make spare-trial`), which CI does
-not run.
+60179ea in 38 minutes, beside run 28. The later commits change documents,
+run records and the partition ECO (`flow/eco.tcl`, `flow/eco_steps.tcl`),
+which CI does not run. The spare trial (`make spare-trial`,
+`flow/spare_trial.py`) stays outside the build and CI; it ran at 3f48e95 on
+run 26's slice (run 25).
 
 `make -j4 signoff` builds every level from synthesis and runs sign-off on
 each, then `make checks`. The slice routes on 8 threads and the aggregate
@@ -185,7 +187,23 @@ level, minimum port budgets for every partition port group, `pad_hold`'s
 margin in the unit that OpenSTA reads, a match of the top's register branches
 at FF, a tree stage that repeats exactly, global route repairing hold once on
 its own parasitics, and the merged flow code. Its plan was reviewed before it
-was built (doc/design_review.rst, R30 to R46). What stands:
+was built (doc/design_review.rst, R30 to R46). It also carries the two RTL
+changes of fb3a725 and the testbench case that fails without them. What
+stands:
+
+* Run 28 (`runs/28-new-layout-rtl-fixes.rst`) is `make -j4 signoff` from an
+  empty build folder on a fresh clone of 24fb8a3, with the RTL changes, the
+  spares and the minimum budgets. The aggregate partition gave **SIGNOFF
+  PASS** (28 checks, setup +7.2 ps, hold +2.6 ps, 52.20% with its spares,
+  hold buffers 3.57%). The slice's sign-off failed `electrical`: nine
+  scan-enable pins in `u_capture` reached 325.6 ps at FF against 320, behind a
+  `BUFx24` with no larger size on a 79-load net. Everything else of the slice
+  passed (setup +48.2 ps, hold +4.6 ps, 54.87% with its spares, hold buffers
+  8.10%, bench, coverage, gate-level simulation and mutants), and make
+  stopped there with the top at global route. The partition ECO now splits
+  such a net and buffers its far half of loads (fd5eef2), which left no pin
+  over the limit in a scratch session on run 28's database; no routed ECO has
+  run with it yet.
 
 * Run 22 (`runs/22-tree-stage-repeat.rst`) found why the slice's tree stage did
   not repeat. From one placed slice, two tree-stage sessions wrote
@@ -226,7 +244,8 @@ was built (doc/design_review.rst, R30 to R46). What stands:
   (`runs/26-spare-cells.rst`) built the spares at every level first.
 
 The RTL is frozen as of 538a891 (see *RTL freeze* in doc/spec.rst). Two
-changes since, at fb3a725, each have a failing testbench case as their reason:
+changes since, at fb3a725, each have a failing testbench case as their reason
+(`test_skip_slots` in the `poll` run, which fails on the RTL before them):
 a slice's skipped header slot now starts after the low window of a one- to
 three-beat header, and the aggregate partition's read holding register loads
 on reads only.
@@ -273,9 +292,18 @@ Open (each with its figure in the runs' records):
 
 * Release 1.2 as one uninterrupted `make signoff` from an empty build folder
   on a fresh clone, with SIGNOFF PASS at every level, `make checks` PASS and
-  `--release` PASS. Not run. The tree after run 24 differs from run 24's in
-  the partitions' stages (the output minima 25 ps lower, the review's fixes
-  to the spares stage, the merged flow code), so every stage runs again.
+  `--release` PASS. Run 28 stopped at the slice's sign-off (slew at nine
+  scan-enable pins). The slew fix of fd5eef2 changes both partitions' ECO
+  stages, so they and everything after them run again. The README's targets
+  table stays on run 21, whose RTL lacks the two changes of fb3a725: the new
+  RTL has a signed-off aggregate partition (run 28) and no signed-off slice
+  or top yet.
+* Hold-buffer figures from the corrected count. `checks/targets.py` now also
+  counts the top's put-back feed-through buffers (`hold_budget_r<R>_<N>`) and
+  fails on any other cell named `hold*`. The figures of run 21 in the table
+  (7.83%, 4.07%, 5.91%) were taken by an older pattern that left out
+  `pad_hold`'s cells, and its databases are gone. Run 28's partitions read
+  8.10% and 3.57% with the corrected count; the top has no figure yet.
 * The minimum side of the port budgets (signoff/pending, `port_budgets_min`).
   Each group takes run 21's flat figure at FF less 20 ps, and 25 ps more at an
   output, whose hold the partition's own session times more leniently than
