@@ -87,5 +87,10 @@ The reports are in ``runs/reports/28_copp_slice_signoff.txt`` and
 route already, so its ECO added no measurable area. The signoff.csv rows of
 this run were not kept, since it is not a release.
 
+The corrected hold-buffer count fails on a cell named ``hold*`` of no known
+kind: with a copy of the slice's database, one hold buffer renamed
+``hold_extra_1``, given as the top's, its row read FAIL
+(``runs/reports/28_targets_hold_fail_demo.txt``).
+
 Not done: the top, flat timing against the minimum budgets, ``make checks``,
 the ``--release`` runs and the spare trial on this layout.
