@@ -31,8 +31,10 @@ nets still over the limit after ``repair_design``. It upsizes them where a
 larger size exists (``upsize_slew_drivers``), and otherwise splits the net
 (``split_slew_net``) or, for a net to an output port, puts a buffer beside
 the driver. It has not yet run in a routed ECO: a second ``make
-signoff-copp_slice`` on run 28's build was started at 02:01 and had not
-finished when these records were written.
+signoff-copp_slice`` on run 28's build was started at 02:01. Its ECO split
+the net (40 of 79 loads behind ``slew_split_1``) and read 0 pins over the
+limit before routing, its first routing attempt stopped on DRT-1231 again,
+and it was stopped during the second attempt at 02:40.
 
 Stage times
 -----------
