@@ -87,8 +87,8 @@ clock. Each clock must run for the whole of its reset.
      - ``reg_ack`` is low from the third ``mgmt_clk`` edge after the fall.
        ``reg_req`` may be raised in the first cycle after the rise.
 
-The register port starts no access until 300 ``clk`` cycles after the core
-leaves reset. Both resets together act as each alone, and ``mgmt_rst_n`` does
+The register port starts no access until 300 ``clk`` cycles after ``rst_n``
+rises, as *Consuegra-CoPP interface*, section *Resets*, gives. Both resets together act as each alone, and ``mgmt_rst_n`` does
 not disturb header traffic. What a reset does to an access in flight is given
 in *Consuegra-CoPP interface*, section *Resets*.
 
