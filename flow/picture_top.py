@@ -122,7 +122,7 @@ add_text("50 um", 9, db.Point(die.left + bar + 4 * micron, row), "left")
 add_text(f"die {die.width() / micron:.1f} x {die.height() / micron:.1f} um", 9, db.Point(die.right, row), "right")
 
 row -= 14 * micron
-legend = (("htree", "H-tree"), ("tap", "tap buffer"), ("clock", "other clocks"), ("memory", "memory macro"),
+legend = (("htree", "H-tree"), ("tap", "tap buffer"), ("clock", "other clocks"), ("memory", "memory"),
           ("spare", "spare cells"))
 for column, (name, meaning) in enumerate(legend):
     swatch = db.Point(die.left + column * die.width() // len(legend) + 4 * micron, row)
