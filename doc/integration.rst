@@ -11,9 +11,9 @@ registers is specified in *Consuegra-CoPP interface*, and how it is built in
 *Consuegra-CoPP specification*. These notes give what the chip team needs to
 place, connect, time and test it.
 
-Every level passes sign-off in run 21 (release 1.1), one uninterrupted
-``make signoff`` from an empty build folder (see ``runs/runs.rst``), and the
-views below are written from those databases.
+Every level passes sign-off in run 29 (see ``runs/runs.rst``), whose layout
+carries the RTL changes of fb3a725, and the views below are written from
+those databases.
 A figure that names an earlier run comes from that run. Open items are listed
 at the end.
 
@@ -132,8 +132,8 @@ Scan
 The block has full scan in 21 chains of at most 2,000 flops, one clock each.
 In ``shift`` both clocks run at 100 MHz from their own pins and ``scan_en`` is
 1. The chains invert, because the scan flop has only an inverted output. The
-lengths are those that the scan shift simulation traced in run 21's final
-netlists, and it passed on every chain (``runs/reports/21_scan_shift.txt``).
+lengths are those that the scan shift simulation traced in run 29's final
+netlists, and it passed on every chain (``runs/reports/29_scan_shift.txt``).
 
 =====  ============  =====  ============  =================================
 Chain  Owner         Flops  Clock         Ports
@@ -141,19 +141,19 @@ Chain  Owner         Flops  Clock         Ports
 0      ``u_slice0``  1,749  ``clk``       ``scan_in[0]``, ``scan_out[0]``
 1      ``u_slice0``  1,749  ``clk``       ``scan_in[1]``, ``scan_out[1]``
 2      ``u_slice0``  1,749  ``clk``       ``scan_in[2]``, ``scan_out[2]``
-3      ``u_slice0``  1,746  ``clk``       ``scan_in[3]``, ``scan_out[3]``
+3      ``u_slice0``  1,747  ``clk``       ``scan_in[3]``, ``scan_out[3]``
 4      ``u_slice1``  1,749  ``clk``       ``scan_in[4]``, ``scan_out[4]``
 5      ``u_slice1``  1,749  ``clk``       ``scan_in[5]``, ``scan_out[5]``
 6      ``u_slice1``  1,749  ``clk``       ``scan_in[6]``, ``scan_out[6]``
-7      ``u_slice1``  1,746  ``clk``       ``scan_in[7]``, ``scan_out[7]``
+7      ``u_slice1``  1,747  ``clk``       ``scan_in[7]``, ``scan_out[7]``
 8      ``u_slice2``  1,749  ``clk``       ``scan_in[8]``, ``scan_out[8]``
 9      ``u_slice2``  1,749  ``clk``       ``scan_in[9]``, ``scan_out[9]``
 10     ``u_slice2``  1,749  ``clk``       ``scan_in[10]``, ``scan_out[10]``
-11     ``u_slice2``  1,746  ``clk``       ``scan_in[11]``, ``scan_out[11]``
+11     ``u_slice2``  1,747  ``clk``       ``scan_in[11]``, ``scan_out[11]``
 12     ``u_slice3``  1,749  ``clk``       ``scan_in[12]``, ``scan_out[12]``
 13     ``u_slice3``  1,749  ``clk``       ``scan_in[13]``, ``scan_out[13]``
 14     ``u_slice3``  1,749  ``clk``       ``scan_in[14]``, ``scan_out[14]``
-15     ``u_slice3``  1,746  ``clk``       ``scan_in[15]``, ``scan_out[15]``
+15     ``u_slice3``  1,747  ``clk``       ``scan_in[15]``, ``scan_out[15]``
 16     ``u_agg``     1,620  ``clk``       ``scan_in[16]``, ``scan_out[16]``
 17     ``u_agg``     1,620  ``clk``       ``scan_in[17]``, ``scan_out[17]``
 18     ``u_agg``     1,620  ``clk``       ``scan_in[18]``, ``scan_out[18]``
@@ -240,15 +240,16 @@ extracted tree (doc/spec.rst, *Clock tree*). The arrivals below are at the taps 
 
 .. include:: taps.inc
 
-At SS the taps spread 9.8 ps (9.5 ps at TT and 10.1 ps at FF), against
-20 ps. From the ``clk`` pin to the registers the insertion is 439.1 to
-483.4 ps at SS in the tap report, which takes a partition's own insertion
+At SS the taps spread 12.7 ps (11.3 ps at TT and 15.1 ps at FF), against
+20 ps. From the ``clk`` pin to the registers the insertion is 453.6 to
+496.3 ps at SS in the tap report, which takes a partition's own insertion
 from its model. Flat timing traces every register and finds the latest at
-454.3 ps at SS, within the 595 ps limit, and a skew across the hierarchy of
-39.1 ps at SS and 41.8 ps at FF against 100 ps (run 21). The top's ECO
+481.3 ps at SS, within the 595 ps limit, and a skew across the hierarchy of
+56.3 ps at SS and 50.0 ps at FF against 100 ps (run 29). The top's ECO
 matches its register branches to the partitions' mean arrival at SS after
-the tap compensation (doc/spec.rst, *Clock tree*), and they lie 11.2 ps
-before to 8.6 ps after it. At FF they lie 6.8 to 28.7 ps before it.
+the tap compensation (doc/spec.rst, *Clock tree*), and they lie 8.6 ps
+before to 10.8 ps after it. At FF they lie 0.7 to 22.5 ps before it
+(``runs/reports/29_branches.rpt``).
 
 Views
 -----
@@ -256,7 +257,7 @@ Views
 ``make views`` writes the views of every level from its final database.
 Paths are under ``build/``, and ``LEVEL`` is ``copp_slice``, ``copp_agg`` or
 ``copp_top``. The partitions' views come from their databases after the hold
-ECO (run 21), and the top's from its database after the routed ECO. The memories
+ECO (run 29), and the top's from its database after the routed ECO. The memories
 have a typical timing view only, which serves at SS and FF under a 10% derate.
 Every figure that the Liberty models give is therefore an estimate, although
 their arcs begin or end at registers and the memories enter only through the
@@ -328,7 +329,7 @@ sign-off's: at SS in ``func`` +12.9 ps for the slice, +35.9 ps for the
 aggregate partition and +50.1 ps for the top; at FF +3.1, +3.5 and
 +8.6 ps. No tool other than OpenROAD has read the views.
 
-The top's models (run 21) give these requirements and delays at its pins,
+The top's models (run 29) give these requirements and delays at its pins,
 measured from the edge at ``clk`` or ``mgmt_clk``. Each is the worst over the group's
 bits and both edges, and the clock-to-output is taken at the SDC's 4 fF load.
 The core clock's insertion of about 450 ps to the partitions' registers is
@@ -338,10 +339,10 @@ why the header inputs need about 300 ps of hold at the pin at SS.
 
 The models describe ``func`` only. ``scan_en`` is held at 0 there and has no
 arcs, and the resets have setup arcs alone. The clock tree path attributes of
-the top's models do not describe the block's tree. At SS they give 175.7 ps
-as the minimum and 190.4 ps as the maximum rise for ``clk`` (run 21), while
-the tap report puts the taps 207.4 to 217.2 ps and the registers 439.1 to
-483.4 ps after the pin. Use the insertion under *Clock tree*
+the top's models do not describe the block's tree. At SS they give 185.9 ps
+as the minimum and 200.2 ps as the maximum rise for ``clk`` (run 29), while
+the tap report puts the taps 214.5 to 227.2 ps and the registers 453.6 to
+496.3 ps after the pin. Use the insertion under *Clock tree*
 to balance the chip's tree.
 
 Port budgets
@@ -455,14 +456,17 @@ is judged against its own plan, since the counts then fall.
 What is open
 ------------
 
-Each item stands with its figure in the records of runs 20 and 21.
+Each item stands with its figure in the record of run 29.
 
-* The partitions' minimum port budgets are set from run 21's figures (see
-  *Port budgets*), and no partition has been built against them yet. In
-  run 21, 914 pins in five groups read below the old minimum of 0 at FF, down
-  to -13.8 ps on the slice's header inputs and -28.8 ps on the aggregate
-  partition's descriptor outputs, while every boundary hold is met (worst
-  +10.2 ps). Every maximum budget is met in run 21.
+* Every partition port group is within its minimum budget at FF and its
+  maximum budget at SS in run 29's flat timing (``runs/flat/budgets_*.txt``).
+  The nearest are the slice's header inputs, -16.2 ps against a minimum of
+  -35 ps and 639.8 ps against a maximum of 670 ps. A top other than this one
+  has to measure its own figures.
+* The top's register branches lie up to 22.5 ps before the partitions' mean
+  arrival at FF, since the branch match at FF stops at the budget guards and
+  the hold floor (``runs/reports/29_branches.rpt``); every boundary hold is
+  met in flat timing, the worst by +17.1 ps (``u_slice1`` to the top).
 * The views carry the limits noted above: the abstract's bounding box, the
   top's clock tree path attributes, and the sign-off tool's procedures that
   the SDCs source.

@@ -1290,20 +1290,21 @@ about 3 um for the moves of a later build:
      - Figure
      - Margin
    * - ``copp_slice``
-     - 19.0 to 20.5 um (routed, run 26)
+     - 20.3 to 21.2 um (routed, run 29)
      - 24 um
-     - 3.5 um
+     - 2.8 um
    * - ``copp_agg``
-     - 17.5 to 18.3 um (routed)
+     - 17.7 to 18.5 um (routed, run 29)
      - 21 um
-     - 2.7 um
+     - 2.5 um
    * - ``copp_top``
-     - 81.0 to 82.9 um (global route on estimated views, run 26)
+     - 78.4 to 80.3 um (routed, run 29)
      - 88 um
-     - 5.1 um
+     - 7.7 um
 
-The top's margin is larger because its partitions' routed views will change
-the top's placement, which run 26 could not yet measure. The top's rows are thin strips (the 478 um
+The top's figure was set with a larger margin because the partitions' routed
+views move the top's placement; on estimated views it read 81.0 to 82.9 um at
+global route (run 26). The top's rows are thin strips (the 478 um
 header strip below the slices, the three channels, the station band and the
 two strips of the short arm), which is why its figure is four times the
 partitions'. Its farthest point is the north-west corner of the register
@@ -1646,7 +1647,7 @@ straight above it. Elsewhere the stacks from M5 to M8 keep two cut rows, which
 leaves M6 and M7 tracks under the mesh for the H-tree. Grid bumps are placed
 only where an M9 strap runs within half a pitch, so none stands over the
 notch. The top's IR check counts each partition at the power of its own
-sign-off run (32.6 mW a slice and 29.8 mW for the aggregate in run 21).
+sign-off run (32.6 mW a slice and 29.7 mW for the aggregate in run 29).
 
 A slice draws about 46 mA per rail, which reaches its 37 straps per rail
 (0.12 um wide, 3.86 ohm/um on M5) through the stacks where M8 crosses them.
