@@ -471,7 +471,7 @@ Rows R30 to R46 give the result. The review quoted run 21's flat timing
        area off (hold buffers 7.83% to 7.48%) and raised setup at global
        route from -20.0 to +17.5 ps
      - Run 24: the slice with spares and the first minima 54.77% at global
-       route. The final minima with the spares: planned
+       route. Run 29, the final minima with the spares routed: 54.88%
    * - R39
      - The descriptor pins do need pads once routed
      - Run 21's flat slack of +11.6 ps at a figure of -28.8 ps leaves the
@@ -482,8 +482,9 @@ Rows R30 to R46 give the result. The review quoted run 21's flat timing
        timing (27.2 and 25.5 ps on two routed outputs), so every output
        minimum takes 25 ps more margin (descriptor -75 ps), and the pads go
        in at the tree stage and global route
-     - Run 23 (the first minima routed, no ECO cell). The final minima
-       routed: planned
+     - Run 23 (the first minima routed, no ECO cell). Run 29, the final
+       minima routed: the descriptor group at -36.3 ps in flat timing at FF
+       against -75, every group within its minimum
    * - R40
      - CI and the early checks never see the spares
      - ``ci-flow``, ``ci-early`` and global placement's ``check_setup`` read
@@ -492,8 +493,8 @@ Rows R30 to R46 give the result. The review quoted run 21's flat timing
      - Medium
      - ``check-LEVEL`` runs the spare check on ``4_place.odb``, and CI's flow
        check and early checks read the placed slice
-     - ``check-copp_slice`` by hand on run 24's placed slice (PASS). CI:
-       planned
+     - ``check-copp_slice`` by hand on run 24's placed slice (PASS). CI runs
+       it in ``ci-flow``, which passed on a clean clone at 60179ea
    * - R41
      - The spare check's failure on a missing group is not wired up
      - ``checks/spares_remove_group.py`` was named by no target or record
@@ -508,9 +509,10 @@ Rows R30 to R46 give the result. The review quoted run 21's flat timing
        while ``flow/spare_levels.csv`` set 21 and 88 um
      - Medium
      - The specification gives each limit with its measured figure and
-       margin (slice 20.5 against 24, aggregate 18.3 against 21, top 82.9
-       against 88 um)
-     - Run 26 and run 24 (``make spares``)
+       margin (run 29: slice 21.2 against 24, aggregate 18.5 against 21, top
+       80.3 against 88 um)
+     - Runs 24 and 26 set the limits; run 29 measured them routed at every
+       level (``make spares``, ``runs/reports/29_spares.txt``)
    * - R43
      - The reset flop is not a cell the netlists use
      - ``DFFASRHQN*`` is barred from synthesis and repair, and every register
@@ -538,8 +540,9 @@ Rows R30 to R46 give the result. The review quoted run 21's flat timing
      - Low
      - A group needs room in an adjacent row, and the top's groups keep off
        fixed cells and the H-tree's buffer places
-     - Copies of the globally placed databases (0 overlaps). A build with the
-       new stage: planned
+     - Copies of the globally placed databases (0 overlaps). Run 29's top,
+       built with the stage: ``make spares`` PASS and sign-off's placement
+       check PASS
    * - R46
      - The check accepts PLACED spare cells
      - A later stage that reset the spares' placement status would pass

@@ -323,11 +323,11 @@ session checks that the abstract's pins, the model's ports and the netlist's
 ports are the same, that the netlist links to the cell, memory and partition
 views, that the SPEF annotates every driver with a load, that the mode's SDC
 reads without a warning, that every register has a clock, and that the mean
-arrival file parses. Run 21's views pass all 18 sessions
-(``runs/reports/21_check_views.txt``), and their worst slacks equal
-sign-off's: at SS in ``func`` +12.9 ps for the slice, +35.9 ps for the
-aggregate partition and +50.1 ps for the top; at FF +3.1, +3.5 and
-+8.6 ps. No tool other than OpenROAD has read the views.
+arrival file parses. Run 29's views pass all 18 sessions
+(``runs/reports/29_check_views.txt``), and their worst slacks equal
+sign-off's: at SS in ``func`` +48.2 ps for the slice, +7.2 ps for the
+aggregate partition and +46.3 ps for the top; at FF +4.7, +2.6 and
++9.4 ps. No tool other than OpenROAD has read the views.
 
 The top's models (run 29) give these requirements and delays at its pins,
 measured from the edge at ``clk`` or ``mgmt_clk``. Each is the worst over the group's

@@ -519,3 +519,33 @@ stage did not produce that figure.
      - -
      - 0
      - 3,510.8
+   * - 29
+     - 1d144c5 and b75eb2b (run 28's build folder)
+     - copp_slice
+     - slew split in the ECO (fd5eef2): SIGNOFF PASS, recorded, and under ``--release``
+     - +48.2
+     - 0
+     - +4.7
+     - -
+     - 0
+     - 4,829.7
+   * - 29
+     - 1d144c5 and b75eb2b (run 28's build folder)
+     - copp_agg
+     - ECO again, byte for byte run 28's: SIGNOFF PASS, recorded, and under ``--release``
+     - +7.2
+     - 0
+     - +2.6
+     - -
+     - 0
+     - 3,510.8
+   * - 29
+     - b75eb2b (run 28's build folder)
+     - copp_top
+     - routed ECO in two rounds: SIGNOFF PASS, recorded, and under ``--release``; ``make checks`` PASS
+     - +46.3
+     - 0
+     - +9.4
+     - -
+     - 0
+     - 1,195.5

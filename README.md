@@ -9,22 +9,24 @@ protocol-group and a CPU-queue bucket to every conforming packet and sends a
 `copp_slice` hardened once and placed four times, `copp_agg`, and the top
 `copp_top` on an L-shaped outline, with 20 SRAM macros.
 
-<img src="runs/img/21_copp_top_overview.png" alt="The routed L of run 21: four slices, the aggregate partition, the memories, and the H-tree in red with its tap buffers" width="800">
+<img src="runs/img/29_copp_top_overview.png" alt="The routed L of run 29: four slices, the aggregate partition, the memories, the spare cells and the H-tree in red with its tap buffers" width="800">
 
-The routed top of run 21 (release 1.1), drawn by `make picture-copp_top`: the
-four slices along the south edge, the aggregate partition in the short arm,
-the 20 memories, and the core clock's H-tree in red with its tap buffers.
+The routed top of run 29, drawn by `make picture-copp_top`: the four slices
+along the south edge, the aggregate partition in the short arm, the 20
+memories, the spare cells in purple, and the core clock's H-tree in red with
+its tap buffers.
 
-Release 1.1 is run 21: one uninterrupted `make signoff` from an empty build
-folder on a fresh clone of f7c8c62, which gives **SIGNOFF PASS** at every
-level, and `make checks` passes (flat timing with the port budgets, the 30
-target rows, the grid estimate and the scan shift), in 3 hours. Each level
-also passes under `signoff run --release`. The design is signed off, and
-every partition pin is within its maximum port budget. Release 1.1 changes
-only the top's routed ECO: it matches the top's register branches to the
-partitions' mean arrival again after the tap compensation, and repairs the
-partitions' port budgets on the top's side. See *Status*, *Release 1.1* and
-*Release 1.0*.
+The design as it stands, with the RTL changes of fb3a725, is run 29: every
+level gives **SIGNOFF PASS**, recorded and under `signoff run --release`,
+and `make checks` passes (flat timing with the port budgets, the 30 target
+rows, the grid estimate, the scan shift and the spare cells). Every partition
+pin is within both its maximum and its minimum port budget, and
+signoff/pending is empty. Run 29 went on from run 28's build folder, which
+was one `make signoff` from an empty build folder; a stage reruns only when
+the content of its inputs changes, so the partitions' stages up to their
+final databases are run 28's, and their ECOs and everything after ran again.
+It is therefore not a release: the latest release is 1.1 (run 21), whose RTL
+lacks the two changes. See *Status*, *Release 1.1* and *Release 1.0*.
 
 ## Documents
 
@@ -42,42 +44,44 @@ Timing is at SS (0.63 V, 100 C) with 5% derates and 35 ps setup uncertainty,
 hold at FF. Every SRAM timing figure rests on the memories' typical-only
 models and is an estimate. Sign-off figures come from `signoff run`; the
 others from the flow's reports or the project's checks named in the table.
+Figures come from run 29 at b75eb2b (`runs/29-slew-split-signoff.rst`) unless
+the row names another run.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Verdicts per 1,000 cycles (workload) | at least 1000 | 1000 | sign-off bench, run 21, f7c8c62 | closed |
-| Header to descriptor latency | at most 30 cycles | 28 | sign-off bench, run 21, f7c8c62 | closed |
-| Slice cells, synthesis and placement (`RULES` 24) | about 24,000 | 20,819 and 21,467 (27,015 placed after the tree and routing, run 21) | run 08, afcb2fa; run 21, f7c8c62 | estimate |
-| Aggregate cells, synthesis and placement | about 18,000 | 17,869 and 18,549 (21,340 placed after routing, run 21) | run 08, afcb2fa; run 21, f7c8c62 | estimate |
-| Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,788 (7,727 placed after routing, run 21) | run 17, eaf7e97; run 21, f7c8c62 | estimate |
-| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, recorded; **PASS** under `--release` (29) | run 21, f7c8c62 | closed |
-| copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, recorded; **PASS** under `--release` (29) | run 21, f7c8c62 | closed |
-| copp_top sign-off verdict | SIGNOFF PASS | **PASS**, 29 checks, recorded; **PASS** under `--release` (30) | run 21, f7c8c62 | closed |
-| Setup / hold slack, copp_slice (sign-off) | at least 0 | +12.9 / +3.1 ps | run 21, f7c8c62 | closed |
-| Setup / hold slack, copp_agg (sign-off) | at least 0 | +35.9 / +3.5 ps | run 21, f7c8c62 | closed |
-| Setup / hold slack, copp_top (sign-off) | at least 0 | +50.1 / +8.6 ps | run 21, f7c8c62 | closed |
-| Utilization, routed slice / aggregate | 54% / 52% | 54.42% / 52.10% | run 21, f7c8c62 | closed |
-| Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,949.8 / 8,622.0 | run 21, f7c8c62 | closed |
-| Spare cells at every level (doc/spec.rst, *Spare cells*) | 28 / 22 / 15 groups, each kind within 24 / 21 / 88 um of every row, utilization within 55.0% / 53.0% | aggregate through sign-off with its spares, 17.5 to 18.3 um, 52.36% (run 24); slice on its routed final database 54.77%, spare check PASS, ECO not finished (run 24); top 81.0 to 82.9 um at global route on estimated views (run 26); a metal-only change on the slice's spares, `frozen` with base layers PASS (run 25) | run 24, 58ab534; run 25, 3f48e95; run 26, 53d0f5f | open: the slice's and the top's routed ECO, DRC and LVS with spares |
-| Channels between partitions | at most 12 um | 10.37 um (slices), 11.88 um (aggregate) | checks/targets.py, run 21, f7c8c62 | closed |
-| Tap arrival spread | at most 20 ps | 9.8 / 9.5 / 10.1 ps at SS / TT / FF after the routed ECO's compensation and retune (`runs/reports/21_taps.rpt`) | run 21, f7c8c62 | closed |
-| Insertion delay (flat, SS) | at most 595 ps | 454.3 ps, latest register | flat timing, run 21, f7c8c62 | closed |
-| Mean register latency inside a partition (SS, from its clk pin) | at most 250 ps | slice 240.4 ps, aggregate 229.6 ps | views, run 21, f7c8c62 | closed |
-| Skew in a partition (flat, SS) | at most 80 ps | slice 32.4 ps, aggregate 22.2 ps | flat timing, run 21, f7c8c62 | closed |
-| Skew across the hierarchy (flat) | at most 100 ps | 39.1 ps at SS, 41.8 ps at FF | flat timing, run 21, f7c8c62 | closed |
-| Top's register branches against the partitions' mean arrival at FF | reported, no limit (`fast branch range` in `7_eco.hold`, each branch in `7_eco.branches.rpt`) | run 21: -28.7 to -6.8 ps, matched at SS only; run 27 on estimated partition views, not a release figure: -17.1 to +12.4 ps before the ECO, -8.7 to +3.9 ps after its second round | routed ECO, run 21, f7c8c62; run 27, 1232139 | open |
-| Flat hold across partition boundaries (FF) | no violation | every boundary met, worst +10.2 ps (`u_agg` to the top) | flat timing, run 21, f7c8c62 | closed |
-| Flat setup (SS) and hold (FF) | at least 0 | +12.9 ps / +4.7 ps in both modes (`runs/flat/`, `runs/reports/21_flat_summary.txt`) | flat timing, run 21, f7c8c62 | closed |
-| SLVT cells | at most 35% of cells at every level | slice 5.1%, aggregate 5.4%, top 0.5% | checks/targets.py, run 21, f7c8c62 | closed |
-| Hold buffers | under 10% of cell area | slice 7.83%, aggregate 4.07%, top 5.91% by a pattern that left out `pad_hold`'s cells; run 28 with the corrected count: slice 8.10%, aggregate 3.57%, top not built | checks/targets.py, run 21, f7c8c62; run 28, 24fb8a3 | open: the top's figure with the corrected count |
-| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.237%, aggregate 0.448%; top 2.12% VDD and 2.11% VSS in sign-off, worst at the FIFO memory; summed at each partition 1.81% to 2.28% (`runs/reports/21_targets_ir_fixed.txt`) | sign-off ir, run 21, f7c8c62; checks/targets.py at 24c3451 on run 21 | closed |
-| Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 21, f7c8c62 | closed |
-| Mutants caught (of 30, control of 20) | 85%, 70% | slice 87% / 80%, agg 87% / 100%, top 87% / 100% | sign-off mutants, run 21, f7c8c62 | closed |
-| Coverage | 90% of lines and branches | slice 98.9% / 97.9%, agg 100% / 100%, top 99.1% / 98.6% | sign-off coverage, run 21, f7c8c62 | closed |
-| One `make signoff` from an empty build folder | SIGNOFF PASS at every level, `make checks` PASS | PASS at every level and `make checks` PASS in one invocation from an empty build folder, 3 h 0 min | run 21, f7c8c62 | closed |
-| Release 1.2: one `make signoff` from an empty build folder with the spares and minimum budgets | SIGNOFF PASS at every level, `make checks` PASS, `--release` PASS | run 28 with the RTL changes of fb3a725: aggregate SIGNOFF PASS; slice FAIL on `electrical` (nine scan-enable pins 325.6 ps against 320 at FF), fix in fd5eef2 not yet run; top not built | run 28, 24fb8a3 | open |
-| Port budgets, maximum side, against flat figures | flat figure within its budget | every pin within its budget; closest the slice's scan outputs 615.8 / 620 ps and header inputs 638.0 / 670 ps (`runs/flat/budgets_slow.txt`) | flat timing, run 21, f7c8c62 | closed |
-| Port budgets, minimum side | a budget per group | set at run 21's figures at FF less 20 ps, no higher than 0 (`doc/port_budgets.inc`); in run 21, before they were set, 914 pins in five groups read below 0, down to -13.8 ps on the slice's header inputs and -28.8 ps on the descriptor outputs | flat timing, run 21, f7c8c62; budgets at ea8dbea | open, no build against them yet |
+| Verdicts per 1,000 cycles (workload) | at least 1000 | 1000 | sign-off bench, run 29, b75eb2b | closed |
+| Header to descriptor latency | at most 30 cycles | 28 | sign-off bench, run 29, b75eb2b | closed |
+| Slice cells, synthesis and placement (`RULES` 24) | about 24,000 | 20,793 and 21,775 (27,464 placed after the tree and routing) | run 28, 24fb8a3; run 29 | estimate |
+| Aggregate cells, synthesis and placement | about 18,000 | 17,896 and 18,791 (21,348 placed after routing) | run 28, 24fb8a3; run 29 | estimate |
+| Top's own cells, synthesis and placement | about 10,000 | 4,309 and 4,936 (7,623 placed after routing) | run 28, 24fb8a3; run 29 | estimate |
+| copp_slice sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, recorded; **PASS** under `--release` (29) | run 29, b75eb2b | closed |
+| copp_agg sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks, recorded; **PASS** under `--release` (29) | run 29, b75eb2b | closed |
+| copp_top sign-off verdict | SIGNOFF PASS | **PASS**, 29 checks, recorded; **PASS** under `--release` (30) | run 29, b75eb2b | closed |
+| Setup / hold slack, copp_slice (sign-off) | at least 0 | +48.2 / +4.7 ps | run 29, b75eb2b | closed |
+| Setup / hold slack, copp_agg (sign-off) | at least 0 | +7.2 / +2.6 ps | run 29, b75eb2b | closed |
+| Setup / hold slack, copp_top (sign-off) | at least 0 | +46.3 / +9.4 ps | run 29, b75eb2b | closed |
+| Utilization, routed slice / aggregate | 54% / 52%, within one point | 54.88% / 52.20% with the spares (54.54% / 51.79% without) | checks/targets.py, run 29, b75eb2b | closed |
+| Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,949.8 / 8,622.0 | run 29, b75eb2b | closed |
+| Spare cells at every level (doc/spec.rst, *Spare cells*) | 28 / 22 / 15 groups, each kind within 24 / 21 / 88 um of every row, utilization within 55.0% / 53.0% | 28 / 22 / 15 groups (280 / 220 / 150 cells); nearest cell of each kind within 20.3 to 21.2 um / 17.7 to 18.5 um / 78.4 to 80.3 um; 54.88% / 52.20%; in every level's GDS, DRC and LVS of sign-off; a metal-only change on them passed `frozen` on run 26's slice (run 25) | `make spares`, run 29, b75eb2b; run 25, 3f48e95 | closed; the trial was not repeated on run 29's slice |
+| Channels between partitions | at most 12 um | 10.37 um (slices), 11.88 um (aggregate) | checks/targets.py, run 29, b75eb2b | closed |
+| Tap arrival spread | at most 20 ps | 12.7 / 11.3 / 15.1 ps at SS / TT / FF after the routed ECO (`runs/reports/29_taps.rpt`) | run 29, b75eb2b | closed |
+| Insertion delay (flat, SS) | at most 595 ps | 481.3 ps, latest register | flat timing, run 29, b75eb2b | closed |
+| Mean register latency inside a partition (SS, from its clk pin) | at most 250 ps | slice 246.5 ps, aggregate 233.4 ps | views, run 29, b75eb2b | closed |
+| Skew in a partition (flat, SS) | at most 80 ps | slice 48.1 ps, aggregate 21.8 ps | flat timing, run 29, b75eb2b | closed |
+| Skew across the hierarchy (flat) | at most 100 ps | 56.3 ps at SS, 50.0 ps at FF | flat timing, run 29, b75eb2b | closed |
+| Top's register branches against the partitions' mean arrival | reported, no limit (`runs/reports/29_branches.rpt`) | -8.6 to +10.8 ps at SS, -22.5 to -0.7 ps at FF | routed ECO, run 29, b75eb2b | reported |
+| Flat hold across partition boundaries (FF) | no violation | every boundary met, worst +17.1 ps (`u_slice1` to the top) | flat timing, run 29, b75eb2b | closed |
+| Flat setup (SS) and hold (FF) | at least 0 | +7.2 ps / +2.8 ps in both modes (`runs/flat/`, `runs/reports/29_flat_summary.txt`) | flat timing, run 29, b75eb2b | closed |
+| SLVT cells | at most 35% of cells at every level | slice 4.9%, aggregate 5.2%, top 1.7% | checks/targets.py, run 29, b75eb2b | closed |
+| Hold buffers | under 10% of cell area | slice 8.10%, aggregate 3.57%, top 3.59% (every cell that the flow inserts or puts back) | checks/targets.py, run 29, b75eb2b | closed |
+| Static IR drop | 0.5% per partition, 2.5% at the top, 3% summed per rail at each partition | slice 0.237%, aggregate 0.448%, top 2.12% in sign-off; summed at each partition 1.82% to 2.29% (`runs/reports/29_targets.txt`) | sign-off ir and checks/targets.py, run 29, b75eb2b | closed |
+| Slice to aggregate | at most 3 cycles | 3 for every slice (netlist trace of the routed top) | checks/targets.py, run 29, b75eb2b | closed |
+| Mutants caught (of 30, control of 20) | 85%, 70% | slice 86.7% / 80%, agg 86.7% / 100%, top 86.7% / 100% | sign-off mutants, run 29, b75eb2b | closed |
+| Coverage | 90% of lines and branches | slice 98.9% / 97.9%, agg 100% / 100%, top 99.2% / 98.6% | sign-off coverage, run 29, b75eb2b | closed |
+| Port budgets, maximum side, against flat figures (SS) | flat figure within its budget | every pin within its budget; nearest the aggregate partition's station inputs 429.5 / 445 ps and the slice's header inputs 639.8 / 670 ps (`runs/flat/budgets_slow.txt`) | flat timing, run 29, b75eb2b | closed |
+| Port budgets, minimum side, against flat figures (FF) | flat figure within its budget | every pin within its budget; nearest the slice's header inputs -16.2 / -35 ps and station outputs -14.6 / -50 ps (`runs/flat/budgets_fast.txt`) | flat timing, run 29, b75eb2b | closed |
+| One `make signoff` from an empty build folder | SIGNOFF PASS at every level, `make checks` PASS | release 1.1: PASS at every level and `make checks` PASS in one invocation, 3 h 0 min (run 21). Run 29 went on from run 28's build folder | run 21, f7c8c62 | closed for release 1.1 |
+| Release 1.2: one `make signoff` from an empty build folder with the spares and minimum budgets | SIGNOFF PASS at every level, `make checks` PASS, `--release` PASS | run 29 meets every figure of this row, but from run 28's build folder, not an empty one | run 29, b75eb2b | open |
 
 ## Tools
 
@@ -91,7 +95,7 @@ KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts under
 The test command is `bash .ci/run`. It runs the model's tests, sign-off's
 lock, design, bench, coverage and mutant checks at every level, the
 four-state reset check (`tests/xcheck/run.sh`), the slice's flow through
-global placement with the floorplan and scan check, and sign-off's early
+detailed placement with the floorplan, scan and spare cell checks, and sign-off's early
 checks at every level. It passed on a clean clone with an empty HOME at
 60179ea in 38 minutes, beside run 28. The later commits change documents,
 run records and the partition ECO (`flow/eco.tcl`, `flow/eco_steps.tcl`),
@@ -121,11 +125,15 @@ ECO routed on its first attempt), then the top 26 minutes from its floorplan
 to its final database and 22 for its ECO in two rounds, 11 for its sign-off
 and 8 for `make checks`. The aggregate partition had finished its sign-off at
 18:31. Run 19 took 3 hours 50 minutes, with the slice's ECO on its third
-routing attempt.
+routing attempt. Run 28, from an empty build folder, reached the end of the
+slice's sign-off in 2 hours 29 minutes. Run 29, on run 28's build folder, ran
+both ECOs again (the aggregate partition's 36 minutes, the slice's 56 over
+two routing attempts), then the top from its tree to the end of its sign-off in
+1 hour 35 minutes (detailed route 29, ECO 33) and `make checks` in 16.
 
 `make checks` runs the project's own checks on the final databases: flat
 timing in both modes at SS and FF (`make flat`, results and the partitions'
-port budgets in `runs/flat/`, now those of run 21, with each group's worst
+port budgets in `runs/flat/`, now those of run 29, with each group's worst
 path taken apart by `checks/port_paths.tcl`; a pin beyond its budget fails flat
 timing unless signoff/pending lists that side, `port_budgets_flat` for the
 maximum and `port_budgets_min` for the minimum), the targets that sign-off does not measure,
@@ -178,33 +186,42 @@ stages were not run again for that comparison.
 ## Status
 
 Figures come from the runs and commits in the table; this text describes the
-tree as of the commit that last changed it. The latest release is 1.1, run 21
-(`runs/21-clean-make-signoff.rst`): one uninterrupted `make signoff` from an
-empty build folder on a fresh clone of f7c8c62. The targets table is on it.
+tree as of the commit that last changed it. The targets table is on run 29
+(`runs/29-slew-split-signoff.rst`), the layout of the current RTL. The latest
+release is 1.1, run 21 (`runs/21-clean-make-signoff.rst`): one uninterrupted
+`make signoff` from an empty build folder on a fresh clone of f7c8c62, on the
+RTL before fb3a725.
 
-Release 1.2 is being built and is not released. It adds spare cells at every
-level, minimum port budgets for every partition port group, `pad_hold`'s
-margin in the unit that OpenSTA reads, a match of the top's register branches
-at FF, a tree stage that repeats exactly, global route repairing hold once on
-its own parasitics, and the merged flow code. Its plan was reviewed before it
-was built (doc/design_review.rst, R30 to R46). It also carries the two RTL
-changes of fb3a725 and the testbench case that fails without them. What
-stands:
+The tree since release 1.1 adds spare cells at every level, minimum port
+budgets for every partition port group, `pad_hold`'s margin in the unit that
+OpenSTA reads, a match of the top's register branches at FF, a tree stage
+that repeats exactly, global route repairing hold once on its own parasitics,
+and the merged flow code. Its plan was reviewed before it was built
+(doc/design_review.rst, R30 to R46). It also carries the two RTL changes of
+fb3a725 and the testbench case that fails without them, and the partition
+ECO's slew split (fd5eef2). Release 1.2 is not made: no single `make
+signoff` from an empty build folder has yet built this tree to the end.
 
+* Run 29 (`runs/29-slew-split-signoff.rst`) is `make -j4 signoff` on a fresh
+  clone of 1d144c5 in a copy of run 28's build folder. Every partition stage
+  up to the final database was up to date by content; both partition ECOs and
+  the top ran again. Every level gives **SIGNOFF PASS**, recorded (28, 28 and
+  29 checks) and under `--release` (29, 29 and 30), and `make checks` passes.
+  The slice's ECO split the 79-load scan-enable net (40 loads behind
+  `slew_split_1`) and ended with 0 pins over the slew limit; its first
+  routing attempt stopped on DRT-1231, the second routed clean. The aggregate
+  partition's ECO wrote a database byte for byte run 28's. Every partition
+  port group is within its minimum budget at FF, so `port_budgets_min` is
+  closed and signoff/pending is empty. The first invocation stopped at the
+  slice's sign-off because its pending row `copp_slice:electrical` had
+  nothing left under it; the row was removed (b75eb2b) and make went on.
 * Run 28 (`runs/28-new-layout-rtl-fixes.rst`) is `make -j4 signoff` from an
   empty build folder on a fresh clone of 24fb8a3, with the RTL changes, the
   spares and the minimum budgets. The aggregate partition gave **SIGNOFF
-  PASS** (28 checks, setup +7.2 ps, hold +2.6 ps, 52.20% with its spares,
-  hold buffers 3.57%). The slice's sign-off failed `electrical`: nine
-  scan-enable pins in `u_capture` reached 325.6 ps at FF against 320, behind a
-  `BUFx24` with no larger size on a 79-load net. Everything else of the slice
-  passed (setup +48.2 ps, hold +4.6 ps, 54.87% with its spares, hold buffers
-  8.10%, bench, coverage, gate-level simulation and mutants), and make
-  stopped there with the top at global route. The partition ECO now splits
-  such a net and buffers its far half of loads (fd5eef2), which left no pin
-  over the limit in a scratch session on run 28's database; no routed ECO has
-  run with it yet.
-
+  PASS**. The slice's sign-off failed `electrical`: nine scan-enable pins in
+  `u_capture` reached 325.6 ps at FF against 320, behind a `BUFx24` with no
+  larger size on a 79-load net, which the ECO of fd5eef2 now splits. make
+  stopped there with the top at global route.
 * Run 22 (`runs/22-tree-stage-repeat.rst`) found why the slice's tree stage did
   not repeat. From one placed slice, two tree-stage sessions wrote
   byte-identical databases after each of their 13 steps up to the last
@@ -254,97 +271,67 @@ Closed:
 
 * RTL of every level at full size (`RULES` 24), with the testbench's twelve
   runs passing at every level, coverage above 97%, and the mutant bar met at
-  every level.
-* One uninterrupted `make signoff` from an empty build folder (run 21,
-  3 hours): copp_slice, copp_agg and copp_top **SIGNOFF PASS**, recorded, and
-  `make checks` PASS. Each level also gives SIGNOFF PASS under `signoff run
-  --release` on run 21's databases. The top: setup +50.1 ps, hold +8.6 ps,
-  IR 2.12% on VDD and 2.11% on VSS against 2.5%, 0 DRC markers.
-* Every partition pin within its maximum port budget in flat timing (run 21,
-  `port budgets -max` PASS). Release 1.0 had four pins over in three groups
-  (the slice's header inputs 740.5 ps against 670, its scan inputs 755.1
-  against 655, the aggregate partition's station inputs 511.6 against 445).
-  Their worst paths (`runs/reports/19_port_paths_slow.txt`) showed the cause:
-  two `HB4xp67` hold buffers of 208 and 220 ps at SS on one header pin and one
-  scan pin, left by the tree stage's hold repair on unrouted taps, and a
-  station input's `INVx1` of 99 ps behind a register 48 ps late. The top's ECO
-  now takes off feed-through hold buffers that hold does not need and speeds
-  up the top's cells on a budget pin's worst path, and flat timing fails on a
-  pin beyond its budget unless signoff/pending lists that side.
-* The top's register branches back at the common insertion: 11.2 ps before to
-  8.6 ps after the partitions' mean arrival at SS in run 21, against 38.8 ps
-  before to 30.8 ps after in release 1.0. Skew across the hierarchy 39.1 ps at
-  SS and 41.8 ps at FF (78.4 and 50.9 ps), insertion 454.3 ps (470.4 ps).
-* The taps spread 9.8 / 9.5 / 10.1 ps at SS / TT / FF (21.7 ps at SS after
-  the first ECO round). The ECO's second round swaps the tree's buffers between
-  threshold flavours on the first round's extraction, which keeps every wire.
-* Flat timing of run 21, both modes: setup +12.9 ps at SS, hold +4.7 ps at FF,
-  every boundary hold met (worst +10.2 ps, release 1.0 +4.9 ps).
-* `make checks` passes in run 21: 30 of 30 target rows, the grid estimate with
-  the current spread (0.93% at most), the scan shift of all 21 chains.
+  every level, on the RTL of fb3a725 (run 29).
+* The layout of the current RTL (run 29): copp_slice, copp_agg and copp_top
+  **SIGNOFF PASS**, recorded, and under `signoff run --release`, and `make
+  checks` PASS. The top: setup +46.3 ps, hold +9.4 ps, IR 2.12% against 2.5%,
+  0 DRC markers.
+* Every partition pin within its maximum port budget at SS and its minimum
+  port budget at FF in flat timing (run 29, `port budgets -max` and `-min`
+  PASS). Release 1.0 had four pins over a maximum in three groups, which the
+  top's ECO mended in release 1.1 by taking off feed-through hold buffers
+  that hold does not need and speeding up the top's cells on a budget pin's
+  worst path (`runs/reports/19_port_paths_slow.txt`). Each minimum is run
+  21's flat figure at FF less 20 ps, and 25 ps more at an output (*Minimum
+  budgets* in doc/spec.rst); flat timing fails on a pin beyond a budget
+  unless signoff/pending lists that side, and signoff/pending is empty.
+* The top's register branches: -8.6 to +10.8 ps about the partitions' mean
+  arrival at SS and -22.5 to -0.7 ps at FF (run 29; run 21 at FF: -28.7 to
+  -6.8 ps). Skew across the hierarchy 56.3 ps at SS and 50.0 ps at FF,
+  insertion 481.3 ps, taps 12.7 / 11.3 / 15.1 ps at SS / TT / FF.
+* Flat timing of run 29, both modes: setup +7.2 ps at SS, hold +2.8 ps at FF,
+  every boundary hold met (worst +17.1 ps).
+* Hold buffers under 10% at every level by the corrected count (every cell
+  that the flow inserts or puts back, `hold_budget_r<R>_<N>` included; any
+  other cell named `hold*` fails the row): slice 8.10%, aggregate 3.57%, top
+  3.59% (run 29). Release 1.1's figures (7.83%, 4.07%, 5.91%) came from an
+  older pattern that left out `pad_hold`'s cells.
+* Spare cells at every level, in the GDS and through sign-off's DRC and LVS
+  (run 29), measured by `make spares` against the plan: 28 / 22 / 15 groups,
+  each kind within 21.2 / 18.5 / 80.3 um of every row against 24 / 21 / 88 um,
+  and the slice at 54.88% and the aggregate partition at 52.20% with them.
 * The top's grid meets sign-off's IR model, which joins a hardened partition's
-  supply pin to the middle of each of its straps (run 17).
-* The hand-off views of run 21 read back into OpenROAD at every level, corner
-  and mode (`make check-views`, 18 of 18 sessions, with the same worst slacks as sign-off). The integration notes'
-  tables are generated from run 21's top.
+  supply pin to the middle of each of its straps (run 17), and the grid
+  estimate with the current spread (0.94% at most, run 29).
+* The hand-off views of run 29 read back into OpenROAD at every level, corner
+  and mode (`make check-views`, 18 of 18 sessions, with the same worst slacks
+  as sign-off). The integration notes' tables are generated from run 29's
+  top.
 
 Open (each with its figure in the runs' records):
 
 * Release 1.2 as one uninterrupted `make signoff` from an empty build folder
   on a fresh clone, with SIGNOFF PASS at every level, `make checks` PASS and
-  `--release` PASS. Run 28 stopped at the slice's sign-off (slew at nine
-  scan-enable pins). The slew fix of fd5eef2 changes both partitions' ECO
-  stages, so they and everything after them run again. The README's targets
-  table stays on run 21, whose RTL lacks the two changes of fb3a725: the new
-  RTL has a signed-off aggregate partition (run 28) and no signed-off slice
-  or top yet.
-* Hold-buffer figures from the corrected count. `checks/targets.py` now also
-  counts the top's put-back feed-through buffers (`hold_budget_r<R>_<N>`) and
-  fails on any other cell named `hold*`. The figures of run 21 in the table
-  (7.83%, 4.07%, 5.91%) were taken by an older pattern that left out
-  `pad_hold`'s cells, and its databases are gone. Run 28's partitions read
-  8.10% and 3.57% with the corrected count; the top has no figure yet.
-* The minimum side of the port budgets (signoff/pending, `port_budgets_min`).
-  Each group takes run 21's flat figure at FF less 20 ps, and 25 ps more at an
-  output, whose hold the partition's own session times more leniently than
-  the figure; rounded down to 5 ps and no higher than 0 (*Minimum budgets* in
-  doc/spec.rst). The slice's header and scan inputs get -35 ps, its station
-  inputs -20 and outputs -50, `hdr_ready` -15 and scan outputs -5; the
-  aggregate partition's station inputs -20 and outputs -65, descriptor
-  outputs -75 and `fifo_read` -5. At global route they took the slice's hold
-  buffers from 7.83% to 8.34% and the aggregate partition's from 4.07% to
-  4.36% (run 23). No top has been built with them, so no group is shown to
-  meet its minimum in flat timing. The descriptor outputs need no top or RTL
-  change: their FF figure is `desc_data` into the FIFO memory and their SS
-  figure `desc_valid` into the FIFO's level logic, so a pad inside the
-  partition costs no maximum budget.
-* Spare cells at every level. The aggregate partition carries them through
-  sign-off (run 24), and a metal-only change on them passed the `frozen`
-  check on run 26's slice (run 25). The slice's routed ECO database, GDS, DRC and LVS with
-  them, and the top's, are not yet built; the top has them only at global
-  route on estimated views (run 26).
-* The top's register branches at FF. The FF match has run only on estimated
-  partition views (run 27: -8.7 to +3.9 ps after two rounds), and its reach
-  is about 6 to 7 ps a branch.
-* The slice's utilization with the spares and the final minima together.
-  With the first minima it read 54.77% at global route against 55.0%; the
-  final minima add hold buffers at its 146 station outputs.
+  `--release` PASS. Run 29 gives every one of those verdicts, but on run 28's
+  build folder; run 28 itself, from an empty folder, stopped at the slice's
+  sign-off before the slew split existed.
+* The spare trial (`make spare-trial`) ran on run 26's slice (run 25), with
+  routing and the `frozen` check only; it has not been repeated on run 29's
+  slice, nor followed by DRC, LVS and timing of the changed slice.
 
 Known weaknesses, not targets:
 
-* The top's register branches were matched at SS only. In run 21 they lay
-  6.8 to 28.7 ps before the partitions at FF, where flat timing and sign-off
-  judge the boundary holds (worst +10.2 ps). The routed ECO now also matches
-  them at FF with SLVT delay buffers (`match_branches_fast`), which reach
-  about 6 to 7 ps for a branch of six buffers, since no cell of the kit scales
-  nearer the partitions' 1.54 from FF to SS than the SLVT buffers (1.66 to
-  1.89). The partitions' minimum budgets are the contract: the tap retune and
-  both branch matches stop where a partition pin's figure at FF would come
-  within 10 ps of its minimum (35 ps at an output), so the branches will still
-  lie up to about 20 ps early at FF. The routed timing writes every branch's
-  offset at SS and FF with the reason its match stopped
-  (`build/copp_top/7_eco.branches.rpt`). Run 27 ran it on an older routed top
-  with estimated partition views only.
+* The top's register branches still lie up to 22.5 ps before the partitions
+  at FF (run 29; 28.7 ps in run 21), where flat timing and sign-off judge the
+  boundary holds (worst +17.1 ps). The routed ECO matches them at FF with
+  SLVT delay buffers (`match_branches_fast`), which reach about 6 to 7 ps for
+  a branch of six buffers, since no cell of the kit scales nearer the
+  partitions' 1.54 from FF to SS than the SLVT buffers (1.66 to 1.89). The
+  partitions' minimum budgets are the contract: the tap retune and both branch
+  matches stop where a partition pin's figure at FF would come within 10 ps
+  of its minimum (35 ps at an output), at the hold floor, or where SS would
+  leave its target. `runs/reports/29_branches.rpt` gives each branch's offset
+  at SS and FF with the reason its match stopped.
 * The first ECO round times its budget repair with its new nets unwired. In
   run 20 two `HB1xp67` repeaters of the slew repair read 263 ps behind a slice
   output in the edited netlist and 374 ps once routed, and in run 21 such
@@ -372,19 +359,20 @@ Known weaknesses, not targets:
   (the aggregate partition's databases came out byte for byte the same; the
   slice's hold buffers read 7.83% and 7.75% at global route, because its tree
   stage's mirroring then differed from run to run, run 22). In run 24 the
-  aggregate partition's ECO added no cell. Its effect on the slice's and the
-  top's routed ECOs is not yet measured.
+  aggregate partition's ECO added no cell, and in run 29 it padded no
+  endpoint in any level's routed ECO.
 * Run 14's databases are gone, so its port groups could not be taken apart.
 * A partition's second ECO round has not yet had to repair anything: in runs
-  18 and 19 both partitions ended their first round with hold met once
+  18, 19 and 29 both partitions ended their first round with hold met once
   extracted.
 * The top's first ECO round times its compensation and repairs on the final
   stage's extraction with new nets unwired. The second round corrects the taps
   within the range of the threshold flavours (about 5 to 10 ps a buffer). Its
   edited figure still uses the reference pin picked before the compensation.
 * The slice's ECO routes clean only on its third attempt in runs 18 and 19
-  (DRT-1231 twice), which is half of the slice's 76 minutes of ECO. The cause
-  is not found. Every pin that the records name is an `SI` or `SE` pin of a
+  (DRT-1231 twice), which is half of the slice's 76 minutes of ECO, and on its
+  second in runs 28 and 29, whose first attempt stopped after about 7 minutes
+  on `cfg_rdata[12]_reg/SE` both times. The cause is not found. Every pin that the records name is an `SI` or `SE` pin of a
   scan flop on a net that the ECO did not reroute, and rerouting that net
   always cleared it. On a routed top, access points of existing pins did not
   move when the ECO placed 186 buffers beside flops, a routed database routed
@@ -394,6 +382,11 @@ Known weaknesses, not targets:
   `flow/cts.tcl` and `flow/groute.tcl`, those of `flow/place.tcl` and
   `flow/path_summary.tcl`, and the verdict lines of the two floorplan checks,
   which are alike in shape only.
+* The holding-register sequence of `test_skip_slots` (a low-word read, a
+  write to another table, then a high-word read) fails on the aggregate
+  partition's RTL before fb3a725 and passes after it; at a slice it passes on
+  both RTLs, since the slice's holding register already loaded on reads
+  only, so at the slice it guards against a regression and shows no fix.
 * The slice's four-entry request queue is never filled by legal traffic,
   because credits come back within the round trip; it stays as a guard.
 
@@ -401,8 +394,8 @@ Known weaknesses, not targets:
 
 Release 1.1 is run 21's databases: every level built by one uninterrupted
 `make -j4 signoff` from an empty build folder on a fresh clone of f7c8c62,
-from 17:36 to 20:35. Every figure in the targets table comes from run 21
-unless the row names another run. Its partitions are built by the same stages
+from 17:36 to 20:35, on the RTL before fb3a725. Its figures are in
+`runs/21-clean-make-signoff.rst` and in the table below. Its partitions are built by the same stages
 as release 1.0's (`STAGE_DRY_RUN=1 make gds-copp_top` on run 19's build at
 f7c8c62 lists all 28 partition stages as up to date), and its top runs the new
 ECO. `signoff run --release` on each level of run 21's build folder, each with
