@@ -112,6 +112,13 @@ foreach level {copp_slice copp_agg copp_top} {
 if {[catch {link_design copp_top} message] || ![sta::network_is_linked]} {
     fail_now "copp_top does not link: $message"
 }
+# A cell without a timing model becomes a black box with only a warning, and its paths vanish.
+set unmodelled [lmap inst [get_cells -hierarchical *] {
+    expr {[$inst is_leaf] && [$inst liberty_cell] eq "NULL" ? [get_full_name $inst] : [continue]}
+}]
+if {[llength $unmodelled]} {
+    fail_now "[llength $unmodelled] cells have no timing model, first [lrange $unmodelled 0 2]"
+}
 
 # Boundary nets
 # Each level's extraction stops at a partition pin, the top's at the block's pin and the partition's

@@ -16,5 +16,30 @@ proc finish_database {prefix} {
     check_placement -verbose
     write_db $prefix.odb
     write_def $prefix.def
-    write_verilog $prefix.v
+    write_logic_netlist $prefix.v
+}
+
+# Netlist of the logic, for timing, simulation and hand-off
+# Filler and tap cells have no signal pin and no timing model, and a timer that reads them makes each a
+# black box with a warning. They stay in the database, the DEF and the GDS, and are left out here.
+proc physical_only_masters {} {
+    set masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set signal 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} {
+                    set signal 1
+                    break
+                }
+            }
+            if {!$signal} {
+                lappend masters [$master getName]
+            }
+        }
+    }
+    return $masters
+}
+proc write_logic_netlist {path} {
+    write_verilog -remove_cells [physical_only_masters] $path
 }

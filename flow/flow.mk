@@ -205,7 +205,7 @@ groute-copp_top: cts-copp_top
 # The top's netlist and estimated parasitics after global routing, for flat timing of a top that is not
 # yet routed: make groute_parasitics-copp_top, then make flat FLAT_TOP_STAGE=6_1_groute
 groute_parasitics-copp_top: groute-copp_top
-	$(STAGE) --inputs build/copp_top/6_1_groute.odb flow/groute_spef_top.tcl flow/spef_estimate.py flow/timing_setup.tcl \
+	$(STAGE) --inputs build/copp_top/6_1_groute.odb flow/groute_spef_top.tcl flow/final_steps.tcl flow/spef_estimate.py flow/timing_setup.tcl \
 	  constraints/copp_top_func.sdc $(SETTINGS) $(TOP_VIEWS) \
 	  --outputs build/copp_top/6_1_groute.v build/copp_top/6_1_groute_slow.spef build/copp_top/6_1_groute_fast.spef -- \
 	  bash -c 'LEVEL=copp_top $(OPENROAD) flow/groute_spef_top.tcl && python3 flow/spef_estimate.py'

@@ -18,6 +18,7 @@ set prefix build/copp_top/6_1_groute
 read_db $prefix.odb
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
+source flow/final_steps.tcl
 set_propagated_clock [all_clocks]
 
 # The estimate needs the router's routes in this session, so it routes globally again with the
@@ -44,4 +45,4 @@ puts "groute_spef: $count clock nets take the placement estimate"
 if {!$count} {
     utl::error FLW 30 "no clock net in $prefix.odb"
 }
-write_verilog $prefix.v
+write_logic_netlist $prefix.v

@@ -1,6 +1,7 @@
 # Views of the routed top at one corner: Liberty and SPEF, and at the typical corner the abstract and netlist
 set top_reads_partitions 1
 source flow/corner_top.tcl
+source flow/final_steps.tcl
 set_thread_count 2
 read_db $::env(DB)
 set views build/copp_top/views
@@ -55,7 +56,7 @@ close $stream
 # Abstract and netlist, once
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $views/copp_top.lef
-    write_verilog $views/copp_top.v
+    write_logic_netlist $views/copp_top.v
 
     # Notch left open
     # The abstract covers the bounding box on every layer, but the notch belongs to the CPU queue manager,

@@ -13,7 +13,7 @@ views: $(addprefix gds-,$(PARTITIONS)) $(addprefix views-,$(PARTITIONS)) views-c
 
 # Partitions, one OpenROAD run a corner on the database after the hold ECO
 $(addprefix views-,$(PARTITIONS)): views-%: eco-%
-	$(STAGE) --inputs build/$*/7_eco.odb flow/views.tcl flow/insertion.tcl flow/settings.tcl flow/corners.tcl flow/cell_views.tcl \
+	$(STAGE) --inputs build/$*/7_eco.odb flow/views.tcl flow/final_steps.tcl flow/insertion.tcl flow/settings.tcl flow/corners.tcl flow/cell_views.tcl \
 	  $(foreach mode,$(VIEW_MODES),constraints/$*_$(mode).sdc) \
 	  --outputs $(call view_files,$*) -- \
 	  bash -c 'for corner in $(VIEW_CORNERS); do LEVEL=$* CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done && \
@@ -24,7 +24,7 @@ $(addprefix views-,$(PARTITIONS)): views-%: eco-%
 TOP_VIEWS_STAGE := 7_eco
 
 views-copp_top: gds-copp_top
-	$(STAGE) --inputs build/copp_top/$(TOP_VIEWS_STAGE).odb flow/handoff_top.tcl flow/corner_top.tcl flow/cell_views.tcl flow/partition_views_top.tcl \
+	$(STAGE) --inputs build/copp_top/$(TOP_VIEWS_STAGE).odb flow/handoff_top.tcl flow/final_steps.tcl flow/corner_top.tcl flow/cell_views.tcl flow/partition_views_top.tcl \
 	  flow/settings.tcl $(foreach mode,$(VIEW_MODES),constraints/copp_top_$(mode).sdc) \
 	  $(foreach corner,$(VIEW_CORNERS),$(foreach level,$(PARTITIONS),$(call partition_view,$(level),$(corner)))) \
 	  --outputs $(call view_files,copp_top) -- \

@@ -35,6 +35,7 @@ read_spef $views/${level}_$corner.spef
 
 # Timing model
 source flow/insertion.tcl
+source flow/final_steps.tcl
 set ::clock_tree_built 1
 read_sdc $views/$level.sdc
 set_propagated_clock [all_clocks]
@@ -50,5 +51,5 @@ write_insertion $views/${level}_$corner.insertion
 # Abstract and netlist
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
-    write_verilog $views/$level.v
+    write_logic_netlist $views/$level.v
 }
