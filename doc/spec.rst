@@ -1408,19 +1408,23 @@ run 12's first flat timing. The H-tree's branches are
 matched in length, but a branch whose run is split unevenly between its two
 nets, or whose tap drives a larger load, arrives later. After routing, the ECO
 stage therefore reads every tap's extracted arrival at SS and puts delay
-buffers behind each early tap buffer. A buffer's delay follows its load, from
-14 ps on a register branch to 30 ps on a partition's pin wire, so each buffer
-takes the cell of six that lands its tap nearest the latest, and a tap that a
-buffer would take further past the latest than it was keeps none. On run 14's
+buffers behind each early tap buffer until the tap is within 4 ps of the
+latest at SS. A buffer's delay follows its load, from 14 ps on a register
+branch to 30 ps on a partition's pin wire, and scales differently from SS to
+FF with the cell's threshold flavour, so each buffer takes the cell of six
+that lands its tap nearest the latest tap at both corners (the larger of its
+distances at SS and at FF), and a tap that a buffer would take further from
+the latest than it was keeps none. The taps must be within 20 ps of each other
+at every corner, and matched at SS alone they spread further at FF. On run 14's
 routed top the taps spread over 25.5 ps at SS after compensation with one
 cell, and over 16.5 ps with this choice. In run 16 they spread over 21.7 ps,
 over the 20 ps target, because the cells are chosen on timing in which the new
 buffers' nets have no wires, and one tap landed 7 ps later than predicted.
 
 A second ECO round therefore retunes the taps on the first round's extraction
-whenever their spread at SS is over 10 ps. It gives the branch, pad, tap or
-delay buffer of the latest or the earliest tap another threshold flavour, one
-at a time, while the spread narrows, no tap's slew rises above the worst one
+whenever their spread at SS or at FF is over 10 ps. It gives the branch, pad,
+tap or delay buffer of the latest or the earliest tap at either corner another
+threshold flavour, one at a time, while the larger of the two spreads narrows, no tap's slew rises above the worst one
 before and every partition budget pin keeps its floor at FF (see the limits of
 the clock moves below). The flavours of a cell share one layout, so every wire
 stays as routed and each step is timed on extracted wires. The swaps are made before the

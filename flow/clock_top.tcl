@@ -201,6 +201,33 @@ proc tap_pin {tap} {
     return [expr {$count ? "htree_comp_${tap}_[expr {$count - 1}]/Y" : "htree_tap_$tap/Y"}]
 }
 
+# Arrival at every tap at one corner of the session, in ps
+# A session with several corners gives arrival_max_rise at the slowest only, so each corner is read on
+# its own (mid_arrival).
+proc tap_arrivals_at {corner} {
+    set arrivals {}
+    foreach inst [get_cells htree_tap_*] {
+        set tap [string range [get_full_name $inst] 10 end]
+        dict set arrivals $tap [mid_arrival [get_pins [tap_pin $tap]] $corner]
+    }
+    return $arrivals
+}
+
+# Tap spread at each corner of the session (the global list corners): a dict of corner to spread
+# The taps must be within 20 ps of each other at every corner, and the delay buffers and wires behind
+# the taps scale differently from one corner to another, so taps matched at SS can spread further at FF.
+proc tap_spreads {} {
+    global corners
+    set spreads {}
+    foreach corner $corners {
+        dict set spreads $corner [tap_spread [tap_arrivals_at $corner]]
+    }
+    return $spreads
+}
+proc worst_tap_spread {} {
+    return [tcl::mathfunc::max {*}[dict values [tap_spreads]]]
+}
+
 # Tap compensation on the routed tree
 # Early taps get delay buffers right behind their tap buffer, one at a time and the earliest tap
 # first, until each comes within half a buffer's delay (as last measured) of the latest tap. The buffers go behind the tap buffer and not ahead of it, so
@@ -210,52 +237,65 @@ proc tap_pin {tap} {
 proc compensate_taps {cells tolerance} {
     set arrivals [tap_arrivals]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    puts [format "taps: latest tap at %.1f ps" $latest]
+    set fast_latest [tcl::mathfunc::max {*}[dict values [tap_arrivals_at fast]]]
+    puts [format "taps: latest tap at %.1f ps at SS and %.1f ps at FF" $latest $fast_latest]
     set added {}
     foreach {tap arrival} [lsort -real -stride 2 -index 1 $arrivals] {
         set count 0
+        set pin [get_pins [tap_pin $tap]]
+        set distance [tap_distance $pin $latest $fast_latest]
         while {$latest - $arrival > $tolerance} {
             if {$count == 4} {
                 utl::error FLW 22 "tap $tap still at $arrival ps after four delay buffers"
             }
             set buffer [insert_tap_delay $tap $count [lindex $cells 0]]
             lappend added $buffer
+            set pin [get_pins [tap_pin $tap]]
 
             # A buffer's delay follows the load that it drives, from 10 ps on a register branch to
-            # 30 ps on a partition's pin wire, so each cell is tried and the one nearest the latest
-            # tap is kept.
-            set before $arrival
+            # 30 ps on a partition's pin wire, and each cell's delay scales differently from SS to FF.
+            # Each cell is tried, and the one that brings the tap nearest the latest tap at both
+            # corners (the larger of the two distances) is kept.
+            set before $distance
             set best ""
             foreach cell $cells {
                 replace_cell $buffer $cell
-                set trial [get_property [get_pins [tap_pin $tap]] arrival_max_rise]
-                if {$best eq "" || abs($latest - $trial) < abs($latest - $arrival)} {
+                set trial [tap_distance $pin $latest $fast_latest]
+                if {$best eq "" || $trial < $distance} {
                     set best $cell
-                    set arrival $trial
+                    set distance $trial
+                    set arrival [get_property $pin arrival_max_rise]
                 }
             }
             replace_cell $buffer $best
 
             # The shortest step is 14 to 22 ps, so a tap a few ps early keeps no buffer that would
-            # take it further past the latest than it was before.
-            if {abs($latest - $arrival) >= abs($latest - $before)} {
+            # take it further from the latest than it was before.
+            if {$distance >= $before} {
                 remove_tap_delay $buffer
                 set added [lrange $added 0 end-1]
-                set arrival $before
+                set distance $before
+                set arrival [get_property [get_pins [tap_pin $tap]] arrival_max_rise]
                 break
             }
             incr count
         }
-        puts [format "taps: %-9s %6.1f ps to %6.1f ps, %d delay buffers" $tap [dict get $arrivals $tap] $arrival $count]
+        puts [format "taps: %-9s %6.1f ps to %6.1f ps at SS, %d delay buffers, %.1f ps from the latest at SS or FF" \
+            $tap [dict get $arrivals $tap] $arrival $count $distance]
     }
     return $added
+}
+
+# How far a tap pin lies from the latest tap: the larger of its distances at SS and at FF
+proc tap_distance {pin latest fast_latest} {
+    return [expr {max(abs($latest - [mid_arrival $pin slow]), abs($fast_latest - [mid_arrival $pin fast]))}]
 }
 # Tap retune on the extracted tree
 # The first round's delay buffers were chosen while their nets had no wires, and once routed some taps
 # came out 3 to 7 ps later than predicted (group2 at 231.2 ps against 224.0 ps, run 16), while the
 # smallest delay buffer adds 18 ps or more. With every net extracted, the branch, pad, tap and delay
-# buffers of the latest or the earliest tap take another threshold flavour, one at a time, until the
-# spread is within the goal or no swap narrows it. The flavours share one layout, so every wire stays
+# buffers of the latest or the earliest tap at SS or at FF take another threshold flavour, one at a
+# time, until the larger of the spreads at SS and at FF is within the goal or no swap narrows it. The flavours share one layout, so every wire stays
 # as routed and each step is timed on its extraction. A change of size moved the pins, and the ECO's
 # router then took two branch runs down to M2 and M4, 40 to 50 ps later than timed. No tap's slew may
 # rise above the worst tap slew before the retune. A swap moves every register behind its tap, so it
@@ -263,18 +303,22 @@ proc compensate_taps {cells tolerance} {
 # flow/budgets_top.tcl). The swap that narrows the spread most and passes is taken. Returns the swapped
 # buffers.
 proc retune_taps {flavours goal records limits} {
+    global corners
     set slew_limit [tcl::mathfunc::max {*}[dict values [tap_slews]]]
     set figures [budget_snapshot $records]
     set swapped {}
     while 1 {
-        set arrivals [tap_arrivals]
-        set spread [tap_spread $arrivals]
+        set spread [worst_tap_spread]
         if {$spread <= $goal} {
             break
         }
-        set order [lsort -real -stride 2 -index 1 $arrivals]
+        set ends {}
+        foreach corner $corners {
+            set order [lsort -real -stride 2 -index 1 [tap_arrivals_at $corner]]
+            lappend ends [lindex $order end-1] [lindex $order 0]
+        }
         set trials {}
-        foreach tap [list [lindex $order end-1] [lindex $order 0]] {
+        foreach tap [lsort -unique $ends] {
             foreach buffer [lmap cell [get_cells -quiet "htree_branch_$tap htree_pad_$tap htree_tap_$tap htree_comp_${tap}_*"] {get_full_name $cell}] {
                 set original [get_property [get_cells $buffer] ref_name]
                 regsub {_ASAP7_75t_[A-Z]+$} $original {} base
@@ -284,7 +328,7 @@ proc retune_taps {flavours goal records limits} {
                         continue
                     }
                     replace_cell $buffer $cell
-                    set trial [tap_spread [tap_arrivals]]
+                    set trial [worst_tap_spread]
                     if {$trial < $spread - 0.1 && [tcl::mathfunc::max {*}[dict values [tap_slews]]] <= $slew_limit} {
                         lappend trials [list $trial $buffer $cell $original]
                     }

@@ -50,9 +50,10 @@ foreach record $records {
     }
 }
 
-# The worst extracted hold slack at FF and the tap spread at SS, which flow/eco_rounds.sh reads to
-# decide on a second round
-set spread [tap_spread [tap_arrivals]]
+# The worst extracted hold slack at FF and the larger of the tap spreads at SS and FF, which
+# flow/eco_rounds.sh reads to decide on a second round
+set spreads [tap_spreads]
+set spread [tcl::mathfunc::max {*}[dict values $spreads]]
 
 # and the register branches against the partitions' mean arrival, early and late averaged, at SS and
 # FF, each with its delay buffers and why the ECO's match stopped it (build/copp_top/7_eco.branch_stops).
@@ -117,7 +118,7 @@ puts $table [format "# FF offsets %+.1f to %+.1f ps, %d branches held by a guard
 close $table
 set stream [open $reports.hold w]
 puts $stream [format "round %d fast hold wns %.2f ps" $round [sta::worst_slack -corner fast -min]]
-puts $stream [format "round %d slow tap spread %.2f ps" $round $spread]
+puts $stream [format "round %d tap spread %.2f ps at SS, %.2f ps at FF" $round [dict get $spreads slow] [dict get $spreads fast]]
 puts $stream [format "round %d slow branch offset %.2f ps from %.2f ps" $round $branch_off [dict get $targets slow]]
 puts $stream [format "round %d fast branch offset %.2f ps from %.2f ps" $round $branch_fast_off [dict get $targets fast]]
 puts $stream [format "round %d fast branch range %+.2f to %+.2f ps, %d held" $round $fast_low $fast_high $held_count]

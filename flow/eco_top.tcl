@@ -14,7 +14,7 @@ set level copp_top
 # The first round compensates the taps, matches the register branches, and repairs slew, hold and the
 # partitions' port budgets on the final stage's database. A second round, on the first round's database
 # and extraction, retunes the taps and does the rest again. It runs only if the first one left a hold
-# miss, a tap spread over top_tap_retune_ps, a register branch over top_branch_tolerance_ps from its
+# miss, a tap spread at SS or FF over top_tap_retune_ps, a register branch over top_branch_tolerance_ps from its
 # target at SS or over top_branch_fast_bound_ps at FF, or a budget pin over its budget once extracted
 # (flow/eco_rounds.sh decides).
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
@@ -69,8 +69,9 @@ if {$round == 2} {
 
 # Tap compensation
 # The H-tree's branches are matched in length, but their extracted delays differ by the split
-# between branch and pad runs and by the loads. Each tap gets delay buffers ahead of its tap buffer
-# from its extracted arrival at SS, as many as bring it nearest the latest tap.
+# between branch and pad runs and by the loads. Each tap gets delay buffers behind its tap buffer
+# from its extracted arrival at SS, as many as bring it nearest the latest tap, and of the cells that
+# bring it nearest the latest tap at both SS and FF (compensate_taps, flow/clock_top.tcl).
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -start_incremental

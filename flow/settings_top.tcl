@@ -34,10 +34,11 @@ set long_wire_um 100
 set top_free_buffer BUFx12f_ASAP7_75t_L
 set top_delay_buffer BUFx4_ASAP7_75t_L
 # The routed ECO compensates the taps with these cells behind each tap buffer, until every tap is
-# within the tolerance of the latest.
+# within the tolerance of the latest at SS, each buffer taking the cell that brings its tap nearest
+# the latest tap at SS and at FF.
 set top_tap_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
 set top_tap_tolerance_ps 4
-# A routed spread above this at SS gets a second ECO round that swaps the tree's buffers between
+# A routed spread above this at SS or at FF gets a second ECO round that swaps the tree's buffers between
 # threshold flavours on the extracted tree until the spread is within it, which leaves 10 ps of the
 # 20 ps target to the corners.
 set top_tap_retune_ps 10
