@@ -203,14 +203,26 @@ proc tap_pin {tap} {
 
 # Arrival at every tap at one corner of the session, in ps
 # A session with several corners gives arrival_max_rise at the slowest only, so each corner is read on
-# its own (mid_arrival).
+# its own (late_arrival), as the tap report reads it in a session of one corner.
 proc tap_arrivals_at {corner} {
     set arrivals {}
     foreach inst [get_cells htree_tap_*] {
         set tap [string range [get_full_name $inst] 10 end]
-        dict set arrivals $tap [mid_arrival [get_pins [tap_pin $tap]] $corner]
+        dict set arrivals $tap [late_arrival [get_pins [tap_pin $tap]] $corner]
     }
     return $arrivals
+}
+
+# Late rising clock arrival at a pin at one corner, in ps: arrival_max_rise of a session that has only
+# that corner, from the signoff SDC library's ::clock_arrival::edges on updated arrivals
+proc late_arrival {pin corner} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+    set key [list clk $corner rise]
+    if {![dict exists $times $key]} {
+        utl::error FLW 78 "no late $corner clock arrival at [get_full_name $pin]"
+    }
+    return [sta::time_sta_ui [dict get $times $key]]
 }
 
 # Tap spread at each corner of the session (the global list corners): a dict of corner to spread
@@ -288,7 +300,7 @@ proc compensate_taps {cells tolerance} {
 
 # How far a tap pin lies from the latest tap: the larger of its distances at SS and at FF
 proc tap_distance {pin latest fast_latest} {
-    return [expr {max(abs($latest - [mid_arrival $pin slow]), abs($fast_latest - [mid_arrival $pin fast]))}]
+    return [expr {max(abs($latest - [late_arrival $pin slow]), abs($fast_latest - [late_arrival $pin fast]))}]
 }
 # Tap retune on the extracted tree
 # The first round's delay buffers were chosen while their nets had no wires, and once routed some taps
