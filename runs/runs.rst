@@ -549,3 +549,23 @@ stage did not produce that figure.
      - -
      - 0
      - 1,195.5
+   * - 30
+     - d48f2bc and e726c6f (empty build folder)
+     - copp_slice
+     - from empty, netlists without fillers: SIGNOFF PASS, recorded; ECO as run 29's
+     - +48.2
+     - 0
+     - +4.7
+     - -
+     - 0
+     - 4,829.7
+   * - 30
+     - d48f2bc and e726c6f (empty build folder)
+     - copp_agg
+     - from empty, netlists without fillers: SIGNOFF PASS, recorded, and under ``--release``
+     - +7.2
+     - 0
+     - +2.6
+     - -
+     - 0
+     - 3,510.8

@@ -26,7 +26,15 @@ was one `make signoff` from an empty build folder; a stage reruns only when
 the content of its inputs changes, so the partitions' stages up to their
 final databases are run 28's, and their ECOs and everything after ran again.
 It is therefore not a release: the latest release is 1.1 (run 21), whose RTL
-lacks the two changes. See *Status*, *Release 1.1* and *Release 1.0*.
+lacks the two changes.
+
+From an empty build folder on other hosts, `make -j4 signoff` of 68073ee
+exited with status 2: the routed top's taps spread 20.6 ps at FF against the
+20 ps target, and flat timing read the fillers of the top's netlist as black
+boxes. The top's ECO now matches the taps at SS and FF, and the netlists leave
+out cells without signal pins (`runs/30-clean-build-taps-at-ff.rst`). Run 30,
+`make -j4 signoff` of the fixed tree from an empty build folder, is the check
+of both; see *Status*, *Release 1.1* and *Release 1.0*.
 
 ## Documents
 
@@ -64,7 +72,7 @@ the row names another run.
 | Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,949.8 / 8,622.0 | run 29, b75eb2b | closed |
 | Spare cells at every level (doc/spec.rst, *Spare cells*) | 28 / 22 / 15 groups, each kind within 24 / 21 / 88 um of every row, utilization within 55.0% / 53.0% | 28 / 22 / 15 groups (280 / 220 / 150 cells); nearest cell of each kind within 20.3 to 21.2 um / 17.7 to 18.5 um / 78.4 to 80.3 um; 54.88% / 52.20%; in every level's GDS, DRC and LVS of sign-off; a metal-only change on them passed `frozen` on run 26's slice (run 25) | `make spares`, run 29, b75eb2b; run 25, 3f48e95 | closed; the trial was not repeated on run 29's slice |
 | Channels between partitions | at most 12 um | 10.37 um (slices), 11.88 um (aggregate) | checks/targets.py, run 29, b75eb2b | closed |
-| Tap arrival spread | at most 20 ps | 12.7 / 11.3 / 15.1 ps at SS / TT / FF after the routed ECO (`runs/reports/29_taps.rpt`) | run 29, b75eb2b | closed |
+| Tap arrival spread | at most 20 ps at every corner | 12.7 / 11.3 / 15.1 ps at SS / TT / FF after the routed ECO (`runs/reports/29_taps.rpt`); from an empty build folder on other hosts, 68073ee read 20.6 ps at FF. The ECO now matches the taps at SS and FF (e726c6f) | run 29, b75eb2b; run 30 | open |
 | Insertion delay (flat, SS) | at most 595 ps | 481.3 ps, latest register | flat timing, run 29, b75eb2b | closed |
 | Mean register latency inside a partition (SS, from its clk pin) | at most 250 ps | slice 246.5 ps, aggregate 233.4 ps | views, run 29, b75eb2b | closed |
 | Skew in a partition (flat, SS) | at most 80 ps | slice 48.1 ps, aggregate 21.8 ps | flat timing, run 29, b75eb2b | closed |
@@ -97,9 +105,10 @@ lock, design, bench, coverage and mutant checks at every level, the
 four-state reset check (`tests/xcheck/run.sh`), the slice's flow through
 detailed placement with the floorplan, scan and spare cell checks, and sign-off's early
 checks at every level. It passed on a clean clone with an empty HOME at
-60179ea in 38 minutes, beside run 28. The later commits change documents,
-run records and the partition ECO (`flow/eco.tcl`, `flow/eco_steps.tcl`),
-which CI does not run. The spare trial (`make spare-trial`,
+68073ee in 20 minutes. The later commits change the netlist writer
+(`flow/final_steps.tcl`, used from the final stage on), the top's ECO and tap
+procedures (`flow/eco_top.tcl`, `flow/eco_timing_top.tcl`,
+`flow/clock_top.tcl`), flat timing and documents, none of which CI runs. The spare trial (`make spare-trial`,
 `flow/spare_trial.py`) stays outside the build and CI; it ran at 3f48e95 on
 run 26's slice (run 25).
 
@@ -202,6 +211,22 @@ fb3a725 and the testbench case that fails without them, and the partition
 ECO's slew split (fd5eef2). Release 1.2 is not made: no single `make
 signoff` from an empty build folder has yet built this tree to the end.
 
+* Run 30 (`runs/30-clean-build-taps-at-ff.rst`) is `make -j4 signoff` of the
+  fixed tree (d48f2bc, and e726c6f for the top) from an empty build folder,
+  restarted once four minutes in. On another host, 68073ee had ended with
+  status 2 from an empty build folder: `make checks` read the routed top's
+  taps 20.6 ps apart at FF against 20 ps, since the top's ECO matched the taps
+  at SS only, and flat timing read the netlists' fillers as black boxes. The
+  ECO now picks each tap delay buffer by its distance from the latest tap at
+  both SS and FF, and its retune and the call for a second round judge the
+  larger of the two spreads; the netlists leave out cells without signal pins,
+  and flat timing fails on any cell without a timing model (seen to fail on
+  the placement netlists, which hold the tap cells). On a top built from
+  estimated partition views, at global route, the new compensation left the
+  taps 11.5 ps apart at SS and 12.4 ps at FF, where 68073ee's left 9.2 and
+  14.6 ps. In run 30 both partitions gave **SIGNOFF PASS** with run 29's
+  figures; at 05:50 the top was in detailed route, and its ECO, its sign-off and
+  `make checks` had not run.
 * Run 29 (`runs/29-slew-split-signoff.rst`) is `make -j4 signoff` on a fresh
   clone of 1d144c5 in a copy of run 28's build folder. Every partition stage
   up to the final database was up to date by content; both partition ECOs and
@@ -309,6 +334,12 @@ Closed:
   top.
 
 Open (each with its figure in the runs' records):
+
+* The tap spread of 20 ps at every corner from an empty build folder: run 29
+  met it (15.1 ps at FF) on run 28's build folder, 68073ee missed it at FF on
+  another host (20.6 ps), and the ECO that now matches the taps at SS and FF
+  has not yet given a figure on a routed top (run 30's top was in detailed route at
+  05:50).
 
 * Release 1.2 as one uninterrupted `make signoff` from an empty build folder
   on a fresh clone, with SIGNOFF PASS at every level, `make checks` PASS and
