@@ -123,7 +123,8 @@ about half as fast as run 29's.
      - Detailed route 125 min (7,523 s), ECO 118 min (7,096 s) over two
        routing attempts (the first stopped on DRT-1231 at
        ``cfg_rdata[12]_reg/SE``, as in runs 28 and 29), GDS and views 4 min.
-       Sign-off (``--record``): **SIGNOFF PASS**, 28 checks, ended 05:46.
+       Sign-off (``--record``): **SIGNOFF PASS**, 28 checks, ended 05:46;
+       ``--release`` with its own ``--out``: **SIGNOFF PASS**, 29 checks.
    * - copp_top
      - Floorplan to stitching 7 min, tree 10 min, global route 9 min (ended
        05:48, overflow 0), then detailed route.

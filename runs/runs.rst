@@ -552,7 +552,7 @@ stage did not produce that figure.
    * - 30
      - d48f2bc and e726c6f (empty build folder)
      - copp_slice
-     - from empty, netlists without fillers: SIGNOFF PASS, recorded; ECO as run 29's
+     - from empty, netlists without fillers: SIGNOFF PASS, recorded, and under ``--release``; ECO as run 29's
      - +48.2
      - 0
      - +4.7

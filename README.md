@@ -225,7 +225,7 @@ signoff` from an empty build folder has yet built this tree to the end.
   estimated partition views, at global route, the new compensation left the
   taps 11.5 ps apart at SS and 12.4 ps at FF, where 68073ee's left 9.2 and
   14.6 ps. In run 30 both partitions gave **SIGNOFF PASS** with run 29's
-  figures; at 05:50 the top was in detailed route, and its ECO, its sign-off and
+  figures, recorded and under `--release`; at 05:50 the top was in detailed route, and its ECO, its sign-off and
   `make checks` had not run.
 * Run 29 (`runs/29-slew-split-signoff.rst`) is `make -j4 signoff` on a fresh
   clone of 1d144c5 in a copy of run 28's build folder. Every partition stage
