@@ -138,6 +138,43 @@ figures (``runs/reports/30_copp_slice_signoff.txt``,
 that ``runs/signoff.csv`` keeps, which the recorded runs left unchanged.
 Their ``6_final.v`` and ``7_eco.v`` hold no filler.
 
-At 05:50 the top was in detailed route. Its ECO, the top's sign-off and
-``make checks`` had not run, so neither fix has yet been seen on the routed
-top.
+The top's detailed route took 36 minutes (2,182 s, 0 violations), its final
+stage 4, and its ECO two rounds (``runs/reports/30_eco_hold.txt``). The first
+round's compensation put 24 delay buffers behind 14 taps, each within 3.4 to
+16.9 ps of the latest tap at SS or FF as timed with the new nets unwired
+(the latest at 230.0 ps at SS and 165.4 ps at FF). Once routed and
+extracted, the taps spread 30.47 ps at SS and 16.21 ps at FF, so a second
+round ran. Its retune swapped three buffers (``htree_comp_group5_0`` to
+``HB1xp67_ASAP7_75t_SL``, ``htree_tap_u_slice2`` and ``htree_tap_group0`` to
+``BUFx12f_ASAP7_75t_R``), taking the larger spread from 30.5 to 14.8 ps as
+timed. The routed second round read 10.42 ps at SS and 14.75 ps at FF, with
+setup +45.39 ps, hold +10.53 ps, 0 pins over the slew limit and every budget
+pin within its budgets.
+
+.. list-table:: Tap spread of the routed top after its ECO, one session per corner (``runs/reports/30_taps.rpt``)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - SS
+     - TT
+     - FF
+   * - 68073ee, from an empty build folder on another host
+     - not known
+     - not known
+     - 20.6
+   * - Run 29 (68073ee's ECO, run 28's build folder)
+     - 12.7
+     - 11.3
+     - 15.1
+   * - Run 30 (e726c6f, empty build folder)
+     - 10.4
+     - 6.6
+     - 14.8
+
+Skew across the hierarchy in the tap report: 39.7 ps at SS, 28.2 ps at TT and
+22.1 ps at FF, insertion up to 510.2 ps at SS. The top's ``7_eco.v`` holds no
+filler or tap cell.
+
+At 07:35 the top's GDS was assembled and its sign-off was running; ``make
+checks`` had not run.

@@ -72,7 +72,7 @@ the row names another run.
 | Die area, slice / aggregate | at most 12,980 / 8,660 um2 | 12,949.8 / 8,622.0 | run 29, b75eb2b | closed |
 | Spare cells at every level (doc/spec.rst, *Spare cells*) | 28 / 22 / 15 groups, each kind within 24 / 21 / 88 um of every row, utilization within 55.0% / 53.0% | 28 / 22 / 15 groups (280 / 220 / 150 cells); nearest cell of each kind within 20.3 to 21.2 um / 17.7 to 18.5 um / 78.4 to 80.3 um; 54.88% / 52.20%; in every level's GDS, DRC and LVS of sign-off; a metal-only change on them passed `frozen` on run 26's slice (run 25) | `make spares`, run 29, b75eb2b; run 25, 3f48e95 | closed; the trial was not repeated on run 29's slice |
 | Channels between partitions | at most 12 um | 10.37 um (slices), 11.88 um (aggregate) | checks/targets.py, run 29, b75eb2b | closed |
-| Tap arrival spread | at most 20 ps at every corner | 12.7 / 11.3 / 15.1 ps at SS / TT / FF after the routed ECO (`runs/reports/29_taps.rpt`); from an empty build folder on other hosts, 68073ee read 20.6 ps at FF. The ECO now matches the taps at SS and FF (e726c6f) | run 29, b75eb2b; run 30 | open |
+| Tap arrival spread | at most 20 ps at every corner | 10.4 / 6.6 / 14.8 ps at SS / TT / FF after the routed ECO from an empty build folder, with the taps matched at SS and FF (`runs/reports/30_taps.rpt`); run 29 read 12.7 / 11.3 / 15.1 ps, and 68073ee from an empty build folder on another host 20.6 ps at FF | run 30, e726c6f | closed |
 | Insertion delay (flat, SS) | at most 595 ps | 481.3 ps, latest register | flat timing, run 29, b75eb2b | closed |
 | Mean register latency inside a partition (SS, from its clk pin) | at most 250 ps | slice 246.5 ps, aggregate 233.4 ps | views, run 29, b75eb2b | closed |
 | Skew in a partition (flat, SS) | at most 80 ps | slice 48.1 ps, aggregate 21.8 ps | flat timing, run 29, b75eb2b | closed |
@@ -225,8 +225,12 @@ signoff` from an empty build folder has yet built this tree to the end.
   estimated partition views, at global route, the new compensation left the
   taps 11.5 ps apart at SS and 12.4 ps at FF, where 68073ee's left 9.2 and
   14.6 ps. In run 30 both partitions gave **SIGNOFF PASS** with run 29's
-  figures, recorded and under `--release`; at 05:50 the top was in detailed route, and its ECO, its sign-off and
-  `make checks` had not run.
+  figures, recorded and under `--release`. The top's ECO ran two rounds:
+  the first left the routed taps 30.47 ps apart at SS and 16.21 ps at FF, and
+  the second's retune swapped three buffers, after which the routed taps read
+  10.4, 6.6 and 14.8 ps apart at SS, TT and FF (setup +45.39 ps, hold
+  +10.53 ps in the ECO's own timing). The top's `7_eco.v` holds no filler.
+  At 07:35 the top's sign-off was running and `make checks` had not run.
 * Run 29 (`runs/29-slew-split-signoff.rst`) is `make -j4 signoff` on a fresh
   clone of 1d144c5 in a copy of run 28's build folder. Every partition stage
   up to the final database was up to date by content; both partition ECOs and
@@ -335,11 +339,8 @@ Closed:
 
 Open (each with its figure in the runs' records):
 
-* The tap spread of 20 ps at every corner from an empty build folder: run 29
-  met it (15.1 ps at FF) on run 28's build folder, 68073ee missed it at FF on
-  another host (20.6 ps), and the ECO that now matches the taps at SS and FF
-  has not yet given a figure on a routed top (run 30's top was in detailed route at
-  05:50).
+* Run 30's top: its sign-off and `make checks` (flat timing without black
+  boxes, the 30 target rows) had not ended at 07:35.
 
 * Release 1.2 as one uninterrupted `make signoff` from an empty build folder
   on a fresh clone, with SIGNOFF PASS at every level, `make checks` PASS and
