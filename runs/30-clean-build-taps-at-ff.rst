@@ -176,5 +176,12 @@ Skew across the hierarchy in the tap report: 39.7 ps at SS, 28.2 ps at TT and
 22.1 ps at FF, insertion up to 510.2 ps at SS. The top's ``7_eco.v`` holds no
 filler or tap cell.
 
-At 07:35 the top's GDS was assembled and its sign-off was running; ``make
-checks`` had not run.
+Flat timing (``make flat`` with its reports in a folder of the build, run
+beside the top's sign-off) passed in both modes at SS and FF, with no black
+box and no Warning 198 in its log: setup +7.2 ps at SS, hold +2.8 ps at FF,
+every boundary hold met (worst +22.5 ps, ``u_agg`` to the top), skew across
+the hierarchy 56.3 ps at SS and 47.8 ps at FF, insertion 497.3 ps at SS, skew
+in the slice 48.1 ps and in the aggregate partition 21.8 ps at SS, and every
+partition port group within its maximum budget at SS and its minimum at FF.
+
+At 07:43 the top's sign-off was running, and ``make checks`` had not run.
