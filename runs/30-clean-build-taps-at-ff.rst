@@ -184,4 +184,8 @@ the hierarchy 56.3 ps at SS and 47.8 ps at FF, insertion 497.3 ps at SS, skew
 in the slice 48.1 ps and in the aggregate partition 21.8 ps at SS, and every
 partition port group within its maximum budget at SS and its minimum at FF.
 
-At 07:43 the top's sign-off was running, and ``make checks`` had not run.
+The top's sign-off (``--record``) gave **SIGNOFF PASS**, 29 checks, at about
+08:00 (``runs/reports/30_copp_top_signoff.txt``): setup +42.4 ps, hold
++9.1 ps, cell area 1,190.9 um2, power 172.5 mW. ``make checks`` was running
+when this record was committed (08:03), and the top's ``--release`` run had
+not been made, so run 30 has no result for them here.

@@ -569,3 +569,13 @@ stage did not produce that figure.
      - -
      - 0
      - 3,510.8
+   * - 30
+     - e726c6f (empty build folder)
+     - copp_top
+     - routed ECO in two rounds, taps matched at SS and FF (10.4 / 6.6 / 14.8 ps): SIGNOFF PASS, recorded; flat timing PASS
+     - +42.4
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 1,190.9

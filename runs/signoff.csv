@@ -29,16 +29,16 @@ copp_slice,timed_endpoints,28978
 copp_slice,wire_length_um,208004
 copp_top,bench_max_latency_cycles,28
 copp_top,bench_verdicts_per_kcycle,1000
-copp_top,cell_area_um2,1195.53
+copp_top,cell_area_um2,1190.87
 copp_top,core_area_um2,107750
 copp_top,die_area_um2,109273
 copp_top,excepted_endpoints,340
 copp_top,exceptions,14
-copp_top,hold_slack_ns,0.009374
+copp_top,hold_slack_ns,0.009084
 copp_top,max_delays_ns,1.176
 copp_top,period_ns,1.176
-copp_top,power_mw,172.51
-copp_top,setup_slack_ns,0.046289
+copp_top,power_mw,172.538
+copp_top,setup_slack_ns,0.042377
 copp_top,synth_cells,4309
 copp_top,timed_endpoints,11272
-copp_top,wire_length_um,202007
+copp_top,wire_length_um,197334

@@ -231,8 +231,10 @@ signoff` from an empty build folder has yet built this tree to the end.
   10.4, 6.6 and 14.8 ps apart at SS, TT and FF (setup +45.39 ps, hold
   +10.53 ps in the ECO's own timing). The top's `7_eco.v` holds no filler.
   Flat timing passed in both modes at SS and FF with no black box (setup
-  +7.2 ps, hold +2.8 ps, worst boundary hold +22.5 ps). At 07:43 the top's
-  sign-off was running and `make checks` had not run.
+  +7.2 ps, hold +2.8 ps, worst boundary hold +22.5 ps). The top's sign-off
+  gave **SIGNOFF PASS** (29 checks, setup +42.4 ps, hold +9.1 ps), so every
+  level of run 30 signs off. `make checks` was running at 08:03 and has no
+  result here.
 * Run 29 (`runs/29-slew-split-signoff.rst`) is `make -j4 signoff` on a fresh
   clone of 1d144c5 in a copy of run 28's build folder. Every partition stage
   up to the final database was up to date by content; both partition ECOs and
@@ -341,8 +343,8 @@ Closed:
 
 Open (each with its figure in the runs' records):
 
-* Run 30's top: its sign-off and `make checks` (the 30 target rows, the grid,
-  the scan shift and the spares) had not ended at 07:43.
+* Run 30's `make checks` (the 30 target rows, the grid, the scan shift and
+  the spares) and the top's `--release` run: not ended or not run at 08:03.
 
 * Release 1.2 as one uninterrupted `make signoff` from an empty build folder
   on a fresh clone, with SIGNOFF PASS at every level, `make checks` PASS and
