@@ -186,6 +186,9 @@ partition port group within its maximum budget at SS and its minimum at FF.
 
 The top's sign-off (``--record``) gave **SIGNOFF PASS**, 29 checks, at about
 08:00 (``runs/reports/30_copp_top_signoff.txt``): setup +42.4 ps, hold
-+9.1 ps, cell area 1,190.9 um2, power 172.5 mW. ``make checks`` was running
-when this record was committed (08:03), and the top's ``--release`` run had
-not been made, so run 30 has no result for them here.
++9.1 ps, cell area 1,190.9 um2, power 172.5 mW. ``make checks`` then passed
+(``checks PASS`` at about 08:15): the target rows, with
+``tap_spread_fast_func`` and ``_shift`` at 14.8 ps against 20 ps and
+``targets PASS``; the grid; the scan shift of 21 chains with 0 failures; the
+spares, 80 of 80. make printed no error after it. The top's ``--release`` run
+was not made in this session.

@@ -233,8 +233,9 @@ signoff` from an empty build folder has yet built this tree to the end.
   Flat timing passed in both modes at SS and FF with no black box (setup
   +7.2 ps, hold +2.8 ps, worst boundary hold +22.5 ps). The top's sign-off
   gave **SIGNOFF PASS** (29 checks, setup +42.4 ps, hold +9.1 ps), so every
-  level of run 30 signs off. `make checks` was running at 08:03 and has no
-  result here.
+  level of run 30 signs off. `make checks` then passed (taps 14.8 ps
+  at FF against 20, the scan shift of 21 chains, the spares 80 of 80), so the
+  build that failed on 68073ee now ends with every check passing.
 * Run 29 (`runs/29-slew-split-signoff.rst`) is `make -j4 signoff` on a fresh
   clone of 1d144c5 in a copy of run 28's build folder. Every partition stage
   up to the final database was up to date by content; both partition ECOs and
@@ -343,8 +344,7 @@ Closed:
 
 Open (each with its figure in the runs' records):
 
-* Run 30's `make checks` (the 30 target rows, the grid, the scan shift and
-  the spares) and the top's `--release` run: not ended or not run at 08:03.
+* Run 30's top under `signoff run --release`: not run.
 
 * Release 1.2 as one uninterrupted `make signoff` from an empty build folder
   on a fresh clone, with SIGNOFF PASS at every level, `make checks` PASS and
