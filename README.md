@@ -9,9 +9,9 @@ protocol-group and a CPU-queue bucket to every conforming packet and sends a
 `copp_slice` hardened once and placed four times, `copp_agg`, and the top
 `copp_top` on an L-shaped outline, with 20 SRAM macros.
 
-<img src="runs/img/29_copp_top_overview.png" alt="The routed L of run 29: four slices, the aggregate partition, the memories, the spare cells and the H-tree in red with its tap buffers" width="800">
+<img src="runs/img/30_copp_top_overview.png" alt="The routed L of run 30: four slices, the aggregate partition, the memories, the spare cells and the H-tree in red with its tap buffers" width="800">
 
-The routed top of run 29, drawn by `make picture-copp_top`: the four slices
+The routed top of run 30, drawn by `make picture-copp_top`: the four slices
 along the south edge, the aggregate partition in the short arm, the 20
 memories, the spare cells in purple, and the core clock's H-tree in red with
 its tap buffers.
@@ -88,8 +88,8 @@ the row names another run.
 | Coverage | 90% of lines and branches | slice 98.9% / 97.9%, agg 100% / 100%, top 99.2% / 98.6% | sign-off coverage, run 29, b75eb2b | closed |
 | Port budgets, maximum side, against flat figures (SS) | flat figure within its budget | every pin within its budget; nearest the aggregate partition's station inputs 429.5 / 445 ps and the slice's header inputs 639.8 / 670 ps (`runs/flat/budgets_slow.txt`) | flat timing, run 29, b75eb2b | closed |
 | Port budgets, minimum side, against flat figures (FF) | flat figure within its budget | every pin within its budget; nearest the slice's header inputs -16.2 / -35 ps and station outputs -14.6 / -50 ps (`runs/flat/budgets_fast.txt`) | flat timing, run 29, b75eb2b | closed |
-| One `make signoff` from an empty build folder | SIGNOFF PASS at every level, `make checks` PASS | release 1.1: PASS at every level and `make checks` PASS in one invocation, 3 h 0 min (run 21). Run 29 went on from run 28's build folder | run 21, f7c8c62 | closed for release 1.1 |
-| Release 1.2: one `make signoff` from an empty build folder with the spares and minimum budgets | SIGNOFF PASS at every level, `make checks` PASS, `--release` PASS | run 29 meets every figure of this row, but from run 28's build folder, not an empty one | run 29, b75eb2b | open |
+| One `make signoff` from an empty build folder | SIGNOFF PASS at every level, `make checks` PASS | run 30: PASS at every level (recorded) and `make checks` PASS, from an empty build folder, restarted once four minutes in (`runs/30-clean-build-taps-at-ff.rst`); release 1.1 did it in one uninterrupted invocation (run 21) | run 30, e726c6f; run 21, f7c8c62 | closed |
+| Release 1.2: one `make signoff` from an empty build folder with the spares and minimum budgets | SIGNOFF PASS at every level, `make checks` PASS, `--release` PASS | run 30 meets every figure but the top's `--release` run, which was not made, and it was restarted once four minutes in | run 30, e726c6f | open |
 
 ## Tools
 
